@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the statement
+of work and the plan. Each finding below is a case that they worked through by
+hand and that broke the plan as it then stood, with the fix now in the
+specification and the test or run that covers it. A second reading of the plan
+added the four cases at the end. "Bench" runs are the runs of the top-level
+testbench (``tb/``), listed in the test plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With random sorted ids the busiest lane gets 18 or more of 64 rows in
+       most windows, and 18 rows of 64 cycles do not fit 1,088 cycles, so a
+       ring of staging slots freed in order runs at about 17.9 cycles a row.
+     - High
+     - Staging slots return to a free list in any order, the step overlaps the
+       previous row's update, and each lane has a 16-entry hint queue. The
+       stated rate is measured with consecutive ids.
+     - Bench ``workload`` (``FIGURE cycles_per_row`` against the goal) and
+       ``random`` (``FIGURE cycles_per_row_random``, reported without a bound).
+   * - DR-2
+     - Rows 96, 0, 32, 64, 96, 128 reach lane 0 (all set 0) while the first 96
+       is in flight. With a pin bit, the first update unpins way 0, 128 takes
+       it, and the second 96 updates row 128's weights.
+     - High
+     - A use count per way, raised by each hint that hits or allocates and
+       lowered by each finished update. Only ways with a count of zero are
+       victims.
+     - Bench ``recur`` with a read latency of 100 cycles. The message model
+       lets a row recur while in flight.
+   * - DR-3
+     - Three merge columns take two cycles a beat like two, so the scaled goal
+       reads 24 cycles a row.
+     - Medium
+     - ``MERGE_COLUMNS`` is 2 or 4.
+     - Trial synthesis at both values in ``runs/``, and the workload run at
+       the chosen value.
+   * - DR-4
+     - ``WEIGHT_BASE`` of ``0x4000_0080`` makes row 15's fetch cross
+       ``0x4000_1000``.
+     - Medium
+     - ``WEIGHT_BASE[7:0]`` and ``ACCUM_BASE[3:0]`` read as zero and ignore
+       writes.
+     - Bench ``regs`` (all ones written to both bases) and the AXI4 assertion
+       on 4 KB boundaries in every run.
+   * - DR-5
+     - A core reset in mid-burst leaves two W beats and a read open at the
+       fabric, which then completes them with the next transactions.
+     - High
+     - ``rst_n`` is the memory port's AXI4 reset and the fabric is reset with
+       it. The bench's memory model drops outstanding transactions and keeps
+       its contents.
+     - Bench ``core_reset``: reset in mid-burst with traffic on every lane, a
+       gradient beat in the first cycle after reset, memory checked against
+       the model.
+   * - DR-6
+     - No single reset suits the clock divider: unreset it stays unknown, on
+       ``rst_n`` it stops ``clk_ctrl`` during a core reset, and on
+       ``ctrl_rst_n`` it stops the clock that the control reset needs.
+     - High
+     - The divider is held only while both resets are asserted, through its
+       own synchronizer. Ready and valid outputs are forced low by their own
+       domain's synchronized reset.
+     - Four-state reset simulation with both reset orders, bench
+       ``core_reset`` (register read across a core reset) and ``ctrl_reset``.
+   * - DR-7
+     - Counters on ``clk_ctrl`` miss events that last one ``clk`` cycle, and a
+       command one ``clk_ctrl`` cycle long acts twice on ``clk``.
+     - High
+     - Counters count on ``clk`` and are read over timed synchronous paths.
+       The counter clear reaches ``clk`` once, qualified by the phase.
+     - Bench ``counters``, with events on both phases and a clear that must
+       act once.
+   * - DR-8
+     - A flush writes row 8 back, row 8 recurs, is updated and evicted, and a
+       table with one entry per row frees the entry at the first write-back's
+       last B, so the fetch of row 8 overtakes the second write-back.
+     - Medium
+     - One write-back table entry per write-back, a fetch waits while any
+       entry holds its row, and an eviction waits while the table is full.
+     - Bench ``flush`` with a write latency of 300 cycles and this sequence,
+       the ordering assertion on the memory port, and the flush action in
+       both Murphi models.
+   * - DR-9
+     - Measured from the clock pin, memory-port outputs miss 812 ps by 340 ps.
+     - None
+     - Port budgets count from the mean clock arrival at the registers, as
+       the chip's tree balances the fabric's registers to ours. The port
+       registers stay within sign-off's port-skew window.
+     - Sign-off's ``sdc`` and ``clocks`` checks at the top, and the flat
+       timing report of ``m_axi_*`` and ``grad_ready``.
+   * - DR-10
+     - Header registers for every staging slot take 1,540 um2 of a 2,898 um2
+       cell budget in a 95 by 125 um coalescer.
+     - Medium
+     - Each staging slot carries its header as a 17th word in the macros, and
+       the outline is sized from synthesis with every register counted.
+     - The utilization check on the coalescer after placement.
+   * - DR-11
+     - Two banks on the west edge and two rotated banks on the north edge
+       need about 105 um in a 98 um lane, and rotation puts the M4 pins on a
+       horizontal edge.
+     - Medium
+     - The banks form a two-by-two block on the outer edge, in R0 or MY only,
+       with a pin-access channel between the columns.
+     - The floorplan check (overlap, halo, orientation) and a lane detailed
+       route with every bank pin reached.
+   * - DR-12
+     - Two lanes of 98 um in a 210 um die leave a 14 um channel, and the west
+       channel needs about 540 vertical nets against 578 tracks.
+     - Medium
+     - The die height is two lanes and one 12 um channel. The south lanes'
+       read and write buses run on M6 and M7 over the partitions, with only
+       their pipeline registers in the channel.
+     - The channel-width check and the top's congestion after global routing.
+   * - R2-1
+     - A flush only wrote rows back and left them valid, so after software
+       switched ``WEIGHT_BASE`` to a second table, row 5 still hit and took the
+       first table's weights.
+     - High
+     - A flush now writes back and invalidates every row, and reports done
+       only when every lane is empty. Bases and table memory may change only
+       while the unit is idle after a flush.
+     - Bench ``flush``: flush, new bases, the same row streamed again and
+       fetched from the new table.
+   * - R2-2
+     - ``ctrl_rst_n`` alone returned ``WEIGHT_BASE`` to zero under dirty cached
+       rows, so their write-backs went to the wrong addresses.
+     - High
+     - ``RATE``, ``EPSILON`` and both bases are reset only at power-on, when
+       both resets are asserted. ``ctrl_rst_n`` alone resets the AXI4-Lite
+       protocol state, ``FLUSH_DONE``, ``ERROR`` and a pending flush.
+     - Bench ``ctrl_reset`` with dirty rows in every lane.
+   * - R2-3
+     - A flush written during a core reset was accepted and its one-cycle
+       command lost, so ``FLUSH_DONE`` never came.
+     - Medium
+     - The flush request is a level held in the control domain until the
+       lanes report it done, and the AXI4-Lite port accepts no write while the
+       core is in reset.
+     - Bench ``core_reset``: a flush written during the reset is held off, and
+       a flush pending across the reset completes after it.
+   * - R2-4
+     - ``ctrl_phase`` high in the cycle that starts at a ``clk_ctrl`` rise puts
+       a master on ``clk`` half a control period late, so it samples a ready
+       that has already fallen and repeats a transfer.
+     - Medium
+     - ``ctrl_phase`` is high in the ``clk`` cycle that ends at a ``clk_ctrl``
+       rise, so it serves directly as the master's clock enable.
+     - Every bench run, whose AXI4-Lite master runs on ``clk`` with
+       ``ctrl_phase`` as its enable.
