@@ -1,8 +1,8 @@
 // FP32 by BF16 multiplier, three pipeline stages, round to nearest even with flush to zero.
 // Stage 1 forms the 24 x 8 significand product and the exponent sum, stage 2
 // normalizes by one bit and takes the rounding decision, and stage 3 rounds and
-// packs. A product that would round to a subnormal is flushed to a zero with
-// the product's sign, and one that would round up to the smallest normal keeps it.
+// packs. A product whose rounded magnitude is below the smallest normal is
+// flushed to a zero with the product's sign.
 module eou_fp32_bf16_mul (
     input  logic        clk,
     input  logic [31:0] a,
@@ -89,8 +89,8 @@ module eou_fp32_bf16_mul (
     assign underflow = (result_exp < 10'sd1);
     assign overflow = (result_exp > 10'sd254);
 
-    // Just below the smallest normal, gradual underflow would round up to it
-    assign to_min_normal = (result_exp == 10'sd0) && (fraction == 23'h7FFFFF);
+    // Flushing is decided after rounding, so a carry can lift the product to the smallest normal
+    assign to_min_normal = (result_exp == 10'sd0) && (fraction == 23'h7FFFFF) && round_up;
 
     logic        s3_sign;
     logic        s3_nan;

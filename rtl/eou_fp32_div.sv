@@ -3,7 +3,7 @@
 // lies in [1, 2) and forms three times the divisor. Each of the following 13
 // cycles compares the partial remainder against one, two and three divisors in
 // parallel, and finish rounds the 26-bit quotient to nearest even with the exact
-// remainder as sticky, flushing results that would be subnormal.
+// remainder as sticky, flushing results whose rounded magnitude is subnormal.
 module eou_fp32_div (
     input  logic        clk,
     input  logic        load,
@@ -123,8 +123,8 @@ module eou_fp32_div (
     assign underflow = (exp < 10'sd1);
     assign overflow = (exp > 10'sd254);
 
-    // Just below the smallest normal, gradual underflow would round up to it
-    assign to_min_normal = (exp == 10'sd0) && (quotient_bits[24:2] == 23'h7FFFFF);
+    // Flushing is decided after rounding, so a carry can lift the quotient to the smallest normal
+    assign to_min_normal = (exp == 10'sd0) && (quotient_bits[24:2] == 23'h7FFFFF) && round_up;
 
     always_ff @(posedge clk) begin
         if (finish) begin

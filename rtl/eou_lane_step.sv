@@ -65,8 +65,7 @@ module eou_lane_step (
     // Mean of the squares, sumsq * 2^-6
     // ---------------------------------------------------------------
 
-    // Exact down to the smallest normal. Below it the product is flushed, except
-    // that an all-ones significand one binade lower rounds up to the smallest normal.
+    // Exact down to the smallest normal, flushed below it
     logic [7:0]  sumsq_exp;
     logic [31:0] mean;
 
@@ -77,8 +76,6 @@ module eou_lane_step (
             mean = sum_squares;
         end else if (sumsq_exp > 8'd6) begin
             mean = {sum_squares[31], sumsq_exp - 8'd6, sum_squares[22:0]};
-        end else if ((sumsq_exp == 8'd6) && (sum_squares[22:0] == 23'h7FFFFF)) begin
-            mean = {sum_squares[31], 8'h01, 23'd0};
         end else begin
             mean = {sum_squares[31], 31'd0};
         end
