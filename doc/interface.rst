@@ -380,7 +380,8 @@ Arithmetic
 
 All FP32 arithmetic in the unit rounds to nearest even, treats subnormal inputs
 as zero of the same sign, and flushes subnormal results to zero with the sign of
-the exact result. Overflow gives an infinity. An invalid operation or a NaN input
+the exact result. A result counts as subnormal when its value, rounded to 24
+significant bits with an unbounded exponent, is below 2^-126 in magnitude. Overflow gives an infinity. An invalid operation or a NaN input
 gives the NaN ``0x7FC00000``. BF16 values are widened to FP32 by appending 16
 zero bits.
 
