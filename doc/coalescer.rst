@@ -267,10 +267,10 @@ RVT cells) with a 1.25 ns clock. The cell counts include the six macros.
      - Of which registers
      - Adders
    * - 4
-     - 17,654
-     - 3,547
+     - 17,515
+     - 3,537
      - 9
    * - 2
-     - 14,186
-     - 2,952
+     - 14,106
+     - 2,944
      - 6

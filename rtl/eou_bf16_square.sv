@@ -10,7 +10,7 @@ module eou_bf16_square (
     localparam logic [31:0] QNAN = 32'h7FC0_0000;
     localparam logic [31:0] INFINITY = 32'h7F80_0000;
 
-    // Stage 1: significand product and doubled exponent
+    // Stage 1: significand product
     logic [7:0]  exponent;
     logic [7:0]  significand;
     logic        is_nan;
@@ -27,39 +27,51 @@ module eou_bf16_square (
     logic        inf_2;
     logic        zero_2;
     logic [15:0] product_2;
-    logic [9:0]  exponent_2;
+    logic [7:0]  exponent_2;
 
     always_ff @(posedge clk) begin
         nan_2 <= is_nan;
         inf_2 <= is_inf;
         zero_2 <= is_zero;
         product_2 <= significand * significand;
-        exponent_2 <= {1'b0, exponent, 1'b0} - 10'd127;
+        exponent_2 <= exponent;
     end
 
     // Stage 2: normalize and pack
     logic              carry;
     logic signed [9:0] result_exponent;
-    logic [22:0]       fraction;
+    logic [14:0]       fraction;
     logic              underflow;
     logic              overflow;
+    logic [22:0]       magnitude_next;
 
     assign carry = product_2[15];
-    assign result_exponent = $signed(exponent_2) + $signed({9'd0, carry});
-    assign fraction = carry ? {product_2[14:0], 8'd0} : {product_2[13:0], 9'd0};
+
+    // The exponent of the square is 2e - 127, one more when the product carries
+    assign result_exponent = $signed({1'b0, exponent_2, carry}) - 10'sd127;
+    assign fraction = carry ? product_2[14:0] : {product_2[13:0], 1'b0};
     assign underflow = (result_exponent < 10'sd1);
     assign overflow = (result_exponent > 10'sd254);
 
-    always_ff @(posedge clk) begin
+    // The sign and the low eight bits of a square are always 0
+    always_comb begin
         if (nan_2) begin
-            square <= QNAN;
+            magnitude_next = QNAN[30:8];
         end else if (inf_2 || overflow) begin
-            square <= INFINITY;
+            magnitude_next = INFINITY[30:8];
         end else if (zero_2 || underflow) begin
-            square <= 32'd0;
+            magnitude_next = 23'd0;
         end else begin
-            square <= {1'b0, result_exponent[7:0], fraction};
+            magnitude_next = {result_exponent[7:0], fraction};
         end
     end
+
+    logic [22:0] magnitude_3;
+
+    always_ff @(posedge clk) begin
+        magnitude_3 <= magnitude_next;
+    end
+
+    assign square = {1'b0, magnitude_3, 8'd0};
 
 endmodule

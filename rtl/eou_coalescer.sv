@@ -35,6 +35,7 @@ module eou_coalescer #(
 );
 
     localparam int COLUMNS = MERGE_COLUMNS;
+    localparam int STEP_BITS = (MERGE_COLUMNS == 4) ? 4 : 5;
 
     // Scan chains are stitched in the layout flow, so scan_in has no load here
     assign scan_out = 4'd0;
@@ -78,8 +79,7 @@ module eou_coalescer #(
     logic                  issue_valid;
     logic                  issue_first;
     logic                  issue_last;
-    logic                  issue_half;
-    logic [3:0]            issue_beat;
+    logic [STEP_BITS-1:0]  issue_step;
     logic [1:0]            issue_merge_slot;
     logic [5:0]            issue_stage_slot;
     logic [16*COLUMNS-1:0] issue_data;
@@ -104,8 +104,7 @@ module eou_coalescer #(
         .issue_valid      (issue_valid),
         .issue_first      (issue_first),
         .issue_last       (issue_last),
-        .issue_half       (issue_half),
-        .issue_beat       (issue_beat),
+        .issue_step       (issue_step),
         .issue_merge_slot (issue_merge_slot),
         .issue_stage_slot (issue_stage_slot),
         .issue_data       (issue_data),
@@ -130,8 +129,7 @@ module eou_coalescer #(
 
     // Merge
     logic                  sum_valid;
-    logic                  sum_half;
-    logic [3:0]            sum_beat;
+    logic [STEP_BITS-1:0]  sum_step;
     logic [5:0]            sum_stage_slot;
     logic [32*COLUMNS-1:0] sum_data;
     logic                  merge_idle;
@@ -144,14 +142,12 @@ module eou_coalescer #(
         .issue_valid      (issue_valid),
         .issue_first      (issue_first),
         .issue_last       (issue_last),
-        .issue_half       (issue_half),
-        .issue_beat       (issue_beat),
+        .issue_step       (issue_step),
         .issue_merge_slot (issue_merge_slot),
         .issue_stage_slot (issue_stage_slot),
         .issue_data       (issue_data),
         .sum_valid        (sum_valid),
-        .sum_half         (sum_half),
-        .sum_beat         (sum_beat),
+        .sum_step         (sum_step),
         .sum_stage_slot   (sum_stage_slot),
         .sum_data         (sum_data),
         .idle             (merge_idle)
@@ -162,8 +158,7 @@ module eou_coalescer #(
     logic [9:0]            word_index;
     logic [63:0]           word_data;
     logic                  rounded_valid;
-    logic                  rounded_half;
-    logic [3:0]            rounded_beat;
+    logic [STEP_BITS-1:0]  rounded_step;
     logic [16*COLUMNS-1:0] rounded;
     logic                  round_idle;
 
@@ -173,16 +168,14 @@ module eou_coalescer #(
         .clk            (clk),
         .rst_n          (rst_n),
         .sum_valid      (sum_valid),
-        .sum_half       (sum_half),
-        .sum_beat       (sum_beat),
+        .sum_step       (sum_step),
         .sum_stage_slot (sum_stage_slot),
         .sum_data       (sum_data),
         .word_valid     (word_valid),
         .word_index     (word_index),
         .word_data      (word_data),
         .rounded_valid  (rounded_valid),
-        .rounded_half   (rounded_half),
-        .rounded_beat   (rounded_beat),
+        .rounded_step   (rounded_step),
         .rounded        (rounded),
         .idle           (round_idle)
     );
@@ -198,8 +191,7 @@ module eou_coalescer #(
         .clk           (clk),
         .rst_n         (rst_n),
         .rounded_valid (rounded_valid),
-        .rounded_half  (rounded_half),
-        .rounded_beat  (rounded_beat),
+        .rounded_step  (rounded_step),
         .rounded       (rounded),
         .sumsq_valid   (sumsq_valid),
         .sumsq         (sumsq),

@@ -4,7 +4,8 @@
 // so nothing after this point ever stalls. At two merge columns each beat goes
 // out as two halves on consecutive cycles.
 module eou_coalescer_issue #(
-    parameter int MERGE_COLUMNS = 4
+    parameter int MERGE_COLUMNS = 4,
+    localparam int STEP_BITS = (MERGE_COLUMNS == 4) ? 4 : 5
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -30,8 +31,7 @@ module eou_coalescer_issue #(
     output logic        issue_valid,
     output logic        issue_first,
     output logic        issue_last,
-    output logic        issue_half,
-    output logic [3:0]  issue_beat,
+    output logic [STEP_BITS-1:0] issue_step,
     output logic [1:0]  issue_merge_slot,
     output logic [5:0]  issue_stage_slot,
     output logic [16*MERGE_COLUMNS-1:0] issue_data,
@@ -94,16 +94,16 @@ module eou_coalescer_issue #(
                 end
             end
             assign issue_data = half ? beat_data[63:32] : beat_data[31:0];
+            assign issue_step = {beat_index, half};
         end else begin : g_whole
             assign half = 1'b0;
             assign issue_data = beat_data;
+            assign issue_step = beat_index;
         end
     endgenerate
 
     assign issue_first = new_row;
     assign issue_last = beat_last_dup;
-    assign issue_half = half;
-    assign issue_beat = beat_index;
     assign issue_merge_slot = merge_slot;
     assign issue_stage_slot = need_slot ? slot_free : stage_slot;
 

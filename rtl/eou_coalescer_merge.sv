@@ -5,7 +5,8 @@
 // again by the next duplicate at least 16 issues later, so the loop never reads a
 // word in the cycle it is written, whatever the gaps in the issue stream.
 module eou_coalescer_merge #(
-    parameter int MERGE_COLUMNS = 4
+    parameter int MERGE_COLUMNS = 4,
+    localparam int STEP_BITS = (MERGE_COLUMNS == 4) ? 4 : 5
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -13,15 +14,13 @@ module eou_coalescer_merge #(
     input  logic        issue_valid,
     input  logic        issue_first,
     input  logic        issue_last,
-    input  logic        issue_half,
-    input  logic [3:0]  issue_beat,
+    input  logic [STEP_BITS-1:0] issue_step,
     input  logic [1:0]  issue_merge_slot,
     input  logic [5:0]  issue_stage_slot,
     input  logic [16*MERGE_COLUMNS-1:0] issue_data,
 
     output logic        sum_valid,
-    output logic        sum_half,
-    output logic [3:0]  sum_beat,
+    output logic [STEP_BITS-1:0] sum_step,
     output logic [5:0]  sum_stage_slot,
     output logic [32*MERGE_COLUMNS-1:0] sum_data,
 
@@ -29,7 +28,7 @@ module eou_coalescer_merge #(
 );
 
     localparam int COLUMNS = MERGE_COLUMNS;
-    localparam int TAG = 14;
+    localparam int TAG = STEP_BITS + 9;
 
     // Merge store ports
     logic [1:0]  store_read;
@@ -58,13 +57,13 @@ module eou_coalescer_merge #(
 
     logic [TAG-1:0]        issue_tag;
     logic                  last_5;
-    logic                  half_5;
+    logic [STEP_BITS-1:0]  step_5;
     logic [3:0]            beat_5;
     logic [1:0]            merge_slot_5;
     logic [5:0]            stage_slot_5;
 
-    assign issue_tag = {issue_last, issue_half, issue_beat, issue_merge_slot, issue_stage_slot};
-    assign read_address = {issue_merge_slot, issue_beat};
+    assign issue_tag = {issue_last, issue_step, issue_merge_slot, issue_stage_slot};
+    assign read_address = {issue_merge_slot, issue_step[STEP_BITS-1 -: 4]};
 
     for (genvar h = 0; h < 2; h++) begin : g_store
         eou_regfile_64x64 u_store (
@@ -105,7 +104,8 @@ module eou_coalescer_merge #(
         tag_d[2] <= tag_d[1];
     end
 
-    assign {last_5, half_5, beat_5, merge_slot_5, stage_slot_5} = tag_d[2];
+    assign {last_5, step_5, merge_slot_5, stage_slot_5} = tag_d[2];
+    assign beat_5 = step_5[STEP_BITS-1 -: 4];
 
     // Read data is registered before the adders, because the macro's
     // clock-to-output leaves too little of the cycle for the alignment stage
@@ -124,11 +124,11 @@ module eou_coalescer_merge #(
         end else begin : g_two
             logic half_1;
 
-            assign half_1 = tag_1[12];
-            assign store_read[0] = issue_valid && !issue_first && !issue_half;
-            assign store_read[1] = issue_valid && !issue_first && issue_half;
-            assign store_write[0] = valid_d[2] && !last_5 && !half_5;
-            assign store_write[1] = valid_d[2] && !last_5 && half_5;
+            assign half_1 = tag_1[8];
+            assign store_read[0] = issue_valid && !issue_first && !issue_step[0];
+            assign store_read[1] = issue_valid && !issue_first && issue_step[0];
+            assign store_write[0] = valid_d[2] && !last_5 && !step_5[0];
+            assign store_write[1] = valid_d[2] && !last_5 && step_5[0];
             assign store_write_data[0] = sum_data;
             assign store_write_data[1] = sum_data;
 
@@ -157,8 +157,7 @@ module eou_coalescer_merge #(
     end
 
     assign sum_valid = valid_d[2] && last_5;
-    assign sum_half = half_5;
-    assign sum_beat = beat_5;
+    assign sum_step = step_5;
     assign sum_stage_slot = stage_slot_5;
 
     assign idle = !valid_1 && !valid_2 && (valid_d == 3'd0);

@@ -1,13 +1,13 @@
 // Rounding of finished sums to BF16 and assembly of staging data words
 module eou_coalescer_round #(
-    parameter int MERGE_COLUMNS = 4
+    parameter int MERGE_COLUMNS = 4,
+    localparam int STEP_BITS = (MERGE_COLUMNS == 4) ? 4 : 5
 ) (
     input  logic        clk,
     input  logic        rst_n,
 
     input  logic        sum_valid,
-    input  logic        sum_half,
-    input  logic [3:0]  sum_beat,
+    input  logic [STEP_BITS-1:0] sum_step,
     input  logic [5:0]  sum_stage_slot,
     input  logic [32*MERGE_COLUMNS-1:0] sum_data,
 
@@ -18,8 +18,7 @@ module eou_coalescer_round #(
 
     // Rounded values for the sum of squares
     output logic        rounded_valid,
-    output logic        rounded_half,
-    output logic [3:0]  rounded_beat,
+    output logic [STEP_BITS-1:0] rounded_step,
     output logic [16*MERGE_COLUMNS-1:0] rounded,
 
     output logic        idle
@@ -43,7 +42,7 @@ module eou_coalescer_round #(
     end
 
     // Word w of staging slot s is at linear index 17*s + 1 + w, after the header
-    assign index_next = {sum_stage_slot, 4'd0} + 10'(sum_stage_slot) + 10'(sum_beat) + 10'd1;
+    assign index_next = {sum_stage_slot, 4'd0} + 10'(sum_stage_slot) + 10'(sum_step[STEP_BITS-1 -: 4]) + 10'd1;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -54,8 +53,7 @@ module eou_coalescer_round #(
     end
 
     always_ff @(posedge clk) begin
-        rounded_half <= sum_half;
-        rounded_beat <= sum_beat;
+        rounded_step <= sum_step;
         rounded <= rounded_next;
         word_index <= index_next;
     end
@@ -69,12 +67,12 @@ module eou_coalescer_round #(
 
             // The two halves of a beat come on consecutive cycles
             always_ff @(posedge clk) begin
-                if (rounded_valid && !rounded_half) begin
+                if (rounded_valid && !rounded_step[0]) begin
                     low_half <= rounded;
                 end
             end
 
-            assign word_valid = rounded_valid && rounded_half;
+            assign word_valid = rounded_valid && rounded_step[0];
             assign word_data = {rounded, low_half};
         end
     endgenerate

@@ -89,6 +89,8 @@ module eou_coalescer_staging (
     logic        header_write;
     logic [1:0]  word_bank;
 
+    // Index 17*s lies at address 4*s + s/4
+    assign header_address = {header_slot, 2'd0} + 8'(header_slot[5:2]);
     assign header_bank = header_slot[1:0];
     assign header_lane = header_word[1:0];
     assign word_bank = word_index[1:0];
@@ -108,7 +110,6 @@ module eou_coalescer_staging (
         if (sumsq_valid) begin
             header_word <= {sumsq, info_row[info_read]};
             header_slot <= info_slot[info_read];
-            header_address <= {info_slot[info_read], 2'd0} + 8'(info_slot[info_read][5:2]);
         end
     end
 

@@ -3,14 +3,14 @@
 // which goes into one of four interleaved partial sums s_m (m = k mod 4). After
 // beat 15 one adder forms (s0 + s1) + (s2 + s3) over its next seven cycles.
 module eou_coalescer_sumsq #(
-    parameter int MERGE_COLUMNS = 4
+    parameter int MERGE_COLUMNS = 4,
+    localparam int STEP_BITS = (MERGE_COLUMNS == 4) ? 4 : 5
 ) (
     input  logic        clk,
     input  logic        rst_n,
 
     input  logic        rounded_valid,
-    input  logic        rounded_half,
-    input  logic [3:0]  rounded_beat,
+    input  logic [STEP_BITS-1:0] rounded_step,
     // A square has no use for the sign bits
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [16*MERGE_COLUMNS-1:0] rounded,
@@ -29,7 +29,7 @@ module eou_coalescer_sumsq #(
     // Squares
     logic [31:0] square [COLUMNS];
     logic [1:0]  square_valid;
-    logic [4:0]  square_tag [2];
+    logic [STEP_BITS-1:0] square_tag [2];
 
     for (genvar c = 0; c < COLUMNS; c++) begin : g_square
         eou_bf16_square u_square (
@@ -42,7 +42,7 @@ module eou_coalescer_sumsq #(
     // Pair sums
     logic [31:0] pair [PAIRS];
     logic [2:0]  pair_valid;
-    logic [4:0]  pair_tag [3];
+    logic [STEP_BITS-1:0] pair_tag [3];
     logic [3:0]  pair_beat;
 
     for (genvar p = 0; p < PAIRS; p++) begin : g_pair
@@ -54,7 +54,7 @@ module eou_coalescer_sumsq #(
         );
     end
 
-    assign pair_beat = pair_tag[2][3:0];
+    assign pair_beat = pair_tag[2][STEP_BITS-1 -: 4];
 
     // Beat sums q_k
     logic        beat_in_valid;
@@ -73,7 +73,7 @@ module eou_coalescer_sumsq #(
             logic [31:0] low_pair;
             logic        pair_half;
 
-            assign pair_half = pair_tag[2][4];
+            assign pair_half = pair_tag[2][0];
 
             // The halves of a beat leave the pair adder on consecutive cycles
             always_ff @(posedge clk) begin
@@ -178,7 +178,7 @@ module eou_coalescer_sumsq #(
 
     // Tags
     always_ff @(posedge clk) begin
-        square_tag[0] <= {rounded_half, rounded_beat};
+        square_tag[0] <= rounded_step;
         square_tag[1] <= square_tag[0];
         pair_tag[0] <= square_tag[1];
         pair_tag[1] <= pair_tag[0];
