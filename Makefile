@@ -1,0 +1,158 @@
+# Embedding optimizer unit: lint, simulation, synthesis, checks and sign-off
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+BUILD := build
+LEVELS := eou_lane eou_coalescer eou
+PARTITIONS := eou_lane eou_coalescer
+THREADS ?= 4
+
+# Kit views: slow corner for synthesis and sign-off, RVT first
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS ?= RVT LVT SLVT
+kit_liberty = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBERTY := $(call kit_liberty,SS)
+FAST_LIBERTY := $(call kit_liberty,FF)
+MACRO_LIBERTY := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_32x46.lib $(LIB_DIR)/fakeregfile_64x64.lib
+
+# Simulation models of the SRAM macros and of the kit's clock gate
+MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
+CELL_MODELS := $(sort $(wildcard tb/cells/*.sv))
+
+SIGNOFF_HOME ?= /opt/signoff
+
+include tools/tools.mk
+
+# File lists live in designs/NAME.json
+design_files = $(shell python3 scripts/design_files.py rtl $(1))
+bench_files = $(shell python3 scripts/design_files.py bench $(1))
+bench_top = $(shell python3 scripts/design_files.py bench-top $(1))
+
+.PHONY: all lint check-files sim sim-verilator sim-simulator model synth equiv signoff ci check-ci \
+        $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) signoff-$(level) early-$(level) bench-$(level))
+
+all: synth
+
+# Lint
+
+check-files:
+	python3 scripts/design_files.py check
+
+KIT_CELLS := $(BUILD)/cells/kit_cells.v
+
+$(KIT_CELLS):
+	$(call kit_cell_models,$@)
+
+lint: check-files $(KIT_CELLS)
+	@set -e; $(foreach level,$(LEVELS),echo "lint of $(level)"; \
+	  verilator --lint-only -Wall --top-module $(level) $(CELL_MODELS) $(MACRO_MODELS) -v $(KIT_CELLS) $(call design_files,$(level)); \
+	  $(call lint_rules,$(level),$(call design_files,$(level)),$(KIT_CELLS) $(CELL_MODELS) $(MACRO_MODELS));)
+
+# Simulation of the top-level testbench, from designs/eou.json
+
+SIM_DIR := $(BUILD)/sim
+PERIOD_NS := 1.25
+
+$(SIM_DIR)/bench.f: designs/eou.json
+	mkdir -p $(SIM_DIR)
+	printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(call design_files,eou) $(call bench_files,eou) > $@
+	python3 scripts/design_files.py runs eou > $(SIM_DIR)/runs.txt
+
+sim: sim-verilator sim-simulator
+
+sim-verilator: $(SIM_DIR)/bench.f
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module $(call bench_top,eou) \
+	  -f $(SIM_DIR)/bench.f -Mdir $(SIM_DIR)/verilator -o bench > $(SIM_DIR)/verilator-build.log 2>&1 \
+	  || { tail -30 $(SIM_DIR)/verilator-build.log; exit 1; }
+	run=0; failed=0; while read -r plusargs; do \
+	  run=$$((run + 1)); log=$(SIM_DIR)/verilator-$$run.log; \
+	  $(SIM_DIR)/verilator/bench $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "pass: $$plusargs"; \
+	  else echo "FAIL: $$plusargs ($$log)"; failed=$$((failed + 1)); fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	echo "verilator: $$((run - failed)) passed, $$failed failed"; test $$failed -eq 0
+
+sim-simulator: $(SIM_DIR)/bench.f
+	run=0; failed=0; while read -r plusargs; do \
+	  run=$$((run + 1)); log=$(SIM_DIR)/simulator-$$run.log; \
+	  $(call simulate,$(SIM_DIR)/bench.f,$(call bench_top,eou),$$plusargs +period_ns=$(PERIOD_NS),$$log); status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "pass: $$plusargs"; \
+	  else echo "FAIL: $$plusargs ($$log)"; failed=$$((failed + 1)); fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	echo "simulator: $$((run - failed)) passed, $$failed failed"; test $$failed -eq 0
+
+# Protocol models, outside CI (rumur)
+
+MODEL_DIR := $(BUILD)/model
+
+model:
+	mkdir -p $(MODEL_DIR)
+	for source in model/*.m; do \
+	  name=$$(basename $$source .m); \
+	  rumur --output $(MODEL_DIR)/$$name.c $$source || exit 1; \
+	  cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread || exit 1; \
+	  timeout 300 $(MODEL_DIR)/$$name --threads $(THREADS) | tee $(MODEL_DIR)/$$name.log || exit 1; \
+	done
+
+# Synthesis: each partition alone, the top with the partitions as black boxes.
+# SYNTH_PARAMETERS (such as MERGE_COLUMNS=2) with SYNTH_VARIANT builds a trial beside the main netlist.
+
+SYNTH_PARAMETERS ?=
+SYNTH_VARIANT ?=
+synth_dir = $(BUILD)/$(1)/synth$(if $(SYNTH_VARIANT),-$(SYNTH_VARIANT))
+netlist = $(BUILD)/$(1)/synth/$(1).v
+synth_blackboxes_eou := $(PARTITIONS)
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+
+define synth_rules
+synth-$(1): $(call synth_dir,$(1))/$(1).v
+
+$(call synth_dir,$(1))/$(1).v: $(call design_files,$(1)) constraints/$(1)_func.sdc tools/synth.tcl designs/$(1).json
+	$(call synthesize,$(1),$(call synth_dir,$(1)),$(call design_files,$(1)),constraints/$(1)_func.sdc,$(synth_blackboxes_$(1)),$(SYNTH_PARAMETERS))
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# Equivalence of each partition's netlist with its RTL
+
+equiv: $(foreach level,$(PARTITIONS),equiv-$(level))
+
+$(foreach level,$(PARTITIONS),equiv-$(level)): equiv-%: $(BUILD)/%/synth/%.v
+	$(call equivalence,$*,$(BUILD)/$*/equiv,$(call design_files,$*),$<,$(BUILD)/$*/synth/stages)
+
+# Sign-off: a whole run for one level, and every level from a clean build
+
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*
+
+signoff: synth
+	$(MAKE) signoff-eou_lane
+	$(MAKE) signoff-eou_coalescer
+	$(MAKE) signoff-eou
+
+# Continuous integration: design and bench of every level, early constraint checks on
+# the synthesized netlists, and equivalence of the lane
+
+$(foreach level,$(LEVELS),bench-$(level)): bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/$*/bench
+
+$(foreach level,$(LEVELS),early-$(level)): early-%: synth-%
+	signoff run signoff/$*.toml --early $(call netlist,$*) -j $(THREADS) --out $(BUILD)/ci/$*/early
+
+CI_STEPS := check-files $(foreach level,$(LEVELS),bench-$(level)) $(foreach level,$(LEVELS),early-$(level)) equiv-eou_lane
+
+ci:
+	passed=0; failed=0; for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+check-ci: ci

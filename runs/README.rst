@@ -1,0 +1,39 @@
+Runs
+====
+
+``runs.csv`` holds one row for each run of the flow that decided something,
+failed ones included. A run that stops before a stage leaves that stage's
+columns empty. Each row that decided something has a short record beside it,
+``DATE-STAGE-LEVEL.rst``, with the report lines behind it, the diagnosis, what
+followed and the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - run
+     - Name of the record, without ``.rst``
+   * - date
+     - Day of the run
+   * - commit
+     - Commit of the sources that the run used
+   * - level
+     - ``eou``, ``eou_coalescer`` or ``eou_lane``
+   * - stage reached
+     - ``synth``, ``floorplan``, ``place``, ``cts``, ``route`` or ``signoff``
+   * - WNS ps, TNS ps
+     - Worst and total negative setup slack at the slow corner, as the stage
+       reports it (synthesis: its own estimate of the layout)
+   * - worst hold ps
+     - Worst hold slack at the fast corner, once a clock tree exists
+   * - overflow
+     - Global routing overflow
+   * - DRC count
+     - Router or deck violations
+   * - cell area um2
+     - Area of the standard cells, macros excluded
+   * - cells
+     - Cell count, macros included
+   * - notes
+     - What the run showed, in a few words

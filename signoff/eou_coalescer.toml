@@ -1,0 +1,45 @@
+include = "signoff/eou_coalescer.limits.toml"
+design = "designs/eou_coalescer.json"
+
+[files]
+synth = "build/eou_coalescer/synth/eou_coalescer.v"
+def = "build/eou_coalescer/final/eou_coalescer.def"
+gds = "build/eou_coalescer/final/eou_coalescer.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eou_coalescer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eou_coalescer_shift.sdc"]
+
+# Port budgets, derived in doc/budgets.rst
+[[timing.port]]
+name = "grad_ready"
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "stat_idle"
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the layout flow, so the RTL ties scan_out low"
