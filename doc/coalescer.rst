@@ -256,8 +256,11 @@ never read before they are written again.
 Results
 -------
 
-The table gives the size after synthesis at the slow corner (SS, 0.63 V, 100 C,
-RVT cells) with a 1.25 ns clock. The cell counts include the six macros.
+The table gives the size after synthesis with the project's script and the
+functional constraints, at the slow corner (SS, 0.63 V, 100 C) with every
+register kept. The cell counts include the six macros. Both builds meet the
+1.25 ns clock by the layout estimate of synthesis. Their longest paths lie in
+the normalization stage of the shared FP32 adder.
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +270,10 @@ RVT cells) with a 1.25 ns clock. The cell counts include the six macros.
      - Of which registers
      - Adders
    * - 4
-     - 17,515
-     - 3,537
+     - 17,114
+     - 3,583
      - 9
    * - 2
-     - 14,106
-     - 2,944
+     - 13,887
+     - 2,973
      - 6
