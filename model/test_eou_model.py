@@ -4,6 +4,7 @@ import os
 import random
 import sys
 import unittest
+from fractions import Fraction
 
 import numpy as np
 
@@ -136,6 +137,85 @@ class NumpyAgreement(unittest.TestCase):
             updated = weights.view(f) - product
         ours = [m.weight_update(int(w), int(t), int(g)) for w, t, g in zip(weights, step, grads)]
         self.check("weight", ours, numpy_bits(updated), (weights, step, grads))
+
+
+def exact_value(x):
+    biased = (x >> 23) & 0xFF
+    value = Fraction((x & 0x7FFFFF) | 0x800000) * Fraction(2) ** (biased - 150)
+    return -value if x >> 31 else value
+
+
+def round_exact(value):
+    """FP32 pattern of an exact nonzero rational under the Arithmetic rules."""
+    sign = 1 if value < 0 else 0
+    value = abs(value)
+    exponent = value.numerator.bit_length() - value.denominator.bit_length() - 24
+    while value / Fraction(2) ** exponent >= 1 << 24:
+        exponent += 1
+    while value / Fraction(2) ** exponent < 1 << 23:
+        exponent -= 1
+    scaled = value / Fraction(2) ** exponent
+    kept = scaled.numerator // scaled.denominator
+    rest = scaled - kept
+    if rest > Fraction(1, 2) or (rest == Fraction(1, 2) and kept & 1):
+        kept += 1
+    if kept == 1 << 24:
+        kept >>= 1
+        exponent += 1
+    biased = exponent + 150
+    if biased >= 0xFF:
+        return (sign << 31) | m.POS_INF
+    if biased <= 0:
+        return sign << 31
+    return (sign << 31) | (biased << 23) | (kept & 0x7FFFFF)
+
+
+class ExactRounding(unittest.TestCase):
+    """Rational arithmetic near both ends of the range, where numpy cannot be the reference."""
+
+    def operand(self, rng, low, high):
+        low = min(max(low, 1), 254)
+        high = min(max(high, low), 254)
+        # Mantissas near all ones or all zeros round across a binade
+        fraction = rng.choice((rng.getrandbits(23), rng.getrandbits(4), 0x7FFFFF - rng.getrandbits(4)))
+        return (rng.getrandbits(1) << 31) | (rng.randint(low, high) << 23) | fraction
+
+    def check(self, operation, exact, pairs):
+        flushed = 0
+        for a, b in pairs:
+            value = exact(exact_value(a), exact_value(b))
+            want = round_exact(value) if value else 0
+            self.assertEqual(operation(a, b), want, "%08x %08x" % (a, b))
+            flushed += is_zero(want) and value != 0
+        self.assertGreater(flushed, 100)
+
+    def test_mul_near_limits(self):
+        rng = random.Random(13)
+        pairs = []
+        for _ in range(3000):
+            a = self.operand(rng, 1, 126)
+            pairs.append((a, self.operand(rng, 124 - ((a >> 23) & 0xFF), 129 - ((a >> 23) & 0xFF))))
+            a = self.operand(rng, 128, 254)
+            pairs.append((a, self.operand(rng, 378 - ((a >> 23) & 0xFF), 254)))
+        self.check(m.f32_mul, lambda x, y: x * y, pairs)
+
+    def test_div_near_limits(self):
+        rng = random.Random(14)
+        pairs = []
+        for _ in range(3000):
+            a = self.operand(rng, 1, 60)
+            pairs.append((a, self.operand(rng, ((a >> 23) & 0xFF) + 125, ((a >> 23) & 0xFF) + 129)))
+            a = self.operand(rng, 200, 254)
+            pairs.append((a, self.operand(rng, ((a >> 23) & 0xFF) - 128, ((a >> 23) & 0xFF) - 125)))
+        self.check(m.f32_div, lambda x, y: x / y, pairs)
+
+    def test_add_near_limits(self):
+        rng = random.Random(15)
+        pairs = []
+        for _ in range(3000):
+            pairs.append((self.operand(rng, 1, 8), self.operand(rng, 1, 8)))
+            pairs.append((self.operand(rng, 246, 254), self.operand(rng, 246, 254)))
+        self.check(m.f32_add, lambda x, y: x + y, pairs)
 
 
 class FlushRules(unittest.TestCase):
