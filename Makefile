@@ -124,8 +124,11 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 equiv: $(foreach level,$(PARTITIONS),equiv-$(level))
 
-$(foreach level,$(PARTITIONS),equiv-$(level)): equiv-%: $(BUILD)/%/synth/%.v
-	$(call equivalence,$*,$(BUILD)/$*/equiv,$(call design_files,$*),$<,$(BUILD)/$*/synth/stages)
+equiv-eou_lane: $(call netlist,eou_lane)
+	$(call equivalence,eou_lane,$(BUILD)/eou_lane/equiv,$(call design_files,eou_lane),$<,$(BUILD)/eou_lane/synth/stages)
+
+equiv-eou_coalescer: $(call netlist,eou_coalescer)
+	$(call equivalence,eou_coalescer,$(BUILD)/eou_coalescer/equiv,$(call design_files,eou_coalescer),$<,$(BUILD)/eou_coalescer/synth/stages)
 
 # Sign-off: a whole run for one level, and every level from a clean build
 
