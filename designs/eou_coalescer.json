@@ -69,10 +69,25 @@
       "tb/eou_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_coalescer",
+    "data": [
+      "tests/cases/arith_vectors.hex"
+    ],
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=random +seed=1",
+      "+test=duplicates +seed=1",
+      "+test=recurring +seed=1",
+      "+test=flush +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=control_reset +seed=1",
+      "+test=counters +seed=1",
+      "+test=registers +seed=1",
+      "+test=errors +seed=1",
+      "+test=precision +seed=1",
+      "+test=stress +seed=1"
+    ],
+    "instance": "dut.u_coalescer"
   },
   "spec": "doc/interface.rst",
   "model": "model/eou_model.py",
