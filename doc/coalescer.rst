@@ -248,10 +248,19 @@ every staging slot is free, and no hint or row beat is in an output register.
 Outstanding credits do not count, because the lanes report what they hold.
 
 The reset clears the control state only: valid bits, stream position, credits,
-the free map, the queue counts and the reader states. During reset
-``grad_ready``, ``hint_valid``, ``row_valid``, ``row_first`` and ``stat_idle``
-are low. The data registers and the memories keep their contents, which are
-never read before they are written again.
+the free map, the queue counts and the reader states. The data registers and
+the memories keep their contents, which are never read before they are written
+again.
+
+The skid buffer, the credit counters and the output registers take ``rst_n``
+directly, so ``grad_ready``, ``hint_valid``, ``row_valid``, ``row_first`` and
+``stat_idle`` are low from the first cycle of a reset. The rest of the control
+state (about 140 registers) takes a copy of ``rst_n`` delayed by one register,
+which gives that net a whole cycle to fan out instead of what the port budget
+leaves. The delay is not visible at the ports: the input stays closed while the
+copy is low, because ``grad_ready`` rises only in the cycle after ``rst_n`` is
+released, and every output is held low by ``rst_n`` itself. A reset of one
+cycle is therefore enough.
 
 Results
 -------
@@ -270,10 +279,10 @@ the normalization stage of the shared FP32 adder.
      - Of which registers
      - Adders
    * - 4
-     - 17,114
-     - 3,583
+     - 17,073
+     - 3,584
      - 9
    * - 2
-     - 13,887
-     - 2,973
+     - 13,947
+     - 2,974
      - 6

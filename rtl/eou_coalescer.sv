@@ -45,6 +45,17 @@ module eou_coalescer #(
     assign scan_unused = scan_in;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // The pipelines, staging and queues reset one cycle after rst_n, so that
+    // this large reset net has a whole cycle to fan out. The input stage, the
+    // credits and the output registers take rst_n itself, which keeps every
+    // ready and valid output low from the first cycle of a reset and holds the
+    // input closed until the rest has been reset.
+    logic state_rst_n;
+
+    always_ff @(posedge clk) begin
+        state_rst_n <= rst_n;
+    end
+
     // Input
     logic        beat_valid;
     logic [63:0] beat_data;
@@ -89,7 +100,7 @@ module eou_coalescer #(
         .MERGE_COLUMNS (COLUMNS)
     ) u_issue (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (state_rst_n),
         .beat_valid       (beat_valid),
         .beat_data        (beat_data),
         .beat_lane        (beat_row[1:0]),
@@ -138,7 +149,7 @@ module eou_coalescer #(
         .MERGE_COLUMNS (COLUMNS)
     ) u_merge (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (state_rst_n),
         .issue_valid      (issue_valid),
         .issue_first      (issue_first),
         .issue_last       (issue_last),
@@ -166,7 +177,7 @@ module eou_coalescer #(
         .MERGE_COLUMNS (COLUMNS)
     ) u_round (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (state_rst_n),
         .sum_valid      (sum_valid),
         .sum_step       (sum_step),
         .sum_stage_slot (sum_stage_slot),
@@ -189,7 +200,7 @@ module eou_coalescer #(
         .MERGE_COLUMNS (COLUMNS)
     ) u_sumsq (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (state_rst_n),
         .rounded_valid (rounded_valid),
         .rounded_step  (rounded_step),
         .rounded       (rounded),
@@ -209,7 +220,7 @@ module eou_coalescer #(
 
     eou_coalescer_staging u_staging (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (state_rst_n),
         .scan_en     (scan_en),
         .slot_ready  (slot_ready),
         .slot_free   (slot_free),
