@@ -35,8 +35,8 @@ design_files = $(shell python3 scripts/design_files.py rtl $(1))
 bench_files = $(shell python3 scripts/design_files.py bench $(1))
 bench_top = $(shell python3 scripts/design_files.py bench-top $(1))
 
-.PHONY: all lint check-files sim sim-verilator sim-simulator model synth equiv signoff ci check-ci \
-        $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) signoff-$(level) early-$(level) bench-$(level))
+.PHONY: all lint check-files sim sim-verilator sim-simulator model synth equiv stats signoff ci check-ci \
+        $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) stats-$(level) signoff-$(level) early-$(level) bench-$(level))
 
 all: synth
 
@@ -159,3 +159,11 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 check-ci: ci
+
+# Cell counts, areas and the SLVT share of each synthesized netlist
+
+$(foreach level,$(LEVELS),stats-$(level)): stats-%: synth-%
+	python3 scripts/netlist_stats.py $(call netlist,$*) --liberty $(SLOW_LIBERTY) $(MACRO_LIBERTY) \
+	  --macros fakeram_256x64 fakeram_32x46 fakeregfile_64x64
+
+stats: $(foreach level,$(LEVELS),stats-$(level))
