@@ -88,18 +88,11 @@ sim-simulator: $(SIM_DIR)/bench.f
 	done < $(SIM_DIR)/runs.txt; \
 	echo "simulator: $$((run - failed)) passed, $$failed failed"; test $$failed -eq 0
 
-# Protocol models, outside CI (rumur)
-
-MODEL_DIR := $(BUILD)/model
+# Protocol models, outside CI: rumur runs them by model/Makefile, with the rejected
+# choices that must fail and the permitted variants that must pass
 
 model:
-	mkdir -p $(MODEL_DIR)
-	for source in model/*.m; do \
-	  name=$$(basename $$source .m); \
-	  rumur --output $(MODEL_DIR)/$$name.c $$source || exit 1; \
-	  cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread || exit 1; \
-	  timeout 300 $(MODEL_DIR)/$$name --threads $(THREADS) | tee $(MODEL_DIR)/$$name.log || exit 1; \
-	done
+	$(MAKE) -C model THREADS=$(THREADS) model mutants variants
 
 # Synthesis: each partition alone, the top with the partitions as black boxes.
 # SYNTH_PARAMETERS (such as MERGE_COLUMNS=2) with SYNTH_VARIANT builds a trial beside the main netlist.
