@@ -252,15 +252,14 @@ the free map, the queue counts and the reader states. The data registers and
 the memories keep their contents, which are never read before they are written
 again.
 
-The skid buffer, the credit counters and the output registers take ``rst_n``
-directly, so ``grad_ready``, ``hint_valid``, ``row_valid``, ``row_first`` and
-``stat_idle`` are low from the first cycle of a reset. The rest of the control
-state (about 140 registers) takes a copy of ``rst_n`` delayed by one register,
-which gives that net a whole cycle to fan out instead of what the port budget
-leaves. The delay is not visible at the ports: the input stays closed while the
-copy is low, because ``grad_ready`` rises only in the cycle after ``rst_n`` is
-released, and every output is held low by ``rst_n`` itself. A reset of one
-cycle is therefore enough.
+The control registers of the pipelines, the staging buffer and the slot queues
+(about 140) take a copy of ``rst_n`` delayed by one register, which gives that
+net a whole cycle to fan out instead of what the port budget leaves. The skid
+buffer, the credit counters and the output registers are reset while either
+``rst_n`` or the copy is low. ``grad_ready``, ``hint_valid``, ``row_valid``,
+``row_first`` and ``stat_idle`` are therefore low from the first cycle of a
+reset, and ``grad_ready`` rises two cycles after ``rst_n`` is released, once
+the rest has been reset. A reset of a single cycle is enough.
 
 Results
 -------
@@ -279,10 +278,10 @@ the normalization stage of the shared FP32 adder.
      - Of which registers
      - Adders
    * - 4
-     - 17,073
+     - 17,066
      - 3,584
      - 9
    * - 2
-     - 13,947
+     - 14,026
      - 2,974
      - 6

@@ -47,14 +47,17 @@ module eou_coalescer #(
 
     // The pipelines, staging and queues reset one cycle after rst_n, so that
     // this large reset net has a whole cycle to fan out. The input stage, the
-    // credits and the output registers take rst_n itself, which keeps every
-    // ready and valid output low from the first cycle of a reset and holds the
-    // input closed until the rest has been reset.
+    // credits and the output registers are reset while either copy is low,
+    // which keeps every ready and valid output low from the first cycle of a
+    // reset and holds the input closed until the rest has been reset.
     logic state_rst_n;
+    logic port_rst_n;
 
     always_ff @(posedge clk) begin
         state_rst_n <= rst_n;
     end
+
+    assign port_rst_n = rst_n && state_rst_n;
 
     // Input
     logic        beat_valid;
@@ -66,7 +69,7 @@ module eou_coalescer #(
 
     eou_coalescer_input u_input (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (port_rst_n),
         .grad_valid    (grad_valid),
         .grad_ready    (grad_ready),
         .grad_data     (grad_data),
@@ -127,7 +130,7 @@ module eou_coalescer #(
 
     eou_coalescer_hint u_hint (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (port_rst_n),
         .scan_en     (scan_en),
         .send        (hint_send),
         .row         (beat_row),
@@ -245,7 +248,7 @@ module eou_coalescer #(
 
     eou_coalescer_link u_link (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (port_rst_n),
         .scan_en    (scan_en),
         .start      (link_start),
         .ready      (link_ready),
@@ -262,7 +265,7 @@ module eou_coalescer #(
 
     // Idle
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n) begin
             stat_idle <= 1'b0;
         end else begin
             stat_idle <= issue_idle && hint_idle && merge_idle && round_idle && sumsq_idle && staging_idle && link_idle;
