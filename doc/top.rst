@@ -229,10 +229,16 @@ After power-on the divider starts two ``clk`` edges after its synchronizer
 releases, and ``clk_ctrl`` first rises one edge later. ``ctrl_phase`` is low
 while the divider is held.
 
+In RTL simulation a synchronizer clears on a falling edge of its reset input or
+on a clock edge while that input is low. ``clk_ctrl`` does not run while both
+resets are asserted, so a testbench must give both resets a falling edge at
+power-on (start them at 1 or X, not at 0 by a declaration's initial value), or
+the control domain stays unknown.
+
 Size
 ----
 
-Synthesis at the slow corner with the partitions as black boxes gives 7,675 cells
+Synthesis at the slow corner with the partitions as black boxes gives 7,644 cells
 for the top's own logic, of which 2,714 are flip-flops and 37 are clock gates.
 
 .. list-table:: Flip-flops of the RTL by group

@@ -43,7 +43,7 @@ module eou_skid_queue #(
 
     eou_clock_gate u_head_gate (
         .clk         (clk),
-        .enable      (head_free || !rst_n),
+        .enable      ((head_free && (store_nonempty || push)) || !rst_n),
         .test_enable (scan_en),
         .clk_gated   (head_clk)
     );
