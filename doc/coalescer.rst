@@ -110,7 +110,7 @@ was taken at the port at the end of cycle ``t - 1``.
 
 From the port transfer of a row's last beat to its header on the row link the
 latency is therefore 30 cycles at four columns and 32 at two, when the lane has
-a row credit and the banks are free. The hint of a row leaves on the cycle
+a row credit, no earlier row of that lane is waiting and the banks are free. The hint of a row leaves on the cycle
 after its first beat is issued.
 
 Merge store
