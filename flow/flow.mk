@@ -1,0 +1,100 @@
+# Layout of the hardened partitions
+
+LAYOUT_THREADS ?= 4
+FLOW := flow
+layout_dir = $(BUILD)/$(1)/layout
+layout_env = LEVEL=$(1) FLOW_DIR=$(CURDIR)/$(FLOW) OUT_DIR=$(CURDIR)/$(call layout_dir,$(1)) \
+  NETLIST=$(CURDIR)/$(call netlist,$(1)) SDC=$(CURDIR)/constraints/$(1)_flow.sdc \
+  FINAL_DIR=$(CURDIR)/$(BUILD)/$(1)/final VIEWS_DIR=$(CURDIR)/$(BUILD)/$(1)/views \
+  FUNC_SDC=$(CURDIR)/constraints/$(1)_func.sdc THREADS=$(LAYOUT_THREADS)
+
+# Inputs of each stage. A stage runs again only when the content of one of them
+# changes: its stamp holds their checksums and is rewritten only when they differ.
+level_settings = $(FLOW)/$(1)/settings.tcl
+level_constraints = constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
+inputs_1_floorplan = $(call netlist,$(1)) $(level_constraints) $(level_settings) $(FLOW)/$(1)/macros.tcl \
+  $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW)/pins.tcl $(FLOW)/scan_swap.tcl
+inputs_2_place = $(call layout_dir,$(1))/1_floorplan.odb $(level_constraints) $(level_settings) \
+  $(FLOW)/setup.tcl $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl
+inputs_3_cts = $(call layout_dir,$(1))/2_place.odb $(level_constraints) $(level_settings) \
+  $(FLOW)/setup.tcl $(FLOW)/cts.tcl
+inputs_4_route = $(call layout_dir,$(1))/3_cts.odb $(level_constraints) $(level_settings) \
+  $(FLOW)/setup.tcl $(FLOW)/route.tcl
+inputs_5_finish = $(call layout_dir,$(1))/4_route.odb $(level_constraints) $(level_settings) \
+  $(FLOW)/setup.tcl $(FLOW)/finish.tcl
+LAYOUT_STAGES := 1_floorplan:floorplan.tcl 2_place:place.tcl 3_cts:cts.tcl 4_route:route.tcl 5_finish:finish.tcl
+
+.PHONY: layout-force
+layout-force:
+
+# $(call layout_stage,LEVEL,STAGE,SCRIPT)
+define layout_stage
+$(call layout_dir,$(1))/$(2).inputs: $(call inputs_$(2),$(1)) layout-force
+	@mkdir -p $$(@D)
+	@sha256sum $(call inputs_$(2),$(1)) > $$@.new; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call layout_dir,$(1))/$(2).odb: $(call layout_dir,$(1))/$(2).inputs
+	@echo "layout of $(1): $(2)"
+	@$(call layout_env,$(1)) $(PNR_EXE) -exit $(FLOW)/$(3) > $(call layout_dir,$(1))/$(2).log 2>&1 \
+	  || { grep -E 'Error|ERROR' $(call layout_dir,$(1))/$(2).log | tail -20; exit 1; }
+	@grep -E '^(worst slack|tns|Design area|scan:)' $(call layout_dir,$(1))/$(2).log || true
+endef
+$(foreach level,$(PARTITIONS),$(foreach stage,$(LAYOUT_STAGES),\
+  $(eval $(call layout_stage,$(level),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage)))))))
+
+# Views for the top: abstract LEF and Liberty at each corner, each corner in its own session
+define layout_views
+$(BUILD)/$(1)/views/$(1).lef: $(call layout_dir,$(1))/5_finish.odb $(FLOW)/views.tcl constraints/$(1)_func.sdc
+	@mkdir -p $$(@D)
+	@for corner in slow typical fast; do \
+	  echo "views of $(1): $$$$corner"; \
+	  $(call layout_env,$(1)) VIEW_CORNER=$$$$corner $(PNR_EXE) -exit $(FLOW)/views.tcl \
+	    > $(call layout_dir,$(1))/6_views_$$$$corner.log 2>&1 \
+	    || { grep -E 'Error|ERROR' $(call layout_dir,$(1))/6_views_$$$$corner.log | tail -20; exit 1; }; \
+	done
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call layout_views,$(level))))
+
+.PHONY: $(foreach level,$(PARTITIONS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) \
+  layout-$(level) views-$(level) check-floorplan-$(level) check-final-$(level) layout-early-$(level) \
+  layout-signoff-$(level) layout-pictures-$(level)) layout layout-ci
+
+$(foreach level,$(PARTITIONS),floorplan-$(level)): floorplan-%: $(BUILD)/%/layout/1_floorplan.odb
+$(foreach level,$(PARTITIONS),place-$(level)): place-%: $(BUILD)/%/layout/2_place.odb
+$(foreach level,$(PARTITIONS),cts-$(level)): cts-%: $(BUILD)/%/layout/3_cts.odb
+$(foreach level,$(PARTITIONS),route-$(level)): route-%: $(BUILD)/%/layout/4_route.odb
+$(foreach level,$(PARTITIONS),layout-$(level)): layout-%: $(BUILD)/%/layout/5_finish.odb
+$(foreach level,$(PARTITIONS),views-$(level)): views-%: $(BUILD)/%/views/%.lef
+
+layout: $(foreach level,$(PARTITIONS),views-$(level))
+
+# Floorplan and scan checks, on the placed design and on the final one
+$(foreach level,$(PARTITIONS),check-floorplan-$(level)): check-floorplan-%: $(BUILD)/%/layout/2_place.odb
+	LEVEL=$* STAGE=placed DEF=$(BUILD)/$*/layout/placed.def openroad -exit $(FLOW)/check_floorplan.tcl \
+	  > $(BUILD)/$*/layout/check_placed.log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL|floorplan check)' $(BUILD)/$*/layout/check_placed.log; exit $$status
+
+$(foreach level,$(PARTITIONS),check-final-$(level)): check-final-%: $(BUILD)/%/layout/5_finish.odb
+	LEVEL=$* STAGE=final DEF=$(BUILD)/$*/final/$*.def openroad -exit $(FLOW)/check_floorplan.tcl \
+	  > $(BUILD)/$*/layout/check_final.log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL|floorplan check)' $(BUILD)/$*/layout/check_final.log; exit $$status
+
+# Sign-off's early checks on the placed design, and the whole run on the final one
+$(foreach level,$(PARTITIONS),layout-early-$(level)): layout-early-%: $(BUILD)/%/layout/2_place.odb
+	signoff run signoff/$*.toml --early $(BUILD)/$*/layout/placed.def -j $(LAYOUT_THREADS) --out $(BUILD)/signoff-early/$*
+
+$(foreach level,$(PARTITIONS),layout-signoff-$(level)): layout-signoff-%: views-%
+	signoff run signoff/$*.toml -j $(LAYOUT_THREADS) --out $(BUILD)/signoff/$*
+
+# Pictures of the placed and final layouts
+$(foreach level,$(PARTITIONS),layout-pictures-$(level)): layout-pictures-%:
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/layout/placed.def IMAGE=$(BUILD)/$*/layout/placed.png \
+	  openroad -exit $(FLOW)/picture.tcl > $(BUILD)/$*/layout/picture.log 2>&1
+	if [ -f $(BUILD)/$*/final/$*.def ]; then QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/final/$*.def \
+	  IMAGE=$(BUILD)/$*/layout/final.png WIRES=1 openroad -exit $(FLOW)/picture.tcl >> $(BUILD)/$*/layout/picture.log 2>&1; fi
+
+# Continuous integration: the lane through placement, its floorplan check and the early sign-off
+layout-ci:
+	$(MAKE) --no-print-directory place-eou_lane
+	$(MAKE) --no-print-directory check-floorplan-eou_lane
+	$(MAKE) --no-print-directory layout-early-eou_lane

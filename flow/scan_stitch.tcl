@@ -1,0 +1,79 @@
+# Scan chains by location: the scan flops are taken in a serpentine over bands
+# of rows and the sequence is cut into equal chains, each from scan_in[k] to
+# scan_out[k]. SDFH has only QN, so every chain inverts at each flop.
+
+set block [ord::get_db_block]
+set band_height 8.64
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set band [expr {int($y / ($band_height * [$block getDbUnitsPerMicron]))}]
+    set key [expr {$band % 2 ? -$x : $x}]
+    lappend flops [list $band $key [$inst getName] $inst]
+}
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+
+proc output_net {inst pin} {
+    set term [$inst findITerm $pin]
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $term connect $net
+    }
+    return $net
+}
+
+set count [llength $flops]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $count / $scan_chains}]
+    set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+
+    # scan_in[k] into the first flop
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $net
+    }
+    for {set index $first} {$index <= $last} {incr index} {
+        set inst [lindex $flops $index 3]
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst QN]
+    }
+
+    # The last flop takes the place of the constant that drove scan_out[k]
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver [lindex [lmap term [$port_net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        error "scan_out\[$chain\] is driven by [[$buffer getMaster] getName], not by a port buffer"
+    }
+    set input [$buffer findITerm A]
+    set constant [$input getNet]
+    $input disconnect
+    $input connect $net
+    puts "scan: chain $chain holds [expr {$last - $first + 1}] flops"
+}
+
+# Tie cells that drove only the scan outputs
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net NULL
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            set net [$term getNet]
+        }
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
