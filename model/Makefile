@@ -5,7 +5,7 @@ RUMUR   ?= rumur
 CC      ?= cc
 THREADS ?= 4
 
-RUMUR_FLAGS = --deadlock-detection stuck --threads $(THREADS)
+RUMUR_FLAGS = --deadlock-detection stuck --threads $(THREADS) --colour off
 CFLAGS      = -O2 -mcx16
 LDLIBS      = -lpthread
 
@@ -36,7 +36,7 @@ $(BUILD)/%: $(BUILD)/%.c
 
 $(BUILD)/%.log: $(BUILD)/%
 	/usr/bin/time -f "wall %e s, peak %M KB" -o $@.time $< > $@ || { tail -40 $@; exit 1; }
-	@grep -E "states, .* rules fired" $@
+	@grep -a -E "states, .* rules fired" $@ | tail -1
 	@cat $@.time
 
 # Each mutant changes one constant, rebuilds, and must report an error.
@@ -50,7 +50,7 @@ mutants:
 	  $(CC) $(CFLAGS) -o $$out $$out.c $(LDLIBS) || exit 1; \
 	  if $$out > $$out.log; then echo "$$model $$name=$$value: no error found, expected one"; exit 1; fi; \
 	  printf '%s %s=%s: ' $$model $$name $$value; \
-	  grep -A2 "error trace for" $$out.log | tail -1 | sed 's/^[[:space:]]*//'; \
+	  grep -a -A2 "error trace for" $$out.log | tail -1 | sed 's/^[[:space:]]*//'; \
 	done
 
 variants:
@@ -62,7 +62,7 @@ variants:
 	  $(RUMUR) $(RUMUR_FLAGS) --output $$out.c $$out.m && \
 	  $(CC) $(CFLAGS) -o $$out $$out.c $(LDLIBS) || exit 1; \
 	  $$out > $$out.log || { tail -40 $$out.log; exit 1; }; \
-	  printf '%s %s=%s: ' $$model $$name $$value; grep -E "states, .* rules fired" $$out.log; \
+	  printf '%s %s=%s: ' $$model $$name $$value; grep -a -E "states, .* rules fired" $$out.log | tail -1; \
 	done
 
 clean:
