@@ -50,15 +50,17 @@ Clocks and resets
      - Scan chains. Bits 3:0 are the top's own chains, 7:4 the coalescer's and
        ``8+4i+3 : 8+4i`` those of lane ``i``.
 
-The control clock ``clk_ctrl`` (400 MHz) is made inside the top by dividing
-``clk`` by two, so the two clocks are synchronous and every path between them is
-timed. ``clk_ctrl`` rises on every second rising edge of ``clk``.
+The control clock ``clk_ctrl`` (400 MHz) is made inside the top by gating every
+second pulse of ``clk`` with a clock gate, so the two clocks are synchronous and
+every path between them is timed. ``clk_ctrl`` rises on every second rising edge
+of ``clk`` and is high for half a ``clk`` cycle (a duty cycle of 25%). Nothing
+uses its falling edge.
 ``ctrl_phase`` comes from a register on ``clk`` and marks the ``clk`` cycle at
 whose end ``clk_ctrl`` rises, so a master on ``clk`` can use it directly as its
 clock enable for the AXI4-Lite port::
 
    clk        _/~\_/~\_/~\_/~\_/~\_/~\_
-   clk_ctrl   _/~~~\___/~~~\___/~~~\___
+   clk_ctrl   _/~\_____/~\_____/~\_____
    ctrl_phase ____/~~~\___/~~~\___/~~~\    (sampled high on the edges where clk_ctrl rises)
 
 A master on ``clk`` drives and samples the AXI4-Lite signals only on the edges
@@ -218,9 +220,10 @@ other 12 bytes of the slot are never written and their read value is ignored.
 zero, no burst crosses a 4 KB boundary. A miss fetches the row with one weight
 fetch and one accumulator fetch. A write-back of a row is five write bursts:
 the weight parts 0 to 3 in that order, then the accumulator. Bursts of other
-lanes may come between them. Each burst's W beats follow its AW in AW order, and
-once the first beat of a burst is on W the beats follow without gaps while
-``m_axi_wready`` is high.
+lanes may come between them. W bursts are sent in the order of their AWs. A
+burst's first W beat is never shown before its AW has been shown, but it may be
+shown before the AW is accepted, as AXI4 allows. Once the first beat of a burst
+is on W the beats follow without gaps while ``m_axi_wready`` is high.
 
 ``m_axi_rready`` and ``m_axi_bready`` are high whenever the core is out of
 reset. Read data of different IDs may interleave, as AXI4 allows, and read and
@@ -461,6 +464,8 @@ These ports join the partitions inside the top. They run on ``clk``, and every
 output of a partition is driven by a register, except where noted. ``rst_n`` of a
 partition is the synchronized core reset from the top, used as a synchronous
 reset. Each partition has ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``.
+A partition has no ``test_mode`` port, since nothing inside it depends on the
+mode.
 
 Hint and row links, coalescer to lane ``i``. These are credit based, because the
 hop takes three cycles each way (the coalescer's output register, one register
