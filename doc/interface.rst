@@ -475,7 +475,8 @@ reset), spends one per hint and per row, and gets one back for each pulse of
 ``hint_credit`` or ``row_credit``. A row is one header beat (``row_first`` high,
 ``row_data[31:0]`` the row id and ``row_data[63:32]`` its sum of squares)
 followed by 16 data beats of four BF16 elements, in the layout of the gradient
-input. Rows go to each lane in the order of their last duplicates in the stream,
+input. The beats of a row may have idle cycles between them, and the beats of
+two rows never interleave on one link. Rows go to each lane in the order of their last duplicates in the stream,
 which is also the order of their hints.
 
 .. list-table::
