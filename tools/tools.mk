@@ -55,7 +55,7 @@ endef
 # Four-state simulation with poppy
 # $(call simulate,FILELIST,TOP,PLUSARGS,LOG)
 define simulate
-	poppy sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1
+	poppy sim -f $(1) --top $(2) --timescale $(TIMESCALE) --threads $(THREADS) --seed 1 $(3) > $(4) 2>&1
 endef
 
 # Place and route with laypnr, which takes OpenROAD's command line and Tcl
