@@ -59,6 +59,7 @@ lint: check-files $(KIT_CELLS)
 
 SIM_DIR := $(BUILD)/sim
 PERIOD_NS := 1.25
+TIMESCALE := 1ns/1ps
 
 $(SIM_DIR)/bench.f: designs/eou.json
 	mkdir -p $(SIM_DIR)
@@ -68,7 +69,7 @@ $(SIM_DIR)/bench.f: designs/eou.json
 sim: sim-verilator sim-simulator
 
 sim-verilator: $(SIM_DIR)/bench.f
-	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module $(call bench_top,eou) \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale $(TIMESCALE) --top-module $(call bench_top,eou) \
 	  -f $(SIM_DIR)/bench.f -Mdir $(SIM_DIR)/verilator -o bench > $(SIM_DIR)/verilator-build.log 2>&1 \
 	  || { tail -30 $(SIM_DIR)/verilator-build.log; exit 1; }
 	run=0; failed=0; while read -r plusargs; do \
@@ -128,13 +129,17 @@ equiv-eou_coalescer: $(call netlist,eou_coalescer)
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*
 
-signoff: synth
+signoff: synth layout
 	$(MAKE) signoff-eou_lane
 	$(MAKE) signoff-eou_coalescer
 	$(MAKE) signoff-eou
 
+# Layout of the partitions
+include flow/flow.mk
+
 # Continuous integration: design and bench of every level, early constraint checks on
-# the synthesized netlists, and equivalence of the lane
+# the synthesized netlists, equivalence of the lane, and the lane through placement
+# with its floorplan check
 
 $(foreach level,$(LEVELS),bench-$(level)): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/$*/bench
@@ -142,7 +147,7 @@ $(foreach level,$(LEVELS),bench-$(level)): bench-%:
 $(foreach level,$(LEVELS),early-$(level)): early-%: synth-%
 	signoff run signoff/$*.toml --early $(call netlist,$*) -j $(THREADS) --out $(BUILD)/ci/$*/early
 
-CI_STEPS := check-files $(foreach level,$(LEVELS),bench-$(level)) $(foreach level,$(LEVELS),early-$(level)) equiv-eou_lane
+CI_STEPS := check-files $(foreach level,$(LEVELS),bench-$(level)) $(foreach level,$(LEVELS),early-$(level)) equiv-eou_lane layout-ci
 
 ci:
 	passed=0; failed=0; for step in $(CI_STEPS); do \
