@@ -1,0 +1,1486 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of the embedding optimizer unit
+module eou_tb;
+    import eou_tb_pkg::*;
+
+    localparam bit [7:0] STATUS = 8'h00;
+    localparam bit [7:0] CONTROL = 8'h04;
+    localparam bit [7:0] RATE = 8'h08;
+    localparam bit [7:0] EPSILON = 8'h0C;
+    localparam bit [7:0] WEIGHT_BASE_LO = 8'h10;
+    localparam bit [7:0] WEIGHT_BASE_HI = 8'h14;
+    localparam bit [7:0] ACCUM_BASE_LO = 8'h18;
+    localparam bit [7:0] ACCUM_BASE_HI = 8'h1C;
+    localparam bit [7:0] ROWS_IN = 8'h20;
+    localparam bit [7:0] ROWS_UPDATED = 8'h24;
+    localparam bit [7:0] HITS = 8'h28;
+    localparam bit [7:0] MISSES = 8'h2C;
+    localparam bit [7:0] WRITEBACKS = 8'h30;
+    localparam bit [7:0] AXI_ERRORS = 8'h34;
+
+    localparam bit [31:0] IDLE = 32'h1;
+    localparam bit [31:0] FLUSH_DONE = 32'h2;
+    localparam bit [31:0] ERROR = 32'h4;
+    localparam bit [31:0] FLUSH_BUSY = 32'h8;
+
+    localparam bit [47:0] WEIGHT_TABLE = 48'h0100_0000_0000;
+    localparam bit [47:0] ACCUM_TABLE = 48'h0200_0000_0000;
+
+    // Clock, resets and test pins
+    real period_ns = 1.25;
+    logic clk = 0;
+    logic rst_n = 0;
+    logic ctrl_rst_n = 0;
+    logic ctrl_phase;
+    logic test_mode = 0;
+    logic scan_en = 0;
+    logic [23:0] scan_in = 0;
+    logic [23:0] scan_out;
+
+    logic grad_valid;
+    logic grad_ready;
+    logic [63:0] grad_data;
+    logic [31:0] grad_row;
+    logic grad_last;
+    logic grad_last_dup;
+
+    logic [3:0] m_axi_arid;
+    logic [47:0] m_axi_araddr;
+    logic [7:0] m_axi_arlen;
+    logic [2:0] m_axi_arsize;
+    logic [1:0] m_axi_arburst;
+    logic m_axi_arvalid;
+    logic m_axi_arready;
+    logic [3:0] m_axi_rid;
+    logic [127:0] m_axi_rdata;
+    logic [1:0] m_axi_rresp;
+    logic m_axi_rlast;
+    logic m_axi_rvalid;
+    logic m_axi_rready;
+    logic [3:0] m_axi_awid;
+    logic [47:0] m_axi_awaddr;
+    logic [7:0] m_axi_awlen;
+    logic [2:0] m_axi_awsize;
+    logic [1:0] m_axi_awburst;
+    logic m_axi_awvalid;
+    logic m_axi_awready;
+    logic [127:0] m_axi_wdata;
+    logic [15:0] m_axi_wstrb;
+    logic m_axi_wlast;
+    logic m_axi_wvalid;
+    logic m_axi_wready;
+    logic [3:0] m_axi_bid;
+    logic [1:0] m_axi_bresp;
+    logic m_axi_bvalid;
+    logic m_axi_bready;
+
+    logic [7:0] s_axil_awaddr;
+    logic s_axil_awvalid;
+    logic s_axil_awready;
+    logic [31:0] s_axil_wdata;
+    logic [3:0] s_axil_wstrb;
+    logic s_axil_wvalid;
+    logic s_axil_wready;
+    logic [1:0] s_axil_bresp;
+    logic s_axil_bvalid;
+    logic s_axil_bready;
+    logic [7:0] s_axil_araddr;
+    logic s_axil_arvalid;
+    logic s_axil_arready;
+    logic [31:0] s_axil_rdata;
+    logic [1:0] s_axil_rresp;
+    logic s_axil_rvalid;
+    logic s_axil_rready;
+
+    eou dut (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .ctrl_rst_n      (ctrl_rst_n),
+        .ctrl_phase      (ctrl_phase),
+        .test_mode       (test_mode),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in),
+        .scan_out        (scan_out),
+        .grad_valid      (grad_valid),
+        .grad_ready      (grad_ready),
+        .grad_data       (grad_data),
+        .grad_row        (grad_row),
+        .grad_last       (grad_last),
+        .grad_last_dup   (grad_last_dup),
+        .m_axi_arid      (m_axi_arid),
+        .m_axi_araddr    (m_axi_araddr),
+        .m_axi_arlen     (m_axi_arlen),
+        .m_axi_arsize    (m_axi_arsize),
+        .m_axi_arburst   (m_axi_arburst),
+        .m_axi_arvalid   (m_axi_arvalid),
+        .m_axi_arready   (m_axi_arready),
+        .m_axi_rid       (m_axi_rid),
+        .m_axi_rdata     (m_axi_rdata),
+        .m_axi_rresp     (m_axi_rresp),
+        .m_axi_rlast     (m_axi_rlast),
+        .m_axi_rvalid    (m_axi_rvalid),
+        .m_axi_rready    (m_axi_rready),
+        .m_axi_awid      (m_axi_awid),
+        .m_axi_awaddr    (m_axi_awaddr),
+        .m_axi_awlen     (m_axi_awlen),
+        .m_axi_awsize    (m_axi_awsize),
+        .m_axi_awburst   (m_axi_awburst),
+        .m_axi_awvalid   (m_axi_awvalid),
+        .m_axi_awready   (m_axi_awready),
+        .m_axi_wdata     (m_axi_wdata),
+        .m_axi_wstrb     (m_axi_wstrb),
+        .m_axi_wlast     (m_axi_wlast),
+        .m_axi_wvalid    (m_axi_wvalid),
+        .m_axi_wready    (m_axi_wready),
+        .m_axi_bid       (m_axi_bid),
+        .m_axi_bresp     (m_axi_bresp),
+        .m_axi_bvalid    (m_axi_bvalid),
+        .m_axi_bready    (m_axi_bready),
+        .s_axil_awaddr   (s_axil_awaddr),
+        .s_axil_awvalid  (s_axil_awvalid),
+        .s_axil_awready  (s_axil_awready),
+        .s_axil_wdata    (s_axil_wdata),
+        .s_axil_wstrb    (s_axil_wstrb),
+        .s_axil_wvalid   (s_axil_wvalid),
+        .s_axil_wready   (s_axil_wready),
+        .s_axil_bresp    (s_axil_bresp),
+        .s_axil_bvalid   (s_axil_bvalid),
+        .s_axil_bready   (s_axil_bready),
+        .s_axil_araddr   (s_axil_araddr),
+        .s_axil_arvalid  (s_axil_arvalid),
+        .s_axil_arready  (s_axil_arready),
+        .s_axil_rdata    (s_axil_rdata),
+        .s_axil_rresp    (s_axil_rresp),
+        .s_axil_rvalid   (s_axil_rvalid),
+        .s_axil_rready   (s_axil_rready)
+    );
+
+    eou_tb_source u_source (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .grad_ready    (grad_ready),
+        .grad_valid    (grad_valid),
+        .grad_data     (grad_data),
+        .grad_row      (grad_row),
+        .grad_last     (grad_last),
+        .grad_last_dup (grad_last_dup)
+    );
+
+    eou_tb_memory u_memory (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .arid    (m_axi_arid),
+        .araddr  (m_axi_araddr),
+        .arlen   (m_axi_arlen),
+        .arvalid (m_axi_arvalid),
+        .arready (m_axi_arready),
+        .rid     (m_axi_rid),
+        .rdata   (m_axi_rdata),
+        .rresp   (m_axi_rresp),
+        .rlast   (m_axi_rlast),
+        .rvalid  (m_axi_rvalid),
+        .rready  (m_axi_rready),
+        .awid    (m_axi_awid),
+        .awaddr  (m_axi_awaddr),
+        .awlen   (m_axi_awlen),
+        .awvalid (m_axi_awvalid),
+        .awready (m_axi_awready),
+        .wdata   (m_axi_wdata),
+        .wstrb   (m_axi_wstrb),
+        .wlast   (m_axi_wlast),
+        .wvalid  (m_axi_wvalid),
+        .wready  (m_axi_wready),
+        .bid     (m_axi_bid),
+        .bresp   (m_axi_bresp),
+        .bvalid  (m_axi_bvalid),
+        .bready  (m_axi_bready)
+    );
+
+    eou_tb_axi_monitor u_monitor (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .grad_ready (grad_ready),
+        .arid       (m_axi_arid),
+        .araddr     (m_axi_araddr),
+        .arlen      (m_axi_arlen),
+        .arsize     (m_axi_arsize),
+        .arburst    (m_axi_arburst),
+        .arvalid    (m_axi_arvalid),
+        .arready    (m_axi_arready),
+        .rid        (m_axi_rid),
+        .rdata      (m_axi_rdata),
+        .rresp      (m_axi_rresp),
+        .rlast      (m_axi_rlast),
+        .rvalid     (m_axi_rvalid),
+        .rready     (m_axi_rready),
+        .awid       (m_axi_awid),
+        .awaddr     (m_axi_awaddr),
+        .awlen      (m_axi_awlen),
+        .awsize     (m_axi_awsize),
+        .awburst    (m_axi_awburst),
+        .awvalid    (m_axi_awvalid),
+        .awready    (m_axi_awready),
+        .wdata      (m_axi_wdata),
+        .wstrb      (m_axi_wstrb),
+        .wlast      (m_axi_wlast),
+        .wvalid     (m_axi_wvalid),
+        .wready     (m_axi_wready),
+        .bid        (m_axi_bid),
+        .bresp      (m_axi_bresp),
+        .bvalid     (m_axi_bvalid),
+        .bready     (m_axi_bready)
+    );
+
+    eou_tb_axil_master u_master (
+        .clk        (clk),
+        .ctrl_phase (ctrl_phase),
+        .ctrl_rst_n (ctrl_rst_n),
+        .rst_n      (rst_n),
+        .awaddr     (s_axil_awaddr),
+        .awvalid    (s_axil_awvalid),
+        .awready    (s_axil_awready),
+        .wdata      (s_axil_wdata),
+        .wstrb      (s_axil_wstrb),
+        .wvalid     (s_axil_wvalid),
+        .wready     (s_axil_wready),
+        .bresp      (s_axil_bresp),
+        .bvalid     (s_axil_bvalid),
+        .bready     (s_axil_bready),
+        .araddr     (s_axil_araddr),
+        .arvalid    (s_axil_arvalid),
+        .arready    (s_axil_arready),
+        .rdata      (s_axil_rdata),
+        .rresp      (s_axil_rresp),
+        .rvalid     (s_axil_rvalid),
+        .rready     (s_axil_rready)
+    );
+
+    string test_name = "workload";
+    int seed = 1;
+    longint cycle_limit = 200000;
+    random_source rng;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    always @(posedge clk) cycle <= cycle + 1;
+
+    // Watchdog
+    always @(posedge clk) begin
+        if (cycle > cycle_limit) begin
+            fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+            $display("BENCH FAIL: watchdog");
+            $finish;
+        end
+    end
+
+    // Register and reset bookkeeping
+
+    bit [31:0] shadow[bit [7:0]];
+    bit read_busy;
+    bit write_busy;
+    longint core_release_cycle;
+    longint control_release_cycle;
+    longint last_memory_busy;
+    int w_beats_in_burst;
+
+    function automatic void reset_shadow();
+        shadow.delete();
+        shadow[RATE] = RATE_RESET;
+        shadow[EPSILON] = EPSILON_RESET;
+        shadow[WEIGHT_BASE_LO] = 0;
+        shadow[WEIGHT_BASE_HI] = 0;
+        shadow[ACCUM_BASE_LO] = 0;
+        shadow[ACCUM_BASE_HI] = 0;
+        board.rate = RATE_RESET;
+        board.eps = EPSILON_RESET;
+    endfunction
+
+    function automatic bit [31:0] register_mask(bit [7:0] address);
+        case (address)
+            RATE, EPSILON: return 32'hFFFFFFFF;
+            WEIGHT_BASE_LO: return 32'hFFFFFF00;
+            ACCUM_BASE_LO: return 32'hFFFFFFF0;
+            WEIGHT_BASE_HI, ACCUM_BASE_HI: return 32'h0000FFFF;
+            default: return 0;
+        endcase
+    endfunction
+
+    function automatic bit [47:0] shadow_weight_base();
+        return {shadow[WEIGHT_BASE_HI][15:0], shadow[WEIGHT_BASE_LO]};
+    endfunction
+
+    function automatic bit [47:0] shadow_accum_base();
+        return {shadow[ACCUM_BASE_HI][15:0], shadow[ACCUM_BASE_LO]};
+    endfunction
+
+    task automatic reg_write(input bit [7:0] address, input bit [31:0] data, input bit [3:0] strobes = 4'hF,
+                             input int aw_delay = 0, input int w_delay = 0);
+        bit completed;
+        bit [31:0] mask;
+        bit [7:0] word;
+        while (write_busy) @(posedge clk);
+        write_busy = 1;
+        u_master.write_address = address;
+        u_master.write_data = data;
+        u_master.write_strobes = strobes;
+        u_master.write_aw_delay = aw_delay;
+        u_master.write_w_delay = w_delay;
+        u_master.write_requests++;
+        while (u_master.write_finished != u_master.write_requests) @(posedge clk);
+        completed = u_master.write_completed;
+        write_busy = 0;
+        if (!completed) begin
+            fail($sformatf("register write to %02h did not complete", address));
+            return;
+        end
+        word = {address[7:2], 2'b00};
+        mask = register_mask(word);
+        if (mask != 0) begin
+            for (int i = 0; i < 4; i++) begin
+                if (strobes[i]) shadow[word][8*i +: 8] = data[8*i +: 8] & mask[8*i +: 8];
+            end
+            board.rate = shadow[RATE];
+            board.eps = shadow[EPSILON];
+        end
+    endtask
+
+    // A read that a control reset may cut short
+    task automatic reg_read_raw(input bit [7:0] address, output bit [31:0] data, output bit completed);
+        while (read_busy) @(posedge clk);
+        read_busy = 1;
+        u_master.read_address = address;
+        u_master.read_requests++;
+        while (u_master.read_finished != u_master.read_requests) @(posedge clk);
+        data = u_master.read_data;
+        completed = u_master.read_completed;
+        read_busy = 0;
+    endtask
+
+    task automatic reg_read(input bit [7:0] address, output bit [31:0] data);
+        bit completed;
+        reg_read_raw(address, data, completed);
+        if (!completed) fail($sformatf("register read of %02h did not complete", address));
+    endtask
+
+    task automatic expect_register(input bit [7:0] address, input bit [31:0] expected, input string where);
+        bit [31:0] data;
+        reg_read(address, data);
+        if (data !== expected) fail($sformatf("%s: register %02h reads %08h, expected %08h", where, address, data, expected));
+    endtask
+
+    // The scoreboard learns new tables only once every row is back in memory
+    task automatic set_tables(input bit [47:0] weights, input bit [47:0] accums);
+        reg_write(WEIGHT_BASE_LO, weights[31:0]);
+        reg_write(WEIGHT_BASE_HI, {16'b0, weights[47:32]});
+        reg_write(ACCUM_BASE_LO, accums[31:0]);
+        reg_write(ACCUM_BASE_HI, {16'b0, accums[47:32]});
+        board.new_tables(shadow_weight_base(), shadow_accum_base());
+    endtask
+
+    task automatic set_parameters(input bit [31:0] rate, input bit [31:0] eps);
+        reg_write(RATE, rate);
+        reg_write(EPSILON, eps);
+        // A row whose step starts 8 cycles after the response takes the new values
+        repeat (8) @(posedge clk);
+    endtask
+
+    // Resets; each is asserted a third of a cycle after an edge
+
+    task automatic power_on(input int control_first = 0);
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 0;
+        ctrl_rst_n = 0;
+        board.core_reset();
+        reset_shadow();
+        repeat (20) @(posedge clk);
+        #(period_ns * 0.3);
+        ctrl_rst_n = 1;
+        if (control_first > 0) begin
+            repeat (control_first) @(posedge clk);
+            #(period_ns * 0.3);
+        end
+        rst_n = 1;
+        @(posedge clk);
+        core_release_cycle = cycle;
+        control_release_cycle = cycle;
+        repeat (8) @(posedge clk);
+    endtask
+
+    task automatic assert_core_reset();
+        #(period_ns * 0.3);
+        rst_n = 0;
+        board.core_reset();
+    endtask
+
+    task automatic release_core_reset();
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1;
+        @(posedge clk);
+        core_release_cycle = cycle;
+    endtask
+
+    task automatic assert_control_reset();
+        #(period_ns * 0.3);
+        ctrl_rst_n = 0;
+    endtask
+
+    task automatic release_control_reset();
+        @(posedge clk);
+        #(period_ns * 0.3);
+        ctrl_rst_n = 1;
+        control_release_cycle = cycle + 1;
+    endtask
+
+    // Checks of the register port against the control clock and the core reset
+
+    logic [39:0] last_slave_outputs;
+    logic last_phase;
+    logic last_core_reset_n;
+    always @(posedge clk) begin
+        logic [39:0] outputs;
+        bit settled;
+        outputs = {s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rdata, s_axil_rresp, s_axil_rvalid};
+        settled = rst_n && ctrl_rst_n && cycle > core_release_cycle + 8 && cycle > control_release_cycle + 8 && test_mode == 0;
+        if (settled) begin
+            if (ctrl_phase === last_phase || $isunknown(ctrl_phase)) begin
+                fail($sformatf("ctrl_phase is %b on two edges in a row", ctrl_phase));
+            end
+            // Outputs on the control clock change only after edges at which ctrl_phase is high
+            if (ctrl_phase === 1 && outputs !== last_slave_outputs) begin
+                fail($sformatf("register port outputs changed after an edge at which ctrl_phase was low (%h to %h)",
+                               last_slave_outputs, outputs));
+            end
+        end
+        // No register access is accepted while the core is in reset
+        if (!rst_n && !last_core_reset_n && ctrl_phase === 1) begin
+            if (s_axil_awready !== 0 || s_axil_wready !== 0 || s_axil_arready !== 0) begin
+                fail($sformatf("register port ready during core reset: awready %b wready %b arready %b",
+                               s_axil_awready, s_axil_wready, s_axil_arready));
+            end
+        end
+        last_slave_outputs <= outputs;
+        last_phase <= ctrl_phase;
+        last_core_reset_n <= rst_n;
+    end
+
+    // Memory port activity, for the IDLE check
+    always @(posedge clk) begin
+        if (m_axi_arvalid || m_axi_awvalid || m_axi_wvalid || m_axi_rvalid || m_axi_bvalid
+            || u_memory.reads.size() > 0 || u_memory.write_addresses.size() > 0
+            || u_memory.write_beats.size() > 0 || u_memory.writes.size() > 0) begin
+            last_memory_busy <= cycle;
+        end
+        if (!rst_n) w_beats_in_burst <= 0;
+        else if (m_axi_wvalid && m_axi_wready) w_beats_in_burst <= m_axi_wlast ? 0 : w_beats_in_burst + 1;
+    end
+
+    // Status and flush
+
+    task automatic read_status(output bit [31:0] status);
+        reg_read(STATUS, status);
+        if (status[31:4] != 0) fail($sformatf("STATUS reads %08h, bits 31:4 set", status));
+        if (status[0] && last_memory_busy >= u_master.last_ar_cycle - 2 && rst_n) begin
+            fail($sformatf("STATUS.IDLE reads 1 at cycle %0d, but the memory port was busy at cycle %0d",
+                           u_master.last_ar_cycle, last_memory_busy));
+        end
+    endtask
+
+    task automatic wait_source(input int timeout = 100000);
+        longint start;
+        start = cycle;
+        while (!u_source.empty()) begin
+            @(posedge clk);
+            if (cycle - start > timeout) begin
+                fail($sformatf("gradient input stalled: %0d beats still waiting", stream.beats.size()));
+                return;
+            end
+        end
+    endtask
+
+    task automatic wait_idle(input int timeout = 100000);
+        bit [31:0] status;
+        longint start;
+        wait_source(timeout);
+        repeat (8) @(posedge clk);
+        start = cycle;
+        forever begin
+            read_status(status);
+            if (status[0]) break;
+            if (cycle - start > timeout) begin
+                fail($sformatf("STATUS.IDLE still 0 after %0d cycles (STATUS %08h)", timeout, status));
+                break;
+            end
+            repeat (4) @(posedge clk);
+        end
+    endtask
+
+    // Flush and wait for FLUSH_DONE; with no traffic every cached row must be written back
+    task automatic flush(input bit in_traffic = 0, input bit expect_busy = 0, input int timeout = 50000);
+        bit [31:0] status;
+        longint requested;
+        longint start;
+        reg_write(CONTROL, 32'h1);
+        requested = u_master.last_done_cycle;
+        start = cycle;
+        read_status(status);
+        if (expect_busy && (status[3:1] & 3'b101) != 3'b100) begin
+            fail($sformatf("after a flush request with rows to write back, STATUS reads %08h (expected FLUSH_BUSY 1, FLUSH_DONE 0)", status));
+        end
+        while (!status[1]) begin
+            if (!status[3]) fail($sformatf("flush pending but STATUS reads %08h (FLUSH_BUSY 0, FLUSH_DONE 0)", status));
+            if (cycle - start > timeout) begin
+                fail($sformatf("flush not done after %0d cycles", timeout));
+                return;
+            end
+            read_status(status);
+        end
+        if (status[3]) fail($sformatf("STATUS reads %08h: FLUSH_DONE and FLUSH_BUSY together", status));
+        board.flush_done(in_traffic ? requested : cycle);
+    endtask
+
+    task automatic check_counters(input string where);
+        bit [31:0] value;
+        int expected[6];
+        bit [7:0] addresses[6];
+        string names[6];
+        addresses = '{ROWS_IN, ROWS_UPDATED, HITS, MISSES, WRITEBACKS, AXI_ERRORS};
+        names = '{"ROWS_IN", "ROWS_UPDATED", "HITS", "MISSES", "WRITEBACKS", "AXI_ERRORS"};
+        expected[0] = board.rows_in;
+        expected[1] = board.rows_updated;
+        expected[2] = board.rows_updated - board.weight_fetches + board.hits_adjust;
+        expected[3] = board.weight_fetches;
+        expected[4] = board.writebacks;
+        expected[5] = board.error_responses;
+        if (board.weight_fetches != board.accum_fetches) begin
+            fail($sformatf("%s: %0d weight fetches but %0d accumulator fetches", where, board.weight_fetches, board.accum_fetches));
+        end
+        for (int i = 0; i < 6; i++) begin
+            reg_read(addresses[i], value);
+            if (value != 32'(expected[i])) fail($sformatf("%s: %s reads %0d, expected %0d", where, names[i], value, expected[i]));
+        end
+    endtask
+
+    task automatic check_memory_quiet(input string where);
+        if (u_memory.reads.size() != 0 || u_memory.writes.size() != 0 || u_memory.write_addresses.size() != 0
+            || u_memory.write_beats.size() != 0) begin
+            fail($sformatf("%s: memory still has %0d reads, %0d writes, %0d write addresses and %0d W beats open", where,
+                           u_memory.reads.size(), u_memory.writes.size(), u_memory.write_addresses.size(), u_memory.write_beats.size()));
+        end
+        if (board.cached_count() != 0) fail($sformatf("%s: %0d fetched rows never written back", where, board.cached_count()));
+    endtask
+
+    task automatic end_of_run();
+        wait_idle();
+        flush();
+        wait_idle();
+        board.final_check("end of run");
+        check_memory_quiet("end of run");
+        check_counters("end of run");
+    endtask
+
+    // Stream helpers
+
+    int acc_profile = 0;
+
+    function automatic bit [31:0] random_accum();
+        int pick;
+        if (acc_profile == 0) return {1'b0, 8'(rng.range(123, 129)), 23'(rng.next())};
+        pick = rng.range(0, 99);
+        if (pick < 4) return 32'h0;
+        if (pick < 6) return {1'b0, 8'h00, 23'(rng.next())};
+        if (pick < 7) return {1'b1, 8'(rng.range(100, 130)), 23'(rng.next())};
+        if (pick < 8) return 32'h7F800000;
+        return {1'b0, 8'(rng.range(60, 190)), 23'(rng.next())};
+    endfunction
+
+    // Gives a row's accumulator slot a sensible value the first time the row is used
+    function automatic void prepare_row(bit [31:0] row);
+        bit [47:0] address;
+        address = accum_address(board.accum_base, row);
+        if (!memory.written(address)) begin
+            memory.write(address, {memory.initial_word(address[47:4])[127:32], random_accum()}, 16'hFFFF);
+        end
+    endfunction
+
+    function automatic void push_row(bit [31:0] row, int duplicates = 1, int delay = 0);
+        prepare_row(row);
+        stream.push_group(row, duplicates, delay);
+    endfunction
+
+    function automatic void push_consecutive(bit [31:0] first, int count, int dup_percent = 0, int max_dups = 1);
+        for (int i = 0; i < count; i++) begin
+            push_row(first + 32'(i), (dup_percent > 0 && rng.chance(dup_percent)) ? rng.range(2, max_dups) : 1);
+        end
+    endfunction
+
+    // Sorted batches of random ids; where batches meet a row can recur
+    function automatic void push_batches(int groups, int id_space, int batch_size, int dup_percent, int max_dups,
+                                         int meet_percent, bit [31:0] offset = 0);
+        int made;
+        int ids[$];
+        int sorted[$];
+        int previous;
+        made = 0;
+        previous = -1;
+        while (made < groups) begin
+            ids.delete();
+            sorted.delete();
+            for (int i = 0; i < batch_size; i++) ids.push_back(rng.range(0, id_space - 1));
+            if (previous >= 0 && rng.chance(meet_percent)) ids.push_back(previous);
+            ids.sort();
+            foreach (ids[i]) if (sorted.size() == 0 || sorted[$] != ids[i]) sorted.push_back(ids[i]);
+            if (previous >= 0 && rng.chance(meet_percent)) begin
+                // The next batch starts with the row that ended the last one
+                sorted.push_front(previous);
+            end
+            foreach (sorted[i]) begin
+                if (made >= groups) break;
+                if (i > 0 && sorted[i] == sorted[i-1]) continue;
+                push_row(offset + 32'(sorted[i]), rng.chance(dup_percent) ? rng.range(2, max_dups) : 1);
+                previous = sorted[i];
+                made++;
+            end
+        end
+    endfunction
+
+    // Counter polling during traffic
+
+    longint poll_cycles[$];
+    int poll_updated[$];
+    bit polling;
+
+    function automatic int count_between(ref longint times[$], input longint after, input longint upto);
+        int count = 0;
+        foreach (times[i]) if (times[i] > after && times[i] <= upto) count++;
+        return count;
+    endfunction
+
+    // Every counter is checked against the events seen read_at the ports since the counters were last cleared
+    task automatic poll_counters(input longint epoch);
+        bit [31:0] value;
+        bit [31:0] previous[bit [7:0]];
+        bit [7:0] order[4];
+        longint read_at;
+        int poll_round;
+        int lower;
+        int upper;
+        order = '{ROWS_IN, MISSES, WRITEBACKS, ROWS_UPDATED};
+        poll_round = 0;
+        while (polling) begin
+            bit [7:0] address;
+            address = (poll_round % 2 == 0) ? ROWS_UPDATED : order[(poll_round / 2) % 4];
+            reg_read(address, value);
+            read_at = u_master.last_ar_cycle;
+            if (previous.exists(address) && value < previous[address]) begin
+                fail($sformatf("counter %02h went down from %0d to %0d", address, previous[address], value));
+            end
+            previous[address] = value;
+            case (address)
+                ROWS_IN: begin
+                    lower = count_between(board.row_in_cycles, epoch, read_at - 2);
+                    upper = count_between(board.row_in_cycles, epoch, read_at);
+                end
+                MISSES: begin
+                    lower = count_between(board.fetch_cycles, epoch, read_at - 2);
+                    upper = count_between(board.group_start_cycles, epoch, read_at);
+                end
+                WRITEBACKS: begin
+                    lower = count_between(board.writeback_cycles, epoch, read_at - 2);
+                    upper = count_between(board.group_start_cycles, epoch, read_at);
+                end
+                default: begin
+                    lower = 0;
+                    upper = count_between(board.group_end_cycles, epoch, read_at);
+                    poll_cycles.push_back(read_at);
+                    poll_updated.push_back(value);
+                end
+            endcase
+            if (value < 32'(lower) || value > 32'(upper)) begin
+                fail($sformatf("counter %02h reads %0d at cycle %0d, expected %0d to %0d from the port events", address, value, read_at, lower, upper));
+            end
+            poll_round++;
+        end
+    endtask
+
+    // Cycles per finished row from the ROWS_UPDATED polls, over rows first+1 to first+count
+    function automatic real polled_rate(int first, int count);
+        int a;
+        int b;
+        a = -1;
+        b = -1;
+        foreach (poll_updated[i]) begin
+            if (a < 0 && poll_updated[i] >= first) a = i;
+            if (b < 0 && poll_updated[i] >= first + count) b = i;
+        end
+        if (a < 0 || b < 0 || poll_updated[b] == poll_updated[a]) return -1.0;
+        return real'(poll_cycles[b] - poll_cycles[a]) / real'(poll_updated[b] - poll_updated[a]);
+    endfunction
+
+    // Reference arithmetic against the model's vectors
+
+    task automatic check_vectors();
+        int file;
+        int cases;
+        int mismatches;
+        int fields;
+        string line;
+        bit [31:0] op;
+        bit [31:0] a;
+        bit [31:0] b;
+        bit [31:0] c;
+        bit [31:0] r;
+        bit [31:0] got;
+        string path;
+        path = "tests/cases/arith_vectors.hex";
+        file = $fopen(path, "r");
+        if (file == 0) begin
+            note($sformatf("%s not found, reference arithmetic not cross-checked", path));
+            return;
+        end
+        cases = 0;
+        mismatches = 0;
+        op = 1;
+        while (op != 0 && $fgets(line, file) > 0) begin
+            fields = $sscanf(line, "%h %h %h %h %h", op, a, b, c, r);
+            if (fields != 5) begin
+                op = 1;
+                continue;
+            end
+            if (op == 0) break;
+            case (op)
+                1: got = fp_add(a, b);
+                2: got = fp_mul(a, b);
+                3: got = {r[31:16], round_bf16(a)};
+                4: got = reference_step(a, b, c);
+                5: got = accumulate(a, b);
+                6: got = weight_update(a, b, c[15:0]);
+                7: got = fp_sqrt(a);
+                8: got = fp_div(a, b);
+                default: begin
+                    fail($sformatf("%s case %0d: unknown operation %0d", path, cases, op));
+                    got = r;
+                end
+            endcase
+            if (got != r) begin
+                mismatches++;
+                if (mismatches <= 5) fail($sformatf("%s case %0d: op %0d on %08h %08h %08h gives %08h, model %08h", path, cases, op, a, b, c, got, r));
+            end
+            cases++;
+        end
+        $fclose(file);
+        if (op != 0) fail($sformatf("%s has no closing case", path));
+        if (mismatches > 5) fail($sformatf("%s: %0d of %0d cases differ", path, mismatches, cases));
+        note($sformatf("%s: %0d cases, %0d differ", path, cases, mismatches));
+    endtask
+
+    // Tests
+
+    task automatic memory_default();
+        u_memory.read_latency = 30;
+        u_memory.read_jitter = 0;
+        u_memory.write_latency = 30;
+        u_memory.write_jitter = 0;
+        u_memory.ar_ready_percent = 100;
+        u_memory.aw_ready_percent = 100;
+        u_memory.w_ready_percent = 100;
+        u_memory.r_gap_percent = 0;
+        u_memory.interleave = 0;
+        u_memory.reorder = 0;
+        u_memory.r_error_percent = 0;
+        u_memory.b_error_percent = 0;
+    endtask
+
+    task automatic memory_shuffled(input int latency, input int jitter, input int ready_percent);
+        u_memory.read_latency = latency;
+        u_memory.read_jitter = jitter;
+        u_memory.write_latency = latency;
+        u_memory.write_jitter = jitter;
+        u_memory.ar_ready_percent = ready_percent;
+        u_memory.aw_ready_percent = ready_percent;
+        u_memory.w_ready_percent = ready_percent;
+        u_memory.interleave = 1;
+        u_memory.reorder = 1;
+    endtask
+
+    // Consecutive unique rows that all miss, against a memory without bubbles
+    task automatic test_workload();
+        int rows;
+        real beat_rate;
+        int merge_columns;
+        longint first;
+        longint last;
+        real rate;
+        real polled;
+        memory_default();
+        u_memory.read_latency = 64;
+        u_memory.write_latency = 64;
+        power_on();
+        set_tables(WEIGHT_TABLE, ACCUM_TABLE);
+        rows = 560;
+        push_consecutive(0, rows);
+        polling = 1;
+        fork
+            poll_counters(core_release_cycle);
+        join_none
+        wait_source();
+        wait_idle();
+        polling = 0;
+        while (read_busy) @(posedge clk);
+
+        // Input rate before the staging buffer fills: one beat a cycle is four merge columns
+        first = board.beat_cycles[64];
+        last = board.beat_cycles[64 + 256];
+        beat_rate = 256.0 / real'(last - first);
+        merge_columns = beat_rate > 0.75 ? 4 : (beat_rate > 0.375 ? 2 : 1);
+        note($sformatf("input took 256 beats in %0d cycles (%.3f beats a cycle)", last - first, beat_rate));
+
+        // Every miss after row 128 evicts a dirty row, so write-backs mark finished rows
+        if (board.writeback_cycles.size() < 160 + 256 + 1) begin
+            fail($sformatf("only %0d write-backs, too few to measure", board.writeback_cycles.size()));
+            rate = 0;
+        end else begin
+            rate = real'(board.writeback_cycles[160 + 256] - board.writeback_cycles[160]) / 256.0;
+        end
+        polled = polled_rate(160, 256);
+        note($sformatf("ROWS_UPDATED polling gives %.2f cycles a row", polled));
+        $display("FIGURE cycles_per_row %.2f", rate);
+        $display("FIGURE merge_columns %0d", merge_columns);
+        end_of_run();
+    endtask
+
+    task automatic test_random();
+        real rate;
+        memory_default();
+        u_memory.read_latency = 64;
+        u_memory.write_latency = 64;
+        power_on();
+        set_tables(WEIGHT_TABLE, ACCUM_TABLE);
+        push_batches(520, 1024, 64, 15, 3, 30);
+        polling = 1;
+        fork
+            poll_counters(core_release_cycle);
+        join_none
+        wait_source();
+        wait_idle();
+        polling = 0;
+        while (read_busy) @(posedge clk);
+        rate = polled_rate(160, 320);
+        $display("FIGURE cycles_per_row_random %.2f", rate);
+        note($sformatf("%0d rows, %0d fetched, %0d write-backs", board.total_groups, board.total_fetches, board.total_writebacks));
+        end_of_run();
+    endtask
+
+    task automatic test_duplicates();
+        memory_shuffled(40, 30, 80);
+        u_source.gap_percent = 10;
+        power_on();
+        set_tables(WEIGHT_TABLE, ACCUM_TABLE);
+        // A small set of rows, so that most hints hit and rows recur while in flight
+        push_batches(160, 96, 16, 50, 5, 50);
+        wait_idle();
+        check_counters("after duplicates");
+        note($sformatf("%0d rows, %0d fetched, %0d write-backs", board.total_groups, board.total_fetches, board.total_writebacks));
+        end_of_run();
+    endtask
+
+    // Lane 0 gets rows 96, 0, 32, 64, 96, 128, all in set 0, while the first 96 is still being fetched
+    task automatic test_recurring();
+        memory_default();
+        u_memory.read_latency = 120;
+        u_memory.write_latency = 40;
+        power_on();
+        set_tables(WEIGHT_TABLE, ACCUM_TABLE);
+        push_row(96);
+        push_row(0);
+        push_row(32);
+        push_row(64);
+        push_row(96);
+        push_row(128);
+        wait_idle();
+        check_counters("after 96, 0, 32, 64, 96, 128");
+        if (board.weight_fetches != 5) fail($sformatf("%0d fetches for 96, 0, 32, 64, 96, 128, expected 5", board.weight_fetches));
+        if (board.writebacks != 1) fail($sformatf("%0d write-backs for 96, 0, 32, 64, 96, 128, expected 1", board.writebacks));
+
+        // Longer chains in one set of each lane, with rows recurring several times while pinned
+        for (int lane = 0; lane < 4; lane++) begin
+            bit [31:0] set_base;
+            set_base = 32'(lane) + 32'(4 * (lane + 1));
+            for (int k = 0; k < 3; k++) begin
+                push_row(set_base + 32'(32 * k));
+                push_row(set_base + 32'(32 * (k + 3)));
+                push_row(set_base);
+            end
+            push_row(set_base, 2);
+            push_row(set_base + 32'(32 * 7));
+            push_row(set_base);
+        end
+        wait_idle();
+        check_counters("after the recurring chains");
+        end_of_run();
+    endtask
+
+    // Flush in traffic with slow writes, a row written back twice, then a table switch
+    task automatic test_flush();
+        bit [47:0] new_weights;
+        bit [47:0] new_accums;
+        bit [127:0] old_words[$];
+        bit [31:0] status;
+        memory_default();
+        u_memory.read_latency = 40;
+        u_memory.write_latency = 300;
+        u_memory.write_jitter = 40;
+        u_memory.reorder = 1;
+        power_on();
+        set_tables(WEIGHT_TABLE, ACCUM_TABLE);
+
+        // Row 8 is cached and dirty when the flush comes
+        push_consecutive(0, 48);
+        wait_source();
+        push_consecutive(48, 40);
+        repeat (200) @(posedge clk);
+        fork
+            flush(1, 1);
+            begin
+                // Hints that arrive now wait for the flush, then miss
+                push_row(8);
+                push_row(12);
+            end
+        join
+        // Row 8 recurs, is updated, and is evicted by the rest of set 2 of lane 0
+        push_row(8);
+        for (int k = 1; k <= 6; k++) push_row(8 + 32'(32 * k));
+        push_row(8);
+        wait_idle();
+
+        // Two requests while one flush is busy are merged
+        push_consecutive(200, 40);
+        wait_source();
+        reg_write(CONTROL, 32'h1);
+        reg_write(CONTROL, 32'h1);
+        flush(1);
+        wait_idle();
+        flush();
+        wait_idle();
+        board.final_check("before the table switch");
+        check_memory_quiet("before the table switch");
+
+        // Table switch: the same rows must come from and go to the new tables
+        for (int b = 0; b < 16; b++) old_words.push_back(memory.read(weight_address(WEIGHT_TABLE, 8) + 48'(16 * b)));
+        old_words.push_back(memory.read(accum_address(ACCUM_TABLE, 8)));
+        new_weights = 48'h0300_0000_0000;
+        new_accums = 48'h0400_0000_0000;
+        set_tables(new_weights, new_accums);
+        read_status(status);
+        if (status[1:0] != 2'b11) fail($sformatf("STATUS %08h after the table switch, expected IDLE and FLUSH_DONE", status));
+        push_row(8);
+        push_row(9, 2);
+        push_row(40);
+        wait_idle();
+        flush();
+        wait_idle();
+        board.final_check("after the table switch");
+        for (int b = 0; b < 16; b++) begin
+            if (memory.read(weight_address(WEIGHT_TABLE, 8) + 48'(16 * b)) != old_words[b]) fail("row 8 of the old weight table changed after the switch");
+        end
+        if (memory.read(accum_address(ACCUM_TABLE, 8)) != old_words[16]) fail("row 8 of the old accumulator table changed after the switch");
+        end_of_run();
+    endtask
+
+    // Core reset alone in mid-traffic, register access around it, and flushes across it
+    task automatic test_core_reset();
+        longint start;
+        longint released;
+        bit [31:0] data;
+        bit [31:0] status;
+        int edges;
+        memory_shuffled(60, 20, 90);
+        u_memory.write_latency = 80;
+        power_on();
+        set_tables(WEIGHT_TABLE, ACCUM_TABLE);
+        set_parameters(32'h3D4CCCCD, 32'h358637BD);
+        push_consecutive(0, 220, 10, 3);
+
+        // Mid-burst: two beats of a weight part written, reads open, every lane busy
+        start = cycle;
+        while (!(w_beats_in_burst == 2 && u_memory.reads.size() > 2 && board.total_writebacks > 8)) begin
+            @(posedge clk);
+            if (cycle - start > 40000) begin
+                fail("no mid-burst moment found for the core reset");
+                break;
+            end
+        end
+        note($sformatf("core reset with %0d reads open, %0d rows in", u_memory.reads.size(), board.rows_in));
+        assert_core_reset();
+        // A register read during the reset waits for its end
+        fork
+            begin
+                reg_read(RATE, data);
+                if (data != 32'h3D4CCCCD) fail($sformatf("RATE reads %08h after a core reset, expected 3D4CCCCD", data));
+                if (u_master.last_ar_cycle < core_release_cycle) fail("a register read was accepted during the core reset");
+            end
+            begin
+                repeat (100) @(posedge clk);
+                release_core_reset();
+            end
+        join
+        // The first beat is offered before the reset ends and taken on the first edge the unit is ready
+        while (u_source.first_beat_cycle < 0) @(posedge clk);
+        edges = int'(u_source.first_beat_cycle - u_source.reset_release_cycle) + 1;
+        note($sformatf("first beat after the core reset taken on edge %0d after the release", edges));
+        if (edges > 4) fail($sformatf("first beat after the core reset taken only on edge %0d", edges));
+        wait_idle();
+        check_counters("after the core reset");
+
+        // A flush written during a core reset is held upto the reset ends
+        push_consecutive(300, 60);
+        repeat (400) @(posedge clk);
+        assert_core_reset();
+        fork
+            flush(1);
+            begin
+                repeat (60) @(posedge clk);
+                release_core_reset();
+            end
+        join
+        if (u_master.last_done_cycle < core_release_cycle) fail("a flush request was accepted during the core reset");
+        wait_idle();
+
+        // A pending flush survives a core reset and completes read_at once after it
+        u_memory.write_latency = 300;
+        push_consecutive(400, 80);
+        wait_idle();
+        reg_write(CONTROL, 32'h1);
+        read_status(status);
+        if (!status[3] || status[1]) fail($sformatf("STATUS %08h right after a flush request with dirty rows", status));
+        @(posedge clk);
+        assert_core_reset();
+        repeat (50) @(posedge clk);
+        release_core_reset();
+        released = cycle;
+        do begin
+            read_status(status);
+        end while (!status[1] && cycle - released < 200);
+        if (!status[1] || status[3]) fail($sformatf("flush pending across the core reset: STATUS %08h read_at %0d cycles after the release", status, cycle - released));
+        else if (cycle - released > 64) fail($sformatf("flush pending across the core reset took %0d cycles after the release", cycle - released));
+        u_memory.write_latency = 80;
+
+        // A register read accepted just before a core reset completes
+        u_master.rready_delay_max = 0;
+        fork
+            begin
+                reg_read(EPSILON, data);
+                if (data != 32'h358637BD) fail($sformatf("EPSILON reads %08h across a core reset", data));
+            end
+            begin
+                do @(posedge clk); while (!(ctrl_phase === 1 && s_axil_arvalid && s_axil_arready));
+                assert_core_reset();
+                repeat (30) @(posedge clk);
+                release_core_reset();
+            end
+        join
+        push_consecutive(0, 40);
+        end_of_run();
+    endtask
+
+    // Control reset alone in mid-traffic
+    task automatic test_control_reset();
+        bit [31:0] data;
+        bit [31:0] status;
+        bit completed;
+        int taken_before;
+        longint requested;
+        int bursts_before;
+        memory_shuffled(50, 10, 90);
+        power_on();
+        set_tables(WEIGHT_TABLE, ACCUM_TABLE);
+        set_parameters(32'h3D4CCCCD, 32'h358637BD);
+
+        // ERROR and FLUSH_DONE set, so that the reset has something to clear
+        u_memory.r_error_percent = 2;
+        push_consecutive(0, 60);
+        wait_idle();
+        u_memory.r_error_percent = 0;
+        flush();
+        read_status(status);
+        if (status[2:1] != 2'b11) fail($sformatf("STATUS %08h before the control reset, expected ERROR and FLUSH_DONE", status));
+
+        // Reset while a register read waits for its R and the core is busy with dirty rows
+        push_consecutive(60, 200);
+        while (board.rows_in < 60 + 60) @(posedge clk);
+        fork
+            begin
+                reg_read_raw(RATE, data, completed);
+                if (completed) fail("a register read survived a control reset that came before its R transfer");
+            end
+            begin
+                u_master.rready_delay_max = 0;
+                do @(posedge clk); while (!(ctrl_phase === 1 && s_axil_arvalid && s_axil_arready));
+                assert_control_reset();
+            end
+        join
+        taken_before = u_source.beats_taken;
+        repeat (80) @(posedge clk);
+        if (u_source.beats_taken == taken_before) fail("the core took no gradient beats during the control reset");
+        release_control_reset();
+
+        // The first access after the reset
+        reg_read(RATE, data);
+        if (data != 32'h3D4CCCCD) fail($sformatf("RATE reads %08h after the control reset", data));
+        note($sformatf("first register read after the control reset taken %0d cycles after the release",
+                       u_master.last_ar_cycle - control_release_cycle));
+        expect_register(EPSILON, 32'h358637BD, "after the control reset");
+        expect_register(WEIGHT_BASE_LO, WEIGHT_TABLE[31:0], "after the control reset");
+        expect_register(WEIGHT_BASE_HI, {16'b0, WEIGHT_TABLE[47:32]}, "after the control reset");
+        expect_register(ACCUM_BASE_LO, ACCUM_TABLE[31:0], "after the control reset");
+        expect_register(ACCUM_BASE_HI, {16'b0, ACCUM_TABLE[47:32]}, "after the control reset");
+        read_status(status);
+        if (status[3:1] != 0) fail($sformatf("STATUS %08h after the control reset, expected FLUSH_DONE, ERROR and FLUSH_BUSY clear", status));
+        wait_idle();
+        check_counters("after the control reset");
+
+        // A flush that the core has started runs to its end through a control reset
+        push_consecutive(300, 80);
+        wait_idle();
+        u_memory.write_latency = 200;
+        bursts_before = u_monitor.write_bursts;
+        reg_write(CONTROL, 32'h1);
+        requested = u_master.last_done_cycle;
+        while (u_monitor.write_bursts < bursts_before + 8) @(posedge clk);
+        assert_control_reset();
+        push_consecutive(500, 40);
+        repeat (60) @(posedge clk);
+        release_control_reset();
+        read_status(status);
+        if (status[3:1] != 0) fail($sformatf("STATUS %08h after a control reset during a flush", status));
+        wait_idle();
+        board.flush_done(requested);
+        read_status(status);
+        if (status[1]) fail("FLUSH_DONE set by a flush whose request a control reset cleared");
+        u_memory.write_latency = 50;
+        end_of_run();
+    endtask
+
+    // Counters with events on both phases of ctrl_phase
+    task automatic test_counters();
+        bit [31:0] value;
+        longint cleared;
+        memory_default();
+        power_on();
+        set_tables(WEIGHT_TABLE, ACCUM_TABLE);
+
+        // One row per set of every lane, alternating the phase of each row's last beat
+        for (int i = 0; i < 32; i++) push_row(32'(i), 1, i % 2);
+        wait_idle();
+        check_counters("32 misses");
+        if (board.rows_updated != 32 || board.weight_fetches != 32) fail("the first 32 rows did not all miss");
+        for (int i = 0; i < 32; i++) push_row(32'(i), 1, (i + 1) % 2);
+        wait_idle();
+        check_counters("32 hits");
+        if (board.weight_fetches != 32) fail($sformatf("%0d fetches after 32 rows hit, expected 32", board.weight_fetches));
+
+        // Set 0 of lane 0 fills and one row is evicted
+        push_row(32);
+        push_row(64, 1, 1);
+        push_row(96);
+        push_row(128, 1, 1);
+        wait_idle();
+        check_counters("one eviction");
+        if (board.writebacks != 1) fail($sformatf("%0d write-backs after one eviction", board.writebacks));
+        flush();
+        wait_idle();
+        check_counters("after a flush");
+        if (board.writebacks != 36) fail($sformatf("%0d write-backs after the flush, expected 36", board.writebacks));
+
+        // A clear while idle zeroes every counter once, and later events count again
+        reg_write(CONTROL, 32'h2);
+        board.clear_counts();
+        check_counters("after a clear");
+        for (int i = 0; i < 10; i++) push_row(32'(200 + i), 1, i % 2);
+        wait_idle();
+        check_counters("10 rows after a clear");
+
+        // Counters polled in traffic, then a clear in traffic
+        push_consecutive(300, 120, 20, 2);
+        polling = 1;
+        fork
+            poll_counters(u_master.last_done_cycle);
+        join_none
+        while (board.rows_in < 10 + 60) @(posedge clk);
+        polling = 0;
+        while (read_busy) @(posedge clk);
+        reg_write(CONTROL, 32'h2);
+        cleared = u_master.last_done_cycle;
+        // Rows taken from two cycles after the clear on must all be counted
+        repeat (200) @(posedge clk);
+        reg_read(ROWS_IN, value);
+        if (value < 32'(count_between(board.row_in_cycles, cleared + 2, u_master.last_ar_cycle - 2))
+            || value > 32'(count_between(board.row_in_cycles, cleared, u_master.last_ar_cycle))) begin
+            fail($sformatf("ROWS_IN reads %0d at cycle %0d after a clear read_at %0d", value, u_master.last_ar_cycle, cleared));
+        end
+        wait_idle();
+        reg_read(ROWS_IN, value);
+        if (value < 32'(count_between(board.row_in_cycles, cleared + 2, cycle)) || value > 32'(count_between(board.row_in_cycles, cleared, cycle))) begin
+            fail($sformatf("ROWS_IN reads %0d after a clear in traffic, expected %0d", value, count_between(board.row_in_cycles, cleared, cycle)));
+        end
+        // Which events of rows in flight fell before the clear is free, so the
+        // rest of the run counts on from the values read now
+        board.clear_counts();
+        board.rows_in = value;
+        reg_read(ROWS_UPDATED, value);
+        board.rows_updated = value;
+        reg_read(MISSES, value);
+        board.weight_fetches = value;
+        board.accum_fetches = value;
+        reg_read(WRITEBACKS, value);
+        board.writebacks = value;
+        reg_read(HITS, value);
+        board.hits_adjust = int'(value) - (board.rows_updated - board.weight_fetches);
+        push_consecutive(600, 20);
+        end_of_run();
+    endtask
+
+    task automatic test_registers();
+        bit [31:0] data;
+        bit [31:0] status;
+        bit [31:0] rate_before;
+        bit [31:0] seen;
+        longint write_done;
+        longint read_at;
+        memory_default();
+        // Control domain out of reset first; a register read waits for the core
+        fork
+            power_on(100);
+            begin
+                repeat (40) @(posedge clk);
+                reg_read(RATE, data);
+                if (u_master.last_ar_cycle < core_release_cycle) fail("register read accepted while the core was in reset");
+                if (data != RATE_RESET) fail($sformatf("RATE reads %08h after power-on", data));
+            end
+        join
+
+        // Reset values; STATUS shows IDLE once the core is out of reset
+        expect_register(STATUS, IDLE, "reset value");
+        expect_register(CONTROL, 0, "reset value");
+        expect_register(RATE, RATE_RESET, "reset value");
+        expect_register(EPSILON, EPSILON_RESET, "reset value");
+        for (bit [7:0] address = WEIGHT_BASE_LO; address <= AXI_ERRORS; address += 4) expect_register(address, 0, "reset value");
+        for (int address = 8'h38; address <= 8'hFC; address += 4) expect_register(8'(address), 0, "unmapped address");
+
+        // All ones into both bases
+        reg_write(WEIGHT_BASE_LO, 32'hFFFFFFFF);
+        reg_write(WEIGHT_BASE_HI, 32'hFFFFFFFF);
+        reg_write(ACCUM_BASE_LO, 32'hFFFFFFFF);
+        reg_write(ACCUM_BASE_HI, 32'hFFFFFFFF);
+        expect_register(WEIGHT_BASE_LO, 32'hFFFFFF00, "all ones");
+        expect_register(WEIGHT_BASE_HI, 32'h0000FFFF, "all ones");
+        expect_register(ACCUM_BASE_LO, 32'hFFFFFFF0, "all ones");
+        expect_register(ACCUM_BASE_HI, 32'h0000FFFF, "all ones");
+
+        // Every strobe pattern, on every read-write register
+        for (int strobes = 0; strobes < 16; strobes++) begin
+            foreach (shadow[address]) begin
+                data = rng.next();
+                reg_write(address, data, 4'(strobes));
+                expect_register(address, shadow[address], $sformatf("strobes %b", 4'(strobes)));
+            end
+        end
+
+        // Address bits 1:0 are ignored
+        reg_write(RATE | 8'h3, 32'h3F800000);
+        expect_register(RATE | 8'h1, 32'h3F800000, "address bits 1:0");
+        expect_register(RATE, 32'h3F800000, "address bits 1:0");
+
+        // Writes to unmapped and read-only addresses change nothing
+        for (int address = 8'h20; address <= 8'hFC; address += 4) reg_write(8'(address), 32'hFFFFFFFF);
+        reg_write(CONTROL, 32'hFFFFFFFC);
+        reg_write(STATUS, 32'hFFFFFFFB);
+        foreach (shadow[address]) expect_register(address, shadow[address], "after writes elsewhere");
+        for (int address = 8'h20; address <= 8'hFC; address += 4) expect_register(8'(address), 0, "read-only or unmapped after a write");
+        expect_register(STATUS, IDLE, "after writes elsewhere");
+        expect_register(CONTROL, 0, "CONTROL");
+
+        // AW and W in either order
+        reg_write(EPSILON, 32'h11223344, 4'hF, 3, 0);
+        expect_register(EPSILON, 32'h11223344, "W before AW");
+        reg_write(EPSILON, 32'h55667788, 4'hF, 0, 4);
+        expect_register(EPSILON, 32'h55667788, "AW before W");
+        u_master.bready_delay_max = 5;
+        u_master.rready_delay_max = 5;
+        for (int i = 0; i < 6; i++) begin
+            data = rng.next();
+            reg_write(RATE, data, 4'hF, rng.range(0, 2), rng.range(0, 2));
+            expect_register(RATE, data, "with slow ready");
+        end
+        u_master.bready_delay_max = 0;
+        u_master.rready_delay_max = 0;
+
+        // A write and a read on the same edge: the read returns the value from before
+        for (int offset = -1; offset <= 2; offset++) begin
+            rate_before = shadow[RATE];
+            data = rng.next();
+            fork
+                reg_write(RATE, data, 4'hF, offset > 0 ? offset : 0, offset > 0 ? offset : 0);
+                begin
+                    if (offset < 0) u_master.phase_edge();
+                    reg_read(RATE, seen);
+                end
+            join
+            write_done = u_master.last_done_cycle;
+            read_at = u_master.last_ar_cycle;
+            if (read_at <= write_done && seen != rate_before) begin
+                fail($sformatf("read with its AR %0d cycles before or on the write's edge returns %08h, expected %08h",
+                               write_done - read_at, seen, rate_before));
+            end
+            if (read_at > write_done && seen != data) begin
+                fail($sformatf("read with its AR after the write returns %08h, expected %08h", seen, data));
+            end
+            if (offset == 0 && read_at != write_done) note("write and read did not meet on one edge");
+        end
+
+        // Power-on reset in mid-run returns every register to its reset value
+        set_tables(48'h1234_5678_9A00, 48'h0FED_CBA9_8760);
+        set_parameters(32'h3F000000, 32'h3A83126F);
+        push_consecutive(0, 8);
+        wait_idle();
+        power_on();
+        expect_register(RATE, RATE_RESET, "after power-on in mid-run");
+        expect_register(EPSILON, EPSILON_RESET, "after power-on in mid-run");
+        for (bit [7:0] address = WEIGHT_BASE_LO; address <= AXI_ERRORS; address += 4) expect_register(address, 0, "after power-on in mid-run");
+        expect_register(STATUS, IDLE, "after power-on in mid-run");
+        board.new_tables(0, 0);
+        set_tables(WEIGHT_TABLE, ACCUM_TABLE);
+        push_consecutive(0, 8);
+        end_of_run();
+    endtask
+
+    // Error responses are counted, flagged and otherwise used as OKAY
+    task automatic test_errors();
+        bit [31:0] status;
+        memory_shuffled(40, 20, 90);
+        u_memory.r_error_percent = 3;
+        u_memory.b_error_percent = 10;
+        power_on();
+        set_tables(WEIGHT_TABLE, ACCUM_TABLE);
+        push_batches(120, 512, 32, 20, 3, 20);
+        wait_idle();
+        check_counters("with error responses");
+        if (board.error_responses == 0) fail("no error response was injected");
+        read_status(status);
+        if (!status[2]) fail($sformatf("STATUS %08h after error responses, ERROR clear", status));
+        reg_write(STATUS, 32'h0);
+        read_status(status);
+        if (!status[2]) fail("ERROR cleared by writing 0");
+        reg_write(STATUS, ERROR);
+        read_status(status);
+        if (status[2]) fail("ERROR not cleared by writing 1");
+
+        u_memory.r_error_percent = 0;
+        u_memory.b_error_percent = 0;
+        push_batches(40, 512, 32, 20, 3, 20, 1024);
+        wait_idle();
+        read_status(status);
+        if (status[2]) fail("ERROR set again without an error response");
+
+        u_memory.b_error_percent = 50;
+        push_consecutive(2000, 200);
+        wait_idle();
+        u_memory.b_error_percent = 0;
+        read_status(status);
+        if (!status[2]) fail("ERROR not set by a later error response");
+        end_of_run();
+    endtask
+
+    // Steps over spread accumulators, rates and epsilons, one batch per setting
+    task automatic test_precision();
+        bit [31:0] rates[8];
+        bit [31:0] epsilons[8];
+        rates = '{32'h3C23D70A, 32'h3F800000, 32'h38D1B717, 32'h3F000000, 32'h40400000, 32'h358637BD, 32'h3DCCCCCD, 32'h42C80000};
+        epsilons = '{32'h322BCC77, 32'h00000000, 32'h3C23D70A, 32'h0DA24260, 32'h3727C5AC, 32'h2B8CBCCC, 32'h00000000, 32'h3F800000};
+        memory_default();
+        acc_profile = 1;
+        stream.profile = 1;
+        power_on();
+        set_tables(WEIGHT_TABLE, ACCUM_TABLE);
+        for (int batch = 0; batch < 8; batch++) begin
+            wait_idle();
+            set_parameters(rates[batch], epsilons[batch]);
+            for (int i = 0; i < 36; i++) push_row(32'(1000 * batch + 7 * i), rng.chance(20) ? 2 : 1);
+        end
+        wait_idle();
+        note($sformatf("largest set of candidate weights for one row: %0d", board.largest_candidate_set));
+        end_of_run();
+    endtask
+
+    // Random back-pressure and latency on every channel, and gaps in the input
+    task automatic test_stress();
+        memory_shuffled(30, 150, 50);
+        u_memory.r_gap_percent = 20;
+        u_memory.aw_ready_percent = 40;
+        u_memory.w_ready_percent = 60;
+        u_source.gap_percent = 30;
+        u_master.bready_delay_max = 3;
+        u_master.rready_delay_max = 3;
+        power_on();
+        set_tables(WEIGHT_TABLE, ACCUM_TABLE);
+        push_batches(140, 256, 32, 25, 4, 40);
+        repeat (3000) @(posedge clk);
+        flush(1);
+        push_batches(60, 256, 32, 25, 4, 40);
+        end_of_run();
+    endtask
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        // Each test draws from its own sequence, even under one +seed
+        foreach (test_name[i]) seed = seed * 31 + int'(test_name[i]);
+        rng = new(64'(seed) * 64'd7919 + 64'd17);
+        board = new;
+        memory.seed = 64'(seed) * 64'h1000193 + 64'h5EED;
+        u_memory.restart(64'(seed) + 64'd101);
+        stream.rng = new(64'(seed) + 64'd202);
+        u_source.rng = new(64'(seed) + 64'd212);
+        u_master.rng = new(64'(seed) + 64'd303);
+        cycle = 0;
+        errors = 0;
+        read_busy = 0;
+        write_busy = 0;
+        polling = 0;
+        core_release_cycle = 0;
+        control_release_cycle = 0;
+        last_memory_busy = 0;
+        w_beats_in_burst = 0;
+        acc_profile = 0;
+        reset_shadow();
+
+        check_vectors();
+        case (test_name)
+            "workload": begin cycle_limit = 40000; test_workload(); end
+            "random": begin cycle_limit = 40000; test_random(); end
+            "duplicates": begin cycle_limit = 40000; test_duplicates(); end
+            "recurring": begin cycle_limit = 20000; test_recurring(); end
+            "flush": begin cycle_limit = 40000; test_flush(); end
+            "core_reset": begin cycle_limit = 60000; test_core_reset(); end
+            "control_reset": begin cycle_limit = 40000; test_control_reset(); end
+            "counters": begin cycle_limit = 30000; test_counters(); end
+            "registers": begin cycle_limit = 30000; test_registers(); end
+            "errors": begin cycle_limit = 40000; test_errors(); end
+            "precision": begin cycle_limit = 40000; test_precision(); end
+            "stress": begin cycle_limit = 60000; test_stress(); end
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        note($sformatf("test %s ran %0d cycles: %0d rows, %0d fetches, %0d write-backs", test_name, cycle,
+                       board.total_groups, board.total_fetches, board.total_writebacks));
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL: %0d errors", errors);
+        $finish;
+    end
+
+endmodule

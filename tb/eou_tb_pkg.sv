@@ -1,0 +1,881 @@
+`timescale 1ns/1ps
+
+// Shared testbench state: reference arithmetic, memory contents and scoreboard
+package eou_tb_pkg;
+
+    localparam bit [31:0] QNAN = 32'h7FC00000;
+    localparam bit [31:0] MEAN_SCALE = 32'h3C800000;
+    localparam bit [31:0] RATE_RESET = 32'h3C23D70A;
+    localparam bit [31:0] EPSILON_RESET = 32'h322BCC77;
+
+    // Cycle count, advanced with a nonblocking assignment so that every
+    // process woken by an edge reads the same number
+    longint cycle;
+
+    int errors;
+    int max_errors = 20;
+
+    // Reports go through a class so that the simulator keeps one copy of them
+    class report;
+        static function void failure(string message);
+            errors++;
+            $display("BENCH FAIL cycle %0d: %s", cycle, message);
+            if (errors >= max_errors) begin
+                $display("BENCH FAIL: %0d errors, run stopped", errors);
+                $finish;
+            end
+        endfunction
+
+        static function void remark(string message);
+            $display("note cycle %0d: %s", cycle, message);
+        endfunction
+    endclass
+
+    function automatic void fail(string message);
+        report::failure(message);
+    endfunction
+
+    function automatic void note(string message);
+        report::remark(message);
+    endfunction
+
+    // FP32 arithmetic
+
+    function automatic bit is_nan(bit [31:0] x);
+        return x[30:23] == 8'hFF && x[22:0] != 0;
+    endfunction
+
+    function automatic bit is_inf(bit [31:0] x);
+        return x[30:23] == 8'hFF && x[22:0] == 0;
+    endfunction
+
+    // Zero or subnormal, both of which count as zero
+    function automatic bit is_zero(bit [31:0] x);
+        return x[30:23] == 0;
+    endfunction
+
+    function automatic int leading_one(bit [63:0] value);
+        for (int i = 63; i >= 0; i--) begin
+            if (value[i]) return i;
+        end
+        return -1;
+    endfunction
+
+    // Rounds sign * significand * 2^exponent to FP32, where the significand
+    // is exact except for a sticky bit below its last place. A rounded
+    // magnitude under 2^-126 flushes to zero.
+    function automatic bit [31:0] round_pack(bit sign, bit [63:0] significand, int exponent, bit sticky);
+        int top;
+        int shift;
+        bit [63:0] kept;
+        bit [63:0] rest;
+        bit [63:0] half;
+        int biased;
+
+        top = leading_one(significand);
+        if (top < 0) return {sign, 31'b0};
+        if (top > 23) begin
+            shift = top - 23;
+            kept = significand >> shift;
+            rest = significand & ((64'd1 << shift) - 1);
+            half = 64'd1 << (shift - 1);
+            if (rest > half || (rest == half && (sticky || kept[0]))) kept++;
+            exponent += shift;
+        end else begin
+            kept = significand << (23 - top);
+            exponent -= 23 - top;
+        end
+        if (kept == (64'd1 << 24)) begin
+            kept >>= 1;
+            exponent++;
+        end
+        biased = exponent + 150;
+        if (biased >= 255) return {sign, 8'hFF, 23'b0};
+        if (biased <= 0) return {sign, 31'b0};
+        return {sign, biased[7:0], kept[22:0]};
+    endfunction
+
+    function automatic bit [31:0] fp_add(bit [31:0] a, bit [31:0] b);
+        bit [31:0] greater;
+        bit [31:0] lesser;
+        bit [63:0] big_value;
+        bit [63:0] small_value;
+        bit [63:0] total;
+        bit sticky;
+        int distance;
+
+        if (is_nan(a) || is_nan(b)) return QNAN;
+        if (is_inf(a) && is_inf(b)) return (a[31] == b[31]) ? a : QNAN;
+        if (is_inf(a)) return a;
+        if (is_inf(b)) return b;
+        if (is_zero(a) && is_zero(b)) return {a[31] & b[31], 31'b0};
+        if (is_zero(a)) return b;
+        if (is_zero(b)) return a;
+
+        if (a[30:0] >= b[30:0]) begin
+            greater = a;
+            lesser = b;
+        end else begin
+            greater = b;
+            lesser = a;
+        end
+
+        // Both significands carry 32 guard bits, and anything shifted past them is sticky
+        big_value = {8'b0, 1'b1, greater[22:0], 32'b0};
+        small_value = {8'b0, 1'b1, lesser[22:0], 32'b0};
+        distance = greater[30:23] - lesser[30:23];
+        sticky = 0;
+        if (distance > 0) begin
+            if (distance >= 56) begin
+                sticky = 1;
+                small_value = 0;
+            end else begin
+                sticky = (small_value & ((64'd1 << distance) - 1)) != 0;
+                small_value >>= distance;
+            end
+        end
+        if (greater[31] == lesser[31]) begin
+            total = big_value + small_value;
+            return round_pack(greater[31], total, int'(greater[30:23]) - 182, sticky);
+        end
+        // A sticky bit in a difference is taken as one unit of the last guard place
+        total = big_value - small_value - (sticky ? 64'd1 : 64'd0);
+        if (total == 0) return 32'h0;
+        return round_pack(greater[31], total, int'(greater[30:23]) - 182, sticky);
+    endfunction
+
+    function automatic bit [31:0] fp_sub(bit [31:0] a, bit [31:0] b);
+        return fp_add(a, b ^ 32'h80000000);
+    endfunction
+
+    function automatic bit [31:0] fp_mul(bit [31:0] a, bit [31:0] b);
+        bit sign;
+        bit [63:0] product;
+
+        sign = a[31] ^ b[31];
+        if (is_nan(a) || is_nan(b)) return QNAN;
+        if (is_inf(a) || is_inf(b)) begin
+            if (is_zero(a) || is_zero(b)) return QNAN;
+            return {sign, 8'hFF, 23'b0};
+        end
+        if (is_zero(a) || is_zero(b)) return {sign, 31'b0};
+        product = 64'({1'b1, a[22:0]}) * 64'({1'b1, b[22:0]});
+        return round_pack(sign, product, int'(a[30:23]) + int'(b[30:23]) - 127 - 173, 0);
+    endfunction
+
+    function automatic real to_real(bit [31:0] x);
+        bit [63:0] bits;
+        bits = {x[31], 11'(int'(x[30:23]) - 127 + 1023), x[22:0], 29'b0};
+        return $bitstoreal(bits);
+    endfunction
+
+    // Double to FP32 with one rounding to 24 bits; for the quotient and root
+    // of FP32 operands this equals a single correct rounding
+    function automatic bit [31:0] from_real(real value);
+        bit [63:0] bits;
+        bit [63:0] significand;
+        int exponent;
+
+        bits = $realtobits(value);
+        if (bits[62:52] == 0) return {bits[63], 31'b0};
+        significand = {11'b0, 1'b1, bits[51:0]};
+        exponent = int'(bits[62:52]) - 1075;
+        return round_pack(bits[63], significand, exponent, 0);
+    endfunction
+
+    function automatic bit [31:0] fp_div(bit [31:0] a, bit [31:0] b);
+        bit sign;
+        sign = a[31] ^ b[31];
+        if (is_nan(a) || is_nan(b)) return QNAN;
+        if (is_inf(a)) return is_inf(b) ? QNAN : {sign, 8'hFF, 23'b0};
+        if (is_zero(a)) return is_zero(b) ? QNAN : {sign, 31'b0};
+        if (is_inf(b)) return {sign, 31'b0};
+        if (is_zero(b)) return {sign, 8'hFF, 23'b0};
+        return from_real(to_real(a) / to_real(b));
+    endfunction
+
+    function automatic bit [31:0] fp_sqrt(bit [31:0] a);
+        if (is_nan(a)) return QNAN;
+        if (is_zero(a)) return {a[31], 31'b0};
+        if (a[31]) return QNAN;
+        if (is_inf(a)) return a;
+        return from_real($sqrt(to_real(a)));
+    endfunction
+
+    function automatic bit [15:0] round_bf16(bit [31:0] x);
+        bit [31:0] rounded;
+        if (is_nan(x)) return 16'h7FC0;
+        if (is_zero(x)) return {x[31], 15'b0};
+        rounded = x + 32'h7FFF + 32'(x[16]);
+        return rounded[31:16];
+    endfunction
+
+    function automatic bit [31:0] widen(bit [15:0] x);
+        return {x, 16'b0};
+    endfunction
+
+    function automatic bit [31:0] accumulate(bit [31:0] accum, bit [31:0] sumsq);
+        return fp_add(accum, fp_mul(sumsq, MEAN_SCALE));
+    endfunction
+
+    function automatic bit [31:0] reference_step(bit [31:0] accum, bit [31:0] rate, bit [31:0] eps);
+        return fp_div(rate, fp_add(fp_sqrt(accum), eps));
+    endfunction
+
+    function automatic bit [31:0] weight_update(bit [31:0] weight, bit [31:0] step, bit [15:0] grad);
+        return fp_sub(weight, fp_mul(step, widen(grad)));
+    endfunction
+
+    // Sum of squares in the coalescer's order
+    function automatic bit [31:0] sum_of_squares(bit [1023:0] values);
+        bit [31:0] products[64];
+        bit [31:0] beat_sums[16];
+        bit [31:0] partial[4];
+        for (int j = 0; j < 64; j++) begin
+            products[j] = fp_mul(widen(values[16*j +: 16]), widen(values[16*j +: 16]));
+        end
+        for (int k = 0; k < 16; k++) begin
+            beat_sums[k] = fp_add(fp_add(products[4*k], products[4*k+1]),
+                                  fp_add(products[4*k+2], products[4*k+3]));
+        end
+        for (int m = 0; m < 4; m++) begin
+            partial[m] = fp_add(fp_add(fp_add(beat_sums[m], beat_sums[m+4]), beat_sums[m+8]), beat_sums[m+12]);
+        end
+        return fp_add(fp_add(partial[0], partial[1]), fp_add(partial[2], partial[3]));
+    endfunction
+
+    // Steps within 2 ulp of a finite normal reference, the reference itself otherwise
+    function automatic void step_candidates(bit [31:0] reference, ref bit [31:0] steps[$]);
+        bit [31:0] magnitude;
+        bit [31:0] candidate;
+        steps.delete();
+        steps.push_back(reference);
+        if (reference[30:23] == 0 || reference[30:23] == 8'hFF) return;
+        magnitude = {1'b0, reference[30:0]};
+        for (int distance = 1; distance <= 2; distance++) begin
+            candidate = magnitude - distance;
+            if (candidate >= 32'h00800000) steps.push_back({reference[31], candidate[30:0]});
+            candidate = magnitude + distance;
+            if (candidate <= 32'h7F7FFFFF) steps.push_back({reference[31], candidate[30:0]});
+        end
+    endfunction
+
+    // Random numbers, the same in every simulator
+
+    class random_source;
+        bit [63:0] state;
+
+        function new(bit [63:0] seed);
+            state = seed ^ 64'h9E3779B97F4A7C15;
+            void'(next());
+        endfunction
+
+        function bit [31:0] next();
+            bit [63:0] z;
+            state += 64'h9E3779B97F4A7C15;
+            z = state;
+            z = (z ^ (z >> 30)) * 64'hBF58476D1CE4E5B9;
+            z = (z ^ (z >> 27)) * 64'h94D049BB133111EB;
+            z = z ^ (z >> 31);
+            return z[31:0];
+        endfunction
+
+        // Uniform in lo..hi inclusive
+        function int range(int lo, int hi);
+            if (hi <= lo) return lo;
+            return lo + int'(next() % 32'(hi - lo + 1));
+        endfunction
+
+        function bit chance(int percent);
+            return range(0, 99) < percent;
+        endfunction
+    endclass
+
+    function automatic bit [63:0] mix(bit [63:0] value);
+        value = (value ^ (value >> 33)) * 64'hFF51AFD7ED558CCD;
+        value = (value ^ (value >> 33)) * 64'hC4CEB9FE1A85EC53;
+        return value ^ (value >> 33);
+    endfunction
+
+    // Memory contents, kept across core resets
+
+    class memory_contents;
+        bit [127:0] words[bit [43:0]];
+        bit [63:0] seed = 64'h5EED;
+
+        // Words never written hold four weight-like FP32 values in [2^-9, 1)
+        function bit [127:0] initial_word(bit [43:0] key);
+            bit [127:0] word;
+            bit [63:0] h;
+            for (int k = 0; k < 4; k++) begin
+                h = mix({20'(k), key} ^ seed);
+                word[32*k +: 32] = {h[40], 8'(118 + h[35:32] % 9), h[22:0]};
+            end
+            return word;
+        endfunction
+
+        function bit [127:0] read(bit [47:0] address);
+            if (words.exists(address[47:4])) return words[address[47:4]];
+            return initial_word(address[47:4]);
+        endfunction
+
+        function void write(bit [47:0] address, bit [127:0] data, bit [15:0] strobes);
+            bit [127:0] word;
+            word = read(address);
+            for (int i = 0; i < 16; i++) begin
+                if (strobes[i]) word[8*i +: 8] = data[8*i +: 8];
+            end
+            words[address[47:4]] = word;
+        endfunction
+
+        function bit written(bit [47:0] address);
+            return words.exists(address[47:4]);
+        endfunction
+    endclass
+
+    memory_contents memory = new;
+
+    // Gradient rows waiting for the source, one entry a beat
+
+    typedef struct packed {
+        bit [63:0] data;
+        bit [31:0] row;
+        bit last;
+        bit last_dup;
+        bit group_end;
+        bit [7:0] delay;
+    } beat_t;
+
+    class gradient_stream;
+        beat_t beats[$];
+        int profile;
+        int groups_pushed;
+        random_source rng = new(64'h50CE);
+
+        function bit [15:0] random_grad();
+            int pick;
+            if (profile == 0) begin
+                if (rng.chance(3)) return {1'(rng.next()), 15'b0};
+                return {1'(rng.next()), 8'(117 + rng.range(0, 7)), 7'(rng.next())};
+            end
+            // Wide values with the occasional zero, subnormal, infinity or NaN
+            pick = rng.range(0, 999);
+            if (pick < 20) return {1'(rng.next()), 15'b0};
+            if (pick < 30) return {1'(rng.next()), 8'h00, 7'(rng.range(1, 127))};
+            if (pick < 32) return {1'(rng.next()), 8'hFF, 7'b0};
+            if (pick < 33) return {1'(rng.next()), 8'hFF, 7'(rng.range(1, 127))};
+            return {1'(rng.next()), 8'(rng.range(90, 150)), 7'(rng.next())};
+        endfunction
+
+        // One row instance; delay is the idle cycles before its first beat
+        function void push_instance(bit [31:0] row, bit [1023:0] values, bit last_dup, int delay);
+            beat_t beat;
+            for (int b = 0; b < 16; b++) begin
+                beat.data = values[64*b +: 64];
+                beat.row = row;
+                beat.last = b == 15;
+                beat.last_dup = last_dup;
+                beat.group_end = last_dup && b == 15;
+                beat.delay = b == 0 ? 8'(delay) : 8'(0);
+                beats.push_back(beat);
+            end
+        endfunction
+
+        function void push_group(bit [31:0] row, int duplicates, int delay);
+            bit [1023:0] values;
+            for (int d = 0; d < duplicates; d++) begin
+                for (int j = 0; j < 64; j++) values[16*j +: 16] = random_grad();
+                push_instance(row, values, d == duplicates - 1, d == 0 ? delay : 0);
+            end
+            groups_pushed++;
+        endfunction
+
+        // Drops what is left of a row cut by a core reset
+        function void drop_group();
+            beat_t dropped;
+            while (beats.size() > 0) begin
+                dropped = beats.pop_front();
+                if (dropped.group_end) break;
+            end
+        endfunction
+    endclass
+
+    gradient_stream stream = new;
+
+    // Row updates as the unit must apply them
+
+    typedef struct packed {
+        bit [1023:0] grads;
+        bit [31:0] sumsq;
+        bit [31:0] rate;
+        bit [31:0] eps;
+    } update_t;
+
+    class row_state;
+        bit [31:0] row;
+        bit [2047:0] weights;
+        bit [31:0] accum;
+        update_t updates[$];
+        int versions;
+        int written;
+    endclass
+
+    function automatic bit [47:0] weight_address(bit [47:0] base, bit [31:0] row);
+        return base + {row, 8'b0};
+    endfunction
+
+    function automatic bit [47:0] accum_address(bit [47:0] base, bit [31:0] row);
+        return base + {12'b0, row, 4'b0};
+    endfunction
+
+    class scoreboard;
+        bit [47:0] weight_base;
+        bit [47:0] accum_base;
+        bit [31:0] rate = RATE_RESET;
+        bit [31:0] eps = EPSILON_RESET;
+
+        row_state rows[bit [31:0]];
+
+        // Coalescing of the input stream
+        bit [31:0] sums[64];
+        bit group_open;
+        bit [31:0] group_row;
+        int beat_index;
+
+        // Event counts since the last counter clear or core reset
+        int rows_in;
+        int rows_updated;
+        int weight_fetches;
+        int accum_fetches;
+        int writebacks;
+        int error_responses;
+        int hits_adjust;
+
+        // Totals for the whole run
+        int total_groups;
+        int total_writebacks;
+        int total_fetches;
+        int total_hits_seen;
+        int largest_candidate_set;
+
+        // Port history used by the measurements
+        longint row_in_cycles[$];
+        longint beat_cycles[$];
+        longint writeback_cycles[$];
+        longint fetch_cycles[$];
+        longint group_start_cycles[$];
+        longint group_end_cycles[$];
+
+        // Rows fetched and not yet written back, per lane, with the cycle of the fetch
+        longint cached[4][bit [31:0]];
+
+        // Open write-back bursts of each row, and write-backs whose five bursts are not all issued
+        int open_bursts[bit [31:0]];
+        bit [31:0] burst_rows[16][$];
+
+        // Write-back assembly per lane, one for addresses and one for data
+        int address_part[4];
+        bit [31:0] address_row[4];
+        int data_part[4];
+        bit [31:0] data_row[4];
+        bit [2047:0] data_weights[4];
+
+        function void prepare_tables(bit [47:0] weights, bit [47:0] accums);
+            weight_base = weights;
+            accum_base = accums;
+        endfunction
+
+        // Decode of a row from a memory address, -1 where it matches no row
+        function longint row_of(bit [47:0] address, bit [47:0] base, int shift);
+            bit [47:0] offset;
+            offset = address - base;
+            if ((offset & ((48'd1 << shift) - 1)) != 0) return -1;
+            offset >>= shift;
+            if (offset >= 48'h1_0000_0000) return -1;
+            return longint'(offset);
+        endfunction
+
+        // Input stream
+
+        function void grad_beat(bit [63:0] data, bit [31:0] row, bit last, bit last_dup);
+            beat_cycles.push_back(cycle);
+            if (beat_index == 0 && !group_open) begin
+                group_open = 1;
+                group_row = row;
+                group_start_cycles.push_back(cycle);
+                for (int j = 0; j < 64; j++) sums[j] = 32'h0;
+            end
+            if (row != group_row) fail($sformatf("bench stream: row id %0d inside row %0d", row, group_row));
+            for (int k = 0; k < 4; k++) begin
+                sums[4*beat_index + k] = fp_add(sums[4*beat_index + k], widen(data[16*k +: 16]));
+            end
+            if (last != (beat_index == 15)) fail("bench stream: grad_last out of place");
+            beat_index = (beat_index + 1) % 16;
+            if (last) begin
+                rows_in++;
+                row_in_cycles.push_back(cycle);
+                if (last_dup) finish_group();
+            end
+        endfunction
+
+        function void finish_group();
+            update_t update;
+            row_state state;
+            for (int j = 0; j < 64; j++) update.grads[16*j +: 16] = round_bf16(sums[j]);
+            update.sumsq = sum_of_squares(update.grads);
+            update.rate = rate;
+            update.eps = eps;
+            state = lookup(group_row);
+            state.updates.push_back(update);
+            state.versions++;
+            group_open = 0;
+            group_end_cycles.push_back(cycle);
+            rows_updated++;
+            total_groups++;
+        endfunction
+
+        // The row's state as memory holds it when first seen in this table epoch
+        function row_state lookup(bit [31:0] row);
+            row_state state;
+            bit [127:0] word;
+            if (rows.exists(row)) return rows[row];
+            state = new;
+            state.row = row;
+            for (int b = 0; b < 16; b++) begin
+                word = memory.read(weight_address(weight_base, row) + 48'(16 * b));
+                state.weights[128*b +: 128] = word;
+            end
+            word = memory.read(accum_address(accum_base, row));
+            state.accum = word[31:0];
+            rows[row] = state;
+            return state;
+        endfunction
+
+        // Candidate weights after each pending update; the accumulator is exact
+        function void versions_of(row_state state, ref bit [2047:0] candidates[$][$], ref bit [31:0] accums[$]);
+            bit [2047:0] current[$];
+            bit [2047:0] next_set[$];
+            bit [2047:0] result;
+            bit [31:0] accum;
+            bit [31:0] steps[$];
+            bit duplicate;
+            candidates.delete();
+            accums.delete();
+            current.push_back(state.weights);
+            accum = state.accum;
+            foreach (state.updates[u]) begin
+                accum = accumulate(accum, state.updates[u].sumsq);
+                step_candidates(reference_step(accum, state.updates[u].rate, state.updates[u].eps), steps);
+                next_set.delete();
+                foreach (current[c]) begin
+                    foreach (steps[s]) begin
+                        for (int j = 0; j < 64; j++) begin
+                            result[32*j +: 32] = weight_update(current[c][32*j +: 32], steps[s], state.updates[u].grads[16*j +: 16]);
+                        end
+                        duplicate = 0;
+                        foreach (next_set[n]) if (next_set[n] == result) duplicate = 1;
+                        if (!duplicate) next_set.push_back(result);
+                    end
+                end
+                if (next_set.size() > largest_candidate_set) largest_candidate_set = next_set.size();
+                if (next_set.size() > 4096) begin
+                    fail($sformatf("bench limit: row %0d has %0d candidate weight sets", state.row, next_set.size()));
+                    next_set = next_set[0:0];
+                end
+                candidates.push_back(next_set);
+                accums.push_back(accum);
+                current = next_set;
+            end
+        endfunction
+
+        // A written-back row must equal some later version; that version becomes the base
+        function void check_row(bit [31:0] row, bit [2047:0] weights, bit [31:0] accum, int lane);
+            row_state state;
+            bit [2047:0] candidates[$][$];
+            bit [31:0] accums[$];
+            int closest;
+            int differences;
+            int best_version;
+            int best_element;
+
+            state = lookup(row);
+            if (state.updates.size() == 0) begin
+                fail($sformatf("lane %0d wrote back row %0d, which has no update since its last write-back", lane, row));
+                return;
+            end
+            versions_of(state, candidates, accums);
+            foreach (candidates[v]) begin
+                if (accums[v] != accum) continue;
+                for (int c = 0; c < candidates[v].size(); c++) begin
+                    if (candidates[v][c] == weights) begin
+                        state.weights = weights;
+                        state.accum = accum;
+                        for (int u = 0; u <= v; u++) void'(state.updates.pop_front());
+                        state.written++;
+                        return;
+                    end
+                end
+            end
+
+            // Report the nearest version
+            closest = 65;
+            best_version = -1;
+            best_element = -1;
+            foreach (candidates[v]) begin
+                differences = 0;
+                for (int j = 0; j < 64; j++) begin
+                    if (candidates[v][0][32*j +: 32] != weights[32*j +: 32]) differences++;
+                end
+                if (differences < closest) begin
+                    closest = differences;
+                    best_version = v;
+                end
+            end
+            if (best_version >= 0) begin
+                for (int j = 63; j >= 0; j--) begin
+                    if (candidates[best_version][0][32*j +: 32] != weights[32*j +: 32]) best_element = j;
+                end
+            end
+            if (best_version >= 0 && best_element >= 0) begin
+                fail($sformatf("lane %0d row %0d write-back matches no update: nearest is after %0d of %0d pending updates, %0d weights differ, element %0d expected %08h seen %08h, accumulator expected %08h seen %08h",
+                               lane, row, best_version + 1, state.updates.size(), closest, best_element,
+                               candidates[best_version][0][32*best_element +: 32], weights[32*best_element +: 32],
+                               accums[best_version], accum));
+            end else if (best_version >= 0) begin
+                fail($sformatf("lane %0d row %0d write-back: weights match after %0d of %0d updates but accumulator expected %08h seen %08h",
+                               lane, row, best_version + 1, state.updates.size(), accums[best_version], accum));
+            end
+            // Resynchronize so that one fault is reported once
+            state.weights = weights;
+            state.accum = accum;
+            state.updates.delete();
+        endfunction
+
+        // A weight part of a write-back cut short by a core reset
+        function void check_part(bit [31:0] row, int part, bit [2047:0] weights, int lane);
+            row_state state;
+            bit [2047:0] candidates[$][$];
+            bit [31:0] accums[$];
+            state = lookup(row);
+            versions_of(state, candidates, accums);
+            foreach (candidates[v]) begin
+                for (int c = 0; c < candidates[v].size(); c++) begin
+                    if (candidates[v][c][512*part +: 512] == weights[512*part +: 512]) return;
+                end
+            end
+            fail($sformatf("lane %0d row %0d: weight part %0d of a write-back cut by reset matches no update", lane, row, part));
+        endfunction
+
+        // Memory port events
+
+        function void read_address(bit [3:0] id, bit [47:0] address, bit [7:0] length);
+            longint row;
+            int lane;
+            lane = id[1:0];
+            if (id[2] == 0) begin
+                row = row_of(address, weight_base, 8);
+                if (row < 0) return;
+                weight_fetches++;
+                total_fetches++;
+                fetch_cycles.push_back(cycle);
+                if (cached[lane].exists(32'(row))) begin
+                    fail($sformatf("lane %0d fetches row %0d, which it holds and has not written back", lane, row));
+                end
+                cached[lane][32'(row)] = cycle;
+            end else begin
+                row = row_of(address, accum_base, 4);
+                if (row < 0) return;
+                accum_fetches++;
+            end
+            if (open_bursts.exists(32'(row)) && open_bursts[32'(row)] > 0) begin
+                fail($sformatf("ordering: lane %0d reads row %0d (%s) while a write-back of it lacks %0d B responses",
+                               lane, row, id[2] ? "accumulator" : "weights", open_bursts[32'(row)]));
+            end
+        endfunction
+
+        function void write_address(bit [3:0] id, bit [47:0] address, bit [7:0] length);
+            longint row;
+            int lane;
+            int part;
+            lane = id[1:0];
+            if (id[2] == 0) begin
+                row = row_of(address - 48'((address - weight_base) & 48'hC0), weight_base, 8);
+                part = int'(((address - weight_base) >> 6) & 3);
+            end else begin
+                row = row_of(address, accum_base, 4);
+                part = 4;
+            end
+            if (row < 0) return;
+            burst_rows[id].push_back(32'(row));
+            if (!open_bursts.exists(32'(row))) open_bursts[32'(row)] = 0;
+            open_bursts[32'(row)]++;
+
+            if (part == 0) begin
+                if (address_part[lane] != 0) begin
+                    fail($sformatf("lane %0d starts a write-back of row %0d before the one of row %0d has all five bursts",
+                                   lane, row, address_row[lane]));
+                end
+                if (!cached[lane].exists(32'(row))) begin
+                    fail($sformatf("lane %0d writes back row %0d, which it did not fetch since the last reset, flush or write-back", lane, row));
+                end else begin
+                    cached[lane].delete(32'(row));
+                end
+                writebacks++;
+                total_writebacks++;
+                writeback_cycles.push_back(cycle);
+                address_row[lane] = 32'(row);
+                address_part[lane] = 1;
+                // The write-back counts as open until its last burst is issued
+                open_bursts[32'(row)]++;
+            end else if (part != address_part[lane] || 32'(row) != address_row[lane]) begin
+                fail($sformatf("lane %0d write burst of row %0d part %0d out of order (expected row %0d part %0d)",
+                               lane, row, part, address_row[lane], address_part[lane]));
+                address_part[lane] = 0;
+            end else if (part == 4) begin
+                address_part[lane] = 0;
+                open_bursts[32'(row)]--;
+            end else begin
+                address_part[lane]++;
+            end
+        endfunction
+
+        function void write_data(bit [3:0] id, bit [47:0] address, bit [127:0] beats[$]);
+            longint row;
+            int lane;
+            int part;
+            lane = id[1:0];
+            if (id[2] == 0) begin
+                row = row_of(address - 48'((address - weight_base) & 48'hC0), weight_base, 8);
+                part = int'(((address - weight_base) >> 6) & 3);
+                if (row < 0) return;
+                if (part != data_part[lane] || (part != 0 && 32'(row) != data_row[lane])) begin
+                    data_part[lane] = 0;
+                    return;
+                end
+                for (int b = 0; b < 4 && b < beats.size(); b++) data_weights[lane][512*part + 128*b +: 128] = beats[b];
+                data_row[lane] = 32'(row);
+                data_part[lane] = part + 1;
+            end else begin
+                row = row_of(address, accum_base, 4);
+                if (row < 0) return;
+                if (data_part[lane] == 4 && 32'(row) == data_row[lane]) begin
+                    check_row(32'(row), data_weights[lane], beats[0][31:0], lane);
+                end
+                data_part[lane] = 0;
+            end
+        endfunction
+
+        function void write_response(bit [3:0] id, bit [1:0] response);
+            bit [31:0] row;
+            if (response != 0) error_responses++;
+            if (burst_rows[id].size() == 0) begin
+                fail($sformatf("B response with ID %0h and no write burst open", id));
+                return;
+            end
+            row = burst_rows[id].pop_front();
+            open_bursts[row]--;
+            if (open_bursts[row] == 0) open_bursts.delete(row);
+        endfunction
+
+        function void read_response(bit [1:0] response);
+            if (response != 0) error_responses++;
+        endfunction
+
+        // Resets and flushes
+
+        function void clear_counts();
+            rows_in = 0;
+            rows_updated = 0;
+            weight_fetches = 0;
+            accum_fetches = 0;
+            writebacks = 0;
+            error_responses = 0;
+            hits_adjust = 0;
+        endfunction
+
+        // Everything in flight is dropped and the caches are empty. Memory keeps
+        // every row whose write-backs all completed, as last written back.
+        function void core_reset();
+            bit [127:0] word;
+            foreach (rows[row]) begin
+                if (open_bursts.exists(row)) continue;
+                for (int b = 0; b < 16; b++) begin
+                    word = memory.read(weight_address(weight_base, row) + 48'(16 * b));
+                    if (word != rows[row].weights[128*b +: 128]) begin
+                        fail($sformatf("core reset: row %0d beat %0d in memory is %032h, expected %032h", row, b, word, rows[row].weights[128*b +: 128]));
+                        break;
+                    end
+                end
+                word = memory.read(accum_address(accum_base, row));
+                if (word[31:0] != rows[row].accum) fail($sformatf("core reset: accumulator of row %0d is %08h, expected %08h", row, word[31:0], rows[row].accum));
+            end
+            for (int lane = 0; lane < 4; lane++) begin
+                for (int part = 0; part < data_part[lane] && part < 4; part++) begin
+                    check_part(data_row[lane], part, data_weights[lane], lane);
+                end
+                cached[lane].delete();
+                address_part[lane] = 0;
+                data_part[lane] = 0;
+            end
+            rows.delete();
+            open_bursts.delete();
+            foreach (burst_rows[id]) burst_rows[id].delete();
+            group_open = 0;
+            beat_index = 0;
+            clear_counts();
+        endfunction
+
+        function int cached_count();
+            int count = 0;
+            for (int lane = 0; lane < 4; lane++) count += cached[lane].size();
+            return count;
+        endfunction
+
+        // Every row fetched before the flush request must have been written back
+        function void flush_done(longint requested);
+            longint entries[bit [31:0]];
+            for (int lane = 0; lane < 4; lane++) begin
+                entries = cached[lane];
+                foreach (entries[row]) begin
+                    if (entries[row] < requested) begin
+                        fail($sformatf("flush done, but lane %0d has not written back row %0d, fetched at cycle %0d", lane, row, entries[row]));
+                    end
+                end
+            end
+        endfunction
+
+        // After a flush with no traffic: every update written back, memory equal to it
+        function void final_check(string where);
+            bit [127:0] word;
+            int checked = 0;
+            foreach (rows[row]) begin
+                if (rows[row].updates.size() != 0) begin
+                    fail($sformatf("%s: row %0d has %0d updates that were never written back", where, row, rows[row].updates.size()));
+                    continue;
+                end
+                for (int b = 0; b < 16; b++) begin
+                    word = memory.read(weight_address(weight_base, row) + 48'(16 * b));
+                    if (word != rows[row].weights[128*b +: 128]) begin
+                        fail($sformatf("%s: memory of row %0d beat %0d is %032h, expected %032h", where, row, b, word, rows[row].weights[128*b +: 128]));
+                    end
+                end
+                word = memory.read(accum_address(accum_base, row));
+                if (word[31:0] != rows[row].accum) begin
+                    fail($sformatf("%s: accumulator of row %0d is %08h, expected %08h", where, row, word[31:0], rows[row].accum));
+                end
+                checked++;
+            end
+            note($sformatf("%s: %0d rows checked in memory", where, checked));
+        endfunction
+
+        // A table switch starts a new epoch, once every row is back in memory
+        function void new_tables(bit [47:0] weights, bit [47:0] accums);
+            rows.delete();
+            weight_base = weights;
+            accum_base = accums;
+        endfunction
+    endclass
+
+    scoreboard board;
+
+endpackage
