@@ -25,6 +25,7 @@ VARIANTS = \
 	lane_pipeline:TABLE_FROM_REGISTERS:false
 
 .PHONY: all model mutants variants clean
+.SECONDARY:
 all model: $(MODELS:%=$(BUILD)/%.log)
 
 $(BUILD)/%.c: %.m
