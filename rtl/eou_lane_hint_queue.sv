@@ -11,17 +11,28 @@ module eou_lane_hint_queue (
     output logic        credit
 );
 
-    // Entries shift toward entry 0 on every pop, so the head never needs a read mux
+    // Entries shift toward entry 0 on every pop, so the head never needs a read mux.
+    // The shift happens in the cycle after the pop, which keeps the lookup out of
+    // the queue's timing, and the head reads invalid in that cycle.
     localparam int DEPTH = 16;
 
     logic [DEPTH-1:0] occupied;
     logic [31:0]      entry [DEPTH];
+    logic             shift;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            shift <= 1'b0;
+        end else begin
+            shift <= pop;
+        end
+    end
 
     // Occupancy, kept as a thermometer code
     logic [DEPTH-1:0] occupied_shifted;
     logic [DEPTH-1:0] write_select;
 
-    assign occupied_shifted = pop ? (occupied >> 1) : occupied;
+    assign occupied_shifted = shift ? (occupied >> 1) : occupied;
 
     always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
@@ -47,7 +58,7 @@ module eou_lane_hint_queue (
         logic [31:0] next_row;
         logic        entry_clk;
 
-        assign load = write_select[i] || pop;
+        assign load = write_select[i] || shift;
 
         if (i == DEPTH - 1) begin : g_last
             assign next_row = push_row;
@@ -71,7 +82,7 @@ module eou_lane_hint_queue (
         assign entry[i] = value;
     end
 
-    assign head_valid = occupied[0];
+    assign head_valid = occupied[0] && !shift;
     assign head_row   = entry[0];
 
     // Credit for the freed entry
@@ -79,7 +90,7 @@ module eou_lane_hint_queue (
         if (!rst_n) begin
             credit <= 1'b0;
         end else begin
-            credit <= pop;
+            credit <= shift;
         end
     end
 

@@ -2,8 +2,8 @@
 // A row leaves the in-flight queue once its header is in the row buffer and its
 // way is filled. Its accumulator is read and goes straight from the store into
 // the step unit, which takes its operands on start. The new accumulator is
-// written back before the row is offered to the update. The step of one row
-// runs while the update engine works on the row before it.
+// written back, and the row is offered to the update once all its beats are in.
+// The step of one row runs while the update engine works on the row before it.
 module eou_lane_row_sequencer (
     input  logic        clk,
     input  logic        rst_n,
@@ -21,6 +21,7 @@ module eou_lane_row_sequencer (
     output logic        header_slot,
     input  logic [1:0]  header_valid,
     input  logic [31:0] header_sum_squares,
+    input  logic [1:0]  row_complete,
 
     // Accumulator store
     output logic        accumulator_read_request,
@@ -72,6 +73,7 @@ module eou_lane_row_sequencer (
     } state_t;
 
     state_t     state;
+    logic       ready_held;
     logic       take_row;
     logic       step_busy;
     logic       step_done;
@@ -79,7 +81,7 @@ module eou_lane_row_sequencer (
     logic [4:0]  way;
     logic        slot;
 
-    assign take_row = state == WAIT_ROW && !inflight_empty && !ready_valid && !step_busy && header_valid[slot] && way_filled[head_way];
+    assign take_row = state == WAIT_ROW && !inflight_empty && !ready_held && !step_busy && header_valid[slot] && way_filled[head_way];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -87,7 +89,7 @@ module eou_lane_row_sequencer (
             inflight_write_pointer <= '0;
             inflight_read_pointer  <= '0;
             slot                   <= 1'b0;
-            ready_valid            <= 1'b0;
+            ready_held            <= 1'b0;
         end else begin
             if (lookup_valid) begin
                 inflight_write_pointer <= inflight_write_pointer + 5'd1;
@@ -127,9 +129,9 @@ module eou_lane_row_sequencer (
             endcase
 
             if (state == WRITE && accumulator_write_grant) begin
-                ready_valid <= 1'b1;
+                ready_held <= 1'b1;
             end else if (ready_take) begin
-                ready_valid <= 1'b0;
+                ready_held <= 1'b0;
             end
         end
     end
@@ -164,7 +166,8 @@ module eou_lane_row_sequencer (
     assign accumulator_read_request  = state == READ;
     assign accumulator_write_request = state == WRITE;
     assign accumulator_way           = way;
+    assign ready_valid               = ready_held && row_complete[ready_slot];
     assign ready_step                = step_value;
-    assign idle                      = inflight_empty && state == WAIT_ROW && !ready_valid;
+    assign idle                      = inflight_empty && state == WAIT_ROW && !ready_held;
 
 endmodule

@@ -1,0 +1,64 @@
+// Lane flush: stops the lookup, walks the 32 ways and waits for the write-back table to empty.
+// The walk moves on from a way once the tags report it ready: invalid, or
+// unpinned with a table entry free if it is dirty. The lookup stays stopped
+// until the request falls after the flush is done.
+module eou_lane_flush (
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic       request,
+    output logic       active,
+    output logic       evict,
+    output logic [4:0] way,
+    input  logic       way_ready,
+    input  logic       table_empty,
+    output logic       done
+);
+
+    typedef enum logic [1:0] {
+        IDLE,
+        WALK,
+        DRAIN,
+        DONE
+    } state_t;
+
+    state_t state;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            way   <= '0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (request) begin
+                        state <= WALK;
+                        way   <= '0;
+                    end
+                end
+                WALK: begin
+                    if (way_ready) begin
+                        way <= way + 5'd1;
+                        if (way == 5'd31) begin
+                            state <= DRAIN;
+                        end
+                    end
+                end
+                DRAIN: begin
+                    if (table_empty) begin
+                        state <= DONE;
+                    end
+                end
+                default: begin
+                    if (!request) begin
+                        state <= IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    assign active = state != IDLE;
+    assign evict  = state == WALK;
+    assign done   = state == DONE;
+
+endmodule
