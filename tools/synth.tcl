@@ -31,6 +31,11 @@ read_rtl -top $top {*}$options {*}$::env(SYNTH_SOURCES)
 # Functional constraints; they source sign-off's port-budget helper
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Port budgets count from the mean clock arrival at the registers, as sign-off
+# times them, so the clock tree's depth must not come out of them: with a given
+# latency gatesyn takes every clock as arriving at the registers' edge
+set_clock_latency 0 [all_clocks]
+
 synthesize -stages $out/stages
 
 # Reports and netlist
