@@ -27,12 +27,16 @@
     "rtl/eou_lane_accumulators.sv",
     "rtl/eou_lane_banks.sv",
     "rtl/eou_lane_evict.sv",
+    "rtl/eou_lane_fetch.sv",
     "rtl/eou_lane_fill.sv",
+    "rtl/eou_lane_flush.sv",
     "rtl/eou_lane_hint_queue.sv",
     "rtl/eou_lane_row_buffer.sv",
     "rtl/eou_lane_row_sequencer.sv",
     "rtl/eou_lane_step.sv",
+    "rtl/eou_lane_tags.sv",
     "rtl/eou_lane_update.sv",
+    "rtl/eou_lane_writeback_table.sv",
     "rtl/eou_link_stage.sv",
     "rtl/eou_regfile_64x64.sv",
     "rtl/eou_regs.sv",
