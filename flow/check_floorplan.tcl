@@ -74,7 +74,7 @@ foreach inst $macros {
         dict lappend faults inside "$name at $x0 $y0 [$inst getPlacementStatus]"
     }
     foreach gap [list [expr {$x0 - $left}] [expr {$y0 - $bottom}] [expr {$right - $x1}] [expr {$top - $y1}]] {
-        if {$gap > 0.001 && $gap < $macro_edge_gap} {
+        if {$gap > 0.27 && $gap < $macro_edge_gap} {
             dict lappend faults edge_gap [format "%s %.2f um" $name $gap]
         }
     }

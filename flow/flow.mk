@@ -6,7 +6,8 @@ layout_dir = $(BUILD)/$(1)/layout
 layout_env = LEVEL=$(1) FLOW_DIR=$(CURDIR)/$(FLOW) OUT_DIR=$(CURDIR)/$(call layout_dir,$(1)) \
   NETLIST=$(CURDIR)/$(call netlist,$(1)) SDC=$(CURDIR)/constraints/$(1)_flow.sdc \
   FINAL_DIR=$(CURDIR)/$(BUILD)/$(1)/final VIEWS_DIR=$(CURDIR)/$(BUILD)/$(1)/views \
-  FUNC_SDC=$(CURDIR)/constraints/$(1)_func.sdc THREADS=$(LAYOUT_THREADS)
+  FUNC_SDC=$(CURDIR)/constraints/$(1)_func.sdc LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl \
+  THREADS=$(LAYOUT_THREADS)
 
 # Inputs of each stage. A stage runs again only when the content of one of them
 # changes: its stamp holds their checksums and is rewritten only when they differ.
@@ -19,7 +20,7 @@ inputs_2_place = $(call layout_dir,$(1))/1_floorplan.odb $(level_constraints) $(
 inputs_3_cts = $(call layout_dir,$(1))/2_place.odb $(level_constraints) $(level_settings) \
   $(FLOW)/setup.tcl $(FLOW)/cts.tcl
 inputs_4_route = $(call layout_dir,$(1))/3_cts.odb $(level_constraints) $(level_settings) \
-  $(FLOW)/setup.tcl $(FLOW)/route.tcl
+  $(FLOW)/setup.tcl $(FLOW)/route.tcl tools/layout_hooks.tcl
 inputs_5_finish = $(call layout_dir,$(1))/4_route.odb $(level_constraints) $(level_settings) \
   $(FLOW)/setup.tcl $(FLOW)/finish.tcl
 LAYOUT_STAGES := 1_floorplan:floorplan.tcl 2_place:place.tcl 3_cts:cts.tcl 4_route:route.tcl 5_finish:finish.tcl
@@ -55,6 +56,25 @@ $(BUILD)/$(1)/views/$(1).lef: $(call layout_dir,$(1))/5_finish.odb $(FLOW)/views
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call layout_views,$(level))))
 
+# GDS: the final DEF merged with the cells' layouts by KLayout. The technology
+# file names its LEFs relative to the DEF's folder, or the GDS loses its vias.
+# The SRAMs have no layout.
+GDS_ALLOW_EMPTY := fake.*
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+define layout_gds
+$(BUILD)/$(1)/final/$(1).gds: $(call layout_dir,$(1))/5_finish.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/final/klayout.lyt --lef-files $(CELL_LEF) --reference-dir $(BUILD)/$(1)/final
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final/$(1).def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/final/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(call layout_dir,$(1))/5_gds.log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(call layout_dir,$(1))/5_gds.log | tail; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call layout_gds,$(level))))
+
 .PHONY: $(foreach level,$(PARTITIONS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) \
   layout-$(level) views-$(level) check-floorplan-$(level) check-final-$(level) layout-early-$(level) \
   layout-signoff-$(level) layout-pictures-$(level)) layout layout-ci
@@ -63,7 +83,7 @@ $(foreach level,$(PARTITIONS),floorplan-$(level)): floorplan-%: $(BUILD)/%/layou
 $(foreach level,$(PARTITIONS),place-$(level)): place-%: $(BUILD)/%/layout/2_place.odb
 $(foreach level,$(PARTITIONS),cts-$(level)): cts-%: $(BUILD)/%/layout/3_cts.odb
 $(foreach level,$(PARTITIONS),route-$(level)): route-%: $(BUILD)/%/layout/4_route.odb
-$(foreach level,$(PARTITIONS),layout-$(level)): layout-%: $(BUILD)/%/layout/5_finish.odb
+$(foreach level,$(PARTITIONS),layout-$(level)): layout-%: $(BUILD)/%/layout/5_finish.odb $(BUILD)/%/final/%.gds
 $(foreach level,$(PARTITIONS),views-$(level)): views-%: $(BUILD)/%/views/%.lef
 
 layout: $(foreach level,$(PARTITIONS),views-$(level))

@@ -10,9 +10,8 @@ foreach master {fakeram_256x64 fakeram_32x46 fakeregfile_64x64} {
 }
 read_def $::env(DEF)
 
-# Cells and macros, pins and supply straps; signal wires only where asked
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Signal" visible [expr {[info exists ::env(WIRES)] && $::env(WIRES)}]
-gui::set_display_controls "Nets/Clock" visible [expr {[info exists ::env(WIRES)] && $::env(WIRES)}]
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 800}] $::env(IMAGE)
+# Cells, macros and pins; supply rails, and signal wires unless asked, left out
+set wires [expr {[info exists ::env(WIRES)] && $::env(WIRES)}]
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option [list Nets/Signal $wires] -display_option [list Nets/Clock $wires]]
+save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 800}] {*}$options $::env(IMAGE)

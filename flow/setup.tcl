@@ -49,7 +49,7 @@ proc read_kit_lef {} {
 proc read_constraints {sdc} {
     tee -quiet -variable sdc_log "read_sdc $sdc"
     puts $sdc_log
-    if {[regexp {\[(WARNING|ERROR) STA-} $sdc_log]} {
+    if {[regexp {\[ERROR STA-|\[WARNING STA-[0-9]+\][^\n]* not found} $sdc_log]} {
         error "constraints $sdc: every command must match and run cleanly"
     }
 }

@@ -57,3 +57,16 @@ set pin_plan [list \
 # hold buffers and routing repair
 set macro_edge_gap 14.0
 set utilization_growth 6.0
+
+# Clock tree and hold
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set hold_margin 5
+set routed_hold_margin 10
+
+# Fill: plain fillers and decaps of every Vt
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells {*}[lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {string cat $name _ASAP7_75t_ $vt}]
+}

@@ -1,0 +1,103 @@
+# Top-level clock tree stage: a tree for the top's own registers under the H-tree,
+# balanced to the partitions' registers, then setup and hold repair at the top
+
+source $::env(FLOW_DIR)/eou/setup.tcl
+
+read_db $out_dir/2_place.odb
+set_wire_values
+source $flow_dir/eou/clock_cells.tcl
+set clock_cells {}
+
+# Register tree. The tree builder balances gated branches against the rest only
+# within one clock's tree, so while the top's tree is built a clock of its own
+# stands at the register root, and the H-tree above it is left as it is.
+create_clock -name register_tree -period 1250 [get_pins clock_registers/Y]
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+delete_clock [get_clocks register_tree]
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Partitions' registers: tap arrival plus their own insertion, at the slow corner
+set partition_arrivals {}
+foreach cell [get_cells -filter "ref_name == eou_lane || ref_name == eou_coalescer"] {
+    set pin [get_pins [get_full_name $cell]/clk]
+    set view $partitions_dir/[get_property $cell ref_name]/views/[get_property $cell ref_name]_slow.lib
+    set insertion [partition_insertion $view [get_property $pin slew_max_rise]]
+    lappend partition_arrivals [expr {[get_property $pin arrival_max_rise] + $insertion}]
+    puts [format "clock: %s tap %.1f ps, own insertion %.1f ps" [get_full_name $cell] \
+        [get_property $pin arrival_max_rise] $insertion]
+}
+set partition_mean [expr {[tcl::mathop::+ {*}$partition_arrivals] / [llength $partition_arrivals]}]
+
+# Top's registers
+set register_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $partitions} {
+        lappend register_pins $pin
+    }
+}
+proc register_mean {} {
+    global register_pins
+    set total 0.0
+    foreach pin $register_pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $register_pins]}]
+}
+
+# Balance: delay cells ahead of the register root bring the mean arrival of the top's
+# registers to that of the partitions' registers, to within half a cell's delay
+set register_root [$block findInst clock_registers]
+lassign [term_centre [$register_root findITerm A]] root_x root_y
+set register_mean [register_mean]
+puts [format "clock: partitions' registers %.1f ps, top's registers %.1f ps" $partition_mean $register_mean]
+set cell_delay 0
+set delay_cells 0
+while {$partition_mean - $register_mean > $cell_delay / 2 && $delay_cells < 24} {
+    set input [$register_root findITerm A]
+    set feed [$input getNet]
+    set delay [place_clock_cell clock_delay$delay_cells $clock_delay_cell \
+        [expr {$root_x - 1.0 * ($delay_cells + 1)}] $root_y]
+    [$delay findITerm A] connect $feed
+    clock_net clock_delay$delay_cells $delay [list $input]
+    incr delay_cells
+    estimate_parasitics -placement
+    set before $register_mean
+    set register_mean [register_mean]
+    set cell_delay [expr {$register_mean - $before}]
+}
+puts [format "clock: %d delay cells, top's registers %.1f ps" $delay_cells $register_mean]
+if {$delay_cells} {
+    set_dont_touch [get_cells clock_delay*]
+    set_dont_touch [get_nets clock_delay*]
+}
+
+# Port budgets now count from the tree's mean arrival at the registers
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+# Setup, then hold at both corners. Hold between the top and the partitions is set by
+# the variation on the branches that the two registers do not share, and is repaired
+# on the top's side.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+report_clock_skew -include_internal_latency
+report_clock_latency -include_internal_latency
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out_dir/3_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out_dir/3_cts_hold.rpt
+set tap_report_file $out_dir/3_cts_taps.rpt
+source $flow_dir/eou/tap_report.tcl
+
+save_stage 3_cts

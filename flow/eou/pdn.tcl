@@ -1,0 +1,32 @@
+# Top power grid: rails on M1 and M2 under the top's rows, straps from M5 to M9. The M6
+# straps cross the partitions and land on their M5 supply pins, and the M9 straps take
+# the bumps.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails and straps
+define_pdn_grid -name top
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+foreach {layer strap} $grid_straps {
+    add_pdn_stripe -grid top -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+        -pitch [dict get $strap pitch] -offset [dict get $strap offset] -extend_to_boundary
+}
+
+# Vias. Between M6 and M7, and between M8 and M9, the default via arrays break the
+# kit's cut spacing, so their cut pitch is given.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: their M5 supply pins join the M6 straps that cross them
+define_pdn_grid -name partitions -macro -cells $partitions
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+pdngen

@@ -1,0 +1,62 @@
+# eou: top-level floorplan, grid and clock settings, derived in doc/floorplan.rst,
+# doc/power.rst and doc/clock_tree.rst
+
+# Outline
+set aspect_ratio 1.5
+set channel_limit 12.0
+set core_margin_rows 4
+set partition_halo 0.54
+set partitions {eou_lane eou_coalescer}
+
+# Lane corners: bit 0 of the lane index picks the east column, bit 1 the south row.
+# Each copy is mirrored toward the middle column, so its pin edge faces it.
+set lane_orientations {0 R0 1 MY 2 MX 3 R180}
+
+# Taps
+set tap_distance 25
+
+# Power grid: top rails on M1 and M2, straps up to M9, M6 over the partitions' M5 pins
+set grid_straps {
+    M5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
+    M6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.35}
+    M7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.7}
+    M8 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
+    M9 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
+}
+
+# Bumps on M9, alternating supplies, and the pad over which each feeds its straps
+set bump_pitch 43.2
+set bump_pad 16.0
+
+# Clock tree: cells of each level of the H-tree, the same for every tap
+set clock_root_cell BUFx24_ASAP7_75t_L
+set clock_branch_cell BUFx16f_ASAP7_75t_L
+set clock_tap_cell BUFx12f_ASAP7_75t_L
+set clock_register_cell BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_max_skew 30
+set tap_spread_limit 20
+
+# Placement and repair
+set place_density 0.45
+set setup_margin 0
+set hold_margin 5
+
+# Scan: the top's own chains are scan_in[3:0] to scan_out[3:0]
+set scan_chains 4
+
+# Pins: side, span in um along it, ports in order
+proc bus_bits {name low high} {
+    set bits {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+# Fill: plain fillers and decaps of every Vt
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells {*}[lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {string cat $name _ASAP7_75t_ $vt}]
+}

@@ -1,0 +1,68 @@
+# Layout of the top level, on the partitions' views
+
+PARTITIONS_DIR ?= $(CURDIR)/$(BUILD)
+top_layout_dir := $(call layout_dir,eou)
+top_final_dir := $(BUILD)/eou/final
+top_layout_env = LEVEL=eou FLOW_DIR=$(CURDIR)/$(FLOW) OUT_DIR=$(CURDIR)/$(top_layout_dir) \
+  NETLIST=$(CURDIR)/$(call netlist,eou) SDC=$(CURDIR)/constraints/eou_flow.sdc \
+  PARTITIONS_DIR=$(PARTITIONS_DIR) FINAL_DIR=$(CURDIR)/$(top_final_dir) THREADS=$(LAYOUT_THREADS)
+
+# Inputs of each stage, compared by content as for the partitions
+top_views = $(foreach level,$(PARTITIONS),$(PARTITIONS_DIR)/$(level)/views/$(level).lef \
+  $(PARTITIONS_DIR)/$(level)/views/$(level)_slow.lib $(PARTITIONS_DIR)/$(level)/views/$(level)_fast.lib)
+top_common = constraints/eou_flow.sdc constraints/eou_func.sdc $(FLOW)/setup.tcl \
+  $(FLOW)/eou/setup.tcl $(FLOW)/eou/settings.tcl $(top_views)
+top_inputs_1_floorplan = $(call netlist,eou) $(top_common) $(FLOW)/eou/floorplan.tcl $(FLOW)/eou/pdn.tcl \
+  $(FLOW)/eou/pins.tcl $(FLOW)/scan_swap.tcl $(FLOW)/eou/clock_cells.tcl $(FLOW)/eou/clock_tree.tcl \
+  $(FLOW)/eou/tap_report.tcl
+top_inputs_2_place = $(top_layout_dir)/1_floorplan.odb $(top_common) $(FLOW)/eou/place.tcl $(FLOW)/scan_stitch.tcl
+top_inputs_3_cts = $(top_layout_dir)/2_place.odb $(top_common) $(FLOW)/eou/cts.tcl $(FLOW)/eou/clock_cells.tcl \
+  $(FLOW)/eou/tap_report.tcl
+top_inputs_4_route = $(top_layout_dir)/3_cts.odb $(top_common) $(FLOW)/eou/route.tcl $(FLOW)/eou/tap_report.tcl
+top_inputs_5_finish = $(top_layout_dir)/4_route.odb $(top_common) $(FLOW)/eou/finish.tcl \
+  $(FLOW)/eou/tap_report.tcl $(FLOW)/eou/merge_gds.py \
+  $(foreach level,$(PARTITIONS),$(PARTITIONS_DIR)/$(level)/final/$(level).gds)
+
+# $(call top_stage,STAGE,SCRIPT)
+define top_stage
+$(top_layout_dir)/$(1).inputs: $(top_inputs_$(1)) layout-force
+	@mkdir -p $$(@D)
+	@sha256sum $(top_inputs_$(1)) > $$@.new; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(top_layout_dir)/$(1).odb: $(top_layout_dir)/$(1).inputs
+	@echo "layout of eou: $(1)"
+	@$(top_layout_env) $(PNR_EXE) -exit $(FLOW)/eou/$(2) > $(top_layout_dir)/$(1).log 2>&1 \
+	  || { grep -E 'Error|ERROR' $(top_layout_dir)/$(1).log | tail -20; exit 1; }
+	@grep -E '^(worst slack|tns|Design area|scan:|floorplan:|clock:|slow |fast )' $(top_layout_dir)/$(1).log || true
+endef
+$(foreach stage,1_floorplan:floorplan.tcl 2_place:place.tcl 3_cts:cts.tcl 4_route:route.tcl 5_finish:finish.tcl,\
+  $(eval $(call top_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))))))
+
+.PHONY: floorplan-eou place-eou cts-eou route-eou layout-eou check-floorplan-eou layout-early-eou \
+  layout-pictures-eou
+
+floorplan-eou: $(top_layout_dir)/1_floorplan.odb
+place-eou: $(top_layout_dir)/2_place.odb
+cts-eou: $(top_layout_dir)/3_cts.odb
+route-eou: $(top_layout_dir)/4_route.odb
+layout-eou: $(top_layout_dir)/5_finish.odb
+
+# Floorplan and scan checks on the placed top
+check-floorplan-eou: $(top_layout_dir)/2_place.odb
+	LEVEL=eou STAGE=placed DEF=$(top_layout_dir)/2_place.def openroad -exit $(FLOW)/check_floorplan.tcl \
+	  > $(top_layout_dir)/check_placed.log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL|floorplan check)' $(top_layout_dir)/check_placed.log; exit $$status
+
+# Sign-off's early checks on the placed top
+layout-early-eou: $(top_layout_dir)/2_place.odb
+	signoff run signoff/eou.toml --early $(top_layout_dir)/2_place.def -j $(LAYOUT_THREADS) --out $(BUILD)/signoff-early/eou
+
+# Pictures of the floorplan, the placed and the final top
+layout-pictures-eou:
+	for stage in 1_floorplan 2_place; do \
+	  QT_QPA_PLATFORM=offscreen DEF=$(top_layout_dir)/$$stage.def IMAGE=$(CURDIR)/$(top_layout_dir)/$$stage.png \
+	    PARTITIONS_DIR=$(PARTITIONS_DIR) openroad -exit $(FLOW)/eou/picture.tcl > $(top_layout_dir)/picture.log 2>&1 || exit 1; \
+	done
+	if [ -f $(top_final_dir)/eou.def ]; then QT_QPA_PLATFORM=offscreen DEF=$(top_final_dir)/eou.def \
+	  IMAGE=$(CURDIR)/$(top_layout_dir)/final.png WIRES=1 PARTITIONS_DIR=$(PARTITIONS_DIR) \
+	  openroad -exit $(FLOW)/eou/picture.tcl >> $(top_layout_dir)/picture.log 2>&1; fi
