@@ -1,0 +1,88 @@
+# Flat read of a level with its hardened partitions at one corner and in one mode, in OpenSTA.
+# Environment:
+#   FLAT_TOP       top module
+#   FLAT_NETLISTS  routed netlists: the top's and each partition's
+#   FLAT_SPEF      MASTER=FILE pairs; the top's own parasitics under "-", each partition's under its module,
+#                  read once for every instance of it
+#   FLAT_LIBERTY   Liberty of the corner, the SRAM macros' typical view included
+#   FLAT_SDC       constraints of the mode
+#   FLAT_SRAMS     masters that have only a typical view
+
+proc flat_env {name} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        error "flat: $name is not set"
+    }
+    return $::env($name)
+}
+
+proc flat_file {path} {
+    if {![file readable $path]} {
+        error "flat: $path is missing"
+    }
+    return $path
+}
+
+set flat_top [flat_env FLAT_TOP]
+
+# Liberty and netlists
+foreach liberty [flat_env FLAT_LIBERTY] {
+    read_liberty [flat_file $liberty]
+}
+foreach netlist [flat_env FLAT_NETLISTS] {
+    read_verilog [flat_file $netlist]
+}
+if {![link_design $flat_top]} {
+    error "flat: $flat_top does not link"
+}
+
+# Parasitics, the top's and one read of a partition's file for each of its instances
+proc flat_read_parasitics {} {
+    global flat_top flat_instances
+    set flat_instances {}
+    foreach pair [flat_env FLAT_SPEF] {
+        lassign [split $pair =] master spef
+        flat_file $spef
+        if {$master eq "-"} {
+            read_spef $spef
+            continue
+        }
+        set instances [get_cells -hierarchical -quiet -filter "ref_name == $master"]
+        if {[llength $instances] == 0} {
+            error "flat: no instance of $master in $flat_top"
+        }
+        foreach instance $instances {
+            set name [get_full_name $instance]
+            read_spef -path $name $spef
+            dict set flat_instances $name $master
+        }
+    }
+}
+flat_read_parasitics
+
+# Constraints with the clocks propagated, as after the tree
+set ::clock_tree_built 1
+read_sdc [flat_file [flat_env FLAT_SDC]]
+set_propagated_clock [all_clocks]
+
+# The SDC's set_load and drivers are timed only once the parasitics are read again
+flat_read_parasitics
+
+# The SRAMs have only a typical view, so their cells get 10% each way beyond the 5% of OCV, as in each partition's SDC
+if {[info exists ::env(FLAT_SRAMS)]} {
+    foreach master $::env(FLAT_SRAMS) {
+        set cells [get_lib_cells -quiet */$master]
+        if {[llength $cells]} {
+            set_timing_derate -early 0.90 -cell_delay $cells
+            set_timing_derate -late 1.10 -cell_delay $cells
+        }
+    }
+}
+
+# Every loaded net must carry parasitics, or the figures mean nothing
+proc flat_unannotated {file} {
+    report_parasitic_annotation -report_unannotated > $file
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    return $text
+}
