@@ -1,0 +1,140 @@
+# The project's own checks of what sign-off does not measure. Included by the Makefile after
+# BUILD, LEVELS, PARTITIONS, the Liberty lists and the model lists are set.
+
+include tools/fourstate.mk
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_STA_TIMEOUT ?= 3600
+
+# Targets of the specification
+UTILIZATION_PCT_eou_lane := 54
+UTILIZATION_PCT_eou_coalescer := 52
+UTILIZATION_TOLERANCE_PCT := 1
+SLVT_MAX_PCT := 32
+HOLD_BUFFER_MAX_PCT := 10
+CHANNEL_MAX_UM := 12
+TAP_SPREAD_MAX_PS := 20
+INSERTION_MAX_PS := 595
+DIVIDED_INSERTION_MAX_PS := 714
+SKEW_MAX_PS := 100
+
+# Inputs: each level's final DEF from the layout flow, and its routed netlist and parasitics from its
+# sign-off run. CHECK_DEF_LEVEL, CHECK_NETLIST_LEVEL and CHECK_SPEF_LEVEL_CORNER point elsewhere.
+check_def = $(or $(CHECK_DEF_$(1)),$(BUILD)/$(1)/final/$(1).def)
+check_netlist = $(or $(CHECK_NETLIST_$(1)),$(BUILD)/signoff/$(1)/layout/final.v)
+check_spef = $(or $(CHECK_SPEF_$(1)_$(2)),$(BUILD)/signoff/$(1)/parasitics/$(2).spef)
+
+SRAM_MASTERS := fakeram_256x64 fakeram_32x46 fakeregfile_64x64
+KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+PARTITION_LEF := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+check_lef = $(KIT_LEF) $(if $(filter eou,$(1)),$(PARTITION_LEF))
+
+CHECK_TARGETS := check-fourstate \
+  $(foreach level,$(PARTITIONS),check-utilization-$(level)) \
+  $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-buffers-$(level)) \
+  check-channels \
+  $(foreach level,$(LEVELS),check-scan-$(level)) \
+  check-clock-tree check-flat-timing
+
+.PHONY: checks $(CHECK_TARGETS)
+
+checks:
+	@passed=0; failed=0; for check in $(CHECK_TARGETS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "MISS: $$check"; fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Four-state reset simulation of the top, both release orders
+
+FOURSTATE_DIR := $(CHECKS_DIR)/fourstate
+
+check-fourstate:
+	@mkdir -p $(FOURSTATE_DIR)
+	@rm -f $(FOURSTATE_DIR)/*.log $(FOURSTATE_DIR)/*.status
+	@printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(call design_files,eou) checks/fourstate_tb.sv > $(FOURSTATE_DIR)/files.f
+	$(call fourstate_rtl,$(FOURSTATE_DIR)/files.f,fourstate_tb,+order=core_first,$(FOURSTATE_DIR)/core_first.log)
+	$(call fourstate_rtl,$(FOURSTATE_DIR)/files.f,fourstate_tb,+order=control_first,$(FOURSTATE_DIR)/control_first.log)
+	python3 checks/fourstate.py --top-rtl rtl/eou.sv $(FOURSTATE_DIR)/core_first.log $(FOURSTATE_DIR)/control_first.log
+
+# Layout figures from each level's DEF
+
+$(foreach level,$(PARTITIONS),check-utilization-$(level)): check-utilization-%:
+	python3 checks/layout_metrics.py utilization $(call check_def,$*) --lef $(call check_lef,$*) \
+	  --target $(UTILIZATION_PCT_$*) --tolerance $(UTILIZATION_TOLERANCE_PCT)
+
+$(foreach level,$(LEVELS),check-slvt-$(level)): check-slvt-%:
+	python3 checks/layout_metrics.py slvt $(call check_def,$*) --lef $(call check_lef,$*) --max $(SLVT_MAX_PCT)
+
+$(foreach level,$(LEVELS),check-hold-buffers-$(level)): check-hold-buffers-%:
+	python3 checks/layout_metrics.py hold $(call check_def,$*) --lef $(call check_lef,$*) --max $(HOLD_BUFFER_MAX_PCT)
+
+check-channels:
+	python3 checks/layout_metrics.py channels $(call check_def,eou) --lef $(call check_lef,eou) \
+	  --partitions $(PARTITIONS) --max $(CHANNEL_MAX_UM)
+
+# Scan shift through every chain of each level's routed netlist, at the top across its partitions.
+# The kit ships RVT models only, so the LVT and SLVT models are renamed copies. Flop outputs get 1 ns,
+# because the zero-delay clock tree of a netlist would otherwise race the data.
+
+SCAN_MODEL_DIR := $(CHECKS_DIR)/cells
+SCAN_MODEL_SOURCE := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_MODEL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101
+SCAN_MODELS := $(foreach vt,R L SL,$(foreach group,$(SCAN_MODEL_GROUPS) physical,$(SCAN_MODEL_DIR)/$(vt)_$(group).v))
+scan_netlists = $(call check_netlist,$(1)) $(if $(filter eou,$(1)),$(foreach level,$(PARTITIONS),$(call check_netlist,$(level))))
+
+$(SCAN_MODELS) &: $(wildcard $(SCAN_MODEL_SOURCE)/*.v)
+	@mkdir -p $(SCAN_MODEL_DIR)
+	@for vt in R L SL; do \
+	  for group in $(SCAN_MODEL_GROUPS); do \
+	    sed -E -e "s/(_ASAP7_75t)_R\b/\1_$$vt/g" -e 's/^(\s*)buf \((Q|QN), /\1buf #1 (\2, /' \
+	      $(SCAN_MODEL_SOURCE)/asap7sc7p5t_$$group.v > $(SCAN_MODEL_DIR)/$${vt}_$$group.v; \
+	  done; \
+	  sed -E "s/(_ASAP7_75t)_R\b/\1_$$vt/g" $(SCAN_MODEL_SOURCE)/empty.v > $(SCAN_MODEL_DIR)/$${vt}_physical.v; \
+	done
+
+$(foreach level,$(LEVELS),check-scan-$(level)): check-scan-%: $(SCAN_MODELS)
+	@rm -rf $(CHECKS_DIR)/scan/$*
+	python3 checks/scan_shift.py prepare --top $* --netlist $(call scan_netlists,$*) \
+	  --models $(SCAN_MODELS) $(MACRO_MODELS) --out $(CHECKS_DIR)/scan/$*
+	$(call fourstate_netlist,$(CHECKS_DIR)/scan/$*/files.f,scan_tb,,$(CHECKS_DIR)/scan/$*/shift.log)
+	python3 checks/scan_shift.py judge --out $(CHECKS_DIR)/scan/$*
+
+# Clock tree and flat timing of the top with every partition (four lanes and the coalescer, so five
+# clock taps), from the routed netlists and the extracted parasitics, one session for each corner and mode
+
+FLAT_MODES := func shift
+CLOCK_TAPS := 5
+FLAT_CORNERS := slow fast
+flat_liberty_slow = $(SLOW_LIBERTY) $(MACRO_LIBERTY)
+flat_liberty_fast = $(FAST_LIBERTY) $(MACRO_LIBERTY)
+
+# $(call flat_session,SCRIPT,MODE,CORNER,REPORT)
+define flat_session
+	(FLAT_TOP=eou FLAT_NETLISTS="$(foreach level,$(PARTITIONS) eou,$(call check_netlist,$(level)))" \
+	  FLAT_SPEF="-=$(call check_spef,eou,$(3)) $(foreach level,$(PARTITIONS),$(level)=$(call check_spef,$(level),$(3)))" \
+	  FLAT_LIBERTY="$(flat_liberty_$(3))" FLAT_SDC=constraints/eou_$(2).sdc FLAT_SRAMS="$(SRAM_MASTERS)" \
+	  FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT=$(4) \
+	  timeout $(CHECK_STA_TIMEOUT) sta -exit checks/$(1) > $(basename $(4)).log 2>&1 \
+	  || echo "$(1) $(2) $(3) stopped, see $(basename $(4)).log") &
+endef
+
+check-clock-tree:
+	@mkdir -p $(CHECKS_DIR)/clock
+	@rm -f $(CHECKS_DIR)/clock/*.rpt
+	@$(foreach corner,$(FLAT_CORNERS),$(call flat_session,clock_tree.tcl,func,$(corner),$(CHECKS_DIR)/clock/$(corner).rpt)) wait
+	python3 checks/timing_reports.py clock $(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/clock/$(corner).rpt) \
+	  --clocks clk clk_ctrl --divided clk_ctrl --insertion $(INSERTION_MAX_PS) \
+	  --divided-insertion $(DIVIDED_INSERTION_MAX_PS) --skew $(SKEW_MAX_PS) \
+	  --taps $(CLOCK_TAPS) --tap-spread $(TAP_SPREAD_MAX_PS)
+
+check-flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@rm -f $(CHECKS_DIR)/flat/*.rpt
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_session,flat_timing.tcl,$(mode),$(corner),$(CHECKS_DIR)/flat/$(mode)_$(corner).rpt))) wait
+	python3 checks/timing_reports.py flat \
+	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat/$(mode)_$(corner).rpt)) \
+	  --expect $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode):$(corner)))
