@@ -18,8 +18,9 @@ top_inputs_1_floorplan = $(call netlist,eou) $(top_common) $(FLOW)/eou/floorplan
 top_inputs_2_place = $(top_layout_dir)/1_floorplan.odb $(top_common) $(FLOW)/eou/place.tcl $(FLOW)/scan_stitch.tcl
 top_inputs_3_cts = $(top_layout_dir)/2_place.odb $(top_common) $(FLOW)/eou/cts.tcl $(FLOW)/eou/clock_cells.tcl \
   $(FLOW)/eou/tap_report.tcl
-top_inputs_4_route = $(top_layout_dir)/3_cts.odb $(top_common) $(FLOW)/eou/route.tcl $(FLOW)/eou/tap_report.tcl
-top_inputs_5_finish = $(top_layout_dir)/4_route.odb $(top_common) $(FLOW)/eou/finish.tcl \
+top_inputs_4_route = $(top_layout_dir)/3_cts.odb $(top_common) $(FLOW)/eou/route.tcl $(FLOW)/eou/clock_cells.tcl \
+  $(FLOW)/eou/tap_report.tcl
+top_inputs_5_finish = $(top_layout_dir)/4_route.odb $(top_common) $(FLOW)/eou/finish.tcl $(FLOW)/eou/clock_cells.tcl \
   $(FLOW)/eou/tap_report.tcl $(FLOW)/eou/merge_gds.py \
   $(foreach level,$(PARTITIONS),$(PARTITIONS_DIR)/$(level)/final/$(level).gds)
 
@@ -38,7 +39,7 @@ endef
 $(foreach stage,1_floorplan:floorplan.tcl 2_place:place.tcl 3_cts:cts.tcl 4_route:route.tcl 5_finish:finish.tcl,\
   $(eval $(call top_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))))))
 
-.PHONY: floorplan-eou place-eou cts-eou route-eou layout-eou check-floorplan-eou layout-early-eou \
+.PHONY: floorplan-eou place-eou cts-eou route-eou layout-eou layout-early-eou \
   layout-pictures-eou
 
 floorplan-eou: $(top_layout_dir)/1_floorplan.odb
@@ -46,12 +47,6 @@ place-eou: $(top_layout_dir)/2_place.odb
 cts-eou: $(top_layout_dir)/3_cts.odb
 route-eou: $(top_layout_dir)/4_route.odb
 layout-eou: $(top_layout_dir)/5_finish.odb
-
-# Floorplan and scan checks on the placed top
-check-floorplan-eou: $(top_layout_dir)/2_place.odb
-	LEVEL=eou STAGE=placed DEF=$(top_layout_dir)/2_place.def openroad -exit $(FLOW)/check_floorplan.tcl \
-	  > $(top_layout_dir)/check_placed.log 2>&1; status=$$?; \
-	  grep -E '^(pass|FAIL|floorplan check)' $(top_layout_dir)/check_placed.log; exit $$status
 
 # Sign-off's early checks on the placed top
 layout-early-eou: $(top_layout_dir)/2_place.odb

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/eou/setup.tcl
 
 read_db $out_dir/3_cts.odb
+source $flow_dir/eou/clock_cells.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
