@@ -66,25 +66,28 @@ $(SIM_DIR)/bench.f: designs/eou.json
 	printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(call design_files,eou) $(call bench_files,eou) > $@
 	python3 scripts/design_files.py runs eou > $(SIM_DIR)/runs.txt
 
+# A run passes when it prints BENCH PASS and never BENCH FAIL; the simulators add their own closing lines
+BENCH_PASSED := bench_passed() { grep -qx "BENCH PASS" $$1 && ! grep -q "BENCH FAIL" $$1; }
+
 sim: sim-verilator sim-simulator
 
 sim-verilator: $(SIM_DIR)/bench.f
 	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale $(TIMESCALE) --top-module $(call bench_top,eou) \
 	  -f $(SIM_DIR)/bench.f -Mdir $(SIM_DIR)/verilator -o bench > $(SIM_DIR)/verilator-build.log 2>&1 \
 	  || { tail -30 $(SIM_DIR)/verilator-build.log; exit 1; }
-	run=0; failed=0; while read -r plusargs; do \
+	$(BENCH_PASSED); run=0; failed=0; while read -r plusargs; do \
 	  run=$$((run + 1)); log=$(SIM_DIR)/verilator-$$run.log; \
 	  $(SIM_DIR)/verilator/bench $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "pass: $$plusargs"; \
+	  if bench_passed $$log; then echo "pass: $$plusargs"; \
 	  else echo "FAIL: $$plusargs ($$log)"; failed=$$((failed + 1)); fi; \
 	done < $(SIM_DIR)/runs.txt; \
 	echo "verilator: $$((run - failed)) passed, $$failed failed"; test $$failed -eq 0
 
 sim-simulator: $(SIM_DIR)/bench.f
-	run=0; failed=0; while read -r plusargs; do \
+	$(BENCH_PASSED); run=0; failed=0; while read -r plusargs; do \
 	  run=$$((run + 1)); log=$(SIM_DIR)/simulator-$$run.log; \
 	  $(call simulate,$(SIM_DIR)/bench.f,$(call bench_top,eou),$$plusargs +period_ns=$(PERIOD_NS),$$log); status=$$?; \
-	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "pass: $$plusargs"; \
+	  if [ $$status -eq 0 ] && bench_passed $$log; then echo "pass: $$plusargs"; \
 	  else echo "FAIL: $$plusargs ($$log)"; failed=$$((failed + 1)); fi; \
 	done < $(SIM_DIR)/runs.txt; \
 	echo "simulator: $$((run - failed)) passed, $$failed failed"; test $$failed -eq 0
