@@ -46,6 +46,11 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram_32x46"
 model = ["rtl/macros/fakeram_32x46.sv"]
 
+# The bench builds the whole unit, so the other partition's macro needs its model too
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
