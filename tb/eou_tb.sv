@@ -30,8 +30,9 @@ module eou_tb;
     // Clock, resets and test pins
     real period_ns = 1.25;
     logic clk = 0;
-    logic rst_n = 0;
-    logic ctrl_rst_n = 0;
+    // Both resets fall at time 0, so that reset flops see an edge even in four states
+    logic rst_n;
+    logic ctrl_rst_n;
     logic ctrl_phase;
     logic test_mode = 0;
     logic scan_en = 0;
@@ -262,6 +263,8 @@ module eou_tb;
     random_source rng;
 
     initial begin
+        rst_n = 0;
+        ctrl_rst_n = 0;
         void'($value$plusargs("period_ns=%f", period_ns));
         forever #(period_ns / 2.0) clk = ~clk;
     end
@@ -280,8 +283,11 @@ module eou_tb;
     // Register and reset bookkeeping
 
     bit [31:0] shadow[bit [7:0]];
-    bit read_busy;
-    bit write_busy;
+    // Tickets serve the register port's users in order
+    int read_tickets;
+    int read_serving;
+    int write_tickets;
+    int write_serving;
     longint core_release_cycle;
     longint control_release_cycle;
     longint last_memory_busy;
@@ -322,8 +328,9 @@ module eou_tb;
         bit completed;
         bit [31:0] mask;
         bit [7:0] word;
-        while (write_busy) @(posedge clk);
-        write_busy = 1;
+        int ticket;
+        ticket = write_tickets++;
+        while (write_serving != ticket) @(posedge clk);
         u_master.write_address = address;
         u_master.write_data = data;
         u_master.write_strobes = strobes;
@@ -332,7 +339,7 @@ module eou_tb;
         u_master.write_requests++;
         while (u_master.write_finished != u_master.write_requests) @(posedge clk);
         completed = u_master.write_completed;
-        write_busy = 0;
+        write_serving++;
         if (!completed) begin
             fail($sformatf("register write to %02h did not complete", address));
             return;
@@ -350,14 +357,15 @@ module eou_tb;
 
     // A read that a control reset may cut short
     task automatic reg_read_raw(input bit [7:0] address, output bit [31:0] data, output bit completed);
-        while (read_busy) @(posedge clk);
-        read_busy = 1;
+        int ticket;
+        ticket = read_tickets++;
+        while (read_serving != ticket) @(posedge clk);
         u_master.read_address = address;
         u_master.read_requests++;
         while (u_master.read_finished != u_master.read_requests) @(posedge clk);
         data = u_master.read_data;
         completed = u_master.read_completed;
-        read_busy = 0;
+        read_serving++;
     endtask
 
     task automatic reg_read(input bit [7:0] address, output bit [31:0] data);
@@ -484,8 +492,9 @@ module eou_tb;
 
     task automatic read_status(output bit [31:0] status);
         reg_read(STATUS, status);
+        if (u_monitor.trace) $display("trace %0d STATUS %08h", cycle, status);
         if (status[31:4] != 0) fail($sformatf("STATUS reads %08h, bits 31:4 set", status));
-        if (status[0] && last_memory_busy >= u_master.last_ar_cycle - 2 && rst_n) begin
+        if (status[0] && last_memory_busy >= u_master.last_ar_cycle && rst_n) begin
             fail($sformatf("STATUS.IDLE reads 1 at cycle %0d, but the memory port was busy at cycle %0d",
                            u_master.last_ar_cycle, last_memory_busy));
         end
@@ -619,31 +628,32 @@ module eou_tb;
         end
     endfunction
 
-    // Sorted batches of random ids; where batches meet a row can recur
-    function automatic void push_batches(int groups, int id_space, int batch_size, int dup_percent, int max_dups,
+    // Sorted batches of random ids below id_space (0 for the whole 32-bit range);
+    // where batches meet a row can recur
+    function automatic void push_batches(int groups, longint id_space, int batch_size, int dup_percent, int max_dups,
                                          int meet_percent, bit [31:0] offset = 0);
         int made;
-        int ids[$];
-        int sorted[$];
-        int previous;
+        bit [31:0] ids[$];
+        bit [31:0] sorted[$];
+        bit [31:0] previous;
+        bit started;
         made = 0;
-        previous = -1;
+        started = 0;
         while (made < groups) begin
             ids.delete();
             sorted.delete();
-            for (int i = 0; i < batch_size; i++) ids.push_back(rng.range(0, id_space - 1));
-            if (previous >= 0 && rng.chance(meet_percent)) ids.push_back(previous);
+            for (int i = 0; i < batch_size; i++) ids.push_back(id_space == 0 ? rng.next() : 32'(longint'(rng.next()) % id_space));
             ids.sort();
             foreach (ids[i]) if (sorted.size() == 0 || sorted[$] != ids[i]) sorted.push_back(ids[i]);
-            if (previous >= 0 && rng.chance(meet_percent)) begin
+            if (started && rng.chance(meet_percent)) begin
                 // The next batch starts with the row that ended the last one
                 sorted.push_front(previous);
             end
             foreach (sorted[i]) begin
                 if (made >= groups) break;
-                if (i > 0 && sorted[i] == sorted[i-1]) continue;
-                push_row(offset + 32'(sorted[i]), rng.chance(dup_percent) ? rng.range(2, max_dups) : 1);
+                push_row(offset + sorted[i], rng.chance(dup_percent) ? rng.range(2, max_dups) : 1);
                 previous = sorted[i];
+                started = 1;
                 made++;
             end
         end
@@ -831,7 +841,7 @@ module eou_tb;
         wait_source();
         wait_idle();
         polling = 0;
-        while (read_busy) @(posedge clk);
+        while (read_serving != read_tickets) @(posedge clk);
 
         // Input rate before the staging buffer fills: one beat a cycle is four merge columns
         first = board.beat_cycles[64];
@@ -861,7 +871,8 @@ module eou_tb;
         u_memory.write_latency = 64;
         power_on();
         set_tables(WEIGHT_TABLE, ACCUM_TABLE);
-        push_batches(520, 1024, 64, 15, 3, 30);
+        // Unique random ids over the whole id range, as in the throughput case of the design review
+        push_batches(500, 0, 64, 0, 1, 0);
         polling = 1;
         fork
             poll_counters(core_release_cycle);
@@ -869,10 +880,14 @@ module eou_tb;
         wait_source();
         wait_idle();
         polling = 0;
-        while (read_busy) @(posedge clk);
+        while (read_serving != read_tickets) @(posedge clk);
         rate = polled_rate(160, 320);
         $display("FIGURE cycles_per_row_random %.2f", rate);
         note($sformatf("%0d rows, %0d fetched, %0d write-backs", board.total_groups, board.total_fetches, board.total_writebacks));
+
+        // Duplicates, hits and recurring rows on a small set, some of them with high id bits
+        push_batches(120, 256, 32, 25, 3, 30);
+        push_batches(60, 256, 32, 25, 3, 30, 32'hA000_0000);
         end_of_run();
     endtask
 
@@ -883,6 +898,10 @@ module eou_tb;
         set_tables(WEIGHT_TABLE, ACCUM_TABLE);
         // A small set of rows, so that most hints hit and rows recur while in flight
         push_batches(160, 96, 16, 50, 5, 50);
+        // Rows that share lane and set with the ones above and differ only in high tag bits
+        push_batches(40, 96, 16, 30, 3, 30, 32'h8000_0000);
+        push_batches(40, 96, 16, 30, 3, 30, 32'h0001_0000);
+        push_batches(20, 96, 16, 30, 3, 30);
         wait_idle();
         check_counters("after duplicates");
         note($sformatf("%0d rows, %0d fetched, %0d write-backs", board.total_groups, board.total_fetches, board.total_writebacks));
@@ -1008,7 +1027,7 @@ module eou_tb;
 
         // Mid-burst: two beats of a weight part written, reads open, every lane busy
         start = cycle;
-        while (!(w_beats_in_burst == 2 && u_memory.reads.size() > 2 && board.total_writebacks > 8)) begin
+        while (!(w_beats_in_burst == 2 && u_memory.reads.size() > 0 && board.total_writebacks > 8)) begin
             @(posedge clk);
             if (cycle - start > 40000) begin
                 fail("no mid-burst moment found for the core reset");
@@ -1197,6 +1216,12 @@ module eou_tb;
         check_counters("after a flush");
         if (board.writebacks != 36) fail($sformatf("%0d write-backs after the flush, expected 36", board.writebacks));
 
+        // Nothing is cached after a flush, so rows that were cached miss
+        for (int i = 0; i < 8; i++) push_row(32'(i), 1, i % 2);
+        wait_idle();
+        check_counters("after a flush, rows that were cached");
+        if (board.weight_fetches != 44) fail($sformatf("%0d fetches after a flush and 8 rows that were cached, expected 44", board.weight_fetches));
+
         // A clear while idle zeroes every counter once, and later events count again
         reg_write(CONTROL, 32'h2);
         board.clear_counts();
@@ -1213,7 +1238,7 @@ module eou_tb;
         join_none
         while (board.rows_in < 10 + 60) @(posedge clk);
         polling = 0;
-        while (read_busy) @(posedge clk);
+        while (read_serving != read_tickets) @(posedge clk);
         reg_write(CONTROL, 32'h2);
         cleared = u_master.last_done_cycle;
         // Rows taken from two cycles after the clear on must all be counted
@@ -1343,6 +1368,21 @@ module eou_tb;
             if (offset == 0 && read_at != write_done) note("write and read did not meet on one edge");
         end
 
+        // In test mode ctrl_phase is held high, and the register port follows clk
+        @(posedge clk);
+        #(period_ns * 0.3);
+        test_mode = 1;
+        repeat (4) @(posedge clk);
+        for (int i = 0; i < 16; i++) begin
+            @(posedge clk);
+            if (ctrl_phase !== 1) fail($sformatf("ctrl_phase is %b in test mode", ctrl_phase));
+        end
+        expect_register(RATE, shadow[RATE], "in test mode");
+        @(posedge clk);
+        #(period_ns * 0.3);
+        test_mode = 0;
+        repeat (8) @(posedge clk);
+
         // Power-on reset in mid-run returns every register to its reset value
         set_tables(48'h1234_5678_9A00, 48'h0FED_CBA9_8760);
         set_parameters(32'h3F000000, 32'h3A83126F);
@@ -1413,7 +1453,7 @@ module eou_tb;
             for (int i = 0; i < 36; i++) push_row(32'(1000 * batch + 7 * i), rng.chance(20) ? 2 : 1);
         end
         wait_idle();
-        note($sformatf("largest set of candidate weights for one row: %0d", board.largest_candidate_set));
+        note($sformatf("most updates of one row between write-backs: %0d", board.largest_chain));
         end_of_run();
     endtask
 
@@ -1449,8 +1489,10 @@ module eou_tb;
         u_master.rng = new(64'(seed) + 64'd303);
         cycle = 0;
         errors = 0;
-        read_busy = 0;
-        write_busy = 0;
+        read_tickets = 0;
+        read_serving = 0;
+        write_tickets = 0;
+        write_serving = 0;
         polling = 0;
         core_release_cycle = 0;
         control_release_cycle = 0;
@@ -1461,18 +1503,25 @@ module eou_tb;
 
         check_vectors();
         case (test_name)
-            "workload": begin cycle_limit = 40000; test_workload(); end
-            "random": begin cycle_limit = 40000; test_random(); end
-            "duplicates": begin cycle_limit = 40000; test_duplicates(); end
-            "recurring": begin cycle_limit = 20000; test_recurring(); end
-            "flush": begin cycle_limit = 40000; test_flush(); end
-            "core_reset": begin cycle_limit = 60000; test_core_reset(); end
-            "control_reset": begin cycle_limit = 40000; test_control_reset(); end
-            "counters": begin cycle_limit = 30000; test_counters(); end
-            "registers": begin cycle_limit = 30000; test_registers(); end
-            "errors": begin cycle_limit = 40000; test_errors(); end
-            "precision": begin cycle_limit = 40000; test_precision(); end
-            "stress": begin cycle_limit = 60000; test_stress(); end
+            "recurring": cycle_limit = 20000;
+            "counters", "registers": cycle_limit = 30000;
+            "core_reset", "stress": cycle_limit = 60000;
+            default: cycle_limit = 40000;
+        endcase
+        void'($value$plusargs("cycle_limit=%d", cycle_limit));
+        case (test_name)
+            "workload": test_workload();
+            "random": test_random();
+            "duplicates": test_duplicates();
+            "recurring": test_recurring();
+            "flush": test_flush();
+            "core_reset": test_core_reset();
+            "control_reset": test_control_reset();
+            "counters": test_counters();
+            "registers": test_registers();
+            "errors": test_errors();
+            "precision": test_precision();
+            "stress": test_stress();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -456,7 +456,7 @@ package eou_tb_pkg;
         int total_writebacks;
         int total_fetches;
         int total_hits_seen;
-        int largest_candidate_set;
+        int largest_chain;
 
         // Port history used by the measurements
         longint row_in_cycles[$];
@@ -551,48 +551,120 @@ package eou_tb_pkg;
             return state;
         endfunction
 
-        // Candidate weights after each pending update; the accumulator is exact
-        function void versions_of(row_state state, ref bit [2047:0] candidates[$][$], ref bit [31:0] accums[$]);
-            bit [2047:0] current[$];
-            bit [2047:0] next_set[$];
-            bit [2047:0] result;
+        // Accumulator, accepted steps and reference weights after each pending update
+        function void versions_of(row_state state, ref bit [31:0] accums[$], ref bit [31:0] steps[$][$],
+                                  ref bit [2047:0] reference[$]);
             bit [31:0] accum;
-            bit [31:0] steps[$];
-            bit duplicate;
-            candidates.delete();
+            bit [31:0] accepted[$];
+            bit [2047:0] weights;
             accums.delete();
-            current.push_back(state.weights);
+            steps.delete();
+            reference.delete();
             accum = state.accum;
+            weights = state.weights;
             foreach (state.updates[u]) begin
                 accum = accumulate(accum, state.updates[u].sumsq);
-                step_candidates(reference_step(accum, state.updates[u].rate, state.updates[u].eps), steps);
-                next_set.delete();
-                foreach (current[c]) begin
-                    foreach (steps[s]) begin
-                        for (int j = 0; j < 64; j++) begin
-                            result[32*j +: 32] = weight_update(current[c][32*j +: 32], steps[s], state.updates[u].grads[16*j +: 16]);
-                        end
-                        duplicate = 0;
-                        foreach (next_set[n]) if (next_set[n] == result) duplicate = 1;
-                        if (!duplicate) next_set.push_back(result);
-                    end
+                step_candidates(reference_step(accum, state.updates[u].rate, state.updates[u].eps), accepted);
+                for (int j = 0; j < 64; j++) begin
+                    weights[32*j +: 32] = weight_update(weights[32*j +: 32], accepted[0], state.updates[u].grads[16*j +: 16]);
                 end
-                if (next_set.size() > largest_candidate_set) largest_candidate_set = next_set.size();
-                if (next_set.size() > 4096) begin
-                    fail($sformatf("bench limit: row %0d has %0d candidate weight sets", state.row, next_set.size()));
-                    next_set = next_set[0:0];
-                end
-                candidates.push_back(next_set);
                 accums.push_back(accum);
-                current = next_set;
+                steps.push_back(accepted);
+                reference.push_back(weights);
             end
+        endfunction
+
+        // True when one accepted step per update, the same for every element,
+        // takes the base weights to the observed ones after the first count
+        // updates. Elements that every choice of steps takes to the same value
+        // need no search; the others narrow down the set of step choices.
+        function bit weights_match(row_state state, int count, ref bit [31:0] steps[$][$], input bit [2047:0] observed,
+                                   input bit [63:0] elements);
+            bit [31:0] values[$];
+            bit [31:0] next_values[$];
+            bit [31:0] value;
+            int sensitive[$];
+            longint choices;
+            longint place[$];
+            int viable[longint];
+            int rounds;
+            bit seen;
+
+            for (int j = 0; j < 64; j++) begin
+                if (!elements[j]) continue;
+                values.delete();
+                values.push_back(state.weights[32*j +: 32]);
+                for (int u = 0; u < count; u++) begin
+                    next_values.delete();
+                    foreach (values[x]) begin
+                        foreach (steps[u][i]) begin
+                            value = weight_update(values[x], steps[u][i], state.updates[u].grads[16*j +: 16]);
+                            seen = 0;
+                            foreach (next_values[n]) if (next_values[n] == value) seen = 1;
+                            if (!seen) next_values.push_back(value);
+                        end
+                    end
+                    values = next_values;
+                end
+                seen = 0;
+                foreach (values[x]) if (values[x] == observed[32*j +: 32]) seen = 1;
+                if (!seen) return 0;
+                if (values.size() > 1) sensitive.push_back(j);
+            end
+            if (sensitive.size() == 0) return 1;
+
+            choices = 1;
+            for (int u = 0; u < count; u++) begin
+                place.push_back(choices);
+                choices *= steps[u].size();
+            end
+            if (choices > 200000) begin
+                note($sformatf("row %0d: %0d updates without a write-back, checked element by element only", state.row, count));
+                return 1;
+            end
+
+            // Step choices numbered in mixed radix; each sensitive element keeps those that give its value
+            rounds = 0;
+            foreach (sensitive[s]) begin
+                int j;
+                int keep[$];
+                longint labels[bit [31:0]][$];
+                longint next_labels[bit [31:0]][$];
+                j = sensitive[s];
+                labels[state.weights[32*j +: 32]].push_back(0);
+                for (int u = 0; u < count; u++) begin
+                    next_labels.delete();
+                    foreach (labels[v]) begin
+                        foreach (steps[u][i]) begin
+                            value = weight_update(v, steps[u][i], state.updates[u].grads[16*j +: 16]);
+                            foreach (labels[v][t]) next_labels[value].push_back(labels[v][t] + longint'(i) * place[u]);
+                        end
+                    end
+                    labels = next_labels;
+                end
+                foreach (labels[observed[32*j +: 32]][t]) begin
+                    longint label;
+                    label = labels[observed[32*j +: 32]][t];
+                    if (rounds == 0) viable[label] = 1;
+                    else if (viable.exists(label)) viable[label] = rounds + 1;
+                end
+                if (rounds > 0) begin
+                    longint stale[$];
+                    foreach (viable[label]) if (viable[label] != rounds + 1) stale.push_back(label);
+                    foreach (stale[t]) viable.delete(stale[t]);
+                end
+                rounds++;
+                if (viable.size() == 0) return 0;
+            end
+            return 1;
         endfunction
 
         // A written-back row must equal some later version; that version becomes the base
         function void check_row(bit [31:0] row, bit [2047:0] weights, bit [31:0] accum, int lane);
             row_state state;
-            bit [2047:0] candidates[$][$];
             bit [31:0] accums[$];
+            bit [31:0] steps[$][$];
+            bit [2047:0] reference[$];
             int closest;
             int differences;
             int best_version;
@@ -603,47 +675,44 @@ package eou_tb_pkg;
                 fail($sformatf("lane %0d wrote back row %0d, which has no update since its last write-back", lane, row));
                 return;
             end
-            versions_of(state, candidates, accums);
-            foreach (candidates[v]) begin
+            versions_of(state, accums, steps, reference);
+            if (state.updates.size() > largest_chain) largest_chain = state.updates.size();
+            foreach (accums[v]) begin
                 if (accums[v] != accum) continue;
-                for (int c = 0; c < candidates[v].size(); c++) begin
-                    if (candidates[v][c] == weights) begin
-                        state.weights = weights;
-                        state.accum = accum;
-                        for (int u = 0; u <= v; u++) void'(state.updates.pop_front());
-                        state.written++;
-                        return;
-                    end
+                if (weights_match(state, v + 1, steps, weights, {64{1'b1}})) begin
+                    state.weights = weights;
+                    state.accum = accum;
+                    for (int u = 0; u <= v; u++) void'(state.updates.pop_front());
+                    state.written++;
+                    return;
                 end
             end
 
-            // Report the nearest version
+            // Report the nearest version, taking the reference step each time
             closest = 65;
             best_version = -1;
             best_element = -1;
-            foreach (candidates[v]) begin
+            foreach (reference[v]) begin
                 differences = 0;
                 for (int j = 0; j < 64; j++) begin
-                    if (candidates[v][0][32*j +: 32] != weights[32*j +: 32]) differences++;
+                    if (reference[v][32*j +: 32] != weights[32*j +: 32]) differences++;
                 end
                 if (differences < closest) begin
                     closest = differences;
                     best_version = v;
                 end
             end
-            if (best_version >= 0) begin
-                for (int j = 63; j >= 0; j--) begin
-                    if (candidates[best_version][0][32*j +: 32] != weights[32*j +: 32]) best_element = j;
-                end
+            for (int j = 63; j >= 0; j--) begin
+                if (reference[best_version][32*j +: 32] != weights[32*j +: 32]) best_element = j;
             end
-            if (best_version >= 0 && best_element >= 0) begin
-                fail($sformatf("lane %0d row %0d write-back matches no update: nearest is after %0d of %0d pending updates, %0d weights differ, element %0d expected %08h seen %08h, accumulator expected %08h seen %08h",
+            if (best_element >= 0) begin
+                fail($sformatf("lane %0d row %0d write-back matches no update: nearest is after %0d of %0d pending updates, %0d weights differ from the reference step's, element %0d expected %08h seen %08h, accumulator expected %08h seen %08h",
                                lane, row, best_version + 1, state.updates.size(), closest, best_element,
-                               candidates[best_version][0][32*best_element +: 32], weights[32*best_element +: 32],
+                               reference[best_version][32*best_element +: 32], weights[32*best_element +: 32],
                                accums[best_version], accum));
-            end else if (best_version >= 0) begin
-                fail($sformatf("lane %0d row %0d write-back: weights match after %0d of %0d updates but accumulator expected %08h seen %08h",
-                               lane, row, best_version + 1, state.updates.size(), accums[best_version], accum));
+            end else begin
+                fail($sformatf("lane %0d row %0d write-back: weights are the reference's after %0d of %0d updates but the accumulator is %08h, expected %08h",
+                               lane, row, best_version + 1, state.updates.size(), accum, accums[best_version]));
             end
             // Resynchronize so that one fault is reported once
             state.weights = weights;
@@ -654,14 +723,15 @@ package eou_tb_pkg;
         // A weight part of a write-back cut short by a core reset
         function void check_part(bit [31:0] row, int part, bit [2047:0] weights, int lane);
             row_state state;
-            bit [2047:0] candidates[$][$];
             bit [31:0] accums[$];
+            bit [31:0] steps[$][$];
+            bit [2047:0] reference[$];
+            bit [63:0] elements;
             state = lookup(row);
-            versions_of(state, candidates, accums);
-            foreach (candidates[v]) begin
-                for (int c = 0; c < candidates[v].size(); c++) begin
-                    if (candidates[v][c][512*part +: 512] == weights[512*part +: 512]) return;
-                end
+            versions_of(state, accums, steps, reference);
+            elements = 64'hFFFF << (16 * part);
+            foreach (accums[v]) begin
+                if (weights_match(state, v + 1, steps, weights, elements)) return;
             end
             fail($sformatf("lane %0d row %0d: weight part %0d of a write-back cut by reset matches no update", lane, row, part));
         endfunction

@@ -58,7 +58,7 @@ module eou_tb_source
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            if (grad_ready !== 0) fail($sformatf("grad_ready is %b during core reset", grad_ready));
+            if (grad_ready !== 0 && cycle >= 2) fail($sformatf("grad_ready is %b during core reset", grad_ready));
             // The unit drops a row cut by the reset, so the stream restarts at the next row
             if (!reset_handled) begin
                 if (group_started) begin

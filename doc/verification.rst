@@ -1,0 +1,237 @@
+Verification
+============
+
+The top-level testbench ``eou_tb`` checks the unit from its ports only,
+against the interface specification. It drives the gradient stream, answers
+the AXI4 memory port with a memory model, and programs and reads the registers
+through an AXI4-Lite master on ``clk`` that uses ``ctrl_phase`` as its clock
+enable. It never looks inside ``dut``. A scoreboard repeats the specification's
+arithmetic on every row that enters and checks every row that the unit writes
+back, and every run ends with a flush after which each row in memory must equal
+the result of all its updates.
+
+The bench is written in SystemVerilog and runs in Verilator (``--binary
+--timing``) and in the simulator, one run for each ``+test`` value. Each run
+prints ``BENCH PASS`` as its last line when nothing failed, and ``BENCH FAIL``
+with the cycle and the expected and seen values for every fault.
+
+Parts of the bench
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/eou_tb_pkg.sv``
+     - Reference arithmetic, memory contents, the gradient queue and the
+       scoreboard.
+   * - ``tb/eou_tb_memory.sv``
+     - AXI4 memory slave.
+   * - ``tb/eou_tb_axi_monitor.sv``
+     - AXI4 protocol, address and ordering checks on the memory port.
+   * - ``tb/eou_tb_axil_master.sv``
+     - AXI4-Lite master, and the checks of the register port's outputs.
+   * - ``tb/eou_tb_source.sv``
+     - Gradient source.
+   * - ``tb/eou_tb.sv``
+     - Clock, resets, the unit as ``dut``, and the twelve tests.
+
+The reference arithmetic implements FP32 addition and multiplication with
+integer code (round to nearest even, subnormal inputs taken as zero, results
+below 2^-126 after rounding to 24 bits flushed, overflow to infinity, NaN
+``0x7FC00000``). Square root and division are computed in double precision and
+rounded once to FP32 by integer code, which gives the correctly rounded result
+for FP32 operands. Every run first compares these functions with the reference
+model's cases in ``tests/cases/arith_vectors.hex`` and fails on any difference.
+Simulators that treat ``shortreal`` as ``real`` do not affect the result,
+because ``shortreal`` is not used.
+
+Scoreboard
+----------
+
+The scoreboard rebuilds each row from the beats that the unit accepts: it sums
+the duplicates in stream order from +0, rounds to BF16 and forms the sum of
+squares in the stated order. Each finished row becomes a pending update of its
+row id, with the ``RATE`` and ``EPSILON`` in force. A row's state starts from
+what memory holds when the row is first seen.
+
+When a write-back's five bursts have passed on W, the row's accumulator must
+equal the exact accumulator after some number of its pending updates, and the
+weights must be reachable from the last written state by one accepted step per
+update, the same step for all 64 elements. The accepted steps are those within
+2 ulp of the reference step, counted as adjacent FP32 patterns of the same sign
+in the normal range, and only the reference itself where it is zero, infinite or
+NaN. The search is exact: for each element the bench follows every step choice,
+and elements that some choices change narrow down the set of choices that fit
+all elements. Above 200,000 step combinations (more than seven updates of a
+row between write-backs) it checks each element on its own and prints a note;
+no run reaches that. A matched write-back becomes the row's new state.
+
+The same write-back and fetch events also keep, for each lane, the rows that it
+has fetched and not yet written back. A lane must not fetch a row that it holds,
+must write back only rows that it holds, and after a flush with no traffic must
+hold none. After a flush in traffic, every row fetched before the request must
+have been written back.
+
+Memory model and port checks
+----------------------------
+
+The memory model keeps its contents by address across core resets. Words never
+written hold weight-like FP32 values drawn from the address, and the bench gives
+each row's accumulator a positive value the first time the row is pushed. Read
+data are taken when the AR is accepted and write data reach memory when the B
+response is accepted, so a fetch that overtakes a write-back reads stale data.
+Per run it sets the read and write latency (fixed, or with random extra delay
+that reorders transactions of different IDs), random ``ARREADY``, ``AWREADY``
+and ``WREADY``, gaps on R, interleaving of R beats of different IDs, and
+SLVERR or DECERR on a share of R beats and B responses. A core reset drops every
+open transaction. In the workload run it answers every beat without a bubble.
+
+The monitor checks on every edge: valid held with a steady payload until taken,
+INCR bursts of 16-byte beats, lengths, WLAST, IDs ``{0, kind, lane}``, addresses
+from the table bases, strobes ``FFFF`` and ``000F``, no 4 KB crossing, W bursts
+in AW order, no W burst shown before its AW, no gap inside a W burst, the five
+bursts of a write-back in order per lane, ``m_axi_rready`` and ``m_axi_bready``
+high whenever the core is out of reset, and every valid and ready output low
+during a core reset. The ordering check fails any AR of a row while a write-back
+of that row lacks a B response.
+
+The register master checks that the slave's outputs change only after edges at
+which ``ctrl_phase`` is high, that ``ctrl_phase`` alternates, that the port is
+quiet in its own reset and takes no AW, W or AR while the core is in reset, that
+responses are OKAY and that B and R are held until taken. ``STATUS.IDLE`` may
+read 1 only when the memory port has nothing open.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``+test=workload``
+     - 560 consecutive unique rows, all missing, memory with a fixed latency of
+       64 cycles and no bubble. Counters polled in traffic. Prints
+       ``FIGURE cycles_per_row`` and ``FIGURE merge_columns``. Also the
+       activity for power.
+     - Throughput, DR-1, DR-3
+   * - ``+test=random``
+     - 500 unique random sorted ids over the whole id range, then duplicates,
+       hits and recurring rows on a small set with high id bits. Prints
+       ``FIGURE cycles_per_row_random``.
+     - DR-1
+   * - ``+test=duplicates``
+     - Up to five duplicates per row, rows recurring while in flight and across
+       batches, rows that differ only in high tag bits, R interleaving,
+       reordering and back-pressure. Exact counters.
+     - Coalescing, Ordering
+   * - ``+test=recurring``
+     - Lane 0 gets rows 96, 0, 32, 64, 96, 128 with a read latency of 120
+       cycles, then longer chains in one set of each lane. Expects exactly five
+       fetches, one hit and one write-back for the first sequence.
+     - DR-2
+   * - ``+test=flush``
+     - Flush in traffic with a write latency of 300 cycles, row 8 recurring and
+       evicted after the flush, merged flush requests, then a table switch: row
+       8 and others are fetched from and written to the new tables, and the old
+       tables stay as they were.
+     - DR-8, table changes
+   * - ``+test=core_reset``
+     - ``rst_n`` alone while a W burst is half sent, reads are open and every
+       lane is busy. Memory is checked for the rows whose write-backs had
+       completed, a register read waits through the reset, and the first
+       gradient beat is offered before the reset ends. Also a flush written
+       during a core reset, a flush pending across one, and a register read
+       accepted just before one.
+     - DR-5, DR-6, resets
+   * - ``+test=control_reset``
+     - ``ctrl_rst_n`` alone in traffic with dirty rows and a register read
+       waiting for its R. Rates and bases keep their values, ``FLUSH_DONE`` and
+       ``ERROR`` clear, counters keep counting, and a register read follows in
+       the first cycle after the reset. Then a flush that the core has started
+       runs to its end through a control reset.
+     - DR-6, resets
+   * - ``+test=counters``
+     - Known hits, misses, write-backs, rows in and rows updated, with events on
+       both phases of ``ctrl_phase``; rows miss again after a flush; a clear
+       while idle and one in traffic; counters polled against the port events.
+     - DR-7
+   * - ``+test=registers``
+     - Reset values, all ones into both bases, every strobe pattern, address
+       bits 1:0, unmapped and read-only addresses, AW and W in either order, a
+       write and a read on one edge, a read waiting for the core's reset,
+       ``ctrl_phase`` in test mode, and a power-on reset in mid-run.
+     - DR-4, DR-6
+   * - ``+test=errors``
+     - SLVERR and DECERR on R beats and B responses: counted in
+       ``AXI_ERRORS``, ``ERROR`` set, cleared only by writing 1, and set again
+       later. Rows read with an error response are used as returned.
+     - Error responses
+   * - ``+test=precision``
+     - Eight batches with rates from 1e-6 to 100 and epsilons from 0 to 1,
+       accumulators from 2^-67 to 2^63 with zeros, subnormals, negatives and
+       infinities, and gradients over a wide range with zeros, subnormals,
+       infinities and NaNs.
+     - Step accuracy
+   * - ``+test=stress``
+     - Random ready on every channel, read and write latency from 30 to 180
+       cycles, gaps on R and in the gradient input, slow register responses,
+       and a flush in traffic.
+     - Back-pressure
+
+Every run passes the arithmetic cases, and every run ends with a flush, a check
+of memory against every row's updates, and the six counters against the events
+seen at the ports.
+
+Figures
+-------
+
+``FIGURE cycles_per_row`` is measured in the workload run over 256 rows: the
+time from the 160th to the 416th write-back divided by 256. With consecutive
+ids every miss from row 128 on evicts a dirty row, so in steady state
+write-backs leave at the rate at which rows finish, and a window of 256 rows is
+a whole number of turns of the four lanes. The run also prints, as a note, the
+rate that polling ``ROWS_UPDATED`` gives.
+
+``FIGURE merge_columns`` is measured, not read from a parameter: the bench times
+256 input beats from beat 64 on, before the staging buffer fills. One beat a
+cycle is four merge columns and one beat per two cycles is two.
+
+``FIGURE cycles_per_row_random`` is measured by polling ``ROWS_UPDATED``, over
+the rows from the 160th to the 480th of the unique random ids. A poll takes
+about six cycles, which bounds the error at about 0.03 cycles a row.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves room, the bench takes the stricter reading:
+
+- ``STATUS`` reads ``IDLE`` as 1 after reset, since IDLE is defined by the
+  state of the core; the reset value in the register table is taken as that of
+  the stored bits.
+- A step is within 2 ulp when its pattern is at most two patterns away from
+  the reference, so below a power of two it may differ by half as much as
+  above it.
+- A write-back must carry at least one update since the row's last write-back.
+- A W beat counts as shown from the first edge at which ``m_axi_wvalid`` is
+  high, and the AW of its burst must have been shown at or before that edge.
+- A counter clear acts within two cycles of the edge at which the write is
+  done: a read after it includes every event from two cycles after that edge,
+  and none from before it.
+- After a core reset the first gradient beat must be taken by the fourth edge
+  after ``rst_n`` rises (two synchronizer stages, the reset release and the
+  ready register). The specification says only that it may be taken on the
+  first edge at which the synchronized reset reads released.
+- A flush pending across a core reset must complete within 64 cycles of the
+  release.
+
+Not checked
+-----------
+
+The counters' wrap at 32 bits, scan shift and the four-state checks belong to
+other scripts. The exact edge at which a counter clear acts and the latency of
+``STATUS`` bits are not fixed by the specification and are checked only within
+the bounds above.
