@@ -132,13 +132,14 @@ equiv-eou_coalescer: $(call netlist,eou_coalescer)
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*
 
-signoff: synth layout
+signoff: synth layout layout-eou
 	$(MAKE) signoff-eou_lane
 	$(MAKE) signoff-eou_coalescer
 	$(MAKE) signoff-eou
 
-# Layout of the partitions
+# Layout of the partitions, then of the top on their views
 include flow/flow.mk
+include flow/top.mk
 
 # Continuous integration: design and bench of every level, early constraint checks on
 # the synthesized netlists, equivalence of the lane, and the lane through placement
