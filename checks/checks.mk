@@ -43,7 +43,7 @@ CHECK_TARGETS := check-fourstate \
 checks:
 	@passed=0; failed=0; for check in $(CHECK_TARGETS); do \
 	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "MISS: $$check"; fi; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "MISS: $$check"; fi; \
 	done; \
 	echo "checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
