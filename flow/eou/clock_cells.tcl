@@ -9,6 +9,23 @@ proc term_centre {term} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
+# Wanted centre of a tap buffer: just outside the partition's edge that holds the pin
+proc tap_place {inst x y offset} {
+    set box [$inst getBBox]
+    set edges [list \
+        [expr {abs($x - [$box xMin] / $::dbu)}] [list [expr {$x - $offset}] $y] \
+        [expr {abs($x - [$box xMax] / $::dbu)}] [list [expr {$x + $offset}] $y] \
+        [expr {abs($y - [$box yMin] / $::dbu)}] [list $x [expr {$y - $offset}]] \
+        [expr {abs($y - [$box yMax] / $::dbu)}] [list $x [expr {$y + $offset}]]]
+    set best {}
+    foreach {distance place} $edges {
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $place]
+        }
+    }
+    return [lindex $best 1]
+}
+
 # Legal places: the row nearest the wanted centre, on the site grid, clear of taps and
 # of the cells placed before. A flipped cell is mirrored about its vertical axis, so
 # that a cell on the east side is the mirror image of its twin on the west side.
@@ -41,7 +58,8 @@ proc place_clock_cell {name master_name x y {flipped 0}} {
     }
     $inst setOrient $orient
     set placed 0
-    foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16 24 -24} {
+    for {set index 0} {$index < 121} {incr index} {
+        set step [expr {$index % 2 ? ($index + 1) / 2 : -$index / 2}]
         set try [expr {$origin + round(double($left - $origin) / $site + $step) * $site}]
         if {$try < [$box xMin] || $try + $width > [$box xMax]} {
             continue

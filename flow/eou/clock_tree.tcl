@@ -1,8 +1,8 @@
 # Clock H-tree of the top: from the clock pin a trunk runs north to the die centre, and
 # an H reaches the four lane clock pins. Each lane has a branch buffer at its end of
 # the H's bar and a leg to a tap buffer beside its pin; the east half mirrors the west
-# half and the south half the north. The coalescer's branch leaves the trunk in the
-# south band with the same cells and leg length, and the root of the top's own
+# half and the south half the north. The coalescer's branch leaves the bar with the
+# same cells and the same length of wire to its tap, and the root of the top's own
 # register tree sits on the trunk beside the clock root.
 
 set block [ord::get_db_block]
@@ -31,14 +31,23 @@ if {abs($lane_x(0) - $lane_x(2)) > 0.1 || abs($lane_x(1) - $lane_x(3)) > 0.1 ||
     error "clock tree: lane clock pins are not symmetric about the clock pin"
 }
 
-# Positions. The branch buffers stand in the channel beside the coalescer, one row
-# above and one row below the tree's centre; each tap buffer stands beside its pin.
+# Positions. The H's bar runs level with the tree's centre, between the lanes, and
+# crosses the channels beside the coalescer. Each tap buffer stands beside its pin.
+# The coalescer's branch leaves the bar where it crosses the west channel, and its leg
+# runs from there to a tap buffer under the coalescer's clock pin. The lanes' branch
+# buffers stand further out along the bar, in the gap between the lane rows, by half
+# the difference between that leg and a lane's leg from the same point, so that every
+# tap is the same length of wire from where the coalescer's branch leaves.
 set cell_height [ord::dbu_to_microns [[[ord::get_db] findMaster $clock_tap_cell] getHeight]]
 set channel_west [expr {($lane_x(0) + [ord::dbu_to_microns [[$coalescer_inst getBBox] xMin]]) / 2}]
-set tap_offset [expr {$partition_halo + 1.0}]
-set leg_length [expr {abs($lane_y(0) - $tree_y) + abs($channel_west - $lane_x(0) - $tap_offset)}]
-puts [format "clock tree: centre %.2f %.2f, legs %.2f um, branch buffers %.2f um from the centre" \
-    $tree_x $tree_y $leg_length [expr {$tree_x - $channel_west}]]
+set tap_offset [expr {$partition_halo + $cell_height}]
+lassign [tap_place $coalescer_inst $coalescer_pin_x $coalescer_pin_y $tap_offset] coalescer_tap_x coalescer_tap_y
+set lane_leg [expr {abs($lane_y(0) - $tree_y) + abs($channel_west - $lane_x(0) - $tap_offset)}]
+set coalescer_leg [expr {abs($coalescer_tap_x - $channel_west) + abs($tree_y - $coalescer_tap_y)}]
+set bar_extension [expr {max(0.0, ($coalescer_leg - $lane_leg) / 2)}]
+set branch_x [expr {$channel_west - $bar_extension}]
+puts [format "clock tree: centre %.2f %.2f, bar ends %.2f um from the centre, lane legs %.2f um, coalescer leg %.2f um" \
+    $tree_x $tree_y [expr {$tree_x - $branch_x}] [expr {$lane_leg + $bar_extension}] $coalescer_leg]
 
 # Root at the clock pin, with the register tree's root above it on the trunk
 set root [place_clock_cell clock_root $clock_root_cell $port_x [expr {$port_y + $cell_height}]]
@@ -52,7 +61,7 @@ proc cell_centre_x {inst} {
 foreach lane {0 2} twin {1 3} {
     set side [expr {$lane == 0 ? 1 : -1}]
     set branch($lane) [place_clock_cell clock_branch_lane$lane $clock_branch_cell \
-        $channel_west [expr {$tree_y + $side * $cell_height / 2}]]
+        $branch_x [expr {$tree_y + $side * $cell_height / 2}]]
     set tap($lane) [place_clock_cell clock_tap_lane$lane $clock_tap_cell \
         [expr {$lane_x($lane) + $tap_offset}] $lane_y($lane)]
     set branch($twin) [place_clock_cell clock_branch_lane$twin $clock_branch_cell \
@@ -61,12 +70,12 @@ foreach lane {0 2} twin {1 3} {
         [expr {2 * $tree_x - [cell_centre_x $tap($lane)]}] $lane_y($twin) 1]
 }
 
-# The coalescer's tap buffer stands under its pin, and its branch buffer one leg
-# length west of it in the same row, on a stub from the trunk
-set coalescer_tap_y [expr {$coalescer_pin_y - $partition_halo - $cell_height}]
+# Coalescer branch, on the side of the bar nearer its clock pin
+set coalescer_side [expr {$coalescer_pin_x <= $tree_x ? 1 : -1}]
 set branch_coalescer [place_clock_cell clock_branch_coalescer $clock_branch_cell \
-    [expr {$coalescer_pin_x - $leg_length}] $coalescer_tap_y]
-set tap_coalescer [place_clock_cell clock_tap_coalescer $clock_tap_cell $coalescer_pin_x $coalescer_tap_y]
+    [expr {$tree_x - $coalescer_side * ($tree_x - $channel_west)}] [expr {$tree_y - 3 * $cell_height / 2}] \
+    [expr {$coalescer_side < 0}]]
+set tap_coalescer [place_clock_cell clock_tap_coalescer $clock_tap_cell $coalescer_tap_x $coalescer_tap_y]
 
 # Nets. Every sink of the clock pin but the partitions moves to the register tree.
 set clock_port_net [[$block findBTerm clk] getNet]

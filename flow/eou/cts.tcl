@@ -47,21 +47,21 @@ proc register_mean {} {
     return [expr {$total / [llength $register_pins]}]
 }
 
-# Balance: delay cells ahead of the register root bring the mean arrival of the top's
-# registers to that of the partitions' registers, to within half a cell's delay
+# Balance: delay cells right after the register root bring the mean arrival of the
+# top's registers to that of the partitions' registers, to within half a cell's delay
 set register_root [$block findInst clock_registers]
-lassign [term_centre [$register_root findITerm A]] root_x root_y
+lassign [term_centre [$register_root findITerm Y]] root_x root_y
 set register_mean [register_mean]
 puts [format "clock: partitions' registers %.1f ps, top's registers %.1f ps" $partition_mean $register_mean]
 set cell_delay 0
 set delay_cells 0
 while {$partition_mean - $register_mean > $cell_delay / 2 && $delay_cells < 24} {
-    set input [$register_root findITerm A]
-    set feed [$input getNet]
+    set feed [[$register_root findITerm Y] getNet]
+    set loads [lmap term [$feed getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
     set delay [place_clock_cell clock_delay$delay_cells $clock_delay_cell \
-        [expr {$root_x - 1.0 * ($delay_cells + 1)}] $root_y]
+        [expr {$root_x + 1.0 * ($delay_cells + 1)}] [expr {$root_y + 0.54}]]
+    clock_net clock_delay$delay_cells $delay $loads
     [$delay findITerm A] connect $feed
-    clock_net clock_delay$delay_cells $delay [list $input]
     incr delay_cells
     estimate_parasitics -placement
     set before $register_mean
@@ -71,7 +71,6 @@ while {$partition_mean - $register_mean > $cell_delay / 2 && $delay_cells < 24} 
 puts [format "clock: %d delay cells, top's registers %.1f ps" $delay_cells $register_mean]
 if {$delay_cells} {
     set_dont_touch [get_cells clock_delay*]
-    set_dont_touch [get_nets clock_delay*]
 }
 
 # Port budgets now count from the tree's mean arrival at the registers

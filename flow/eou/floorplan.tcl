@@ -40,7 +40,7 @@ set die_width [snap [expr {$aspect_ratio * $die_height}] $site_width]
 set core_width [expr {$die_width - 2 * $core_margin}]
 set middle_width [expr {$core_width - 2 * $lane_width}]
 set side_channel [expr {($middle_width - $coalescer_width) / 2}]
-if {$side_channel > $channel_limit || $side_channel < 2 * $partition_halo + 4 * $site_width} {
+if {$side_channel < 2 * $partition_halo + 4 * $site_width} {
     error [format "floorplan: channel beside the coalescer is %.2f um" $side_channel]
 }
 set core_left $core_margin
@@ -49,6 +49,15 @@ set core_right [expr {$die_width - $core_margin}]
 set core_top [expr {$die_height - $core_margin}]
 set coalescer_x [expr {$core_left + [snap [expr {($core_width - $coalescer_width) / 2}] $site_width]}]
 set coalescer_y [expr {$core_bottom + [snap [expr {($core_height - $coalescer_height) / 2}] $row_height]}]
+
+# A coalescer narrower than the middle column less two channels leaves the lanes
+# that much in from the west and east edges, so that no channel exceeds the limit
+set lane_inset 0.0
+if {$side_channel > $channel_limit} {
+    set lane_inset [expr {ceil(($side_channel - $channel_limit) / $site_width) * $site_width}]
+    set side_channel [expr {$side_channel - $lane_inset}]
+    puts [format "floorplan: the lanes stand %.3f um in from the west and east edges" $lane_inset]
+}
 puts [format "floorplan: die %.3f x %.3f um, lane gap %.3f um, channels beside the coalescer %.3f um" \
     $die_width $die_height $lane_gap $side_channel]
 puts [format "floorplan: north band %.3f um, south band %.3f um" \
@@ -68,7 +77,7 @@ foreach cell [get_cells -filter "ref_name == eou_lane"] {
     if {![regexp {^u_lane([0-3])$} $name -> lane]} {
         error "floorplan: lane instance $name has no lane index"
     }
-    set x [expr {$lane & 1 ? $core_right - $lane_width : $core_left}]
+    set x [expr {$lane & 1 ? $core_right - $lane_inset - $lane_width : $core_left + $lane_inset}]
     set y [expr {$lane & 2 ? $core_bottom : $core_top - $lane_height}]
     place_macro -macro_name $name -location [list $x $y] -orientation [dict get $lane_orientations $lane] -exact
 }

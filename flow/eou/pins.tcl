@@ -3,8 +3,8 @@
 # on the south edge of the middle column, with the clock pin at its centre
 
 set centre [expr {$die_width / 2}]
-set middle_left [expr {$core_left + $lane_width + $partition_halo}]
-set middle_right [expr {$core_right - $lane_width - $partition_halo}]
+set middle_left [expr {$core_left + $lane_inset + $lane_width + $partition_halo}]
+set middle_right [expr {$core_right - $lane_inset - $lane_width - $partition_halo}]
 
 # The read address and data channels take the west half of the north edge, over the
 # read capture registers; the write channels take the east half

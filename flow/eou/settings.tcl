@@ -60,3 +60,9 @@ set fill_cells {}
 foreach vt {R L SL} {
     lappend fill_cells {*}[lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {string cat $name _ASAP7_75t_ $vt}]
 }
+
+# Power for the drop estimate: each partition's in mW at the typical corner, until its
+# own sign-off run gives it, and the activity of the top's inputs
+set partition_power_mw {eou_lane 30.0 eou_coalescer 35.0}
+set input_activity 0.2
+set supply_voltage 0.7
