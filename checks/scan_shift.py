@@ -26,6 +26,7 @@ PERIOD_NS = 10.0
 PATTERN_CYCLES = 128
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^DFF[HL]Q")
+ASYNC_FLOP = re.compile(r"^DFFASR")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 HELD_HIGH = ("scan_en", "test_mode", "rst_n", "ctrl_rst_n")
@@ -182,19 +183,22 @@ def trace(design, top, chains):
 
 
 def count_flops(design, module, path=()):
-    """Scan flops and plain flops of the whole hierarchy, by full name."""
-    scan, plain = [], []
+    """Scan flops, plain flops and flops with an asynchronous reset of the whole hierarchy, by full name."""
+    scan, plain, asynchronous = [], [], []
     for master, instance, _ in design.modules[module].instances:
         full = "/".join(path + (instance,))
         if master in design.modules:
-            inner_scan, inner_plain = count_flops(design, master, path + (instance,))
-            scan += inner_scan
-            plain += inner_plain
+            inner = count_flops(design, master, path + (instance,))
+            scan += inner[0]
+            plain += inner[1]
+            asynchronous += inner[2]
         elif SCAN_FLOP.match(master):
             scan.append(full)
         elif PLAIN_FLOP.match(master):
             plain.append((full, master))
-    return scan, plain
+        elif ASYNC_FLOP.match(master):
+            asynchronous.append(full)
+    return scan, plain, asynchronous
 
 
 def testbench(definition, chains, cycles, stimulus):
@@ -267,7 +271,7 @@ def prepare(arguments):
 
     design = Design(modules, arguments.top)
     results = trace(design, arguments.top, chains)
-    scan, plain = count_flops(design, arguments.top)
+    scan, plain, asynchronous = count_flops(design, arguments.top)
     on_chains = {member for chain in results for member in chain["members"]}
     longest = max(chain["flops"] for chain in results)
     cycles = longest + PATTERN_CYCLES
@@ -284,6 +288,7 @@ def prepare(arguments):
         "scan_flops_off_chains_count": len(set(scan) - on_chains),
         "plain_flops": [f"{name} ({master})" for name, master in plain][:20],
         "plain_flops_count": len(plain),
+        "asynchronous_flops_count": len(asynchronous),
     }
     (out / "chains.json").write_text(json.dumps(summary, indent=1))
     (out / "scan_tb.sv").write_text(testbench(definition, chains, cycles, stimulus))
@@ -292,8 +297,8 @@ def prepare(arguments):
     for chain in results:
         print(f"chain {chain['index']}: {chain['flops']} flops traced"
               f"{', inverting' if chain['inverted'] else ''}{'; ' + chain['problem'] if chain['problem'] else ''}")
-    print(f"{len(scan)} scan flops, {len(on_chains)} on chains; {len(plain)} flops without scan "
-          f"(those with an asynchronous reset are allowed)")
+    print(f"{len(scan)} scan flops, {len(on_chains)} on chains; {len(plain)} plain flops; "
+          f"{len(asynchronous)} flops with an asynchronous reset, which stay off the chains")
     return 0
 
 
@@ -356,9 +361,9 @@ def judge(arguments):
     if summary["scan_flops_off_chains_count"]:
         problems.append(f"{summary['scan_flops_off_chains_count']} scan flops on no chain, such as "
                         f"{', '.join(summary['scan_flops_off_chains'][:3])}")
-    plain = [name for name in summary["plain_flops"] if "DFFASR" not in name]
-    if plain:
-        problems.append(f"flops without scan and without an asynchronous reset: {', '.join(plain[:3])}")
+    if summary["plain_flops_count"]:
+        problems.append(f"{summary['plain_flops_count']} flops without scan, such as "
+                        f"{', '.join(summary['plain_flops'][:3])}")
 
     lengths = [chain["flops"] for chain in chains]
     print(f"FIGURE {summary['top']} scan_chains {count} flops {sum(lengths)} longest {max(lengths)} "
