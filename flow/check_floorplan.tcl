@@ -170,7 +170,7 @@ proc chain_loads {net} {
         set master [[$inst getMaster] getName]
         if {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "SI"} {
             lappend found [list flop $inst]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[chain_loads [$output getNet]]
@@ -216,7 +216,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set end [lindex $ports 0 1]
             break
         } else {
-            set end "a fork into [llength $flops] flops"
+            set end "a fork into [llength $flops] flops at net [$net getName]"
             break
         }
     }
@@ -228,30 +228,27 @@ verdict [expr {$chained == $scan_flops}] scan_coverage "$chained of $scan_flops 
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 verdict [expr {$spread <= 1}] scan_balance "chain lengths $lengths"
 
-# Routing layers: signal and supply wires on M5 and below
+# Routing layers: signal and supply wires on M5 and below, read from the DEF's wiring
+set tech [[ord::get_db] getTech]
 set high_layers {}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getGeometry] {
-            set layer [[$shape getTechLayer] getName]
-            if {[[$shape getTechLayer] getRoutingLevel] > 5} {
-                dict incr high_layers $layer
-            }
-        }
-    }
-    foreach swire [$net getSWires] {
-        foreach shape [$swire getWires] {
-            if {[$shape isVia]} {
-                continue
-            }
-            if {[[$shape getTechLayer] getRoutingLevel] > 5} {
-                dict incr high_layers [[$shape getTechLayer] getName]
+set section ""
+set def [open $::env(DEF)]
+while {[gets $def line] >= 0} {
+    if {[regexp {^(SPECIALNETS|NETS) } $line -> name]} {
+        set section $name
+    } elseif {[regexp {^END (SPECIALNETS|NETS)} $line]} {
+        set section ""
+    } elseif {$section ne ""} {
+        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) (\S+)} $line] {
+            set tech_layer [$tech findLayer $layer]
+            if {$tech_layer ne "NULL" && [$tech_layer getRoutingLevel] > 5} {
+                dict incr high_layers "$section $layer"
             }
         }
     }
 }
-verdict [expr {[dict size $high_layers] == 0}] routing_layers "shapes above M5: $high_layers"
+close $def
+verdict [expr {[dict size $high_layers] == 0}] routing_layers "wiring above M5: $high_layers"
 
 puts [expr {$failures ? "floorplan check FAIL: $failures items" : "floorplan check PASS"}]
 exit [expr {$failures ? 1 : 0}]

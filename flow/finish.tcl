@@ -16,6 +16,7 @@ write_db $out_dir/5_finish.odb
 # the port budgets count from the mean clock arrival on the extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/$level.spef
+read_spef $final_dir/$level.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 report_clock_skew

@@ -83,8 +83,8 @@ $(foreach level,$(PARTITIONS),floorplan-$(level)): floorplan-%: $(BUILD)/%/layou
 $(foreach level,$(PARTITIONS),place-$(level)): place-%: $(BUILD)/%/layout/2_place.odb
 $(foreach level,$(PARTITIONS),cts-$(level)): cts-%: $(BUILD)/%/layout/3_cts.odb
 $(foreach level,$(PARTITIONS),route-$(level)): route-%: $(BUILD)/%/layout/4_route.odb
-$(foreach level,$(PARTITIONS),layout-$(level)): layout-%: $(BUILD)/%/layout/5_finish.odb $(BUILD)/%/final/%.gds
-$(foreach level,$(PARTITIONS),views-$(level)): views-%: $(BUILD)/%/views/%.lef
+$(foreach level,$(PARTITIONS),$(eval layout-$(level): $(BUILD)/$(level)/layout/5_finish.odb $(BUILD)/$(level)/final/$(level).gds))
+$(foreach level,$(PARTITIONS),$(eval views-$(level): $(BUILD)/$(level)/views/$(level).lef))
 
 layout: $(foreach level,$(PARTITIONS),views-$(level))
 

@@ -32,6 +32,8 @@ detailed_route -output_drc $out_dir/4_route_drc.rpt -droute_end_iter 64 -verbose
 
 # Repair on extracted wires, where the router has a step for it
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/4_route.spef
+read_spef $out_dir/4_route.spef
 read_constraints $::env(SDC)
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)

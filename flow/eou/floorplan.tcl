@@ -79,12 +79,12 @@ foreach cell [get_cells -filter "ref_name == eou_lane"] {
     }
     set x [expr {$lane & 1 ? $core_right - $lane_inset - $lane_width : $core_left + $lane_inset}]
     set y [expr {$lane & 2 ? $core_bottom : $core_top - $lane_height}]
-    place_macro -macro_name $name -location [list $x $y] -orientation [dict get $lane_orientations $lane] -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation [dict get $lane_orientations $lane]
 }
 
 # Coalescer in the centre of the middle column
 foreach cell [get_cells -filter "ref_name == eou_coalescer"] {
-    place_macro -macro_name [get_full_name $cell] -location [list $coalescer_x $coalescer_y] -orientation R0 -exact
+    place_macro -macro_name [get_full_name $cell] -location [list $coalescer_x $coalescer_y] -orientation R0
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $partitions} {

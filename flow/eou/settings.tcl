@@ -17,11 +17,11 @@ set tap_distance 25
 
 # Power grid: top rails on M1 and M2, straps up to M9, M6 over the partitions' M5 pins
 set grid_straps {
-    M5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
+    M5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
     M6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.35}
     M7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.7}
-    M8 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
-    M9 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
+    M8 {width 2.0 spacing 1.0 pitch 10.8 offset 3.0}
+    M9 {width 2.0 spacing 1.0 pitch 10.8 offset 3.0}
 }
 
 # Bumps on M9, alternating supplies, and the pad over which each feeds its straps
@@ -34,7 +34,7 @@ set clock_branch_cell BUFx16f_ASAP7_75t_L
 set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_register_cell BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_delay_cell BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
 set tap_spread_limit 20
 

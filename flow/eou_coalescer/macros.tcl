@@ -23,7 +23,7 @@ foreach inst [lsort -dictionary [lmap cell [get_cells -filter "ref_name == faker
 
 # Staging buffer: two columns back to back, the west column's pins facing the
 # merge and round logic and the west lanes, the east column's the east lanes
-set staging_x [expr {$core_left + 44.928}]
+set staging_x [expr {$core_left + 47.088}]
 set staging_y [expr {round(($core_middle - $ram_pitch + ($ram_pitch - $ram_height) / 2) / $macro_grid) * $macro_grid}]
 set banks [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeram_256x64"] {get_full_name $cell}]]
 foreach inst $banks column {0 0 1 1} row {0 1 0 1} {

@@ -1,8 +1,8 @@
 # eou_coalescer: outline and floorplan settings, derived in doc/floorplan.rst
 
 # Outline
-set die_width 98.064
-set die_height 129.6
+set die_width 97.2
+set die_height 127.44
 set core_margin 1.08
 set target_utilization 52.0
 
