@@ -1,0 +1,273 @@
+Floorplan of the partitions
+===========================
+
+The unit has two hardened partitions. The lane (``eou_lane``) is laid out once
+and placed four times in the top, and the coalescer (``eou_coalescer``) once, in
+the centre of the top's middle column. Both are rectangles whose core stands
+1.08 um (four rows) in from the die edge, so that the outer rails get their
+vias to the straps. Utilization is counted as sign-off counts it: standard
+cells, taps and macros over the core, fill and decaps left out. Both routing
+and supplies stay on M1 to M5, and the supply pins are the M5 straps, which the
+top's M6 straps cross.
+
+Every figure below comes from the flow's logs (``build/LEVEL/layout``) and is
+recorded in ``runs/``. The scripts are in ``flow/``, the settings of each
+partition in ``flow/LEVEL/settings.tcl`` and its macro placement in
+``flow/LEVEL/macros.tcl``.
+
+Sizing the outline
+------------------
+
+We size each outline from the synthesized netlist so that the routed design
+lands on its target. Scan flops are swapped in after the floorplan, and the
+clock tree, hold buffers and repairs come later still, so the core is set for
+the final cell area, not the netlist's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area (um2)
+     - Lane
+     - Coalescer
+   * - Standard cells after synthesis
+     - 3,515
+     - 2,351
+   * - Scan flops (0.073 um2 more each, 7,061 and 3,584 of them)
+     - 515
+     - 261
+   * - Taps and end caps
+     - 60
+     - 68
+   * - Clock tree, hold buffers and repairs, to routing
+     - 454
+     - 225
+   * - Macros, by their LEF outlines
+     - 2,877
+     - 3,277
+   * - Total at the end of the flow
+     - 7,421
+     - 6,182
+   * - Core at the target (54% and 52%)
+     - 13,743
+     - 11,888
+   * - Core chosen (um)
+     - 117.072 x 116.64
+     - 95.04 x 125.28
+   * - Utilization reached
+     - 54.3%
+     - 51.9%
+   * - Die (um)
+     - 119.232 x 118.8
+     - 97.2 x 127.44
+
+The tree and the repairs add 11% to the lane's cells after scan and 8% to the
+coalescer's. The lane needs more: it has twice the flip-flops, 105 clock gates,
+and its scan chains and SRAM inputs take 2,982 hold buffers (the coalescer
+1,090). Widths are
+multiples of 0.432 um and heights of 2.16 um, so that the site, the M3 and M5
+tracks and the rows line up the same way in every mirrored copy.
+
+The lane came out of synthesis 11% above its plan of 19,000 cells, and its
+flip-flops alone take 2,059 um2, so its outline is 117 um square instead of the
+98 um that the plan assumed. The top's outline follows the partitions' LEFs.
+
+Lane
+----
+
+The lane's pin edge is its east edge, which faces the middle column in every
+copy (R0 north-west, MY north-east, MX south-west, R180 south-east). Its four
+``fakeram_256x64`` banks form a two-by-two block on the west, outer edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left (um)
+   * - ``u_banks.g_pair[0].u_bank_low``
+     - MY
+     - 1.08, 17.28
+   * - ``u_banks.g_pair[0].u_bank_high``
+     - MY
+     - 35.944, 17.28
+   * - ``u_banks.g_pair[1].u_bank_low``
+     - MY
+     - 1.08, 61.44
+   * - ``u_banks.g_pair[1].u_bank_high``
+     - MY
+     - 35.944, 61.44
+   * - ``u_accumulators.u_store``
+     - MY
+     - 1.08, 106.512
+
+All banks are MY, so every pin edge (the left edge in R0, on M4) faces east.
+The west column's pins face an 18.1 um channel between the columns, which holds
+their drivers and hold buffers, and the east column's pins face the datapath.
+The channel's rows are 14.1 um wide inside the 2 um halos, which is the least
+width at which a row piece gets its own taps. Pair ``k`` takes row ``k`` of the
+block, low bank west and high bank east, so that every fill beat and every
+update writes one bank in each column and no column is the far one for a whole
+operation. The block is centred vertically, with 16.2 um and 14.3 um of rows
+above and below it. The accumulator store sits flush with the west and north
+edges above the west column, its pins east, close to the update and the fill
+that use it.
+
+The pins are all on M4 on the east edge, grouped by where their other end lies
+in the north-west copy. Mirroring by MX turns this order over for the south
+lanes, whose links then again face the coalescer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Span from the south end (um)
+     - Faces
+   * - ``hint_*``, ``row_*``
+     - 6 to 50
+     - the coalescer
+   * - ``stat_*``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 51 to 57.9
+     - the channel to the south band
+   * - ``clk``
+     - 59.4 (the middle)
+     - the H-tree's branch
+   * - ``cfg_*``
+     - 60.9 to 80
+     - the channel to the south band
+   * - ``rd_*``, ``wr_*``
+     - 82 to 114.8
+     - the top's north band
+
+Coalescer
+---------
+
+The coalescer sits in the centre of the middle column. Its links to lanes 0 and
+2 leave its west side and those to lanes 1 and 3 its east side, each level with
+its lane, and the gradient input enters the west side at the middle. Clock,
+reset, scan and status pins are at the middle of the south side, toward the
+top's clock root and register block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left (um)
+   * - ``u_merge.g_store[0].u_store``
+     - MY
+     - 16.2, 34.56
+   * - ``u_merge.g_store[1].u_store``
+     - MY
+     - 16.2, 64.8
+   * - ``u_staging.g_bank[0].u_bank``
+     - R0
+     - 48.168, 21.6
+   * - ``u_staging.g_bank[1].u_bank``
+     - R0
+     - 48.168, 65.76
+   * - ``u_staging.g_bank[2].u_bank``
+     - MY
+     - 64.888, 21.6
+   * - ``u_staging.g_bank[3].u_bank``
+     - MY
+     - 64.888, 65.76
+
+The two ``fakeregfile_64x64`` of the merge store stand one above the other at
+the west middle, 15.1 um inside the core edge, so the skid buffer and issue
+stage get rows between them and the gradient pins. Their pins face east, toward
+the adders and the rounding stage, which fill the 23.6 um strip between them and
+the staging buffer. The four ``fakeram_256x64`` of the staging buffer form two
+columns back to back, the west column's pins facing the merge logic and the
+west lanes' readers, the east column's the east lanes' readers. Each lane's
+reader takes words from all four banks, so the data of each column crosses to
+the other side round the ends of the block, which is where global routing is
+busiest (7% of the die over capacity, at most 139%). Detailed routing closes
+with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Ports
+     - Span (um)
+   * - West
+     - lane 0 links
+     - 87.44 to 123.44 from the south end
+   * - West
+     - ``grad_*``
+     - 45.72 to 81.72
+   * - West
+     - lane 2 links
+     - 4 to 40
+   * - East
+     - lane 1 links, lane 3 links
+     - as lanes 0 and 2
+   * - South
+     - ``clk``
+     - 48.6 (the middle)
+   * - South
+     - ``rst_n``, ``scan_*``, ``stat_idle``
+     - 36.6 to 60.6
+
+Macro placement rules
+---------------------
+
+These hold in both partitions, and the floorplan check tests them:
+
+* Macros are R0 or MY only. A rotated bank would put its M4 pins on a
+  horizontal edge.
+* Macro origins lie on a 2.16 um grid, a whole number of rows and of M4 tracks
+  (0.048 um), so that every macro pin lies on a track. Off the grid the router
+  found no access point to 764 pins.
+* Stacked macros stand one grid step (2.16 um) apart. Abutted, the router left
+  two spacing violations at the first pins above the seam.
+* A macro is flush with the core edge or at least 14 um from it, and channels
+  between macros are at least 14 um wide inside the halos, because narrower row
+  pieces get no tap.
+* Every macro has a 2 um halo in which no standard cell is placed.
+
+Power grid
+----------
+
+M1 and M2 carry the rails under every row. VDD and VSS straps on M5, 0.12 um
+wide with 0.072 um between the two, repeat every 5.4 um across the whole
+partition, macros included, and are the partition's supply pins. A 5.4 um pitch
+puts at least one whole pair over the narrowest macro (``fakeram_32x46``, whose
+supply bars span 5.98 um), where the straps join the macro's M4 bars. The
+straps take 6% of the M5 tracks. The rails are fed every 2.7 um at most, so the
+drop along a rail is well under a millivolt, and the partition's drop is set by
+the vias and the straps between the top's M6 straps, within the 1% that a
+partition has of the 3% per rail.
+
+Clock tree
+----------
+
+The tree starts at the partition's clock pin and is built of LVT buffers
+(``BUFx4``, ``BUFx8``, ``BUFx12f``) with at most 30 ps of skew. Clock wires are
+estimated on M5 and routed on M4 and M5. The SRAM clock pins are taken off the
+clock net while the tree is built, because the tree builder would otherwise
+give them a macro tree of their own that arrives well before the registers.
+Afterwards each joins the register leaf net of its own clock whose driver is
+nearest. The lane's tree reaches its registers between 225 and 243 ps after the
+pin at the slow corner, the coalescer's between 212 and 225 ps.
+
+Scan
+----
+
+Every flip-flop of a partition is a scan flop. The flow swaps each
+``DFFHQNx<n>`` for ``SDFHx<n>`` of the same Vt after the floorplan, keeping its
+name, and stitches four chains after a first global placement: the flops are
+taken in a serpentine over 8.64 um bands of rows and the sequence is cut into
+four equal chains from ``scan_in[k]`` to ``scan_out[k]``. ``SDFH`` has only
+``QN``, so each chain inverts at every flop. The lane's chains hold 1,765 or
+1,766 flops, the coalescer's 896.
+
+Checks
+------
+
+``flow/check_floorplan.tcl`` reads a placed or final DEF and holds it to these
+settings: utilization (within 1 point of the target at the end, and at most the
+target after placement), macro orientation, overlap and edge gaps, the halos,
+the side and span of every pin, supply pins on M5, every flop a scan flop on one
+of the chains, balanced chains, and no wiring above M5. CI runs it on the
+lane's placement.
