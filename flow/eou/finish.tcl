@@ -15,10 +15,13 @@ write_def $final_dir/$level.def
 write_verilog $final_dir/$level.v
 write_db $out_dir/5_finish.odb
 
-# Extracted timing
+# Extracted timing: the extraction is read back, since timing sees none of it until then
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/$level.spef
+foreach corner [dict keys $corner_codes] {
+    read_spef -corner $corner $final_dir/$level.spef
+}
 report_clock_skew -include_internal_latency
 report_clock_latency -include_internal_latency
 report_design_area
