@@ -303,6 +303,9 @@ module eou_tb;
         shadow[ACCUM_BASE_HI] = 0;
         board.rate = RATE_RESET;
         board.eps = EPSILON_RESET;
+        board.previous_rate = RATE_RESET;
+        board.previous_eps = EPSILON_RESET;
+        board.parameters_settled = 0;
     endfunction
 
     function automatic bit [31:0] register_mask(bit [7:0] address);
@@ -350,8 +353,7 @@ module eou_tb;
             for (int i = 0; i < 4; i++) begin
                 if (strobes[i]) shadow[word][8*i +: 8] = data[8*i +: 8] & mask[8*i +: 8];
             end
-            board.rate = shadow[RATE];
-            board.eps = shadow[EPSILON];
+            board.new_parameters(shadow[RATE], shadow[EPSILON], cycle);
         end
     endtask
 
@@ -1089,6 +1091,18 @@ module eou_tb;
         else if (cycle - released > 64) fail($sformatf("flush pending across the core reset took %0d cycles after the release", cycle - released));
         u_memory.write_latency = 80;
 
+        // A register write taken just before a core reset completes
+        fork
+            reg_write(RATE, 32'h3D23D70A);
+            begin
+                do @(posedge clk); while (!(u_master.write_active && u_master.aw_done && u_master.w_done));
+                assert_core_reset();
+                repeat (30) @(posedge clk);
+                release_core_reset();
+            end
+        join
+        expect_register(RATE, 32'h3D23D70A, "write taken before a core reset");
+
         // A register read accepted just before a core reset completes
         u_master.rready_delay_max = 0;
         fork
@@ -1229,6 +1243,21 @@ module eou_tb;
         for (int i = 0; i < 10; i++) push_row(32'(200 + i), 1, i % 2);
         wait_idle();
         check_counters("10 rows after a clear");
+
+        // A row paused after half its beats is held, so the unit is not idle
+        begin
+            int taken;
+            bit [31:0] status;
+            taken = u_source.beats_taken;
+            push_row(250);
+            stream.beats[stream.beats.size() - 8].delay = 200;
+            while (u_source.beats_taken < taken + 8) @(posedge clk);
+            repeat (20) @(posedge clk);
+            read_status(status);
+            if (status[0]) fail("STATUS.IDLE reads 1 while half a row is in the unit");
+            wait_idle();
+            check_counters("after a paused row");
+        end
 
         // Counters polled in traffic, then a clear in traffic
         push_consecutive(300, 120, 20, 2);
@@ -1452,6 +1481,12 @@ module eou_tb;
             set_parameters(rates[batch], epsilons[batch]);
             for (int i = 0; i < 36; i++) push_row(32'(1000 * batch + 7 * i), rng.chance(20) ? 2 : 1);
         end
+        wait_idle();
+
+        // RATE changed in traffic: rows whose step starts 8 cycles after the response use the new value
+        for (int i = 0; i < 60; i++) push_row(32'(9000 + 5 * i), 1);
+        while (board.total_groups < 8 * 36 + 20) @(posedge clk);
+        reg_write(RATE, 32'h3E800000);
         wait_idle();
         note($sformatf("most updates of one row between write-backs: %0d", board.largest_chain));
         end_of_run();

@@ -222,7 +222,7 @@ module eou_tb_axi_monitor
                 else weight_reads++;
             end
             if (rvalid && rready) begin
-                board.read_response(rresp);
+                board.read_response(rid, rresp, rlast);
                 read_beats++;
             end
             if (awvalid && awready) begin

@@ -409,6 +409,9 @@ package eou_tb_pkg;
         bit [31:0] sumsq;
         bit [31:0] rate;
         bit [31:0] eps;
+        // Values the row may also take, when RATE or EPSILON changed while it was in flight
+        bit [31:0] other_rate;
+        bit [31:0] other_eps;
     } update_t;
 
     class row_state;
@@ -433,6 +436,9 @@ package eou_tb_pkg;
         bit [47:0] accum_base;
         bit [31:0] rate = RATE_RESET;
         bit [31:0] eps = EPSILON_RESET;
+        bit [31:0] previous_rate = RATE_RESET;
+        bit [31:0] previous_eps = EPSILON_RESET;
+        longint parameters_settled;
 
         row_state rows[bit [31:0]];
 
@@ -480,6 +486,33 @@ package eou_tb_pkg;
         bit [31:0] data_row[4];
         bit [2047:0] data_weights[4];
 
+        // New RATE or EPSILON, whose write got its response at the given cycle. Rows
+        // whose step starts less than 8 cycles later may take either value.
+        function void new_parameters(bit [31:0] new_rate, bit [31:0] new_eps, longint response);
+            if (new_rate == rate && new_eps == eps) return;
+            previous_rate = rate;
+            previous_eps = eps;
+            rate = new_rate;
+            eps = new_eps;
+            parameters_settled = response + 8;
+            foreach (rows[row]) begin
+                foreach (rows[row].updates[u]) begin
+                    rows[row].updates[u].other_rate = new_rate;
+                    rows[row].updates[u].other_eps = new_eps;
+                end
+            end
+        endfunction
+
+        // Outstanding fetches and write-backs of each lane
+        int fetches_open[4];
+        int accum_fetches_open[4];
+        int writebacks_open[4];
+        int writeback_count;
+        int current_writeback[4];
+        int writeback_lane[int];
+        int writeback_left[int];
+        int burst_writebacks[16][$];
+
         function void prepare_tables(bit [47:0] weights, bit [47:0] accums);
             weight_base = weights;
             accum_base = accums;
@@ -525,6 +558,8 @@ package eou_tb_pkg;
             update.sumsq = sum_of_squares(update.grads);
             update.rate = rate;
             update.eps = eps;
+            update.other_rate = cycle < parameters_settled ? previous_rate : rate;
+            update.other_eps = cycle < parameters_settled ? previous_eps : eps;
             state = lookup(group_row);
             state.updates.push_back(update);
             state.versions++;
@@ -565,6 +600,16 @@ package eou_tb_pkg;
             foreach (state.updates[u]) begin
                 accum = accumulate(accum, state.updates[u].sumsq);
                 step_candidates(reference_step(accum, state.updates[u].rate, state.updates[u].eps), accepted);
+                if (state.updates[u].other_rate != state.updates[u].rate || state.updates[u].other_eps != state.updates[u].eps) begin
+                    bit [31:0] others[$];
+                    step_candidates(reference_step(accum, state.updates[u].other_rate, state.updates[u].other_eps), others);
+                    foreach (others[i]) begin
+                        bit known;
+                        known = 0;
+                        foreach (accepted[k]) if (accepted[k] == others[i]) known = 1;
+                        if (!known) accepted.push_back(others[i]);
+                    end
+                end
                 for (int j = 0; j < 64; j++) begin
                     weights[32*j +: 32] = weight_update(weights[32*j +: 32], accepted[0], state.updates[u].grads[16*j +: 16]);
                 end
@@ -748,6 +793,8 @@ package eou_tb_pkg;
                 weight_fetches++;
                 total_fetches++;
                 fetch_cycles.push_back(cycle);
+                fetches_open[lane]++;
+                if (fetches_open[lane] > 16) fail($sformatf("lane %0d has %0d weight fetches open, more than 16", lane, fetches_open[lane]));
                 if (cached[lane].exists(32'(row))) begin
                     fail($sformatf("lane %0d fetches row %0d, which it holds and has not written back", lane, row));
                 end
@@ -756,6 +803,8 @@ package eou_tb_pkg;
                 row = row_of(address, accum_base, 4);
                 if (row < 0) return;
                 accum_fetches++;
+                accum_fetches_open[lane]++;
+                if (accum_fetches_open[lane] > 16) fail($sformatf("lane %0d has %0d accumulator fetches open, more than 16", lane, accum_fetches_open[lane]));
             end
             if (open_bursts.exists(32'(row)) && open_bursts[32'(row)] > 0) begin
                 fail($sformatf("ordering: lane %0d reads row %0d (%s) while a write-back of it lacks %0d B responses",
@@ -777,6 +826,15 @@ package eou_tb_pkg;
             end
             if (row < 0) return;
             burst_rows[id].push_back(32'(row));
+            if (part == 0) begin
+                writeback_count++;
+                current_writeback[lane] = writeback_count;
+                writeback_lane[writeback_count] = lane;
+                writeback_left[writeback_count] = 5;
+                writebacks_open[lane]++;
+                if (writebacks_open[lane] > 4) fail($sformatf("lane %0d has %0d write-backs open, more than 4", lane, writebacks_open[lane]));
+            end
+            burst_writebacks[id].push_back(current_writeback[lane]);
             if (!open_bursts.exists(32'(row))) open_bursts[32'(row)] = 0;
             open_bursts[32'(row)]++;
 
@@ -843,12 +901,28 @@ package eou_tb_pkg;
                 return;
             end
             row = burst_rows[id].pop_front();
+            begin
+                int index;
+                index = burst_writebacks[id].pop_front();
+                if (writeback_left.exists(index)) begin
+                    writeback_left[index]--;
+                    if (writeback_left[index] == 0) begin
+                        writebacks_open[writeback_lane[index]]--;
+                        writeback_left.delete(index);
+                        writeback_lane.delete(index);
+                    end
+                end
+            end
             open_bursts[row]--;
             if (open_bursts[row] == 0) open_bursts.delete(row);
         endfunction
 
-        function void read_response(bit [1:0] response);
+        function void read_response(bit [3:0] id, bit [1:0] response, bit last);
             if (response != 0) error_responses++;
+            if (last) begin
+                if (id[2]) accum_fetches_open[id[1:0]]--;
+                else fetches_open[id[1:0]]--;
+            end
         endfunction
 
         // Resets and flushes
@@ -890,6 +964,14 @@ package eou_tb_pkg;
             rows.delete();
             open_bursts.delete();
             foreach (burst_rows[id]) burst_rows[id].delete();
+            foreach (burst_writebacks[id]) burst_writebacks[id].delete();
+            writeback_left.delete();
+            writeback_lane.delete();
+            for (int lane = 0; lane < 4; lane++) begin
+                fetches_open[lane] = 0;
+                accum_fetches_open[lane] = 0;
+                writebacks_open[lane] = 0;
+            end
             group_open = 0;
             beat_index = 0;
             clear_counts();
