@@ -95,7 +95,9 @@ in AW order, no W burst shown before its AW, no gap inside a W burst, the five
 bursts of a write-back in order per lane, ``m_axi_rready`` and ``m_axi_bready``
 high whenever the core is out of reset, and every valid and ready output low
 during a core reset. The ordering check fails any AR of a row while a write-back
-of that row lacks a B response.
+of that row lacks a B response, and no lane may have more than 16 weight or
+accumulator fetches or more than 4 write-backs open, the limits that the fabric
+is sized for.
 
 The register master checks that the slave's outputs change only after edges at
 which ``ctrl_phase`` is high, that ``ctrl_phase`` alternates, that the port is
@@ -144,8 +146,8 @@ Runs
        lane is busy. Memory is checked for the rows whose write-backs had
        completed, a register read waits through the reset, and the first
        gradient beat is offered before the reset ends. Also a flush written
-       during a core reset, a flush pending across one, and a register read
-       accepted just before one.
+       during a core reset, a flush pending across one, and a register write
+       and a register read accepted just before one.
      - DR-5, DR-6, resets
    * - ``+test=control_reset``
      - ``ctrl_rst_n`` alone in traffic with dirty rows and a register read
@@ -157,7 +159,8 @@ Runs
    * - ``+test=counters``
      - Known hits, misses, write-backs, rows in and rows updated, with events on
        both phases of ``ctrl_phase``; rows miss again after a flush; a clear
-       while idle and one in traffic; counters polled against the port events.
+       while idle and one in traffic; counters polled against the port events;
+       ``IDLE`` reads 0 while half a row is in the unit.
      - DR-7
    * - ``+test=registers``
      - Reset values, all ones into both bases, every strobe pattern, address
@@ -174,7 +177,8 @@ Runs
      - Eight batches with rates from 1e-6 to 100 and epsilons from 0 to 1,
        accumulators from 2^-67 to 2^63 with zeros, subnormals, negatives and
        infinities, and gradients over a wide range with zeros, subnormals,
-       infinities and NaNs.
+       infinities and NaNs. Then ``RATE`` is written in traffic: rows in flight
+       may take either value, later rows must take the new one.
      - Step accuracy
    * - ``+test=stress``
      - Random ready on every channel, read and write latency from 30 to 180
