@@ -141,22 +141,33 @@ signoff: synth layout layout-eou
 include flow/flow.mk
 include flow/top.mk
 
-# Continuous integration: design and bench of every level, early constraint checks on
-# the synthesized netlists, equivalence of the lane, and the lane through placement
-# with its floorplan check
+# Continuous integration: design, bench and mutants of every level, early constraint
+# checks on the synthesized netlists, equivalence of the lane, and the lane through
+# placement with its floorplan check. The steps of a wave run side by side, each
+# into its own log, after every step of the wave before.
 
 $(foreach level,$(LEVELS),bench-$(level)): bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/$*/bench
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/$*/bench
 
 $(foreach level,$(LEVELS),early-$(level)): early-%: synth-%
 	signoff run signoff/$*.toml --early $(call netlist,$*) -j $(THREADS) --out $(BUILD)/ci/$*/early
 
-CI_STEPS := check-files $(foreach level,$(LEVELS),bench-$(level)) $(foreach level,$(LEVELS),early-$(level)) equiv-eou_lane layout-ci
+CI_WAVES := check-files synth \
+  then $(foreach level,$(LEVELS),bench-$(level)) \
+  then $(foreach level,$(LEVELS),early-$(level)) equiv-eou_lane layout-ci
 
 ci:
-	passed=0; failed=0; for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	@mkdir -p $(BUILD)/ci/logs; passed=0; failed=0; wave=; \
+	run_wave() { \
+	  for step in $$wave; do $(MAKE) --no-print-directory $$step > $(BUILD)/ci/logs/$$step.log 2>&1 & eval "pid_$${step//-/_}=$$!"; done; \
+	  for step in $$wave; do \
+	    eval "pid=\$$pid_$${step//-/_}"; \
+	    if wait $$pid; then result=passed; passed=$$((passed + 1)); else result=FAILED; failed=$$((failed + 1)); fi; \
+	    echo "== $$step: $$result"; tail -n 25 $(BUILD)/ci/logs/$$step.log; \
+	  done; wave=; \
+	}; \
+	for word in $(CI_WAVES) then; do \
+	  if [ "$$word" = then ]; then run_wave; else wave="$$wave $$word"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
