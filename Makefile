@@ -152,7 +152,7 @@ $(foreach level,$(LEVELS),bench-$(level)): bench-%:
 $(foreach level,$(LEVELS),early-$(level)): early-%: synth-%
 	signoff run signoff/$*.toml --early $(call netlist,$*) -j $(THREADS) --out $(BUILD)/ci/$*/early
 
-CI_WAVES := check-files synth \
+CI_WAVES := check-files lint synth \
   then $(foreach level,$(LEVELS),bench-$(level)) \
   then $(foreach level,$(LEVELS),early-$(level)) equiv-eou_lane layout-ci
 

@@ -6,3 +6,6 @@ source [file join [file dirname [info script]] eou_func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core -max 625 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# test_mode stays held at 0 from the functional constraints. Left free, it would open the
+# control clock gate to clk, and the control domain would be timed at the core period.
