@@ -50,18 +50,7 @@ set core_top [expr {$die_height - $core_margin}]
 set coalescer_x [expr {$core_left + [snap [expr {($core_width - $coalescer_width) / 2}] $site_width]}]
 set coalescer_y [expr {$core_bottom + [snap [expr {($core_height - $coalescer_height) / 2}] $row_height]}]
 
-# A coalescer narrower than the middle column less two channels leaves the lanes
-# that much in from the west and east edges, so that no channel exceeds the limit
-set lane_inset 0.0
-if {$side_channel > $channel_limit} {
-    set lane_inset [expr {ceil(($side_channel - $channel_limit) / $site_width) * $site_width}]
-    set side_channel [expr {$side_channel - $lane_inset}]
-    puts [format "floorplan: the lanes stand %.3f um in from the west and east edges" $lane_inset]
-}
-puts [format "floorplan: die %.3f x %.3f um, lane gap %.3f um, channels beside the coalescer %.3f um" \
-    $die_width $die_height $lane_gap $side_channel]
-puts [format "floorplan: north band %.3f um, south band %.3f um" \
-    [expr {$core_top - $coalescer_y - $coalescer_height}] [expr {$coalescer_y - $core_bottom}]]
+puts [format "floorplan: die %.3f x %.3f um, lane gap %.3f um" $die_width $die_height $lane_gap]
 
 # The core stands a few rows in from the die, so that its outer rails get their vias,
 # and the partitions stand flush with the core's edges
@@ -71,21 +60,49 @@ initialize_floorplan -site [$site getName] \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# Lanes in the corners, mirrored toward the middle column
+# Coalescer in the centre of the middle column. place_macro puts each partition's
+# pins on their tracks, so positions are read back from the partitions.
+proc partition_box {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+}
+set coalescer [get_full_name [get_cells -filter "ref_name == eou_coalescer"]]
+place_macro -macro_name $coalescer -location [list $coalescer_x $coalescer_y] -orientation R0
+lassign [partition_box $coalescer] coalescer_left coalescer_bottom coalescer_right coalescer_top
+
+# Lanes in the corners, mirrored toward the middle column. A coalescer narrower than
+# the middle column less two channels leaves the lanes as far in from the west and
+# east edges as the channel limit needs, the same on both sides.
+set lanes {}
 foreach cell [get_cells -filter "ref_name == eou_lane"] {
     set name [get_full_name $cell]
     if {![regexp {^u_lane([0-3])$} $name -> lane]} {
         error "floorplan: lane instance $name has no lane index"
     }
-    set x [expr {$lane & 1 ? $core_right - $lane_inset - $lane_width : $core_left + $lane_inset}]
-    set y [expr {$lane & 2 ? $core_bottom : $core_top - $lane_height}]
-    place_macro -macro_name $name -location [list $x $y] -orientation [dict get $lane_orientations $lane]
+    dict set lanes $lane $name
 }
+set lane_inset [expr {max(0.0, floor(($side_channel - $channel_limit) / $site_width) * $site_width)}]
+while 1 {
+    set channels {}
+    dict for {lane name} $lanes {
+        set x [expr {$lane & 1 ? $core_right - $lane_inset - $lane_width : $core_left + $lane_inset}]
+        set y [expr {$lane & 2 ? $core_bottom : $core_top - $lane_height}]
+        [$block findInst $name] setPlacementStatus PLACED
+        place_macro -macro_name $name -location [list $x $y] -orientation [dict get $lane_orientations $lane]
+        lassign [partition_box $name] left - right
+        lappend channels [expr {$lane & 1 ? $left - $coalescer_right : $coalescer_left - $right}]
+    }
+    set side_channel [tcl::mathfunc::max {*}$channels]
+    if {$side_channel <= $channel_limit + 0.0005 || $lane_inset > $channel_limit} {
+        break
+    }
+    set lane_inset [expr {$lane_inset + $site_width}]
+}
+puts [format "floorplan: channels beside the coalescer %.3f um, lanes %.3f um in from the west and east edges" \
+    $side_channel $lane_inset]
+puts [format "floorplan: north band %.3f um, south band %.3f um" \
+    [expr {$core_top - $coalescer_top}] [expr {$coalescer_bottom - $core_bottom}]]
 
-# Coalescer in the centre of the middle column
-foreach cell [get_cells -filter "ref_name == eou_coalescer"] {
-    place_macro -macro_name [get_full_name $cell] -location [list $coalescer_x $coalescer_y] -orientation R0
-}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $partitions} {
         $inst setPlacementStatus FIRM

@@ -25,8 +25,9 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M5 supply pins join the M6 straps that cross them
-define_pdn_grid -name partitions -macro -cells $partitions
+# Partitions: their M5 supply pins join the M6 straps that cross them. The halo keeps
+# the top's M5 straps clear of the partitions' edge shapes.
+define_pdn_grid -name partitions -macro -cells $partitions -halo [lrepeat 4 $partition_halo]
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 pdngen
