@@ -97,11 +97,12 @@ clock_net clock_leg_coalescer $branch_coalescer [list [$tap_coalescer findITerm 
 clock_net clock_trunk $root $trunk_loads
 [$root findITerm A] connect $clock_port_net
 
-# The trunk and legs keep wide wires on M6 and M7, and no repair touches the tree
+# The trunk and legs keep wide wires on M6 and M7, at a width of the kit's table, and
+# no repair touches the tree
 set tree_nets [concat clock_trunk [lmap name [$block getNets] {
     expr {[string match clock_leg_* [$name getName]] ? [$name getName] : [continue]}
 }]]
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+create_ndr -name clock_trunk -width [list M6:M7 $clock_trunk_width] -spacing [list M6:M7 $clock_trunk_spacing]
 foreach name $tree_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
