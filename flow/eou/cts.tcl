@@ -17,7 +17,12 @@ clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
 delete_clock [get_clocks register_tree]
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Arrivals for the balance come from a global route, which prices the H-tree's wide
+# wires as they will be built; the placement estimate put the taps 45 ps late
+set_routing_layers -signal M2-M7 -clock M6-M7
+global_route -allow_congestion
+estimate_parasitics -global_routing
 
 # Partitions' registers: tap arrival plus their own insertion, at the slow corner
 set partition_arrivals {}
@@ -53,20 +58,37 @@ set register_root [$block findInst clock_registers]
 lassign [term_centre [$register_root findITerm Y]] root_x root_y
 set register_mean [register_mean]
 puts [format "clock: partitions' registers %.1f ps, top's registers %.1f ps" $partition_mean $register_mean]
-set cell_delay 0
 set delay_cells 0
-while {$partition_mean - $register_mean > $cell_delay / 2 && $delay_cells < 24} {
+while {$partition_mean > $register_mean && $delay_cells < 24} {
     set feed [[$register_root findITerm Y] getNet]
     set loads [lmap term [$feed getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    global_route -start_incremental
     set delay [place_clock_cell clock_delay$delay_cells $clock_delay_cell \
         [expr {$root_x + 1.0 * ($delay_cells + 1)}] [expr {$root_y + 0.54}]]
     clock_net clock_delay$delay_cells $delay $loads
     [$delay findITerm A] connect $feed
-    incr delay_cells
-    estimate_parasitics -placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
     set before $register_mean
     set register_mean [register_mean]
-    set cell_delay [expr {$register_mean - $before}]
+
+    # A cell that overshoots by more than the shortfall it closed comes out again
+    if {$register_mean - $partition_mean > $partition_mean - $before} {
+        global_route -start_incremental
+        set output [$delay findITerm Y]
+        set net [$output getNet]
+        foreach load $loads {
+            $load disconnect
+            $load connect $feed
+        }
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        set register_mean [register_mean]
+        break
+    }
+    incr delay_cells
 }
 puts [format "clock: %d delay cells, top's registers %.1f ps" $delay_cells $register_mean]
 if {$delay_cells} {
