@@ -452,15 +452,31 @@ module eou_tb;
     logic [39:0] last_slave_outputs;
     logic last_phase;
     logic last_core_reset_n;
+    int one_released_edges;
+    int both_held_edges;
+
+    // The divider runs whenever one reset is released and is held while both are asserted
+    always @(posedge clk) begin
+        if (rst_n === 1 || ctrl_rst_n === 1) begin
+            both_held_edges <= 0;
+            one_released_edges <= one_released_edges + 1;
+            if (one_released_edges > 6 && test_mode == 0 && (ctrl_phase === last_phase || $isunknown(ctrl_phase))) begin
+                fail($sformatf("ctrl_phase is %b on two edges in a row (rst_n %b, ctrl_rst_n %b)", ctrl_phase, rst_n, ctrl_rst_n));
+            end
+        end else begin
+            one_released_edges <= 0;
+            both_held_edges <= both_held_edges + 1;
+            if (both_held_edges > 6 && cycle > 8 && ctrl_phase !== 0) begin
+                fail($sformatf("ctrl_phase is %b while both resets hold the divider", ctrl_phase));
+            end
+        end
+    end
     always @(posedge clk) begin
         logic [39:0] outputs;
         bit settled;
         outputs = {s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rdata, s_axil_rresp, s_axil_rvalid};
         settled = rst_n && ctrl_rst_n && cycle > core_release_cycle + 8 && cycle > control_release_cycle + 8 && test_mode == 0;
         if (settled) begin
-            if (ctrl_phase === last_phase || $isunknown(ctrl_phase)) begin
-                fail($sformatf("ctrl_phase is %b on two edges in a row", ctrl_phase));
-            end
             // Outputs on the control clock change only after edges at which ctrl_phase is high
             if (ctrl_phase === 1 && outputs !== last_slave_outputs) begin
                 fail($sformatf("register port outputs changed after an edge at which ctrl_phase was low (%h to %h)",
@@ -900,10 +916,28 @@ module eou_tb;
         set_tables(WEIGHT_TABLE, ACCUM_TABLE);
         // A small set of rows, so that most hints hit and rows recur while in flight
         push_batches(160, 96, 16, 50, 5, 50);
+        // A flush in between keeps each row's updates between write-backs few
+        // enough for the exact search
+        wait_idle();
+        flush();
         // Rows that share lane and set with the ones above and differ only in high tag bits
         push_batches(40, 96, 16, 30, 3, 30, 32'h8000_0000);
         push_batches(40, 96, 16, 30, 3, 30, 32'h0001_0000);
         push_batches(20, 96, 16, 30, 3, 30);
+        wait_idle();
+
+        // The same id again right after its last duplicate, as where two batches meet
+        for (int i = 0; i < 24; i++) begin
+            bit [31:0] row;
+            row = 32'(rng.range(0, 400));
+            for (int n = rng.range(2, 4); n > 0; n--) push_row(row, rng.range(1, 2));
+        end
+        wait_idle();
+
+        // Hits back to back in one lane, which then sets the pace
+        for (int pass = 0; pass < 3; pass++) begin
+            for (int k = 0; k < 32; k++) push_row(32'(1024 + 4 * k));
+        end
         wait_idle();
         check_counters("after duplicates");
         note($sformatf("%0d rows, %0d fetched, %0d write-backs", board.total_groups, board.total_fetches, board.total_writebacks));
@@ -943,6 +977,18 @@ module eou_tb;
         end
         wait_idle();
         check_counters("after the recurring chains");
+
+        // With slow reads the four ways of one set stay pinned, so the hints
+        // behind them fill the lane's queue, some of them for rows in flight
+        u_memory.read_latency = 300;
+        for (int k = 0; k < 24; k++) begin
+            int pick;
+            pick = (k % 5 == 4) ? (k / 5) : k;
+            push_row(32'(20 + 32 * pick));
+        end
+        for (int k = 0; k < 6; k++) push_row(32'(21 + 32 * k));
+        wait_idle();
+        check_counters("after the hint queue filled");
         end_of_run();
     endtask
 
@@ -977,6 +1023,15 @@ module eou_tb;
         push_row(8);
         for (int k = 1; k <= 6; k++) push_row(8 + 32'(32 * k));
         push_row(8);
+        wait_idle();
+
+        // Rows of one set in every lane cycle through six ids, so that every miss
+        // evicts, write-backs pile up to the table's limit and fetches wait for them
+        for (int pass = 0; pass < 4; pass++) begin
+            for (int k = 0; k < 6; k++) begin
+                for (int lane = 0; lane < 4; lane++) push_row(32'(lane + 12 + 32 * k));
+            end
+        end
         wait_idle();
 
         // Two requests while one flush is busy are merged
@@ -1465,6 +1520,23 @@ module eou_tb;
         end_of_run();
     endtask
 
+    // Rows with chosen accumulators and gradient kinds under one RATE and EPSILON
+    task automatic special_batch(input bit [31:0] rate, input bit [31:0] eps, input bit [31:0] first);
+        bit [31:0] accums[8];
+        bit [31:0] row;
+        accums = '{32'h00000000, 32'h80000000, 32'h00000007, 32'h7F800000, 32'hC0000000, 32'h7F7FFFFF, 32'h00800000, 32'h3F800000};
+        wait_idle();
+        set_parameters(rate, eps);
+        for (int a = 0; a < 8; a++) begin
+            for (int profile = 0; profile <= 4; profile++) begin
+                row = first + 32'(5 * a + profile);
+                memory.write(accum_address(board.accum_base, row), {memory.initial_word(accum_address(board.accum_base, row) >> 4)[127:32], accums[a]}, 16'hFFFF);
+                stream.profile = profile;
+                stream.push_group(row, 1, 0);
+            end
+        end
+    endtask
+
     // Steps over spread accumulators, rates and epsilons, one batch per setting
     task automatic test_precision();
         bit [31:0] rates[8];
@@ -1479,13 +1551,25 @@ module eou_tb;
         for (int batch = 0; batch < 8; batch++) begin
             wait_idle();
             set_parameters(rates[batch], epsilons[batch]);
-            for (int i = 0; i < 36; i++) push_row(32'(1000 * batch + 7 * i), rng.chance(20) ? 2 : 1);
+            for (int i = 0; i < 50; i++) push_row(32'(1000 * batch + 7 * i), rng.chance(20) ? 2 : 1);
         end
         wait_idle();
 
+        // Steps of zero, infinity and NaN, and steps that overflow or flush
+        special_batch(32'h00000000, 32'h322BCC77, 20000);
+        special_batch(32'h3C23D70A, 32'h00000000, 20100);
+        special_batch(32'h7F000000, 32'h00000000, 20200);
+        special_batch(32'h00800000, 32'h322BCC77, 20300);
+        special_batch(32'h3C23D70A, 32'h7F800000, 20400);
+        stream.profile = 1;
+
         // RATE changed in traffic: rows whose step starts 8 cycles after the response use the new value
-        for (int i = 0; i < 60; i++) push_row(32'(9000 + 5 * i), 1);
-        while (board.total_groups < 8 * 36 + 20) @(posedge clk);
+        begin
+            int groups;
+            groups = board.total_groups;
+            for (int i = 0; i < 60; i++) push_row(32'(9000 + 5 * i), 1);
+            while (board.total_groups < groups + 20) @(posedge clk);
+        end
         reg_write(RATE, 32'h3E800000);
         wait_idle();
         note($sformatf("most updates of one row between write-backs: %0d", board.largest_chain));
@@ -1534,6 +1618,8 @@ module eou_tb;
         last_memory_busy = 0;
         w_beats_in_burst = 0;
         acc_profile = 0;
+        one_released_edges = 0;
+        both_held_edges = 0;
         reset_shadow();
 
         check_vectors();

@@ -354,10 +354,16 @@ package eou_tb_pkg;
 
         function bit [15:0] random_grad();
             int pick;
-            if (profile == 0) begin
-                if (rng.chance(3)) return {1'(rng.next()), 15'b0};
-                return {1'(rng.next()), 8'(117 + rng.range(0, 7)), 7'(rng.next())};
-            end
+            case (profile)
+                0: begin
+                    if (rng.chance(3)) return {1'(rng.next()), 15'b0};
+                    return {1'(rng.next()), 8'(117 + rng.range(0, 7)), 7'(rng.next())};
+                end
+                2: return {1'(rng.next()), 15'b0};
+                3: return {1'(rng.next()), 8'(rng.range(64, 70)), 7'(rng.next())};
+                4: return {1'(rng.next()), 8'(rng.range(190, 254)), 7'(rng.next())};
+                default: ;
+            endcase
             // Wide values with the occasional zero, subnormal, infinity or NaN
             pick = rng.range(0, 999);
             if (pick < 20) return {1'(rng.next()), 15'b0};
