@@ -100,7 +100,8 @@ accumulator fetches or more than 4 write-backs open, the limits that the fabric
 is sized for.
 
 The register master checks that the slave's outputs change only after edges at
-which ``ctrl_phase`` is high, that ``ctrl_phase`` alternates, that the port is
+which ``ctrl_phase`` is high, that ``ctrl_phase`` alternates whenever one reset
+is released and stays low while both hold the divider, that the port is
 quiet in its own reset and takes no AW, W or AR while the core is in reset, that
 responses are OKAY and that B and R are held until taken. ``STATUS.IDLE`` may
 read 1 only when the memory port has nothing open.
@@ -127,17 +128,22 @@ Runs
      - DR-1
    * - ``+test=duplicates``
      - Up to five duplicates per row, rows recurring while in flight and across
-       batches, rows that differ only in high tag bits, R interleaving,
-       reordering and back-pressure. Exact counters.
+       batches, the same id again right after its last duplicate, rows that
+       differ only in high tag bits, hits back to back in one lane, R
+       interleaving, reordering and back-pressure. Exact counters.
      - Coalescing, Ordering
    * - ``+test=recurring``
      - Lane 0 gets rows 96, 0, 32, 64, 96, 128 with a read latency of 120
-       cycles, then longer chains in one set of each lane. Expects exactly five
-       fetches, one hit and one write-back for the first sequence.
+       cycles, then longer chains in one set of each lane, then 24 rows of one
+       set behind four pinned ways with a read latency of 300 cycles, which
+       fills the lane's hint queue. Expects exactly five fetches, one hit and
+       one write-back for the first sequence.
      - DR-2
    * - ``+test=flush``
      - Flush in traffic with a write latency of 300 cycles, row 8 recurring and
-       evicted after the flush, merged flush requests, then a table switch: row
+       evicted after the flush, six rows cycling through one set of every lane
+       so that write-backs fill each lane's table and fetches wait for them,
+       merged flush requests, then a table switch: row
        8 and others are fetched from and written to the new tables, and the old
        tables stay as they were.
      - DR-8, table changes
@@ -177,7 +183,10 @@ Runs
      - Eight batches with rates from 1e-6 to 100 and epsilons from 0 to 1,
        accumulators from 2^-67 to 2^63 with zeros, subnormals, negatives and
        infinities, and gradients over a wide range with zeros, subnormals,
-       infinities and NaNs. Then ``RATE`` is written in traffic: rows in flight
+       infinities and NaNs. Five batches give steps of zero, infinity and NaN
+       and steps that overflow or flush, with zero, subnormal, negative,
+       infinite and largest accumulators and rows of zeros, tiny and huge
+       gradients. Then ``RATE`` is written in traffic: rows in flight
        may take either value, later rows must take the new one.
      - Step accuracy
    * - ``+test=stress``
@@ -231,6 +240,8 @@ Where the specification leaves room, the bench takes the stricter reading:
   first edge at which the synchronized reset reads released.
 - A flush pending across a core reset must complete within 64 cycles of the
   release.
+- While both resets hold the divider, ``clk_ctrl`` does not rise, so
+  ``ctrl_phase`` must read 0.
 
 Not checked
 -----------
