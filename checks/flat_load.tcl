@@ -35,37 +35,40 @@ if {![link_design $flat_top]} {
     error "flat: $flat_top does not link"
 }
 
-# Parasitics, the top's and one read of a partition's file for each of its instances
-proc flat_read_parasitics {} {
-    global flat_top flat_instances
-    set flat_instances {}
-    foreach pair [flat_env FLAT_SPEF] {
-        lassign [split $pair =] master spef
-        flat_file $spef
-        if {$master eq "-"} {
-            read_spef $spef
-            continue
-        }
-        set instances [get_cells -hierarchical -quiet -filter "ref_name == $master"]
-        if {[llength $instances] == 0} {
-            error "flat: no instance of $master in $flat_top"
-        }
-        foreach instance $instances {
-            set name [get_full_name $instance]
-            read_spef -path $name $spef
-            dict set flat_instances $name $master
-        }
-    }
-}
-flat_read_parasitics
-
-# Constraints with the clocks propagated, as after the tree
+# Constraints with the clocks propagated, as after the tree. The SDC comes before the parasitics, so that
+# its port loads and drivers are in place when they are read.
 set ::clock_tree_built 1
 read_sdc [flat_file [flat_env FLAT_SDC]]
 set_propagated_clock [all_clocks]
 
-# The SDC's set_load and drivers are timed only once the parasitics are read again
-flat_read_parasitics
+# Parasitics, read once: the top's first, then one read of a partition's file for each of its instances.
+# A top file read after a partition's leaves the nets across that partition's pins partly unannotated.
+set top_spef {}
+set block_spef {}
+foreach pair [flat_env FLAT_SPEF] {
+    lassign [split $pair =] master spef
+    if {$master eq "-"} {
+        lappend top_spef [flat_file $spef]
+    } else {
+        lappend block_spef $master [flat_file $spef]
+    }
+}
+if {[llength $top_spef] != 1} {
+    error "flat: FLAT_SPEF must name the top's parasitics exactly once, under -"
+}
+read_spef [lindex $top_spef 0]
+set flat_instances {}
+foreach {master spef} $block_spef {
+    set instances [get_cells -hierarchical -quiet -filter "ref_name == $master" *]
+    if {[llength $instances] == 0} {
+        error "flat: no instance of $master in $flat_top"
+    }
+    foreach instance $instances {
+        set name [get_full_name $instance]
+        read_spef -path $name $spef
+        dict set flat_instances $name $master
+    }
+}
 
 # The SRAMs have only a typical view, so their cells get 10% each way beyond the 5% of OCV, as in each partition's SDC
 if {[info exists ::env(FLAT_SRAMS)]} {

@@ -31,11 +31,21 @@ foreach {check side} {setup max hold min} {
     note "FLAT $check mode $mode corner $corner wns_ns [ns $worst] tns_ns [ns $total] violations $violations"
 }
 
-# Annotation: drivers without parasitics that have loads (an output left open needs none)
+# Annotation: drivers without parasitics that have loads (an open output needs none), and drivers
+# whose parasitics miss some of their loads, which the report lists under each driver
 set unannotated {}
+set section ""
 foreach line [split [flat_unannotated $report.annotation] "\n"] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+        set section [expr {$partial eq "" ? "none" : "partial"}]
+        continue
+    }
     set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
+    if {$name eq "" || [string match "  *" $line]} {
+        continue
+    }
+    if {$section eq "partial"} {
+        lappend unannotated $name
         continue
     }
     set pin [get_pins -quiet $name]
@@ -45,7 +55,6 @@ foreach line [split [flat_unannotated $report.annotation] "\n"] {
         set net [get_nets -quiet $name]
     }
     if {[llength $net] == 0} {
-        lappend unannotated $name
         continue
     }
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
