@@ -22,7 +22,9 @@ SKEW_MAX_PS := 100
 # sign-off run. CHECK_DEF_LEVEL, CHECK_NETLIST_LEVEL and CHECK_SPEF_LEVEL_CORNER point elsewhere.
 check_def = $(or $(CHECK_DEF_$(1)),$(BUILD)/$(1)/final/$(1).def)
 check_netlist = $(or $(CHECK_NETLIST_$(1)),$(BUILD)/signoff/$(1)/layout/final.v)
-check_spef = $(or $(CHECK_SPEF_$(1)_$(2)),$(BUILD)/signoff/$(1)/parasitics/$(2).spef)
+check_spef = $(or $(CHECK_SPEF_$(1)_$(2)),$(BUILD)/signoff/$(1)/parasitics/$(SPEF_CORNER_$(2)).spef)
+SPEF_CORNER_slow := SS
+SPEF_CORNER_fast := FF
 
 SRAM_MASTERS := fakeram_256x64 fakeram_32x46 fakeregfile_64x64
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -22,6 +22,20 @@ proc flat_file {path} {
     return $path
 }
 
+# The netlists' hierarchy divider is /, so a SPEF with another one would not stitch
+proc flat_spef {path} {
+    set stream [open [flat_file $path]]
+    set divider ""
+    while {[gets $stream line] >= 0 && $divider eq ""} {
+        regexp {^\*DIVIDER\s+(\S+)} $line -> divider
+    }
+    close $stream
+    if {$divider ne "/"} {
+        error "flat: $path has the hierarchy divider '$divider', not /"
+    }
+    return $path
+}
+
 set flat_top [flat_env FLAT_TOP]
 
 # Liberty and netlists
@@ -35,22 +49,18 @@ if {![link_design $flat_top]} {
     error "flat: $flat_top does not link"
 }
 
-# Constraints with the clocks propagated, as after the tree. The SDC comes before the parasitics, so that
-# its port loads and drivers are in place when they are read.
-set ::clock_tree_built 1
-read_sdc [flat_file [flat_env FLAT_SDC]]
-set_propagated_clock [all_clocks]
-
-# Parasitics, read once: the top's first, then one read of a partition's file for each of its instances.
-# A top file read after a partition's leaves the nets across that partition's pins partly unannotated.
+# Parasitics before the constraints, so that the SDC's port budgets count from the registers' arrivals with
+# their wires, as in sign-off: the top's file first, then one read of a partition's file for each of its
+# instances. Each file is read once. A top file read after a partition's, or read again after the SDC as
+# sign-off does to reach the ports' loads, leaves the nets across the partitions' pins partly unannotated.
 set top_spef {}
 set block_spef {}
 foreach pair [flat_env FLAT_SPEF] {
     lassign [split $pair =] master spef
     if {$master eq "-"} {
-        lappend top_spef [flat_file $spef]
+        lappend top_spef [flat_spef $spef]
     } else {
-        lappend block_spef $master [flat_file $spef]
+        lappend block_spef $master [flat_spef $spef]
     }
 }
 if {[llength $top_spef] != 1} {
@@ -69,6 +79,11 @@ foreach {master spef} $block_spef {
         dict set flat_instances $name $master
     }
 }
+
+# Constraints with the clocks propagated, as after the tree
+set ::clock_tree_built 1
+read_sdc [flat_file [flat_env FLAT_SDC]]
+set_propagated_clock [all_clocks]
 
 # The SRAMs have only a typical view, so their cells get 10% each way beyond the 5% of OCV, as in each partition's SDC
 if {[info exists ::env(FLAT_SRAMS)]} {
