@@ -146,15 +146,23 @@ include flow/top.mk
 # placement with its floorplan check. The steps of a wave run side by side, each
 # into its own log, after every step of the wave before.
 
-$(foreach level,$(LEVELS),bench-$(level)): bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/$*/bench
+# The top's mutants take longest, since its RTL holds the partitions', so its run gets the most cores
+BENCH_THREADS ?= 3
+TOP_BENCH_THREADS ?= 6
+EARLY_THREADS ?= 2
+
+$(foreach level,$(PARTITIONS),bench-$(level)): bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(BENCH_THREADS) --out $(BUILD)/ci/$*/bench
+
+bench-eou:
+	signoff run signoff/eou.toml --only lock,design,bench,mutants -j $(TOP_BENCH_THREADS) --out $(BUILD)/ci/eou/bench
 
 $(foreach level,$(LEVELS),early-$(level)): early-%: synth-%
-	signoff run signoff/$*.toml --early $(call netlist,$*) -j $(THREADS) --out $(BUILD)/ci/$*/early
+	signoff run signoff/$*.toml --early $(call netlist,$*) -j $(EARLY_THREADS) --out $(BUILD)/ci/$*/early
 
 CI_WAVES := check-files lint synth \
-  then $(foreach level,$(LEVELS),bench-$(level)) \
-  then $(foreach level,$(LEVELS),early-$(level)) equiv-eou_lane layout-ci
+  then bench-eou $(foreach level,$(PARTITIONS),bench-$(level)) \
+  $(foreach level,$(LEVELS),early-$(level)) equiv-eou_lane layout-ci
 
 ci:
 	@mkdir -p $(BUILD)/ci/logs; passed=0; failed=0; wave=; \
