@@ -26,10 +26,10 @@ timing at both levels has 38 ps in hand in flat timing. Inputs work the same
 way in the other direction. Minimum delays are 0 everywhere, so hold across a
 pin is checked against a clock that arrives at the mean.
 
-At the slow corner a flip-flop's clock-to-Q is about 50 ps and a setup time
-about 25 ps. A register-to-pin path with one buffer needs well under 150 ps,
-which is why a registered output can give most of the cycle to the side that
-has logic.
+At the slow corner an RVT flip-flop's clock-to-Q with a light load is under
+100 ps (87 ps in the first synthesis of the top). A register-to-pin path with
+one buffer therefore needs well under 200 ps, which is why a registered output
+can give most of the cycle to the side that has logic.
 
 Coalescer to lane links
 -----------------------
@@ -111,7 +111,7 @@ registers of the top, but the lane uses each one inside to advance its
 request registers and its 128-bit write-beat register. The top needs only
 clock-to-Q and the wire, about 200 ps from the north band to a south lane at
 the slow corner, so it gets 500 ps (40%). That leaves the lane
-``1250 - 500 - 38 = 712`` ps, or about 690 ps after the flops' setup time, for
+``1250 - 500 - 38 = 712`` ps, or about 680 ps after the flops' setup time, for
 the select logic behind each ready and its fan-out to the register enables.
 
 Read data and write responses come from the top's pipeline registers in the
