@@ -15,20 +15,25 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} {
         continue
     }
+    set pins {}
     foreach term [$inst getITerms] {
         if {[regexp {^[rw]?clk$} [[$term getMTerm] getName]]} {
-            lappend sram_clocks [list $term [$term getNet]]
+            lappend pins $term
+            set net [$term getNet]
             $term disconnect
         }
     }
+    lappend sram_clocks [list $inst $net $pins]
 }
 
 # Tree from the partition's clock pin
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
-# Each SRAM clock pin joins the leaf net of its own clock whose driver is nearest
-proc leaf_nets {net} {
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the net
+# that feeds the nearest register leaf, so it is clocked like a register. Hung on a
+# leaf net itself, it slowed that leaf's edges past the slew limit.
+proc leaf_buffers {net} {
     set found {}
     set clock_pins 0
     foreach term [$net getITerms] {
@@ -39,7 +44,7 @@ proc leaf_nets {net} {
         if {[regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[leaf_nets [$output getNet]]
+                    lappend found {*}[leaf_buffers [$output getNet]]
                 }
             }
         } elseif {[regexp {^S?DFF?} [[$inst getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
@@ -47,30 +52,48 @@ proc leaf_nets {net} {
         }
     }
     if {$clock_pins} {
-        lappend found $net
+        set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+        if {$driver ne ""} {
+            lappend found $driver
+        }
     }
     return $found
 }
-foreach pair $sram_clocks {
-    lassign $pair pin_term net
-    set pin [$pin_term getBBox]
-    lassign [list [$pin xMin] [$pin yMin]] x y
+set index 0
+foreach entry $sram_clocks {
+    lassign $entry inst net pins
+    set pin [[lindex $pins 0] getBBox]
+    set x [$pin xMin]
+    set y [$pin yMin]
     set best ""
-    foreach leaf [leaf_nets $net] {
-        foreach term [$leaf getITerms] {
-            if {[$term isOutputSignal]} {
-                set box [[$term getInst] getBBox]
-                set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-                if {$best eq "" || $distance < [lindex $best 0]} {
-                    set best [list $distance $leaf]
-                }
-            }
+    foreach leaf [leaf_buffers $net] {
+        set box [$leaf getBBox]
+        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $leaf]
         }
     }
-    $pin_term connect [lindex $best 1]
-    puts [format "clock: %s/%s on %s, %.1f um from its driver" [[$pin_term getInst] getName] [[$pin_term getMTerm] getName] \
-        [[lindex $best 1] getName] [expr {[lindex $best 0] / 1000.0}]]
+    set leaf [lindex $best 1]
+    set parent [[$leaf findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_$index"]
+    set sram_net [odb::dbNet_create $block "clknet_sram_$index"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $sram_net
+    foreach term $pins {
+        $term connect $sram_net
+    }
+    set macro_box [$inst getBBox]
+    set step [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+    set outward [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -$step : $step}]
+    $buffer setLocation [expr {$x + $outward}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s on %s from %s, beside the leaf %s %.1f um away" [$inst getName] [$buffer getName] \
+        [$parent getName] [$leaf getName] [expr {[lindex $best 0] / 1000.0}]]
+    incr index
 }
+global_connect
+detailed_placement
 
 # Port budgets now count from the tree's mean arrival at the registers
 set ::clock_tree_built 1

@@ -11,6 +11,10 @@ set_wire_values
 global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl
 
+# A buffer at every port, so no port meets logic directly; after the stitching, so
+# that the scan inputs have loads and get theirs too
+buffer_ports -inputs -outputs
+
 # Timing-driven placement from there
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
