@@ -4,3 +4,13 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-21-synth-eou_coalescer,2026-12-21,3032c07,eou_coalescer,synth,2,0,,,,1923.4,13891,MERGE_COLUMNS 2 trial; unit total 105788 cells
 2026-12-21-synth-eou,2026-12-21,3032c07,eou,synth,-43,,,,,1228.5,7802,partitions as black boxes; tree latency charged to port budgets
 2026-12-21-synth-eou,2026-12-21,3032c07,eou,synth,5,0,,,,1222.9,7689,clocks at zero latency in synthesis
+2026-12-21-place-eou_coalescer,2026-12-21,e4fe375,eou_coalescer,place,82,0,,,,2776,,first placement at 98.1 x 129.6 um: 49.5% and four chains of 896 flops
+2026-12-21-route-eou_coalescer,2026-12-21,e4fe375,eou_coalescer,route,,,,,,,,detailed route stopped: 764 macro pins off the M4 tracks (DRT-0073); macros now on a 2.16 um grid
+2026-12-21-route-eou_coalescer,2026-12-21,e4fe375,eou_coalescer,route,11,0,10,,2,,,two M4 spacing violations at the seams of abutted macros (slack at global route); stacked macros now one grid step apart
+2026-12-21-route-eou_coalescer,2026-12-21,91f18a0,eou_coalescer,route,103,0,-17,0,0,2912,,final timing read without the extraction: the hold misses at a scan input and the staging banks were artefacts; SPEF now read back
+2026-12-21-route-eou_coalescer,2026-12-21,91f18a0,eou_coalescer,route,9,0,10,0,0,2913,,SPEF read back: timing met at 98.1 x 129.6 um but 50.6% against 52%
+2026-12-21-route-eou_coalescer,2026-12-21,0614d0c,eou_coalescer,route,50,0,10,0,0,2905,19794,97.2 x 127.44 um: 51.9% at the end of the flow; 7% of the die over routing capacity at global route
+2026-12-21-route-eou_lane,2026-12-21,91f18a0,eou_lane,route,37,0,-24,0,0,4507,,lane from a netlist of the landing RTL: 54.5% at 118.4 um wide (hold read without the extraction); outline widened to 119.232 um
+2026-12-21-place-eou_lane,2026-12-21,91f18a0,eou_lane,place,99,0,,,,4222,22453,released lane netlist placed at 52.0%; the CI part (flow to placement and early sign-off) takes 2 min 45 s
+2026-12-21-route-eou_lane,2026-12-21,0614d0c,eou_lane,route,37,0,10,0,0,4544,26100,lane to GDS and views at 54.35%; 2982 hold buffers (4.7% of cell area)
+2026-12-21-signoff-eou_lane,2026-12-21,0614d0c,eou_lane,signoff,48,0,9,0,0,4544,26100,first whole sign-off: clock slew 156 ps and port skew on one overloaded leaf; 58 ports without a buffer; gate-level simulation fails on the synthesized netlist too
