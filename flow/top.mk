@@ -5,7 +5,8 @@ top_layout_dir := $(call layout_dir,eou)
 top_final_dir := $(BUILD)/eou/final
 top_layout_env = LEVEL=eou FLOW_DIR=$(CURDIR)/$(FLOW) OUT_DIR=$(CURDIR)/$(top_layout_dir) \
   NETLIST=$(CURDIR)/$(call netlist,eou) SDC=$(CURDIR)/constraints/eou_flow.sdc \
-  PARTITIONS_DIR=$(PARTITIONS_DIR) FINAL_DIR=$(CURDIR)/$(top_final_dir) THREADS=$(LAYOUT_THREADS)
+  PARTITIONS_DIR=$(PARTITIONS_DIR) FINAL_DIR=$(CURDIR)/$(top_final_dir) THREADS=$(LAYOUT_THREADS) \
+  LAYOUT_HOOKS=$(CURDIR)/tools/top_hooks.tcl
 
 # Inputs of each stage, compared by content as for the partitions
 top_views = $(foreach level,$(PARTITIONS),$(PARTITIONS_DIR)/$(level)/views/$(level).lef \
@@ -19,7 +20,7 @@ top_inputs_2_place = $(top_layout_dir)/1_floorplan.odb $(top_common) $(FLOW)/eou
 top_inputs_3_cts = $(top_layout_dir)/2_place.odb $(top_common) $(FLOW)/eou/cts.tcl $(FLOW)/eou/clock_cells.tcl \
   $(FLOW)/eou/tap_report.tcl
 top_inputs_4_route = $(top_layout_dir)/3_cts.odb $(top_common) $(FLOW)/eou/route.tcl $(FLOW)/eou/clock_cells.tcl \
-  $(FLOW)/eou/tap_report.tcl
+  $(FLOW)/eou/tap_report.tcl tools/top_hooks.tcl
 top_inputs_5_finish = $(top_layout_dir)/4_route.odb $(top_common) $(FLOW)/eou/finish.tcl $(FLOW)/eou/clock_cells.tcl \
   $(FLOW)/eou/tap_report.tcl $(FLOW)/eou/merge_gds.py \
   $(foreach level,$(PARTITIONS),$(PARTITIONS_DIR)/$(level)/final/$(level).gds)

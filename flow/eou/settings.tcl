@@ -44,6 +44,7 @@ set tap_spread_limit 20
 set place_density 0.45
 set setup_margin 0
 set hold_margin 5
+set routed_hold_margin 5
 
 # Scan: the top's own chains are scan_in[3:0] to scan_out[3:0]
 set scan_chains 4
