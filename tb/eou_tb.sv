@@ -934,11 +934,17 @@ module eou_tb;
         end
         wait_idle();
 
-        // Hits back to back in one lane, which then sets the pace
-        for (int pass = 0; pass < 3; pass++) begin
-            for (int k = 0; k < 32; k++) push_row(32'(1024 + 4 * k));
+        // Hits back to back in one lane at a time, which then sets the pace, and
+        // in the last pass each row twice in a row
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int pass = 0; pass < 3; pass++) begin
+                for (int k = 0; k < 16; k++) begin
+                    push_row(32'(1024 + lane + 4 * k));
+                    if (pass == 2) push_row(32'(1024 + lane + 4 * k));
+                end
+            end
+            wait_idle();
         end
-        wait_idle();
         check_counters("after duplicates");
         note($sformatf("%0d rows, %0d fetched, %0d write-backs", board.total_groups, board.total_fetches, board.total_writebacks));
         end_of_run();
@@ -981,12 +987,13 @@ module eou_tb;
         // With slow reads the four ways of one set stay pinned, so the hints
         // behind them fill the lane's queue, some of them for rows in flight
         u_memory.read_latency = 300;
-        for (int k = 0; k < 24; k++) begin
-            int pick;
-            pick = (k % 5 == 4) ? (k / 5) : k;
-            push_row(32'(20 + 32 * pick));
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int k = 0; k < 24; k++) begin
+                int pick;
+                pick = (k % 5 == 4) ? (k / 5) : k;
+                push_row(32'(20 + lane + 32 * pick));
+            end
         end
-        for (int k = 0; k < 6; k++) push_row(32'(21 + 32 * k));
         wait_idle();
         check_counters("after the hint queue filled");
         end_of_run();
@@ -1529,10 +1536,12 @@ module eou_tb;
         set_parameters(rate, eps);
         for (int a = 0; a < 8; a++) begin
             for (int profile = 0; profile <= 4; profile++) begin
-                row = first + 32'(5 * a + profile);
-                memory.write(accum_address(board.accum_base, row), {memory.initial_word(accum_address(board.accum_base, row) >> 4)[127:32], accums[a]}, 16'hFFFF);
-                stream.profile = profile;
-                stream.push_group(row, 1, 0);
+                for (int lane = 0; lane < 4; lane++) begin
+                    row = first + 32'(4 * (5 * a + profile) + lane);
+                    memory.write(accum_address(board.accum_base, row), {memory.initial_word(accum_address(board.accum_base, row) >> 4)[127:32], accums[a]}, 16'hFFFF);
+                    stream.profile = profile;
+                    stream.push_group(row, 1, 0);
+                end
             end
         end
     endtask
@@ -1551,16 +1560,17 @@ module eou_tb;
         for (int batch = 0; batch < 8; batch++) begin
             wait_idle();
             set_parameters(rates[batch], epsilons[batch]);
-            for (int i = 0; i < 50; i++) push_row(32'(1000 * batch + 7 * i), rng.chance(20) ? 2 : 1);
+            for (int i = 0; i < 90; i++) push_row(32'(1000 * batch + 7 * i), rng.chance(20) ? 2 : 1);
         end
         wait_idle();
 
         // Steps of zero, infinity and NaN, and steps that overflow or flush
         special_batch(32'h00000000, 32'h322BCC77, 20000);
-        special_batch(32'h3C23D70A, 32'h00000000, 20100);
-        special_batch(32'h7F000000, 32'h00000000, 20200);
-        special_batch(32'h00800000, 32'h322BCC77, 20300);
-        special_batch(32'h3C23D70A, 32'h7F800000, 20400);
+        special_batch(32'h3C23D70A, 32'h00000000, 20200);
+        special_batch(32'h7F000000, 32'h00000000, 20400);
+        special_batch(32'h00800000, 32'h322BCC77, 20600);
+        special_batch(32'h3C23D70A, 32'h7F800000, 20800);
+        special_batch(32'h3C23D70A, 32'hBF800000, 21000);
         stream.profile = 1;
 
         // RATE changed in traffic: rows whose step starts 8 cycles after the response use the new value
@@ -1625,6 +1635,7 @@ module eou_tb;
         check_vectors();
         case (test_name)
             "recurring": cycle_limit = 20000;
+            "duplicates", "precision": cycle_limit = 80000;
             "counters", "registers": cycle_limit = 30000;
             "core_reset", "stress": cycle_limit = 60000;
             default: cycle_limit = 40000;
