@@ -15,6 +15,18 @@ The bench is written in SystemVerilog and runs in Verilator (``--binary
 prints ``BENCH PASS`` as its last line when nothing failed, and ``BENCH FAIL``
 with the cycle and the expected and seen values for every fault.
 
+The files and the twelve runs are listed under ``bench`` in
+``designs/eou.json``. A run is built and started from the project's root, for
+example with Verilator::
+
+   verilator --binary --timing --timescale 1ns/1ps -f FILES --top-module eou_tb -o eou_tb
+   obj_dir/eou_tb +test=flush +seed=1 +period_ns=1.25
+
+where ``FILES`` lists the RTL, the SRAM models and the bench. ``+trace``
+prints every AR, AW and B transfer and every ``STATUS`` read, and
+``+cycle_limit=N`` moves the watchdog, which otherwise stops a run at a fixed
+cycle count for its test.
+
 Parts of the bench
 ------------------
 
