@@ -141,14 +141,14 @@ Runs
    * - ``+test=duplicates``
      - Up to five duplicates per row, rows recurring while in flight and across
        batches, the same id again right after its last duplicate, rows that
-       differ only in high tag bits, hits back to back in one lane, R
+       differ only in high tag bits, hits back to back in each lane in turn, R
        interleaving, reordering and back-pressure. Exact counters.
      - Coalescing, Ordering
    * - ``+test=recurring``
      - Lane 0 gets rows 96, 0, 32, 64, 96, 128 with a read latency of 120
        cycles, then longer chains in one set of each lane, then 24 rows of one
-       set behind four pinned ways with a read latency of 300 cycles, which
-       fills the lane's hint queue. Expects exactly five fetches, one hit and
+       set of every lane behind four pinned ways with a read latency of 300
+       cycles, which fills the hint queues. Expects exactly five fetches, one hit and
        one write-back for the first sequence.
      - DR-2
    * - ``+test=flush``
@@ -192,13 +192,15 @@ Runs
        later. Rows read with an error response are used as returned.
      - Error responses
    * - ``+test=precision``
-     - Eight batches with rates from 1e-6 to 100 and epsilons from 0 to 1,
+     - Eight batches of 90 rows with rates from 1e-6 to 100 and epsilons from
+       0 to 1,
        accumulators from 2^-67 to 2^63 with zeros, subnormals, negatives and
        infinities, and gradients over a wide range with zeros, subnormals,
-       infinities and NaNs. Five batches give steps of zero, infinity and NaN
+       infinities and NaNs. Six batches give steps of zero, infinity and NaN
        and steps that overflow or flush, with zero, subnormal, negative,
-       infinite and largest accumulators and rows of zeros, tiny and huge
-       gradients. Then ``RATE`` is written in traffic: rows in flight
+       infinite and largest accumulators, rows of zeros, tiny and huge
+       gradients, and an epsilon that cancels the root, each case in every
+       lane. Then ``RATE`` is written in traffic: rows in flight
        may take either value, later rows must take the new one.
      - Step accuracy
    * - ``+test=stress``
