@@ -35,7 +35,7 @@ design_files = $(shell python3 scripts/design_files.py rtl $(1))
 bench_files = $(shell python3 scripts/design_files.py bench $(1))
 bench_top = $(shell python3 scripts/design_files.py bench-top $(1))
 
-.PHONY: all lint check-files sim sim-verilator sim-simulator model synth equiv stats signoff ci check-ci \
+.PHONY: all lint check-files sim sim-verilator sim-simulator model synth equiv stats handoff signoff ci check-ci \
         $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) stats-$(level) signoff-$(level) early-$(level) bench-$(level))
 
 all: synth
@@ -140,6 +140,24 @@ signoff: synth layout layout-eou
 # Layout of the partitions, then of the top on their views
 include flow/flow.mk
 include flow/top.mk
+
+# Hand-off views of every level: GDS, netlist, parasitics and constraints, and the
+# partitions' abstract LEF and timing views
+
+HANDOFF := $(BUILD)/handoff
+
+handoff: layout layout-eou
+	@rm -rf $(HANDOFF)
+	@set -e; for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
+	    constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@set -e; for level in $(PARTITIONS); do \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_slow.lib \
+	    $(BUILD)/$$level/views/$${level}_typical.lib $(BUILD)/$$level/views/$${level}_fast.lib $(HANDOFF)/$$level/; \
+	done
+	@find $(HANDOFF) -type f | sort
 
 # Continuous integration: design, bench and mutants of every level, early constraint
 # checks on the synthesized netlists, equivalence of the lane, and the lane through
