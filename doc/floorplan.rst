@@ -38,32 +38,32 @@ the final cell area, not the netlist's:
    * - Taps and end caps
      - 60
      - 68
-   * - Clock tree, hold buffers and repairs, to routing
-     - 454
-     - 225
+   * - Port buffers, clock tree, hold buffers and repairs, to routing
+     - 452
+     - 237
    * - Macros, by their LEF outlines
      - 2,877
      - 3,277
    * - Total at the end of the flow
-     - 7,421
-     - 6,182
+     - 7,419
+     - 6,194
    * - Core at the target (54% and 52%)
-     - 13,743
-     - 11,888
+     - 13,739
+     - 11,912
    * - Core chosen (um)
      - 117.072 x 116.64
      - 95.04 x 125.28
    * - Utilization reached
      - 54.3%
-     - 51.9%
+     - 52.0%
    * - Die (um)
      - 119.232 x 118.8
      - 97.2 x 127.44
 
-The tree and the repairs add 11% to the lane's cells after scan and 8% to the
-coalescer's. The lane needs more: it has twice the flip-flops, 105 clock gates,
-and its scan chains and SRAM inputs take 2,982 hold buffers (the coalescer
-1,090). Widths are
+The port buffers, the tree and the repairs add 11% to the lane's cells after
+scan and 9% to the coalescer's. The lane needs more: it has twice the
+flip-flops and 105 clock gates, and its scan chains and SRAM inputs take 2,232
+hold buffers (3.3% of its cell area; the coalescer 845, 1.9%). Widths are
 multiples of 0.432 um and heights of 2.16 um, so that the site, the M3 and M5
 tracks and the rows line up the same way in every mirrored copy.
 
@@ -181,7 +181,7 @@ columns back to back, the west column's pins facing the merge logic and the
 west lanes' readers, the east column's the east lanes' readers. Each lane's
 reader takes words from all four banks, so the data of each column crosses to
 the other side round the ends of the block, which is where global routing is
-busiest (7% of the die over capacity, at most 139%). Detailed routing closes
+busiest (7% of the die over capacity, at most 136%). Detailed routing closes
 with no violation.
 
 .. list-table::
@@ -243,13 +243,23 @@ Clock tree
 ----------
 
 The tree starts at the partition's clock pin and is built of LVT buffers
-(``BUFx4``, ``BUFx8``, ``BUFx12f``) with at most 30 ps of skew. Clock wires are
-estimated on M5 and routed on M4 and M5. The SRAM clock pins are taken off the
-clock net while the tree is built, because the tree builder would otherwise
-give them a macro tree of their own that arrives well before the registers.
-Afterwards each joins the register leaf net of its own clock whose driver is
-nearest. The lane's tree reaches its registers between 225 and 243 ps after the
-pin at the slow corner, the coalescer's between 212 and 225 ps.
+(``BUFx4``, ``BUFx8``, ``BUFx12f``) with at most 30 ps of skew. Leaf clusters
+are at most 20 um across and aim at 50 ps of slew at the registers at the slow
+corner: a leaf of the step unit's gated clock that spanned 26 um came to 82 ps
+at the typical corner after routing, where sign-off allows 60 ps. Clock wires
+are estimated on M5 and routed on M4 and M5. Built, the lane's tree reaches its
+registers 226 to 249 ps after the clock pin at the slow corner, and the
+coalescer's 213 to 232 ps.
+
+The SRAM clock pins are taken off the clock net while the tree is built,
+because the tree builder would otherwise give them a macro tree of their own
+that arrives well before the registers. Afterwards each SRAM gets a leaf buffer
+of its own beside its clock pin, driven from the net that feeds the nearest
+register leaf, so the macro is clocked like the registers around it. The first
+version hung the clock pins on the nearest leaf net itself, and one leaf in the
+lane then carried three macros, two of them 39 and 54 um away: its 55 registers
+saw 156 ps of slew and arrived 72 ps after the mean, which failed sign-off's
+clock slew and port skew.
 
 Scan
 ----
@@ -261,6 +271,13 @@ taken in a serpentine over 8.64 um bands of rows and the sequence is cut into
 four equal chains from ``scan_in[k]`` to ``scan_out[k]``. ``SDFH`` has only
 ``QN``, so each chain inverts at every flop. The lane's chains hold 1,765 or
 1,766 flops, the coalescer's 896.
+
+Ports
+-----
+
+Every input and output gets a buffer beside its pin after the scan chains are
+stitched, so that no port meets logic directly (sign-off's port-buffer rule)
+and the scan inputs get theirs too. The clock input is left to the tree.
 
 Checks
 ------

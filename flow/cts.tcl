@@ -28,7 +28,8 @@ foreach inst [$block getInsts] {
 
 # Tree from the partition's clock pin
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -sink_clustering_max_diameter $clock_cluster_diameter -max_sink_slew $clock_sink_slew
 
 # Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the net
 # that feeds the nearest register leaf, so it is clocked like a register. Hung on a

@@ -27,6 +27,11 @@ set scan_chains 4
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
+# Leaf clusters at most 20 um across and a sink slew aim of 50 ps at the slow corner:
+# a step-unit leaf that spanned 26 um reached 82 ps at the typical corner, over
+# sign-off's 60 ps
+set clock_cluster_diameter 20
+set clock_sink_slew 50
 set hold_margin 5
 set routed_hold_margin 10
 
