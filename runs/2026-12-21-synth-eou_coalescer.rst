@@ -42,9 +42,9 @@ The unit's total uses the top at 7,689 cells and the lane at 21,052 from the
 runs of the same day. Four columns come nearest 110,000, and they also keep
 the throughput target at one row per 17 cycles. ``MERGE_COLUMNS`` stays at 4.
 
-Synthesis warns that ``eou_coalescer_slots.sv`` line 99 can read ``next_slot``
-past the end of its 60 entries. Simulation then gives x and the netlist any
-value, so the read is harmless only if that index is never reached. This is
-open with the coalescer's RTL.
+A synthesis of the coalescer's RTL earlier that day warned that
+``eou_coalescer_slots.sv`` could read ``next_slot`` past the end of its 60
+entries, where simulation gives x and the netlist any value. The RTL at
+3032c07 no longer has that read, and synthesis gives no such warning.
 
 The log lines are in ``tools/logs/2026-12-21-synth.txt``.
