@@ -44,7 +44,7 @@ the throughput target at one row per 17 cycles. ``MERGE_COLUMNS`` stays at 4.
 
 A synthesis of the coalescer's RTL earlier that day warned that
 ``eou_coalescer_slots.sv`` could read ``next_slot`` past the end of its 60
-entries, where simulation gives x and the netlist any value. The RTL at
-3032c07 no longer has that read, and synthesis gives no such warning.
+entries, where simulation gives x and the netlist any value. Synthesis of
+the RTL at 3032c07 gives no such warning.
 
 The log lines are in ``tools/logs/2026-12-21-synth.txt``.
