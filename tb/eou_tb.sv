@@ -259,6 +259,7 @@ module eou_tb;
 
     string test_name = "workload";
     int seed = 1;
+    row_crafter crafter;
     longint cycle_limit = 200000;
     random_source rng;
 
@@ -926,6 +927,18 @@ module eou_tb;
         push_batches(20, 96, 16, 30, 3, 30);
         wait_idle();
 
+        // Duplicates whose sums cancel, tie, overflow or carry infinities, and
+        // rows with large gradients in chosen partial sums of squares
+        for (int i = 0; i < 80; i++) begin
+            prepare_row(32'(40000 + i));
+            crafter.duplicates(32'(40000 + i));
+        end
+        for (int i = 0; i < 48; i++) begin
+            prepare_row(32'(41000 + i));
+            crafter.sums_of_squares(32'(41000 + i), i / 4);
+        end
+        wait_idle();
+
         // The same id again right after its last duplicate, as where two batches meet
         for (int i = 0; i < 24; i++) begin
             bit [31:0] row;
@@ -1573,6 +1586,17 @@ module eou_tb;
         special_batch(32'h3C23D70A, 32'hBF800000, 21000);
         stream.profile = 1;
 
+        // Weights against their own products, in every lane
+        wait_idle();
+        set_parameters(32'h3C23D70A, 32'h322BCC77);
+        for (int i = 0; i < 64; i++) crafter.weights(32'(30000 + i), {1'b0, 8'(rng.range(120, 134)), 23'(rng.next())});
+        // Products that round up to the smallest normal
+        wait_idle();
+        set_parameters(32'h2B800000, 32'h00000000);
+        for (int i = 0; i < 16; i++) begin
+            if (!crafter.min_normal(32'(31000 + i))) fail("bench: no accumulator found for a row of products at 2^-126");
+        end
+
         // RATE changed in traffic: rows whose step starts 8 cycles after the response use the new value
         begin
             int groups;
@@ -1610,6 +1634,7 @@ module eou_tb;
         // Each test draws from its own sequence, even under one +seed
         foreach (test_name[i]) seed = seed * 31 + int'(test_name[i]);
         rng = new(64'(seed) * 64'd7919 + 64'd17);
+        crafter = new(64'(seed) + 64'd404);
         board = new;
         memory.seed = 64'(seed) * 64'h1000193 + 64'h5EED;
         u_memory.restart(64'(seed) + 64'd101);

@@ -1036,4 +1036,200 @@ package eou_tb_pkg;
 
     scoreboard board;
 
+    // Rows built to reach the corners of the arithmetic: duplicates that cancel
+    // or overflow, sums of squares with infinities in chosen partial sums, and
+    // weights that cancel against their product. Each row is fresh, so its
+    // reference step is known when it is pushed.
+    class row_crafter;
+        random_source rng;
+
+        function new(bit [63:0] seed);
+            rng = new(seed);
+        endfunction
+
+        function bit [15:0] small_grad();
+            return {1'(rng.next()), 8'(rng.range(117, 124)), 7'(rng.next())};
+        endfunction
+
+        // Gives the accumulator slot a positive value, as for any new row
+        function void prepare(bit [31:0] row, bit [31:0] accum);
+            bit [47:0] address;
+            address = accum_address(board.accum_base, row);
+            memory.write(address, {memory.initial_word(address[47:4])[127:32], accum}, 16'hFFFF);
+        endfunction
+
+        // Two or three duplicates whose sums cancel, carry, overflow, meet a
+        // BF16 tie or carry infinities and NaNs, with the case moving across
+        // the four merge columns from row to row
+        function void duplicates(bit [31:0] row);
+            bit [1023:0] values[3];
+            bit [15:0] x;
+            bit [15:0] y;
+            int count;
+            count = rng.range(2, 3);
+            for (int j = 0; j < 64; j++) begin
+                x = small_grad();
+                values[2][16*j +: 16] = rng.chance(50) ? small_grad() : 16'h0000;
+                case ((j + int'(row)) % 10)
+                    0: y = x ^ 16'h8000;
+                    1: y = (x + 16'(rng.range(1, 40))) ^ 16'h8000;
+                    2: y = {~x[15], x[14:7] - 8'(rng.range(0, 1)), 7'(rng.next())};
+                    3: begin
+                        x = {1'(rng.next()), 8'hFF, 7'b0};
+                        y = small_grad();
+                    end
+                    4: begin
+                        x = 16'h7F80;
+                        y = 16'hFF80;
+                    end
+                    5: begin
+                        x = 16'h7FC0 | 16'(rng.range(0, 63));
+                        y = small_grad();
+                    end
+                    6: begin
+                        x = {1'(rng.next()), 15'b0};
+                        y = {1'(rng.next()), 15'b0};
+                    end
+                    7: begin
+                        // 1 plus half a BF16 unit, or three halves: ties of both parities
+                        x = {1'(rng.next()), 8'(rng.range(120, 130)), 7'(rng.next())};
+                        y = {x[15], x[14:7] - 8'd8, 7'(rng.chance(50) ? 7'h00 : 7'h40)};
+                    end
+                    8: begin
+                        x = {1'(rng.next()), 8'hFE, 7'(rng.next())};
+                        y = {x[15], 8'hFE, 7'(rng.next())};
+                    end
+                    default: begin
+                        x = {1'(rng.next()), 8'h00, 7'(rng.range(1, 127))};
+                        y = small_grad();
+                    end
+                endcase
+                if (rng.chance(50)) begin
+                    values[0][16*j +: 16] = x;
+                    values[1][16*j +: 16] = y;
+                end else begin
+                    values[0][16*j +: 16] = y;
+                    values[1][16*j +: 16] = x;
+                end
+            end
+            for (int d = 0; d < count; d++) stream.push_instance(row, values[d], d == count - 1, 0);
+            stream.groups_pushed++;
+        endfunction
+
+        // Large or NaN gradients only in the beats of chosen partial sums of squares
+        function void sums_of_squares(bit [31:0] row, int variant);
+            bit [1023:0] values;
+            int beat;
+            for (int j = 0; j < 64; j++) values[16*j +: 16] = small_grad();
+            for (int k = 0; k < 16; k++) begin
+                case (variant % 6)
+                    0: beat = (k % 4 >= 2) ? k : -1;
+                    1: beat = (k % 4 < 2) ? k : -1;
+                    2: beat = (k == 4 * rng.range(0, 3) + 2 + rng.range(0, 1)) ? k : -1;
+                    3: beat = (k == 4 * rng.range(0, 3) + rng.range(0, 1)) ? k : -1;
+                    4: beat = k;
+                    default: beat = (k == 5) ? k : -1;
+                endcase
+                if (beat < 0) continue;
+                case (variant % 6)
+                    2, 3: values[16*(4*k + rng.range(0, 3)) +: 16] = 16'h7FC0;
+                    4: values[16*(4*k + k % 4) +: 16] = {1'(rng.next()), 8'(rng.range(200, 254)), 7'(rng.next())};
+                    5: for (int e = 0; e < 4; e++) values[16*(4*k + e) +: 16] = {1'(rng.next()), 8'(rng.range(200, 254)), 7'(rng.next())};
+                    default: values[16*(4*k + rng.range(0, 3)) +: 16] = {1'(rng.next()), 8'(rng.range(200, 254)), 7'(rng.next())};
+                endcase
+            end
+            stream.push_instance(row, values, 1, 0);
+            stream.groups_pushed++;
+        endfunction
+
+        // Weights set against their own products: exact and near cancellation,
+        // doubling, far alignment, signed zeros and special values
+        function void weights(bit [31:0] row, bit [31:0] accum);
+            bit [1023:0] values;
+            bit [2047:0] weights;
+            bit [31:0] step;
+            bit [31:0] product;
+            bit [31:0] w;
+            bit [127:0] word;
+            bit [31:0] specials[8];
+            specials = '{32'h7F800000, 32'hFF800000, 32'h7FC00000, 32'h7F7FFFFF, 32'hFF7FFFFF, 32'h00800000, 32'h80800000, 32'h00012345};
+            prepare(row, accum);
+            for (int j = 0; j < 64; j++) begin
+                values[16*j +: 16] = (j % 8 == 4) ? {1'(rng.next()), 15'b0} : small_grad();
+            end
+            step = reference_step(accumulate(accum, sum_of_squares(values)), board.rate, board.eps);
+            for (int j = 0; j < 64; j++) begin
+                product = fp_mul(step, widen(values[16*j +: 16]));
+                case ((j + int'(row)) % 8)
+                    0: w = product;
+                    1: w = product + 32'(rng.range(1, 4)) * (rng.chance(50) ? 32'd1 : 32'hFFFFFFFF);
+                    2: w = product ^ 32'h80000000;
+                    3: begin
+                        int shift;
+                        shift = rng.range(-30, 30);
+                        w = product;
+                        if (int'(product[30:23]) + shift > 0 && int'(product[30:23]) + shift < 255) w[30:23] = 8'(int'(product[30:23]) + shift);
+                    end
+                    4, 5: w = {1'(rng.next()), 31'b0};
+                    6: w = specials[rng.range(0, 7)];
+                    default: w = {1'(rng.next()), 8'(rng.range(100, 140)), 23'(rng.next())};
+                endcase
+                weights[32*j +: 32] = w;
+            end
+            for (int b = 0; b < 16; b++) begin
+                word = weights[128*b +: 128];
+                memory.write(weight_address(board.weight_base, row) + 48'(16 * b), word, 16'hFFFF);
+            end
+            stream.push_instance(row, values, 1, 0);
+            stream.groups_pushed++;
+        endfunction
+
+        // A row whose products all round up to 2^-126 from just below it. With
+        // EPSILON 0 the step follows the accumulator, which is searched so that
+        // the reference step times the gradient lands within half a unit below
+        // 2^-126. Returns 0 if no accumulator was found.
+        function bit min_normal(bit [31:0] row);
+            bit [15:0] gradient;
+            bit [1023:0] values;
+            bit [2047:0] weights;
+            bit [31:0] sumsq;
+            bit [31:0] accum;
+            bit [31:0] start;
+            bit [31:0] step;
+            real smallest;
+            real root;
+            smallest = $bitstoreal({1'b0, 11'(1023 - 126), 52'b0});
+            for (int attempt = 0; attempt < 40; attempt++) begin
+                gradient = {1'b0, 8'(rng.range(67, 75)), 7'(rng.range(1, 127))};
+                for (int j = 0; j < 64; j++) values[16*j +: 16] = gradient | (rng.chance(50) ? 16'h8000 : 16'h0000);
+                sumsq = sum_of_squares(values);
+                root = to_real(board.rate) * to_real(widen(gradient)) / smallest;
+                start = from_real(root * root);
+                for (int k = -256; k <= 256; k++) begin
+                    accum = start + 32'(k);
+                    step = reference_step(accumulate(accum, sumsq), board.rate, board.eps);
+                    if (fp_mul(step, widen(gradient)) == 32'h00800000
+                        && to_real(step) * to_real(widen(gradient)) < smallest) begin
+                        prepare(row, accum);
+                        for (int j = 0; j < 64; j++) begin
+                            case (j % 4)
+                                0: weights[32*j +: 32] = {1'(rng.next()), 31'b0};
+                                1: weights[32*j +: 32] = {values[16*j + 15], 8'h01, 23'h400000};
+                                2: weights[32*j +: 32] = {values[16*j + 15], 8'h01, 23'h000000};
+                                default: weights[32*j +: 32] = {1'(rng.next()), 8'(rng.range(1, 3)), 23'(rng.next())};
+                            endcase
+                        end
+                        for (int b = 0; b < 16; b++) begin
+                            memory.write(weight_address(board.weight_base, row) + 48'(16 * b), weights[128*b +: 128], 16'hFFFF);
+                        end
+                        stream.push_instance(row, values, 1, 0);
+                        stream.groups_pushed++;
+                        return 1;
+                    end
+                end
+            end
+            return 0;
+        endfunction
+    endclass
+
 endpackage
