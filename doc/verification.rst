@@ -59,6 +59,11 @@ model's cases in ``tests/cases/arith_vectors.hex`` and fails on any difference.
 Simulators that treat ``shortreal`` as ``real`` do not affect the result,
 because ``shortreal`` is not used.
 
+Crafted rows are built from the reference arithmetic when they are pushed:
+the row is new, so its accumulator and step are known, and the bench writes the
+weights or searches the accumulator that puts each element on the case it
+wants. The scoreboard still checks them like any other row.
+
 Scoreboard
 ----------
 
@@ -142,7 +147,10 @@ Runs
      - Up to five duplicates per row, rows recurring while in flight and across
        batches, the same id again right after its last duplicate, rows that
        differ only in high tag bits, hits back to back in each lane in turn, R
-       interleaving, reordering and back-pressure. Exact counters.
+       interleaving, reordering and back-pressure. Crafted duplicates that
+       cancel exactly or in part, meet BF16 ties, overflow, or carry infinities
+       and NaNs in every merge column, and rows with large or NaN gradients in
+       chosen partial sums of squares. Exact counters.
      - Coalescing, Ordering
    * - ``+test=recurring``
      - Lane 0 gets rows 96, 0, 32, 64, 96, 128 with a read latency of 120
@@ -200,7 +208,10 @@ Runs
        and steps that overflow or flush, with zero, subnormal, negative,
        infinite and largest accumulators, rows of zeros, tiny and huge
        gradients, and an epsilon that cancels the root, each case in every
-       lane. Then ``RATE`` is written in traffic: rows in flight
+       lane. Crafted rows set weights against their own products (exact and
+       near cancellation, doubling, far alignment, signed zeros), and rows
+       whose products round up to 2^-126 from just below check where a result
+       counts as subnormal. Then ``RATE`` is written in traffic: rows in flight
        may take either value, later rows must take the new one.
      - Step accuracy
    * - ``+test=stress``
