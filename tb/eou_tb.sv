@@ -929,7 +929,7 @@ module eou_tb;
 
         // Duplicates whose sums cancel, tie, overflow or carry infinities, and
         // rows with large gradients in chosen partial sums of squares
-        for (int i = 0; i < 80; i++) begin
+        for (int i = 0; i < 120; i++) begin
             prepare_row(32'(40000 + i));
             crafter.duplicates(32'(40000 + i));
         end

@@ -469,6 +469,7 @@ package eou_tb_pkg;
         int total_fetches;
         int total_hits_seen;
         int largest_chain;
+        bit show_rows = $test$plusargs("show_rows");
 
         // Port history used by the measurements
         longint row_in_cycles[$];
@@ -728,6 +729,11 @@ package eou_tb_pkg;
             end
             versions_of(state, accums, steps, reference);
             if (state.updates.size() > largest_chain) largest_chain = state.updates.size();
+            if (show_rows) begin
+                $display("row %0d written back: accumulator %08h, weights %08h %08h %08h %08h; reference step %08h, reference weights %08h %08h %08h %08h",
+                         row, accum, weights[31:0], weights[63:32], weights[95:64], weights[127:96], steps[0][0],
+                         reference[0][31:0], reference[0][63:32], reference[0][95:64], reference[0][127:96]);
+            end
             foreach (accums[v]) begin
                 if (accums[v] != accum) continue;
                 if (weights_match(state, v + 1, steps, weights, {64{1'b1}})) begin
@@ -1058,52 +1064,74 @@ package eou_tb_pkg;
             memory.write(address, {memory.initial_word(address[47:4])[127:32], accum}, 16'hFFFF);
         endfunction
 
-        // Two or three duplicates whose sums cancel, carry, overflow, meet a
-        // BF16 tie or carry infinities and NaNs, with the case moving across
-        // the four merge columns from row to row
+        // Two or three duplicates whose sums cancel, carry, meet a BF16 tie or
+        // start from a subnormal, with the case moving across the four merge
+        // columns from row to row. Every third row instead carries infinities,
+        // NaNs and overflows, which make the whole row's step zero or NaN and
+        // so are kept apart from the finite cases. Elements that sum to zero
+        // get a weight of -0, where the sign of the zero shows.
         function void duplicates(bit [31:0] row);
             bit [1023:0] values[3];
+            bit [2047:0] weights;
             bit [15:0] x;
             bit [15:0] y;
             int count;
+            int kind;
+            bit special;
+            bit [127:0] word;
+            special = row % 3 == 0;
             count = rng.range(2, 3);
             for (int j = 0; j < 64; j++) begin
                 x = small_grad();
                 values[2][16*j +: 16] = rng.chance(50) ? small_grad() : 16'h0000;
-                case ((j + int'(row)) % 10)
-                    0: y = x ^ 16'h8000;
-                    1: y = (x + 16'(rng.range(1, 40))) ^ 16'h8000;
-                    2: y = {~x[15], x[14:7] - 8'(rng.range(0, 1)), 7'(rng.next())};
-                    3: begin
-                        x = {1'(rng.next()), 8'hFF, 7'b0};
-                        y = small_grad();
-                    end
-                    4: begin
-                        x = 16'h7F80;
-                        y = 16'hFF80;
-                    end
-                    5: begin
-                        x = 16'h7FC0 | 16'(rng.range(0, 63));
-                        y = small_grad();
-                    end
-                    6: begin
-                        x = {1'(rng.next()), 15'b0};
-                        y = {1'(rng.next()), 15'b0};
-                    end
-                    7: begin
-                        // 1 plus half a BF16 unit, or three halves: ties of both parities
-                        x = {1'(rng.next()), 8'(rng.range(120, 130)), 7'(rng.next())};
-                        y = {x[15], x[14:7] - 8'd8, 7'(rng.chance(50) ? 7'h00 : 7'h40)};
-                    end
-                    8: begin
-                        x = {1'(rng.next()), 8'hFE, 7'(rng.next())};
-                        y = {x[15], 8'hFE, 7'(rng.next())};
-                    end
-                    default: begin
-                        x = {1'(rng.next()), 8'h00, 7'(rng.range(1, 127))};
-                        y = small_grad();
-                    end
-                endcase
+                weights[32*j +: 32] = {1'(rng.next()), 8'(rng.range(118, 126)), 23'(rng.next())};
+                kind = (j + int'(row)) % 6;
+                if (special) begin
+                    case (kind % 4)
+                        0: begin
+                            x = {1'(rng.next()), 8'hFF, 7'b0};
+                            y = small_grad();
+                        end
+                        1: begin
+                            x = 16'h7F80;
+                            y = 16'hFF80;
+                        end
+                        2: begin
+                            x = 16'h7FC0 | 16'(rng.range(0, 63));
+                            y = small_grad();
+                        end
+                        default: begin
+                            x = {1'(rng.next()), 8'hFE, 7'(rng.next())};
+                            y = {x[15], 8'hFE, 7'(rng.next())};
+                        end
+                    endcase
+                end else begin
+                    case (kind)
+                        0: begin
+                            y = x ^ 16'h8000;
+                            values[2][16*j +: 16] = 16'h0000;
+                            weights[32*j +: 32] = 32'h80000000;
+                        end
+                        1: y = (x + 16'(rng.range(1, 40))) ^ 16'h8000;
+                        2: y = {~x[15], x[14:7] - 8'(rng.range(0, 1)), 7'(rng.next())};
+                        3: begin
+                            x = {1'(rng.next()), 15'b0};
+                            y = {1'(rng.next()), 15'b0};
+                            values[2][16*j +: 16] = {1'(rng.next()), 15'b0};
+                            weights[32*j +: 32] = 32'h80000000;
+                        end
+                        4: begin
+                            // Half a BF16 unit, or three halves: ties of both parities
+                            x = {1'(rng.next()), 8'(rng.range(120, 130)), 7'(rng.next())};
+                            y = {x[15], x[14:7] - 8'd8, 7'(rng.chance(50) ? 7'h00 : 7'h40)};
+                            values[2][16*j +: 16] = 16'h0000;
+                        end
+                        default: begin
+                            x = {1'(rng.next()), 8'h00, 7'(rng.range(1, 127))};
+                            y = small_grad();
+                        end
+                    endcase
+                end
                 if (rng.chance(50)) begin
                     values[0][16*j +: 16] = x;
                     values[1][16*j +: 16] = y;
@@ -1111,6 +1139,10 @@ package eou_tb_pkg;
                     values[0][16*j +: 16] = y;
                     values[1][16*j +: 16] = x;
                 end
+            end
+            for (int b = 0; b < 16; b++) begin
+                word = weights[128*b +: 128];
+                memory.write(weight_address(board.weight_base, row) + 48'(16 * b), word, 16'hFFFF);
             end
             for (int d = 0; d < count; d++) stream.push_instance(row, values[d], d == count - 1, 0);
             stream.groups_pushed++;
