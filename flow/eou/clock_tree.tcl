@@ -85,14 +85,14 @@ foreach term [$clock_port_net getITerms] {
         lappend register_sinks $term
     }
 }
-clock_net clock_registers $register_root $register_sinks
+clock_net clock_register_tree $register_root $register_sinks
 set trunk_loads [list [$branch_coalescer findITerm A] [$register_root findITerm A]]
 foreach lane {0 1 2 3} {
-    clock_net clock_tap_lane$lane $tap($lane) [list [dict get $lane_pins $lane]]
+    clock_net clock_lane$lane $tap($lane) [list [dict get $lane_pins $lane]]
     clock_net clock_leg_lane$lane $branch($lane) [list [$tap($lane) findITerm A]]
     lappend trunk_loads [$branch($lane) findITerm A]
 }
-clock_net clock_tap_coalescer $tap_coalescer [list $coalescer_pin]
+clock_net clock_coalescer $tap_coalescer [list $coalescer_pin]
 clock_net clock_leg_coalescer $branch_coalescer [list [$tap_coalescer findITerm A]]
 clock_net clock_trunk $root $trunk_loads
 [$root findITerm A] connect $clock_port_net
@@ -106,7 +106,7 @@ create_ndr -name clock_trunk -width [list M6:M7 $clock_trunk_width] -spacing [li
 foreach name $tree_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
-set_dont_touch [concat [get_nets $tree_nets] [get_nets {clock_tap_*}]]
+set_dont_touch [concat [get_nets $tree_nets] [get_nets {clock_lane? clock_coalescer}]]
 set_dont_touch [get_cells {clock_root clock_branch_* clock_tap_*}]
 
 foreach inst $clock_cells {

@@ -65,7 +65,7 @@ while {$partition_mean > $register_mean && $delay_cells < 24} {
     global_route -start_incremental
     set delay [place_clock_cell clock_delay$delay_cells $clock_delay_cell \
         [expr {$root_x + 1.0 * ($delay_cells + 1)}] [expr {$root_y + 0.54}]]
-    clock_net clock_delay$delay_cells $delay $loads
+    clock_net clock_delayed$delay_cells $delay $loads
     [$delay findITerm A] connect $feed
     global_route -end_incremental
     estimate_parasitics -global_routing

@@ -31,8 +31,27 @@ report_tns
 set tap_report_file $out_dir/4_route_taps.rpt
 source $flow_dir/eou/tap_report.tcl
 
-# Detailed route
-detailed_route -output_drc $out_dir/4_route_drc.rpt -droute_end_iter 64 -verbose 1
+# Detailed route. A call that stops with violations left goes on from its wires in
+# the next; the lanes' pins sit between obstructions of their abstract, whose corners
+# the first call did not always clear.
+proc route_violations {} {
+    global out_dir
+    set channel [open $out_dir/4_route_drc.rpt]
+    set count [regexp -all {violation type} [read $channel]]
+    close $channel
+    return $count
+}
+proc detailed_route_clean {} {
+    global out_dir
+    for {set call 0} {$call < 2} {incr call} {
+        detailed_route -output_drc $out_dir/4_route_drc.rpt -droute_end_iter 64 -verbose 1
+        if {[route_violations] == 0} {
+            break
+        }
+    }
+    puts "route: [route_violations] violations left"
+}
+detailed_route_clean
 
 # Repair on extracted wires, where the router has a step for it. The hold of the
 # gradient inputs rests on the gated slice clock, whose routed arrival came 20 ps
@@ -48,6 +67,7 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 }
 if {[info commands repair_after_route] ne ""} {
     repair_after_route $setup_margin $routed_hold_margin
+    detailed_route_clean
 }
 report_worst_slack -max
 report_worst_slack -min
