@@ -69,3 +69,57 @@ the record row is written once a layout is signed off.
    * - Power
      - 27.3 mW
      -
+
+Second run
+----------
+
+The layout of commit 8768486 has both fixes and leaf clusters bounded to 20 um
+and 50 ps of sink slew, after a ``--only clocks,electrical,slack`` run on the
+layout between them still found one step-unit leaf at 82 ps (7 pins), whose
+registers were spread over 26 um. The second whole run (25 min) passed every
+layout, timing and power check::
+
+   PASS  placement    4 of 4 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  gatesim      6 of 24 items passed
+   ERROR record       runs/signoff.csv has no row for eou_lane: run once with --record, and commit it
+   SIGNOFF FAIL eou_lane (not signed off): 25 passed; failed: gatesim, record; open: mutants
+
+Gate-level simulation fails as in the first run, with the synthesized netlist
+as well as the routed one. The mutant score, now 83.3%, is open under its
+pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Clock slew (typical)
+     - 156 ps
+     - 26.6 ps
+   * - Port register skew
+     - 72 ps
+     - 25.6 ps
+   * - Clock skew, latency
+     -
+     - 64 ps, 221 ps
+   * - Ports without a buffer
+     - 58
+     - 0
+   * - Setup slack, hold slack
+     - +48 ps, +9 ps
+     - +49 ps, +8.8 ps
+   * - Utilization
+     - 54.35%
+     - 54.33%
+   * - Static IR drop
+     -
+     - 0.32% (2.2 mV)
+   * - Power
+     - 27.3 mW
+     - 27.3 mW
