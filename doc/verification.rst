@@ -204,11 +204,11 @@ Runs
        0 to 1,
        accumulators from 2^-67 to 2^63 with zeros, subnormals, negatives and
        infinities, and gradients over a wide range with zeros, subnormals,
-       infinities and NaNs. Six batches give steps of zero, infinity and NaN
+       infinities and NaNs. Eight batches give steps of zero, infinity and NaN
        and steps that overflow or flush, with zero, subnormal, negative,
        infinite and largest accumulators, rows of zeros, tiny and huge
-       gradients, and an epsilon that cancels the root, each case in every
-       lane. Crafted rows set weights against their own products (exact and
+       gradients, an epsilon that cancels the root, and subnormal epsilons of
+       both signs, each case in every lane. Crafted rows set weights against their own products (exact and
        near cancellation, doubling, far alignment, signed zeros), and rows
        whose products round up to 2^-126 from just below check where a result
        counts as subnormal. Then ``RATE`` is written in traffic: rows in flight
@@ -254,6 +254,8 @@ Where the specification leaves room, the bench takes the stricter reading:
   the reference, so below a power of two it may differ by half as much as
   above it.
 - A write-back must carry at least one update since the row's last write-back.
+- A negative step, which the specification does not cover, is held to the same
+  rule as a positive one (an epsilon of -1 gives some).
 - A W beat counts as shown from the first edge at which ``m_axi_wvalid`` is
   high, and the AW of its burst must have been shown at or before that edge.
 - A counter clear acts within two cycles of the edge at which the write is

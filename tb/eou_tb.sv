@@ -1584,6 +1584,8 @@ module eou_tb;
         special_batch(32'h00800000, 32'h322BCC77, 20600);
         special_batch(32'h3C23D70A, 32'h7F800000, 20800);
         special_batch(32'h3C23D70A, 32'hBF800000, 21000);
+        special_batch(32'h3C23D70A, 32'h00000001, 21200);
+        special_batch(32'h3F800000, 32'h807FFFFF, 21400);
         stream.profile = 1;
 
         // Weights against their own products, in every lane
@@ -1660,7 +1662,7 @@ module eou_tb;
         check_vectors();
         case (test_name)
             "recurring": cycle_limit = 20000;
-            "duplicates", "precision": cycle_limit = 80000;
+            "duplicates", "precision": cycle_limit = 90000;
             "counters", "registers": cycle_limit = 30000;
             "core_reset", "stress": cycle_limit = 60000;
             default: cycle_limit = 40000;
