@@ -263,7 +263,13 @@ module eou_tb;
     longint cycle_limit = 200000;
     random_source rng;
 
+    // Both resets fall just after time 0. A start already at 0 gives the reset
+    // synchronizers no falling edge, so from a random start their flops may read
+    // released while the control clock is stopped, which the layout never sees.
     initial begin
+        rst_n = 1;
+        ctrl_rst_n = 1;
+        #(0.1);
         rst_n = 0;
         ctrl_rst_n = 0;
         void'($value$plusargs("period_ns=%f", period_ns));
