@@ -36,8 +36,8 @@ Parts of the bench
    * - File
      - Contents
    * - ``tb/eou_tb_pkg.sv``
-     - Reference arithmetic, memory contents, the gradient queue and the
-       scoreboard.
+     - Reference arithmetic, memory contents, the gradient queue, the
+       scoreboard and the crafted rows.
    * - ``tb/eou_tb_memory.sv``
      - AXI4 memory slave.
    * - ``tb/eou_tb_axi_monitor.sv``
