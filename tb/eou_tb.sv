@@ -30,7 +30,6 @@ module eou_tb;
     // Clock, resets and test pins
     real period_ns = 1.25;
     logic clk = 0;
-    // Both resets fall at time 0, so that reset flops see an edge even in four states
     logic rst_n;
     logic ctrl_rst_n;
     logic ctrl_phase;
