@@ -64,7 +64,8 @@ clock enable for the AXI4-Lite port::
    ctrl_phase ____/~~~\___/~~~\___/~~~\    (sampled high on the edges where clk_ctrl rises)
 
 A master on ``clk`` drives and samples the AXI4-Lite signals only on the edges
-of ``clk`` at which ``ctrl_phase`` is high. In ``test_mode`` ``clk_ctrl`` is
+of ``clk`` at which ``ctrl_phase`` is high. While both resets are asserted
+``clk_ctrl`` is stopped and ``ctrl_phase`` is low. In ``test_mode`` ``clk_ctrl`` is
 ``clk`` and ``ctrl_phase`` is held high.
 
 Each reset is synchronized inside the top to its own clock (two stages, assertion
@@ -91,8 +92,8 @@ What each reset does:
      - Keeps running and keeps every register. ``s_axil_awready``,
        ``s_axil_wready`` and ``s_axil_arready`` stay low while the core is in
        reset, so no register access is accepted then. A transfer already
-       accepted completes. A pending flush stays pending and completes at once
-       after the reset, since the caches are then empty.
+       accepted completes. A pending flush stays pending and completes within
+       64 ``clk`` cycles after the reset, since the caches are then empty.
    * - ``ctrl_rst_n`` alone
      - Keeps running. A flush that the core has started runs to its end.
      - The AXI4-Lite port drops its transaction in progress and holds every
@@ -107,7 +108,8 @@ What each reset does:
 
 The first cycle after a reset ends is a normal cycle: a port may accept a
 transfer on the first rising edge at which its synchronized reset reads
-released.
+released. That is at most the fourth rising edge of the port's own clock after
+the reset input rises, and a testbench may rely on that bound.
 
 Gradient input (west edge, ``clk``)
 -----------------------------------
@@ -276,7 +278,7 @@ and ignore writes.
    * - ``0x00``
      - ``STATUS``
      - RO, W1C
-     - ``0``
+     - ``0x1`` once the core is out of reset
      - Bit 0 ``IDLE`` (RO), bit 1 ``FLUSH_DONE`` (RO), bit 2 ``ERROR`` (write 1
        to clear), bit 3 ``FLUSH_BUSY`` (RO). Other bits read 0.
    * - ``0x04``
