@@ -22,7 +22,7 @@ top_inputs_3_cts = $(top_layout_dir)/2_place.odb $(top_common) $(FLOW)/eou/cts.t
 top_inputs_4_route = $(top_layout_dir)/3_cts.odb $(top_common) $(FLOW)/eou/route.tcl $(FLOW)/eou/clock_cells.tcl \
   $(FLOW)/eou/tap_report.tcl tools/top_hooks.tcl
 top_inputs_5_finish = $(top_layout_dir)/4_route.odb $(top_common) $(FLOW)/eou/finish.tcl $(FLOW)/eou/clock_cells.tcl \
-  $(FLOW)/eou/tap_report.tcl $(FLOW)/eou/merge_gds.py \
+  $(FLOW)/eou/tap_report.tcl \
   $(foreach level,$(PARTITIONS),$(PARTITIONS_DIR)/$(level)/final/$(level).gds)
 
 # $(call top_stage,STAGE,SCRIPT)

@@ -2,6 +2,8 @@
 # checkerboard, each bump centred on a M9 strap of its own supply. Each bump feeds
 # the straps of its supply under its pad, at three points along each strap.
 
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
 proc strap_centres {net_name layer_name} {
     set centres {}
     foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
@@ -32,9 +34,11 @@ set rows [expr {int(($die_y - $bump_pad) / $bump_pitch) + 1}]
 set first_x [expr {($die_x - ($columns - 1) * $bump_pitch) / 2}]
 set first_y [expr {($die_y - ($rows - 1) * $bump_pitch) / 2}]
 
-# bumps: net x y; sources: net x y of the feed points on the straps
+# bumps: net x y; sources: net x y of the feed points on the straps; pads: net and
+# box of each strap's piece under a pad
 set bumps {}
 set sources {}
+set pads {}
 foreach net {VDD VSS} {
     set straps($net) [strap_centres $net M9]
 }
@@ -46,6 +50,9 @@ for {set row 0} {$row < $rows} {incr row} {
         lappend bumps [list $net $x $y]
         foreach strap $straps($net) {
             if {abs($strap - $x) <= $bump_pad / 2} {
+                set half [expr {[dict get $grid_straps M9 width] / 2}]
+                lappend pads [list $net [expr {$strap - $half}] [expr {$y - $bump_pad / 2}] \
+                    [expr {$strap + $half}] [expr {$y + $bump_pad / 2}]]
                 foreach offset [list [expr {-$bump_pad / 3}] 0 [expr {$bump_pad / 3}]] {
                     lappend sources [list $net $strap [expr {$y + $offset}]]
                 }

@@ -34,16 +34,20 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 set tap_report_file $final_dir/${level}_taps.rpt
 source $flow_dir/eou/tap_report.tcl
 
-# GDS: the kit's cells and the partitions' own layouts in place of their abstracts
+# GDS: the kit's cells and the partitions' own layouts in place of their abstracts,
+# streamed by KLayout as for the partitions. The SRAMs have no layout.
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
     lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-set layouts [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds]
+set layouts [lmap vt {R L SL} {string cat $platform/gds/asap7sc7p5t_28_ $vt _220121a.gds}]
 foreach partition $partitions {
     lappend lefs $partitions_dir/$partition/views/$partition.lef
     lappend layouts $partitions_dir/$partition/final/$partition.gds
 }
-exec klayout -zz -r $flow_dir/eou/merge_gds.py -rd tech=$platform/KLayout/asap7.lyt \
-    -rd design=$final_dir/$level.def -rd lefs=[join $lefs] -rd gds=[join $layouts] \
-    -rd out=$final_dir/$level.gds >@ stdout
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
+    --output $final_dir/klayout.lyt --lef-files {*}$lefs --reference-dir $final_dir >@ stdout
+set ::env(GDS_ALLOW_EMPTY) fake.*
+exec klayout -zz -rd design_name=$level -rd in_def=$final_dir/$level.def -rd in_files=[join $layouts] \
+    -rd seal_file= -rd out_file=$final_dir/$level.gds -rd tech_file=$final_dir/klayout.lyt -rd layer_map= \
+    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout

@@ -31,3 +31,30 @@ define_pdn_grid -name partitions -macro -cells $partitions -halo [lrepeat 4 $par
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 pdngen
+
+# Supply pins on M9 where the bumps land, one on each strap under a pad, so that the
+# grid is fed there and the hand-off layout shows where. pdngen leaves pins at the
+# straps' ends on the die edge, where nothing feeds them: those go first.
+source $flow_dir/eou/bumps.tcl
+foreach net_name {VDD VSS} {
+    set port [$block findBTerm $net_name]
+    if {$port ne "NULL"} {
+        foreach pin [$port getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+    }
+}
+foreach pad $pads {
+    lassign $pad net_name left bottom right top
+    set net [$block findNet $net_name]
+    set port [$block findBTerm $net_name]
+    if {$port eq "NULL"} {
+        set port [odb::dbBTerm_create $net $net_name]
+        $port setSigType [$net getSigType]
+        $port setIoType INOUT
+    }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer M9] \
+        {*}[lmap value [list $left $bottom $right $top] {expr {round($value * $dbu)}}]
+    $pin setPlacementStatus FIRM
+}

@@ -41,6 +41,7 @@ set clock_max_skew 30
 set tap_spread_limit 20
 
 # Placement and repair
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set place_density 0.45
 set setup_margin 0
 set hold_margin 5
