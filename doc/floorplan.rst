@@ -68,7 +68,7 @@ multiples of 0.432 um and heights of 2.16 um, so that the site, the M3 and M5
 tracks and the rows line up the same way in every mirrored copy.
 
 The lane came out of synthesis 11% above its plan of 19,000 cells, and its
-flip-flops alone take 2,059 um2, so its outline is 117 um square instead of the
+flip-flops alone take 2,059 um2, so its die is 119 um square instead of the
 98 um that the plan assumed. The top's outline follows the partitions' LEFs.
 
 Lane

@@ -16,3 +16,4 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-21-signoff-eou_lane,2026-12-21,0614d0c,eou_lane,signoff,48,0,9,0,0,4544,26100,first whole sign-off: clock slew 156 ps and port skew on one overloaded leaf; 58 ports without a buffer; gate-level simulation fails on the synthesized netlist too
 2026-12-21-signoff-eou_lane,2026-12-21,8768486,eou_lane,signoff,49,0,9,0,0,4543,26101,second whole sign-off: every layout and timing check passes; gate-level simulation fails on the synthesized netlist too; record row not written
 2026-12-21-route-eou_coalescer,2026-12-21,8768486,eou_coalescer,route,40,0,10,0,0,2917,19987,with port buffers and SRAM leaf buffers: 52.0%; sign-off's clocks electrical and slack pass (+45 ps and +10 ps)
+2026-12-21-signoff-eou_coalescer,2026-12-21,8768486,eou_coalescer,signoff,45,0,10,0,0,2917,19987,first whole sign-off: every layout and timing check passes; gate-level simulation fails as the lane's (RATE wrong after power-on); record row not written
