@@ -44,8 +44,11 @@ its low bits (``element 0 expected 3d8f690f seen 3d8f5ec3``) while the
 accumulator matches. The RTL passes the same bench. The sign-off RTL check
 notes that 24 compare points in the weight update's multiplier
 (``u_update.u_weight_update.u_mul.s2_sig[10]`` and others) rest on random
-cycles, not a proof. The cause lies between the RTL and synthesis, and is
-passed on. The mutant score (76.7% against 85%) belongs to the testbench, and
+cycles, not a proof. The coalescer's sign-off later failed in the same way
+with the lanes as RTL, and the register test reads ``RATE`` as ``878655d0``
+after power-on, so the step is computed from a wrong rate: the cause is the
+top's reset of ``RATE`` in the gate-level runs, not this netlist. It is passed
+on. The mutant score (76.7% against 85%) belongs to the testbench, and
 the record row is written once a layout is signed off.
 
 .. list-table::
