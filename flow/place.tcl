@@ -59,3 +59,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 
 save_stage 2_place
 write_def $out_dir/placed.def
+
+# Netlist for equivalence checking, without the taps and other cells that have no signal pins
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set signal_pins [lmap term [$master getMTerms] {expr {[$term getSigType] in {POWER GROUND} ? [continue] : $term}}]
+        if {$signal_pins eq ""} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $out_dir/2_place.v
