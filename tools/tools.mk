@@ -33,10 +33,13 @@ define lint_rules
 	gatesyn lint --rules chip --top $(1) $(foreach model,$(3),--ours $(model)) $(2)
 endef
 
-# Equivalence of a synthesized netlist with its RTL, by eqcheck
+# Equivalence of a synthesized or placed netlist with its RTL, by eqcheck
 # eqcheck refuses paths through links and inputs in its own folder, so the
 # job runs in the real build folder with its inputs one folder below.
-# $(call equivalence,TOP,FOLDER,SOURCES,NETLIST,STAGES)
+# JOB names tools/eqcheck/JOB.yaml and is TOP by default. OUTPUTS are taken off
+# the reference and off a copy of the netlist, as the scan outputs must be once
+# the chains are stitched.
+# $(call equivalence,TOP,FOLDER,SOURCES,NETLIST,STAGES[,JOB,OUTPUTS])
 define equivalence
 	rm -rf $(2)
 	mkdir -p $(2)/in/lib
@@ -45,10 +48,11 @@ define equivalence
 	  case $$liberty in *.gz) gzip -dc $$liberty > $(2)/in/lib/$$name ;; *) cp $$liberty $(2)/in/lib/$$name ;; esac; \
 	done
 	gatesyn ref --top $(1) $(foreach liberty,$(SLOW_LIBERTY) $(MACRO_LIBERTY),--lib $(liberty)) \
+	  $(foreach port,$(7),--remove-port $(port)) \
 	  -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(3) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
-	cp $(4) $(2)/in/net.v
+	$(if $(7),python3 scripts/drop_outputs.py $(4) $(2)/in/net.v --top $(1) $(foreach port,$(7),--port $(port)),cp $(4) $(2)/in/net.v)
 	cp -r $(5) $(2)/in/stages
-	cd $$(realpath $(2)) && eqcheck --config $(CURDIR)/tools/eqcheck/$(1).yaml > eqcheck.log 2>&1; \
+	cd $$(realpath $(2)) && eqcheck --config $(CURDIR)/tools/eqcheck/$(or $(6),$(1)).yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -15 eqcheck.log; exit $$status
 endef
 
