@@ -160,9 +160,10 @@ handoff: layout layout-eou
 	@find $(HANDOFF) -type f | sort
 
 # Continuous integration: design, bench and mutants of every level, early constraint
-# checks on the synthesized netlists, equivalence of the lane, and the lane through
-# placement with its floorplan check. The steps of a wave run side by side, each
-# into its own log, after every step of the wave before.
+# checks on the synthesized netlists, the lane through placement with its floorplan
+# check, and equivalence of the placed lane, the last netlist of that flow, with its
+# RTL. The steps of a wave run side by side, each into its own log, after every step
+# of the wave before.
 
 # The top's mutants take longest, since its RTL holds the partitions', so its run gets the most cores
 BENCH_THREADS ?= 3
@@ -180,7 +181,8 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: synth-%
 
 CI_WAVES := check-files lint synth \
   then bench-eou $(foreach level,$(PARTITIONS),bench-$(level)) \
-  $(foreach level,$(LEVELS),early-$(level)) equiv-eou_lane layout-ci
+  $(foreach level,$(LEVELS),early-$(level)) layout-ci \
+  then equiv-placed-eou_lane
 
 ci:
 	@mkdir -p $(BUILD)/ci/logs; passed=0; failed=0; wave=; \

@@ -77,7 +77,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call layout_gds,$(level))))
 
 .PHONY: $(foreach level,$(PARTITIONS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) \
   layout-$(level) views-$(level) check-floorplan-$(level) check-final-$(level) layout-early-$(level) \
-  layout-signoff-$(level) layout-pictures-$(level)) layout layout-ci
+  layout-signoff-$(level) layout-pictures-$(level) equiv-placed-$(level)) layout layout-ci
 
 $(foreach level,$(PARTITIONS),floorplan-$(level)): floorplan-%: $(BUILD)/%/layout/1_floorplan.odb
 $(foreach level,$(PARTITIONS),place-$(level)): place-%: $(BUILD)/%/layout/2_place.odb
@@ -118,3 +118,9 @@ layout-ci:
 	$(MAKE) --no-print-directory place-eou_lane
 	$(MAKE) --no-print-directory check-floorplan-eou_lane
 	$(MAKE) --no-print-directory layout-early-eou_lane
+
+# Equivalence of the placed netlist, the last of the flow in CI, with the RTL. The
+# chains are stitched by then, so scan_en is held low and scan_out is left out on
+# both sides.
+$(foreach level,$(PARTITIONS),equiv-placed-$(level)): equiv-placed-%: $(BUILD)/%/layout/2_place.odb
+	$(call equivalence,$*,$(BUILD)/$*/equiv-placed,$(call design_files,$*),$(BUILD)/$*/layout/2_place.v,$(BUILD)/$*/synth/stages,$*_placed,scan_out)
