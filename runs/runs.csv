@@ -17,3 +17,10 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-21-signoff-eou_lane,2026-12-21,8768486,eou_lane,signoff,49,0,9,0,0,4543,26101,second whole sign-off: every layout and timing check passes; gate-level simulation fails on the synthesized netlist too; record row not written
 2026-12-21-route-eou_coalescer,2026-12-21,8768486,eou_coalescer,route,40,0,10,0,0,2917,19987,with port buffers and SRAM leaf buffers: 52.0%; sign-off's clocks electrical and slack pass (+45 ps and +10 ps)
 2026-12-21-signoff-eou_coalescer,2026-12-21,8768486,eou_coalescer,signoff,45,0,10,0,0,2917,19987,first whole sign-off: every layout and timing check passes; gate-level simulation fails as the lane's (RATE wrong after power-on); record row not written
+2026-12-21-floorplan-eou,2026-12-21,6891d0f,eou,route,,,,,2559,,,"planned outlines only: taps 3.5 ps apart with 98 um lanes, 23.3 ps once the coalescer's branch bent the trunk, 6.7 ps with a branch per lane and equal wire from the bar"
+2026-12-21-route-eou,2026-12-21,45723a4,eou,route,22,0,8,0,0,,,"partitions' views: 264 coalescer pins off their tracks under place_macro -exact, then a clean route; taps 10.9 ps apart"
+2026-12-21-route-eou,2026-12-21,8fcb0b6,eou,route,43,0,5,0,0,,,"channels measured after place_macro's snap (11.964 um); M5 halo round the partitions cleared the last violation"
+2026-12-21-route-eou,2026-12-21,e41855c,eou,route,72,0,10,0,0,,,"trunk and legs 0.16 um wide: trunk 60 to 25 ps, taps 8.7 ps apart"
+2026-12-21-route-eou,2026-12-21,cfc329b,eou,route,79,0,8,0,0,,,"register tree balanced on global routes: 381 against 387 ps; about 2300 hold cells"
+2026-12-21-route-eou,2026-12-21,ff867f8,eou,route,4,0,4,0,0,,,"hold repaired only where missed, no repair_design on global routes: 623 hold cells"
+2026-12-21-route-eou,2026-12-21,4c990fa,eou,route,32,0,5,0,0,1896,12649,"port buffers, supply pins at the bumps, GDS streamed as for the partitions; 290 hold cells; taps 7.1 ps apart"

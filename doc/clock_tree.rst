@@ -1,0 +1,177 @@
+Clock tree
+==========
+
+The unit has one clock pin, ``clk``, at the centre of the top's south edge.
+From it a scripted H-tree at the top brings the clock to the five partitions,
+one tap each, and a second tree, built by the tree builder, clocks the top's own
+registers. Inside each partition the tree builder runs from the partition's
+clock pin. The control clock ``clk_ctrl`` is ``clk`` behind the clock gate of
+the clock root (see Top level), so it rides on the top's register tree.
+
+The script is ``flow/eou/clock_tree.tcl``, run at the end of the floorplan stage.
+Every position in it is computed from the pins that the partitions' abstracts
+and the pin placement give, so a change of partition size or pin moves the tree
+with it. Its cells are placed ``FIRM`` and marked ``dont_touch``, and no repair
+sizes or moves them.
+
+.. figure:: images/eou_clock_tree.png
+
+   The routed top with its clock wires: the trunk up the middle column, the bar
+   across at mid-height and the legs to the lanes' pins, with the top's own
+   register tree in the bands and channels.
+
+The H-tree
+----------
+
+The lanes are mirror images of one another (R0, MY, MX and R180), and each
+lane's clock pin sits at the middle of its pin edge, so the four lane pins are
+the corners of a rectangle centred on the clock pin's column. The script checks
+this and stops otherwise. The tree's centre is the centre of that rectangle.
+
+.. list-table:: Levels of the H-tree, from the clock pin
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Where
+     - Drives
+   * - Root
+     - ``BUFx24_ASAP7_75t_L``
+     - in the south band, beside the clock pin
+     - the trunk
+   * - Trunk
+     - wire, M6 and M7
+     - north up the middle column to the centre, then the bar east and west
+     - six loads
+   * - Branch, one per partition
+     - ``BUFx16f_ASAP7_75t_L``
+     - at the bar's ends (lanes) and where it crosses the channel (coalescer)
+     - its leg
+   * - Leg
+     - wire, M6 and M7
+     - from the branch buffer to the tap buffer
+     - one tap buffer
+   * - Tap, one per partition
+     - ``BUFx12f_ASAP7_75t_L``
+     - beside the partition's clock pin, just outside its halo
+     - the partition's clock pin
+
+The trunk also feeds the root of the top's register tree (``clock_registers``,
+a ``BUFx12f_ASAP7_75t_L``), which stands beside the clock root.
+
+The branch buffers of lanes 0 and 2 stand one row above and one row below the
+bar at its west end, and those of lanes 1 and 3 are their mirror images at the
+east end (the east cells are flipped, so their pins mirror too). Each leg runs
+from its branch buffer north or south to the tap buffer beside the lane's pin.
+
+The coalescer's clock pin is at the middle of its south edge, so its tap is
+farther from the bar than a lane's: the leg from the channel crossing to the
+coalescer's pin is longer than a lane's leg from the same point by the run along
+the south band. Its branch buffer therefore leaves the bar where the bar
+crosses the channel beside the coalescer, and the lanes' branch buffers stand
+farther out along the bar, in the gap between the lane rows, by half that
+difference. Every tap is then the same length of wire from the point where the
+coalescer's branch leaves, and every tap has the same three cells behind it.
+
+The trunk and legs are routed on M6 and M7 (``set_routing_layers -clock
+M6-M7`` covers every clock net that reaches no register or macro pin) with a
+non-default rule of 0.16 um width and 0.072 um spacing. That width is one of
+the kit's allowed widths on M6 and M7. A rule of twice the least width was
+written back by the router at the least width, since the kit has no such width,
+and left 60 ps of delay in the trunk; at 0.16 um the trunk takes 25 ps.
+
+Numbers of the present layout, as the script prints them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Clock pin
+     - 188.75, 0 um (M7)
+   * - Tree centre
+     - 188.73, 125.82 um
+   * - Bar ends, from the centre
+     - 78.85 um
+   * - Lane legs
+     - 94.79 um
+   * - Coalescer leg
+     - 119.07 um
+
+Tap arrivals
+------------
+
+The finishing stage writes ``build/eou/final/eou_taps.rpt`` from the extracted
+parasitics (``flow/eou/tap_report.tcl``); the floorplan, clock tree and routing
+stages write the same report from their estimates. Arrivals are of the rising
+edge of ``clk`` from the clock pin, with the 5% derates, as early:late.
+
+.. list-table:: Tap arrivals, extracted (ps)
+   :header-rows: 1
+
+   * - Tap
+     - Slow, early:late
+     - Fast, early:late
+   * - ``u_coalescer/clk``
+     - 126.8 : 145.2
+     - 81.8 : 93.5
+   * - ``u_lane0/clk``
+     - 121.2 : 139.0
+     - 78.8 : 90.2
+   * - ``u_lane1/clk``
+     - 121.9 : 139.9
+     - 79.4 : 90.8
+   * - ``u_lane2/clk``
+     - 121.7 : 139.5
+     - 79.2 : 90.5
+   * - ``u_lane3/clk``
+     - 120.3 : 138.1
+     - 78.4 : 89.8
+   * - Spread of the late arrivals
+     - 7.1
+     - 3.7
+
+The specification allows 20 ps. The coalescer's tap is the latest by about 6 ps
+at the slow corner, since its single long leg is slower than a lane's shorter
+one even with the same wire behind the branch point. The spread was 6 to 11 ps
+over the runs recorded in ``runs/``.
+
+The top's register tree
+-----------------------
+
+The top's 2,723 registers and its 37 clock gates hang on the register root.
+While their tree is built, a clock of its own is defined at the register root's output, so that the tree builder
+builds one tree from there, balances the gated branches against the rest, and
+leaves the H-tree above it as it is. Given a list of nets instead, the tree
+builder did not balance the gated branches, and the registers spread over
+228 ps.
+
+The register tree is then balanced to the partitions' own registers. For each
+partition the script takes its tap arrival and adds the middle of the earliest
+and latest register of its timing view (``min_clock_tree_path`` and
+``max_clock_tree_path`` at the tap's slew). Delay cells
+(``BUFx12f_ASAP7_75t_L``) go right after the register root until the mean
+arrival of the top's registers reaches the mean of the five partitions', and a
+cell that overshoots by more than it closed comes out again. The arrivals come
+from a global route, since on placement estimates the taps arrived 45 ps late.
+The global route put the two means together (381 and 383 ps). Extracted, the
+top's registers reach 358.5 ps on the mean and the partitions' registers
+377 ps, so the top's tree ends 19 ps early once routed; setup and hold across
+the boundary are met with it.
+
+Insertion, skew and hold
+------------------------
+
+The latest insertion to a register is inside a lane, 433 ps at the slow corner
+with the lane's own tree, against the specification's 595 ps. The flat figures
+of insertion and skew across all levels come from the project's flat clock
+check (``make check-clock-tree``), which reads each level's sign-off
+parasitics.
+
+Short paths between the top and a partition end on branches of the tree that
+the two registers do not share, so the 5% derates on those branches set their
+hold: the coalescer's outputs into the link stages are the shortest, at about
+11 ps short before repair at the fast corner. Hold is repaired on the top's
+side, first on global-route wires and then on extracted wires after detailed
+routing, and only the ends that miss the 5 ps margin get hold cells. The top
+has 290 hold cells, and its worst hold slack after extraction is 5.4 ps.

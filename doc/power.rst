@@ -1,0 +1,127 @@
+Power grid of the top
+=====================
+
+The unit is fed from bumps over its M9 straps. The top's mesh carries the
+current down to two kinds of load: the top's own standard cells, in the channels
+and bands, through rails on M1 and M2, and the five partitions, through their
+supply pins, which are their M5 straps. The specification gives each rail 3% of
+static drop, shared out as 2% for the top and 1% inside a partition, since the
+two drops add. The script is ``flow/eou/pdn.tcl``, with the strap table in
+``flow/eou/settings.tcl``.
+
+Straps
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - rows
+     - the top's rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - the top's rows, kept a halo clear of the partitions
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - everywhere, over the partitions too
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - everywhere
+   * - M8
+     - horizontal
+     - 2.0
+     - 10.8
+     - everywhere
+   * - M9
+     - vertical
+     - 2.0
+     - 10.8
+     - everywhere
+
+A partition's supply pins are its M5 straps, one pair every 5.4 um across its
+whole width, so every M6 strap of the top crosses every one of them. A macro
+grid over the partitions adds the vias at each crossing. The top's own M5 straps
+stop 0.54 um short of the partitions, where they once came within spacing of a
+lane's edge shapes.
+
+Straps of 1 um and wider on M8 and M9 need 1 um of spacing in the kit, and 2 um
+is the widest allowed. Between M6 and M7 and between M8 and M9 the default via
+arrays break the kit's cut spacing, so those connections have a cut pitch of
+their own (0.34 by 0.08 um and 0.114 um).
+
+Bumps
+-----
+
+The bumps form a square array 43.2 um apart, four M9 pitches, with VDD and VSS
+alternating like a checkerboard: 54 bumps in six rows of nine on the present
+die, 27 of each supply. Each bump is centred on an M9 strap of its own supply.
+``flow/eou/bumps.tcl`` computes them from the die and the straps, and
+``flow/eou/pdn.tcl`` draws each bump's landing as a supply pin on M9: the piece
+of strap under the 16 um pad. These are the only supply pins of the top, so
+sign-off's drop analysis, which feeds a net over its pins, feeds the grid at the
+bumps. pdngen also leaves pins at the straps' ends on the die edge, and the script
+removes them, since nothing feeds the grid there, and with them the drop
+analysis read 2.6% on each rail.
+
+The drop estimate also writes the feed points as sign-off's power sources
+(three points along each strap under a pad), in
+``build/eou/layout/power_sources.toml``, for a configuration that names its
+sources instead of taking the pins::
+
+   sources.VDD = [["M9", 17.880, 12.487], ["M9", 17.880, 17.820], ...]
+
+Drop
+----
+
+``flow/eou/ir_drop.tcl`` estimates the static drop of each rail at the typical
+corner on the routed top, with every supply fed at its bumps. The partitions'
+timing views carry no power, so their power is set by instance: 30 mW for a
+lane and 35 mW for the coalescer, from a report of the placed coalescer at 20%
+input activity and the SRAM powers of the specification. The lane's own
+sign-off run since measured 27.3 mW. The top's own cells take their power from
+the same activity. M8 and M9 get the extraction rules' resistance (8.4 and
+8.9 ohm per um at the least width), since the kit's technology file gives them
+none. The figures are estimates until sign-off runs the drop with the
+workload's activity.
+
+.. list-table:: Static drop at the typical corner, 0.7 V, 160 mW
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop (mV)
+     - Share of the supply
+     - Top's budget
+   * - VDD
+     - 8.1
+     - 1.15%
+     - 2%
+   * - VSS
+     - 7.2
+     - 1.02%
+     - 2%
+
+The first grid had M5 straps every 10.8 um and M8 and M9 straps 1.6 um wide. On
+the first placement, with the partitions at their planned outlines, it dropped
+1.64% on VDD, and the worst place was a dense group of the memory port's cells
+at the north edge, 11.7 mV down, where elsewhere the top's cells saw 2 to 5 mV.
+More bumps (32.4 um apart) did not change that figure, so the drop was in the
+rails and the lower straps, not in the mesh: the rails reach up to 5.4 um to a
+strap. Halving the M5 pitch brought the drop to 1.04%, and widening M8 and M9 to
+2 um to 0.94%.
+
+The drop model takes each partition's current at one point of its supply pins,
+so the figure near a partition is pessimistic. The lane's own run reads 0.32%
+inside it, within its 1%.
