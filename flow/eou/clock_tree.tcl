@@ -33,11 +33,12 @@ if {abs($lane_x(0) - $lane_x(2)) > 0.1 || abs($lane_x(1) - $lane_x(3)) > 0.1 ||
 
 # Positions. The H's bar runs level with the tree's centre, between the lanes, and
 # crosses the channels beside the coalescer. Each tap buffer stands beside its pin.
-# The coalescer's branch leaves the bar where it crosses the west channel, and its leg
-# runs from there to a tap buffer under the coalescer's clock pin. The lanes' branch
-# buffers stand further out along the bar, in the gap between the lane rows, by half
-# the difference between that leg and a lane's leg from the same point, so that every
-# tap is the same length of wire from where the coalescer's branch leaves.
+# The coalescer's branch leaves the bar where it crosses the channel on the side of the
+# coalescer's clock pin, and its leg runs from there to a tap buffer under that pin.
+# The lanes' branch buffers stand further out along the bar, in the gap between the
+# lane rows, by half the difference between that leg and a lane's leg from the same
+# point, so that every tap is the same length of wire from where the coalescer's
+# branch leaves.
 set cell_height [ord::dbu_to_microns [[[ord::get_db] findMaster $clock_tap_cell] getHeight]]
 set channel_west [expr {($lane_x(0) + [ord::dbu_to_microns [[$coalescer_inst getBBox] xMin]]) / 2}]
 set tap_offset [expr {$partition_halo + $cell_height}]

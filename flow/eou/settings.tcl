@@ -1,5 +1,5 @@
-# eou: top-level floorplan, grid and clock settings, derived in doc/floorplan.rst,
-# doc/power.rst and doc/clock_tree.rst
+# eou: top-level floorplan, grid and clock settings; the grid is derived in
+# doc/power.rst and the clock tree in doc/clock_tree.rst
 
 # Outline
 set aspect_ratio 1.5
@@ -49,15 +49,6 @@ set routed_hold_margin 5
 
 # Scan: the top's own chains are scan_in[3:0] to scan_out[3:0]
 set scan_chains 4
-
-# Pins: side, span in um along it, ports in order
-proc bus_bits {name low high} {
-    set bits {}
-    for {set bit $low} {$bit <= $high} {incr bit} {
-        lappend bits "$name\[$bit\]"
-    }
-    return $bits
-}
 
 # Fill: plain fillers and decaps of every Vt
 set fill_cells {}
