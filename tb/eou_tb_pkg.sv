@@ -1216,10 +1216,13 @@ package eou_tb_pkg;
             stream.groups_pushed++;
         endfunction
 
-        // A row whose products all round up to 2^-126 from just below it. With
+        // A row whose products round up to 2^-126 from just below it. With
         // EPSILON 0 the step follows the accumulator, which is searched so that
         // the reference step times the gradient lands within half a unit below
-        // 2^-126. Returns 0 if no accumulator was found.
+        // 2^-126. A step one or two patterns lower can flush those products
+        // to zero, which the 2-ulp rule would accept, so the last element
+        // (gradient 1, weight 0) writes back the step itself and leaves the
+        // checker no other step to choose. Returns 0 if no accumulator was found.
         function bit min_normal(bit [31:0] row);
             bit [15:0] gradient;
             bit [1023:0] values;
@@ -1234,6 +1237,7 @@ package eou_tb_pkg;
             for (int attempt = 0; attempt < 40; attempt++) begin
                 gradient = {1'b0, 8'(rng.range(67, 75)), 7'(rng.range(1, 127))};
                 for (int j = 0; j < 64; j++) values[16*j +: 16] = gradient | (rng.chance(50) ? 16'h8000 : 16'h0000);
+                values[16*63 +: 16] = 16'h3F80;
                 sumsq = sum_of_squares(values);
                 root = to_real(board.rate) * to_real(widen(gradient)) / smallest;
                 start = from_real(root * root);
@@ -1244,7 +1248,7 @@ package eou_tb_pkg;
                         && to_real(step) * to_real(widen(gradient)) < smallest) begin
                         prepare(row, accum);
                         for (int j = 0; j < 64; j++) begin
-                            case (j % 4)
+                            case (j == 63 ? 0 : j % 4)
                                 0: weights[32*j +: 32] = {1'(rng.next()), 31'b0};
                                 1: weights[32*j +: 32] = {values[16*j + 15], 8'h01, 23'h400000};
                                 2: weights[32*j +: 32] = {values[16*j + 15], 8'h01, 23'h000000};
