@@ -98,15 +98,13 @@ clock_net clock_leg_coalescer $branch_coalescer [list [$tap_coalescer findITerm 
 clock_net clock_trunk $root $trunk_loads
 [$root findITerm A] connect $clock_port_net
 
-# The trunk and legs keep wide wires on M6 and M7, at a width of the kit's table, and
-# no repair touches the tree
+# No repair touches the tree. Its trunk and legs are routed at the least width: a
+# wider rule halved the trunk's delay in the router's extraction, but sign-off's
+# extraction reads such wires at the least width, which left the taps 40 ps later
+# there than the flow had timed them.
 set tree_nets [concat clock_trunk [lmap name [$block getNets] {
     expr {[string match clock_leg_* [$name getName]] ? [$name getName] : [continue]}
 }]]
-create_ndr -name clock_trunk -width [list M6:M7 $clock_trunk_width] -spacing [list M6:M7 $clock_trunk_spacing]
-foreach name $tree_nets {
-    assign_ndr -ndr clock_trunk -net $name
-}
 set_dont_touch [concat [get_nets $tree_nets] [get_nets {clock_lane? clock_coalescer}]]
 set_dont_touch [get_cells {clock_root clock_branch_* clock_tap_*}]
 

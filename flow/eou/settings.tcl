@@ -35,8 +35,6 @@ set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_register_cell BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_cell BUFx12f_ASAP7_75t_L
-set clock_trunk_width 0.16
-set clock_trunk_spacing 0.072
 set clock_max_skew 30
 set tap_spread_limit 20
 
