@@ -211,7 +211,10 @@ Runs
        both signs, each case in every lane. Crafted rows set weights against their own products (exact and
        near cancellation, doubling, far alignment, signed zeros), and rows
        whose products round up to 2^-126 from just below check where a result
-       counts as subnormal. Then ``RATE`` is written in traffic: rows in flight
+       counts as subnormal. One element of each of these rows has a
+       gradient of 1 and a weight of 0, so it writes back the step itself and
+       the checker cannot settle on a nearby step whose products flush to zero.
+       Then ``RATE`` is written in traffic: rows in flight
        may take either value, later rows must take the new one.
      - Step accuracy
    * - ``+test=stress``
@@ -269,6 +272,77 @@ Where the specification leaves room, the bench takes the stricter reading:
   release.
 - While both resets hold the divider, ``clk_ctrl`` does not rise, so
   ``ctrl_phase`` must read 0.
+
+Mutants and coverage
+--------------------
+
+Sign-off draws 30 mutants at each level, 20 more in control logic, and runs
+the twelve runs against each. The bar is 26 of 30 and 14 of 20. Lines and
+branches are counted over all runs together, with a bar of 90%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants caught
+     - Control logic
+     - Lines
+     - Branches
+   * - ``eou_lane``
+     - 26 of 30
+     - 20 of 20
+     - 99.5% (724 of 728)
+     - 99.4% (339 of 341)
+   * - ``eou_coalescer``
+     - 26 of 30
+     - 16 of 20
+     - 100% (318 of 318)
+     - 100% (143 of 143)
+   * - ``eou``
+     - 26 of 30
+     - 19 of 20
+     - 99.7% (1,333 of 1,337)
+     - 99.7% (595 of 597)
+
+The lines left at the lane and the top are the divider's rounding up to the smallest
+normal and the row sequencer's default state. The first cannot be reached: a
+quotient of two 24-bit significands is never within half a unit below a power
+of two, because that would need a divisor significand of 2^24 or more. The
+second is a state code that no state reaches.
+
+Four of the lane's survivors cannot be shown by any input sequence at the
+unit's ports, so no test catches them:
+
+- The sticky bit of the step unit's adder read as 1 when the smaller operand
+  is zero (``small_sig != 0`` in ``eou_fp32_add``). It only counts when the
+  exponents differ by more than 26. The guard bit is then 0, so a sum does not
+  round up, and a difference that loses the sticky unit rounds back to the
+  larger operand. An equivalence check of the adder against its mutant, over
+  its three stages, finds no input that tells them apart.
+- The step unit's clock gate held open (``busy || start`` with ``start`` at
+  1). While the unit is idle its step counter stays at 0 or 37, so no result
+  register loads, and the extra edges only move the adder's pipeline and the
+  root's and divider's iterations, which the next start reloads before use.
+- The eviction's ``wr_valid`` held high between bursts (``request_accept`` at
+  1 in its logic). The top raises a lane's ``wr_ready`` only while that lane's
+  granted burst heads the W order, and a lane asks for a burst only once all
+  its beats are in its buffer, so ``wr_valid`` is already high whenever the top
+  looks at it, and the top uses it nowhere else.
+- The update engine's last write taken at group 13 instead of 15. The row is
+  then counted, unpinned and marked dirty about eight cycles before word 7 of
+  its way is written. Nothing reads or writes that word so soon. An eviction
+  or flush reads it last, as beats 14 and 15, once 11 beats have left on W,
+  which is more than 15 cycles after it starts. A fill of the way waits for
+  that read-out, and the next update of the way reaches the word after 14
+  groups. What moves is only the cycle at which ``ROWS_UPDATED`` counts the
+  row and at which a waiting hint takes the way, and the specification leaves
+  both free. A temporary probe inside the unit found at most 9 cycles from
+  the group 13 write to the group 15 write in the twelve runs, and at least 43
+  cycles from a group 13 write to the next access to word 7 of that way.
+
+The fifth survivor of the lane's draw, the multiplier's rounding up to
+the smallest normal, is caught by the precision run's rows of products at
+2^-126, whose step element pins the step.
 
 Not checked
 -----------
