@@ -304,11 +304,11 @@ branches are counted over all runs together, with a bar of 90%.
      - 99.7% (1,333 of 1,337)
      - 99.7% (595 of 597)
 
-The lines left at the lane and the top are the divider's rounding up to the smallest
-normal and the row sequencer's default state. The first cannot be reached: a
-quotient of two 24-bit significands is never within half a unit below a power
-of two, because that would need a divisor significand of 2^24 or more. The
-second is a state code that no state reaches.
+The lines left at the lane and the top are the divider's rounding up to the
+smallest normal and the row sequencer's default state. The first cannot be
+reached: a quotient of two 24-bit significands is never within half a unit
+below a power of two, because that would need a divisor significand of 2^24 or
+more. The second is a state code that no state reaches.
 
 Four of the lane's survivors cannot be shown by any input sequence at the
 unit's ports, so no test catches them:
