@@ -19,7 +19,7 @@ set tap_distance 25
 set grid_straps {
     M5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
     M6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.35}
-    M7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.7}
+    M7 {width 0.544 spacing 0.128 pitch 5.4 offset 2.7}
     M8 {width 2.0 spacing 1.0 pitch 10.8 offset 3.0}
     M9 {width 2.0 spacing 1.0 pitch 10.8 offset 3.0}
 }
