@@ -48,3 +48,22 @@ to the top's RTL.
 
 The mutant item fails only because its pending row no longer covers a miss,
 and the record row is written once a layout is signed off.
+
+Second run: signed off
+----------------------
+
+The cause of the gate-level failures was the testbench's power-on, not the top.
+Both resets started at 0 at time 0, so the reset synchronizers' asynchronous
+clears saw no falling edge, and from one of the random starts their flops read
+released while the control clock was still stopped. ``RATE`` then kept its
+random start value. The bench now raises both resets at time 0 and drops them
+0.1 ns later (commit cfa640a). With that, and the mutant row removed once the
+bench caught 26 of 30, the second whole run on the same layout passed::
+
+   PASS  gatesim      24 of 24 items passed, 922 s
+   PASS  mutants      2 of 2 items passed, 1098 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS eou_coalescer: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are those of the first run, and they now stand in
+``runs/signoff.csv``.

@@ -24,3 +24,4 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-21-route-eou,2026-12-21,cfc329b,eou,route,79,0,8,0,0,,,"register tree balanced on global routes: 381 against 387 ps; about 2300 hold cells"
 2026-12-21-route-eou,2026-12-21,ff867f8,eou,route,4,0,4,0,0,,,"hold repaired only where missed, no repair_design on global routes: 623 hold cells"
 2026-12-21-route-eou,2026-12-21,4c990fa,eou,route,32,0,5,0,0,1896,12649,"port buffers, supply pins at the bumps, GDS streamed as for the partitions; 290 hold cells; taps 7.1 ps apart"
+2026-12-21-signoff-eou_coalescer,2026-12-21,e4a170e,eou_coalescer,signoff,45,0,10,0,0,2849,,SIGNOFF PASS after the bench's power-on fix; figures recorded in runs/signoff.csv

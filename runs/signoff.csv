@@ -1,0 +1,16 @@
+name,figure,value
+eou_coalescer,bench_cycles_per_row,17
+eou_coalescer,bench_cycles_per_row_random,17.87
+eou_coalescer,bench_merge_columns,4
+eou_coalescer,cell_area_um2,2849.14
+eou_coalescer,core_area_um2,11906.6
+eou_coalescer,die_area_um2,12387.2
+eou_coalescer,excepted_endpoints,0
+eou_coalescer,exceptions,2
+eou_coalescer,hold_slack_ns,0.010319
+eou_coalescer,period_ns,1.25
+eou_coalescer,power_mw,37.9106
+eou_coalescer,setup_slack_ns,0.044725
+eou_coalescer,synth_cells,17098
+eou_coalescer,timed_endpoints,16012
+eou_coalescer,wire_length_um,172854
