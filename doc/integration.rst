@@ -1,0 +1,115 @@
+Integration notes
+=================
+
+The unit is delivered as one hardened block, ``eou``, with its five partitions
+inside it. This page lists what the chip around it must provide and what the
+hand-off views contain. The port and register behaviour is in the Interface
+specification.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of every level into ``build/handoff/``
+after a full build (``make signoff`` or ``make layout layout-eou``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Top ``eou``
+     - Partitions ``eou_lane``, ``eou_coalescer``
+   * - GDS
+     - yes, with the partitions' GDS merged in
+     - yes
+   * - Netlist (Verilog, routed)
+     - yes, partitions as cells
+     - yes
+   * - Parasitics (SPEF, slow corner extraction)
+     - yes
+     - yes
+   * - Constraints
+     - ``eou_func.sdc``, ``eou_shift.sdc``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+   * - Abstract (LEF)
+     - not built in this hand-off
+     - yes
+   * - Timing models (Liberty)
+     - not built in this hand-off
+     - slow, typical and fast, each written in its own session
+
+The SRAMs are the kit's ``fakeram_256x64``, ``fakeram_32x46`` and
+``fakeregfile_64x64``, which have an abstract and a typical Liberty view but no
+layout. The GDS therefore holds an empty cell for each of them, and every timing
+figure that crosses an SRAM rests on the typical view derated by 10%, so it is
+an estimate. A chip build must replace these with the foundry memories and
+re-time the block.
+
+Clocks
+------
+
+``clk`` enters at the centre of the south edge. The H-tree inside the block
+balances the five partition taps and the top's own registers, so the chip's
+tree should deliver ``clk`` to the pin and balance its own registers to the
+block's mean register arrival, which the clock tree report gives (Clock tree).
+The port budgets count from that mean arrival. ``clk_ctrl`` is made inside; a
+register master on ``clk`` drives the AXI4-Lite port on the cycles that
+``ctrl_phase`` marks.
+
+In scan, ``test_mode`` is held high for the whole test, ``scan_en`` selects
+shift, and ``clk`` runs at up to 100 MHz. Every flip-flop is on one of the 24
+chains except the 16 with an asynchronous reset: the two stages of each of the
+seven reset synchronizers and the two registers that enable the control clock's
+gate. The chains invert, because the kit's scan flip-flop has only an
+inverted output, so a pattern comes out of ``scan_out`` complemented where a
+chain has an odd number of flops.
+
+Resets
+------
+
+Both resets are asynchronous, active low, and synchronized inside. At power-on
+both must be asserted together for at least 20 ``clk`` cycles with ``clk``
+running. They may then be released in either order. The two reset pins feed an
+OR gate for the power-on condition, so they must not change in opposite
+directions within 1 ns of each other.
+
+The memory fabric's side of the AXI4 port must be reset with ``rst_n``. A core
+reset abandons the port's outstanding transactions, and the fabric must drop
+them too, or their responses would be taken for later ones. Memory contents
+are kept. After a core reset, software must send again every row whose update
+had not finished; the ``ROWS_UPDATED`` counter is cleared by the reset.
+
+Software
+--------
+
+At start-up, software writes ``RATE``, ``EPSILON``, ``WEIGHT_BASE`` and
+``ACCUM_BASE`` while ``STATUS.IDLE`` reads 1, then starts the gradient stream.
+To switch to another table, or to change the table in memory, software stops
+the stream, waits for ``IDLE``, writes ``CONTROL`` bit 0 to flush, waits for
+``FLUSH_DONE``, and only then writes the new bases. Rows cached before the flush
+are written back to the old table and invalidated, so every later row is
+fetched from the new one. A change of ``RATE`` or ``EPSILON`` in traffic applies
+to rows whose step starts 8 cycles or more after the write's response.
+
+The fabric must accept at least 16 outstanding fetches and 4 outstanding
+write-backs per lane, return read data of one ID in order, and may interleave
+read data of different IDs. ``m_axi_rready`` is held high whenever the core is
+out of reset, so the fabric never needs to buffer read data for the block.
+
+Power
+-----
+
+The block is fed from bumps on M9, at the positions that ``flow/eou/bumps.tcl``
+derives and the power grid document lists. Static IR drop is within 2% at the
+top and 1% inside each partition at the workload's activity. The SRAM powers
+used for the drop analysis are those of the specification: 2.5 mW for a
+``fakeram_256x64``, 1.2 mW for a ``fakeregfile_64x64`` and 0.8 mW for a
+``fakeram_32x46``.
+
+Placement in the chip
+---------------------
+
+The outline is a 3:2 rectangle. The memory port's pins are on the north edge,
+toward the fabric router, the gradient input on the west edge, toward the
+sorter, and control, clock, reset and test pins on the south edge. Signals use
+M1 to M7 and the power mesh M8 and M9, so the chip may route over the block only
+above M9.
