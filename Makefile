@@ -170,11 +170,12 @@ BENCH_THREADS ?= 3
 TOP_BENCH_THREADS ?= 6
 EARLY_THREADS ?= 2
 
+# Coverage joined at the RTL freeze (commit 967dc8c)
 $(foreach level,$(PARTITIONS),bench-$(level)): bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(BENCH_THREADS) --out $(BUILD)/ci/$*/bench
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(BENCH_THREADS) --out $(BUILD)/ci/$*/bench
 
 bench-eou:
-	signoff run signoff/eou.toml --only lock,design,bench,mutants -j $(TOP_BENCH_THREADS) --out $(BUILD)/ci/eou/bench
+	signoff run signoff/eou.toml --only lock,design,bench,mutants,coverage -j $(TOP_BENCH_THREADS) --out $(BUILD)/ci/eou/bench
 
 $(foreach level,$(LEVELS),early-$(level)): early-%: synth-%
 	signoff run signoff/$*.toml --early $(call netlist,$*) -j $(EARLY_THREADS) --out $(BUILD)/ci/$*/early
