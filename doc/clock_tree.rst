@@ -74,11 +74,13 @@ difference. Every tap is then the same length of wire from the point where the
 coalescer's branch leaves, and every tap has the same three cells behind it.
 
 The trunk and legs are routed on M6 and M7 (``set_routing_layers -clock
-M6-M7`` covers every clock net that reaches no register or macro pin) with a
-non-default rule of 0.16 um width and 0.072 um spacing. That width is one of
-the kit's allowed widths on M6 and M7. A rule of twice the least width was
-written back by the router at the least width, since the kit has no such width,
-and left 60 ps of delay in the trunk; at 0.16 um the trunk takes 25 ps.
+M6-M7`` covers every clock net that reaches no register or macro pin), at the
+least width. A rule of 0.16 um, one of the kit's widths on those layers, cut the
+trunk's delay from 60 to 25 ps in the router's own extraction, but sign-off's
+extraction reads such wires at the least width (3,995 against 1,189 ohm for the
+trunk), so sign-off put the taps 40 ps later than the flow had timed them and
+four paths from the scan inputs into the partitions missed hold there. The
+tree is therefore built as sign-off reads it.
 
 Numbers of the present layout, as the script prints them:
 
@@ -113,28 +115,30 @@ edge of ``clk`` from the clock pin, with the 5% derates, as early:late.
      - Slow, early:late
      - Fast, early:late
    * - ``u_coalescer/clk``
-     - 126.8 : 145.2
-     - 81.8 : 93.5
+     - 164.0 : 190.9
+     - 123.2 : 143.2
    * - ``u_lane0/clk``
-     - 121.2 : 139.0
-     - 78.8 : 90.2
+     - 153.7 : 179.3
+     - 114.9 : 133.9
    * - ``u_lane1/clk``
-     - 121.9 : 139.9
-     - 79.4 : 90.8
+     - 158.1 : 184.5
+     - 118.2 : 138.0
    * - ``u_lane2/clk``
-     - 121.7 : 139.5
-     - 79.2 : 90.5
+     - 152.5 : 178.0
+     - 114.1 : 133.0
    * - ``u_lane3/clk``
-     - 120.3 : 138.1
-     - 78.4 : 89.8
+     - 153.0 : 178.9
+     - 114.8 : 134.1
    * - Spread of the late arrivals
-     - 7.1
-     - 3.7
+     - 12.9
+     - 10.2
 
-The specification allows 20 ps. The coalescer's tap is the latest by about 6 ps
-at the slow corner, since its single long leg is slower than a lane's shorter
-one even with the same wire behind the branch point. The spread was 6 to 11 ps
-over the runs recorded in ``runs/``.
+The specification allows 20 ps. The coalescer's tap is the latest, about 10 ps
+after the lanes' mean at the slow corner, since its single long leg is slower
+than a lane's shorter one even with the same wire behind the branch point. The
+spread was 6 to 13 ps over the runs recorded in ``runs/``. Moving the
+coalescer's clock pin to the west end of its south edge would give it a leg as
+long as a lane's.
 
 The top's register tree
 -----------------------
@@ -154,15 +158,15 @@ and latest register of its timing view (``min_clock_tree_path`` and
 arrival of the top's registers reaches the mean of the five partitions', and a
 cell that overshoots by more than it closed comes out again. The arrivals come
 from a global route, since on placement estimates the taps arrived 45 ps late.
-The global route put the two means together (381 and 383 ps). Extracted, the
-top's registers reach 358.5 ps on the mean and the partitions' registers
-377 ps, so the top's tree ends 19 ps early once routed; setup and hold across
-the boundary are met with it.
+The global route put the two means at 431 and 426 ps. Extracted, the top's
+registers reach 405.6 ps on the mean and the partitions' registers 418.7 ps, so
+the top's tree ends 13 ps early once routed; setup and hold across the boundary
+are met with it.
 
 Insertion, skew and hold
 ------------------------
 
-The latest insertion to a register is inside a lane, 433 ps at the slow corner
+The latest insertion to a register is inside a lane, 478 ps at the slow corner
 with the lane's own tree, against the specification's 595 ps. The flat figures
 of insertion and skew across all levels come from the project's flat clock
 check (``make check-clock-tree``), which reads each level's sign-off
@@ -174,4 +178,5 @@ hold: the coalescer's outputs into the link stages are the shortest, at about
 11 ps short before repair at the fast corner. Hold is repaired on the top's
 side, first on global-route wires and then on extracted wires after detailed
 routing, and only the ends that miss the 5 ps margin get hold cells. The top
-has 290 hold cells, and its worst hold slack after extraction is 5.4 ps.
+has 204 hold cells (18 um2, 1.0% of its cell area), and its worst hold slack
+after extraction is 6.1 ps.

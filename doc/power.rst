@@ -38,7 +38,7 @@ Straps
    * - M7
      - vertical
      - 0.544
-     - 10.8
+     - 5.4
      - everywhere
    * - M8
      - horizontal
@@ -105,12 +105,12 @@ workload's activity.
      - Share of the supply
      - Top's budget
    * - VDD
-     - 8.1
-     - 1.15%
+     - 7.2
+     - 1.03%
      - 2%
    * - VSS
-     - 7.2
-     - 1.02%
+     - 6.4
+     - 0.92%
      - 2%
 
 The first grid had M5 straps every 10.8 um and M8 and M9 straps 1.6 um wide. On
@@ -122,6 +122,33 @@ rails and the lower straps, not in the mesh: the rails reach up to 5.4 um to a
 strap. Halving the M5 pitch brought the drop to 1.04%, and widening M8 and M9 to
 2 um to 0.94%.
 
-The drop model takes each partition's current at one point of its supply pins,
-so the figure near a partition is pessimistic. The lane's own run reads 0.32%
+Sign-off's drop analysis reads more than this estimate near the partitions.
+With the M7 straps 10.8 um apart it read 1.85% on VDD and 2.38% on VSS, the worst
+at the coalescer's centre (16.7 mV, against 6.4 mV in the estimate at the same
+node), while the top's own cells read alike in both (at most 6.6 and 6.9 mV).
+Its analysis draws each partition's current closer to one node of its supply
+pins than the estimate does, so the path from there through the M5 to M6 vias
+(two cuts at each crossing) and along the M6 strap to the next M7 strap sets
+the figure. Halving the M7 pitch shortens that path, and sign-off then read
+1.35% on VDD and 1.92% on VSS, the worst again at the coalescer (13.5 mV). That
+meets the top's 2%, with little in hand on VSS. The lane's own run reads 0.32%
 inside it, within its 1%.
+
+.. list-table:: Sign-off's drop, typical corner, 151 mW
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - Fed only at the straps' ends on the die edge
+     - 2.65%
+     - 2.58%
+   * - Fed at the bumps, M7 every 10.8 um
+     - 1.85%
+     - 2.38%
+   * - Fed at the bumps, M7 every 5.4 um
+     - 1.35%
+     - 1.92%
+
+Halving the M6 pitch as well was tried and left two shorts at lanes' pins that
+the router could not clear, so M6 stays at 5.4 um.

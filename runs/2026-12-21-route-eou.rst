@@ -37,10 +37,18 @@ The trunk's width
 
 A non-default rule of twice the least width on M6 and M7 was written back at the
 least width (DRT-9973: the kit has no 0.064 um width on those layers), and the
-trunk took 60 ps. A rule of 0.16 um, one of the kit's widths, is kept::
+trunk took 60 ps. A rule of 0.16 um, one of the kit's widths, was kept by the
+router and cut the trunk to 25 ps in the flow's extraction::
 
    before: clock_root/Y 36.20, clock_branch_lane0/A 96.58 (late, slow)
    after:  clock_root/Y 44.00, clock_branch_lane0/A 69.75
+
+Sign-off's extraction, however, reads the rule's wires at the least width
+(clock_trunk: 3,995 ohm and 35.6 fF there, 1,189 ohm and 62.4 fF in the flow), so
+it put the taps about 40 ps later than the flow had timed them, and four paths
+from ``scan_in`` pins into the partitions' scan inputs missed hold by up to
+11 ps at the fast corner. The rule was taken out again (980002b), so that the
+flow times the tree as sign-off reads it.
 
 Balance of the register tree
 ----------------------------
@@ -134,9 +142,17 @@ Results
      - 7.1
      - 290
      - port buffers, bump pins, GDS streamed as for the partitions
+   * - e4a170e
+     - 22.5
+     - 6.1
+     - 12.9
+     - 204
+     - trunk at the least width, M7 straps 5.4 um apart
 
 The worst setup path of ff867f8 was lane 2's ``scan_out[3]`` to the top's
-``scan_out[19]`` pin, in the functional mode. The final layout has 12,644 cells
-(1,896 um2) beside the five partitions, no routing violation, and global-route
-usage of 5.5% with no overflow (the tightest gcell at 106%, over the
+``scan_out[19]`` pin, in the functional mode. After the rule was taken out and
+the M7 pitch halved (e4a170e, see the sign-off record), the final run reads:
+setup 22.5 ps, hold 6.1 ps, taps 12.9 ps apart, 204 hold cells. The final layout has 12,553 cells
+(1,883 um2) beside the five partitions, no routing violation, and global-route
+usage of 5.7% with no overflow (the tightest gcell at 108%, over the
 coalescer).

@@ -1,0 +1,74 @@
+Sign-off of the top
+===================
+
+Each run is ``signoff run signoff/eou.toml -j 4 --out build/signoff/eou`` on the
+layout of the commit named, with the partitions' views and GDS of the same day
+(the lane's own sign-off run had finished, the coalescer's had not).
+
+First run (25a6320)
+-------------------
+
+::
+
+   FAIL  lvs          fail gds/cells: 183 cells differ between the GDS and the database:
+                      eou_lane is not drawn as in its library, ...
+   FAIL  electrical   fail port_buffers: 71 ports meet logic with no buffer or pad between
+   FAIL  slack        fail hold/func/FF: -0.007052 ns, scan_in[22] to u_lane3/scan_in[2]
+   FAIL  ir           fail drop/VDD: 2.6479 % (at most 2), 18.5 mV at u_lane0 (69.636, 191.16)
+
+The top's own GDS merge had drawn the cells from their LEF views; the GDS is now
+streamed by the same KLayout script as the partitions', from the kit's and the
+partitions' own GDS. Every switching port now has a buffer (``buffer_ports``,
+and by hand for inputs under case analysis). The drop analysis had fed the grid
+only at pins that pdngen leaves at the straps' ends on the die edge; these are
+removed, and the bumps are now the supply pins on M9.
+
+Second run (4c990fa)
+--------------------
+
+LVS, routing, electrical, clocks and the drop on VDD passed. Two checks failed on
+the layout::
+
+   FAIL  slack  fail hold/func/FF: -0.011189 ns (at least 0), scan_in[4] to u_coalescer/scan_in[0];
+                6 of 6785 endpoints miss
+   FAIL  ir     fail drop/VSS: 2.3839 % (at most 2), 16.7 mV at u_coalescer (189.84, 125.832)
+
+In sign-off's path the coalescer's clock arrived at 137.5 ps at the fast corner,
+where the flow had 93.5 ps: sign-off's extraction read the H-tree's 0.16 um
+wires at the least width (clock_trunk 3,995 ohm against the flow's 1,189). The
+rule was taken out, so that the flow sees the tree as sign-off does, and the
+hold repair then covered these paths.
+
+The drop at the coalescer's centre was 16.7 mV in sign-off and 6.4 mV in the
+flow's estimate, while the top's own cells read alike in both. Sign-off takes
+a partition's current nearer one node of its pins, and the path from there
+runs through the two-cut M5 to M6 vias and along the M6 strap to the next M7
+strap. The M7 pitch was halved to 5.4 um. Halving the M6 pitch too left two
+shorts at lane pins after routing, so it was not kept.
+
+Third run (e4a170e)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second run
+     - Third run
+   * - slack
+     - hold -11.2 ps, 6 ends
+     - pass, 48 of 48
+   * - ir, VDD
+     - 1.85%
+     - 1.35%
+   * - ir, VSS
+     - 2.38%
+     - 1.92%
+   * - lvs, routing, electrical, clocks, grid, power
+     - pass
+     - pass
+
+Two checks still fail on matters outside the layout: ``structure`` (38 constant
+outputs and 9 unread inputs of the memory port, which the configuration does
+not list under ``[[allow]]``) and ``crossings`` (``rst_n`` reaches the enables
+of clock gates through the memory port's reset synchronizer).
