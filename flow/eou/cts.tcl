@@ -1,5 +1,5 @@
 # Top-level clock tree stage: a tree for the top's own registers under the H-tree,
-# balanced to the partitions' registers, then setup and hold repair at the top
+# balanced to the partitions' registers, then setup repair
 
 source $::env(FLOW_DIR)/eou/setup.tcl
 
@@ -18,8 +18,8 @@ delete_clock [get_clocks register_tree]
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Arrivals for the balance come from a global route, which prices the H-tree's wide
-# wires as they will be built; the placement estimate put the taps 45 ps late
+# Arrivals for the balance come from a global route, which comes nearer the routed
+# tree than the placement estimate
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -allow_congestion
 estimate_parasitics -global_routing
@@ -100,8 +100,8 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 
-# Setup. Hold waits for the routing stage: on placement estimates the taps arrive
-# 45 ps late, which pads paths into the partitions that meet hold once routed.
+# Setup. Hold waits for the routing stage: on placement estimates the tree's
+# arrivals part from the routed ones, which pads paths that meet hold once routed.
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
