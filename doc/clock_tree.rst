@@ -157,7 +157,8 @@ and latest register of its timing view (``min_clock_tree_path`` and
 (``BUFx12f_ASAP7_75t_L``) go right after the register root until the mean
 arrival of the top's registers reaches the mean of the five partitions', and a
 cell that overshoots by more than it closed comes out again. The arrivals come
-from a global route, since on placement estimates the taps arrived 45 ps late.
+from a global route, which comes nearer the routed tree than the placement
+estimate.
 The global route put the two means at 431 and 426 ps. Extracted, the top's
 registers reach 405.6 ps on the mean and the partitions' registers 418.7 ps, so
 the top's tree ends 13 ps early once routed; setup and hold across the boundary
