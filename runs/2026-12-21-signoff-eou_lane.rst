@@ -126,3 +126,21 @@ pending row.
    * - Power
      - 27.3 mW
      - 27.3 mW
+
+Third run: signed off
+---------------------
+
+The gate-level failures came from the testbench's power-on: with both resets at
+0 from time 0, the reset synchronizers' asynchronous clears saw no falling edge,
+and from one random start the control registers kept random values, ``RATE``
+among them. The bench now drops both resets 0.1 ns after time 0 (commit
+cfa640a), and the bench catches 26 of 30 mutants after the min-normal rows gained
+an element that writes back the step itself. The third whole run, on the layout
+of the second, passed::
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS eou_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures (setup +49.1 ps, hold +8.8 ps, 27.3 mW) stand in
+``runs/signoff.csv``.

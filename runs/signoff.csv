@@ -14,3 +14,18 @@ eou_coalescer,setup_slack_ns,0.044725
 eou_coalescer,synth_cells,17098
 eou_coalescer,timed_endpoints,16012
 eou_coalescer,wire_length_um,172854
+eou_lane,bench_cycles_per_row,17
+eou_lane,bench_cycles_per_row_random,17.87
+eou_lane,bench_merge_columns,4
+eou_lane,cell_area_um2,4481.66
+eou_lane,core_area_um2,13655.3
+eou_lane,die_area_um2,14164.8
+eou_lane,excepted_endpoints,0
+eou_lane,exceptions,2
+eou_lane,hold_slack_ns,0.008812
+eou_lane,period_ns,1.25
+eou_lane,power_mw,27.3429
+eou_lane,setup_slack_ns,0.049118
+eou_lane,synth_cells,21052
+eou_lane,timed_endpoints,29544
+eou_lane,wire_length_um,205629
