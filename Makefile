@@ -136,10 +136,14 @@ signoff: synth layout layout-eou
 	$(MAKE) signoff-eou_lane
 	$(MAKE) signoff-eou_coalescer
 	$(MAKE) signoff-eou
+	$(MAKE) checks
 
 # Layout of the partitions, then of the top on their views
 include flow/flow.mk
 include flow/top.mk
+
+# The project's own checks of the targets that sign-off does not measure
+include checks/checks.mk
 
 # Hand-off views of every level: GDS, netlist, parasitics and constraints, and the
 # partitions' abstract LEF and timing views
