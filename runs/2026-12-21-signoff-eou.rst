@@ -72,3 +72,54 @@ Two checks still fail on matters outside the layout: ``structure`` (38 constant
 outputs and 9 unread inputs of the memory port, which the configuration does
 not list under ``[[allow]]``) and ``crossings`` (``rst_n`` reaches the enables
 of clock gates through the memory port's reset synchronizer).
+
+Fourth run (layout of 7517302, configuration eaf4e2c)
+-----------------------------------------------------
+
+The configuration now lists the memory port's 38 fixed output bits and 9
+ignored input bits under ``[[allow]]``, and takes the reset crossings on their
+reason: the reset scheme traced ``rst_n`` through the synchronizers'
+asynchronous clear into every synchronous reset behind them and failed 369
+registers, which the kit's reset-less scan flip-flop makes unavoidable. Every
+check but ``drc`` ran in one run on that layout, with the partitions'
+signed-off runs behind ``levels``; ``drc`` runs apart, since at the top it takes
+about 100 minutes on four threads::
+
+   PASS  slack        48 of 48 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   FAIL  ir           1 of 2 items passed
+                      fail drop/VSS: 2.0091 % (at most 2), 14.1 mV at u_coalescer (189.84, 125.832)
+   SIGNOFF FAIL eou (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults; not run: drc, record
+
+The drop on VSS rose from 1.92% in the third run to 2.01%, at the same point,
+since the testbench's workload now carries more activity (the power went up with
+it) and the coalescer's centre lies midway between two rows of bumps, 21.6 um
+from each. The bump array goes to a 37.8 um pitch, which puts a row of bumps
+through the die's centre, with a VSS and a VDD bump 18.9 um either side of the
+coalescer's centre, and raises the count from 54 to 70.
+
+The first 36 of the 198 DRC windows showed four rules beyond a stock block's:
+``GCUT.AUX.1`` (129 markers, on the kit's cells in the top's rows and inside the
+partitions' outlines, a gate-cut shape with no gate under it), ``M2.A.1`` and
+``M3.A.1`` (minimum area, 8 markers on the top's own cells) and ``M4.W.5``
+(4 markers in the north band). The partitions' own DRC runs passed on their 36
+windows each. The cause was not found in this session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run
+   * - Setup slack (SS), hold slack (FF)
+     - +55.6 ps, +4.8 ps
+   * - Clock latency, skew, port skew, slew (typical)
+     - 382 ps, 22 ps, 9.3 ps, 33.1 ps
+   * - Power at the workload
+     - 150.7 mW
+   * - Static IR drop, VDD and VSS
+     - 1.47%, 2.01%
+   * - Cells over all levels
+     - 108,909
