@@ -65,9 +65,11 @@ their own (0.34 by 0.08 um and 0.114 um).
 Bumps
 -----
 
-The bumps form a square array 43.2 um apart, four M9 pitches, with VDD and VSS
-alternating like a checkerboard: 54 bumps in six rows of nine on the present
-die, 27 of each supply. Each bump is centred on an M9 strap of its own supply.
+The bumps form a square array 37.8 um apart, three and a half M9 pitches, with
+VDD and VSS alternating like a checkerboard: 70 bumps in seven rows of ten on
+the present die, 35 of each supply. With an odd number of rows, the middle row
+runs through the die's centre, where the coalescer draws most of its current,
+and puts a VSS and a VDD bump 18.9 um either side of the coalescer's centre. Each bump is centred on an M9 strap of its own supply.
 ``flow/eou/bumps.tcl`` computes them from the die and the straps, and
 ``flow/eou/pdn.tcl`` draws each bump's landing as a supply pin on M9: the piece
 of strap under the 16 um pad. These are the only supply pins of the top, so
@@ -152,3 +154,22 @@ inside it, within its 1%.
 
 Halving the M6 pitch as well was tried and left two shorts at lanes' pins that
 the router could not clear, so M6 stays at 5.4 um.
+
+With the testbench's later workload, which carries more activity, the same
+grid read 2.01% on VSS, again at the coalescer's centre, which then lay midway
+between two bump rows, 21.6 um from each. The bumps went from 43.2 to 37.8 um
+apart, which puts a row through the centre, and sign-off's drop analysis then
+read 1.32% on VDD and 1.81% on VSS (12.7 mV) at 150.7 mW.
+
+.. list-table:: Sign-off's drop with the later workload, typical corner, 150.7 mW
+   :header-rows: 1
+
+   * - Bumps
+     - VDD
+     - VSS
+   * - 54, 43.2 um apart
+     - 1.47%
+     - 2.01%
+   * - 70, 37.8 um apart
+     - 1.32%
+     - 1.81%

@@ -123,3 +123,31 @@ windows each. The cause was not found in this session.
      - 1.47%, 2.01%
    * - Cells over all levels
      - 108,909
+
+Fifth run: the drop with bumps 37.8 um apart
+--------------------------------------------
+
+The top was laid out again with the bump pitch of 37.8 um (70 bumps, a row
+through the die's centre), and ``signoff run signoff/eou.toml --only
+grid,power,ir`` read the drop on the new layout::
+
+   PASS  power        3 of 3 items passed
+   PASS  grid         7 of 7 items passed
+   ir: drop/VDD  1.3234 % (at most 2), 9.26 mV at u_coalescer (190.032, 125.832)
+       drop/VSS  1.8081 % (at most 2), 12.7 mV at u_coalescer (189.84, 125.832)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run
+     - Fifth run
+   * - Bumps
+     - 54, 43.2 um apart
+     - 70, 37.8 um apart
+   * - Drop on VDD
+     - 1.47%
+     - 1.32%
+   * - Drop on VSS
+     - 2.01%
+     - 1.81%

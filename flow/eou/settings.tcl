@@ -25,7 +25,7 @@ set grid_straps {
 }
 
 # Bumps on M9, alternating supplies, and the pad over which each feeds its straps
-set bump_pitch 43.2
+set bump_pitch 37.8
 set bump_pad 16.0
 
 # Clock tree: cells of each level of the H-tree, the same for every tap
