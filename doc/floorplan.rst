@@ -288,3 +288,48 @@ target after placement), macro orientation, overlap and edge gaps, the halos,
 the side and span of every pin, supply pins on M5, every flop a scan flop on one
 of the chains, balanced chains, and no wiring above M5. CI runs it on the
 lane's placement.
+
+Top level
+---------
+
+The top's outline follows the partitions' abstracts. Its height is two lanes
+and one channel, and its width follows from the 3:2 ratio, so the die is
+377.46 by 251.64 um. The lanes sit in the corners, mirrored so that every lane's
+pin edge faces the middle column, and the coalescer sits in the centre of that
+column. ``flow/eou/floorplan.tcl`` places the partitions by query from their
+abstracts and measures the channels after ``place_macro`` has snapped them to
+their tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Origin (um)
+   * - ``u_lane0`` (north-west)
+     - R0
+     - (8.964, 131.76)
+   * - ``u_lane1`` (north-east)
+     - MY
+     - (249.264, 131.76)
+   * - ``u_lane2`` (south-west)
+     - MX
+     - (8.964, 1.08)
+   * - ``u_lane3`` (south-east)
+     - R180
+     - (249.264, 1.08)
+   * - ``u_coalescer``
+     - R0
+     - (140.16, 62.112)
+
+The gap between the lane rows is 11.88 um, and the channels beside the
+coalescer are 11.964 um (west) and 11.904 um (east), within the specification's
+12 um. The coalescer is narrower than the middle column, so the lanes stand
+7.884 um in from the west and east edges to keep both channels at 12 um or less.
+The middle column holds a north band of 61 um above the coalescer for the AXI4
+master and its read-data capture registers under the memory pins, and a south
+band of 61 um for the register block, the clock root and the reset
+synchronizers, with the clock pin at the centre of the south edge. The gradient
+input enters on the west edge at mid-height and runs along the channel between
+the west lanes to the coalescer's west side. The power grid and the bumps are
+described in Power grid of the top, and the H-tree in Clock tree.
