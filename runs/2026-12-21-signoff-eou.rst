@@ -151,3 +151,20 @@ grid,power,ir`` read the drop on the new layout::
    * - Drop on VSS
      - 2.01%
      - 1.81%
+
+Sixth run: every check but drc on the final layout
+--------------------------------------------------
+
+On the layout with the bumps 37.8 um apart, every check but ``drc`` ran in one
+run into the top's usual folder, so that the project's own checks read it::
+
+   PASS  slack        48 of 48 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF PARTIAL eou (not signed off): 28 passed; not applicable: frozen, antenna, rebuilt, faults; not run: drc, record
+
+Setup (+55.6 ps at SS), hold (+4.8 ps, shift mode at FF), clock latency
+(382 ps), skew (22 ps) and power (150.7 mW) are those of the fourth run, since
+only the bumps changed. ``drc`` has not run on this layout.

@@ -31,3 +31,4 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-21-signoff-eou_lane,2026-12-21,8768486,eou_lane,signoff,49,0,9,0,0,4482,,SIGNOFF PASS after the bench's power-on fix and the min-normal step element; figures recorded in runs/signoff.csv
 2026-12-21-signoff-eou,2026-12-21,7517302,eou,signoff,56,0,5,0,,1883,12553,fourth run without drc: every check passes but ir (VSS 2.009% against 2%); drc on its own run; bumps to 37.8 um next
 2026-12-21-signoff-eou,2026-12-21,22d986f,eou,signoff,,,,,,,,fifth run (grid power ir only): bumps 37.8 um apart; VSS drop 1.81% and VDD 1.32%
+2026-12-21-signoff-eou,2026-12-21,22d986f,eou,signoff,56,0,5,0,,1883,12553,sixth run: every check but drc passes on the final layout (28 passed)
