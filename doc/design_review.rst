@@ -35,7 +35,7 @@ testbench (``tb/``), listed in the test plan.
      - A use count per way, raised by each hint that hits or allocates and
        lowered by each finished update. Only ways with a count of zero are
        victims.
-     - Bench ``recur`` with a read latency of 100 cycles. The message model
+     - Bench ``recurring`` with a read latency of 100 cycles. The message model
        lets a row recur while in flight.
    * - DR-3
      - Three merge columns take two cycles a beat like two, so the scaled goal
@@ -50,7 +50,7 @@ testbench (``tb/``), listed in the test plan.
      - Medium
      - ``WEIGHT_BASE[7:0]`` and ``ACCUM_BASE[3:0]`` read as zero and ignore
        writes.
-     - Bench ``regs`` (all ones written to both bases) and the AXI4 assertion
+     - Bench ``registers`` (all ones written to both bases) and the AXI4 assertion
        on 4 KB boundaries in every run.
    * - DR-5
      - A core reset in mid-burst leaves two W beats and a read open at the
@@ -71,7 +71,7 @@ testbench (``tb/``), listed in the test plan.
        own synchronizer. Ready and valid outputs are forced low by their own
        domain's synchronized reset.
      - Four-state reset simulation with both reset orders, bench
-       ``core_reset`` (register read across a core reset) and ``ctrl_reset``.
+       ``core_reset`` (register read across a core reset) and ``control_reset``.
    * - DR-7
      - Counters on ``clk_ctrl`` miss events that last one ``clk`` cycle, and a
        command one ``clk_ctrl`` cycle long acts twice on ``clk``.
@@ -139,7 +139,7 @@ testbench (``tb/``), listed in the test plan.
      - ``RATE``, ``EPSILON`` and both bases are reset only at power-on, when
        both resets are asserted. ``ctrl_rst_n`` alone resets the AXI4-Lite
        protocol state, ``FLUSH_DONE``, ``ERROR`` and a pending flush.
-     - Bench ``ctrl_reset`` with dirty rows in every lane.
+     - Bench ``control_reset`` with dirty rows in every lane.
    * - R2-3
      - A flush written during a core reset was accepted and its one-cycle
        command lost, so ``FLUSH_DONE`` never came.
