@@ -33,3 +33,4 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-21-signoff-eou,2026-12-21,22d986f,eou,signoff,,,,,,,,fifth run (grid power ir only): bumps 37.8 um apart; VSS drop 1.81% and VDD 1.32%
 2026-12-21-signoff-eou,2026-12-21,22d986f,eou,signoff,56,0,5,0,,1883,12553,sixth run: every check but drc passes on the final layout (28 passed)
 2026-12-21-signoff-eou,2026-12-21,7517302,eou,signoff,,,,,0,,,whole DRC of the fourth layout (198 of 988 windows): pass
+2026-12-21-signoff-eou,2026-12-21,22d986f,eou,signoff,,,,,0,,,seventh run: whole DRC of the final layout (198 of 988 windows) passes
