@@ -127,10 +127,13 @@ equiv-eou_lane: $(call netlist,eou_lane)
 equiv-eou_coalescer: $(call netlist,eou_coalescer)
 	$(call equivalence,eou_coalescer,$(BUILD)/eou_coalescer/equiv,$(call design_files,eou_coalescer),$<,$(BUILD)/eou_coalescer/synth/stages)
 
-# Sign-off: a whole run for one level, and every level from a clean build
+# Sign-off: a whole run for one level, and every level from a clean build. Each run
+# writes its figures to runs/signoff.csv unless SIGNOFF_FLAGS is set otherwise.
+
+SIGNOFF_FLAGS ?= --record
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
-	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 signoff: synth layout layout-eou
 	$(MAKE) signoff-eou_lane

@@ -59,3 +59,9 @@ load_ff = 5
 figure = "cycles_per_row_at_four_columns"
 value = "bench_cycles_per_row * bench_merge_columns / 4"
 max = 17.0
+
+# Outline at RTL freeze: the 3:2 rectangle around two lanes and an 11.88 um channel,
+# 377.46 by 251.64 um, with the partitions at their utilization targets
+[[goal]]
+figure = "die_area_um2"
+max = 95000

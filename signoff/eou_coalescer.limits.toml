@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# Outline at RTL freeze: 97.2 by 127.44 um, the coalescer at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12400

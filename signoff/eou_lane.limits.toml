@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# Outline at RTL freeze: 119.232 by 118.8 um, the lane at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14200
