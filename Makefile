@@ -148,23 +148,32 @@ include flow/top.mk
 # The project's own checks of the targets that sign-off does not measure
 include checks/checks.mk
 
-# Hand-off views of every level: GDS, netlist, parasitics and constraints, and the
-# partitions' abstract LEF and timing views
+# Hand-off views of every level, from the last make signoff: GDS, abstract LEF, Liberty at the
+# slow, typical and fast corners, the routed netlist, the parasitics that sign-off extracted for
+# each timing corner, and the constraints of each mode. A missing view stops the target.
 
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+SPEF_CORNERS := slow:SS fast:FF
 
-handoff: layout layout-eou
+handoff:
 	@rm -rf $(HANDOFF)
 	@set -e; for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
-	    constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
+	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/views/$$level.lef $$out/; \
+	  for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$out/; done; \
+	  for pair in $(SPEF_CORNERS); do \
+	    cp $(BUILD)/signoff/$$level/parasitics/$${pair#*:}.spef $$out/$${level}_$${pair%%:*}.spef; \
+	  done; \
+	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc $$out/; done; \
 	done
-	@set -e; for level in $(PARTITIONS); do \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_slow.lib \
-	    $(BUILD)/$$level/views/$${level}_typical.lib $(BUILD)/$$level/views/$${level}_fast.lib $(HANDOFF)/$$level/; \
-	done
-	@find $(HANDOFF) -type f | sort
+	@for level in $(LEVELS); do \
+	  python3 -c "import json, sys; print(sys.argv[2], json.load(open(sys.argv[1]))['verdict'])" \
+	    $(BUILD)/signoff/$$level/report.json $$level; \
+	done > $(HANDOFF)/verdicts
+	@git describe --always --dirty --abbrev=12 > $(HANDOFF)/commit
+	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@cat $(HANDOFF)/SHA256SUMS
 
 # Continuous integration: design, bench and mutants of every level, early constraint
 # checks on the synthesized netlists, the lane through placement with its floorplan

@@ -47,7 +47,19 @@ floorplan-eou: $(top_layout_dir)/1_floorplan.odb
 place-eou: $(top_layout_dir)/2_place.odb
 cts-eou: $(top_layout_dir)/3_cts.odb
 route-eou: $(top_layout_dir)/4_route.odb
-layout-eou: $(top_layout_dir)/5_finish.odb
+layout-eou: $(top_layout_dir)/5_finish.odb $(BUILD)/eou/views/eou.lef
+
+# The top's own views for chip integration, on the partitions' views of the same corner
+top_view_env = $(top_layout_env) VIEWS_DIR=$(CURDIR)/$(BUILD)/eou/views FUNC_SDC=$(CURDIR)/constraints/eou_func.sdc
+
+$(BUILD)/eou/views/eou.lef: $(top_layout_dir)/5_finish.odb $(FLOW)/views.tcl constraints/eou_func.sdc \
+  $(foreach level,$(PARTITIONS),$(PARTITIONS_DIR)/$(level)/views/$(level)_typical.lib)
+	@mkdir -p $(@D)
+	@for corner in slow typical fast; do \
+	  echo "views of eou: $$corner"; \
+	  $(top_view_env) VIEW_CORNER=$$corner $(PNR_EXE) -exit $(FLOW)/views.tcl > $(top_layout_dir)/6_views_$$corner.log 2>&1 \
+	    || { grep -E 'Error|ERROR' $(top_layout_dir)/6_views_$$corner.log | tail -20; exit 1; }; \
+	done
 
 # Sign-off's early checks on the placed top
 layout-early-eou: $(top_layout_dir)/2_place.odb

@@ -3,8 +3,12 @@
 
 set view_corner $::env(VIEW_CORNER)
 set ::env(CORNERS) [list $view_corner [dict get {slow SS typical TT fast FF} $view_corner]]
-source $::env(FLOW_DIR)/setup.tcl
-source $flow_dir/$level/settings.tcl
+if {$::env(LEVEL) eq "eou"} {
+    source $::env(FLOW_DIR)/eou/setup.tcl
+} else {
+    source $::env(FLOW_DIR)/setup.tcl
+    source $flow_dir/$level/settings.tcl
+}
 
 read_db $out_dir/5_finish.odb
 read_spef $::env(FINAL_DIR)/$level.spef
