@@ -53,6 +53,9 @@ $(BUILD)/$(1)/views/$(1).lef: $(call layout_dir,$(1))/5_finish.odb $(FLOW)/views
 	    > $(call layout_dir,$(1))/6_views_$$$$corner.log 2>&1 \
 	    || { grep -E 'Error|ERROR' $(call layout_dir,$(1))/6_views_$$$$corner.log | tail -20; exit 1; }; \
 	done
+
+$(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
+	@test -f $$@
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call layout_views,$(level))))
 
@@ -86,7 +89,7 @@ $(foreach level,$(PARTITIONS),route-$(level)): route-%: $(BUILD)/%/layout/4_rout
 $(foreach level,$(PARTITIONS),$(eval layout-$(level): $(BUILD)/$(level)/layout/5_finish.odb $(BUILD)/$(level)/final/$(level).gds))
 $(foreach level,$(PARTITIONS),$(eval views-$(level): $(BUILD)/$(level)/views/$(level).lef))
 
-layout: $(foreach level,$(PARTITIONS),views-$(level))
+layout: $(foreach level,$(PARTITIONS),layout-$(level) views-$(level))
 
 # Floorplan and scan checks, on the placed design and on the final one
 $(foreach level,$(PARTITIONS),check-floorplan-$(level)): check-floorplan-%: $(BUILD)/%/layout/2_place.odb

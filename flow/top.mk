@@ -1,6 +1,8 @@
 # Layout of the top level, on the partitions' views
 
-PARTITIONS_DIR ?= $(CURDIR)/$(BUILD)
+# The partitions' build folder, relative to the project so that make finds the rules that build it
+PARTITIONS_BUILD ?= $(BUILD)
+PARTITIONS_DIR := $(abspath $(PARTITIONS_BUILD))
 top_layout_dir := $(call layout_dir,eou)
 top_final_dir := $(BUILD)/eou/final
 top_layout_env = LEVEL=eou FLOW_DIR=$(CURDIR)/$(FLOW) OUT_DIR=$(CURDIR)/$(top_layout_dir) \
@@ -9,8 +11,8 @@ top_layout_env = LEVEL=eou FLOW_DIR=$(CURDIR)/$(FLOW) OUT_DIR=$(CURDIR)/$(top_la
   LAYOUT_HOOKS=$(CURDIR)/tools/top_hooks.tcl
 
 # Inputs of each stage, compared by content as for the partitions
-top_views = $(foreach level,$(PARTITIONS),$(PARTITIONS_DIR)/$(level)/views/$(level).lef \
-  $(PARTITIONS_DIR)/$(level)/views/$(level)_slow.lib $(PARTITIONS_DIR)/$(level)/views/$(level)_fast.lib)
+top_views = $(foreach level,$(PARTITIONS),$(PARTITIONS_BUILD)/$(level)/views/$(level).lef \
+  $(PARTITIONS_BUILD)/$(level)/views/$(level)_slow.lib $(PARTITIONS_BUILD)/$(level)/views/$(level)_fast.lib)
 top_common = constraints/eou_flow.sdc constraints/eou_func.sdc $(FLOW)/setup.tcl \
   $(FLOW)/eou/setup.tcl $(FLOW)/eou/settings.tcl $(top_views)
 top_inputs_1_floorplan = $(call netlist,eou) $(top_common) $(FLOW)/eou/floorplan.tcl $(FLOW)/eou/pdn.tcl \
@@ -23,7 +25,7 @@ top_inputs_4_route = $(top_layout_dir)/3_cts.odb $(top_common) $(FLOW)/eou/route
   $(FLOW)/eou/tap_report.tcl tools/top_hooks.tcl
 top_inputs_5_finish = $(top_layout_dir)/4_route.odb $(top_common) $(FLOW)/eou/finish.tcl $(FLOW)/eou/clock_cells.tcl \
   $(FLOW)/eou/tap_report.tcl \
-  $(foreach level,$(PARTITIONS),$(PARTITIONS_DIR)/$(level)/final/$(level).gds)
+  $(foreach level,$(PARTITIONS),$(PARTITIONS_BUILD)/$(level)/final/$(level).gds)
 
 # $(call top_stage,STAGE,SCRIPT)
 define top_stage
@@ -53,7 +55,7 @@ layout-eou: $(top_layout_dir)/5_finish.odb $(BUILD)/eou/views/eou.lef
 top_view_env = $(top_layout_env) VIEWS_DIR=$(CURDIR)/$(BUILD)/eou/views FUNC_SDC=$(CURDIR)/constraints/eou_func.sdc
 
 $(BUILD)/eou/views/eou.lef: $(top_layout_dir)/5_finish.odb $(FLOW)/views.tcl constraints/eou_func.sdc \
-  $(foreach level,$(PARTITIONS),$(PARTITIONS_DIR)/$(level)/views/$(level)_typical.lib)
+  $(foreach level,$(PARTITIONS),$(PARTITIONS_BUILD)/$(level)/views/$(level)_typical.lib)
 	@mkdir -p $(@D)
 	@for corner in slow typical fast; do \
 	  echo "views of eou: $$corner"; \
