@@ -9,33 +9,57 @@ specification.
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of every level into ``build/handoff/``
-after a full build (``make signoff`` or ``make layout layout-eou``).
+``make handoff`` gathers the views of every level into ``build/handoff/LEVEL/``
+from the last ``make signoff`` in the same checkout. It builds nothing, and it
+stops if any view is missing. Beside the views it writes the commit they come
+from (``commit``), each level's sign-off verdict (``verdicts``) and a checksum
+of every file (``SHA256SUMS``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Top ``eou``
-     - Partitions ``eou_lane``, ``eou_coalescer``
-   * - GDS
-     - yes, with the partitions' GDS merged in
-     - yes
-   * - Netlist (Verilog, routed)
-     - yes, partitions as cells
-     - yes
-   * - Parasitics (SPEF, slow corner extraction)
-     - yes
-     - yes
+     - File
+     - What it is
+     - Corner and mode
+   * - Layout
+     - ``LEVEL.gds``
+     - The routed layout with the kit's cells merged in. The top's GDS holds
+       the partitions' GDS.
+     - All
+   * - Abstract
+     - ``LEVEL.lef``
+     - Outline, pins and obstructions of the routed level
+     - All
+   * - Timing models
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Liberty of the routed level with its extracted wires. Each is written
+       in a session with only its own corner loaded, from the functional
+       constraints without their driving cells. The top's model is written on
+       the partitions' models of the same corner.
+     - SS (0.63 V), TT (0.7 V) and FF (0.77 V), func mode
+   * - Netlist
+     - ``LEVEL.v``
+     - Routed Verilog netlist; the top's holds the partitions as cells
+     - All
+   * - Parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - The extraction that sign-off made for each timing corner. The kit's
+       extraction rules have one RC corner, so both files hold the same
+       values.
+     - Slow and fast timing corners
    * - Constraints
-     - ``eou_func.sdc``, ``eou_shift.sdc``
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-   * - Abstract (LEF)
-     - not built in this hand-off
-     - yes
-   * - Timing models (Liberty)
-     - not built in this hand-off
-     - slow, typical and fast, each written in its own session
+     - Constraints of the functional and scan shift modes, in ps and fF
+     - func, shift
+
+Every timing figure of a path that starts or ends at an SRAM macro, and every
+arc of a timing model that passes through one, rests on the SRAMs' typical
+view, derated by 10% in the constraints. Such figures are estimates. Inside the
+lane these are the weight banks' and accumulator store's read and write
+pins, and inside the coalescer the staging macros' pins, so the lane's and
+coalescer's register-to-register figures near those macros and the top's
+timing models are estimates in the same way.
 
 The SRAMs are the kit's ``fakeram_256x64``, ``fakeram_32x46`` and
 ``fakeregfile_64x64``, which have an abstract and a typical Liberty view but no
