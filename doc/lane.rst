@@ -324,6 +324,11 @@ soon after each burst. The accumulator beat carries the accumulator in bits
 31:0 and zeros above. Each buffer stage has its own clock gate, enabled by a
 load or a shift.
 
+``wr_valid`` is high exactly while a beat of an accepted burst is still to be
+sent. It is therefore low between bursts and from reset until the first
+request is accepted, and a ``wr_ready`` that the top raises with no burst
+accepted moves nothing.
+
 Throughput
 ----------
 
@@ -368,6 +373,11 @@ Status outputs
 Each status output is a register. ``stat_hit`` and ``stat_miss`` pulse for
 each lookup, ``stat_writeback`` for each table allocation (victim or flush),
 and ``stat_update`` one cycle after the last word of a row is written.
+Rows release their row buffer slots and are counted in the same order. A slot
+is released when beat 15 is captured, and the four elements of the last group
+then take four issue cycles and at least eight more to their write, so the
+``stat_update`` pulse of a row comes at least 13 cycles after its
+``row_credit`` pulse.
 ``stat_idle`` is high when the input registers, the hint queue, the in-flight
 queue, the row buffer, the sequencer, the update engine, the fetch register,
 the fill order, the table and the eviction engine are all empty.
