@@ -33,7 +33,7 @@ KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 PARTITION_LEF := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 check_lef = $(KIT_LEF) $(if $(filter eou,$(1)),$(PARTITION_LEF))
 
-CHECK_TARGETS := check-fourstate \
+CHECK_TARGETS := check-fourstate check-step-gate \
   $(foreach level,$(PARTITIONS),check-utilization-$(level)) \
   $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-buffers-$(level)) \
   check-channels \
@@ -60,6 +60,23 @@ check-fourstate:
 	$(call fourstate_rtl,$(FOURSTATE_DIR)/files.f,fourstate_tb,+order=core_first,$(FOURSTATE_DIR)/core_first.log)
 	$(call fourstate_rtl,$(FOURSTATE_DIR)/files.f,fourstate_tb,+order=control_first,$(FOURSTATE_DIR)/control_first.log)
 	python3 checks/fourstate.py --top-rtl rtl/eou.sv $(FOURSTATE_DIR)/core_first.log $(FOURSTATE_DIR)/control_first.log
+
+# Clock gating of the lane's step unit: no edge of its working clock in a cycle without busy or start.
+# A gate left open changes no output of the lane, so only this check sees it.
+# CHECK_STEP_RTL names another folder with the unit's sources, such as a copy with a planted fault.
+
+STEP_GATE_DIR := $(CHECKS_DIR)/step_gate
+CHECK_STEP_RTL ?= rtl
+STEP_GATE_SOURCES := $(addprefix $(CHECK_STEP_RTL)/,eou_clock_gate.sv eou_fp32_add.sv eou_fp32_sqrt.sv eou_fp32_div.sv eou_lane_step.sv)
+
+check-step-gate:
+	@mkdir -p $(STEP_GATE_DIR)
+	@rm -f $(STEP_GATE_DIR)/*.log $(STEP_GATE_DIR)/*.status
+	@printf '%s\n' $(CELL_MODELS) $(STEP_GATE_SOURCES) checks/step_gate_tb.sv > $(STEP_GATE_DIR)/files.f
+	$(call fourstate_rtl,$(STEP_GATE_DIR)/files.f,step_gate_tb,,$(STEP_GATE_DIR)/step_gate.log)
+	@grep -h '^FIGURE' $(STEP_GATE_DIR)/step_gate.log || true
+	@test "$$(cat $(STEP_GATE_DIR)/step_gate.log.status)" = 0 && grep -qx 'CHECK PASS' $(STEP_GATE_DIR)/step_gate.log \
+	  || { grep -m 5 'CHECK FAIL' $(STEP_GATE_DIR)/step_gate.log; echo "check-step-gate failed, see $(STEP_GATE_DIR)/step_gate.log"; exit 1; }
 
 # Layout figures from each level's DEF
 
