@@ -277,8 +277,9 @@ Mutants and coverage
 --------------------
 
 Sign-off draws 30 mutants at each level, 20 more in control logic, and runs
-the twelve runs against each. The bar is 26 of 30 and 14 of 20. Lines and
-branches are counted over all runs together, with a bar of 90%.
+the twelve runs against each, at the lane together with the two runs of the
+lane testbench (below). The bar is 26 of 30 and 14 of 20. Lines and branches
+are counted over all runs together, with a bar of 90%.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +290,7 @@ branches are counted over all runs together, with a bar of 90%.
      - Lines
      - Branches
    * - ``eou_lane``
-     - 26 of 30
+     - 28 of 30
      - 20 of 20
      - 99.5% (724 of 728)
      - 99.4% (339 of 341)
@@ -304,14 +305,47 @@ branches are counted over all runs together, with a bar of 90%.
      - 99.7% (1,333 of 1,337)
      - 99.7% (595 of 597)
 
+The lane testbench counts for mutants and coverage, but not at a release. The
+twelve runs alone catch 26 of the lane's 30 and reach the same lines and
+branches.
+
 The lines left at the lane and the top are the divider's rounding up to the
 smallest normal and the row sequencer's default state. The first cannot be
 reached: a quotient of two 24-bit significands is never within half a unit
 below a power of two, because that would need a divisor significand of 2^24 or
 more. The second is a state code that no state reaches.
 
-Four of the lane's survivors cannot be shown by any input sequence at the
-unit's ports, so no test catches them:
+Lane testbench
+~~~~~~~~~~~~~~
+
+``eou_lane_tb`` (``tb/lane/eou_lane_tb.sv``) drives one ``eou_lane`` at its own
+ports, in place of the top, and stands as a second bench in the lane's
+sign-off configuration. It reaches rules of the lane's ports that the top never
+exercises. Each of its two runs (``+seed=1`` and ``+seed=2``, for lanes 1 and
+2) sends 160 row instances of one lane, crowded into three sets so that hits,
+rows that recur in flight and dirty evictions come often, with a flush in
+traffic and one at the end. Every gradient is zero, so each write-back must
+return the row exactly as it was fetched, with zeros above the accumulator.
+The hint and row links keep to their credits, and the ready inputs, the read
+and response latencies and the gaps on the links are random. A run takes about
+11,000 cycles, under 0.1 s in Verilator.
+
+The bench checks that payloads are held until taken, that the lane never
+fetches a row that it holds (from the weight fetch to the last response of the
+row's write-back), the five bursts of each write-back in order with their data
+and ``wr_last``, that after each flush no row is held and nothing is open, and
+the hit, miss, write-back and update pulses against the fetches and
+write-backs. Two rules of Lane (Eviction path, Status outputs) are checked
+only here: ``wr_valid`` is high exactly while a beat of an accepted burst is
+still to be sent, and the ``stat_update`` of a row comes at least 13 cycles
+after its ``row_credit``. Both runs pass in Verilator and in the simulator,
+and the closest ``stat_update`` that they see is exactly 13 cycles after its
+credit.
+
+Survivors
+~~~~~~~~~
+
+Two of the lane's draw survive every run:
 
 - The sticky bit of the step unit's adder read as 1 when the smaller operand
   is zero (``small_sig != 0`` in ``eou_fp32_add``). It only counts when the
@@ -323,26 +357,40 @@ unit's ports, so no test catches them:
   1). While the unit is idle its step counter stays at 0 or 37, so no result
   register loads, and the extra edges only move the adder's pipeline and the
   root's and divider's iterations, which the next start reloads before use.
+  No output of the lane changes. Clock gating is required, and Lane datapath
+  gives the gate's enable as ``busy`` or ``start``, so the project's own check
+  ``check-step-gate`` (Project checks) runs the step unit alone and fails on an
+  edge of its working clock in any cycle without ``busy`` or ``start``. With
+  this mutant in a copy of the unit the check fails in Verilator and in the
+  simulator, which found an edge in all 334 idle cycles.
+
+Two more survive the twelve runs and are caught by the lane testbench:
+
 - The eviction's ``wr_valid`` held high between bursts (``request_accept`` at
   1 in its logic). The top raises a lane's ``wr_ready`` only while that lane's
   granted burst heads the W order, and a lane asks for a burst only once all
   its beats are in its buffer, so ``wr_valid`` is already high whenever the top
-  looks at it, and the top uses it nowhere else.
+  looks at it, and the top uses it nowhere else. The lane testbench fails in
+  the first cycle after reset, where ``wr_valid`` is already high with no
+  burst accepted, and its random ``wr_ready`` then takes beats that were never
+  requested.
 - The update engine's last write taken at group 13 instead of 15. The row is
   then counted, unpinned and marked dirty about eight cycles before word 7 of
-  its way is written. Nothing reads or writes that word so soon. An eviction
-  or flush reads it last, as beats 14 and 15, once 11 beats have left on W,
-  which is more than 15 cycles after it starts. A fill of the way waits for
-  that read-out, and the next update of the way reaches the word after 14
-  groups. What moves is only the cycle at which ``ROWS_UPDATED`` counts the
-  row and at which a waiting hint takes the way, and the specification leaves
-  both free. A temporary probe inside the unit found at most 9 cycles from
-  the group 13 write to the group 15 write in the twelve runs, and at least 43
-  cycles from a group 13 write to the next access to word 7 of that way.
+  its way is written. Nothing reads or writes that word so soon. An eviction or
+  flush reads it last, as beats 14 and 15, once 11 beats have left on W, which
+  is more than 15 cycles after it starts. A fill of the way waits for that
+  read-out, and the next update of the way reaches the word after 14 groups. At
+  the top's ports only the cycles at which ``ROWS_UPDATED`` counts the row and
+  at which a waiting hint takes the way move, and the specification leaves both
+  free. A temporary probe inside the unit found at most 9 cycles from the group
+  13 write to the group 15 write in the twelve runs, and at least 43 cycles
+  from a group 13 write to the next access to word 7 of that way. At the lane's
+  ports the row's ``stat_update`` comes 5 to 7 cycles after its ``row_credit``,
+  and the lane testbench fails from the first row on.
 
-The fifth survivor of the lane's draw, the multiplier's rounding up to
-the smallest normal, is caught by the precision run's rows of products at
-2^-126, whose step element pins the step.
+The multiplier's rounding up to the smallest normal, which survived an
+earlier version of the runs, is caught by the precision run's rows of products
+at 2^-126, whose step element pins the step.
 
 Not checked
 -----------
