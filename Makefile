@@ -178,7 +178,7 @@ handoff:
 # Continuous integration: design, bench and mutants of every level, early constraint
 # checks on the synthesized netlists, the lane through placement with its floorplan
 # check, and equivalence of the placed lane, the last netlist of that flow, with its
-# RTL. The steps of a wave run side by side, each into its own log, after every step
+# RTL, and the step unit's clock gate check. The steps of a wave run side by side, each into its own log, after every step
 # of the wave before.
 
 # The top's mutants take longest, since its RTL holds the partitions', so its run gets the most cores
@@ -196,7 +196,7 @@ bench-eou:
 $(foreach level,$(LEVELS),early-$(level)): early-%: synth-%
 	signoff run signoff/$*.toml --early $(call netlist,$*) -j $(EARLY_THREADS) --out $(BUILD)/ci/$*/early
 
-CI_WAVES := check-files lint synth \
+CI_WAVES := check-files lint synth check-step-gate \
   then bench-eou $(foreach level,$(PARTITIONS),bench-$(level)) \
   $(foreach level,$(LEVELS),early-$(level)) layout-ci \
   then equiv-placed-eou_lane
