@@ -175,11 +175,11 @@ handoff:
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS
 
-# Continuous integration: design, bench and mutants of every level, early constraint
-# checks on the synthesized netlists, the lane through placement with its floorplan
-# check, and equivalence of the placed lane, the last netlist of that flow, with its
-# RTL, and the step unit's clock gate check. The steps of a wave run side by side, each into its own log, after every step
-# of the wave before.
+# Continuous integration: design, bench and mutants of every level, the step unit's
+# clock gate check, early constraint checks on the synthesized netlists, the lane
+# through placement with its floorplan check, and equivalence of the placed lane, the
+# last netlist of that flow, with its RTL. The steps of a wave run side by side, each
+# into its own log, after every step of the wave before.
 
 # The top's mutants take longest, since its RTL holds the partitions', so its run gets the most cores
 BENCH_THREADS ?= 3
