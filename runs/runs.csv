@@ -34,3 +34,4 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-21-signoff-eou,2026-12-21,22d986f,eou,signoff,56,0,5,0,,1883,12553,sixth run: every check but drc passes on the final layout (28 passed)
 2026-12-21-signoff-eou,2026-12-21,7517302,eou,signoff,,,,,0,,,whole DRC of the fourth layout (198 of 988 windows): pass
 2026-12-21-signoff-eou,2026-12-21,22d986f,eou,signoff,,,,,0,,,seventh run: whole DRC of the final layout (198 of 988 windows) passes
+2026-12-21-signoff-clean,2026-12-21,c678bc5,eou,signoff,56,0,5,0,0,1883,12553,make signoff from a fresh clone: SIGNOFF PASS at all three levels and 15 of 15 own checks in 76 minutes
