@@ -23,10 +23,10 @@ that it applied are the committed ones, which equal the locked copy. ``record``
 is not applicable in a run that writes the figures. The written figures equal
 the committed ``runs/signoff.csv`` for all three levels.
 
-Two faults of the make rules came out of this run and were fixed before it
-(commits f08ac97 and c678bc5): the top named the partitions' views by an
-absolute path that no rule built, so a first attempt stopped after synthesis,
-and ``make layout`` did not build the partitions' GDS.
+A first attempt at commit 0092ce3 stopped after synthesis, because the top
+named the partitions' views by an absolute path that no rule built, and
+``make layout`` did not build the partitions' GDS. Both rules were mended
+(commits f08ac97 and c678bc5) before this run.
 
 The layouts are the same as those of the earlier runs: every figure below equals
 the one reported there, so the flow repeats exactly at these thread counts.
