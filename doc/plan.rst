@@ -216,3 +216,45 @@ for. The lane is 11% over its plan of 19,000 cells, mostly in the row buffer
 lookup fits one cycle). The coalescer is 29% under its plan of 24,000, because
 the staging headers live in the macros and the merge store in the register
 files. The top is 23% under its plan of 10,000.
+
+As built
+~~~~~~~~
+
+The layouts add the clock tree, scan, port and repair buffers and the hold
+cells to the synthesized cells. The figures below are those of the sign-off
+run of each level's routed layout in the release build, whose record is in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Die area (um2)
+     - Cells placed (each)
+     - Cell area (um2)
+     - Utilization
+   * - ``eou_lane``
+     - 119.232 by 118.8
+     - 14,165
+     - 26,096
+     - 4,482
+     - 54.3%
+   * - ``eou_coalescer``
+     - 97.2 by 127.44
+     - 12,387
+     - 19,981
+     - 2,849
+     - 52.0%
+   * - ``eou`` (own cells)
+     - 377.46 by 251.64
+     - 94,984
+     - 12,553
+     - 1,883
+     -
+
+The unit holds 136,918 placed cells in all. Sign-off counts 108,909 logic
+cells in the synthesized netlists, 5 to 60 a level fewer than synthesis
+reports. The top's outline is the 3:2 rectangle around two lanes
+and an 11.88 um channel, larger than the first plan's 315 by 210 um because the
+lane grew from 98 um to 119 um.
