@@ -149,6 +149,12 @@ check-clock-tree:
 	  --divided-insertion $(DIVIDED_INSERTION_MAX_PS) --skew $(SKEW_MAX_PS) \
 	  --taps $(CLOCK_TAPS) --tap-spread $(TAP_SPREAD_MAX_PS)
 
+# Path groups of the flat report, by where a path starts and ends: the top's ports, the top's own cells, or
+# a partition instance
+FLAT_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3 u_coalescer
+FLAT_GROUPS := port_to_port top port_to_partition partition_to_port top_to_partition partition_to_top \
+  partition_to_partition $(foreach instance,$(FLAT_INSTANCES),inside_$(instance))
+
 check-flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat
 	@rm -f $(CHECKS_DIR)/flat/*.rpt
@@ -156,4 +162,5 @@ check-flat-timing:
 	  $(call flat_session,flat_timing.tcl,$(mode),$(corner),$(CHECKS_DIR)/flat/$(mode)_$(corner).rpt))) wait
 	python3 checks/timing_reports.py flat \
 	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat/$(mode)_$(corner).rpt)) \
-	  --expect $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode):$(corner)))
+	  --expect $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode):$(corner))) \
+	  --groups $(FLAT_GROUPS)

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Judge the flat timing excerpts and the clock tree reports that checks/flat_timing.tcl and checks/clock_tree.tcl write.
 
-flat   every mode and corner present, setup and hold slack not negative, every driver annotated
+flat   every mode and corner present, setup and hold slack not negative, every driver annotated, every path group
+       reported
 clock  tap arrivals within their window, insertion and skew of each clock's flip-flops under their limits
 
 Exit status: 0 when every figure meets its target, 1 on a miss, 2 when a report is missing or not understood.
@@ -19,6 +20,8 @@ CLOCK_TAP = re.compile(r"CLOCK tap instance (\S+) master (\S+) arrival_ps (\S+) 
 CLOCK_UNCLOCKED = re.compile(r"CLOCK unclocked flops (\d+)$")
 CLOCK_SHARED = re.compile(r"CLOCK shared flops (\d+)$")
 FLAT_COMPLETE = re.compile(r"FLAT complete mode (\S+) corner (\S+)$")
+FLAT_GROUP = re.compile(r"FLAT group (\S+) check (setup|hold) mode (\S+) corner (\S+) "
+                        r"(?:slack_ns (\S+) from (\S+) to (\S+) sram (yes|no)|none)$")
 CLOCK_COMPLETE = re.compile(r"CLOCK complete corner (\S+)$")
 
 
@@ -46,12 +49,15 @@ def number(text, path):
 def flat(arguments):
     problems = []
     seen = set()
+    worst = {}
+    groups = {}
     for path in arguments.reports:
         for line in summary_lines(path, "FLAT"):
             if found := FLAT_SLACK.match(line):
                 check, mode, corner = found[1], found[2], found[3]
                 wns, tns, count = number(found[4], path), number(found[5], path), int(found[6])
                 seen.add((check, mode, corner))
+                worst[check, mode, corner] = wns
                 print(f"FIGURE flat_{check}_wns_ns {mode} {corner} {wns:.4f} tns {tns:.4f} violations {count}")
                 if wns < 0:
                     problems.append(f"{check} in {mode} at {corner}: WNS {wns:.4f} ns, {count} endpoints")
@@ -63,6 +69,15 @@ def flat(arguments):
                     problems.append(f"{unannotated} drivers without parasitics in {found[1]} at {found[2]}")
             elif found := FLAT_COMPLETE.match(line):
                 seen.add(("complete", found[1], found[2]))
+            elif found := FLAT_GROUP.match(line):
+                group, check, mode, corner = found[1], found[2], found[3], found[4]
+                slack = None if found[5] is None else number(found[5], path)
+                groups[group, check, mode, corner] = slack
+                if slack is None:
+                    print(f"FIGURE flat_group_slack_ns {mode} {corner} {group} {check} none")
+                else:
+                    estimate = " estimate" if found[8] == "yes" else ""
+                    print(f"FIGURE flat_group_slack_ns {mode} {corner} {group} {check} {slack:.4f}{estimate}")
             else:
                 raise CannotRun(f"{path}: line not understood: {line}")
     for item in arguments.expect:
@@ -70,6 +85,17 @@ def flat(arguments):
         for check in ("setup", "hold", "annotation", "complete"):
             if (check, mode, corner) not in seen:
                 problems.append(f"no {check} figure for {mode} at {corner}")
+        for group in arguments.groups:
+            for check in ("setup", "hold"):
+                if (group, check, mode, corner) not in groups:
+                    raise CannotRun(f"no {check} line for path group {group} in {mode} at {corner}")
+        # Every path lies in exactly one group, so the worst group is the worst path
+        for check in ("setup", "hold"):
+            slacks = [groups[group, check, mode, corner] for group in arguments.groups]
+            slacks = [slack for slack in slacks if slack is not None]
+            wns = worst.get((check, mode, corner), float("inf"))
+            if wns < 1e6 and (not slacks or min(slacks) > wns + 0.00005):
+                raise CannotRun(f"{check} in {mode} at {corner}: the worst path, {wns:.4f} ns, lies in no path group")
     return problems
 
 
@@ -131,6 +157,7 @@ def main():
     first = commands.add_parser("flat")
     first.add_argument("reports", nargs="+", type=pathlib.Path)
     first.add_argument("--expect", nargs="+", required=True, help="MODE:CORNER pairs that must be reported")
+    first.add_argument("--groups", nargs="+", required=True, help="path groups that every MODE:CORNER must report")
     second = commands.add_parser("clock")
     second.add_argument("reports", nargs="+", type=pathlib.Path)
     second.add_argument("--clocks", nargs="+", required=True, help="clocks that must reach flip-flops")
