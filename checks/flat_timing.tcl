@@ -173,5 +173,157 @@ dict for {group pairs} $searches {
     }
 }
 
+# Partition pins
+# A partition's own SDC counts its budgets from the mean clock arrival at its flip-flops, midway between early
+# and late, with its clock pin at time zero. Here that mean is added to the tap's late arrival for an output,
+# whose paths launch inside, and to its early arrival for an input, whose paths are captured inside. The arrival
+# at the crossing net's driver, counted from there, splits the flat slack into the partition's share and the top's.
+proc seconds {object property} {
+    set value [get_property $object $property]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        return ""
+    }
+    return [sta::time_ui_sta $value]
+}
+
+proc leaf_pins {net direction} {
+    set found {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] ne $direction} {
+            continue
+        }
+        if {[get_property $pin is_hierarchical]} {
+            lappend found {*}[leaf_pins [get_nets -quiet [get_full_name $pin]] $direction]
+        } else {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+set taps {}
+foreach instance [dict keys $flat_instances] {
+    foreach pin [get_pins $instance/*] {
+        set drivers [leaf_pins [get_nets -quiet -of_objects $pin] output]
+        if {[get_property $pin direction] ne "input" || [llength $drivers] != 1 || ![sta::is_clock [lindex $drivers 0]]} {
+            continue
+        }
+        foreach load [leaf_pins [get_nets -quiet [get_full_name $pin]] input] {
+            set early [seconds $load arrival_min_rise]
+            set late [seconds $load arrival_max_rise]
+            if {$early ne "" && $late ne "" && (![dict exists $taps $instance] || $late < [lindex [dict get $taps $instance] 1])} {
+                dict set taps $instance [list $early $late]
+            }
+        }
+    }
+    if {![dict exists $taps $instance]} {
+        error "flat: no clock arrival inside $instance"
+    }
+}
+
+set inside {}
+foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    set instance [lindex [split $name /] 0]
+    if {![dict exists $taps $instance] || ![regexp {^(DFF|SDF|ASYNC_DFF)} [get_property $cell ref_name]]} {
+        continue
+    }
+    lassign [dict get $taps $instance] tap_early tap_late
+    set early [seconds [get_pins $name/CLK] arrival_min_rise]
+    set late [seconds [get_pins $name/CLK] arrival_max_rise]
+    if {$early ne "" && $late ne ""} {
+        dict lappend inside $instance [expr {($early - $tap_early + $late - $tap_late) / 2}]
+    }
+}
+set origin {}
+foreach instance [dict keys $flat_instances] {
+    if {![dict exists $inside $instance]} {
+        error "flat: no clocked flip-flop inside $instance"
+    }
+    lassign [dict get $taps $instance] tap_early tap_late
+    set middle [mean [dict get $inside $instance]]
+    dict set origin $instance output [expr {$tap_late + $middle}]
+    dict set origin $instance input [expr {$tap_early + $middle}]
+}
+
+# Each pin is found on a path by the leaf pin beside it inside the partition: an input's loads, an output's driver
+set buses {}
+set crossing {}
+foreach {instance master} $flat_instances {
+    foreach pin [get_pins $instance/*] {
+        set direction [get_property $pin direction]
+        set outer [get_nets -quiet -of_objects $pin]
+        set inner [get_nets -quiet [get_full_name $pin]]
+        if {$direction eq "input"} {
+            set drivers [leaf_pins $outer output]
+            set marks [leaf_pins $inner input]
+        } else {
+            set drivers [leaf_pins $inner output]
+            set marks $drivers
+        }
+        if {[llength $drivers] == 1 && [sta::is_clock [lindex $drivers 0]]} {
+            continue
+        }
+        foreach mark $marks {
+            dict set crossing $mark [list $instance $pin [expr {[llength $drivers] == 1 ? [lindex $drivers 0] : ""}]]
+        }
+        dict lappend buses "$master [regsub {\[\d+\]$} [get_name $pin] {}] $direction" $pin
+    }
+}
+
+note "Partition pins: the clock's tap and the origins that port arrivals count from"
+dict for {instance times} $taps {
+    lassign $times tap_early tap_late
+    note "FLAT origin instance $instance mode $mode corner $corner tap_early_ns [ns $tap_early] tap_late_ns [ns $tap_late] outputs_ns [ns [dict get $origin $instance output]] inputs_ns [ns [dict get $origin $instance input]]"
+}
+note "Partition pins by port over every instance: worst setup slack through a pin, the arrival at that pin's driver from its origin, and worst hold slack"
+dict for {key pins} $buses {
+    lassign $key master port direction
+    set through {}
+    foreach end [find_timing_paths -through $pins -path_delay min_max -group_path_count 1] {
+        set check [expr {[$end min_max] eq "max" ? "setup" : "hold"}]
+        set slack [$end slack]
+        if {[dict exists $through $check] && [lindex [dict get $through $check] 0] <= $slack} {
+            continue
+        }
+        set found {}
+        foreach pin [[$end path] pins] {
+            if {[dict exists $crossing $pin]} {
+                set found [dict get $crossing $pin]
+                break
+            }
+        }
+        if {$found eq ""} {
+            error "flat: a path through $master $port meets none of its pins"
+        }
+        dict set through $check [list $slack {*}$found]
+    }
+    set line "FLAT port master $master port $port direction $direction pins [llength $pins] mode $mode corner $corner"
+    if {[dict exists $through setup]} {
+        lassign [dict get $through setup] slack instance pin driver
+        set arrival -
+        if {$driver ne ""} {
+            set times [lsearch -all -inline -not [list [seconds $driver arrival_max_rise] [seconds $driver arrival_max_fall]] ""]
+            if {[llength $times]} {
+                set arrival [ns [expr {[tcl::mathfunc::max {*}$times] - [dict get $origin $instance $direction]}]]
+            }
+        }
+        append line " setup_ns [ns $slack] setup_pin [get_full_name $pin] arrival_ns $arrival"
+    } else {
+        append line " setup_ns none setup_pin - arrival_ns -"
+    }
+    if {[dict exists $through hold]} {
+        lassign [dict get $through hold] slack instance pin
+        append line " hold_ns [ns $slack] hold_pin [get_full_name $pin]"
+    } else {
+        append line " hold_ns none hold_pin -"
+    }
+    note $line
+}
+note ""
 note "FLAT complete mode $mode corner $corner"
 puts "flat: wrote $report"

@@ -2,7 +2,7 @@
 """Judge the flat timing excerpts and the clock tree reports that checks/flat_timing.tcl and checks/clock_tree.tcl write.
 
 flat   every mode and corner present, setup and hold slack not negative, every driver annotated, every path group
-       reported
+       and the partition pins reported
 clock  tap arrivals within their window, insertion and skew of each clock's flip-flops under their limits
 
 Exit status: 0 when every figure meets its target, 1 on a miss, 2 when a report is missing or not understood.
@@ -22,6 +22,10 @@ CLOCK_SHARED = re.compile(r"CLOCK shared flops (\d+)$")
 FLAT_COMPLETE = re.compile(r"FLAT complete mode (\S+) corner (\S+)$")
 FLAT_GROUP = re.compile(r"FLAT group (\S+) check (setup|hold) mode (\S+) corner (\S+) "
                         r"(?:slack_ns (\S+) from (\S+) to (\S+) sram (yes|no)|none)$")
+FLAT_ORIGIN = re.compile(r"FLAT origin instance (\S+) mode (\S+) corner (\S+) tap_early_ns (\S+) tap_late_ns (\S+) "
+                         r"outputs_ns (\S+) inputs_ns (\S+)$")
+FLAT_PORT = re.compile(r"FLAT port master (\S+) port (\S+) direction (input|output) pins (\d+) mode (\S+) corner (\S+) "
+                       r"setup_ns (\S+) setup_pin (\S+) arrival_ns (\S+) hold_ns (\S+) hold_pin (\S+)$")
 CLOCK_COMPLETE = re.compile(r"CLOCK complete corner (\S+)$")
 
 
@@ -51,6 +55,7 @@ def flat(arguments):
     seen = set()
     worst = {}
     groups = {}
+    ports = {}
     for path in arguments.reports:
         for line in summary_lines(path, "FLAT"):
             if found := FLAT_SLACK.match(line):
@@ -78,6 +83,15 @@ def flat(arguments):
                 else:
                     estimate = " estimate" if found[8] == "yes" else ""
                     print(f"FIGURE flat_group_slack_ns {mode} {corner} {group} {check} {slack:.4f}{estimate}")
+            elif found := FLAT_ORIGIN.match(line):
+                for field in range(4, 8):
+                    number(found[field], path)
+            elif found := FLAT_PORT.match(line):
+                mode, corner = found[5], found[6]
+                for field in (7, 10):
+                    if found[field] != "none":
+                        number(found[field], path)
+                ports[mode, corner] = ports.get((mode, corner), 0) + 1
             else:
                 raise CannotRun(f"{path}: line not understood: {line}")
     for item in arguments.expect:
@@ -89,6 +103,8 @@ def flat(arguments):
             for check in ("setup", "hold"):
                 if (group, check, mode, corner) not in groups:
                     raise CannotRun(f"no {check} line for path group {group} in {mode} at {corner}")
+        if not ports.get((mode, corner)):
+            raise CannotRun(f"no partition pin lines in {mode} at {corner}")
         # Every path lies in exactly one group, so the worst group is the worst path
         for check in ("setup", "hold"):
             slacks = [groups[group, check, mode, corner] for group in arguments.groups]
