@@ -164,3 +164,19 @@ check-flat-timing:
 	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat/$(mode)_$(corner).rpt)) \
 	  --expect $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode):$(corner))) \
 	  --groups $(FLAT_GROUPS)
+
+# Tables of the budget and clock tree documents and two run excerpts, from the reports that check-flat-timing
+# and check-clock-tree left. REPORTS_COMMIT names the sources those reports were made from.
+REPORTS_CHECKOUT ?= .
+REPORTS_COMMIT ?= $(shell git -C $(REPORTS_CHECKOUT) rev-parse --short HEAD)
+REPORTS_RUNS_DIR ?= runs
+
+.PHONY: reports
+reports:
+	python3 scripts/timing_tables.py \
+	  --flat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat/$(mode)_$(corner).rpt)) \
+	  --clock $(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/clock/$(corner).rpt) \
+	  --groups $(FLAT_GROUPS) \
+	  --budgets $(foreach level,$(PARTITIONS),$(level)=constraints/$(level)_func.sdc) \
+	  --commit $(REPORTS_COMMIT) --runs $(REPORTS_RUNS_DIR) \
+	  --budget-doc doc/budgets.rst --clock-doc doc/clock_tree.rst
