@@ -231,3 +231,503 @@ budgeted as follows.
 In the shift mode the functional ports of every level keep their functional
 budgets. At 10 ns these are far from binding, and they keep every port
 constrained.
+
+Flat slack across the pins
+--------------------------
+
+The budgets are checked once more when the top is timed flat with its
+partitions (``make check-flat-timing``). For every partition port the flat
+report gives the worst setup and hold slack of the paths through any of its
+pins, over every instance of the partition, and ``make reports`` writes the
+table below from the reports of both corners in the functional mode. Slack is
+in ps.
+
+The setup slack at the slow corner is then split between the two sides of the
+pin. The split is made at the driver of the net that crosses the pin, so the
+whole net counts on the receiving side. The arrival there is counted as the
+partition's own timing counts it, from the mean clock arrival at its
+flip-flops, midway between early and late, behind the partition's clock tap.
+The tap's late arrival is taken for an output, whose paths launch inside, and
+its early arrival for an input, whose paths are captured inside.
+
+* For an output, the partition's side is the time left inside
+  (``1250 - budget - 38``) less the arrival at its driver. The top's side is
+  the rest of the flat slack.
+* For an input, the top's side is the budget less the arrival at the top's
+  driver, and the partition's side is the rest.
+
+The partition's side contains the 38 ps of setup uncertainty and the top's side
+does not, because flat timing charges it once. A negative side has used more
+than its budget, and the other side covers it. For example, if a lane output
+with a 750 ps budget shows 150 ps on the partition's side and 140 ps of flat
+slack, the top's side is -10 ps: the top's path from the pin to its register
+took 10 ps more than 750 ps, and the lane's margin paid for it. Hold is not
+split, since every minimum delay is 0.
+
+For a bus, the split is that of the bit with the least flat slack, which need
+not be the bit with the least slack inside the partition. The partition's own
+timing also removes clock reconvergence pessimism between the launching or
+capturing register and the register that its SDC takes as reference, which the
+split does not model. On the reports of commit 22d986f, the partition's side of
+each of the 26 single-bit ports that the partitions' sign-off reports list came
+within 30 ps of the slack given there.
+
+The scan ports of the partitions are reached from the top's own scan ports, so
+their paths start or end at a port of the top, and the top's side there also
+holds that port's budget of 625 ps. It comes out negative for that reason.
+
+.. flat slack table begin
+
+.. written by scripts/timing_tables.py (make reports), not by hand
+
+Figures from the flat reports of commit ``22d986f``, made on 2026-12-21, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Port
+     - Dir
+     - Budget
+     - Setup slack, slow / fast
+     - Hold slack, slow / fast
+     - Partition's side
+     - Top's side
+   * - eou_lane
+     - ``rst_n``
+     - in
+     - 625
+     - 324 / 777
+     - 290 / 120
+     - 187
+     - 137
+   * - eou_lane
+     - ``cfg_rate``
+     - in
+     - 625
+     - 600 / 944
+     - 215 / 66
+     - 366
+     - 233
+   * - eou_lane
+     - ``cfg_eps``
+     - in
+     - 625
+     - 560 / 930
+     - 208 / 62
+     - 359
+     - 202
+   * - eou_lane
+     - ``cfg_flush``
+     - in
+     - 625
+     - 489 / 874
+     - 289 / 111
+     - 236
+     - 252
+   * - eou_lane
+     - ``hint_valid``
+     - in
+     - 625
+     - 811 / 1039
+     - 194 / 54
+     - 408
+     - 403
+   * - eou_lane
+     - ``hint_row``
+     - in
+     - 625
+     - 799 / 1040
+     - 150 / 33
+     - 388
+     - 412
+   * - eou_lane
+     - ``row_valid``
+     - in
+     - 625
+     - 807 / 1039
+     - 206 / 59
+     - 396
+     - 410
+   * - eou_lane
+     - ``row_first``
+     - in
+     - 625
+     - 844 / 1059
+     - 158 / 38
+     - 400
+     - 444
+   * - eou_lane
+     - ``row_data``
+     - in
+     - 625
+     - 808 / 1040
+     - 142 / 30
+     - 373
+     - 435
+   * - eou_lane
+     - ``hint_credit``
+     - out
+     - 625
+     - 918 / 1046
+     - 97 / 53
+     - 401
+     - 518
+   * - eou_lane
+     - ``row_credit``
+     - out
+     - 625
+     - 923 / 1048
+     - 100 / 54
+     - 410
+     - 513
+   * - eou_lane
+     - ``rd_req_valid``
+     - out
+     - 750
+     - 358 / 727
+     - 266 / 131
+     - 225
+     - 133
+   * - eou_lane
+     - ``rd_req_row``
+     - out
+     - 750
+     - 143 / 612
+     - 248 / 124
+     - 202
+     - -59
+   * - eou_lane
+     - ``rd_req_kind``
+     - out
+     - 750
+     - 167 / 621
+     - 232 / 130
+     - 248
+     - -82
+   * - eou_lane
+     - ``wr_req_valid``
+     - out
+     - 750
+     - 212 / 673
+     - 251 / 126
+     - 241
+     - -29
+   * - eou_lane
+     - ``wr_req_row``
+     - out
+     - 750
+     - 224 / 662
+     - 279 / 147
+     - 256
+     - -32
+   * - eou_lane
+     - ``wr_req_kind``
+     - out
+     - 750
+     - 219 / 621
+     - 234 / 126
+     - 268
+     - -49
+   * - eou_lane
+     - ``wr_req_part``
+     - out
+     - 750
+     - 573 / 884
+     - 263 / 134
+     - 258
+     - 315
+   * - eou_lane
+     - ``wr_valid``
+     - out
+     - 750
+     - 159 / 633
+     - 294 / 146
+     - 277
+     - -118
+   * - eou_lane
+     - ``wr_data``
+     - out
+     - 750
+     - 372 / 788
+     - 200 / 107
+     - 243
+     - 129
+   * - eou_lane
+     - ``wr_last``
+     - out
+     - 750
+     - 138 / 620
+     - 313 / 164
+     - 168
+     - -30
+   * - eou_lane
+     - ``rd_req_ready``
+     - in
+     - 500
+     - 555 / 870
+     - 231 / 80
+     - 466
+     - 89
+   * - eou_lane
+     - ``wr_req_ready``
+     - in
+     - 500
+     - 305 / 750
+     - 289 / 121
+     - 232
+     - 73
+   * - eou_lane
+     - ``wr_ready``
+     - in
+     - 500
+     - 239 / 704
+     - 249 / 103
+     - 204
+     - 35
+   * - eou_lane
+     - ``rd_valid``
+     - in
+     - 625
+     - 507 / 861
+     - 185 / 56
+     - 313
+     - 194
+   * - eou_lane
+     - ``rd_kind``
+     - in
+     - 625
+     - 799 / 1028
+     - 206 / 64
+     - 397
+     - 402
+   * - eou_lane
+     - ``rd_data``
+     - in
+     - 625
+     - 594 / 945
+     - 137 / 40
+     - 260
+     - 334
+   * - eou_lane
+     - ``wr_resp_valid``
+     - in
+     - 625
+     - 592 / 919
+     - 200 / 64
+     - 396
+     - 196
+   * - eou_lane
+     - ``wr_resp_kind``
+     - in
+     - 625
+     - 774 / 1026
+     - 214 / 66
+     - 420
+     - 354
+   * - eou_lane
+     - ``stat_flush_done``
+     - out
+     - 750
+     - 691 / 937
+     - 146 / 82
+     - 273
+     - 417
+   * - eou_lane
+     - ``stat_idle``
+     - out
+     - 750
+     - 703 / 939
+     - 201 / 107
+     - 226
+     - 477
+   * - eou_lane
+     - ``stat_hit``
+     - out
+     - 750
+     - 224 / 674
+     - 186 / 105
+     - 260
+     - -36
+   * - eou_lane
+     - ``stat_miss``
+     - out
+     - 750
+     - 363 / 739
+     - 190 / 107
+     - 238
+     - 125
+   * - eou_lane
+     - ``stat_writeback``
+     - out
+     - 750
+     - 316 / 712
+     - 192 / 109
+     - 263
+     - 53
+   * - eou_lane
+     - ``stat_update``
+     - out
+     - 750
+     - 341 / 746
+     - 158 / 88
+     - 259
+     - 82
+   * - eou_lane
+     - ``scan_in``
+     - in
+     - 625
+     - 140 / 358
+     - 96 / 33
+     - 384
+     - -245
+   * - eou_lane
+     - ``scan_out``
+     - out
+     - 625
+     - 92 / 345
+     - 185 / 83
+     - 227
+     - -135
+   * - eou_coalescer
+     - ``rst_n``
+     - in
+     - 625
+     - 440 / 858
+     - 304 / 117
+     - 158
+     - 282
+   * - eou_coalescer
+     - ``grad_valid``
+     - in
+     - 625
+     - 848 / 1057
+     - 150 / 38
+     - 387
+     - 461
+   * - eou_coalescer
+     - ``grad_data``
+     - in
+     - 625
+     - 284 / 782
+     - 146 / 30
+     - 396
+     - -112
+   * - eou_coalescer
+     - ``grad_row``
+     - in
+     - 625
+     - 289 / 785
+     - 153 / 33
+     - 354
+     - -66
+   * - eou_coalescer
+     - ``grad_last``
+     - in
+     - 625
+     - 374 / 821
+     - 137 / 26
+     - 397
+     - -22
+   * - eou_coalescer
+     - ``grad_last_dup``
+     - in
+     - 625
+     - 328 / 802
+     - 153 / 34
+     - 394
+     - -67
+   * - eou_coalescer
+     - ``grad_ready``
+     - out
+     - 750
+     - 745 / 963
+     - 142 / 77
+     - 286
+     - 459
+   * - eou_coalescer
+     - ``hint_valid``
+     - out
+     - 625
+     - 655 / 876
+     - 210 / 109
+     - 190
+     - 465
+   * - eou_coalescer
+     - ``hint_row``
+     - out
+     - 625
+     - 904 / 1041
+     - 54 / 32
+     - 360
+     - 544
+   * - eou_coalescer
+     - ``row_valid``
+     - out
+     - 625
+     - 640 / 901
+     - 211 / 107
+     - 223
+     - 417
+   * - eou_coalescer
+     - ``row_first``
+     - out
+     - 625
+     - 735 / 930
+     - 95 / 56
+     - 190
+     - 546
+   * - eou_coalescer
+     - ``row_data``
+     - out
+     - 625
+     - 728 / 953
+     - 84 / 47
+     - 263
+     - 464
+   * - eou_coalescer
+     - ``hint_credit``
+     - in
+     - 625
+     - 573 / 906
+     - 177 / 53
+     - 158
+     - 415
+   * - eou_coalescer
+     - ``row_credit``
+     - in
+     - 625
+     - 638 / 927
+     - 187 / 56
+     - 212
+     - 427
+   * - eou_coalescer
+     - ``stat_idle``
+     - out
+     - 750
+     - 860 / 1017
+     - 134 / 78
+     - 264
+     - 596
+   * - eou_coalescer
+     - ``scan_in``
+     - in
+     - 625
+     - 221 / 418
+     - 112 / 32
+     - 341
+     - -120
+   * - eou_coalescer
+     - ``scan_out``
+     - out
+     - 625
+     - 227 / 390
+     - 265 / 140
+     - 296
+     - -68
+
+No path is timed through ``scan_en`` of eou_lane or ``scan_en`` of
+eou_coalescer in the functional mode.
+
+
+.. flat slack table end

@@ -133,6 +133,62 @@ edge of ``clk`` from the clock pin, with the 5% derates, as early:late.
      - 12.9
      - 10.2
 
+The project's flat clock check (``make check-clock-tree``) reads the same taps
+from the sign-off netlists and parasitics of every level, without OCV, at the
+first cell inside each partition. It also gives the insertion from the clock
+pin to every flip-flop and its spread (skew) for each clock. ``make reports``
+writes the tables below from its two reports. The flip-flop counts include
+those inside the partitions.
+
+.. tap table begin
+
+.. written by scripts/timing_tables.py (make reports), not by hand
+
+Figures from the flat reports of commit ``22d986f``, made on 2026-12-21, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Slow
+     - Fast
+   * - ``u_coalescer/clk``
+     - 185.9
+     - 140.3
+   * - ``u_lane0/clk``
+     - 174.3
+     - 130.9
+   * - ``u_lane1/clk``
+     - 179.5
+     - 135.2
+   * - ``u_lane2/clk``
+     - 172.1
+     - 129.3
+   * - ``u_lane3/clk``
+     - 172.7
+     - 130.1
+   * - Spread
+     - 13.8
+     - 11.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Flip-flops
+     - Insertion, slow / fast
+     - Skew, slow / fast
+   * - ``clk``
+     - 34310
+     - 451.6 / 308.7
+     - 72.8 / 83.6
+   * - ``clk_ctrl``
+     - 241
+     - 390.2 / 233.8
+     - 4.7 / 5.4
+
+.. tap table end
+
 The specification allows 20 ps. The coalescer's tap is the latest, about 10 ps
 after the lanes' mean at the slow corner, since its single long leg is slower
 than a lane's shorter one even with the same wire behind the branch point. The
