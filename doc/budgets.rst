@@ -264,6 +264,15 @@ slack, the top's side is -10 ps: the top's path from the pin to its register
 took 10 ps more than 750 ps, and the lane's margin paid for it. Hold is not
 split, since every minimum delay is 0.
 
+The top's own sign-off times its paths against the partitions' timing models,
+not against the budgets, so a top path may use margin that the partition left
+unspent, and flat timing is then the check that matters. In the table the top
+overruns the budget of a few lane outputs (``wr_valid`` by 118 ps and
+``rd_req_kind`` by 82 ps) and of the coalescer's ``grad_data`` (112 ps, a chain
+of four buffers from the gradient slice's read pointer to its output
+multiplexer). The flat slack of each stays positive. A partition that is
+rebuilt with less margin at these pins must be timed flat again with the top.
+
 For a bus, the split is that of the bit with the least flat slack, which need
 not be the bit with the least slack inside the partition. The partition's own
 timing also removes clock reconvergence pessimism between the launching or
