@@ -289,7 +289,7 @@ holds that port's budget of 625 ps. It comes out negative for that reason.
 
 .. written by scripts/timing_tables.py (make reports), not by hand
 
-Figures from the flat reports of commit ``22d986f``, made on 2026-12-21, in ps.
+Figures from the flat reports of commit ``62c2677``, made on 2026-12-21, in ps.
 
 .. list-table::
    :header-rows: 1

@@ -144,7 +144,7 @@ those inside the partitions.
 
 .. written by scripts/timing_tables.py (make reports), not by hand
 
-Figures from the flat reports of commit ``22d986f``, made on 2026-12-21, in ps.
+Figures from the flat reports of commit ``62c2677``, made on 2026-12-21, in ps.
 
 .. list-table::
    :header-rows: 1

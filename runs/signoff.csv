@@ -1,4 +1,21 @@
 name,figure,value
+eou,bench_cycles_per_row,17
+eou,bench_cycles_per_row_random,17.87
+eou,bench_merge_columns,4
+eou,cell_area_um2,1882.58
+eou,core_area_um2,93629.8
+eou,cycles_per_row_at_four_columns,17
+eou,die_area_um2,94984
+eou,excepted_endpoints,1894
+eou,exceptions,8
+eou,hold_slack_ns,0.00477
+eou,max_delays_ns,6.25
+eou,period_ns,1.25
+eou,power_mw,150.686
+eou,setup_slack_ns,0.055552
+eou,synth_cells,7689
+eou,timed_endpoints,14229
+eou,wire_length_um,330417
 eou_coalescer,bench_cycles_per_row,17
 eou_coalescer,bench_cycles_per_row_random,17.87
 eou_coalescer,bench_merge_columns,4
