@@ -158,3 +158,16 @@ testbench (``tb/``), listed in the test plan.
        rise, so it serves directly as the master's clock enable.
      - Every bench run, whose AXI4-Lite master runs on ``clk`` with
        ``ctrl_phase`` as its enable.
+
+Status at release 1.0
+---------------------
+
+The covering tests and runs were run again at commit 62c2677, the release
+build, and passed: the twelve bench runs at every level (sign-off's ``bench``,
+with the ``FIGURE`` lines of DR-1 and the AXI4 assertions of DR-4 and DR-8),
+the four-state reset simulation, the utilization and channel checks, flat
+timing, and sign-off's ``sdc``, ``clocks``, ``placement``, ``macros`` and
+``routing`` checks at each level. The lane's floorplan check runs in CI, which
+passed at that commit, and ``make model`` ran both Murphi models with their
+variants there. The trial synthesis at two merge columns (DR-3) was not made
+again; its record in ``runs/`` stands.

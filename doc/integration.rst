@@ -13,7 +13,10 @@ Hand-off views
 from the last ``make signoff`` in the same checkout. It builds nothing, and it
 stops if any view is missing. Beside the views it writes the commit they come
 from (``commit``), each level's sign-off verdict (``verdicts``) and a checksum
-of every file (``SHA256SUMS``).
+of every file (``SHA256SUMS``). The commit carries ``-dirty`` when the checkout
+holds uncommitted changes; after ``make signoff`` that is expected, since each
+sign-off run writes its figures into ``runs/signoff.csv``, and ``git status``
+in the checkout shows whether anything else changed.
 
 .. list-table::
    :header-rows: 1
