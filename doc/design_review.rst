@@ -167,7 +167,7 @@ build, and passed: the twelve bench runs at every level (sign-off's ``bench``,
 with the ``FIGURE`` lines of DR-1 and the AXI4 assertions of DR-4 and DR-8),
 the four-state reset simulation, the utilization and channel checks, flat
 timing, and sign-off's ``sdc``, ``clocks``, ``placement``, ``macros`` and
-``routing`` checks at each level. The lane's floorplan check runs in CI, which
-passed at that commit, and ``make model`` ran both Murphi models with their
-variants there. The trial synthesis at two merge columns (DR-3) was not made
+``routing`` checks at each level. The lane's floorplan check runs in CI, and
+CI and ``make model`` (both Murphi models with their variants) passed at commit
+60ba25e, which differs from 62c2677 only in records and documents. The trial synthesis at two merge columns (DR-3) was not made
 again; its record in ``runs/`` stands.
