@@ -35,3 +35,6 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-21-signoff-eou,2026-12-21,7517302,eou,signoff,,,,,0,,,whole DRC of the fourth layout (198 of 988 windows): pass
 2026-12-21-signoff-eou,2026-12-21,22d986f,eou,signoff,,,,,0,,,seventh run: whole DRC of the final layout (198 of 988 windows) passes
 2026-12-21-signoff-clean,2026-12-21,c678bc5,eou,signoff,56,0,5,0,0,1883,12553,make signoff from a fresh clone: SIGNOFF PASS at all three levels and 15 of 15 own checks in 76 minutes
+2026-12-21-release,2026-12-21,62c2677,eou_lane,signoff,49,0,9,0,0,4482,26096,release build: SIGNOFF PASS in the make signoff run and with --release; 28 of 30 mutants (26 at a release)
+2026-12-21-release,2026-12-21,62c2677,eou_coalescer,signoff,45,0,10,0,0,2849,19981,release build: SIGNOFF PASS in the make signoff run and with --release
+2026-12-21-release,2026-12-21,62c2677,eou,signoff,56,0,5,0,0,1883,12553,release build: SIGNOFF PASS in the make signoff run (75 min at pinned threads) and with --release; 16 of 16 own checks
