@@ -38,7 +38,15 @@ score there is 26 of 30 (``mutants all pass 86.667 % (at least 85)``), against
 
 ``make reports`` then wrote the flat timing and clock tap excerpts beside this
 record and the tables of the budget and clock tree documents, and ``make
-handoff`` gathered the views.
+handoff`` gathered 33 views, 11 for each level, with the verdicts (PASS at all
+three) and the commit ``62c2677a1bf5-dirty``: the checkout then held the
+figures that the runs had written into ``runs/signoff.csv`` and the tables that
+``make reports`` had written, and nothing else.
+
+CI (``.ci/run`` in a fresh clone with an empty home folder) passed 12 of 12
+steps at commit 60ba25e, which differs from 62c2677 only in records and
+tables, in 761 s beside the top's release run, and ``make model`` passed
+there too.
 
 .. list-table:: Sign-off figures of the release build
    :header-rows: 1
