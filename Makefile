@@ -176,9 +176,9 @@ handoff:
 	@cat $(HANDOFF)/SHA256SUMS
 
 # Continuous integration: design, bench and mutants of every level, the step unit's
-# clock gate check, early constraint checks on the synthesized netlists, the lane
-# through placement with its floorplan check, and equivalence of the placed lane, the
-# last netlist of that flow, with its RTL. The steps of a wave run side by side, each
+# clock gate check, early constraint checks on the synthesized netlists, each partition
+# through placement with its floorplan and spare-cell check, and equivalence of the placed
+# lane, the last netlist of that flow, with its RTL. The steps of a wave run side by side, each
 # into its own log, after every step of the wave before.
 
 # The top's mutants take longest, since its RTL holds the partitions', so its run gets the most cores
@@ -198,7 +198,7 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: synth-%
 
 CI_WAVES := check-files lint synth check-step-gate \
   then bench-eou $(foreach level,$(PARTITIONS),bench-$(level)) \
-  $(foreach level,$(LEVELS),early-$(level)) layout-ci \
+  $(foreach level,$(LEVELS),early-$(level)) layout-ci-eou_lane layout-ci-eou_coalescer \
   then equiv-placed-eou_lane
 
 ci:

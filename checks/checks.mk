@@ -18,6 +18,26 @@ INSERTION_MAX_PS := 595
 DIVIDED_INSERTION_MAX_PS := 714
 SKEW_MAX_PS := 100
 
+# Spare cells of each level (doc/floorplan.rst, Spare cells): clusters, the mix of one cluster, grid
+# clusters, the farthest any logic cell may lie from a cluster, and the clusters beside the logic where
+# changes land, as PREFIX:COUNT of the registers they serve
+SPARE_MIX := INVx1=2,INVx4=1,BUFx2=1,BUFx4=1,NAND2x1=2,NOR2x1=2,NAND3x1=1,AOI21x1=1,OAI21x1=1,XOR2x1=1,AO22x1=2,SDFHx1=2,TIEHIx1=1,TIELOx1=2
+SPARE_CLUSTERS_eou_lane := 21
+SPARE_CLUSTERS_eou_coalescer := 16
+SPARE_CLUSTERS_eou := 11
+SPARE_GRID_eou_lane := 16
+SPARE_GRID_eou_coalescer := 12
+SPARE_GRID_eou := 4
+SPARE_REACH_UM_eou_lane := 25
+SPARE_REACH_UM_eou_coalescer := 25
+SPARE_REACH_UM_eou := 60
+SPARE_NEAR_eou_lane := u_tags:2 u_fill:1 u_evict:2
+SPARE_NEAR_eou_coalescer := u_merge:2 u_staging:2
+SPARE_NEAR_eou := u_regs.:2 u_clock_root:1 u_axi_read.u_request:1 u_axi_write.u_w_queue:1 g_link:2
+# $(call spare_check,LEVEL,DEF)
+spare_check = python3 checks/spares.py $(2) --lef $(call check_lef,$(1)) --clusters $(SPARE_CLUSTERS_$(1)) \
+  --mix $(SPARE_MIX) --grid $(SPARE_GRID_$(1)) --reach $(SPARE_REACH_UM_$(1)) --near $(SPARE_NEAR_$(1))
+
 # Inputs: each level's final DEF from the layout flow, and its routed netlist and parasitics from its
 # sign-off run. CHECK_DEF_LEVEL, CHECK_NETLIST_LEVEL and CHECK_SPEF_LEVEL_CORNER point elsewhere.
 check_def = $(or $(CHECK_DEF_$(1)),$(BUILD)/$(1)/final/$(1).def)
@@ -35,10 +55,11 @@ check_lef = $(KIT_LEF) $(if $(filter eou,$(1)),$(PARTITION_LEF))
 
 CHECK_TARGETS := check-fourstate check-step-gate \
   $(foreach level,$(PARTITIONS),check-utilization-$(level)) \
+  $(foreach level,$(LEVELS),check-spares-$(level)) \
   $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-buffers-$(level)) \
   check-channels \
   $(foreach level,$(LEVELS),check-scan-$(level)) \
-  check-clock-tree check-flat-timing
+  check-clock-tree check-flat-timing check-budget-sides
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -83,6 +104,9 @@ check-step-gate:
 $(foreach level,$(PARTITIONS),check-utilization-$(level)): check-utilization-%:
 	python3 checks/layout_metrics.py utilization $(call check_def,$*) --lef $(call check_lef,$*) \
 	  --target $(UTILIZATION_PCT_$*) --tolerance $(UTILIZATION_TOLERANCE_PCT)
+
+$(foreach level,$(LEVELS),check-spares-$(level)): check-spares-%:
+	$(call spare_check,$*,$(call check_def,$*))
 
 $(foreach level,$(LEVELS),check-slvt-$(level)): check-slvt-%:
 	python3 checks/layout_metrics.py slvt $(call check_def,$*) --lef $(call check_lef,$*) --max $(SLVT_MAX_PCT)
@@ -164,6 +188,13 @@ check-flat-timing:
 	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat/$(mode)_$(corner).rpt)) \
 	  --expect $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode):$(corner))) \
 	  --groups $(FLAT_GROUPS)
+
+# The split of the flat setup slack at every partition port: neither side negative, scan ports aside,
+# from the reports that check-flat-timing left
+check-budget-sides:
+	python3 scripts/timing_tables.py --check-sides \
+	  --flat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat/$(mode)_$(corner).rpt)) \
+	  --groups $(FLAT_GROUPS) --budgets $(foreach level,$(PARTITIONS),$(level)=constraints/$(level)_func.sdc)
 
 # Tables of the budget and clock tree documents and two run excerpts, from the reports that check-flat-timing
 # and check-clock-tree left. REPORTS_COMMIT names the sources those reports were made from.

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Layout figures that sign-off does not measure, read from a level's DEF and the LEF of its masters.
 
-utilization  area of every instance but fill and decap cells, over the core (the rows' bounding box)
+utilization  area of every instance but fill and decap cells, over the core (the rows' bounding box); the
+             spare cells' share is given too, but counts in the figure
 slvt         SLVT cells over all logic cells (fill, decap, taps and blocks not counted)
 hold         area of the cells that hold repair inserted over the area of all logic cells
 channels     gaps between hardened partitions that face each other with no third one between them
@@ -14,6 +15,9 @@ import gzip
 import pathlib
 import re
 import sys
+
+
+SPARE_PREFIX = "spare_"
 
 
 class CannotRun(Exception):
@@ -165,7 +169,11 @@ def utilization(design, masters):
     blocks = sum(area(master_of(entry, masters)) for entry in design["components"]
                  if master_of(entry, masters)["class"].startswith("BLOCK"))
     unplaced = [entry["name"] for entry in design["components"] if entry["status"] is None]
+    spare = [area(master_of(entry, masters)) for entry in design["components"] if entry["name"].startswith(SPARE_PREFIX)]
     return {
+        "spare_cells": len(spare),
+        "spare_um2": sum(spare),
+        "without_spares_pct": 100 * (used - sum(spare)) / core,
         "core_um2": core,
         "instances_um2": used,
         "macros_um2": blocks,
@@ -298,6 +306,8 @@ def main():
             print(f"{name}: core {figures['core_um2']:.1f} um2, instances {figures['instances_um2']:.1f} um2 "
                   f"(macros {figures['macros_um2']:.1f}), cells over the area left by macros "
                   f"{figures['cells_over_free_pct']:.1f}%")
+            print(f"{name}: {figures['spare_cells']} spare cells, {figures['spare_um2']:.1f} um2; utilization without "
+                  f"them {figures['without_spares_pct']:.2f}%")
             print(f"FIGURE {name} utilization_pct {value:.2f} target {arguments.target:g} +- {arguments.tolerance:g}")
             missed = abs(value - arguments.target) > arguments.tolerance
         elif arguments.metric == "slvt":

@@ -27,6 +27,7 @@ PATTERN_CYCLES = 128
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^DFF[HL]Q")
 ASYNC_FLOP = re.compile(r"^DFFASR")
+SPARE = re.compile(r"^\\?spare_")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 HELD_HIGH = ("scan_en", "test_mode", "rst_n", "ctrl_rst_n")
@@ -273,6 +274,9 @@ def prepare(arguments):
     results = trace(design, arguments.top, chains)
     scan, plain, asynchronous = count_flops(design, arguments.top)
     on_chains = {member for chain in results for member in chain["members"]}
+    # Spare flops stay off the chains by design (doc/floorplan.rst, Spare cells); one on a chain is a fault
+    spares = {name for name in scan if SPARE.match(name.split("/")[-1])}
+    scan = [name for name in scan if name not in spares]
     longest = max(chain["flops"] for chain in results)
     cycles = longest + PATTERN_CYCLES
     generator = random.Random(arguments.seed)
@@ -284,6 +288,8 @@ def prepare(arguments):
         "cycles": cycles,
         "stimulus": stimulus,
         "scan_flops": len(scan),
+        "spare_flops": len(spares),
+        "spare_flops_on_chains": sorted(spares & on_chains)[:20],
         "scan_flops_off_chains": sorted(set(scan) - on_chains)[:20],
         "scan_flops_off_chains_count": len(set(scan) - on_chains),
         "plain_flops": [f"{name} ({master})" for name, master in plain][:20],
@@ -297,7 +303,8 @@ def prepare(arguments):
     for chain in results:
         print(f"chain {chain['index']}: {chain['flops']} flops traced"
               f"{', inverting' if chain['inverted'] else ''}{'; ' + chain['problem'] if chain['problem'] else ''}")
-    print(f"{len(scan)} scan flops, {len(on_chains)} on chains; {len(plain)} plain flops; "
+    print(f"{len(scan)} scan flops, {len(on_chains)} on chains; {len(spares)} spare flops, "
+          f"{len(spares & on_chains)} of them on chains; {len(plain)} plain flops; "
           f"{len(asynchronous)} flops with an asynchronous reset, which stay off the chains")
     return 0
 
@@ -361,6 +368,8 @@ def judge(arguments):
     if summary["scan_flops_off_chains_count"]:
         problems.append(f"{summary['scan_flops_off_chains_count']} scan flops on no chain, such as "
                         f"{', '.join(summary['scan_flops_off_chains'][:3])}")
+    if summary["spare_flops_on_chains"]:
+        problems.append(f"spare flops on a chain, such as {', '.join(summary['spare_flops_on_chains'][:3])}")
     if summary["plain_flops_count"]:
         problems.append(f"{summary['plain_flops_count']} flops without scan, such as "
                         f"{', '.join(summary['plain_flops'][:3])}")

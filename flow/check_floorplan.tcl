@@ -187,6 +187,10 @@ set plain_flops 0
 set scan_flops 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
+    # Spare flops stay off the chains; the spare check counts them
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[string match DFF* $master]} {
         incr plain_flops
     } elseif {[string match SDF* $master]} {

@@ -16,7 +16,7 @@ level_constraints = constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
 inputs_1_floorplan = $(call netlist,$(1)) $(level_constraints) $(level_settings) $(FLOW)/$(1)/macros.tcl \
   $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW)/pins.tcl $(FLOW)/scan_swap.tcl
 inputs_2_place = $(call layout_dir,$(1))/1_floorplan.odb $(level_constraints) $(level_settings) \
-  $(FLOW)/setup.tcl $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl
+  $(FLOW)/setup.tcl $(FLOW)/place.tcl $(FLOW)/spares.tcl $(FLOW)/scan_stitch.tcl
 inputs_3_cts = $(call layout_dir,$(1))/2_place.odb $(level_constraints) $(level_settings) \
   $(FLOW)/setup.tcl $(FLOW)/cts.tcl
 inputs_4_route = $(call layout_dir,$(1))/3_cts.odb $(level_constraints) $(level_settings) \
@@ -80,7 +80,8 @@ $(foreach level,$(PARTITIONS),$(eval $(call layout_gds,$(level))))
 
 .PHONY: $(foreach level,$(PARTITIONS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) \
   layout-$(level) views-$(level) check-floorplan-$(level) check-final-$(level) layout-early-$(level) \
-  layout-signoff-$(level) layout-pictures-$(level) equiv-placed-$(level)) layout layout-ci
+  layout-signoff-$(level) layout-pictures-$(level) equiv-placed-$(level)) layout layout-ci \
+  layout-ci-eou_lane layout-ci-eou_coalescer
 
 $(foreach level,$(PARTITIONS),floorplan-$(level)): floorplan-%: $(BUILD)/%/layout/1_floorplan.odb
 $(foreach level,$(PARTITIONS),place-$(level)): place-%: $(BUILD)/%/layout/2_place.odb
@@ -95,7 +96,9 @@ layout: $(foreach level,$(PARTITIONS),layout-$(level) views-$(level))
 $(foreach level,$(PARTITIONS),check-floorplan-$(level)): check-floorplan-%: $(BUILD)/%/layout/2_place.odb
 	LEVEL=$* STAGE=placed DEF=$(BUILD)/$*/layout/placed.def openroad -exit $(FLOW)/check_floorplan.tcl \
 	  > $(BUILD)/$*/layout/check_placed.log 2>&1; status=$$?; \
-	  grep -E '^(pass|FAIL|floorplan check)' $(BUILD)/$*/layout/check_placed.log; exit $$status
+	  grep -E '^(pass|FAIL|floorplan check)' $(BUILD)/$*/layout/check_placed.log; \
+	  $(call spare_check,$*,$(BUILD)/$*/layout/placed.def) > $(BUILD)/$*/layout/check_spares_placed.log 2>&1; \
+	  spares=$$?; cat $(BUILD)/$*/layout/check_spares_placed.log; test $$status -eq 0 -a $$spares -eq 0
 
 $(foreach level,$(PARTITIONS),check-final-$(level)): check-final-%: $(BUILD)/%/layout/5_finish.odb
 	LEVEL=$* STAGE=final DEF=$(BUILD)/$*/final/$*.def openroad -exit $(FLOW)/check_floorplan.tcl \
@@ -116,11 +119,19 @@ $(foreach level,$(PARTITIONS),layout-pictures-$(level)): layout-pictures-%:
 	if [ -f $(BUILD)/$*/final/$*.def ]; then QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/final/$*.def \
 	  IMAGE=$(BUILD)/$*/layout/final.png WIRES=1 openroad -exit $(FLOW)/picture.tcl >> $(BUILD)/$*/layout/picture.log 2>&1; fi
 
-# Continuous integration: the lane through placement, its floorplan check and the early sign-off
-layout-ci:
+# Continuous integration: each partition through placement, its floorplan check with its spare cells,
+# and the lane's early sign-off. The top needs the partitions' finished layouts, so its spare cells are
+# checked by make checks only.
+layout-ci: layout-ci-eou_lane
+
+layout-ci-eou_lane:
 	$(MAKE) --no-print-directory place-eou_lane
 	$(MAKE) --no-print-directory check-floorplan-eou_lane
 	$(MAKE) --no-print-directory layout-early-eou_lane
+
+layout-ci-eou_coalescer:
+	$(MAKE) --no-print-directory place-eou_coalescer
+	$(MAKE) --no-print-directory check-floorplan-eou_coalescer
 
 # Equivalence of the placed netlist, the last of the flow in CI, with the RTL. The
 # chains are stitched by then, so scan_en is held low and scan_out is left out on

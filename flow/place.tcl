@@ -7,6 +7,9 @@ read_db $out_dir/1_floorplan.odb
 read_constraints $::env(SDC)
 set_wire_values
 
+# Spare cells on free sites, fixed before any placement
+source $flow_dir/spares.tcl
+
 # First placement for the scan order
 global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl

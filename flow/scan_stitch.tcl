@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 set band_height 8.64
 set flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    # Spare flops stay off the chains
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]

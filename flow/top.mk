@@ -18,7 +18,7 @@ top_common = constraints/eou_flow.sdc constraints/eou_func.sdc $(FLOW)/setup.tcl
 top_inputs_1_floorplan = $(call netlist,eou) $(top_common) $(FLOW)/eou/floorplan.tcl $(FLOW)/eou/pdn.tcl \
   $(FLOW)/eou/pins.tcl $(FLOW)/scan_swap.tcl $(FLOW)/eou/clock_cells.tcl $(FLOW)/eou/clock_tree.tcl \
   $(FLOW)/eou/tap_report.tcl
-top_inputs_2_place = $(top_layout_dir)/1_floorplan.odb $(top_common) $(FLOW)/eou/place.tcl $(FLOW)/scan_stitch.tcl
+top_inputs_2_place = $(top_layout_dir)/1_floorplan.odb $(top_common) $(FLOW)/eou/place.tcl $(FLOW)/spares.tcl $(FLOW)/scan_stitch.tcl
 top_inputs_3_cts = $(top_layout_dir)/2_place.odb $(top_common) $(FLOW)/eou/cts.tcl $(FLOW)/eou/clock_cells.tcl \
   $(FLOW)/eou/tap_report.tcl
 top_inputs_4_route = $(top_layout_dir)/3_cts.odb $(top_common) $(FLOW)/eou/route.tcl $(FLOW)/eou/clock_cells.tcl \

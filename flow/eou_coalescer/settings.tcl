@@ -20,6 +20,18 @@ set strap_offset 2.7
 set place_density 0.60
 set setup_margin 0
 
+# Spare cells (doc/floorplan.rst, Spare cells): a 3 by 4 grid over the core, centres on
+# macros moved to the nearest free sites, and clusters beside the merge and the staging control, where
+# their registers lay in release 1.0
+set spare_grid {3 4}
+set spare_hot_spots {
+    merge0 8 50 merge1 30 62
+    staging0 24 116 staging1 40 100
+}
+set spare_grid_on_blocks move
+set spare_clock_net clk
+set spare_keep_out $macro_halo
+
 # Scan
 set scan_chains 4
 

@@ -20,6 +20,19 @@ set strap_offset 2.7
 set place_density 0.60
 set setup_margin 0
 
+# Spare cells (doc/floorplan.rst, Spare cells): a 4 by 4 grid over the core, centres on
+# macros moved to the nearest free sites, and clusters beside the tag, fill and evict control, where the
+# registers of those units lay in release 1.0
+set spare_grid {4 4}
+set spare_hot_spots {
+    tags0 80 106 tags1 100 104
+    fill0 66 88
+    evict0 88 72 evict1 106 76
+}
+set spare_grid_on_blocks move
+set spare_clock_net clk
+set spare_keep_out $macro_halo
+
 # Scan
 set scan_chains 4
 
