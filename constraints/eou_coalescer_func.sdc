@@ -32,10 +32,14 @@ set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 625 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
-# Gradient input from the top's slice at the west pins
-set gradient_inputs [get_ports {grad_valid grad_data[*] grad_row[*] grad_last grad_last_dup}]
-set_input_delay {*}$core -max 625 $gradient_inputs
-set_input_delay {*}$core -min 0 $gradient_inputs
+# Gradient input from the top's slice at the west pins. The beat leaves the slice's
+# read multiplexer, whose select fans out to every bit, so it gets more of the cycle
+# than the valid, which leaves a register.
+set_input_delay {*}$core -max 625 [get_ports grad_valid]
+set_input_delay {*}$core -min 0 [get_ports grad_valid]
+set gradient_beat [get_ports {grad_data[*] grad_row[*] grad_last grad_last_dup}]
+set_input_delay {*}$core -max 800 $gradient_beat
+set_input_delay {*}$core -min 0 $gradient_beat
 set_output_delay {*}$core -max 750 [get_ports grad_ready]
 set_output_delay {*}$core -min 0 [get_ports grad_ready]
 

@@ -35,9 +35,12 @@ set_output_delay {*}$core -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports keep their functional budgets
-set functional_inputs [get_ports {rst_n grad_valid grad_data[*] grad_row[*] grad_last grad_last_dup hint_credit[*] row_credit[*]}]
+set functional_inputs [get_ports {rst_n grad_valid hint_credit[*] row_credit[*]}]
 set_input_delay {*}$core -max 625 $functional_inputs
 set_input_delay {*}$core -min 0 $functional_inputs
+set gradient_beat [get_ports {grad_data[*] grad_row[*] grad_last grad_last_dup}]
+set_input_delay {*}$core -max 800 $gradient_beat
+set_input_delay {*}$core -min 0 $gradient_beat
 set link_outputs [get_ports {hint_valid[*] hint_row[*] row_valid[*] row_first[*] row_data[*]}]
 set_output_delay {*}$core -max 625 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs

@@ -40,9 +40,10 @@ set_input_delay {*}$core -min 0 $link_inputs
 set_output_delay {*}$core -max 625 [get_ports {hint_credit row_credit}]
 set_output_delay {*}$core -min 0 [get_ports {hint_credit row_credit}]
 
-# Read and write requests into the memory port's round-robin stages
+# Read and write requests into the memory port's round-robin stages, whose arbitration,
+# address sum and beat select take most of the cycle
 set request_outputs [get_ports {rd_req_valid rd_req_row[*] rd_req_kind wr_req_valid wr_req_row[*] wr_req_kind wr_req_part[*] wr_valid wr_data[*] wr_last}]
-set_output_delay {*}$core -max 750 $request_outputs
+set_output_delay {*}$core -max 900 $request_outputs
 set_output_delay {*}$core -min 0 $request_outputs
 
 # The readys come from top registers but steer the lane's request and write-beat registers
@@ -55,9 +56,9 @@ set response_inputs [get_ports {rd_valid rd_kind rd_data[*] wr_resp_valid wr_res
 set_input_delay {*}$core -max 625 $response_inputs
 set_input_delay {*}$core -min 0 $response_inputs
 
-# Status and counter events into the register block
+# Status and counter events into the register block, whose counters add four lanes' events
 set status_outputs [get_ports {stat_flush_done stat_idle stat_hit stat_miss stat_writeback stat_update}]
-set_output_delay {*}$core -max 750 $status_outputs
+set_output_delay {*}$core -max 850 $status_outputs
 set_output_delay {*}$core -min 0 $status_outputs
 
 # Scan chains

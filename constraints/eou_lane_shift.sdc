@@ -43,6 +43,9 @@ set_input_delay {*}$core -max 500 $ready_inputs
 set_input_delay {*}$core -min 0 $ready_inputs
 set_output_delay {*}$core -max 625 [get_ports {hint_credit row_credit}]
 set_output_delay {*}$core -min 0 [get_ports {hint_credit row_credit}]
-set functional_outputs [get_ports {rd_req_valid rd_req_row[*] rd_req_kind wr_req_valid wr_req_row[*] wr_req_kind wr_req_part[*] wr_valid wr_data[*] wr_last stat_flush_done stat_idle stat_hit stat_miss stat_writeback stat_update}]
-set_output_delay {*}$core -max 750 $functional_outputs
-set_output_delay {*}$core -min 0 $functional_outputs
+set request_outputs [get_ports {rd_req_valid rd_req_row[*] rd_req_kind wr_req_valid wr_req_row[*] wr_req_kind wr_req_part[*] wr_valid wr_data[*] wr_last}]
+set_output_delay {*}$core -max 900 $request_outputs
+set_output_delay {*}$core -min 0 $request_outputs
+set status_outputs [get_ports {stat_flush_done stat_idle stat_hit stat_miss stat_writeback stat_update}]
+set_output_delay {*}$core -max 850 $status_outputs
+set_output_delay {*}$core -min 0 $status_outputs

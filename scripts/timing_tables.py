@@ -2,6 +2,10 @@
 """Tables of flat slack across the partition pins and of the clock taps, and two run excerpts, from the flat reports.
 
 A missing report, section or document marker stops it with exit status 2, before anything is written.
+
+With --check-sides it writes nothing and judges the split of the flat setup slack at every partition
+port: exit status 1 when the partition's or the top's side of a port is negative, scan ports aside,
+whose top side also holds a top port's budget (doc/budgets.rst, Flat slack across the pins).
 """
 
 import argparse
@@ -152,10 +156,33 @@ def list_table(header, rows):
     return lines
 
 
+sides = []
+SCAN_PORTS = ("scan_in", "scan_out")
+
+
+def check_sides():
+    """Each side of every timed partition port, and whether any but the scan ports is negative."""
+    failed = 0
+    for master, bus, direction, delay, setup, inside, outside in sides:
+        if setup is None:
+            continue
+        if inside is None or outside is None:
+            raise Missing(f"{master} {bus}: setup slack without an arrival to split it")
+        negative = inside < 0 or outside < 0
+        exempt = bus in SCAN_PORTS
+        mark = "scan" if exempt else ("FAIL" if negative else "pass")
+        print(f"{mark:<5} {master:<14} {bus:<16} {direction:<6} budget {delay:5.0f}  flat {setup:6.0f}  "
+              f"partition's side {inside:6.0f}  top's side {outside:6.0f}")
+        failed += negative and not exempt
+    print(f"budget sides: {failed} non-scan ports with a negative side")
+    return failed
+
+
 def budget_rows(flat, budgets):
     """One row a partition port bus: budget, flat slack at both corners, and the split of the slow setup slack."""
     rows = []
     untimed = []
+    sides.clear()
     slow = flat["func", "slow"]["ports"]
     fast = flat["func", "fast"]["ports"]
     for master, (period, uncertainty, delays) in budgets.items():
@@ -191,6 +218,7 @@ def budget_rows(flat, budgets):
             rows.append([master, f"``{bus}``", "out" if direction == "output" else "in", f"{delay:.0f}",
                          pair(here["setup"], there["setup"]), pair(here["hold"], there["hold"]),
                          whole(inside), whole(outside)])
+            sides.append((master, bus, direction, delay, here["setup"], inside, outside))
     return rows, untimed
 
 
@@ -222,15 +250,32 @@ def replace_region(path, name, lines):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--flat", nargs="+", required=True, help="reports of flat_timing.tcl, every mode and corner")
-    parser.add_argument("--clock", nargs="+", required=True, help="reports of clock_tree.tcl, every corner")
+    parser.add_argument("--clock", nargs="+", help="reports of clock_tree.tcl, every corner")
     parser.add_argument("--groups", nargs="+", required=True, help="path groups that every flat report must give")
     parser.add_argument("--budgets", nargs="+", required=True, help="MASTER=SDC, the partitions' functional SDCs")
-    parser.add_argument("--commit", required=True, help="commit of the sources that the reports were made from")
+    parser.add_argument("--commit", help="commit of the sources that the reports were made from")
     parser.add_argument("--date", help="day of the reports, by default the day their files were written")
-    parser.add_argument("--runs", required=True, help="folder for the run excerpts")
-    parser.add_argument("--budget-doc", required=True)
-    parser.add_argument("--clock-doc", required=True)
+    parser.add_argument("--runs", help="folder for the run excerpts")
+    parser.add_argument("--budget-doc")
+    parser.add_argument("--clock-doc")
+    parser.add_argument("--check-sides", action="store_true", help="judge the split of the flat slack, write nothing")
     arguments = parser.parse_args()
+    if not arguments.check_sides and None in (arguments.clock, arguments.commit, arguments.runs,
+                                              arguments.budget_doc, arguments.clock_doc):
+        parser.error("--clock, --commit, --runs, --budget-doc and --clock-doc are needed unless --check-sides")
+
+    if arguments.check_sides:
+        try:
+            flat = read_flat(arguments.flat, arguments.groups)
+            budgets = {}
+            for item in arguments.budgets:
+                master, _, sdc = item.partition("=")
+                budgets[master] = read_budgets(sdc)
+            budget_rows(flat, budgets)
+            return 1 if check_sides() else 0
+        except Missing as error:
+            print(f"timing_tables: cannot run: {error}", file=sys.stderr)
+            return 2
 
     try:
         flat = read_flat(arguments.flat, arguments.groups)

@@ -24,6 +24,18 @@ name = "stat_idle"
 output_ns = [0.0, 0.75]
 
 [[timing.port]]
+name = "grad_data*"
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "grad_row*"
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "grad_last*"
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
 name = "*"
 input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]

@@ -21,15 +21,15 @@ input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "rd_req_*"
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.9]
 
 [[timing.port]]
 name = "wr_*"
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.9]
 
 [[timing.port]]
 name = "stat_*"
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.85]
 
 [[timing.port]]
 name = "*"
