@@ -73,12 +73,23 @@ the cycle is split evenly. The credits come back over the same two hops.
 Gradient input
 --------------
 
-The top's slice at the west pins (``eou_grad_slice``) registers every beat and
-drives it about 110 um along the west channel to the coalescer's west side,
-where one 2:1 multiplexer stands before the coalescer's skid buffer. Both
-sides have a wire and little logic, so the split is even. ``grad_ready`` of the
-coalescer comes from a register, but the top's slice reads it in its own
-control logic before its registers, so the top gets 60% of that cycle.
+The top's slice at the west pins (``eou_grad_slice``) holds two beats and
+drives the older one about 110 um along the west channel to the coalescer's
+west side, where one 2:1 multiplexer stands before the coalescer's skid buffer.
+``grad_valid`` leaves a register of the slice, so both sides have a wire and
+little logic and its split is even. The beat itself (``grad_data``,
+``grad_row``, ``grad_last``, ``grad_last_dup``) leaves the slice's read
+multiplexer, whose select is one register that fans out to the 99 bits through
+a tree of four buffers. The top's side therefore holds the register, the select
+tree, the multiplexer and the wire: in flat timing at commit 62c2677 it took
+up to 737 ps (``grad_data``), 112 ps over an even split. The coalescer's side
+is the pin, its multiplexer and its register's setup, which took at most
+233 ps (``grad_row``). The beat's budget is therefore 800 ps: the top keeps about 60 ps over
+what it used, and the coalescer 412 ps for what took 233.
+
+``grad_ready`` of the coalescer comes from a register, but the top's slice
+reads it in its own control logic before its registers, so the top gets 60% of
+that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -87,10 +98,14 @@ control logic before its registers, so the top gets 60% of that cycle.
      - Dir
      - Delay (ps)
      - Left inside (ps)
-   * - ``grad_valid``, ``grad_data``, ``grad_row``, ``grad_last``, ``grad_last_dup``
+   * - ``grad_valid``
      - in
      - 625
      - 587
+   * - ``grad_data``, ``grad_row``, ``grad_last``, ``grad_last_dup``
+     - in
+     - 800
+     - 412
    * - ``grad_ready``
      - out
      - 750
@@ -101,10 +116,21 @@ Lane requests and the memory port
 
 The lane's read requests, write requests and write beats leave registers. In
 the cycle in which the top's request stage takes a request it arbitrates
-round-robin over the four lanes and adds the row into the low 32 bits of the
-address sum (``eou_request_stage``), after a wire of up to 150 um from a south
-lane to the north band. All that logic is the top's, so the top gets 750 ps
-and the lane keeps 462 ps for clock-to-Q and its output buffer.
+round-robin over the four lanes, picks the weight or accumulator base by the
+request's kind and adds the row into the low 32 bits of the address sum
+(``eou_request_stage``), after a wire of up to 150 um from a south lane to the
+north band. A write beat is picked from the four lanes by ``wr_valid`` and
+``wr_ready`` into the write queue (``eou_axi_write``) over the same distance.
+All that logic is the top's. The first budget gave the top 750 ps, but in flat
+timing at commit 62c2677 the top's side took up to 868 ps (``wr_valid``, from
+the pin of a south lane to the write queue's push), 832 ps (``rd_req_kind``,
+through the base select into the address sum) and 809 ps (``rd_req_row``),
+while the lane's side of every request and beat output took at most 294 ps
+(``wr_last``): a register's clock-to-Q, about 90 ps at the slow corner, and the
+output buffer and wire to the pin on the east edge. The budget is therefore
+900 ps, and the lane keeps 312 ps for its register and buffer. With the lane's
+layout closed against it, the lane's side must now meet 312 ps in its own
+sign-off, and the top keeps about 30 ps over what it used.
 
 The readys (``rd_req_ready``, ``wr_req_ready``, ``wr_ready``) come from
 registers of the top, but the lane uses each one inside to advance its
@@ -128,8 +154,8 @@ channel beside the lane, so they are split evenly like the links.
        ``wr_req_row``, ``wr_req_kind``, ``wr_req_part``, ``wr_valid``,
        ``wr_data``, ``wr_last``
      - out
-     - 750
-     - 462
+     - 900
+     - 312
    * - ``rd_req_ready``, ``wr_req_ready``, ``wr_ready``
      - in
      - 500
@@ -152,7 +178,12 @@ get the same even split.
 
 The status outputs (``stat_*`` of the lane, ``stat_idle`` of the coalescer)
 leave registers, and the top's counters add the events of up to four lanes in
-one cycle (``eou_counters``), so the top gets 750 ps.
+one cycle (``eou_counters``) in the south band, up to 200 um from a north lane.
+In flat timing at commit 62c2677 the top's side of the lane's ``stat_hit``
+took 786 ps, over the first budget of 750 ps, and the lane's side of every
+status output at most 236 ps. The lane's status outputs therefore leave 850 ps
+to the top, and the lane keeps 362 ps. The coalescer's ``stat_idle`` feeds only
+the register block's idle bit, took 154 ps on the top's side, and keeps 750 ps.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +207,8 @@ one cycle (``eou_counters``), so the top gets 750 ps.
      - ``stat_flush_done``, ``stat_idle``, ``stat_hit``, ``stat_miss``,
        ``stat_writeback``, ``stat_update``
      - out
-     - 750
-     - 462
+     - 850
+     - 362
    * - eou_coalescer
      - ``stat_idle``
      - out
@@ -265,13 +296,16 @@ took 10 ps more than 750 ps, and the lane's margin paid for it. Hold is not
 split, since every minimum delay is 0.
 
 The top's own sign-off times its paths against the partitions' timing models,
-not against the budgets, so a top path may use margin that the partition left
-unspent, and flat timing is then the check that matters. In the table the top
-overruns the budget of a few lane outputs (``wr_valid`` by 118 ps and
-``rd_req_kind`` by 82 ps) and of the coalescer's ``grad_data`` (112 ps, a chain
-of four buffers from the gradient slice's read pointer to its output
-multiplexer). The flat slack of each stays positive. A partition that is
-rebuilt with less margin at these pins must be timed flat again with the top.
+not against the budgets, so a top path could use margin that a partition left
+unspent, and a partition rebuilt to its budget could then fail the top. The
+budgets are therefore a contract that flat timing checks from both ends:
+``make check-budget-sides`` (part of ``make checks``) fails when either side of
+any partition port but the scan ports is negative. At commit 62c2677, with the
+first budgets, the top overran twelve ports: the lane's request and write-beat
+outputs by up to 118 ps (``wr_valid``), its ``stat_hit`` by 36 ps, and the
+coalescer's gradient beat by up to 112 ps (``grad_data``). The budgets of
+those ports were derived again above from the logic at each end, and both
+partitions were closed to them.
 
 For a bus, the split is that of the bit with the least flat slack, which need
 not be the bit with the least slack inside the partition. The partition's own

@@ -272,6 +272,179 @@ four equal chains from ``scan_in[k]`` to ``scan_out[k]``. ``SDFH`` has only
 ``QN``, so each chain inverts at every flop. The lane's chains hold 1,765 or
 1,766 flops, the coalescer's 896.
 
+Spare cells
+-----------
+
+Every level carries spare cells in its base layers, so that a late change can
+be made in metal alone. They come from the layout flow, not from synthesis:
+``flow/spares.tcl`` places them on free sites before the first global
+placement and fixes them there, and placement, the tree and the repairs work
+around them. The synthesized netlists and their cell counts are those of the
+RTL.
+
+What a change needs
+~~~~~~~~~~~~~~~~~~~
+
+The mix follows the changes that this design is likely to need after the base
+layers are fixed:
+
+* a register bit or a counter step, in the lane's tag, fill and evict control,
+  the coalescer's merge and staging control or the top's register block: one
+  or two flip-flops with a few gates in front of them (an increment bit is an
+  XOR2 and a NAND2 or NOR2);
+* a changed compare or decode: NAND2, NOR2, NAND3 and the complex gates
+  AOI21 and OAI21;
+* a gate or a multiplexer on a control or datapath bit. The kit has no
+  two-input multiplexer, so a multiplexer is an AO22 with an inverter on its
+  select;
+* a hold or setup fix on a port path: a buffer or an inverter pair of a weak or
+  a strong drive.
+
+One cluster therefore holds 20 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (RVT)
+     - Count
+     - Use
+   * - ``INVx1``, ``INVx4``
+     - 2, 1
+     - inversions, multiplexer selects, a strong driver
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - hold delay and setup repeaters in two strengths
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - enables, decodes, increment carries
+   * - ``NAND3x1``, ``AOI21x1``, ``OAI21x1``
+     - 1, 1, 1
+     - wider compares and gated conditions
+   * - ``XOR2x1``
+     - 1
+     - a counter bit or a parity
+   * - ``AO22x1``
+     - 2
+     - two multiplexers, with the inverters
+   * - ``SDFHx1``
+     - 2
+     - register bits
+   * - ``TIEHIx1``
+     - 1
+     - a constant one for a changed input
+   * - ``TIELOx1``
+     - 2
+     - ties for the cluster's own inputs, one for the gates and one for the
+       flip-flops; either may be freed for a constant zero
+
+The cluster is 8.9 um of cells wide, about 2.4 um2, and the flow stacks it
+into a block of about 2 by 2.5 um.
+
+How many
+~~~~~~~~
+
+A cluster serves a change of up to two register bits and about a dozen gates.
+We plan one cluster per grid cell of about 30 um, since a spare more than about
+30 um from the logic it joins adds a wire whose delay (about 15 to 20 ps at the
+slow corner on M2 to M4) eats a port path's or a long path's margin. On top of
+that grid come two clusters for each unit where changes are most likely, so
+that two independent changes there do not compete for one cluster. That gives
+1.5 to 2% of a level's standard cells, within the 1 to 2% that a chip team
+usually sets aside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Clusters beside control logic
+     - Clusters
+     - Spare cells
+     - Share of the level's other cells
+   * - ``eou_lane``
+     - 4 x 4 (29 um)
+     - tags 2, fill 1, evict 2
+     - 21
+     - 420
+     - 1.6% of 26,100
+   * - ``eou_coalescer``
+     - 3 x 4 (32 x 31 um)
+     - merge 2, staging 2
+     - 16
+     - 320
+     - 1.6% of 20,000
+   * - ``eou``
+     - 6 x 4, of which 4 fall outside the partitions
+     - register block 2, clock root and reset synchronizers 1, AXI4 request
+       stages and queues 2, link stages in the channels 2
+     - 11
+     - 220
+     - 1.8% of 12,600
+
+The shares are of the other standard cells of release 1.0's final layouts;
+the floorplan check gives the share of each new layout.
+
+Where
+~~~~~
+
+Grid clusters stand at the centres of a regular grid over the core. In a
+partition a centre that falls on a macro takes the nearest free sites, which
+puts a cluster in the channel between the lane's bank columns and beside the
+coalescer's stores. In the top the partitions carry their own spares, so a
+centre on a partition gets no cluster, and only the four centres in the middle
+column's north and south bands remain.
+
+The other clusters stand beside the logic where changes land, at the places
+where the registers of those units lay in release 1.0 (``flow/LEVEL/settings.tcl``
+gives them in the level's own coordinates): the lane's tag array control
+(north-east), its fill (north of the bank block) and its evict control (east);
+the coalescer's merge beside its stores and its staging control at the north;
+the top's register block and clock root in the south band, the AXI4 master's
+request stages and queues in the north band, and the link stages in the west and
+east channels beside the coalescer.
+
+How they are tied
+~~~~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` finds free sites by query: it marks the sites of every row
+that taps, macros (with their halo) and hard blockages take, and puts each cell
+of a cluster on the free place nearest the cluster's centre. Every cell is
+named ``spare_<cluster>_<cell>_<n>``, such as ``spare_tags0_nand2x1_1``.
+
+* All gate inputs are tied low through the cluster's first ``TIELOx1``, and
+  the outputs are left open, so a spare gate draws only leakage. A change
+  disconnects the inputs it needs from the tie net.
+* The flip-flops' data, scan input and scan enable are tied low through the
+  second ``TIELOx1``. With the scan enable low and the data low the flop holds
+  a constant, and it stays off the scan chains: a spare flop on a chain would
+  be a test path through a cell that a change may later take over.
+* The flip-flops' clock pins are on the level's working clock (``clk`` in a
+  partition, the top's register tree in the top), so the tree builder includes
+  them among its sinks and balances them. A flop that a change brings into use
+  is then already clocked at the tree's arrival, and the change needs no new
+  clock wire, which a metal-only change could not buffer. The cost is the clock
+  pin's load and internal power on 42, 32 and 22 flops. A spare flop that a
+  change puts in the top's ``clk_ctrl`` domain must be moved to that clock's
+  net by the change.
+* Gates, ties and their tie nets are dont_touch, so no repair resizes or
+  removes them. The flops are left free, because the tree builder stops on a
+  dont_touch sink; they have no timing path, so no repair changes them.
+
+Checks of the spares
+~~~~~~~~~~~~~~~~~~~~
+
+``checks/spares.py`` reads a level's DEF and holds the plan: the number of
+clusters, a share of 1 to 2% of the other standard cells, the exact mix of
+every cluster, every spare fixed and each cluster within 10 um, every input
+but a flop's clock on a spare tie net and every other output open, the flops
+on a working clock, the grid clusters, every other logic cell within a
+distance of a cluster (25 um in the partitions, 60 um in the top, whose own
+cells also fill the channels), and clusters inside the area of the registers
+of each named unit. The partitions' floorplan check runs it on the placed
+layout, in CI too, and ``make checks`` runs it on every level's final layout.
+The layout flow counts the spares into utilization; the utilization check
+prints the figure without them beside it.
+
 Ports
 -----
 
@@ -285,9 +458,9 @@ Checks
 ``flow/check_floorplan.tcl`` reads a placed or final DEF and holds it to these
 settings: utilization (within 1 point of the target at the end, and at most the
 target after placement), macro orientation, overlap and edge gaps, the halos,
-the side and span of every pin, supply pins on M5, every flop a scan flop on one
-of the chains, balanced chains, and no wiring above M5. CI runs it on the
-lane's placement.
+the side and span of every pin, supply pins on M5, every flop but the spares a
+scan flop on one of the chains, balanced chains, and no wiring above M5, and it
+runs the spare-cell check. CI runs it on both partitions' placements.
 
 Top level
 ---------
