@@ -148,6 +148,18 @@ include flow/top.mk
 # The project's own checks of the targets that sign-off does not measure
 include checks/checks.mk
 
+# The README's picture: the routed top from its GDS, with every spare-cell cluster of the top and of
+# each partition instance marked (KLayout's Python module)
+PYTHON_EXE ?= python3
+PICTURE := doc/images/eou_spares.png
+
+.PHONY: picture
+picture:
+	$(PYTHON_EXE) scripts/spare_picture.py --gds $(BUILD)/eou/final/eou.gds --def $(BUILD)/eou/final/eou.def \
+	  --partition $(foreach level,$(PARTITIONS),$(level)=$(BUILD)/$(level)/final/$(level).def) \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(PICTURE) --width 480 --mark 5 \
+	  --show 20/0:404040 60/0:304070
+
 # Hand-off views of every level, from the last make signoff: GDS, abstract LEF, Liberty at the
 # slow, typical and fast corners, the routed netlist, the parasitics that sign-off extracted for
 # each timing corner, and the constraints of each mode. A missing view stops the target.

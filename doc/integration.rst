@@ -140,3 +140,22 @@ toward the fabric router, the gradient input on the west edge, toward the
 sorter, and control, clock, reset and test pins on the south edge. Signals use
 M1 to M7 and the power mesh M8 and M9, so the chip may route over the block only
 above M9.
+
+Spare cells
+-----------
+
+Every level carries spare cells in its base layers for metal-only changes
+(Floorplan of the partitions, Spare cells): 21 clusters of 20 cells in each
+lane, 16 in the coalescer and 11 in the top, 1,140 cells in the four lanes, the
+coalescer and the top together. Each cluster holds inverters and buffers in
+two strengths, NAND2, NOR2, NAND3, AOI21, OAI21, XOR2, two AO22 multiplexers,
+two scan flip-flops and tie cells. Their instances are named
+``spare_<cluster>_<cell>_<n>`` (``u_lane0/spare_tags0_nand2x1_1`` in the flat
+netlist), are fixed, and stand on a grid over each core and beside the control
+logic where changes are most likely. All their inputs are tied low through a
+tie cell of the cluster and their outputs are open; the spare flip-flops are
+clocked by the level's working clock and are on no scan chain. A change
+detaches the inputs it needs from the tie net, wires the cells in metal and
+routes only the touched nets again; a flip-flop used in the top's ``clk_ctrl``
+domain must be moved to that clock's net. The hand-off netlists, LEF and
+Liberty views include the spares; they have no timing arcs to any port.
