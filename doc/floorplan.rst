@@ -452,6 +452,14 @@ Every input and output gets a buffer beside its pin after the scan chains are
 stitched, so that no port meets logic directly (sign-off's port-buffer rule)
 and the scan inputs get theirs too. The clock input is left to the tree.
 
+Signal pins are 0.084 um deep, the clock pin 0.288 um. Inside the partition
+the clock net lands on its pin by a via, so the abstract leaves the pin's inner
+corners bare, and the end-of-line keep-out of M4 and M5 reaches 0.048 um beyond
+a wire's end. With a pin of the usual depth, the top's wire ended 0.048 um short
+of those corners in every lane and in the coalescer, and sign-off's routing
+check flagged the corners; the router's own check did not. The deeper pin puts
+them about 0.2 um beyond the top's wire.
+
 Checks
 ------
 
@@ -506,3 +514,13 @@ synchronizers, with the clock pin at the centre of the south edge. The gradient
 input enters on the west edge at mid-height and runs along the channel between
 the west lanes to the coalescer's west side. The power grid and the bumps are
 described in Power grid of the top, and the H-tree in Clock tree.
+
+The top's routing stage ends with a scripted repair of what the router leaves:
+after two calls of the detailed router, the nets named in any violation that
+remains lose their wires, get new guides from an incremental global route and
+are routed again, at most three times (``flow/eou/route.tcl``). The design rules
+(slew, load, fanout) are repaired at placement with ``test_mode`` free, because
+sign-off judges them on the nets that case analysis holds constant too; with it
+held, an inverter of ``test_mode`` that drives ten test multiplexers from the
+south band to the east channel reached 0.36 ns of slew at the slow corner,
+over the 0.32 ns limit.

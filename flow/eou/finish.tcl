@@ -30,7 +30,10 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out_dir/5_finish_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out_dir/5_finish_hold.rpt
+# Design rules with test_mode free, as sign-off judges them
+unset_case_analysis [get_ports test_mode]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_finish_electrical.rpt
+set_case_analysis 0 [get_ports test_mode]
 set tap_report_file $final_dir/${level}_taps.rpt
 source $flow_dir/eou/tap_report.tcl
 

@@ -36,7 +36,13 @@ foreach port [$block getBTerms] {
 # Timing-driven placement from there
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
+# Sign-off judges slew, load and fanout on every net, those that case analysis holds
+# constant too, so the design rules are repaired with test_mode free. Timing keeps it
+# held. With it held, an inverter of test_mode drove ten loads over 110 um at 0.36 ns,
+# over the 0.32 ns limit, unseen by the flow.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
@@ -73,7 +79,9 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $out_dir/2_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $out_dir/2_place_hold.rpt
+unset_case_analysis [get_ports test_mode]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/2_place_electrical.rpt
+set_case_analysis 0 [get_ports test_mode]
 
 save_stage 2_place
 
