@@ -219,6 +219,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         } elseif {[llength $flops] == 0 && [llength $ports] == 1} {
             set end [lindex $ports 0 1]
             break
+        } elseif {[llength $flops] == 0 && [lsearch -exact -index 1 $ports "scan_out\[$chain\]"] >= 0} {
+            # The last flop may also drive a functional output through buffers
+            set end "scan_out\[$chain\]"
+            break
         } else {
             set end "a fork into [llength $flops] flops at net [$net getName]"
             break
