@@ -375,11 +375,12 @@ usually sets aside:
      - 1.6% of 20,000
    * - ``eou``
      - 6 x 4, of which 4 fall outside the partitions
-     - register block 2, clock root and reset synchronizers 1, AXI4 request
-       stages and queues 2, link stages in the channels 2
-     - 11
-     - 220
-     - 1.8% of 12,600
+     - register block 1, clock root and reset synchronizers 1, AXI4 request
+       stages and write queue 2, link stages in the channels 2, gradient input
+       in the gap between the west lanes 2
+     - 12
+     - 240
+     - 1.9% of 12,600
 
 The shares are of the other standard cells of release 1.0's final layouts;
 the floorplan check gives the share of each new layout.
@@ -400,8 +401,14 @@ gives them in the level's own coordinates): the lane's tag array control
 (north-east), its fill (north of the bank block) and its evict control (east);
 the coalescer's merge beside its stores and its staging control at the north;
 the top's register block and clock root in the south band, the AXI4 master's
-request stages and queues in the north band, and the link stages in the west and
-east channels beside the coalescer.
+request stages and write queue in the north band, the link stages in the west
+and east channels beside the coalescer, and the gradient input's port buffers
+and repeaters in the gap between the west lanes. The top's south band also
+holds two grid clusters, so four clusters stand within 40 um of the register
+block. The gradient clusters were added after a first layout
+with spares, in which the check found the gradient input's buffers on the west
+edge 133 um from the nearest cluster; a port path's hold or setup fix is one of
+the changes the spares are for.
 
 How they are tied
 ~~~~~~~~~~~~~~~~~
@@ -423,7 +430,7 @@ named ``spare_<cluster>_<cell>_<n>``, such as ``spare_tags0_nand2x1_1``.
   them among its sinks and balances them. A flop that a change brings into use
   is then already clocked at the tree's arrival, and the change needs no new
   clock wire, which a metal-only change could not buffer. The cost is the clock
-  pin's load and internal power on 42, 32 and 22 flops. A spare flop that a
+  pin's load and internal power on 42, 32 and 24 flops. A spare flop that a
   change puts in the top's ``clk_ctrl`` domain must be moved to that clock's
   net by the change.
 * Gates, ties and their tie nets are dont_touch, so no repair resizes or
@@ -452,13 +459,16 @@ Every input and output gets a buffer beside its pin after the scan chains are
 stitched, so that no port meets logic directly (sign-off's port-buffer rule)
 and the scan inputs get theirs too. The clock input is left to the tree.
 
-Signal pins are 0.084 um deep, the clock pin 0.288 um. Inside the partition
-the clock net lands on its pin by a via, so the abstract leaves the pin's inner
-corners bare, and the end-of-line keep-out of M4 and M5 reaches 0.048 um beyond
-a wire's end. With a pin of the usual depth, the top's wire ended 0.048 um short
-of those corners in every lane and in the coalescer, and sign-off's routing
-check flagged the corners; the router's own check did not. The deeper pin puts
-them about 0.2 um beyond the top's wire.
+Signal pins are 0.024 um wide and 0.084 um deep. The clock pin is 0.12 um wide,
+the next width that the width tables of M4 and M5 allow, and 0.144 um deep.
+Inside the partition the clock net lands on its pin by a via, which leaves the
+pin's inner end bare in the abstract, and sign-off's routing check takes the
+pin with the top's wire on it as one shape. With a pin 0.024 um wide, the
+inner end of that shape is a line end, whose keep-out (0.048 um on M4 and M5)
+met the corners of the internal clock wiring in the abstract, in every lane
+and in the coalescer, at a depth of 0.084 um and again at 0.288 um; the
+router's own check saw neither. The keep-out applies only to line ends under
+0.025 um wide, so the wide pin has none.
 
 Checks
 ------
@@ -515,7 +525,13 @@ input enters on the west edge at mid-height and runs along the channel between
 the west lanes to the coalescer's west side. The power grid and the bumps are
 described in Power grid of the top, and the H-tree in Clock tree.
 
-The top's routing stage ends with a scripted repair of what the router leaves:
+The partitions own M1 to M5 over their outlines, and their pins are reached
+from the channels on the pins' own layer: while the top is routed, the cut
+layers V3 to V5 are blocked over each partition's outline
+(``flow/eou/route.tcl``). Without the blockages, the router dropped a via onto
+a pin inside two lanes' outlines, and its M5 landing stood too close to the
+lane's obstructions, in every call. The top's routing stage ends with a
+scripted repair of what the router leaves:
 after two calls of the detailed router, the nets named in any violation that
 remains lose their wires, get new guides from an incremental global route and
 are routed again, at most three times (``flow/eou/route.tcl``). The design rules

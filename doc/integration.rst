@@ -146,7 +146,7 @@ Spare cells
 
 Every level carries spare cells in its base layers for metal-only changes
 (Floorplan of the partitions, Spare cells): 21 clusters of 20 cells in each
-lane, 16 in the coalescer and 11 in the top, 1,140 cells in the four lanes, the
+lane, 16 in the coalescer and 12 in the top, 2,240 cells in the four lanes, the
 coalescer and the top together. Each cluster holds inverters and buffers in
 two strengths, NAND2, NOR2, NAND3, AOI21, OAI21, XOR2, two AO22 multiplexers,
 two scan flip-flops and tie cells. Their instances are named

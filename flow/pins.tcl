@@ -7,11 +7,12 @@ foreach {side span ports} $pin_plan {
         set location [dict get {left {0 Y} right {W Y} bottom {X 0} top {X H}} $side]
         set location [string map [list X $begin Y $begin W $die_width H $die_height] $location]
         set layer [expr {$side in {left right} ? "M4" : "M5"}]
-        # A pin placed alone is the clock's. It reaches 0.288 um into the die, so that the top's
-        # wire ends well clear of its inner corners: the internal clock net lands on a pin by a
-        # via, which leaves those corners bare in the abstract, and M4's and M5's end-of-line
-        # keep-out reaches 0.048 um beyond a wire's end.
-        set size [expr {$side in {left right} ? {0.288 0.024} : {0.024 0.288}}]
+        # A pin placed alone is the clock's. It is 0.12 um wide, the next width that M4's and
+        # M5's width tables allow, and 0.144 um deep. The end-of-line keep-out of M4 and M5
+        # applies to ends narrower than 0.025 um, and sign-off's routing check takes a pin
+        # with the top's wire on it as one shape, whose inner end then met the corners of the
+        # internal clock wiring in the abstract, at every depth tried (0.084 and 0.288 um).
+        set size [expr {$side in {left right} ? {0.144 0.12} : {0.12 0.144}}]
         place_pin -pin_name $ports -layer $layer -location $location -pin_size $size -force_to_die_boundary
         continue
     }

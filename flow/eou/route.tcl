@@ -10,6 +10,25 @@ set_propagated_clock [all_clocks]
 set_wire_values
 set_routing_layers -signal M2-M7 -clock M6-M7
 
+# The partitions own M1 to M5 over their outlines, and their pins are reached from the
+# channels on the pins' own layer. A via that the router dropped onto a pin inside a
+# partition's outline put its M5 landing beside the partition's obstructions (spacing
+# violations at two lane pins, which rerouting did not clear). While the top is routed,
+# the cut layers V3 to V5 are therefore blocked over each partition's outline; the
+# blockages come out again once the routing is done.
+set tech [ord::get_db_tech]
+set partition_blocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        foreach layer {V3 V4 V5} {
+            lappend partition_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+puts "route: [llength $partition_blocks] via blockages over the partitions"
+
 # Global route, and repairs on its wires. repair_design is left out here: on global
 # routes it buffered 4,671 nets into and over the partitions for sharper edges than
 # any limit asks, and without it the final slew, load and fanout report is clean.
@@ -102,6 +121,11 @@ if {[info commands repair_after_route] ne ""} {
 report_worst_slack -max
 report_worst_slack -min
 check_antennas
+
+# The via blockages over the partitions were for the router only
+foreach blockage $partition_blocks {
+    odb::dbObstruction_destroy $blockage
+}
 
 # Fill, then every supply pin onto its net again
 filler_placement $fill_cells

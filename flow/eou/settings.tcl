@@ -47,15 +47,17 @@ set routed_hold_margin 5
 
 # Spare cells (doc/floorplan.rst, Spare cells): a 6 by 4 grid over the core, of which
 # only the centres in the middle column's bands fall outside the partitions, and
-# clusters beside the register block, the clock root and its reset synchronizers,
-# the AXI4 master's request stages and queues, and the link stages in the channels
-# beside the coalescer, where their registers lay in release 1.0. The spare flops join
-# the top's register tree.
+# clusters beside the register block and the clock root with its reset synchronizers,
+# the AXI4 master's request stages and write queue, the link stages in the channels
+# beside the coalescer, where their registers lay in release 1.0, and the gradient
+# input's buffers in the gap between the west lanes. The spare flops join the top's
+# register tree.
 set spare_grid {6 4}
 set spare_hot_spots {
-    regs0 180 40 regs1 190 52 root0 198 20
+    regs0 180 40 root0 198 20
     axi0 182 205 axi1 195 238
     link0 134 126 link1 243 126
+    grad0 24 126 grad1 84 126
 }
 set spare_grid_on_blocks skip
 set spare_clock_net clock_register_tree
