@@ -459,16 +459,19 @@ Every input and output gets a buffer beside its pin after the scan chains are
 stitched, so that no port meets logic directly (sign-off's port-buffer rule)
 and the scan inputs get theirs too. The clock input is left to the tree.
 
-Signal pins are 0.024 um wide and 0.084 um deep. The clock pin is 0.12 um wide,
-the next width that the width tables of M4 and M5 allow, and 0.144 um deep.
-Inside the partition the clock net lands on its pin by a via, which leaves the
-pin's inner end bare in the abstract, and sign-off's routing check takes the
-pin with the top's wire on it as one shape. With a pin 0.024 um wide, the
-inner end of that shape is a line end, whose keep-out (0.048 um on M4 and M5)
-met the corners of the internal clock wiring in the abstract, in every lane
-and in the coalescer, at a depth of 0.084 um and again at 0.288 um; the
-router's own check saw neither. The keep-out applies only to line ends under
-0.025 um wide, so the wide pin has none.
+Signal pins are 0.084 um deep, the clock pin 0.288 um, and a routing
+obstruction caps the clock pin's inner end: from 0.024 um inside the pin to
+0.144 um beyond it, 0.24 um to each side (``flow/pins.tcl``). Inside the
+partition the clock net lands on its pin by a via, which left the pin's inner
+end bare in the abstract, and sign-off's routing check takes the pin with the
+top's wire on it as one shape. The inner end of that shape is then a line end,
+whose keep-out (0.048 um on M4 and M5) met the corners of the internal landing,
+in every lane and in the coalescer, at a depth of 0.084 um and again at
+0.288 um; the router's own check saw neither. The abstract carries the cap,
+which covers those corners; on the routed top, adding the cap to the lane's
+abstract removed both markers at lane 0's clock pin. A pin 0.12 um wide, which
+has no line end under the rule, was tried too, but the top's 0.024 um wire on
+it broke the rule that M4 and M5 shapes be rectangles.
 
 Checks
 ------
