@@ -528,16 +528,19 @@ input enters on the west edge at mid-height and runs along the channel between
 the west lanes to the coalescer's west side. The power grid and the bumps are
 described in Power grid of the top, and the H-tree in Clock tree.
 
-The partitions own M1 to M5 over their outlines, and their pins are reached
-from the channels on the pins' own layer: while the top is routed, the cut
-layers V3 to V5 are blocked over each partition's outline
-(``flow/eou/route.tcl``). Without the blockages, the router dropped a via onto
-a pin inside two lanes' outlines, and its M5 landing stood too close to the
-lane's obstructions, in every call. The top's routing stage ends with a
-scripted repair of what the router leaves:
-after two calls of the detailed router, the nets named in any violation that
-remains lose their wires, get new guides from an incremental global route and
-are routed again, at most three times (``flow/eou/route.tcl``). The design rules
+The top reaches some partition pins with a via from the layer across (M5 onto
+an M4 pin, M4 onto an M5 pin) where its channel is crowded. In a trial, such a
+via's M5 landing on two lane pins stood too close to the lane's own M5 wiring
+along its edge, in every call of the router. Each partition is therefore routed
+with the layer across from its pins kept out of a 0.3 um strip along every edge
+that holds pins (``flow/route.tcl``); the strips come out before the layout is
+saved, so the abstract shows only real metal. Blocking V3 to V5 over the
+partitions at the top instead was tried and failed: the router's pin access
+still chose vias onto the pins, and the routing did not close. The top's
+routing stage ends with a scripted repair of what the router leaves: when two
+calls of the detailed router leave at most 20 violations, the nets named in
+them lose their wires, get new guides from an incremental global route and are
+routed again, at most three times (``flow/eou/route.tcl``). The design rules
 (slew, load, fanout) are repaired at placement with ``test_mode`` free, because
 sign-off judges them on the nets that case analysis holds constant too; with it
 held, an inverter of ``test_mode`` that drives ten test multiplexers from the

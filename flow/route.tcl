@@ -7,6 +7,46 @@ read_db $out_dir/3_cts.odb
 set_wire_values
 set_routing_layers -signal M2-M5 -clock M4-M5
 
+# Room for the top's vias onto the pins. The top reaches an M4 pin with a via from M5
+# where its channel is crowded, and that via's M5 landing stood too close to internal M5
+# wiring that ran along the edge (spacing violations at two lane pins, which the top's
+# router could not clear). While this partition is routed, the layer across from the
+# pins' own is therefore kept out of a 0.3 um strip along every edge that holds pins: M5
+# beside M4 pins, M4 beside M5 pins. The strips come out again before the layout is
+# saved, so the abstract shows only real metal there.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set strip [ord::microns_to_dbu 0.3]
+set edge_layers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$box xMin] == [$die xMin]} { dict set edge_layers left $layer }
+            if {[$box xMax] == [$die xMax]} { dict set edge_layers right $layer }
+            if {[$box yMin] == [$die yMin]} { dict set edge_layers bottom $layer }
+            if {[$box yMax] == [$die yMax]} { dict set edge_layers top $layer }
+        }
+    }
+}
+set pin_strips {}
+dict for {side layer} $edge_layers {
+    set across [$tech findLayer [dict get {M4 M5 M5 M4} $layer]]
+    lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] x0 y0 x1 y1
+    switch $side {
+        left   { set box [list $x0 $y0 [expr {$x0 + $strip}] $y1] }
+        right  { set box [list [expr {$x1 - $strip}] $y0 $x1 $y1] }
+        bottom { set box [list $x0 $y0 $x1 [expr {$y0 + $strip}]] }
+        top    { set box [list $x0 [expr {$y1 - $strip}] $x1 $y1] }
+    }
+    lappend pin_strips [odb::dbObstruction_create $block $across {*}$box]
+    puts "route: [$across getName] kept out of the $side edge, whose pins are on $layer"
+}
+
 # Global route, and repairs on its wires. The constraints are read once the wires
 # are known, since the port budgets count from the mean clock arrival on them.
 global_route -congestion_report_file $out_dir/4_route_congestion.rpt
@@ -42,6 +82,11 @@ if {[info commands repair_after_route] ne ""} {
     repair_after_route $setup_margin $routed_hold_margin
 }
 check_antennas
+
+# The strips along the pin edges were for this router only
+foreach obstruction $pin_strips {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # Fill, then every supply pin onto its net again
 filler_placement $fill_cells

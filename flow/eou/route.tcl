@@ -84,9 +84,10 @@ proc detailed_route_clean {} {
             break
         }
     }
-    # Violations that two calls left: the nets named in them lose their wires and are routed
-    # again from new guides, at most three times
-    for {set round 0} {$round < 3 && [route_violations] > 0} {incr round} {
+    # A few violations that two calls left: the nets named in them lose their wires and are
+    # routed again from new guides, at most three times. With many left, rerouting their
+    # nets (416 in one trial) made things worse, so they stand for the report.
+    for {set round 0} {$round < 3 && [route_violations] > 0 && [route_violations] <= 20} {incr round} {
         set nets [violating_nets]
         puts "route: rerouting [llength $nets] nets: [lmap net $nets {$net getName}]"
         global_route -start_incremental
