@@ -10,6 +10,25 @@ set_propagated_clock [all_clocks]
 set_wire_values
 set_routing_layers -signal M2-M7 -clock M6-M7
 
+# The partitions own M1 to M5 over their outlines. While the top is routed, M2 to M5 are
+# blocked over each partition but for a rim of 0.2 um, through which its pins are reached
+# from outside, by wire or by a via onto the pin. Left open, the partitions' free tracks
+# drew the top's wires inside their outlines, and the router did not close over the
+# coalescer. The blockages come out again once the routing is done.
+set tech [ord::get_db_tech]
+set rim [ord::microns_to_dbu 0.2]
+set partition_blocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        foreach layer {M2 M3 M4 M5} {
+            lappend partition_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [expr {[$box xMin] + $rim}] [expr {[$box yMin] + $rim}] [expr {[$box xMax] - $rim}] [expr {[$box yMax] - $rim}]]
+        }
+    }
+}
+puts "route: [llength $partition_blocks] routing blockages over the partitions"
+
 # The partitions own M1 to M5 over their outlines, and their pins are reached from the
 # channels on the pins' own layer. A via that the router dropped onto a pin inside a
 # partition's outline put its M5 landing beside the partition's obstructions (spacing
@@ -124,6 +143,11 @@ report_worst_slack -min
 check_antennas
 
 # The via blockages over the partitions were for the router only
+foreach blockage $partition_blocks {
+    odb::dbObstruction_destroy $blockage
+}
+
+# The blockages over the partitions were for the router only
 foreach blockage $partition_blocks {
     odb::dbObstruction_destroy $blockage
 }
