@@ -534,14 +534,14 @@ via's M5 landing on two lane pins stood too close to the lane's own M5 wiring
 along its edge, in every call of the router. Each partition is therefore routed
 with the layer across from its pins kept out of a 0.3 um strip along every edge
 that holds pins (``flow/route.tcl``); the strips come out before the layout is
-saved, so the abstract shows only real metal. While the top is routed, M2 to
-M5 are blocked over each partition but for a rim of 0.2 um, through which its
-pins are reached by wire or by a via onto the pin (``flow/eou/route.tcl``):
-with the strips free in the abstracts, the top's wires were drawn into the
-partitions' free tracks and the router did not close over the coalescer (1,941
-violations left). Blocking V3 to V5 over the partitions instead was tried and
-failed: the router's pin access still chose vias onto the pins, and the routing
-did not close. The top's
+saved, so the abstract shows only real metal. While the top is routed, the cut
+layers V3 to V5 are blocked over each partition's outline, and M2 to M5 beyond
+a rim of 0.2 um along its edges, through which the pins are reached
+(``flow/eou/route.tcl``); the blockages come out once the routing is done.
+With the cut layers blocked alone, the router did not close over the coalescer
+(1,941 violations left), since the strips, free in the abstracts, drew the
+top's wires into the partitions' free tracks; with M2 to M5 blocked beyond the
+rim as well it closed to a few violations at partition pins. The top's
 routing stage ends with a scripted repair of what the router leaves: when two
 calls of the detailed router leave at most 20 violations, the nets named in
 them lose their wires, get new guides from an incremental global route and are

@@ -10,43 +10,33 @@ set_propagated_clock [all_clocks]
 set_wire_values
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# The partitions own M1 to M5 over their outlines. While the top is routed, M2 to M5 are
-# blocked over each partition but for a rim of 0.2 um, through which its pins are reached
-# from outside, by wire or by a via onto the pin. Left open, the partitions' free tracks
-# drew the top's wires inside their outlines, and the router did not close over the
-# coalescer. The blockages come out again once the routing is done.
+# The partitions own M1 to M5 over their outlines, and their pins are reached from the
+# channels on the pins' own layer. While the top is routed, the cut layers V3 to V5 are
+# blocked over each partition's outline, and M2 to M5 beyond a rim of 0.2 um along its
+# edges. A via that the router dropped onto a pin inside a lane's outline put its M5
+# landing beside the lane's obstructions, and the partitions' free tracks drew the top's
+# wires inside their outlines, after which the router did not close over the coalescer.
+# The blockages come out again once the routing is done.
 set tech [ord::get_db_tech]
 set rim [ord::microns_to_dbu 0.2]
-set partition_blocks {}
+set partition_block_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        foreach layer {M2 M3 M4 M5} {
-            lappend partition_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] \
-                [expr {[$box xMin] + $rim}] [expr {[$box yMin] + $rim}] [expr {[$box xMax] - $rim}] [expr {[$box yMax] - $rim}]]
-        }
-    }
-}
-puts "route: [llength $partition_blocks] routing blockages over the partitions"
-
-# The partitions own M1 to M5 over their outlines, and their pins are reached from the
-# channels on the pins' own layer. A via that the router dropped onto a pin inside a
-# partition's outline put its M5 landing beside the partition's obstructions (spacing
-# violations at two lane pins, which rerouting did not clear). While the top is routed,
-# the cut layers V3 to V5 are therefore blocked over each partition's outline; the
-# blockages come out again once the routing is done.
-set tech [ord::get_db_tech]
-set partition_blocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
+        set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set inner [list [expr {[$box xMin] + $rim}] [expr {[$box yMin] + $rim}] [expr {[$box xMax] - $rim}] [expr {[$box yMax] - $rim}]]
         foreach layer {V3 V4 V5} {
-            lappend partition_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbObstruction_create $block [$tech findLayer $layer] {*}$outline
+            lappend partition_block_boxes [list $layer {*}$outline]
+        }
+        foreach layer {M2 M3 M4 M5} {
+            odb::dbObstruction_create $block [$tech findLayer $layer] {*}$inner
+            lappend partition_block_boxes [list $layer {*}$inner]
         }
     }
 }
-puts "route: [llength $partition_blocks] via blockages over the partitions"
+puts "route: [llength $partition_block_boxes] routing blockages over the partitions"
+
 
 # Global route, and repairs on its wires. repair_design is left out here: on global
 # routes it buffered 4,671 nets into and over the partitions for sharper edges than
@@ -142,14 +132,23 @@ report_worst_slack -max
 report_worst_slack -min
 check_antennas
 
-# The via blockages over the partitions were for the router only
-foreach blockage $partition_blocks {
-    odb::dbObstruction_destroy $blockage
+# The blockages over the partitions were for the router only. The handles kept above do
+# not survive the repairs, so they are found again by layer and box.
+set removed 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$key in $partition_block_boxes} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+    }
 }
-
-# The blockages over the partitions were for the router only
-foreach blockage $partition_blocks {
-    odb::dbObstruction_destroy $blockage
+puts "route: $removed of [llength $partition_block_boxes] blockages over the partitions removed"
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $partition_block_boxes} {
+        error "route: a blockage over a partition is left"
+    }
 }
 
 # Fill, then every supply pin onto its net again
