@@ -323,7 +323,7 @@ holds that port's budget of 625 ps. It comes out negative for that reason.
 
 .. written by scripts/timing_tables.py (make reports), not by hand
 
-Figures from the flat reports of commit ``62c2677``, made on 2026-12-21, in ps.
+Figures from the flat reports of commit ``9322495``, made on 2026-12-21, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -340,434 +340,434 @@ Figures from the flat reports of commit ``62c2677``, made on 2026-12-21, in ps.
      - ``rst_n``
      - in
      - 625
-     - 324 / 777
-     - 290 / 120
-     - 187
-     - 137
+     - 285 / 753
+     - 290 / 123
+     - 213
+     - 72
    * - eou_lane
      - ``cfg_rate``
      - in
      - 625
-     - 600 / 944
-     - 215 / 66
-     - 366
-     - 233
+     - 482 / 885
+     - 171 / 48
+     - 332
+     - 150
    * - eou_lane
      - ``cfg_eps``
      - in
      - 625
-     - 560 / 930
-     - 208 / 62
-     - 359
-     - 202
+     - 483 / 889
+     - 170 / 43
+     - 385
+     - 98
    * - eou_lane
      - ``cfg_flush``
      - in
      - 625
-     - 489 / 874
-     - 289 / 111
-     - 236
-     - 252
+     - 439 / 849
+     - 230 / 87
+     - 247
+     - 192
    * - eou_lane
      - ``hint_valid``
      - in
      - 625
-     - 811 / 1039
-     - 194 / 54
-     - 408
-     - 403
+     - 855 / 1064
+     - 143 / 30
+     - 380
+     - 475
    * - eou_lane
      - ``hint_row``
      - in
      - 625
-     - 799 / 1040
-     - 150 / 33
-     - 388
-     - 412
+     - 849 / 1057
+     - 117 / 12
+     - 379
+     - 470
    * - eou_lane
      - ``row_valid``
      - in
      - 625
-     - 807 / 1039
-     - 206 / 59
-     - 396
-     - 410
+     - 857 / 1066
+     - 150 / 33
+     - 384
+     - 473
    * - eou_lane
      - ``row_first``
      - in
      - 625
-     - 844 / 1059
-     - 158 / 38
-     - 400
-     - 444
+     - 858 / 1065
+     - 131 / 17
+     - 384
+     - 474
    * - eou_lane
      - ``row_data``
      - in
      - 625
-     - 808 / 1040
-     - 142 / 30
-     - 373
-     - 435
+     - 794 / 1034
+     - 123 / 11
+     - 370
+     - 424
    * - eou_lane
      - ``hint_credit``
      - out
      - 625
-     - 918 / 1046
-     - 97 / 53
-     - 401
-     - 518
+     - 868 / 1021
+     - 138 / 78
+     - 399
+     - 469
    * - eou_lane
      - ``row_credit``
      - out
      - 625
-     - 923 / 1048
-     - 100 / 54
-     - 410
-     - 513
+     - 832 / 1008
+     - 167 / 91
+     - 364
+     - 468
    * - eou_lane
      - ``rd_req_valid``
      - out
-     - 750
-     - 358 / 727
-     - 266 / 131
-     - 225
-     - 133
+     - 900
+     - 189 / 662
+     - 279 / 150
+     - 128
+     - 61
    * - eou_lane
      - ``rd_req_row``
      - out
-     - 750
-     - 143 / 612
-     - 248 / 124
-     - 202
-     - -59
+     - 900
+     - 121 / 572
+     - 176 / 104
+     - 101
+     - 20
    * - eou_lane
      - ``rd_req_kind``
      - out
-     - 750
-     - 167 / 621
-     - 232 / 130
-     - 248
-     - -82
+     - 900
+     - 188 / 604
+     - 229 / 136
+     - 151
+     - 37
    * - eou_lane
      - ``wr_req_valid``
      - out
-     - 750
-     - 212 / 673
-     - 251 / 126
-     - 241
-     - -29
+     - 900
+     - 170 / 650
+     - 263 / 150
+     - 145
+     - 25
    * - eou_lane
      - ``wr_req_row``
      - out
-     - 750
-     - 224 / 662
-     - 279 / 147
-     - 256
-     - -32
+     - 900
+     - 142 / 566
+     - 256 / 148
+     - 150
+     - -8
    * - eou_lane
      - ``wr_req_kind``
      - out
-     - 750
-     - 219 / 621
-     - 234 / 126
-     - 268
-     - -49
+     - 900
+     - 100 / 536
+     - 201 / 127
+     - 153
+     - -53
    * - eou_lane
      - ``wr_req_part``
      - out
-     - 750
-     - 573 / 884
-     - 263 / 134
-     - 258
-     - 315
+     - 900
+     - 522 / 832
+     - 250 / 137
+     - 156
+     - 366
    * - eou_lane
      - ``wr_valid``
      - out
-     - 750
-     - 159 / 633
-     - 294 / 146
-     - 277
-     - -118
+     - 900
+     - 156 / 612
+     - 288 / 160
+     - 137
+     - 19
    * - eou_lane
      - ``wr_data``
      - out
-     - 750
-     - 372 / 788
-     - 200 / 107
-     - 243
-     - 129
+     - 900
+     - 243 / 655
+     - 158 / 91
+     - 162
+     - 81
    * - eou_lane
      - ``wr_last``
      - out
-     - 750
-     - 138 / 620
-     - 313 / 164
-     - 168
-     - -30
+     - 900
+     - 123 / 619
+     - 294 / 170
+     - 121
+     - 2
    * - eou_lane
      - ``rd_req_ready``
      - in
      - 500
-     - 555 / 870
-     - 231 / 80
-     - 466
-     - 89
+     - 562 / 888
+     - 240 / 94
+     - 490
+     - 72
    * - eou_lane
      - ``wr_req_ready``
      - in
      - 500
-     - 305 / 750
-     - 289 / 121
-     - 232
-     - 73
+     - 316 / 765
+     - 250 / 90
+     - 252
+     - 64
    * - eou_lane
      - ``wr_ready``
      - in
      - 500
-     - 239 / 704
-     - 249 / 103
-     - 204
-     - 35
+     - 194 / 685
+     - 222 / 80
+     - 179
+     - 15
    * - eou_lane
      - ``rd_valid``
      - in
      - 625
-     - 507 / 861
-     - 185 / 56
-     - 313
-     - 194
+     - 563 / 912
+     - 166 / 55
+     - 293
+     - 270
    * - eou_lane
      - ``rd_kind``
      - in
      - 625
-     - 799 / 1028
-     - 206 / 64
-     - 397
-     - 402
+     - 812 / 1044
+     - 178 / 49
+     - 385
+     - 427
    * - eou_lane
      - ``rd_data``
      - in
      - 625
-     - 594 / 945
-     - 137 / 40
-     - 260
-     - 334
+     - 655 / 977
+     - 118 / 29
+     - 225
+     - 430
    * - eou_lane
      - ``wr_resp_valid``
      - in
      - 625
-     - 592 / 919
-     - 200 / 64
-     - 396
-     - 196
+     - 470 / 868
+     - 205 / 59
+     - 378
+     - 92
    * - eou_lane
      - ``wr_resp_kind``
      - in
      - 625
-     - 774 / 1026
-     - 214 / 66
-     - 420
-     - 354
+     - 759 / 1021
+     - 176 / 44
+     - 396
+     - 363
    * - eou_lane
      - ``stat_flush_done``
      - out
-     - 750
-     - 691 / 937
-     - 146 / 82
-     - 273
-     - 417
+     - 850
+     - 609 / 891
+     - 226 / 125
+     - 200
+     - 410
    * - eou_lane
      - ``stat_idle``
      - out
-     - 750
-     - 703 / 939
-     - 201 / 107
-     - 226
-     - 477
+     - 850
+     - 539 / 859
+     - 244 / 133
+     - 209
+     - 330
    * - eou_lane
      - ``stat_hit``
      - out
-     - 750
-     - 224 / 674
-     - 186 / 105
-     - 260
-     - -36
+     - 850
+     - 192 / 649
+     - 238 / 134
+     - 207
+     - -15
    * - eou_lane
      - ``stat_miss``
      - out
-     - 750
-     - 363 / 739
-     - 190 / 107
-     - 238
-     - 125
+     - 850
+     - 186 / 657
+     - 261 / 148
+     - 200
+     - -14
    * - eou_lane
      - ``stat_writeback``
      - out
-     - 750
-     - 316 / 712
-     - 192 / 109
-     - 263
-     - 53
+     - 850
+     - 180 / 645
+     - 235 / 129
+     - 206
+     - -25
    * - eou_lane
      - ``stat_update``
      - out
-     - 750
-     - 341 / 746
-     - 158 / 88
-     - 259
-     - 82
+     - 850
+     - 136 / 627
+     - 206 / 116
+     - 194
+     - -58
    * - eou_lane
      - ``scan_in``
      - in
      - 625
-     - 140 / 358
-     - 96 / 33
-     - 384
-     - -245
+     - 35 / 305
+     - 115 / 40
+     - 268
+     - -233
    * - eou_lane
      - ``scan_out``
      - out
      - 625
-     - 92 / 345
-     - 185 / 83
-     - 227
-     - -135
+     - 120 / 318
+     - 260 / 119
+     - 383
+     - -263
    * - eou_coalescer
      - ``rst_n``
      - in
      - 625
-     - 440 / 858
-     - 304 / 117
-     - 158
-     - 282
+     - 451 / 863
+     - 338 / 126
+     - 170
+     - 280
    * - eou_coalescer
      - ``grad_valid``
      - in
      - 625
-     - 848 / 1057
-     - 150 / 38
-     - 387
-     - 461
+     - 776 / 1035
+     - 187 / 40
+     - 299
+     - 476
    * - eou_coalescer
      - ``grad_data``
      - in
-     - 625
-     - 284 / 782
-     - 146 / 30
-     - 396
-     - -112
+     - 800
+     - 347 / 798
+     - 116 / 14
+     - 137
+     - 210
    * - eou_coalescer
      - ``grad_row``
      - in
-     - 625
-     - 289 / 785
-     - 153 / 33
-     - 354
-     - -66
+     - 800
+     - 334 / 797
+     - 162 / 20
+     - 132
+     - 202
    * - eou_coalescer
      - ``grad_last``
      - in
-     - 625
-     - 374 / 821
-     - 137 / 26
-     - 397
-     - -22
+     - 800
+     - 673 / 980
+     - 154 / 17
+     - 164
+     - 508
    * - eou_coalescer
      - ``grad_last_dup``
      - in
-     - 625
-     - 328 / 802
-     - 153 / 34
-     - 394
-     - -67
+     - 800
+     - 417 / 841
+     - 192 / 33
+     - 140
+     - 277
    * - eou_coalescer
      - ``grad_ready``
      - out
      - 750
-     - 745 / 963
-     - 142 / 77
-     - 286
-     - 459
+     - 683 / 914
+     - 200 / 117
+     - 262
+     - 422
    * - eou_coalescer
      - ``hint_valid``
      - out
      - 625
-     - 655 / 876
-     - 210 / 109
-     - 190
-     - 465
+     - 669 / 914
+     - 203 / 111
+     - 269
+     - 399
    * - eou_coalescer
      - ``hint_row``
      - out
      - 625
-     - 904 / 1041
-     - 54 / 32
-     - 360
-     - 544
+     - 826 / 1008
+     - 90 / 51
+     - 333
+     - 493
    * - eou_coalescer
      - ``row_valid``
      - out
      - 625
-     - 640 / 901
-     - 211 / 107
-     - 223
-     - 417
+     - 613 / 886
+     - 215 / 116
+     - 248
+     - 365
    * - eou_coalescer
      - ``row_first``
      - out
      - 625
-     - 735 / 930
-     - 95 / 56
-     - 190
-     - 546
+     - 764 / 956
+     - 133 / 87
+     - 264
+     - 501
    * - eou_coalescer
      - ``row_data``
      - out
      - 625
-     - 728 / 953
-     - 84 / 47
-     - 263
-     - 464
+     - 762 / 967
+     - 94 / 50
+     - 238
+     - 525
    * - eou_coalescer
      - ``hint_credit``
      - in
      - 625
-     - 573 / 906
-     - 177 / 53
-     - 158
-     - 415
+     - 645 / 931
+     - 132 / 26
+     - 179
+     - 466
    * - eou_coalescer
      - ``row_credit``
      - in
      - 625
-     - 638 / 927
-     - 187 / 56
-     - 212
-     - 427
+     - 689 / 973
+     - 132 / 22
+     - 243
+     - 446
    * - eou_coalescer
      - ``stat_idle``
      - out
      - 750
-     - 860 / 1017
-     - 134 / 78
-     - 264
-     - 596
+     - 829 / 992
+     - 169 / 101
+     - 282
+     - 547
    * - eou_coalescer
      - ``scan_in``
      - in
      - 625
-     - 221 / 418
-     - 112 / 32
-     - 341
-     - -120
+     - 195 / 393
+     - 115 / 35
+     - 305
+     - -110
    * - eou_coalescer
      - ``scan_out``
      - out
      - 625
-     - 227 / 390
-     - 265 / 140
-     - 296
-     - -68
+     - 163 / 365
+     - 284 / 134
+     - 238
+     - -75
 
 No path is timed through ``scan_en`` of eou_lane or ``scan_en`` of
 eou_coalescer in the functional mode.

@@ -144,7 +144,7 @@ those inside the partitions.
 
 .. written by scripts/timing_tables.py (make reports), not by hand
 
-Figures from the flat reports of commit ``62c2677``, made on 2026-12-21, in ps.
+Figures from the flat reports of commit ``9322495``, made on 2026-12-21, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -153,23 +153,23 @@ Figures from the flat reports of commit ``62c2677``, made on 2026-12-21, in ps.
      - Slow
      - Fast
    * - ``u_coalescer/clk``
-     - 185.9
-     - 140.3
+     - 183.3
+     - 138.3
    * - ``u_lane0/clk``
-     - 174.3
-     - 130.9
-   * - ``u_lane1/clk``
-     - 179.5
-     - 135.2
-   * - ``u_lane2/clk``
      - 172.1
-     - 129.3
+     - 129.1
+   * - ``u_lane1/clk``
+     - 172.2
+     - 129.4
+   * - ``u_lane2/clk``
+     - 170.3
+     - 127.9
    * - ``u_lane3/clk``
-     - 172.7
-     - 130.1
+     - 176.6
+     - 132.8
    * - Spread
-     - 13.8
-     - 11.0
+     - 13.0
+     - 10.4
 
 .. list-table::
    :header-rows: 1
@@ -179,13 +179,13 @@ Figures from the flat reports of commit ``62c2677``, made on 2026-12-21, in ps.
      - Insertion, slow / fast
      - Skew, slow / fast
    * - ``clk``
-     - 34310
-     - 451.6 / 308.7
-     - 72.8 / 83.6
+     - 34534
+     - 442.1 / 294.6
+     - 94.3 / 84.2
    * - ``clk_ctrl``
      - 241
-     - 390.2 / 233.8
-     - 4.7 / 5.4
+     - 370.0 / 219.2
+     - 5.1 / 2.7
 
 .. tap table end
 

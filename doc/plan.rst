@@ -220,10 +220,10 @@ files. The top is 23% under its plan of 10,000.
 As built
 ~~~~~~~~
 
-The layouts add the clock tree, scan, port and repair buffers and the hold
-cells to the synthesized cells. The figures below are those of the sign-off
-run of each level's routed layout in the release build, whose record is in
-``runs/``.
+The layouts add the clock tree, scan, port and repair buffers, the hold cells
+and, from release 1.1, the spare cells to the synthesized cells. The figures
+below are those of the sign-off run of each level's routed layout in the
+release 1.1 build (commit 9322495), whose record is in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -231,30 +231,36 @@ run of each level's routed layout in the release build, whose record is in
    * - Level
      - Outline (um)
      - Die area (um2)
-     - Cells placed (each)
+     - Cells placed (each), spares included
+     - Spare cells
      - Cell area (um2)
      - Utilization
    * - ``eou_lane``
      - 119.232 by 118.8
      - 14,165
-     - 26,096
-     - 4,482
-     - 54.3%
+     - 27,337
+     - 420
+     - 4,573
+     - 55.0%
    * - ``eou_coalescer``
      - 97.2 by 127.44
      - 12,387
-     - 19,981
-     - 2,849
-     - 52.0%
+     - 20,006
+     - 320
+     - 2,857
+     - 52.1%
    * - ``eou`` (own cells)
      - 377.46 by 251.64
      - 94,984
-     - 12,553
-     - 1,883
+     - 15,916
+     - 240
+     - 2,203
      -
 
-The unit holds 136,918 placed cells in all. Sign-off counts 108,909 logic
-cells in the synthesized netlists, 5 to 60 a level fewer than synthesis
-reports. The top's outline is the 3:2 rectangle around two lanes
+The unit holds 145,270 placed cells in all, 2,240 of them spares. Sign-off
+counts 108,487 logic cells in the synthesized netlists. The top's own cells grew
+from 12,553 in release 1.0 to 15,916, mostly slew buffers from the design-rule
+repair that release 1.1 runs with ``test_mode`` free (Floorplan of the
+partitions, Top level). The top's outline is the 3:2 rectangle around two lanes
 and an 11.88 um channel, larger than the first plan's 315 by 210 um because the
 lane grew from 98 um to 119 um.

@@ -38,3 +38,6 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-21-release,2026-12-21,62c2677,eou_lane,signoff,49,0,9,0,0,4482,26096,release build: SIGNOFF PASS in the make signoff run and with --release; 28 of 30 mutants (26 at a release)
 2026-12-21-release,2026-12-21,62c2677,eou_coalescer,signoff,45,0,10,0,0,2849,19981,release build: SIGNOFF PASS in the make signoff run and with --release
 2026-12-21-release,2026-12-21,62c2677,eou,signoff,56,0,5,0,0,1883,12553,release build: SIGNOFF PASS in the make signoff run (75 min at pinned threads) and with --release; 16 of 16 own checks
+2026-12-21-release-1.1,2026-12-21,9322495,eou_lane,signoff,62,0,10,0,0,4573,27337,release 1.1 candidate: SIGNOFF PASS in make signoff and with --release; 420 spare cells; utilization 55.0002% misses 54 +- 1 (54.63% without spares)
+2026-12-21-release-1.1,2026-12-21,9322495,eou_coalescer,signoff,70,0,10,0,0,2857,20006,release 1.1 candidate: SIGNOFF PASS in make signoff and with --release; 320 spare cells
+2026-12-21-release-1.1,2026-12-21,9322495,eou,signoff,25,0,3,0,0,2203,15916,release 1.1 candidate: SIGNOFF PASS in make signoff (78 min); checks 17 of 20: flat setup -3.8 ps and 6 negative top sides; 240 spare cells
