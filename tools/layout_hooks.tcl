@@ -1,6 +1,14 @@
-# Steps of the layout flow (flow/) that use laypnr's own commands. The flow
-# sources this file through LAYOUT_HOOKS and goes on without a step whose proc
+# Steps of the layout flow (flow/) that use laypnr's own commands and options. The
+# flow sources this file through LAYOUT_HOOKS and goes on without a step whose proc
 # is missing, so another router can stand in.
+
+# Setup repair once the clock tree is built, for the cells of failing paths alone.
+# Without -few_cells, laypnr's closing pass sizes every cell for slack and area with
+# setup already met: 1,844 cells at the lane's clock tree and 1,624 at its global
+# route, 1,048 of them to larger ones (release 1.1 candidate at 9322495).
+proc hook_repair_setup {margin} {
+    repair_timing -setup -setup_margin $margin -few_cells
+}
 
 # Setup and hold repair on extracted wires after detailed routing: repair,
 # route again, extract again, and undo the rounds that lost
