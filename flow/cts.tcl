@@ -102,8 +102,9 @@ read_constraints $::env(SDC)
 estimate_parasitics -placement
 
 # Setup, then hold at both corners; the SRAM inputs need 50 ps of hold
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+source_hooks
+flow_repair_setup $setup_margin
+flow_repair_hold $hold_margin
 detailed_placement
 check_placement
 

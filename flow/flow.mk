@@ -18,7 +18,7 @@ inputs_1_floorplan = $(call netlist,$(1)) $(level_constraints) $(level_settings)
 inputs_2_place = $(call layout_dir,$(1))/1_floorplan.odb $(level_constraints) $(level_settings) \
   $(FLOW)/setup.tcl $(FLOW)/place.tcl $(FLOW)/spares.tcl $(FLOW)/scan_stitch.tcl
 inputs_3_cts = $(call layout_dir,$(1))/2_place.odb $(level_constraints) $(level_settings) \
-  $(FLOW)/setup.tcl $(FLOW)/cts.tcl
+  $(FLOW)/setup.tcl $(FLOW)/cts.tcl tools/layout_hooks.tcl
 inputs_4_route = $(call layout_dir,$(1))/3_cts.odb $(level_constraints) $(level_settings) \
   $(FLOW)/setup.tcl $(FLOW)/route.tcl tools/layout_hooks.tcl
 inputs_5_finish = $(call layout_dir,$(1))/4_route.odb $(level_constraints) $(level_settings) \

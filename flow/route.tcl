@@ -53,9 +53,10 @@ global_route -congestion_report_file $out_dir/4_route_congestion.rpt
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+source_hooks
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+flow_repair_setup $setup_margin
+flow_repair_hold $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -75,9 +76,6 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/4_route.spef
 read_spef $out_dir/4_route.spef
 read_constraints $::env(SDC)
-if {[info exists ::env(LAYOUT_HOOKS)]} {
-    source $::env(LAYOUT_HOOKS)
-}
 if {[info commands repair_after_route] ne ""} {
     repair_after_route $setup_margin $routed_hold_margin
 }

@@ -54,6 +54,32 @@ proc read_constraints {sdc} {
     }
 }
 
+# Steps that use the router's own options are defined in the hook file (LAYOUT_HOOKS);
+# where it does not define one, the plain command stands in
+proc source_hooks {} {
+    if {[info exists ::env(LAYOUT_HOOKS)]} {
+        uplevel #0 [list source $::env(LAYOUT_HOOKS)]
+    }
+}
+
+# Hold repair to the margin
+proc flow_repair_hold {margin} {
+    if {[info commands hook_repair_hold] ne ""} {
+        hook_repair_hold $margin
+    } else {
+        repair_timing -hold -hold_margin $margin
+    }
+}
+
+# Setup repair once the clock tree is built
+proc flow_repair_setup {margin} {
+    if {[info commands hook_repair_setup] ne ""} {
+        hook_repair_setup $margin
+    } else {
+        repair_timing -setup -setup_margin $margin
+    }
+}
+
 proc set_wire_values {} {
     global platform
     source $platform/setRC.tcl

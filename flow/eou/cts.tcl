@@ -53,11 +53,14 @@ proc register_mean {} {
 }
 
 # Balance: delay cells right after the register root bring the mean arrival of the
-# top's registers to that of the partitions' registers, to within half a cell's delay
+# top's registers to that of the partitions' registers, to within half a cell's delay,
+# aimed clock_register_lead later for what routing takes off the top's tree
 set register_root [$block findInst clock_registers]
 lassign [term_centre [$register_root findITerm Y]] root_x root_y
 set register_mean [register_mean]
-puts [format "clock: partitions' registers %.1f ps, top's registers %.1f ps" $partition_mean $register_mean]
+puts [format "clock: partitions' registers %.1f ps, top's registers %.1f ps, aim %.1f ps" \
+    $partition_mean $register_mean [expr {$partition_mean + $clock_register_lead}]]
+set partition_mean [expr {$partition_mean + $clock_register_lead}]
 set delay_cells 0
 while {$partition_mean > $register_mean && $delay_cells < 24} {
     set feed [[$register_root findITerm Y] getNet]
@@ -98,6 +101,8 @@ if {$delay_cells} {
 # Port budgets now count from the tree's mean arrival at the registers
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+source $flow_dir/eou/budgets.tcl
+hold_partitions_to_budgets
 estimate_parasitics -placement
 
 # Setup. Hold waits for the routing stage: on placement estimates the tree's

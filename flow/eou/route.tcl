@@ -8,6 +8,9 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_wire_values
+source $flow_dir/eou/budgets.tcl
+hold_partitions_to_budgets
+source_hooks
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # The partitions own M1 to M5 over their outlines, and their pins are reached from the
@@ -41,13 +44,17 @@ puts "route: [llength $partition_block_boxes] routing blockages over the partiti
 # Global route, and repairs on its wires. repair_design is left out here: on global
 # routes it buffered 4,671 nets into and over the partitions for sharper edges than
 # any limit asks, and without it the final slew, load and fanout report is clean.
+# Setup repair changes the cells of failing paths alone where the hook file gives
+# that step: the router's closing pass otherwise sized every cell and added 3,231
+# buffers against neighbours' coupling, which no limit asks for, and two of them
+# were on the slowest path from a lane's pin (release 1.1 candidate at 9322495).
 # Hold between the top and the partitions is set by the variation on the branches
-# that the two registers do not share, and is repaired on the top's side; ends that
-# meet the margin get no padding.
+# that the two registers do not share, and is repaired on the top's side; where the
+# hook file gives that step, ends that meet the margin get no padding.
 global_route -verbose -congestion_report_file $out_dir/4_route_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+flow_repair_setup $setup_margin
+flow_repair_hold $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -121,9 +128,7 @@ foreach corner [dict keys $corner_codes] {
     read_spef -corner $corner $out_dir/4_route.spef
 }
 read_constraints $::env(SDC)
-if {[info exists ::env(LAYOUT_HOOKS)]} {
-    source $::env(LAYOUT_HOOKS)
-}
+hold_partitions_to_budgets
 if {[info commands repair_after_route] ne ""} {
     repair_after_route $setup_margin $routed_hold_margin
     detailed_route_clean

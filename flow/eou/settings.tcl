@@ -35,6 +35,15 @@ set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_register_cell BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_cell BUFx12f_ASAP7_75t_L
+# The balance below the register root aims the top's registers this much later than
+# the partitions' registers on the global route's estimate. Routed and extracted, the
+# top's register tree came 28 ps faster against the partitions' registers than that
+# estimate: mean arrivals 387.8 ps at the top's registers and 422.2 ps at the
+# partitions' in flat timing at the slow corner, against 416.3 and 422.8 ps here
+# (release 1.1 candidate at 9322495). Early top registers took that time from the
+# paths out of the partitions and from the top's ports, which flat timing counts
+# from the mean over every register of the unit.
+set clock_register_lead 28
 set clock_max_skew 30
 set tap_spread_limit 20
 
