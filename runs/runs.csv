@@ -41,3 +41,6 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-21-release-1.1,2026-12-21,9322495,eou_lane,signoff,62,0,10,0,0,4573,27337,release 1.1 candidate: SIGNOFF PASS in make signoff and with --release; 420 spare cells; utilization 55.0002% misses 54 +- 1 (54.63% without spares)
 2026-12-21-release-1.1,2026-12-21,9322495,eou_coalescer,signoff,70,0,10,0,0,2857,20006,release 1.1 candidate: SIGNOFF PASS in make signoff and with --release; 320 spare cells
 2026-12-21-release-1.1,2026-12-21,9322495,eou,signoff,25,0,3,0,0,2203,15916,release 1.1 candidate: SIGNOFF PASS in make signoff (78 min); checks 17 of 20: flat setup -3.8 ps and 6 negative top sides; 240 spare cells
+2026-12-22-release-1.1,2026-12-22,53d21d0,eou_lane,signoff,64,0,9,0,0,4527,26722,release 1.1: SIGNOFF PASS in make signoff and with --release; 420 spare cells; utilization 54.66% (54.30% without spares)
+2026-12-22-release-1.1,2026-12-22,53d21d0,eou_coalescer,signoff,98,0,10,0,0,2868,20143,release 1.1: SIGNOFF PASS in make signoff and with --release; 320 spare cells
+2026-12-22-release-1.1,2026-12-22,53d21d0,eou,signoff,29,0,5,0,0,1924,12668,release 1.1: SIGNOFF PASS in make signoff (74 min); checks 20 of 20; flat setup +37.4 ps and hold +5.0 ps; no negative side; 240 spare cells
