@@ -323,7 +323,7 @@ holds that port's budget of 625 ps. It comes out negative for that reason.
 
 .. written by scripts/timing_tables.py (make reports), not by hand
 
-Figures from the flat reports of commit ``9322495``, made on 2026-12-21, in ps.
+Figures from the flat reports of commit ``53d21d0``, made on 2026-12-22, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -340,433 +340,433 @@ Figures from the flat reports of commit ``9322495``, made on 2026-12-21, in ps.
      - ``rst_n``
      - in
      - 625
-     - 285 / 753
-     - 290 / 123
-     - 213
-     - 72
+     - 289 / 736
+     - 260 / 113
+     - 231
+     - 58
    * - eou_lane
      - ``cfg_rate``
      - in
      - 625
-     - 482 / 885
-     - 171 / 48
-     - 332
-     - 150
+     - 531 / 890
+     - 234 / 90
+     - 357
+     - 174
    * - eou_lane
      - ``cfg_eps``
      - in
      - 625
-     - 483 / 889
-     - 170 / 43
-     - 385
-     - 98
+     - 448 / 874
+     - 238 / 85
+     - 320
+     - 128
    * - eou_lane
      - ``cfg_flush``
      - in
      - 625
-     - 439 / 849
-     - 230 / 87
-     - 247
-     - 192
+     - 433 / 830
+     - 277 / 113
+     - 235
+     - 197
    * - eou_lane
      - ``hint_valid``
      - in
      - 625
-     - 855 / 1064
-     - 143 / 30
-     - 380
-     - 475
+     - 818 / 1040
+     - 161 / 38
+     - 415
+     - 403
    * - eou_lane
      - ``hint_row``
      - in
      - 625
-     - 849 / 1057
-     - 117 / 12
-     - 379
-     - 470
+     - 794 / 1032
+     - 161 / 34
+     - 389
+     - 405
    * - eou_lane
      - ``row_valid``
      - in
      - 625
-     - 857 / 1066
-     - 150 / 33
-     - 384
-     - 473
+     - 802 / 1037
+     - 185 / 48
+     - 392
+     - 410
    * - eou_lane
      - ``row_first``
      - in
      - 625
-     - 858 / 1065
-     - 131 / 17
-     - 384
-     - 474
+     - 814 / 1043
+     - 178 / 50
+     - 390
+     - 424
    * - eou_lane
      - ``row_data``
      - in
      - 625
-     - 794 / 1034
-     - 123 / 11
-     - 370
-     - 424
+     - 768 / 1016
+     - 160 / 38
+     - 372
+     - 395
    * - eou_lane
      - ``hint_credit``
      - out
      - 625
-     - 868 / 1021
-     - 138 / 78
-     - 399
-     - 469
+     - 924 / 1046
+     - 84 / 46
+     - 405
+     - 519
    * - eou_lane
      - ``row_credit``
      - out
      - 625
-     - 832 / 1008
-     - 167 / 91
-     - 364
-     - 468
+     - 890 / 1035
+     - 111 / 58
+     - 370
+     - 519
    * - eou_lane
      - ``rd_req_valid``
      - out
      - 900
-     - 189 / 662
-     - 279 / 150
-     - 128
-     - 61
+     - 338 / 710
+     - 234 / 124
+     - 104
+     - 234
    * - eou_lane
      - ``rd_req_row``
      - out
      - 900
-     - 121 / 572
-     - 176 / 104
-     - 101
-     - 20
+     - 163 / 593
+     - 154 / 90
+     - 87
+     - 76
    * - eou_lane
      - ``rd_req_kind``
      - out
      - 900
-     - 188 / 604
-     - 229 / 136
-     - 151
-     - 37
+     - 243 / 630
+     - 186 / 115
+     - 137
+     - 106
    * - eou_lane
      - ``wr_req_valid``
      - out
      - 900
-     - 170 / 650
-     - 263 / 150
-     - 145
-     - 25
+     - 299 / 702
+     - 219 / 121
+     - 143
+     - 156
    * - eou_lane
      - ``wr_req_row``
      - out
      - 900
-     - 142 / 566
-     - 256 / 148
-     - 150
-     - -8
+     - 236 / 602
+     - 190 / 103
+     - 147
+     - 89
    * - eou_lane
      - ``wr_req_kind``
      - out
      - 900
-     - 100 / 536
-     - 201 / 127
-     - 153
-     - -53
+     - 292 / 648
+     - 212 / 128
+     - 147
+     - 146
    * - eou_lane
      - ``wr_req_part``
      - out
      - 900
-     - 522 / 832
-     - 250 / 137
-     - 156
-     - 366
+     - 508 / 840
+     - 199 / 108
+     - 148
+     - 360
    * - eou_lane
      - ``wr_valid``
      - out
      - 900
-     - 156 / 612
-     - 288 / 160
-     - 137
-     - 19
+     - 231 / 651
+     - 224 / 125
+     - 148
+     - 83
    * - eou_lane
      - ``wr_data``
      - out
      - 900
-     - 243 / 655
-     - 158 / 91
-     - 162
-     - 81
+     - 341 / 715
+     - 97 / 63
+     - 140
+     - 201
    * - eou_lane
      - ``wr_last``
      - out
      - 900
-     - 123 / 619
-     - 294 / 170
-     - 121
-     - 2
+     - 241 / 642
+     - 240 / 143
+     - 129
+     - 112
    * - eou_lane
      - ``rd_req_ready``
      - in
      - 500
-     - 562 / 888
-     - 240 / 94
-     - 490
-     - 72
+     - 561 / 876
+     - 230 / 82
+     - 501
+     - 60
    * - eou_lane
      - ``wr_req_ready``
      - in
      - 500
-     - 316 / 765
-     - 250 / 90
-     - 252
-     - 64
+     - 314 / 778
+     - 208 / 67
+     - 239
+     - 75
    * - eou_lane
      - ``wr_ready``
      - in
      - 500
-     - 194 / 685
-     - 222 / 80
-     - 179
-     - 15
+     - 246 / 698
+     - 274 / 120
+     - 189
+     - 56
    * - eou_lane
      - ``rd_valid``
      - in
      - 625
-     - 563 / 912
-     - 166 / 55
-     - 293
-     - 270
+     - 498 / 846
+     - 194 / 60
+     - 294
+     - 203
    * - eou_lane
      - ``rd_kind``
      - in
      - 625
-     - 812 / 1044
-     - 178 / 49
-     - 385
-     - 427
+     - 789 / 1030
+     - 184 / 63
+     - 388
+     - 401
    * - eou_lane
      - ``rd_data``
      - in
      - 625
-     - 655 / 977
-     - 118 / 29
-     - 225
-     - 430
+     - 625 / 959
+     - 125 / 38
+     - 224
+     - 401
    * - eou_lane
      - ``wr_resp_valid``
      - in
      - 625
-     - 470 / 868
-     - 205 / 59
-     - 378
-     - 92
+     - 626 / 933
+     - 186 / 51
+     - 394
+     - 232
    * - eou_lane
      - ``wr_resp_kind``
      - in
      - 625
-     - 759 / 1021
-     - 176 / 44
-     - 396
-     - 363
+     - 729 / 998
+     - 236 / 72
+     - 392
+     - 338
    * - eou_lane
      - ``stat_flush_done``
      - out
      - 850
-     - 609 / 891
-     - 226 / 125
-     - 200
-     - 410
+     - 743 / 959
+     - 192 / 95
+     - 194
+     - 550
    * - eou_lane
      - ``stat_idle``
      - out
      - 850
-     - 539 / 859
-     - 244 / 133
-     - 209
-     - 330
+     - 639 / 908
+     - 114 / 66
+     - 203
+     - 436
    * - eou_lane
      - ``stat_hit``
      - out
      - 850
-     - 192 / 649
-     - 238 / 134
-     - 207
-     - -15
+     - 258 / 691
+     - 153 / 79
+     - 198
+     - 60
    * - eou_lane
      - ``stat_miss``
      - out
      - 850
-     - 186 / 657
-     - 261 / 148
-     - 200
-     - -14
+     - 324 / 729
+     - 128 / 65
+     - 205
+     - 119
    * - eou_lane
      - ``stat_writeback``
      - out
      - 850
-     - 180 / 645
-     - 235 / 129
-     - 206
-     - -25
+     - 410 / 770
+     - 124 / 62
+     - 208
+     - 202
    * - eou_lane
      - ``stat_update``
      - out
      - 850
-     - 136 / 627
-     - 206 / 116
-     - 194
-     - -58
+     - 281 / 700
+     - 159 / 89
+     - 201
+     - 80
    * - eou_lane
      - ``scan_in``
      - in
      - 625
-     - 35 / 305
-     - 115 / 40
-     - 268
-     - -233
+     - 74 / 317
+     - 90 / 29
+     - 249
+     - -175
    * - eou_lane
      - ``scan_out``
      - out
      - 625
-     - 120 / 318
-     - 260 / 119
-     - 383
-     - -263
+     - 59 / 291
+     - 227 / 103
+     - 266
+     - -207
    * - eou_coalescer
      - ``rst_n``
      - in
      - 625
-     - 451 / 863
-     - 338 / 126
-     - 170
-     - 280
+     - 541 / 903
+     - 255 / 95
+     - 189
+     - 352
    * - eou_coalescer
      - ``grad_valid``
      - in
      - 625
-     - 776 / 1035
-     - 187 / 40
-     - 299
-     - 476
+     - 752 / 1020
+     - 235 / 65
+     - 333
+     - 419
    * - eou_coalescer
      - ``grad_data``
      - in
      - 800
-     - 347 / 798
-     - 116 / 14
-     - 137
-     - 210
+     - 373 / 810
+     - 167 / 41
+     - 139
+     - 234
    * - eou_coalescer
      - ``grad_row``
      - in
      - 800
-     - 334 / 797
-     - 162 / 20
-     - 132
-     - 202
+     - 391 / 819
+     - 196 / 44
+     - 145
+     - 247
    * - eou_coalescer
      - ``grad_last``
      - in
      - 800
-     - 673 / 980
-     - 154 / 17
-     - 164
-     - 508
+     - 599 / 932
+     - 199 / 49
+     - 173
+     - 426
    * - eou_coalescer
      - ``grad_last_dup``
      - in
      - 800
-     - 417 / 841
-     - 192 / 33
-     - 140
-     - 277
+     - 486 / 870
+     - 214 / 54
+     - 168
+     - 319
    * - eou_coalescer
      - ``grad_ready``
      - out
      - 750
-     - 683 / 914
-     - 200 / 117
-     - 262
-     - 422
+     - 744 / 951
+     - 144 / 85
+     - 263
+     - 481
    * - eou_coalescer
      - ``hint_valid``
      - out
      - 625
-     - 669 / 914
-     - 203 / 111
-     - 269
-     - 399
+     - 709 / 936
+     - 145 / 76
+     - 264
+     - 445
    * - eou_coalescer
      - ``hint_row``
      - out
      - 625
-     - 826 / 1008
-     - 90 / 51
-     - 333
-     - 493
+     - 869 / 1028
+     - 33 / 21
+     - 292
+     - 576
    * - eou_coalescer
      - ``row_valid``
      - out
      - 625
-     - 613 / 886
-     - 215 / 116
-     - 248
-     - 365
+     - 717 / 936
+     - 158 / 82
+     - 249
+     - 468
    * - eou_coalescer
      - ``row_first``
      - out
      - 625
-     - 764 / 956
-     - 133 / 87
-     - 264
-     - 501
+     - 791 / 988
+     - 76 / 48
+     - 209
+     - 582
    * - eou_coalescer
      - ``row_data``
      - out
      - 625
-     - 762 / 967
-     - 94 / 50
-     - 238
-     - 525
+     - 817 / 1001
+     - 42 / 19
+     - 244
+     - 573
    * - eou_coalescer
      - ``hint_credit``
      - in
      - 625
-     - 645 / 931
-     - 132 / 26
-     - 179
-     - 466
+     - 580 / 913
+     - 196 / 55
+     - 177
+     - 403
    * - eou_coalescer
      - ``row_credit``
      - in
      - 625
-     - 689 / 973
-     - 132 / 22
-     - 243
-     - 446
+     - 646 / 946
+     - 221 / 70
+     - 288
+     - 358
    * - eou_coalescer
      - ``stat_idle``
      - out
      - 750
-     - 829 / 992
-     - 169 / 101
-     - 282
-     - 547
+     - 895 / 1034
+     - 102 / 57
+     - 285
+     - 610
    * - eou_coalescer
      - ``scan_in``
      - in
      - 625
-     - 195 / 393
-     - 115 / 35
-     - 305
-     - -110
+     - 222 / 412
+     - 120 / 40
+     - 353
+     - -130
    * - eou_coalescer
      - ``scan_out``
      - out
      - 625
-     - 163 / 365
-     - 284 / 134
-     - 238
+     - 140 / 360
+     - 297 / 136
+     - 215
      - -75
 
 No path is timed through ``scan_en`` of eou_lane or ``scan_en`` of
@@ -774,3 +774,51 @@ eou_coalescer in the functional mode.
 
 
 .. flat slack table end
+
+Each side on its own
+--------------------
+
+Re-deriving the budgets was not enough. In the release 1.1 candidate build
+(commit 9322495) both partitions closed to the new budgets, but the top's side
+of six lane outputs was negative in flat timing: ``stat_update`` by 58 ps,
+``wr_req_kind`` by 53 ps, ``stat_writeback`` by 25 ps, ``stat_hit`` and
+``stat_miss`` by 15 and 14 ps and ``wr_req_row`` by 8 ps. The top's own
+repairs stop once its paths meet against the partitions' timing views, which
+give each port what the partition really takes, and the lanes' outputs leave
+their registers well inside their budgets (``wr_req_kind`` at 159 ps of the
+312 ps it may take). Three causes in the top's layout made up the rest:
+
+* The top's registers were clocked early. The register tree is balanced to the
+  partitions' registers on the global route's estimate, and there the two
+  means stood at 416.3 and 422.8 ps; extracted, the top's registers came to
+  387.8 ps and the partitions' to 422.2 ps. A path from a lane pin into the top
+  lost those 34 ps, and flat timing, which counts the top's ports from the mean
+  over every register of the unit, read the port ``m_axi_wready`` into the
+  write queue's head clock gate at -3.8 ps.
+* The router's setup repair on global routes ended with a pass that sized every
+  cell and added 3,231 buffers against the coupling of neighbouring wires, with
+  setup already met. Two of them sat on the path from ``wr_req_kind`` into the
+  write request's address sum, one a hold cell of 87 ps.
+* Nothing in the top's flow held a path from a partition pin to its share.
+
+The top's layout flow now closes its side of every port by itself
+(``flow/eou/budgets.tcl``). From the clock tree on, while the top is repaired at
+the slow corner, each output of a partition arrives at its pin at the mean
+clock arrival of the partition's registers (the tap's arrival plus the
+partition's own insertion from its view) plus the time that its budget leaves
+inside, ``1250 - budget - 38`` ps, and each input has a setup check at its pin
+that makes the top's data arrive by the budget after that mean. The values come
+from the partitions' functional constraints (``scripts/port_budgets.py``
+writes them for the flow); scan ports keep their views, hold keeps the views'
+real delays, and sign-off and flat timing read the real views. The register
+tree is aimed 28 ps after the partitions' registers on the global route
+(``clock_register_lead`` in ``flow/eou/settings.tcl``), which is what routing
+took off the top's tree, and the router's setup repair changes only the cells
+of failing paths (``tools/top_hooks.tcl``).
+
+In the release 1.1 build (commit 53d21d0, table above) no port but the scan
+ports has a negative side: the least of the top's sides is +56 ps (the lane's
+``wr_ready``) and the least of the partitions' +87 ps (the lane's
+``rd_req_row``), where the candidate's top fell 58 ps short. Flat setup at the
+slow corner is +37.4 ps (the candidate's -3.8 ps) and flat hold at the fast
+corner +5.0 ps in the functional mode and +7.6 ps in the shift mode.

@@ -144,7 +144,7 @@ those inside the partitions.
 
 .. written by scripts/timing_tables.py (make reports), not by hand
 
-Figures from the flat reports of commit ``9322495``, made on 2026-12-21, in ps.
+Figures from the flat reports of commit ``53d21d0``, made on 2026-12-22, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -153,23 +153,23 @@ Figures from the flat reports of commit ``9322495``, made on 2026-12-21, in ps.
      - Slow
      - Fast
    * - ``u_coalescer/clk``
-     - 183.3
-     - 138.3
+     - 181.4
+     - 136.7
    * - ``u_lane0/clk``
-     - 172.1
-     - 129.1
+     - 174.5
+     - 130.9
    * - ``u_lane1/clk``
-     - 172.2
-     - 129.4
+     - 182.1
+     - 137.3
    * - ``u_lane2/clk``
-     - 170.3
+     - 170.4
      - 127.9
    * - ``u_lane3/clk``
-     - 176.6
-     - 132.8
+     - 180.0
+     - 135.4
    * - Spread
-     - 13.0
-     - 10.4
+     - 11.7
+     - 9.4
 
 .. list-table::
    :header-rows: 1
@@ -180,12 +180,12 @@ Figures from the flat reports of commit ``9322495``, made on 2026-12-21, in ps.
      - Skew, slow / fast
    * - ``clk``
      - 34534
-     - 442.1 / 294.6
-     - 94.3 / 84.2
+     - 462.5 / 312.0
+     - 89.2 / 66.6
    * - ``clk_ctrl``
      - 241
-     - 370.0 / 219.2
-     - 5.1 / 2.7
+     - 419.9 / 257.5
+     - 4.3 / 4.7
 
 .. tap table end
 
@@ -211,14 +211,23 @@ partition the script takes its tap arrival and adds the middle of the earliest
 and latest register of its timing view (``min_clock_tree_path`` and
 ``max_clock_tree_path`` at the tap's slew). Delay cells
 (``BUFx12f_ASAP7_75t_L``) go right after the register root until the mean
-arrival of the top's registers reaches the mean of the five partitions', and a
-cell that overshoots by more than it closed comes out again. The arrivals come
-from a global route, which comes nearer the routed tree than the placement
-estimate.
-The global route put the two means at 431 and 426 ps. Extracted, the top's
-registers reach 405.6 ps on the mean and the partitions' registers 418.7 ps, so
-the top's tree ends 13 ps early once routed; setup and hold across the boundary
-are met with it.
+arrival of the top's registers reaches the mean of the five partitions' plus a
+lead (``clock_register_lead``, 28 ps), and a cell that overshoots by more than
+it closed comes out again. The arrivals come from a global route, which comes
+nearer the routed tree than the placement estimate, but still not near enough:
+in the release 1.1 candidate (commit 9322495, no lead) the global route put the
+two means at 416.3 and 422.8 ps, and extracted, in flat timing at the slow
+corner, the top's registers came to 387.8 ps and the partitions' to 422.2 ps.
+The top's registers then took 34 ps from every path out of a partition and
+from the top's ports, which flat timing counts from the mean over every
+register of the unit. The lead is what routing took off the top's tree there.
+
+In the release 1.1 build (commit 53d21d0) the global route put the partitions'
+registers at 426.5 ps and the top's at 396.4 ps; three delay cells brought the
+top's to 448.6 ps against the aim of 454.5 ps. Extracted, in flat timing at the
+slow corner, the top's 2,747 registers come to 436.4 ps on the mean and the
+partitions' 32,054 to 426.3 ps (the lanes 421.7 to 434.3 ps, the coalescer
+408.4 ps): 10 ps apart, against 34 ps the other way before.
 
 Insertion, skew and hold
 ------------------------
@@ -234,6 +243,7 @@ the two registers do not share, so the 5% derates on those branches set their
 hold: the coalescer's outputs into the link stages are the shortest, at about
 11 ps short before repair at the fast corner. Hold is repaired on the top's
 side, first on global-route wires and then on extracted wires after detailed
-routing, and only the ends that miss the 5 ps margin get hold cells. The top
-has 204 hold cells (18 um2, 1.0% of its cell area), and its worst hold slack
-after extraction is 6.1 ps.
+routing, and only the ends that miss the 5 ps margin get hold cells. In the
+release 1.1 build the top has 312 hold cells (24.9 um2, 1.3% of its cell
+area), and its worst hold slack at its sign-off is +5.0 ps (release 1.0:
++4.8 ps).

@@ -550,8 +550,10 @@ routed again, at most three times (``flow/eou/route.tcl``). The design rules
 sign-off judges them on the nets that case analysis holds constant too; with it
 held, an inverter of ``test_mode`` that drives ten test multiplexers from the
 south band to the east channel reached 0.36 ns of slew at the slow corner,
-over the 0.32 ns limit. The repair is not confined to that net: with
-``test_mode`` free it placed about 3,060 more slew buffers (``load_slew``) than
-release 1.0's, and the top's own cells grew from 12,553 to 15,916 and their area
-by 17%. A repair limited to the nets that ``test_mode`` holds would cost far
-less; it is open.
+over the 0.32 ns limit. That repair placed 74 buffers in the release 1.1
+candidate (commit 9322495). The candidate's top nonetheless grew from 12,553
+own cells to 15,916; the logs show where: the router's setup repair on global
+routes ended, with setup already met, with a pass that sized 3,873 cells and
+added 3,231 buffers against the coupling of neighbouring wires, which no limit
+asks for. The release's flow gives that repair the cells of failing paths
+alone (``tools/top_hooks.tcl``), and the top came back to 12,668 own cells.

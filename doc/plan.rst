@@ -223,7 +223,7 @@ As built
 The layouts add the clock tree, scan, port and repair buffers, the hold cells
 and, from release 1.1, the spare cells to the synthesized cells. The figures
 below are those of the sign-off run of each level's routed layout in the
-release 1.1 build (commit 9322495), whose record is in ``runs/``.
+release 1.1 build (commit 53d21d0), whose record is in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -238,29 +238,30 @@ release 1.1 build (commit 9322495), whose record is in ``runs/``.
    * - ``eou_lane``
      - 119.232 by 118.8
      - 14,165
-     - 27,337
+     - 26,722
      - 420
-     - 4,573
-     - 55.0%
+     - 4,527
+     - 54.7%
    * - ``eou_coalescer``
      - 97.2 by 127.44
      - 12,387
-     - 20,006
+     - 20,143
      - 320
-     - 2,857
-     - 52.1%
+     - 2,868
+     - 52.2%
    * - ``eou`` (own cells)
      - 377.46 by 251.64
      - 94,984
-     - 15,916
+     - 12,668
      - 240
-     - 2,203
+     - 1,924
      -
 
-The unit holds 145,270 placed cells in all, 2,240 of them spares. Sign-off
-counts 108,487 logic cells in the synthesized netlists. The top's own cells grew
-from 12,553 in release 1.0 to 15,916, mostly slew buffers from the design-rule
-repair that release 1.1 runs with ``test_mode`` free (Floorplan of the
-partitions, Top level). The top's outline is the 3:2 rectangle around two lanes
+The unit holds 139,699 placed cells in all, 2,240 of them spares. Sign-off
+counts 108,487 logic cells in the synthesized netlists. The top's own cells went
+from 12,553 in release 1.0 to 12,668; the release 1.1 candidate (commit
+9322495) had 15,916, most of the difference buffers that the router's setup
+repair added on global routes with setup already met, which the release's flow
+no longer lets it add. The top's outline is the 3:2 rectangle around two lanes
 and an 11.88 um channel, larger than the first plan's 315 by 210 um because the
 lane grew from 98 um to 119 um.
