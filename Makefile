@@ -144,6 +144,7 @@ signoff: synth layout layout-eou
 # Layout of the partitions, then of the top on their views
 include flow/flow.mk
 include flow/top.mk
+include flow/eco.mk
 
 # The project's own checks of the targets that sign-off does not measure
 include checks/checks.mk

@@ -264,8 +264,18 @@ of the two is accepted, and its B response follows on a later edge. Address bits
 1:0 are ignored. Each byte lane is written only where its strobe is high. A read
 returns the register's value at the edge of its AR transfer. When a write is
 done on the same edge as a read's AR transfer, the read returns the value from
-before the write. Every response is OKAY. Addresses not in the map read as zero
-and ignore writes.
+before the write. Addresses not in the map read as zero and ignore writes.
+
+Release 1.2 reports an access outside the map. A read or write whose word offset
+lies outside the map (byte offsets ``0x38`` to ``0xFC``) gets SLVERR (``2'b10``)
+on its R or B response, still returns zero data and still changes no register.
+Every access inside the map (``0x00`` to ``0x34``) gets OKAY, including writes to
+read-only registers and reads of ``CONTROL``. The response is decided by the
+address of its own AW or AR transfer and holds while ``s_axil_bvalid`` or
+``s_axil_rvalid`` waits for its ready. This holds in every order that the port
+allows: AW before, after or with W, and a write done on the same edge as a read's
+AR transfer. Release 1.1 answers OKAY to every access. Release 1.2 is made as a
+metal-only change of release 1.1's layout (see the ECO document).
 
 .. list-table::
    :header-rows: 1
