@@ -34,9 +34,12 @@ SPARE_REACH_UM_eou := 60
 SPARE_NEAR_eou_lane := u_tags:2 u_fill:1 u_evict:2
 SPARE_NEAR_eou_coalescer := u_merge:2 u_staging:2
 SPARE_NEAR_eou := u_regs.:2 u_clock_root:1 u_axi_read.u_request:1 u_axi_write.u_w_queue:1 g_link:2
+# Spares that a metal-only change of a level uses, as the list that its layout writes
+SPARES_USED_eou ?=
 # $(call spare_check,LEVEL,DEF)
 spare_check = python3 checks/spares.py $(2) --lef $(call check_lef,$(1)) --clusters $(SPARE_CLUSTERS_$(1)) \
-  --mix $(SPARE_MIX) --grid $(SPARE_GRID_$(1)) --reach $(SPARE_REACH_UM_$(1)) --near $(SPARE_NEAR_$(1))
+  --mix $(SPARE_MIX) --grid $(SPARE_GRID_$(1)) --reach $(SPARE_REACH_UM_$(1)) --near $(SPARE_NEAR_$(1)) \
+  $(if $(SPARES_USED_$(1)),--used $(SPARES_USED_$(1)))
 
 # Inputs: each level's final DEF from the layout flow, and its routed netlist and parasitics from its
 # sign-off run. CHECK_DEF_LEVEL, CHECK_NETLIST_LEVEL and CHECK_SPEF_LEVEL_CORNER point elsewhere.

@@ -10,9 +10,20 @@ mix       every cluster holds exactly the cells of --mix (Vt suffix aside), fixe
 ties      every input but a flop's clock is on a net that a tie cell of the spares drives, and every
           other output is open, so no spare is on a scan chain or drives logic
 clock     every spare flop's clock is on a net with sinks other than spares
+listed    every name of --used is a spare cell
+used      every input of a used spare is driven and off the spare tie nets, and every output drives a pin
+          or a port
+chain     every used spare flop is on a scan chain: its SI comes from another flop, a scan input port or a
+          partition's scan output that feeds no other scan input, and its output reaches exactly one scan
+          input, through buffers and inverters on either side
 grid      at least --grid clusters named grid*, and every other logic cell within --reach um of a cluster
 near      for each PREFIX:COUNT, at least COUNT clusters inside the box that holds the middle 80% of the
           registers named PREFIX*, widened by --margin um on each side
+
+--used names the spare cells that a metal-only change took, one a line. The check prints them with the
+count used and left of each type, and holds them to listed, used and chain instead of ties and open. They
+still count in their clusters. A spare that is connected but not listed fails ties or open. Without --used
+the three items are left out and every spare is held to ties and open.
 
 Exit status: 0 when every item holds, 1 on a miss, 2 when the check cannot run.
 """
@@ -29,6 +40,9 @@ from layout_metrics import CannotRun, open_text
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 TIE_CELLS = ("TIELOx1", "TIEHIx1")
 FLOP = re.compile(r"^(SDF|DFF)")
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+SCAN_IN = "scan_in"
+SCAN_OUT = "scan_out"
 
 
 def pin_directions(paths):
@@ -52,7 +66,7 @@ def pin_directions(paths):
 
 
 def read_nets(path):
-    """Pins of every net of the DEF's NETS section, as (instance, pin) pairs; ports are left out."""
+    """Pins of every net of the DEF's NETS section, as (instance, pin) pairs, and ports as ("PIN", port)."""
     nets = {}
     section = False
     statement = []
@@ -90,6 +104,92 @@ def base_name(master):
     return VT_SUFFIX.sub("", master)
 
 
+def read_used(path):
+    """Instance names of a list, one a line, blank lines left out."""
+    try:
+        with open_text(path) as text:
+            names = [line.strip() for line in text]
+    except OSError as error:
+        raise CannotRun(f"{path}: {error.strerror}")
+    return [name for name in names if name]
+
+
+class Connections:
+    """Drivers and loads of the DEF's nets, by the LEF direction of each pin."""
+
+    def __init__(self, nets, pins_of, components, directions, masters):
+        self.nets = nets
+        self.pins_of = pins_of
+        self.master = {entry["name"]: entry["master"] for entry in components}
+        self.directions = directions
+        self.blocks = {entry["name"] for entry in components
+                       if masters[entry["master"]]["class"].startswith("BLOCK")}
+
+    def direction(self, instance, pin):
+        return self.directions.get(self.master.get(instance), {}).get(pin)
+
+    def driver(self, net):
+        """The output pin on a net, or else its port."""
+        pins = self.nets.get(net, [])
+        for instance, pin in pins:
+            if instance != "PIN" and self.direction(instance, pin) == "OUTPUT":
+                return instance, pin
+        ports = [entry for entry in pins if entry[0] == "PIN"]
+        return ports[0] if ports else None
+
+    def is_repeater(self, instance):
+        return instance in self.master and REPEATER.match(self.master[instance]) is not None
+
+    def scan_source(self, net):
+        """The pin or port that drives a net, looking back through repeaters."""
+        seen = set()
+        while net and net not in seen:
+            seen.add(net)
+            driver = self.driver(net)
+            if driver is None or driver[0] == "PIN" or not self.is_repeater(driver[0]):
+                return driver
+            net = self.pins_of.get((driver[0], "A"))
+        return None
+
+    def scan_sinks(self, net):
+        """Flop SI pins, scan output ports and partition scan inputs that a net reaches, through repeaters."""
+        sinks, pending, seen = [], [net], set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in self.nets.get(net, []):
+                if instance == "PIN":
+                    if pin.startswith(SCAN_OUT):
+                        sinks.append((instance, pin))
+                elif self.direction(instance, pin) != "INPUT":
+                    continue
+                elif self.is_repeater(instance) and pin == "A":
+                    pending.append(self.pins_of.get((instance, "Y")))
+                elif FLOP.match(self.master[instance]) and pin == "SI":
+                    sinks.append((instance, pin))
+                elif instance in self.blocks and pin.startswith(SCAN_IN):
+                    sinks.append((instance, pin))
+        return sinks
+
+    def is_scan_source(self, source, flop):
+        if source is None:
+            return False
+        instance, pin = source
+        if instance == "PIN":
+            return pin.startswith(SCAN_IN)
+        if instance in self.blocks:
+            return pin.startswith(SCAN_OUT)
+        return instance != flop and FLOP.match(self.master[instance]) is not None and \
+            self.direction(instance, pin) == "OUTPUT"
+
+
+def pin_name(entry):
+    instance, pin = entry
+    return f"port {pin}" if instance == "PIN" else f"{instance}/{pin}"
+
+
 def parse_mix(text):
     mix = {}
     for item in text.split(","):
@@ -99,6 +199,7 @@ def parse_mix(text):
 
 
 def check(arguments):
+    used = read_used(arguments.used) if arguments.used else None
     masters = layout_metrics.read_lef(arguments.lef)
     directions = pin_directions(arguments.lef)
     design = layout_metrics.read_def(arguments.def_file)
@@ -169,9 +270,10 @@ def check(arguments):
         for instance, pin in pins:
             pins_of[(instance, pin)] = net
     spare_masters = {entry["name"]: entry["master"] for entry in spares}
+    used_names = set(used or [])
     tie_nets = set()
     for entry in spares:
-        if base_name(entry["master"]) == "TIELOx1":
+        if base_name(entry["master"]) == "TIELOx1" and entry["name"] not in used_names:
             net = pins_of.get((entry["name"], "L"))
             if net:
                 tie_nets.add(net)
@@ -186,6 +288,8 @@ def check(arguments):
             net = pins_of.get((entry["name"], pin))
             if direction == "INPUT" and pin == "CLK":
                 clocks[entry["name"]] = net
+            elif entry["name"] in used_names:
+                continue
             elif direction == "INPUT":
                 if net not in tie_nets:
                     untied.append(f"{entry['name']}/{pin} on {net}")
@@ -211,6 +315,11 @@ def check(arguments):
     clock_nets = sorted({clocks.get(entry["name"]) for entry in flops} - {None})
     verdict(bool(flops) and not unclocked, "clock",
             f"{len(flops)} spare flops on clock nets {clock_nets[:4]}; not on a working clock: {unclocked[:3]}")
+
+    # Spares that the change uses
+    if used is not None:
+        connections = Connections(nets, pins_of, design["components"], directions, masters)
+        check_used(name, used, spares, tie_nets, connections, arguments.prefix, verdict)
 
     # Grid and reach
     grid = [area for area in clusters if area.startswith("grid")]
@@ -246,6 +355,79 @@ def check(arguments):
     return name, all(results)
 
 
+def check_used(name, used, spares, tie_nets, connections, prefix, verdict):
+    """Listed, used and chain items of the spares that a change took."""
+    spare_masters = {entry["name"]: entry["master"] for entry in spares}
+
+    # Names of the list
+    unknown = []
+    for instance in dict.fromkeys(used):
+        if used.count(instance) > 1:
+            unknown.append(f"{instance} listed {used.count(instance)} times")
+        elif instance not in spare_masters:
+            kind = "a cell but not a spare" if instance in connections.master else "in no DEF component"
+            unknown.append(f"{instance} is {kind}")
+    taken = sorted(set(used) & set(spare_masters))
+
+    # Used and left of each type
+    for instance in taken:
+        area = instance[len(prefix):].split("_")[0]
+        print(f"used  {instance:<32} cluster {area:<8} {spare_masters[instance]}")
+    types = sorted({base_name(master) for master in spare_masters.values()})
+    print(f"{'type':<10} {'used':>5} {'left':>5}")
+    for kind in types:
+        total = sum(1 for master in spare_masters.values() if base_name(master) == kind)
+        count = sum(1 for instance in taken if base_name(spare_masters[instance]) == kind)
+        print(f"{kind:<10} {count:>5} {total - count:>5}")
+    print(f"{'all':<10} {len(taken):>5} {len(spares) - len(taken):>5}")
+    print(f"FIGURE {name} spares_used {len(taken)} spares_left {len(spares) - len(taken)}")
+
+    # Connections of each used spare
+    faults, chain_faults, flops = [], [], 0
+    for instance in taken:
+        master = spare_masters[instance]
+        for pin, direction in connections.directions[master].items():
+            if pin in ("VDD", "VSS"):
+                continue
+            net = connections.pins_of.get((instance, pin))
+            if direction == "INPUT" and (net is None or connections.driver(net) is None):
+                faults.append(f"{instance}/{pin} undriven")
+            elif direction == "INPUT" and net in tie_nets:
+                faults.append(f"{instance}/{pin} on tie net {net}")
+            elif direction == "OUTPUT":
+                loads = [entry for entry in connections.nets.get(net, []) if entry != (instance, pin)] if net else []
+                if not loads:
+                    faults.append(f"{instance}/{pin} drives nothing")
+
+        # Scan chain of a used flop
+        if not FLOP.match(master):
+            continue
+        flops += 1
+        source = connections.scan_source(connections.pins_of.get((instance, "SI")))
+        if not connections.is_scan_source(source, instance):
+            chain_faults.append(f"{instance}/SI comes from {pin_name(source) if source else 'nothing'}")
+        else:
+            others = [sink for sink in connections.scan_sinks(connections.pins_of[source])
+                      if sink != (instance, "SI")]
+            if others:
+                chain_faults.append(f"{pin_name(source)} also reaches {', '.join(map(pin_name, others[:2]))}")
+        for pin, direction in connections.directions[master].items():
+            if direction != "OUTPUT":
+                continue
+            sinks = [sink for sink in connections.scan_sinks(connections.pins_of.get((instance, pin)))
+                     if sink != (instance, "SI")]
+            if len(sinks) != 1:
+                chain_faults.append(f"{instance}/{pin} reaches {len(sinks)} scan inputs "
+                                    f"({', '.join(map(pin_name, sinks[:2]))})")
+
+    verdict(not unknown, "listed", f"{len(used)} names, {len(taken)} spare cells; not a spare or repeated: "
+            f"{unknown[:3]}")
+    verdict(not faults, "used", f"{len(faults)} pins of {len(taken)} used spares not driven, on a tie net or "
+            f"driving nothing {faults[:3]}")
+    verdict(not chain_faults, "chain", f"{flops} used spare flops, {len(chain_faults)} faults of their scan "
+            f"links {chain_faults[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("def_file", metavar="DEF")
@@ -260,6 +442,7 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="largest distance from a logic cell to a cluster")
     parser.add_argument("--near", nargs="*", default=[], help="PREFIX:COUNT of registers that need clusters beside")
     parser.add_argument("--margin", type=float, default=10.0, help="widening of the registers' box, um")
+    parser.add_argument("--used", help="list of the spare cells that a change uses, one instance name a line")
     arguments = parser.parse_args()
     try:
         name, passed = check(arguments)
