@@ -135,11 +135,13 @@ SIGNOFF_FLAGS ?= --record
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
-signoff: synth layout layout-eou
+signoff: synth layout layout-eou eco
 	$(MAKE) signoff-eou_lane
 	$(MAKE) signoff-eou_coalescer
 	$(MAKE) signoff-eou
+	$(MAKE) signoff-eou_eco
 	$(MAKE) checks
+	$(MAKE) checks-eco
 
 # Layout of the partitions, then of the top on their views
 include flow/flow.mk
@@ -161,30 +163,37 @@ picture:
 	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(PICTURE) --width 480 --mark 5 \
 	  --show 20/0:404040 60/0:304070
 
-# Hand-off views of every level, from the last make signoff: GDS, abstract LEF, Liberty at the
-# slow, typical and fast corners, the routed netlist, the parasitics that sign-off extracted for
-# each timing corner, and the constraints of each mode. A missing view stops the target.
+# Hand-off views of release 1.2, from the last make signoff: the partitions and the top after its
+# metal-only change, each with its GDS, abstract LEF, Liberty at the slow, typical and fast corners,
+# the routed netlist, the parasitics that sign-off extracted for each timing corner, and the
+# constraints of each mode. A missing view stops the target. The commit file names the commit
+# built from and every tracked file that differs from it, such as the sign-off table that the
+# runs rewrite.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 SPEF_CORNERS := slow:SS fast:FF
+# LEVEL:SOURCE, where SOURCE is the build folder and sign-off configuration that the views come from
+HANDOFF_LEVELS := eou_lane:eou_lane eou_coalescer:eou_coalescer eou:eou_eco
 
 handoff:
 	@rm -rf $(HANDOFF)
-	@set -e; for level in $(LEVELS); do \
-	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
-	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/views/$$level.lef $$out/; \
-	  for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$out/; done; \
-	  for pair in $(SPEF_CORNERS); do \
-	    cp $(BUILD)/signoff/$$level/parasitics/$${pair#*:}.spef $$out/$${level}_$${pair%%:*}.spef; \
+	@set -e; for pair in $(HANDOFF_LEVELS); do \
+	  level=$${pair%%:*}; source=$${pair#*:}; out=$(HANDOFF)/$$level; mkdir -p $$out; \
+	  cp $(BUILD)/$$source/final/$$level.gds $(BUILD)/$$source/final/$$level.v $(BUILD)/$$source/views/$$level.lef $$out/; \
+	  for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/$$source/views/$${level}_$$corner.lib $$out/; done; \
+	  for corners in $(SPEF_CORNERS); do \
+	    cp $(BUILD)/signoff/$$source/parasitics/$${corners#*:}.spef $$out/$${level}_$${corners%%:*}.spef; \
 	  done; \
 	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc $$out/; done; \
 	done
-	@for level in $(LEVELS); do \
-	  python3 -c "import json, sys; print(sys.argv[2], json.load(open(sys.argv[1]))['verdict'])" \
-	    $(BUILD)/signoff/$$level/report.json $$level; \
+	@for pair in $(HANDOFF_LEVELS); do \
+	  python3 -c "import json, sys; print(sys.argv[2], sys.argv[3], json.load(open(sys.argv[1]))['verdict'])" \
+	    $(BUILD)/signoff/$${pair#*:}/report.json $${pair%%:*} $${pair#*:}; \
 	done > $(HANDOFF)/verdicts
-	@git describe --always --dirty --abbrev=12 > $(HANDOFF)/commit
+	@{ echo "commit $$(git rev-parse HEAD)"; \
+	  git status --porcelain --untracked-files=no | sed 's/^.. /changed by the build: /'; } > $(HANDOFF)/commit
+	@cat $(HANDOFF)/commit
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS
 

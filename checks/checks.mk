@@ -76,11 +76,14 @@ checks:
 # Four-state reset simulation of the top, both release orders
 
 FOURSTATE_DIR := $(CHECKS_DIR)/fourstate
+# FOURSTATE_DESIGN names another design description, such as the ECO's patched copy
+FOURSTATE_DESIGN ?=
+fourstate_rtl_files = $(if $(FOURSTATE_DESIGN),$(shell python3 scripts/eco_design.py show $(FOURSTATE_DESIGN) rtl),$(call design_files,eou))
 
 check-fourstate:
 	@mkdir -p $(FOURSTATE_DIR)
 	@rm -f $(FOURSTATE_DIR)/*.log $(FOURSTATE_DIR)/*.status
-	@printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(call design_files,eou) checks/fourstate_tb.sv > $(FOURSTATE_DIR)/files.f
+	@printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(fourstate_rtl_files) checks/fourstate_tb.sv > $(FOURSTATE_DIR)/files.f
 	$(call fourstate_rtl,$(FOURSTATE_DIR)/files.f,fourstate_tb,+order=core_first,$(FOURSTATE_DIR)/core_first.log)
 	$(call fourstate_rtl,$(FOURSTATE_DIR)/files.f,fourstate_tb,+order=control_first,$(FOURSTATE_DIR)/control_first.log)
 	python3 checks/fourstate.py --top-rtl rtl/eou.sv $(FOURSTATE_DIR)/core_first.log $(FOURSTATE_DIR)/control_first.log

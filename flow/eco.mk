@@ -36,6 +36,75 @@ eco-sim: $(ECO_DESIGN)
 	done < $(ECO_SIM_DIR)/runs.txt; \
 	echo "simulator: $$((run - failed)) passed, $$failed failed"; test $$failed -eq 0
 
+# Synthesis of the patched RTL, which equivalence compares the changed layout against
+ECO_NETLIST := $(ECO_DIR)/synth/eou.v
+
+$(ECO_NETLIST): $(ECO_DESIGN) constraints/eou_func.sdc tools/synth.tcl
+	$(call synthesize,eou,$(ECO_DIR)/synth,$(call eco_files,rtl),constraints/eou_func.sdc,$(PARTITIONS),)
+
+# The base is release 1.1's top as make rebuilt it, known by the checksum of its GDS
+ECO_BASE_CHECKSUM := eco/release-1.1-eou.gds.sha256
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_FINAL_DIR := $(ECO_DIR)/final
+
+$(ECO_LAYOUT_DIR)/base.ok: $(top_layout_dir)/5_finish.odb $(ECO_BASE_CHECKSUM)
+	@mkdir -p $(@D)
+	@expected=$$(cut -d ' ' -f 1 $(ECO_BASE_CHECKSUM)); actual=$$(sha256sum $(top_final_dir)/eou.gds | cut -d ' ' -f 1); \
+	if [ "$$expected" != "$$actual" ]; then \
+	  echo "eco: $(top_final_dir)/eou.gds is not release 1.1's top ($$actual, expected $$expected)"; exit 1; fi; \
+	echo "eco: base is release 1.1's top, GDS $$actual"; echo "$$actual" > $@
+
+# The change, a stage of its own on the routed top
+eco_inputs = $(ECO_LAYOUT_DIR)/base.ok $(top_layout_dir)/5_finish.odb $(top_common) $(FLOW)/eou/eco.tcl \
+  $(FLOW)/eou/clock_cells.tcl $(FLOW)/eou/tap_report.tcl \
+  $(foreach level,$(PARTITIONS),$(PARTITIONS_BUILD)/$(level)/final/$(level).gds)
+eco_layout_env = LEVEL=eou FLOW_DIR=$(CURDIR)/$(FLOW) OUT_DIR=$(CURDIR)/$(ECO_LAYOUT_DIR) \
+  SDC=$(CURDIR)/constraints/eou_flow.sdc PARTITIONS_DIR=$(PARTITIONS_DIR) FINAL_DIR=$(CURDIR)/$(ECO_FINAL_DIR) \
+  THREADS=$(LAYOUT_THREADS) ECO_BASE_DB=$(CURDIR)/$(top_layout_dir)/5_finish.odb
+
+$(ECO_LAYOUT_DIR)/6_eco.inputs: $(eco_inputs) layout-force
+	@mkdir -p $(@D)
+	@sha256sum $(eco_inputs) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The views script reads the level's final database under the finishing stage's name
+$(ECO_LAYOUT_DIR)/6_eco.odb: $(ECO_LAYOUT_DIR)/6_eco.inputs
+	@echo "layout of eou: eco"
+	@$(eco_layout_env) $(PNR_EXE) -exit $(FLOW)/eou/eco.tcl > $(ECO_LAYOUT_DIR)/6_eco.log 2>&1 \
+	  || { grep -E 'Error|ERROR' $(ECO_LAYOUT_DIR)/6_eco.log | tail -20; exit 1; }
+	@grep -E '^(eco:|worst slack|tns)' $(ECO_LAYOUT_DIR)/6_eco.log | cut -c 1-160 || true
+	@ln -sfn 6_eco.odb $(ECO_LAYOUT_DIR)/5_finish.odb
+
+eco_view_env = $(eco_layout_env) VIEWS_DIR=$(CURDIR)/$(ECO_DIR)/views FUNC_SDC=$(CURDIR)/constraints/eou_func.sdc
+
+$(ECO_DIR)/views/eou.lef: $(ECO_LAYOUT_DIR)/6_eco.odb $(FLOW)/views.tcl constraints/eou_func.sdc \
+  $(foreach level,$(PARTITIONS),$(PARTITIONS_BUILD)/$(level)/views/$(level)_typical.lib)
+	@mkdir -p $(@D)
+	@for corner in slow typical fast; do \
+	  echo "views of eou after the change: $$corner"; \
+	  $(eco_view_env) VIEW_CORNER=$$corner $(PNR_EXE) -exit $(FLOW)/views.tcl > $(ECO_LAYOUT_DIR)/7_views_$$corner.log 2>&1 \
+	    || { grep -E 'Error|ERROR' $(ECO_LAYOUT_DIR)/7_views_$$corner.log | tail -20; exit 1; }; \
+	done
+
+.PHONY: eco eco-layout signoff-eou_eco checks-eco
+eco-layout: $(ECO_LAYOUT_DIR)/6_eco.odb
+eco: $(ECO_DESIGN) $(ECO_NETLIST) $(ECO_LAYOUT_DIR)/6_eco.odb $(ECO_DIR)/views/eou.lef
+
+signoff-eou_eco:
+	signoff run signoff/eou_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eou_eco
+
+# The project's own checks on the changed top, from its DEF, its sign-off netlist and parasitics
+# and the patched RTL, into a folder of their own
+ECO_CHECKS := check-fourstate check-spares-eou check-slvt-eou check-hold-buffers-eou check-channels \
+  check-scan-eou check-clock-tree check-flat-timing check-budget-sides
+ECO_CHECK_SETTINGS := CHECKS_DIR=$(BUILD)/checks-eco CHECK_DEF_eou=$(ECO_FINAL_DIR)/eou.def \
+  CHECK_NETLIST_eou=$(BUILD)/signoff/eou_eco/layout/final.v \
+  CHECK_SPEF_eou_slow=$(BUILD)/signoff/eou_eco/parasitics/SS.spef \
+  CHECK_SPEF_eou_fast=$(BUILD)/signoff/eou_eco/parasitics/FF.spef \
+  SPARES_USED_eou=$(ECO_FINAL_DIR)/eou_spares_used.txt FOURSTATE_DESIGN=$(ECO_DESIGN)
+
+checks-eco: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory checks CHECK_TARGETS="$(ECO_CHECKS)" $(ECO_CHECK_SETTINGS)
+
 # Release 1.1's RTL under the release 1.2 bench: only the patches that leave rtl/
 # alone are applied, and the register run must fail there
 ECO_BASE_DIR := $(ECO_DIR)/base
