@@ -93,7 +93,26 @@ if {[llength $address_flops] != 6} {
     error "eco: [llength $address_flops] write address registers, six expected"
 }
 
+# Whether a net has wire or vias above M5, which the change must not touch
+proc wire_above_m5 {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+        if {[$layer getRoutingLevel] > 5} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Spares: a free one has every input on its cluster's tie nets and its outputs open
+set spare_vt _ASAP7_75t_R
 set used_spares {}
 proc spare_is_free {inst} {
     if {![string match spare_* [$inst getName]] || [$inst getName] in $::used_spares} {
@@ -110,25 +129,71 @@ proc spare_is_free {inst} {
     }
     return 1
 }
-# The nearest free spare of a master to a point
-proc take_spare {master point} {
-    set best NULL
-    set best_distance inf
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master && [spare_is_free $inst]} {
-            set here [distance [inst_centre $inst] $point]
-            if {$here < $best_distance} {
-                set best $inst
-                set best_distance $here
-            }
+# Each half of the patch takes its gates from one cluster, the nearest to its anchor that
+# still has a free spare of every master that the half needs, and its flop from the
+# nearest cluster with a free flop. A spare's old nets lose their wires, so a spare whose
+# old nets reach above M5 (the clocks of some clusters' flops) is passed over.
+proc spare_is_movable {inst} {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [wire_above_m5 $net]} {
+            return 0
         }
     }
-    if {$best eq "NULL"} {
-        error "eco: no free spare $master"
+    return 1
+}
+proc spare_cluster {inst} {
+    lindex [split [$inst getName] _] 1
+}
+proc nearest_cluster {masters point} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            dict lappend cells [spare_cluster $inst] $inst
+        }
     }
-    lappend ::used_spares [$best getName]
-    puts [format "eco: %-28s %-20s %.1f um from the anchor" [$best getName] $master [expr {$best_distance / double($::dbu)}]]
+    set best {}
+    set best_distance inf
+    dict for {cluster members} $cells {
+        set free {}
+        set x 0
+        set y 0
+        foreach inst $members {
+            lassign [inst_centre $inst] cx cy
+            set x [expr {$x + $cx}]
+            set y [expr {$y + $cy}]
+            if {[spare_is_free $inst] && [spare_is_movable $inst]} {
+                dict incr free [[$inst getMaster] getName]
+            }
+        }
+        set enough 1
+        foreach master [lsort -unique $masters] {
+            set wanted [llength [lsearch -all $masters $master]]
+            if {![dict exists $free $master] || [dict get $free $master] < $wanted} {
+                set enough 0
+            }
+        }
+        set here [distance [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]] $point]
+        if {$enough && $here < $best_distance} {
+            set best $cluster
+            set best_distance $here
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no cluster has free spares of $masters"
+    }
+    puts [format "eco: cluster %s, %.1f um from the anchor" $best [expr {$best_distance / double($::dbu)}]]
     return $best
+}
+# A free spare of a master in a cluster
+proc take_spare {master cluster} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [spare_is_free $inst] && [spare_is_movable $inst] && [spare_cluster $inst] eq $cluster} {
+            lappend ::used_spares [$inst getName]
+            return $inst
+        }
+    }
+    error "eco: no free spare $master in cluster $cluster"
 }
 
 # Every net whose pins change is rerouted. A net that loses pins loses its wire, since
@@ -192,14 +257,15 @@ global_route -start_incremental
 # Write response: outside = awaddr[7] | awaddr[6] | awaddr[5] & awaddr[4] & awaddr[3],
 # taken while AW is accepted and held otherwise. The flop has only QN, so its D is the
 # complement of the next response bit.
-set write_high [take_spare NOR2x1_ASAP7_75t_R $write_anchor]
-set write_low [take_spare NAND3x1_ASAP7_75t_R $write_anchor]
-set write_outside [take_spare NAND2x1_ASAP7_75t_R $write_anchor]
-set write_taken_n [take_spare NAND2x1_ASAP7_75t_R $write_anchor]
-set write_taken [take_spare INVx1_ASAP7_75t_R $write_anchor]
-set write_select [take_spare AO22x1_ASAP7_75t_R $write_anchor]
-set write_next_n [take_spare INVx1_ASAP7_75t_R $write_anchor]
-set write_flop [take_spare SDFHx1_ASAP7_75t_R $write_anchor]
+set cluster [nearest_cluster [lmap cell {NOR2x1 NAND3x1 NAND2x1 NAND2x1 INVx1 AO22x1 INVx1} {string cat $cell $spare_vt}] $write_anchor]
+set write_high [take_spare NOR2x1$spare_vt $cluster]
+set write_low [take_spare NAND3x1$spare_vt $cluster]
+set write_outside [take_spare NAND2x1$spare_vt $cluster]
+set write_taken_n [take_spare NAND2x1$spare_vt $cluster]
+set write_taken [take_spare INVx1$spare_vt $cluster]
+set write_select [take_spare AO22x1$spare_vt $cluster]
+set write_next_n [take_spare INVx1$spare_vt $cluster]
+set write_flop [take_spare SDFHx1$spare_vt [nearest_cluster SDFHx1$spare_vt $write_anchor]]
 
 set net_high [new_net eco_write_outside_high]
 set net_low [new_net eco_write_outside_low]
@@ -238,11 +304,12 @@ move_pin $bresp_buffer A $net_error
 
 # Read response: the same decode on araddr, clocked by the read data register's gated
 # clock, which runs only at an AR transfer
-set read_high [take_spare NOR2x1_ASAP7_75t_R $read_anchor]
-set read_low [take_spare NAND3x1_ASAP7_75t_R $read_anchor]
-set read_outside [take_spare NAND2x1_ASAP7_75t_R $read_anchor]
-set read_inside [take_spare INVx1_ASAP7_75t_R $read_anchor]
-set read_flop [take_spare SDFHx1_ASAP7_75t_R $read_anchor]
+set cluster [nearest_cluster [lmap cell {NOR2x1 NAND3x1 NAND2x1 INVx1} {string cat $cell $spare_vt}] $read_anchor]
+set read_high [take_spare NOR2x1$spare_vt $cluster]
+set read_low [take_spare NAND3x1$spare_vt $cluster]
+set read_outside [take_spare NAND2x1$spare_vt $cluster]
+set read_inside [take_spare INVx1$spare_vt $cluster]
+set read_flop [take_spare SDFHx1$spare_vt [nearest_cluster SDFHx1$spare_vt $read_anchor]]
 
 set net_read_high [new_net eco_read_outside_high]
 set net_read_low [new_net eco_read_outside_low]
@@ -265,24 +332,6 @@ move_pin $read_inside Y $net_read_inside
 move_pin $read_flop D $net_read_inside
 move_pin $read_flop QN $net_read_error
 move_pin $rresp_buffer A $net_read_error
-
-# Whether a net has wire or vias above M5, which the change must not touch
-proc wire_above_m5 {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return 0
-    }
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin $wire
-    set shape [odb::dbShape]
-    while {[$iterator next $shape]} {
-        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
-        if {[$layer getRoutingLevel] > 5} {
-            return 1
-        }
-    }
-    return 0
-}
 
 # Scan: a flop goes into the chain after the nearest register on its clock net, with
 # that register's scan enable, where both nets are routed at M5 and below
