@@ -35,7 +35,7 @@ design_files = $(shell python3 scripts/design_files.py rtl $(1))
 bench_files = $(shell python3 scripts/design_files.py bench $(1))
 bench_top = $(shell python3 scripts/design_files.py bench-top $(1))
 
-.PHONY: all lint check-files sim sim-verilator sim-simulator model synth equiv stats handoff signoff ci check-ci \
+.PHONY: all lint check-files sim sim-verilator sim-simulator model synth equiv stats handoff signoff ci check-ci bench-eou_eco \
         $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) stats-$(level) signoff-$(level) early-$(level) bench-$(level))
 
 all: synth
@@ -197,7 +197,8 @@ handoff:
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS
 
-# Continuous integration: design, bench and mutants of every level, the step unit's
+# Continuous integration: design, bench and mutants of every level, design and bench of release
+# 1.2's patched copy, the step unit's
 # clock gate check, early constraint checks on the synthesized netlists, each partition
 # through placement with its floorplan and spare-cell check, and equivalence of the placed
 # lane, the last netlist of that flow, with its RTL. The steps of a wave run side by side, each
@@ -215,11 +216,16 @@ $(foreach level,$(PARTITIONS),bench-$(level)): bench-%:
 bench-eou:
 	signoff run signoff/eou.toml --only lock,design,bench,mutants,coverage -j $(TOP_BENCH_THREADS) --out $(BUILD)/ci/eou/bench
 
+# Release 1.2's configuration on the patched copy: design and bench, while its mutants and
+# coverage run in its sign-off
+bench-eou_eco: eco-source
+	signoff run signoff/eou_eco.toml --only lock,design,bench -j $(BENCH_THREADS) --out $(BUILD)/ci/eou_eco/bench
+
 $(foreach level,$(LEVELS),early-$(level)): early-%: synth-%
 	signoff run signoff/$*.toml --early $(call netlist,$*) -j $(EARLY_THREADS) --out $(BUILD)/ci/$*/early
 
 CI_WAVES := check-files lint synth check-step-gate \
-  then bench-eou $(foreach level,$(PARTITIONS),bench-$(level)) \
+  then bench-eou $(foreach level,$(PARTITIONS),bench-$(level)) bench-eou_eco \
   $(foreach level,$(LEVELS),early-$(level)) layout-ci-eou_lane layout-ci-eou_coalescer \
   then equiv-placed-eou_lane
 

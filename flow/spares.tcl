@@ -1,20 +1,4 @@
-# Spare cells for metal-only changes, placed before global placement (doc/floorplan.rst,
-# Spare cells). Each cluster holds the same mix, on free sites found by query nearest
-# its centre, and is fixed there so that placement and repair work around it.
-#
-# The level's settings give:
-#   spare_grid        {columns rows}: one cluster at the centre of each grid cell of the
-#                     core, on the free sites nearest it
-#   spare_grid_on_blocks  "move": a centre on a macro takes the nearest free sites all the
-#                     same; "skip": a centre on a macro or partition gets no cluster
-#   spare_hot_spots   {name x y ...}: further clusters beside the logic where changes land
-#   spare_clock_net   the net whose sinks the spare flops join, so that the tree includes them
-#   spare_keep_out    halo in um around macros and partitions that no spare enters
-#
-# Every input is tied low: the gates' by one tie cell, the flops' data, scan input and
-# scan enable by another. The flops' clock is on the working clock, their outputs are
-# open, and they stay off the scan chains. Gates and ties are dont_touch; the flops are
-# left free for the tree builder, which would stop on a dont_touch sink.
+# Spare-cell clusters for metal-only changes (doc/floorplan.rst, Spare cells)
 
 set spare_prefix spare_
 set spare_vt _ASAP7_75t_R
@@ -197,6 +181,9 @@ foreach centre $centres {
     foreach {cell count} $spare_mix {
         for {set n 0} {$n < $count} {incr n} {
             set inst [spare_place ${cluster}_[string tolower $cell]_$n $cell$spare_vt $cx $cy]
+            # Flops sit on the working clock so that the tree includes them, off the scan
+            # chains with open outputs. They stay free of dont_touch, which would stop the
+            # tree builder on them.
             if {$cell eq $spare_flop} {
                 spare_tie $inst $flop_net
                 [$inst findITerm CLK] connect $clock_net

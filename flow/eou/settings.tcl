@@ -68,8 +68,10 @@ set spare_hot_spots {
     link0 134 126 link1 243 126
     grad0 24 126 grad1 84 126
 }
+# A grid centre on a partition gets no cluster
 set spare_grid_on_blocks skip
 set spare_clock_net clock_register_tree
+# Halo around macros and partitions that no spare enters, in um
 set spare_keep_out $partition_halo
 
 # Scan: the top's own chains are scan_in[3:0] to scan_out[3:0]

@@ -28,8 +28,10 @@ set spare_hot_spots {
     merge0 8 50 merge1 30 62
     staging0 24 116 staging1 40 100
 }
+# A grid centre on a macro takes the free sites nearest it
 set spare_grid_on_blocks move
 set spare_clock_net clk
+# Halo around macros and partitions that no spare enters, in um
 set spare_keep_out $macro_halo
 
 # Scan

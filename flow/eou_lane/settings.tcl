@@ -29,8 +29,10 @@ set spare_hot_spots {
     fill0 66 88
     evict0 88 72 evict1 106 76
 }
+# A grid centre on a macro takes the free sites nearest it
 set spare_grid_on_blocks move
 set spare_clock_net clk
+# Halo around macros and partitions that no spare enters, in um
 set spare_keep_out $macro_halo
 
 # Scan
