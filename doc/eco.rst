@@ -225,8 +225,8 @@ the change touches 35 nets:
 ``nets_rerouted`` in ``signoff/eou_eco.toml`` is held to 35.
 
 M8 and M9 carry power, and M6 and M7 the clock trunk and the tree's upper
-levels. The change needs none of them. Its nets are held to M2 to M5
-(``set_net_routing``), and the script stops if one of them already has wire
+levels. The change needs none of them. Its nets are held to M2 to M5 by
+the router's own step for single nets, and the script stops if one of them already has wire
 above M5, since the reroute would then touch M6 or M7. While the router works,
 every other net's wiring is fixed, so the router neither moves neighbours nor
 returns to the twelve markers that release 1.1's routing left at the

@@ -56,11 +56,12 @@ $(ECO_LAYOUT_DIR)/base.ok: $(top_layout_dir)/5_finish.odb $(ECO_BASE_CHECKSUM)
 
 # The change, a stage of its own on the routed top
 eco_inputs = $(ECO_LAYOUT_DIR)/base.ok $(top_layout_dir)/5_finish.odb $(top_common) $(FLOW)/eou/eco.tcl \
-  $(FLOW)/eou/clock_cells.tcl $(FLOW)/eou/tap_report.tcl \
+  $(FLOW)/eou/clock_cells.tcl $(FLOW)/eou/tap_report.tcl tools/eco_hooks.tcl \
   $(foreach level,$(PARTITIONS),$(PARTITIONS_BUILD)/$(level)/final/$(level).gds)
 eco_layout_env = LEVEL=eou FLOW_DIR=$(CURDIR)/$(FLOW) OUT_DIR=$(CURDIR)/$(ECO_LAYOUT_DIR) \
   SDC=$(CURDIR)/constraints/eou_flow.sdc PARTITIONS_DIR=$(PARTITIONS_DIR) FINAL_DIR=$(CURDIR)/$(ECO_FINAL_DIR) \
-  THREADS=$(LAYOUT_THREADS) ECO_BASE_DB=$(CURDIR)/$(top_layout_dir)/5_finish.odb
+  THREADS=$(LAYOUT_THREADS) ECO_BASE_DB=$(CURDIR)/$(top_layout_dir)/5_finish.odb \
+  LAYOUT_HOOKS=$(CURDIR)/tools/eco_hooks.tcl
 
 $(ECO_LAYOUT_DIR)/6_eco.inputs: $(eco_inputs) layout-force
 	@mkdir -p $(@D)

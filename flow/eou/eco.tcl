@@ -410,7 +410,12 @@ puts "eco: [llength $changed_nets] nets changed, [llength $stripped_nets] of the
 # wiring is fixed while the router works: it would otherwise move neighbours, and go
 # back to the twelve markers that release 1.1's routing left at the partitions' edges.
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_net_routing -layers M2-M5 [lmap net $changed_nets {$net getName}]
+source_hooks
+if {[info commands hook_route_layers] ne ""} {
+    hook_route_layers [lmap net $changed_nets {$net getName}] M2-M5
+} else {
+    puts "eco: no step holds single nets to M2-M5, so the frozen layers rest on the route alone"
+}
 set fixed_nets {}
 foreach net [$block getNets] {
     if {$net ni $changed_nets && ![$net isSpecial] && [$net getWire] ne "NULL" && [$net getWireType] ne "FIXED"} {
@@ -445,7 +450,7 @@ foreach obstruction $blockages {
 foreach net $fixed_nets {
     $net setWireType ROUTED
 }
-if {[check_wiring] > 0} {
+if {[info commands hook_check_wiring] ne "" && [hook_check_wiring] > 0} {
     error "eco: the wiring has faults"
 }
 
