@@ -86,7 +86,7 @@ $(ECO_DIR)/views/eou.lef: $(ECO_LAYOUT_DIR)/6_eco.odb $(FLOW)/views.tcl constrai
 	    || { grep -E 'Error|ERROR' $(ECO_LAYOUT_DIR)/7_views_$$corner.log | tail -20; exit 1; }; \
 	done
 
-.PHONY: eco eco-layout signoff-eou_eco checks-eco
+.PHONY: eco eco-layout signoff-eou_eco checks-eco picture-eco
 eco-layout: $(ECO_LAYOUT_DIR)/6_eco.odb
 eco: $(ECO_DESIGN) $(ECO_NETLIST) $(ECO_LAYOUT_DIR)/6_eco.odb $(ECO_DIR)/views/eou.lef
 
@@ -105,6 +105,16 @@ ECO_CHECK_SETTINGS := CHECKS_DIR=$(BUILD)/checks-eco CHECK_DEF_eou=$(ECO_FINAL_D
 
 checks-eco: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory checks CHECK_TARGETS="$(ECO_CHECKS)" $(ECO_CHECK_SETTINGS)
+
+# The README's picture of the change: the part of the top around the spares that it uses, in cyan,
+# with the clusters framed
+ECO_PICTURE := doc/images/eou_eco_spares.png
+
+picture-eco:
+	$(PYTHON_EXE) scripts/spare_picture.py --gds $(ECO_FINAL_DIR)/eou.gds --def $(ECO_FINAL_DIR)/eou.def \
+	  --used $(ECO_FINAL_DIR)/eou_spares_used.txt --around-used 10 \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(ECO_PICTURE) --width 480 --mark 5 \
+	  --show 30/0:303030 40/0:282838 50/0:302828
 
 # Release 1.1's RTL under the release 1.2 bench: only the patches that leave rtl/
 # alone are applied, and the register run must fail there

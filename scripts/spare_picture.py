@@ -5,7 +5,8 @@ The top's GDS holds the partitions' layouts, but their instance names live only 
 clusters are found by name (spare_<cluster>_...) in the top's DEF and in each partition's DEF, and
 a partition's clusters are carried into the top through the placement of each of its instances
 in the top's DEF. Each cluster is drawn as a filled square over the layout: the level's own in
-magenta, its partitions' in yellow.
+magenta, its partitions' in yellow. Spares that a change uses (--used, one instance name a line)
+are drawn in cyan over their own cells, and --window shows a part of the level.
 
     spare_picture.py --gds TOP.gds --def TOP.def [--partition MASTER=DEF ...] --lyp LYP --out PNG
 """
@@ -84,6 +85,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=480)
     parser.add_argument("--mark", type=float, default=4.0, help="side of a cluster's square, um")
+    parser.add_argument("--used", help="file of the spares that a change uses")
+    parser.add_argument("--used-mark", type=float, default=0.8, help="side of a used spare's square, um")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="part of the level to show, um")
+    parser.add_argument("--around-used", type=float, metavar="MARGIN",
+                        help="show the box of the used spares, widened by this margin, um")
     parser.add_argument("--show", nargs="*", default=[],
                         help="LAYER/DATATYPE[:RRGGBB] to draw, in the colour given; by default every layer")
     arguments = parser.parse_args()
@@ -99,6 +106,16 @@ def main():
             sys.exit(f"spare_picture: no instance of {master} in {arguments.def_file}")
         for _, _, x, y, orientation in instances:
             marks += [place(point, size, (x / units, y / units), orientation) for point in inner.values()]
+
+    used = []
+    if arguments.used:
+        with open(arguments.used) as text:
+            names = [line.strip() for line in text if line.strip()]
+        places = {name: (x / units, y / units) for name, _, x, y, _ in found}
+        missing = [name for name in names if name not in places]
+        if missing:
+            sys.exit(f"spare_picture: used spares not in {arguments.def_file}: {' '.join(missing)}")
+        used = [places[name] for name in names]
 
     view = lay.LayoutView()
     view.load_layout(arguments.gds, True)
@@ -117,27 +134,43 @@ def main():
     top = view.cellview(0).cell
     half = arguments.mark / 2
     own_count = len(own)
-    for datatype, points, colour in ((MARKER_LAYER[1], marks[own_count:], 0xffff00),
-                                     (MARKER_LAYER[1] + 1, marks[:own_count], 0xff40ff)):
+    used_half = arguments.used_mark / 2
+    for datatype, points, colour, side in ((MARKER_LAYER[1], marks[own_count:], 0xffff00, half),
+                                           (MARKER_LAYER[1] + 1, marks[:own_count], 0xff40ff, half),
+                                           (MARKER_LAYER[1] + 2, used, 0x00ffff, used_half)):
+        if not points:
+            continue
         layer = layout.layer(MARKER_LAYER[0], datatype)
         for x, y in points:
-            top.shapes(layer).insert(db.DBox(x - half, y - half, x + half, y + half))
+            if datatype == MARKER_LAYER[1] + 2:
+                x, y = x + side, y + side
+            top.shapes(layer).insert(db.DBox(x - side, y - side, x + side, y + side))
         props = lay.LayerPropertiesNode()
         props.source = f"{MARKER_LAYER[0]}/{datatype}@1"
         props.fill_color = colour
-        props.frame_color = 0x000000
-        props.dither_pattern = 0
+        props.frame_color = colour if arguments.used and side == half else 0x000000
+        # Clusters are drawn hollow beside used spares, which would hide under them
+        props.dither_pattern = 1 if arguments.used and side == half else 0
         props.width = 1
         view.insert_layer(view.end_layers(), props)
     view.set_config("background-color", "#000000")
     view.set_config("text-visible", "false")
     view.set_config("ghost-cells-visible", "false")
     view.max_hier()
-    view.zoom_fit()
-    box = top.dbbox()
+    if arguments.around_used is not None and used:
+        margin = arguments.around_used
+        arguments.window = [min(x for x, _ in used) - margin, min(y for _, y in used) - margin,
+                            max(x for x, _ in used) + margin, max(y for _, y in used) + margin]
+    if arguments.window:
+        box = db.DBox(*arguments.window)
+        view.zoom_box(box)
+    else:
+        view.zoom_fit()
+        box = top.dbbox()
     height = int(arguments.width * box.height() / box.width())
     view.save_image(arguments.out, arguments.width, height)
-    print(f"spare_picture: {len(marks)} clusters marked, {len(own)} of them the level's own, in {arguments.out}")
+    print(f"spare_picture: {len(marks)} clusters marked, {len(own)} of them the level's own, "
+          f"{len(used)} used spares, in {arguments.out}")
     return 0
 
 
