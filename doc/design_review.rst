@@ -171,3 +171,103 @@ timing, and sign-off's ``sdc``, ``clocks``, ``placement``, ``macros`` and
 CI and ``make model`` (both Murphi models with their variants) passed at commit
 60ba25e, which differs from 62c2677 only in records and documents. The trial synthesis at two merge columns (DR-3) was not made
 again; its record in ``runs/`` stands.
+
+Release 1.2 change
+------------------
+
+The change's specification (Register port, in the interface document) and its
+plan (the ECO document) were read by a reviewer with no part in either, before
+the stage script was committed. The reviewer worked the decode, every order of
+AW and W, back-pressure, both resets, the gate-level patch with the scan flop's
+``QN``, the clock moves, the scan splice and the net count through by hand, and
+found no wrong function. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The GDS writer stamps the time of writing into the file, so a rebuild of
+       release 1.1 on another day has another file checksum and the ECO's base
+       check would stop every ``make signoff``. The check also guarded the GDS
+       alone, while the ECO edits the database.
+     - High
+     - The base check compares a digest of the GDS with its write dates
+       cleared (``scripts/gds_digest.py``) and the SHA-256 of the DEF written
+       from the same database, both recorded in ``eco/release-1.1-top.txt``.
+     - Release 1.1's GDS streamed again: new file checksum, same digest, check
+       passes. The ECO's GDS or DEF in place of the base: check fails. The
+       release 1.2 build's base check.
+   * - E-2
+     - The frozen table named M6 to M9 alone, so an added diode or a moved or
+       resized cell would pass it.
+     - Medium
+     - ``placement`` and ``base_layers`` were already kept, which hold every
+       cell to its master and place, fill included, and ``cells_added`` and the
+       other cell goals are held to 0. The plan now says so. M1 to M5 cannot be
+       frozen, since the change's own wires and pin access use them.
+     - Sign-off's ``frozen`` and ``goals`` on the ECO.
+   * - E-3
+     - Three of the 35 nets are clock nets, and a route held only by the signal
+       layer range could lift them to M6 or M7 without any check seeing it.
+     - Medium
+     - Every changed net, the clock nets included, is held to M2 to M5 by the
+       router's step for single nets, and the script stops after the route if
+       any changed net has wire above M5.
+     - The stage script's own stop; sign-off's ``frozen`` layers M6 to M9 and
+       V5 to V8.
+   * - E-4
+     - The planned hold fix, a spare buffer in front of the read flop, adds a
+       net, so ``nets_rerouted`` held to 35 would fail with it.
+     - Medium
+     - The plan states that such a buffer makes the goal 36. None was needed
+       (release 1.2 record).
+     - Sign-off's ``goals``.
+   * - E-5
+     - The spare check holds every spare to its ties and open outputs, so it
+       fails on the 13 spares that the change uses.
+     - Medium
+     - The check takes the list of spares used from the stage, holds those by
+       name to drive logic and, for flops, to sit on a scan chain, and holds the
+       other 227 as before.
+     - ``make checks-eco``; the check fails on the ECO's DEF without the list,
+       with a name left out of it, and with an unused or unknown name in it.
+   * - E-6
+     - The plan named only the new paths as timing risks. The read data's
+       gated clock, the ``clk_ctrl`` leaf and the register-tree leaf that the
+       flops leave all change for their existing sinks too, and one chain
+       predecessor drives ``s_axil_rdata[4]``.
+     - Medium
+     - Listed in the plan with the fix for each kind of miss. Sign-off times
+       every path at both corners and in both modes, and flat timing and the
+       clock check run again on the changed top.
+     - Sign-off's ``slack`` and ``clocks`` on the ECO; ``make checks-eco``
+       (flat timing, clock tree).
+   * - E-7
+     - The plan said ``root0`` keeps no AO22 and gave only the NAND3 as the
+       reason for the read gates' cluster.
+     - Low
+     - Corrected: ``root0`` keeps one AO22, and has no NAND3, NAND2 or INVx1
+       left after the write half.
+     - Plan text.
+   * - E-8
+     - Four new nets named ``..._outside_high`` and ``..._low`` are high when
+       the address is not outside.
+     - Low
+     - Renamed with ``_n``.
+     - The stage script.
+   * - E-9
+     - The plan gave one list of anchor cells for both halves.
+     - Low
+     - Each half's anchor cells are listed.
+     - Plan text.
+   * - E-10
+     - The plan did not list the tests.
+     - Low
+     - Listed in the plan (Tests).
+     - Plan text; ``make eco-sim`` and ``make eco-bench-on-base``.

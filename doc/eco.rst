@@ -20,17 +20,24 @@ exactly. The ECO then runs on top of them:
 #. ``make eco-source`` copies ``rtl/``, ``tb/``, ``model/`` and ``designs/`` to
    ``build/eou_eco/src`` and applies the patches in ``eco/`` in order. The RTL
    patch adds the two response registers to ``eou_regs``, and the bench patch
-   adds the tests. The reference model covers only the arithmetic and the
+   adds the tests (Tests, below). The reference model covers only the arithmetic and the
    tables, not the register port, so it has no patch.
    ``build/eou_eco/eou.json`` describes the patched design.
 #. The patched RTL is synthesized as the top always is. This netlist is what
    equivalence compares the changed layout with.
-#. Before anything is changed, the build checks that the top's GDS has release
-   1.1's checksum (``eco/release-1.1-eou.gds.sha256``) and stops if it does not.
+#. Before anything is changed, the build checks that the top is release 1.1's
+   and stops if it is not. ``eco/release-1.1-top.txt`` holds the SHA-256 of
+   release 1.1's DEF and a digest of its GDS. The GDS writer stamps the time of
+   writing into the library and into every structure, so the same layout
+   written on another day has another file checksum (release 1.1's own GDS file
+   had ``40c9a7e0...``). ``scripts/gds_digest.py`` therefore hashes the GDS with
+   those dates cleared. Streamed again from release 1.1's DEF, the GDS had a new
+   file checksum and the same digest, and the check fails when the ECO's own
+   GDS or DEF stands in for the base.
 #. ``flow/eou/eco.tcl`` runs as a layout stage of its own on
    ``build/eou/layout/5_finish.odb``. It writes ``build/eou_eco/layout/6_eco.odb``
    and, in ``build/eou_eco/final``, the DEF, GDS, netlist, SPEF and the list of
-   spares used. The top's views are then written from that database.
+   spares used, which the spare check reads. The top's views are then written from that database.
 #. ``signoff/eou_eco.toml`` signs the result off against the same locked
    limits, with a ``[frozen]`` table and goals of its own. The project's checks
    run on it again, through ``make checks-eco``.
@@ -85,10 +92,10 @@ tapped.
    * - Net
      - Cell
      - Function
-   * - ``eco_write_outside_high``
+   * - ``eco_write_outside_high_n``
      - NOR2
      - ``!(awaddr[7] | awaddr[6])``
-   * - ``eco_write_outside_low``
+   * - ``eco_write_outside_low_n``
      - NAND3
      - ``!(awaddr[5] & awaddr[4] & awaddr[3])``
    * - ``eco_write_outside``
@@ -109,7 +116,7 @@ tapped.
    * - ``eco_write_error``
      - SDFH
      - ``QN``, to the ``s_axil_bresp[1]`` buffer and back to the AO22
-   * - ``eco_read_outside_high``, ``_low``, ``eco_read_outside``
+   * - ``eco_read_outside_high_n``, ``_low_n``, ``eco_read_outside``
      - NOR2, NAND3, NAND2
      - the same decode on ``araddr[7:3]``
    * - ``eco_read_inside``
@@ -128,9 +135,11 @@ Which spares
 ------------
 
 The script finds everything by query. Each half of the patch has an anchor, the
-mean position of the cells it connects to (the address input buffers, the
-AW handshake, the response buffer and, for the write half, the write address
-register). Each half takes its gates from the cluster nearest its anchor that
+mean position of the cells it connects to. For the write half these are the
+``awaddr`` input buffers, the drivers of ``awvalid`` and ``awready``, the
+``s_axil_bresp[1]`` buffer and the six write address registers. For the read
+half they are the ``araddr`` input buffers, the ``s_axil_rresp[1]`` buffer and
+the first read data register. Each half takes its gates from the cluster nearest its anchor that
 still has a free spare of every master that it needs, and its flop from the
 nearest cluster with a free flop. A spare's old nets lose their wires, so a
 spare whose old nets reach above M5 is passed over. On release 1.1's top this
@@ -139,15 +148,15 @@ gives:
 * the write half, gates and flop, from the clock root's cluster ``root0``
   (13.7 um from its anchor);
 * the read gates from the register block's cluster ``regs0`` (29.5 um), since
-  ``root0`` has no second NAND3;
+  after the write half ``root0`` has no NAND3, NAND2 or INVx1 left;
 * the read flop from ``root0`` (27.5 um). ``regs0``'s flops sit on a leaf of the
   top's register tree that is routed on M6 and M7, and moving them would reroute
   that leaf on the clock trunk's layers.
 
 Both clusters lie in the top's south band, beside the register block and the
 port's pins on the south edge. After the change ``root0`` has 11 of its 20
-cells left (none of its NAND3, NAND2, AO22 or flops), ``regs0`` 16, and the top
-227 of 240.
+cells left (one AO22, but no NAND3, NAND2, INVx1 or flop), ``regs0`` 16, and the
+top 227 of 240.
 
 Clocks and scan
 ---------------
@@ -222,17 +231,23 @@ the change touches 35 nets:
      - 1
      - rerouted whole
 
-``nets_rerouted`` in ``signoff/eou_eco.toml`` is held to 35.
+``nets_rerouted`` in ``signoff/eou_eco.toml`` is held to 35. A spare buffer
+added for timing would add one net, and the goal would then be 36.
 
 M8 and M9 carry power, and M6 and M7 the clock trunk and the tree's upper
-levels. The change needs none of them. Its nets are held to M2 to M5 by
-the router's own step for single nets, and the script stops if one of them already has wire
-above M5, since the reroute would then touch M6 or M7. While the router works,
+levels. The change needs none of them. Its nets, the three clock nets among
+them, are held to M2 to M5 by the router's own step for single nets. The script
+stops if one of them already has wire above M5 before the route, since the
+reroute would then touch M6 or M7, and again if one has any after it. While the router works,
 every other net's wiring is fixed, so the router neither moves neighbours nor
 returns to the twelve markers that release 1.1's routing left at the
 partitions' edges. The routing blockages over the partitions are put back for
 the route, as in the routing stage. The frozen table keeps M6 to M9 and the
-vias V5 to V8, with no exception.
+vias V5 to V8, with no exception, and with ``placement`` and ``base_layers``
+it holds every cell of release 1.1 to its master and place, fill included. The
+change itself needs M1 to M5 and their vias, for pin access and its new
+wires, so those layers are not frozen. The kit has no antenna rules, so the
+route inserts no diodes; any cell that it added would fail ``cells_added``.
 
 Cost
 ----
@@ -249,12 +264,52 @@ paths with the least margin are:
   the input has no minimum delay, and the read clock comes late through its
   gate;
 * setup on ``s_axil_awready``, whose driver net now also feeds the AW
-  handshake NAND2.
+  handshake NAND2;
+* the three clock nets that change. The read data's gated clock gains a branch
+  of about 18 um to the read flop, which loads the gate's output and comes
+  later at all 32 read data registers, so the hold of the ``araddr`` paths into
+  them shrinks too. The ``clk_ctrl`` leaf gains a branch, and the register-tree
+  leaf that the flops leave is routed again whole, which moves the arrival at
+  its remaining sinks;
+* the two chain predecessors' outputs, routed again whole. One of them is the
+  read data register behind ``s_axil_rdata[4]``, on a port path.
 
 The top's hold slack was +5.0 ps at release 1.1's sign-off, the thinnest in
-the design. If the change gives any of it away, the fix is a spare buffer in
-front of the read flop, from the same clusters. Sign-off's figures are in the
-run record of release 1.2.
+the design. Sign-off times every path of the changed top at both corners and in
+both modes, and flat timing and the clock check (``make checks-eco``) give the
+hold and the clock arrivals across the partitions. A hold miss on a new path
+takes a spare buffer in front of its flop. One on an existing path into a
+changed clock net takes a spare buffer on that path's data side, since the
+clock net cannot move. Sign-off's figures are in the run record of release 1.2.
+
+Tests
+-----
+
+The bench patch checks the response on every edge at which its valid is high,
+with a read outside the map returning zero data, in all twelve runs. The
+register run adds:
+
+* a read of every word offset from ``0x38`` to ``0xFC``, and ``0x37``, ``0x3B``
+  and ``0xFF`` with address bits 1:0 set;
+* a write of all ones to every read-only register and every offset outside the
+  map, then every register read back;
+* B and R held back six edges by ``bready`` and ``rready`` at ``0x00``,
+  ``0x04``, ``0x08``, ``0x34``, ``0x38``, ``0x3C``, ``0x40``, ``0x80`` and
+  ``0xFC``, with the response and data checked on every edge;
+* AW before, after and with W, eight writes of each, alternating inside and
+  outside the map, each beside a read of the other kind, with the address
+  lines driven to an address on the other side of ``0x38`` whenever their valid
+  is low;
+* a write and a read on one edge, both ways round, one inside and one outside;
+* 48 random writes paired with reads across the whole address space;
+* writes of all ones outside the map with counters and ``ERROR`` set, which
+  must leave them as they were.
+
+The core reset run adds an AW taken just before a core reset with its W after
+it, inside and outside the map, and the control reset run drops a read outside
+the map and checks the next read. ``make eco-bench-on-base`` applies the bench
+patch alone to release 1.1's RTL, where the register run must fail: it stops at
+the bench's error limit on ``register read of 38: response 00``.
 
 What the change leaves open
 ---------------------------

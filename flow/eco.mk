@@ -42,17 +42,25 @@ ECO_NETLIST := $(ECO_DIR)/synth/eou.v
 $(ECO_NETLIST): $(ECO_DESIGN) constraints/eou_func.sdc tools/synth.tcl
 	$(call synthesize,eou,$(ECO_DIR)/synth,$(call eco_files,rtl),constraints/eou_func.sdc,$(PARTITIONS),)
 
-# The base is release 1.1's top as make rebuilt it, known by the checksum of its GDS
-ECO_BASE_CHECKSUM := eco/release-1.1-eou.gds.sha256
+# The base is release 1.1's top as make rebuilt it, known by its GDS and DEF. The GDS is compared
+# with its write dates cleared, since the writer stamps the time into it.
+ECO_BASE_RECORD := eco/release-1.1-top.txt
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_BASE_GDS ?= $(top_final_dir)/eou.gds
+ECO_BASE_DEF ?= $(top_final_dir)/eou.def
 
-$(ECO_LAYOUT_DIR)/base.ok: $(top_layout_dir)/5_finish.odb $(ECO_BASE_CHECKSUM)
+$(ECO_LAYOUT_DIR)/base.ok: $(top_layout_dir)/5_finish.odb $(ECO_BASE_RECORD) scripts/gds_digest.py
 	@mkdir -p $(@D)
-	@expected=$$(cut -d ' ' -f 1 $(ECO_BASE_CHECKSUM)); actual=$$(sha256sum $(top_final_dir)/eou.gds | cut -d ' ' -f 1); \
-	if [ "$$expected" != "$$actual" ]; then \
-	  echo "eco: $(top_final_dir)/eou.gds is not release 1.1's top ($$actual, expected $$expected)"; exit 1; fi; \
-	echo "eco: base is release 1.1's top, GDS $$actual"; echo "$$actual" > $@
+	@rm -f $@
+	@gds=$$(python3 scripts/gds_digest.py $(ECO_BASE_GDS) | cut -d ' ' -f 1) || exit 1; \
+	def=$$(sha256sum $(ECO_BASE_DEF) | cut -d ' ' -f 1) || exit 1; \
+	expected_gds=$$(awk '$$1 == "gds" {print $$2}' $(ECO_BASE_RECORD)); \
+	expected_def=$$(awk '$$1 == "def" {print $$2}' $(ECO_BASE_RECORD)); \
+	if [ -z "$$expected_gds" ] || [ -z "$$expected_def" ]; then echo "eco: $(ECO_BASE_RECORD) lacks a digest"; exit 1; fi; \
+	if [ "$$gds" != "$$expected_gds" ]; then echo "eco: $(ECO_BASE_GDS) is not release 1.1's top (GDS digest $$gds)"; exit 1; fi; \
+	if [ "$$def" != "$$expected_def" ]; then echo "eco: $(ECO_BASE_DEF) is not release 1.1's top (DEF $$def)"; exit 1; fi; \
+	echo "eco: base is release 1.1's top, GDS digest $$gds, DEF $$def" | tee $@
 
 # The change, a stage of its own on the routed top
 eco_inputs = $(ECO_LAYOUT_DIR)/base.ok $(top_layout_dir)/5_finish.odb $(top_common) $(FLOW)/eou/eco.tcl \

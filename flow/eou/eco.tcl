@@ -267,8 +267,8 @@ set write_select [take_spare AO22x1$spare_vt $cluster]
 set write_next_n [take_spare INVx1$spare_vt $cluster]
 set write_flop [take_spare SDFHx1$spare_vt [nearest_cluster SDFHx1$spare_vt $write_anchor]]
 
-set net_high [new_net eco_write_outside_high]
-set net_low [new_net eco_write_outside_low]
+set net_high [new_net eco_write_outside_high_n]
+set net_low [new_net eco_write_outside_low_n]
 set net_outside [new_net eco_write_outside]
 set net_taken_n [new_net eco_write_taken_n]
 set net_taken [new_net eco_write_taken]
@@ -311,8 +311,8 @@ set read_outside [take_spare NAND2x1$spare_vt $cluster]
 set read_inside [take_spare INVx1$spare_vt $cluster]
 set read_flop [take_spare SDFHx1$spare_vt [nearest_cluster SDFHx1$spare_vt $read_anchor]]
 
-set net_read_high [new_net eco_read_outside_high]
-set net_read_low [new_net eco_read_outside_low]
+set net_read_high [new_net eco_read_outside_high_n]
+set net_read_low [new_net eco_read_outside_low_n]
 set net_read_outside [new_net eco_read_outside]
 set net_read_inside [new_net eco_read_inside]
 set net_read_error [new_net eco_read_error]
@@ -452,6 +452,11 @@ foreach net $fixed_nets {
 }
 if {[info commands hook_check_wiring] ne "" && [hook_check_wiring] > 0} {
     error "eco: the wiring has faults"
+}
+foreach net $changed_nets {
+    if {[wire_above_m5 $net]} {
+        error "eco: [$net getName] was routed above M5"
+    }
 }
 
 # The spares that the change uses, for the spare check
