@@ -280,7 +280,8 @@ be made in metal alone. They come from the layout flow, not from synthesis:
 ``flow/spares.tcl`` places them on free sites before the first global
 placement and fixes them there, and placement, the tree and the repairs work
 around them. The synthesized netlists and their cell counts are those of the
-RTL.
+RTL. Release 1.2 is the first change made with them: 13 of the top's spares in
+the clusters beside the clock root and the register block (ECO document).
 
 What a change needs
 ~~~~~~~~~~~~~~~~~~~
