@@ -147,7 +147,8 @@ $(SCAN_MODELS) &: $(wildcard $(SCAN_MODEL_SOURCE)/*.v)
 $(foreach level,$(LEVELS),check-scan-$(level)): check-scan-%: $(SCAN_MODELS)
 	@rm -rf $(CHECKS_DIR)/scan/$*
 	python3 checks/scan_shift.py prepare --top $* --netlist $(call scan_netlists,$*) \
-	  --models $(SCAN_MODELS) $(MACRO_MODELS) --out $(CHECKS_DIR)/scan/$*
+	  --models $(SCAN_MODELS) $(MACRO_MODELS) --out $(CHECKS_DIR)/scan/$* \
+	  $(if $(SPARES_USED_$*),--spares-used $(SPARES_USED_$*))
 	$(call fourstate_netlist,$(CHECKS_DIR)/scan/$*/files.f,scan_tb,,$(CHECKS_DIR)/scan/$*/shift.log)
 	python3 checks/scan_shift.py judge --out $(CHECKS_DIR)/scan/$*
 

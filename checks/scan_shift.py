@@ -274,8 +274,17 @@ def prepare(arguments):
     results = trace(design, arguments.top, chains)
     scan, plain, asynchronous = count_flops(design, arguments.top)
     on_chains = {member for chain in results for member in chain["members"]}
-    # Spare flops stay off the chains by design (doc/floorplan.rst, Spare cells); one on a chain is a fault
-    spares = {name for name in scan if SPARE.match(name.split("/")[-1])}
+    # Spare flops stay off the chains by design (doc/floorplan.rst, Spare cells); one on a chain is a fault,
+    # but for those that a metal-only change used, which must be on one like any other scan flop
+    used = set()
+    if arguments.spares_used:
+        try:
+            used = {line.strip().lstrip("\\") for line in open(arguments.spares_used) if line.strip()}
+        except OSError as error:
+            raise CannotRun(f"{arguments.spares_used}: {error}")
+    spares = {name for name in scan if SPARE.match(name.split("/")[-1])
+              and name.split("/")[-1].lstrip("\\") not in used}
+    used_flops = sorted(name for name in scan if name.split("/")[-1].lstrip("\\") in used)
     scan = [name for name in scan if name not in spares]
     longest = max(chain["flops"] for chain in results)
     cycles = longest + PATTERN_CYCLES
@@ -306,6 +315,8 @@ def prepare(arguments):
     print(f"{len(scan)} scan flops, {len(on_chains)} on chains; {len(spares)} spare flops, "
           f"{len(spares & on_chains)} of them on chains; {len(plain)} plain flops; "
           f"{len(asynchronous)} flops with an asynchronous reset, which stay off the chains")
+    if arguments.spares_used:
+        print(f"{len(used_flops)} spare flops used by a change, held as scan flops: {', '.join(used_flops)}")
     return 0
 
 
@@ -392,6 +403,7 @@ def main():
     first.add_argument("--models", nargs="*", default=[], help="simulation models of cells and macros")
     first.add_argument("--out", required=True)
     first.add_argument("--seed", type=int, default=1)
+    first.add_argument("--spares-used", help="file of the spares that a metal-only change used, one name a line")
     second = commands.add_parser("judge")
     second.add_argument("--out", required=True)
     arguments = parser.parse_args()
