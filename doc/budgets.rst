@@ -323,7 +323,7 @@ holds that port's budget of 625 ps. It comes out negative for that reason.
 
 .. written by scripts/timing_tables.py (make reports), not by hand
 
-Figures from the flat reports of commit ``53d21d0``, made on 2026-12-22, in ps.
+Figures from the flat reports of commit ``8425e68``, made on 2026-12-22, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +341,7 @@ Figures from the flat reports of commit ``53d21d0``, made on 2026-12-22, in ps.
      - in
      - 625
      - 289 / 736
-     - 260 / 113
+     - 260 / 114
      - 231
      - 58
    * - eou_lane
@@ -564,7 +564,7 @@ Figures from the flat reports of commit ``53d21d0``, made on 2026-12-22, in ps.
      - ``wr_resp_kind``
      - in
      - 625
-     - 729 / 998
+     - 729 / 999
      - 236 / 72
      - 392
      - 338
@@ -572,7 +572,7 @@ Figures from the flat reports of commit ``53d21d0``, made on 2026-12-22, in ps.
      - ``stat_flush_done``
      - out
      - 850
-     - 743 / 959
+     - 744 / 959
      - 192 / 95
      - 194
      - 550
@@ -639,7 +639,7 @@ Figures from the flat reports of commit ``53d21d0``, made on 2026-12-22, in ps.
      - 541 / 903
      - 255 / 95
      - 189
-     - 352
+     - 351
    * - eou_coalescer
      - ``grad_valid``
      - in
@@ -743,7 +743,7 @@ Figures from the flat reports of commit ``53d21d0``, made on 2026-12-22, in ps.
      - 646 / 946
      - 221 / 70
      - 288
-     - 358
+     - 359
    * - eou_coalescer
      - ``stat_idle``
      - out

@@ -144,7 +144,7 @@ those inside the partitions.
 
 .. written by scripts/timing_tables.py (make reports), not by hand
 
-Figures from the flat reports of commit ``53d21d0``, made on 2026-12-22, in ps.
+Figures from the flat reports of commit ``8425e68``, made on 2026-12-22, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -179,13 +179,13 @@ Figures from the flat reports of commit ``53d21d0``, made on 2026-12-22, in ps.
      - Insertion, slow / fast
      - Skew, slow / fast
    * - ``clk``
-     - 34534
+     - 34532
      - 462.5 / 312.0
-     - 89.2 / 66.6
+     - 89.2 / 66.5
    * - ``clk_ctrl``
-     - 241
-     - 419.9 / 257.5
-     - 4.3 / 4.7
+     - 243
+     - 422.4 / 258.8
+     - 6.8 / 6.1
 
 .. tap table end
 

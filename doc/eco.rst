@@ -280,7 +280,17 @@ both modes, and flat timing and the clock check (``make checks-eco``) give the
 hold and the clock arrivals across the partitions. A hold miss on a new path
 takes a spare buffer in front of its flop. One on an existing path into a
 changed clock net takes a spare buffer on that path's data side, since the
-clock net cannot move. Sign-off's figures are in the run record of release 1.2.
+clock net cannot move.
+
+In the release build the top's hold slack stayed at +5.1 ps at its sign-off and
+in flat timing, and no buffer was needed. Setup lost 0.9 ps at the top's
+sign-off (+29.1 to +28.2 ps) and 27 ps on the ``s_axil_awready`` path in flat
+timing (+55.3 to +28.2 ps), which is now the top's worst: the net that drives
+that port's buffer now also reaches the handshake NAND2 in ``root0``. Taking
+the AW transfer from the net that synthesis makes inside the register block
+would leave the port alone, at the price of finding that net inside the block
+rather than from the port. The run record of release 1.2 has the other
+figures.
 
 Tests
 -----
@@ -319,4 +329,5 @@ What the change leaves open
   until the first write or read. The interface allows this, since the
   responses count only while their valid is high, and the four-state check
   covers only the valid and ready outputs.
-* The patch adds load to the net that drives ``s_axil_awready``.
+* The patch adds load to the net that drives ``s_axil_awready``, which took
+  27 ps of that port path's flat setup slack (Cost).

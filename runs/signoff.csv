@@ -31,6 +31,23 @@ eou_coalescer,setup_slack_ns,0.097881
 eou_coalescer,synth_cells,17096
 eou_coalescer,timed_endpoints,16012
 eou_coalescer,wire_length_um,164141
+eou_eco,bench_cycles_per_row,17
+eou_eco,bench_cycles_per_row_random,17.87
+eou_eco,bench_merge_columns,4
+eou_eco,cell_area_um2,1924.12
+eou_eco,core_area_um2,93629.8
+eou_eco,cycles_per_row_at_four_columns,17
+eou_eco,die_area_um2,94984
+eou_eco,excepted_endpoints,1898
+eou_eco,exceptions,8
+eou_eco,hold_slack_ns,0.005078
+eou_eco,max_delays_ns,6.25
+eou_eco,period_ns,1.25
+eou_eco,power_mw,151.407
+eou_eco,setup_slack_ns,0.028238
+eou_eco,synth_cells,7682
+eou_eco,timed_endpoints,14241
+eou_eco,wire_length_um,341562
 eou_lane,bench_cycles_per_row,17
 eou_lane,bench_cycles_per_row_random,17.87
 eou_lane,bench_merge_columns,4
