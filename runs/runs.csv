@@ -44,3 +44,7 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-22-release-1.1,2026-12-22,53d21d0,eou_lane,signoff,64,0,9,0,0,4527,26722,release 1.1: SIGNOFF PASS in make signoff and with --release; 420 spare cells; utilization 54.66% (54.30% without spares)
 2026-12-22-release-1.1,2026-12-22,53d21d0,eou_coalescer,signoff,98,0,10,0,0,2868,20143,release 1.1: SIGNOFF PASS in make signoff and with --release; 320 spare cells
 2026-12-22-release-1.1,2026-12-22,53d21d0,eou,signoff,29,0,5,0,0,1924,12668,release 1.1: SIGNOFF PASS in make signoff (74 min); checks 20 of 20; flat setup +37.4 ps and hold +5.0 ps; no negative side; 240 spare cells
+2026-12-22-release-1.2,2026-12-22,8425e68,eou_lane,signoff,64,0,9,0,0,4527,26722,release 1.2 build: release 1.1's lane rebuilt exactly (DEF and GDS digest equal); SIGNOFF PASS
+2026-12-22-release-1.2,2026-12-22,8425e68,eou_coalescer,signoff,98,0,10,0,0,2868,20143,release 1.2 build: release 1.1's coalescer rebuilt exactly; SIGNOFF PASS
+2026-12-22-release-1.2,2026-12-22,8425e68,eou,signoff,29,0,5,0,0,1924,12668,release 1.2 build: release 1.1's top rebuilt exactly and confirmed by the ECO's base check; SIGNOFF PASS; checks 20 of 20
+2026-12-22-release-1.2,2026-12-22,8425e68,eou_eco,eco,28,0,5,0,0,1924,12668,release 1.2: metal-only change with 13 spares; 35 nets rerouted; frozen 0 changes; SIGNOFF PASS (110 min make signoff); checks-eco 8 of 9 in that run (scan check rule on used spares) and 9 of 9 after 85b43e0; flat setup +28.2 ps and hold +5.1 ps
