@@ -177,4 +177,5 @@ the port.
 
 ``make ci`` passed 14 of 14 steps in 522 seconds in a fresh clone with an
 empty home folder at 6cb59af, which holds 8425e68 with documents and
-``.ci/run``; it was not run at 8425e68 itself.
+``.ci/run``, and again in 409 seconds at 7caf76d, the commit that records this
+build; it was not run at 8425e68 itself.
