@@ -140,6 +140,7 @@ signoff: synth layout layout-eou eco
 	$(MAKE) signoff-eou_coalescer
 	$(MAKE) signoff-eou
 	$(MAKE) signoff-eou_eco
+	$(MAKE) equiv-eco
 	$(MAKE) checks
 	$(MAKE) checks-eco
 

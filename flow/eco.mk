@@ -114,6 +114,15 @@ ECO_CHECK_SETTINGS := CHECKS_DIR=$(BUILD)/checks-eco CHECK_DEF_eou=$(ECO_FINAL_D
 checks-eco: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory checks CHECK_TARGETS="$(ECO_CHECKS)" $(ECO_CHECK_SETTINGS)
 
+# Equivalence of the changed top with the patched RTL, the partitions as black boxes at their pins.
+# The netlist is the one that sign-off wrote from the changed DEF, which holds no fill, tap or decap.
+ECO_EQUIV_NETLIST := $(BUILD)/signoff/eou_eco/layout/final.v
+
+.PHONY: equiv-eco
+equiv-eco: $(ECO_DESIGN)
+	@test -f $(ECO_EQUIV_NETLIST) || { echo "equiv-eco: $(ECO_EQUIV_NETLIST) is missing: run make signoff-eou_eco first"; exit 1; }
+	$(call equivalence,eou,$(ECO_DIR)/equiv,$(call eco_files,rtl) $(foreach level,$(PARTITIONS),--blackbox $(level)),$(ECO_EQUIV_NETLIST),$(ECO_DIR)/synth/stages,eou_eco,scan_out)
+
 # The README's picture of the change: the part of the top around the spares that it uses, in cyan,
 # with the clusters framed
 ECO_PICTURE := doc/images/eou_eco_spares.png
