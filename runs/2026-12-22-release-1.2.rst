@@ -110,6 +110,11 @@ check and goals::
    goals:  cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (at most 0)
            nets_rerouted 35 (at most 35)
 
+``make equiv-eco`` (commit ddca294, run afterwards on this build) proved the
+changed top's netlist equal to the patched RTL with the team's checker, the
+partitions compared at their pins, ``scan_en`` held at 0 and the control rule
+off; release 1.1's top netlist against the same RTL gave ``Found difference for
+PO: s_axil_rresp[1]`` (``tools/logs/2026-12-22-equiv-eco.txt``). Sign-off's
 ``equiv`` proved all 2,725 registers' next states and 323 outputs of the
 changed top equal to the synthesized patched RTL, and ``rtl`` compared it with
 the patched RTL. ``bench`` and ``gatesim`` passed all twelve runs of the
