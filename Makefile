@@ -28,6 +28,21 @@ CELL_MODELS := $(sort $(wildcard tb/cells/*.sv))
 
 SIGNOFF_HOME ?= /opt/signoff
 
+# Speed grades (doc/budgets.rst, Speed grades). One layout per level is built at the 900 MHz grade,
+# from the 900 MHz constraints, and signed off at both: signoff/LEVEL_900.toml and signoff/LEVEL.toml.
+# The 900 MHz constraints and design descriptions are written by scripts/grade.py from the 800 MHz ones.
+GRADES := 800 900
+BUILD_GRADE := 900
+grade_name = $(1)$(if $(filter 800,$(2)),,_$(2))
+# $(call func_sdc,LEVEL,GRADE), $(call build_func_sdc,LEVEL), $(call flow_sdc,LEVEL)
+func_sdc = constraints/$(call grade_name,$(1),$(2))_func.sdc
+build_func_sdc = $(call func_sdc,$(1),$(BUILD_GRADE))
+flow_sdc = constraints/$(call grade_name,$(1),$(BUILD_GRADE))_flow.sdc
+# Sign-off configurations: every level at each grade, those of the build's grade, and the others
+CONFIGS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(call grade_name,$(level),$(grade))))
+GRADE_CONFIGS := $(foreach level,$(LEVELS),$(call grade_name,$(level),$(BUILD_GRADE)))
+OTHER_CONFIGS := $(filter-out $(GRADE_CONFIGS),$(CONFIGS))
+
 include tools/tools.mk
 
 # File lists live in designs/NAME.json
@@ -35,8 +50,10 @@ design_files = $(shell python3 scripts/design_files.py rtl $(1))
 bench_files = $(shell python3 scripts/design_files.py bench $(1))
 bench_top = $(shell python3 scripts/design_files.py bench-top $(1))
 
-.PHONY: all lint check-files sim sim-verilator sim-simulator model synth equiv stats handoff signoff ci check-ci bench-eou_eco \
-        $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) stats-$(level) signoff-$(level) early-$(level) bench-$(level))
+.PHONY: all lint check-files sim sim-verilator sim-simulator model synth equiv stats handoff signoff ci check-ci \
+        check-constraints \
+        $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) stats-$(level)) \
+        $(foreach config,$(CONFIGS),signoff-$(config) early-$(config) bench-$(config))
 
 all: synth
 
@@ -112,8 +129,8 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 define synth_rules
 synth-$(1): $(call synth_dir,$(1))/$(1).v
 
-$(call synth_dir,$(1))/$(1).v: $(call design_files,$(1)) constraints/$(1)_func.sdc tools/synth.tcl designs/$(1).json
-	$(call synthesize,$(1),$(call synth_dir,$(1)),$(call design_files,$(1)),constraints/$(1)_func.sdc,$(synth_blackboxes_$(1)),$(SYNTH_PARAMETERS))
+$(call synth_dir,$(1))/$(1).v: $(call design_files,$(1)) $(call build_func_sdc,$(1)) tools/synth.tcl designs/$(1).json
+	$(call synthesize,$(1),$(call synth_dir,$(1)),$(call design_files,$(1)),$(call build_func_sdc,$(1)),$(synth_blackboxes_$(1)),$(SYNTH_PARAMETERS))
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
@@ -127,27 +144,30 @@ equiv-eou_lane: $(call netlist,eou_lane)
 equiv-eou_coalescer: $(call netlist,eou_coalescer)
 	$(call equivalence,eou_coalescer,$(BUILD)/eou_coalescer/equiv,$(call design_files,eou_coalescer),$<,$(BUILD)/eou_coalescer/synth/stages)
 
+# The top's routed netlist from its sign-off run, with the partitions as black boxes at their pins
+# and the scan outputs taken off, against its RTL
+TOP_EQUIV_NETLIST := $(BUILD)/signoff/$(call grade_name,eou,$(BUILD_GRADE))/layout/final.v
+equiv-eou:
+	@test -f $(TOP_EQUIV_NETLIST) || { echo "equiv-eou: $(TOP_EQUIV_NETLIST) is missing: run the top's sign-off first"; exit 1; }
+	$(call equivalence,eou,$(BUILD)/eou/equiv,$(call design_files,eou) $(foreach level,$(PARTITIONS),--blackbox $(level)),$(TOP_EQUIV_NETLIST),$(BUILD)/eou/synth/stages,eou,scan_out)
+
 # Sign-off: a whole run for one level, and every level from a clean build. Each run
 # writes its figures to runs/signoff.csv unless SIGNOFF_FLAGS is set otherwise.
 
 SIGNOFF_FLAGS ?= --record
 
-$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+$(foreach config,$(CONFIGS),signoff-$(config)): signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
-signoff: synth layout layout-eou eco
+signoff: synth layout layout-eou
 	$(MAKE) signoff-eou_lane
 	$(MAKE) signoff-eou_coalescer
 	$(MAKE) signoff-eou
-	$(MAKE) signoff-eou_eco
-	$(MAKE) equiv-eco
 	$(MAKE) checks
-	$(MAKE) checks-eco
 
 # Layout of the partitions, then of the top on their views
 include flow/flow.mk
 include flow/top.mk
-include flow/eco.mk
 
 # The project's own checks of the targets that sign-off does not measure
 include checks/checks.mk
@@ -175,7 +195,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 SPEF_CORNERS := slow:SS fast:FF
 # LEVEL:SOURCE, where SOURCE is the build folder and sign-off configuration that the views come from
-HANDOFF_LEVELS := eou_lane:eou_lane eou_coalescer:eou_coalescer eou:eou_eco
+HANDOFF_LEVELS := eou_lane:eou_lane eou_coalescer:eou_coalescer eou:eou
 
 handoff:
 	@rm -rf $(HANDOFF)
@@ -198,36 +218,37 @@ handoff:
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS
 
-# Continuous integration: design, bench and mutants of every level, design and bench of release
-# 1.2's patched copy, the step unit's
-# clock gate check, early constraint checks on the synthesized netlists, each partition
-# through placement with its floorplan and spare-cell check, and equivalence of the placed
-# lane, the last netlist of that flow, with its RTL. The steps of a wave run side by side, each
-# into its own log, after every step of the wave before.
+# Continuous integration: the constraints of the 900 MHz grade against their generator, design,
+# bench, mutants and coverage of the 900 MHz configurations and design and bench of the 800 MHz ones
+# (each with the lock), the step unit's clock gate check, early constraint checks of both grades on
+# the synthesized netlists, each partition through placement with its floorplan and spare-cell check,
+# and equivalence of the placed lane, the last netlist of that flow, with its RTL. The steps of a wave
+# run side by side, each into its own log, after every step of the wave before.
 
 # The top's mutants take longest, since its RTL holds the partitions', so its run gets the most cores
 BENCH_THREADS ?= 3
 TOP_BENCH_THREADS ?= 6
 EARLY_THREADS ?= 2
+bench_threads = $(if $(filter eou $(call grade_name,eou,$(BUILD_GRADE)),$(1)),$(TOP_BENCH_THREADS),$(BENCH_THREADS))
+
+check-constraints:
+	python3 scripts/grade.py check
 
 # Coverage joined at the RTL freeze (commit 967dc8c)
-$(foreach level,$(PARTITIONS),bench-$(level)): bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(BENCH_THREADS) --out $(BUILD)/ci/$*/bench
+$(foreach config,$(GRADE_CONFIGS),bench-$(config)): bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(call bench_threads,$*) --out $(BUILD)/ci/$*/bench
 
-bench-eou:
-	signoff run signoff/eou.toml --only lock,design,bench,mutants,coverage -j $(TOP_BENCH_THREADS) --out $(BUILD)/ci/eou/bench
+$(foreach config,$(OTHER_CONFIGS),bench-$(config)): bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(BENCH_THREADS) --out $(BUILD)/ci/$*/bench
 
-# Release 1.2's configuration on the patched copy: design and bench, while its mutants and
-# coverage run in its sign-off
-bench-eou_eco: eco-source
-	signoff run signoff/eou_eco.toml --only lock,design,bench -j $(BENCH_THREADS) --out $(BUILD)/ci/eou_eco/bench
+early_level = $(firstword $(filter $(patsubst %_900,%,$(1)),$(LEVELS)))
+$(foreach config,$(CONFIGS),early-$(config)): early-%:
+	$(MAKE) --no-print-directory synth-$(call early_level,$*)
+	signoff run signoff/$*.toml --early $(call netlist,$(call early_level,$*)) -j $(EARLY_THREADS) --out $(BUILD)/ci/$*/early
 
-$(foreach level,$(LEVELS),early-$(level)): early-%: synth-%
-	signoff run signoff/$*.toml --early $(call netlist,$*) -j $(EARLY_THREADS) --out $(BUILD)/ci/$*/early
-
-CI_WAVES := check-files lint synth check-step-gate \
-  then bench-eou $(foreach level,$(PARTITIONS),bench-$(level)) bench-eou_eco \
-  $(foreach level,$(LEVELS),early-$(level)) layout-ci-eou_lane layout-ci-eou_coalescer \
+CI_WAVES := check-files check-constraints lint synth check-step-gate \
+  then $(foreach config,$(GRADE_CONFIGS) $(OTHER_CONFIGS),bench-$(config)) \
+  then $(foreach config,$(CONFIGS),early-$(config)) layout-ci-eou_lane layout-ci-eou_coalescer \
   then equiv-placed-eou_lane
 
 ci:

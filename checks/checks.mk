@@ -76,9 +76,7 @@ checks:
 # Four-state reset simulation of the top, both release orders
 
 FOURSTATE_DIR := $(CHECKS_DIR)/fourstate
-# FOURSTATE_DESIGN names another design description, such as the ECO's patched copy
-FOURSTATE_DESIGN ?=
-fourstate_rtl_files = $(if $(FOURSTATE_DESIGN),$(shell python3 scripts/eco_design.py show $(FOURSTATE_DESIGN) rtl),$(call design_files,eou))
+fourstate_rtl_files = $(call design_files,eou)
 
 check-fourstate:
 	@mkdir -p $(FOURSTATE_DIR)

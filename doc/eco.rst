@@ -1,6 +1,11 @@
 Release 1.2: SLVERR outside the register map, in metal
 ======================================================
 
+This document records how release 1.2 was made. Its stage, patches and base
+check ran on release 1.1's routed top and build from commit 8425e68; from
+release 2.0 on the change is part of the RTL and the bench, and those scripts
+are no longer in the repository.
+
 Release 1.2 changes one behaviour of the top. A register access whose word
 offset lies outside the map (byte offsets ``0x38`` to ``0xFC``) gets SLVERR
 (``2'b10``) on its R or B response, and every access inside the map still gets

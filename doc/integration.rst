@@ -11,10 +11,9 @@ Hand-off views
 
 ``make handoff`` gathers the views of every level into ``build/handoff/LEVEL/``
 from the last ``make signoff`` in the same checkout. It builds nothing, and it
-stops if any view is missing. From release 1.2 on, the top's views are those
-of the top after its metal-only change (``build/eou_eco``, signed off by
-``signoff/eou_eco.toml``), and the partitions' are release 1.1's, which the
-change leaves alone. Beside the views it writes the commit they come from and
+stops if any view is missing. In release 1.2 the top's views were those of the
+top after its metal-only change; from release 2.0 on every level's views come
+from its own layout, built from the RTL. Beside the views it writes the commit they come from and
 every tracked file that differs from that commit (``commit``), each level's
 sign-off verdict with the configuration that gave it (``verdicts``) and a
 checksum of every file (``SHA256SUMS``). After ``make signoff`` the only
@@ -161,6 +160,6 @@ clocked by the level's working clock and are on no scan chain. A change
 detaches the inputs it needs from the tie net, wires the cells in metal and
 routes only the touched nets again; a flip-flop used in the top's ``clk_ctrl``
 domain must be moved to that clock's net. Release 1.2 used 13 of the top's 240
-spares in this way (ECO document); the instance names are listed in
-``build/eou_eco/final/eou_spares_used.txt``. The hand-off netlists, LEF and
+spares in this way (ECO document); release 2.0 builds that logic from the RTL
+and places a full set of spares again. The hand-off netlists, LEF and
 Liberty views include the spares; they have no timing arcs to any port.

@@ -275,7 +275,8 @@ address of its own AW or AR transfer and holds while ``s_axil_bvalid`` or
 ``s_axil_rvalid`` waits for its ready. This holds in every order that the port
 allows: AW before, after or with W, and a write done on the same edge as a read's
 AR transfer. Release 1.1 answers OKAY to every access. Release 1.2 is made as a
-metal-only change of release 1.1's layout (see the ECO document).
+metal-only change of release 1.1's layout (see the ECO document); from release
+2.0 on the behaviour is built from the RTL like every other.
 
 .. list-table::
    :header-rows: 1

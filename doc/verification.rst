@@ -15,12 +15,12 @@ The bench is written in SystemVerilog and runs in Verilator (``--binary
 prints ``BENCH PASS`` as its last line when nothing failed, and ``BENCH FAIL``
 with the cycle and the expected and seen values for every fault.
 
-Release 1.2's bench is this bench with ``eco/02-bench-slverr.patch`` applied
-to a copy (``make eco-source``), run by ``make eco-sim`` and by sign-off of
-``signoff/eou_eco.toml``. It checks the register port's responses on every
-edge, and its register, core reset and control reset runs add the cases of the
-ECO document (Tests). ``make eco-bench-on-base`` shows it failing on release
-1.1's RTL.
+From release 2.0 on this bench includes release 1.2's change to it, and it
+is held equal to the specification's locked copy until release 2.0. It checks
+the register port's responses on every edge, and its register, core reset and
+control reset runs add the cases of the ECO document (Tests); at commit
+8425e68, ``make eco-bench-on-base`` showed those runs failing on release 1.1's
+RTL.
 
 The files and the twelve runs are listed under ``bench`` in
 ``designs/eou.json``. A run is built and started from the project's root, for

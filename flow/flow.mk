@@ -4,15 +4,15 @@ LAYOUT_THREADS ?= 4
 FLOW := flow
 layout_dir = $(BUILD)/$(1)/layout
 layout_env = LEVEL=$(1) FLOW_DIR=$(CURDIR)/$(FLOW) OUT_DIR=$(CURDIR)/$(call layout_dir,$(1)) \
-  NETLIST=$(CURDIR)/$(call netlist,$(1)) SDC=$(CURDIR)/constraints/$(1)_flow.sdc \
+  NETLIST=$(CURDIR)/$(call netlist,$(1)) SDC=$(CURDIR)/$(call flow_sdc,$(1)) \
   FINAL_DIR=$(CURDIR)/$(BUILD)/$(1)/final VIEWS_DIR=$(CURDIR)/$(BUILD)/$(1)/views \
-  FUNC_SDC=$(CURDIR)/constraints/$(1)_func.sdc LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl \
+  FUNC_SDC=$(CURDIR)/$(call build_func_sdc,$(1)) LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl \
   THREADS=$(LAYOUT_THREADS)
 
 # Inputs of each stage. A stage runs again only when the content of one of them
 # changes: its stamp holds their checksums and is rewritten only when they differ.
 level_settings = $(FLOW)/$(1)/settings.tcl
-level_constraints = constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
+level_constraints = $(call flow_sdc,$(1)) $(call build_func_sdc,$(1))
 inputs_1_floorplan = $(call netlist,$(1)) $(level_constraints) $(level_settings) $(FLOW)/$(1)/macros.tcl \
   $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW)/pins.tcl $(FLOW)/scan_swap.tcl
 inputs_2_place = $(call layout_dir,$(1))/1_floorplan.odb $(level_constraints) $(level_settings) \
@@ -45,7 +45,7 @@ $(foreach level,$(PARTITIONS),$(foreach stage,$(LAYOUT_STAGES),\
 
 # Views for the top: abstract LEF and Liberty at each corner, each corner in its own session
 define layout_views
-$(BUILD)/$(1)/views/$(1).lef: $(call layout_dir,$(1))/5_finish.odb $(FLOW)/views.tcl constraints/$(1)_func.sdc
+$(BUILD)/$(1)/views/$(1).lef: $(call layout_dir,$(1))/5_finish.odb $(FLOW)/views.tcl $(call build_func_sdc,$(1))
 	@mkdir -p $$(@D)
 	@for corner in slow typical fast; do \
 	  echo "views of $(1): $$$$corner"; \

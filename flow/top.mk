@@ -6,22 +6,22 @@ PARTITIONS_DIR := $(abspath $(PARTITIONS_BUILD))
 top_layout_dir := $(call layout_dir,eou)
 top_final_dir := $(BUILD)/eou/final
 top_layout_env = LEVEL=eou FLOW_DIR=$(CURDIR)/$(FLOW) OUT_DIR=$(CURDIR)/$(top_layout_dir) \
-  NETLIST=$(CURDIR)/$(call netlist,eou) SDC=$(CURDIR)/constraints/eou_flow.sdc \
+  NETLIST=$(CURDIR)/$(call netlist,eou) SDC=$(CURDIR)/$(call flow_sdc,eou) \
   PARTITIONS_DIR=$(PARTITIONS_DIR) FINAL_DIR=$(CURDIR)/$(top_final_dir) THREADS=$(LAYOUT_THREADS) \
   LAYOUT_HOOKS=$(CURDIR)/tools/top_hooks.tcl PORT_BUDGETS=$(abspath $(top_port_budgets))
 
 # Inputs of each stage, compared by content as for the partitions
 top_views = $(foreach level,$(PARTITIONS),$(PARTITIONS_BUILD)/$(level)/views/$(level).lef \
   $(PARTITIONS_BUILD)/$(level)/views/$(level)_slow.lib $(PARTITIONS_BUILD)/$(level)/views/$(level)_fast.lib)
-top_common = constraints/eou_flow.sdc constraints/eou_func.sdc $(FLOW)/setup.tcl \
+top_common = $(call flow_sdc,eou) $(call build_func_sdc,eou) $(FLOW)/setup.tcl \
   $(FLOW)/eou/setup.tcl $(FLOW)/eou/settings.tcl $(top_views) $(FLOW)/eou/budgets.tcl $(top_port_budgets)
 
 # The partitions' port budgets, from their functional constraints, for the top's repairs
 top_port_budgets := $(BUILD)/eou/port_budgets.tcl
-$(top_port_budgets): scripts/port_budgets.py scripts/timing_tables.py $(foreach level,$(PARTITIONS),constraints/$(level)_func.sdc)
+$(top_port_budgets): scripts/port_budgets.py scripts/timing_tables.py $(foreach level,$(PARTITIONS),$(call build_func_sdc,$(level)))
 	@mkdir -p $(@D)
 	python3 scripts/port_budgets.py --out $@ \
-	  --budgets $(foreach level,$(PARTITIONS),$(level)=constraints/$(level)_func.sdc)
+	  --budgets $(foreach level,$(PARTITIONS),$(level)=$(call build_func_sdc,$(level)))
 top_inputs_1_floorplan = $(call netlist,eou) $(top_common) $(FLOW)/eou/floorplan.tcl $(FLOW)/eou/pdn.tcl \
   $(FLOW)/eou/pins.tcl $(FLOW)/scan_swap.tcl $(FLOW)/eou/clock_cells.tcl $(FLOW)/eou/clock_tree.tcl \
   $(FLOW)/eou/tap_report.tcl
@@ -59,9 +59,9 @@ route-eou: $(top_layout_dir)/4_route.odb
 layout-eou: $(top_layout_dir)/5_finish.odb $(BUILD)/eou/views/eou.lef
 
 # The top's own views for chip integration, on the partitions' views of the same corner
-top_view_env = $(top_layout_env) VIEWS_DIR=$(CURDIR)/$(BUILD)/eou/views FUNC_SDC=$(CURDIR)/constraints/eou_func.sdc
+top_view_env = $(top_layout_env) VIEWS_DIR=$(CURDIR)/$(BUILD)/eou/views FUNC_SDC=$(CURDIR)/$(call build_func_sdc,eou)
 
-$(BUILD)/eou/views/eou.lef: $(top_layout_dir)/5_finish.odb $(FLOW)/views.tcl constraints/eou_func.sdc \
+$(BUILD)/eou/views/eou.lef: $(top_layout_dir)/5_finish.odb $(FLOW)/views.tcl $(call build_func_sdc,eou) \
   $(foreach level,$(PARTITIONS),$(PARTITIONS_BUILD)/$(level)/views/$(level)_typical.lib)
 	@mkdir -p $(@D)
 	@for corner in slow typical fast; do \

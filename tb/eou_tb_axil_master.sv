@@ -28,11 +28,22 @@ module eou_tb_axil_master
     output logic        rready
 );
 
-    // Ready delays in control cycles, drawn up to these limits
+    // Ready delays in control cycles, drawn between these limits
+    int bready_delay_min = 0;
     int bready_delay_max = 0;
+    int rready_delay_min = 0;
     int rready_delay_max = 0;
     int timeout = 4000;
     random_source rng;
+
+    // While set, an idle address bus carries an address from the other side of
+    // the map's end, so that a response taken from the bus after the transfer
+    // differs from the one its own address asks for
+    bit swap_idle_addresses = 0;
+
+    function automatic bit [7:0] other_side(bit [7:0] address);
+        return address >= MAP_END ? 8'h08 : 8'hFC;
+    endfunction
 
     // Cycles of the last transfers, for checks that depend on edges
     longint last_aw_cycle;
@@ -70,12 +81,17 @@ module eou_tb_axil_master
     int w_wait;
     int b_wait;
     int write_elapsed;
+    // Edges at which the response waited for its ready
+    int b_stalls;
+    bit b_reported;
 
     // Read channel state
     bit read_active;
     bit ar_done;
     int r_wait;
     int read_elapsed;
+    int r_stalls;
+    bit r_reported;
 
     initial begin
         rng = new(64'h1A71);
@@ -131,13 +147,17 @@ module eou_tb_axil_master
                     w_done = 0;
                     aw_wait = write_aw_delay;
                     w_wait = write_w_delay;
-                    b_wait = bready_delay_max > 0 ? rng.range(0, bready_delay_max) : 0;
+                    b_wait = bready_delay_max > 0 ? rng.range(bready_delay_min, bready_delay_max) : 0;
                     write_elapsed = 0;
+                    b_stalls = 0;
+                    b_reported = 0;
+                    if (swap_idle_addresses) awaddr <= other_side(write_address);
                 end else if (write_active) begin
                     if (awvalid && awready) begin
                         aw_done = 1;
                         last_aw_cycle = cycle;
                         awvalid <= 0;
+                        if (swap_idle_addresses) awaddr <= other_side(write_address);
                     end
                     if (wvalid && wready) begin
                         w_done = 1;
@@ -145,11 +165,17 @@ module eou_tb_axil_master
                         wvalid <= 0;
                     end
                     if (aw_done && w_done) last_done_cycle = last_aw_cycle > last_w_cycle ? last_aw_cycle : last_w_cycle;
-                    if (bready && bvalid) begin
-                        if (bresp !== 2'b00) fail($sformatf("register write to %02h: response %b", write_address, bresp));
-                        end_write(1);
-                    end else if (bvalid && !(aw_done && w_done)) begin
+                    if (bvalid && !(aw_done && w_done)) begin
                         fail($sformatf("register write to %02h: B response before the write was taken", write_address));
+                    end else if (bvalid) begin
+                        // Checked at every edge of the wait, not only at the transfer
+                        if (bresp !== register_response(write_address) && !b_reported) begin
+                            fail($sformatf("register write to %02h: response %b, expected %b", write_address, bresp,
+                                           register_response(write_address)));
+                            b_reported = 1;
+                        end
+                        if (bready) end_write(1);
+                        else b_stalls++;
                     end
                 end
                 if (write_active) begin
@@ -184,20 +210,32 @@ module eou_tb_axil_master
                 if (!read_active && read_requests != read_finished) begin
                     read_active = 1;
                     ar_done = 0;
-                    r_wait = rready_delay_max > 0 ? rng.range(0, rready_delay_max) : 0;
+                    r_wait = rready_delay_max > 0 ? rng.range(rready_delay_min, rready_delay_max) : 0;
                     read_elapsed = 0;
+                    r_stalls = 0;
+                    r_reported = 0;
                 end else if (read_active) begin
                     if (arvalid && arready) begin
                         ar_done = 1;
                         last_ar_cycle = cycle;
                         arvalid <= 0;
+                        if (swap_idle_addresses) araddr <= other_side(read_address);
                     end
-                    if (rready && rvalid) begin
-                        read_data = rdata;
-                        if (rresp !== 2'b00) fail($sformatf("register read of %02h: response %b", read_address, rresp));
-                        end_read(1);
-                    end else if (rvalid && !ar_done) begin
+                    if (rvalid && !ar_done) begin
                         fail($sformatf("register read of %02h: R before the AR was taken", read_address));
+                    end else if (rvalid) begin
+                        // Outside the map the data are zero as well
+                        if ((rresp !== register_response(read_address) || (read_address >= MAP_END && rdata !== 0)) && !r_reported) begin
+                            fail($sformatf("register read of %02h: response %b data %08h, expected %b", read_address, rresp, rdata,
+                                           register_response(read_address)));
+                            r_reported = 1;
+                        end
+                        if (rready) begin
+                            read_data = rdata;
+                            end_read(1);
+                        end else begin
+                            r_stalls++;
+                        end
                     end
                 end
                 if (read_active) begin
@@ -244,8 +282,13 @@ module eou_tb_axil_master
                     fail($sformatf("register port control is unknown: awready %b wready %b arready %b bvalid %b rvalid %b",
                                    awready, wready, arready, bvalid, rvalid));
                 end
-                if (last_bvalid && !last_bready && (!bvalid || bresp != last_bresp)) fail("register B changed before it was taken");
-                if (last_rvalid && !last_rready && (!rvalid || {rdata, rresp} != last_r)) fail("register R changed before it was taken");
+                if (last_bvalid && !last_bready && (bvalid !== 1 || bresp !== last_bresp)) begin
+                    fail($sformatf("register B changed before it was taken: response %b, then valid %b response %b", last_bresp, bvalid, bresp));
+                end
+                if (last_rvalid && !last_rready && (rvalid !== 1 || {rdata, rresp} !== last_r)) begin
+                    fail($sformatf("register R changed before it was taken: data %08h response %b, then valid %b data %08h response %b",
+                                   last_r[33:2], last_r[1:0], rvalid, rdata, rresp));
+                end
                 last_bvalid <= bvalid;
                 last_bready <= bready;
                 last_bresp <= bresp;

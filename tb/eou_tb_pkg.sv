@@ -39,6 +39,15 @@ package eou_tb_pkg;
         report::remark(message);
     endfunction
 
+    // Register port responses; address bits 1:0 are ignored
+    localparam bit [7:0] MAP_END = 8'h38;
+    localparam bit [1:0] OKAY = 2'b00;
+    localparam bit [1:0] SLVERR = 2'b10;
+
+    function automatic bit [1:0] register_response(bit [7:0] address);
+        return address >= MAP_END ? SLVERR : OKAY;
+    endfunction
+
     // FP32 arithmetic
 
     function automatic bit is_nan(bit [31:0] x);

@@ -1,0 +1,33 @@
+# Embedding optimizer unit, coalescer partition, 900 MHz speed grade: the limits
+# of the 800 MHz part with the core period at 1.111 ns and SRAM power scaled with it
+kind = "block"
+kit = "asap7"
+cells = 48000                       # twice the coalescer's estimate of 24,000
+
+[limits]
+ir_drop_pct = 1.0                   # a partition's share of the 3% per rail
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# 800 MHz figures of the statement of work times 900/800
+[power]
+macro_mw = { fakeram_256x64 = 2.82, fakeregfile_64x64 = 1.35 }
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+# Same outline as the 800 MHz part
+[[goal]]
+figure = "die_area_um2"
+max = 12400

@@ -1,0 +1,63 @@
+include = "signoff/eou_coalescer_900.limits.toml"
+design = "designs/eou_coalescer_900.json"
+
+[files]
+synth = "build/eou_coalescer/synth/eou_coalescer.v"
+def = "build/eou_coalescer/final/eou_coalescer.def"
+gds = "build/eou_coalescer/final/eou_coalescer.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eou_coalescer_900_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eou_coalescer_shift.sdc"]
+
+# Port budgets of the 900 MHz grade, derived in doc/budgets.rst: the 800 MHz budgets times 800/900,
+# rounded up. The layout is the one that signoff/eou_coalescer.toml judges at 800 MHz
+[[timing.port]]
+name = "grad_ready"
+output_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = "stat_idle"
+output_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = "grad_data*"
+input_ns = [0.0, 0.712]
+
+[[timing.port]]
+name = "grad_row*"
+input_ns = [0.0, 0.712]
+
+[[timing.port]]
+name = "grad_last*"
+input_ns = [0.0, 0.712]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.556]
+output_ns = [0.0, 0.556]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# The bench builds the whole unit, so the other partition's macro needs its model too
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/macros/fakeram_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the layout flow, so the RTL ties scan_out low"
