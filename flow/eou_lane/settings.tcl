@@ -11,7 +11,7 @@ set macro_halo 2.0
 set tap_distance 25
 
 # Power grid
-set strap_width 0.12
+set strap_width 0.216
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 2.7
