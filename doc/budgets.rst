@@ -822,3 +822,28 @@ ports has a negative side: the least of the top's sides is +56 ps (the lane's
 ``rd_req_row``), where the candidate's top fell 58 ps short. Flat setup at the
 slow corner is +37.4 ps (the candidate's -3.8 ps) and flat hold at the fast
 corner +5.0 ps in the functional mode and +7.6 ps in the shift mode.
+
+Speed grades
+------------
+
+The 900 MHz grade scales every number on this page with the period. Its
+constraints (``constraints/LEVEL_900_func.sdc`` and ``_flow.sdc``) are written by
+``scripts/grade.py`` from the 800 MHz files: the core clock becomes 1111 ps,
+and every functional input and output delay and the reset bound are multiplied
+by 800/900 and rounded up to the picosecond. The specification's budgets come
+out as it gives them (812 to 722 ps on the memory port, 560 to 498 ps on the
+gradient input, 1000 to 889 ps on the register port), and the project's own
+budgets follow the same rule (a lane's request outputs 900 to 800 ps, its
+status outputs 850 to 756 ps, the readys into it 500 to 445 ps, the links and
+settings 625 to 556 ps, the coalescer's gradient beat 800 to 712 ps and its
+``grad_ready`` and ``stat_idle`` 750 to 667 ps). The shift mode has one set of
+constraints for both grades.
+
+Scaling keeps each side's share of the cycle. For an output budget ``d`` at
+900 MHz the partition keeps ``1111 - d`` ps, which is 800/900 of the
+``1250 - 9d/8`` ps that the 800 MHz budget leaves it, and the top gets ``d`` ps
+against ``9d/8`` at 800 MHz. A side that meets its 900 MHz budget therefore
+meets its 800 MHz one with room to spare, and ``make checks`` judges both sides
+of every port in flat timing at each grade. ``make check-constraints`` fails
+when a committed 900 MHz file differs from what the script writes, so the two
+grades can't drift apart.
