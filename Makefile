@@ -159,11 +159,18 @@ SIGNOFF_FLAGS ?= --record
 $(foreach config,$(CONFIGS),signoff-$(config)): signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
+# The partitions first, each at both grades, then the top, whose runs read the partitions' reports of
+# the same grade; then the top's equivalence with its RTL and every project check of both grades.
+# With make -j2 two runs go side by side.
 signoff: synth layout layout-eou
-	$(MAKE) signoff-eou_lane
-	$(MAKE) signoff-eou_coalescer
-	$(MAKE) signoff-eou
+	$(MAKE) signoff-partitions
+	$(MAKE) signoff-top
+	$(MAKE) equiv-eou
 	$(MAKE) checks
+
+.PHONY: signoff-partitions signoff-top
+signoff-partitions: $(foreach level,$(PARTITIONS),$(foreach grade,$(GRADES),signoff-$(call grade_name,$(level),$(grade))))
+signoff-top: $(foreach grade,$(GRADES),signoff-$(call grade_name,eou,$(grade)))
 
 # Layout of the partitions, then of the top on their views
 include flow/flow.mk
@@ -184,33 +191,33 @@ picture:
 	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(PICTURE) --width 480 --mark 5 \
 	  --show 20/0:404040 60/0:304070
 
-# Hand-off views of release 1.2, from the last make signoff: the partitions and the top after its
-# metal-only change, each with its GDS, abstract LEF, Liberty at the slow, typical and fast corners,
-# the routed netlist, the parasitics that sign-off extracted for each timing corner, and the
-# constraints of each mode. A missing view stops the target. The commit file names the commit
-# built from and every tracked file that differs from it, such as the sign-off table that the
-# runs rewrite.
+# Hand-off views from the last make signoff: for each level its GDS, abstract LEF, Liberty at the slow,
+# typical and fast corners, the routed netlist, the parasitics that sign-off extracted for each timing
+# corner, and the constraints of each grade and mode (the shift mode has one file for both grades). Both
+# grades share one layout per level, so the views and parasitics are the same for both; the parasitics
+# come from the run of the build's grade. A missing view stops the target. The verdicts file lists every
+# configuration's sign-off verdict. The commit file names the commit built from and every tracked file
+# that differs from it, such as the sign-off table that the runs rewrite.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 SPEF_CORNERS := slow:SS fast:FF
-# LEVEL:SOURCE, where SOURCE is the build folder and sign-off configuration that the views come from
-HANDOFF_LEVELS := eou_lane:eou_lane eou_coalescer:eou_coalescer eou:eou
 
 handoff:
 	@rm -rf $(HANDOFF)
-	@set -e; for pair in $(HANDOFF_LEVELS); do \
-	  level=$${pair%%:*}; source=$${pair#*:}; out=$(HANDOFF)/$$level; mkdir -p $$out; \
-	  cp $(BUILD)/$$source/final/$$level.gds $(BUILD)/$$source/final/$$level.v $(BUILD)/$$source/views/$$level.lef $$out/; \
-	  for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/$$source/views/$${level}_$$corner.lib $$out/; done; \
+	@set -e; for level in $(LEVELS); do \
+	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
+	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/views/$$level.lef $$out/; \
+	  for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/$$level/views/$${level}_$$corner.lib $$out/; done; \
 	  for corners in $(SPEF_CORNERS); do \
-	    cp $(BUILD)/signoff/$$source/parasitics/$${corners#*:}.spef $$out/$${level}_$${corners%%:*}.spef; \
+	    cp $(BUILD)/signoff/$${level}_$(BUILD_GRADE)/parasitics/$${corners#*:}.spef $$out/$${level}_$${corners%%:*}.spef; \
 	  done; \
-	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc $$out/; done; \
+	  cp constraints/$${level}_func.sdc $$out/$${level}_800_func.sdc; \
+	  cp constraints/$${level}_$(BUILD_GRADE)_func.sdc constraints/$${level}_shift.sdc $$out/; \
 	done
-	@for pair in $(HANDOFF_LEVELS); do \
-	  python3 -c "import json, sys; print(sys.argv[2], sys.argv[3], json.load(open(sys.argv[1]))['verdict'])" \
-	    $(BUILD)/signoff/$${pair#*:}/report.json $${pair%%:*} $${pair#*:}; \
+	@set -e; for config in $(CONFIGS); do \
+	  python3 -c "import json, sys; print(sys.argv[2], json.load(open(sys.argv[1]))['verdict'])" \
+	    $(BUILD)/signoff/$$config/report.json $$config; \
 	done > $(HANDOFF)/verdicts
 	@{ echo "commit $$(git rev-parse HEAD)"; \
 	  git status --porcelain --untracked-files=no | sed 's/^.. /changed by the build: /'; } > $(HANDOFF)/commit

@@ -44,8 +44,9 @@ spare_check = python3 checks/spares.py $(2) --lef $(call check_lef,$(1)) --clust
 # Inputs: each level's final DEF from the layout flow, and its routed netlist and parasitics from its
 # sign-off run. CHECK_DEF_LEVEL, CHECK_NETLIST_LEVEL and CHECK_SPEF_LEVEL_CORNER point elsewhere.
 check_def = $(or $(CHECK_DEF_$(1)),$(BUILD)/$(1)/final/$(1).def)
-check_netlist = $(or $(CHECK_NETLIST_$(1)),$(BUILD)/signoff/$(1)/layout/final.v)
-check_spef = $(or $(CHECK_SPEF_$(1)_$(2)),$(BUILD)/signoff/$(1)/parasitics/$(SPEF_CORNER_$(2)).spef)
+# Both grades judge one layout per level, so the netlists and parasitics come from the runs of the build's grade.
+check_netlist = $(or $(CHECK_NETLIST_$(1)),$(BUILD)/signoff/$(call grade_name,$(1),$(BUILD_GRADE))/layout/final.v)
+check_spef = $(or $(CHECK_SPEF_$(1)_$(2)),$(BUILD)/signoff/$(call grade_name,$(1),$(BUILD_GRADE))/parasitics/$(SPEF_CORNER_$(2)).spef)
 SPEF_CORNER_slow := SS
 SPEF_CORNER_fast := FF
 
@@ -62,7 +63,7 @@ CHECK_TARGETS := check-fourstate check-step-gate \
   $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-buffers-$(level)) \
   check-channels \
   $(foreach level,$(LEVELS),check-scan-$(level)) \
-  check-clock-tree check-flat-timing check-budget-sides
+  $(foreach grade,$(GRADES),check-clock-tree-$(grade) check-flat-timing-$(grade) check-budget-sides-$(grade))
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -159,21 +160,24 @@ FLAT_CORNERS := slow fast
 flat_liberty_slow = $(SLOW_LIBERTY) $(MACRO_LIBERTY)
 flat_liberty_fast = $(FAST_LIBERTY) $(MACRO_LIBERTY)
 
-# $(call flat_session,SCRIPT,MODE,CORNER,REPORT)
+# $(call flat_session,SCRIPT,MODE,CORNER,REPORT,GRADE)
+flat_sdc = $(if $(filter func,$(1)),$(call func_sdc,eou,$(2)),constraints/eou_$(1).sdc)
 define flat_session
 	(FLAT_TOP=eou FLAT_NETLISTS="$(foreach level,$(PARTITIONS) eou,$(call check_netlist,$(level)))" \
 	  FLAT_SPEF="-=$(call check_spef,eou,$(3)) $(foreach level,$(PARTITIONS),$(level)=$(call check_spef,$(level),$(3)))" \
-	  FLAT_LIBERTY="$(flat_liberty_$(3))" FLAT_SDC=constraints/eou_$(2).sdc FLAT_SRAMS="$(SRAM_MASTERS)" \
+	  FLAT_LIBERTY="$(flat_liberty_$(3))" FLAT_SDC=$(call flat_sdc,$(2),$(5)) FLAT_SRAMS="$(SRAM_MASTERS)" \
 	  FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT=$(4) \
 	  timeout $(CHECK_STA_TIMEOUT) sta -exit checks/$(1) > $(basename $(4)).log 2>&1 \
 	  || echo "$(1) $(2) $(3) stopped, see $(basename $(4)).log") &
 endef
 
-check-clock-tree:
-	@mkdir -p $(CHECKS_DIR)/clock
-	@rm -f $(CHECKS_DIR)/clock/*.rpt
-	@$(foreach corner,$(FLAT_CORNERS),$(call flat_session,clock_tree.tcl,func,$(corner),$(CHECKS_DIR)/clock/$(corner).rpt)) wait
-	python3 checks/timing_reports.py clock $(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/clock/$(corner).rpt) \
+# Each grade reads its own functional constraints; the shift mode is the same in both. Reports go
+# to CHECKS_DIR/GRADE.
+$(foreach grade,$(GRADES),check-clock-tree-$(grade)): check-clock-tree-%:
+	@mkdir -p $(CHECKS_DIR)/$*/clock
+	@rm -f $(CHECKS_DIR)/$*/clock/*.rpt
+	@$(foreach corner,$(FLAT_CORNERS),$(call flat_session,clock_tree.tcl,func,$(corner),$(CHECKS_DIR)/$*/clock/$(corner).rpt,$*)) wait
+	python3 checks/timing_reports.py clock $(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/$*/clock/$(corner).rpt) \
 	  --clocks clk clk_ctrl --divided clk_ctrl --insertion $(INSERTION_MAX_PS) \
 	  --divided-insertion $(DIVIDED_INSERTION_MAX_PS) --skew $(SKEW_MAX_PS) \
 	  --taps $(CLOCK_TAPS) --tap-spread $(TAP_SPREAD_MAX_PS)
@@ -183,36 +187,40 @@ check-clock-tree:
 FLAT_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3 u_coalescer
 FLAT_GROUPS := port_to_port top port_to_partition partition_to_port top_to_partition partition_to_top \
   partition_to_partition $(foreach instance,$(FLAT_INSTANCES),inside_$(instance))
+flat_reports = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/$(1)/flat/$(mode)_$(corner).rpt))
+partition_budgets = $(foreach level,$(PARTITIONS),$(level)=$(call func_sdc,$(level),$(1)))
 
-check-flat-timing:
-	@mkdir -p $(CHECKS_DIR)/flat
-	@rm -f $(CHECKS_DIR)/flat/*.rpt
+$(foreach grade,$(GRADES),check-flat-timing-$(grade)): check-flat-timing-%:
+	@mkdir -p $(CHECKS_DIR)/$*/flat
+	@rm -f $(CHECKS_DIR)/$*/flat/*.rpt
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	  $(call flat_session,flat_timing.tcl,$(mode),$(corner),$(CHECKS_DIR)/flat/$(mode)_$(corner).rpt))) wait
-	python3 checks/timing_reports.py flat \
-	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat/$(mode)_$(corner).rpt)) \
+	  $(call flat_session,flat_timing.tcl,$(mode),$(corner),$(CHECKS_DIR)/$*/flat/$(mode)_$(corner).rpt,$*))) wait
+	python3 checks/timing_reports.py flat $(call flat_reports,$*) \
 	  --expect $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode):$(corner))) \
 	  --groups $(FLAT_GROUPS)
 
 # The split of the flat setup slack at every partition port: neither side negative, scan ports aside,
-# from the reports that check-flat-timing left
-check-budget-sides:
-	python3 scripts/timing_tables.py --check-sides \
-	  --flat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat/$(mode)_$(corner).rpt)) \
-	  --groups $(FLAT_GROUPS) --budgets $(foreach level,$(PARTITIONS),$(level)=constraints/$(level)_func.sdc)
+# from the reports that check-flat-timing-GRADE left and the grade's partition budgets
+$(foreach grade,$(GRADES),check-budget-sides-$(grade)): check-budget-sides-%:
+	python3 scripts/timing_tables.py --check-sides --flat $(call flat_reports,$*) \
+	  --groups $(FLAT_GROUPS) --budgets $(call partition_budgets,$*)
 
-# Tables of the budget and clock tree documents and two run excerpts, from the reports that check-flat-timing
-# and check-clock-tree left. REPORTS_COMMIT names the sources those reports were made from.
+# Tables of the budget and clock tree documents, from the build's grade, and run excerpts of each grade,
+# from the reports that check-flat-timing-GRADE and check-clock-tree-GRADE left. REPORTS_COMMIT names the
+# sources those reports were made from.
 REPORTS_CHECKOUT ?= .
 REPORTS_COMMIT ?= $(shell git -C $(REPORTS_CHECKOUT) rev-parse --short HEAD)
 REPORTS_RUNS_DIR ?= runs
 
 .PHONY: reports
 reports:
-	python3 scripts/timing_tables.py \
-	  --flat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat/$(mode)_$(corner).rpt)) \
-	  --clock $(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/clock/$(corner).rpt) \
-	  --groups $(FLAT_GROUPS) \
-	  --budgets $(foreach level,$(PARTITIONS),$(level)=constraints/$(level)_func.sdc) \
-	  --commit $(REPORTS_COMMIT) --runs $(REPORTS_RUNS_DIR) \
-	  --budget-doc doc/budgets.rst --clock-doc doc/clock_tree.rst
+	@set -e; for grade in $(GRADES); do \
+	  python3 scripts/timing_tables.py --grade $$grade \
+	    --flat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/$$grade/flat/$(mode)_$(corner).rpt)) \
+	    --clock $(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/$$grade/clock/$(corner).rpt) \
+	    --groups $(FLAT_GROUPS) \
+	    --budgets $$(for level in $(PARTITIONS); do \
+	      if [ $$grade = 800 ]; then echo $$level=constraints/$${level}_func.sdc; else echo $$level=constraints/$${level}_$${grade}_func.sdc; fi; done) \
+	    --commit $(REPORTS_COMMIT) --runs $(REPORTS_RUNS_DIR) \
+	    $$(if [ $$grade = $(BUILD_GRADE) ]; then echo --budget-doc doc/budgets.rst --clock-doc doc/clock_tree.rst; fi); \
+	done

@@ -839,11 +839,12 @@ settings 625 to 556 ps, the coalescer's gradient beat 800 to 712 ps and its
 ``grad_ready`` and ``stat_idle`` 750 to 667 ps). The shift mode has one set of
 constraints for both grades.
 
-Scaling keeps each side's share of the cycle. For an output budget ``d`` at
-900 MHz the partition keeps ``1111 - d`` ps, which is 800/900 of the
-``1250 - 9d/8`` ps that the 800 MHz budget leaves it, and the top gets ``d`` ps
-against ``9d/8`` at 800 MHz. A side that meets its 900 MHz budget therefore
-meets its 800 MHz one with room to spare, and ``make checks`` judges both sides
-of every port in flat timing at each grade. ``make check-constraints`` fails
+The setup uncertainty, clock-to-output and wire do not scale, so a side
+does not keep its share of the cycle, but a side that meets its 900 MHz budget
+meets its 800 MHz one. For an output budget ``D`` at 800 MHz and ``d`` at
+900 MHz the partition's window grows from ``1073 - d`` to ``1212 - D`` ps, by
+``139 - (D - d)``, at least 39 ps for every budget here, and the top's window
+grows by ``D - d``. ``make checks`` judges both sides of every port in flat
+timing at each grade. ``make check-constraints`` fails
 when a committed 900 MHz file differs from what the script writes, so the two
 grades can't drift apart.

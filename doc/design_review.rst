@@ -271,3 +271,72 @@ found no wrong function. The findings and what became of them:
      - Low
      - Listed in the plan (Tests).
      - Plan text; ``make eco-sim`` and ``make eco-bench-on-base``.
+
+900 MHz grade
+-------------
+
+The grade's plan (the 900 MHz speed grade document, and Budgets, Speed
+grades) was read against the statement of work and both grades' limits by a
+reviewer with no part in it, before the grade's layouts were built from it.
+The reviewer recomputed the gaps from release 1.2's sign-off reports, the budget
+arithmetic at both grades, the via and track counts from the technology LEF,
+and the drop. It found no fault in the shared shift constraints, the generated
+900 MHz budgets, ``clk_ctrl`` and the reset bound, and confirmed that a side
+that meets its 900 MHz budget meets its 800 MHz one and that the drop at the
+coalescer would reach 2.04% without a change. The findings and what became of
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The gap table took the top's ``m_axi_wready`` path from flat timing
+       (+37.6 ps) where the top's own sign-off, which binds, read +29.1 ps, so
+       -19.9 ps at 1.111 ns with the same cells; seven top endpoints, two of
+       them functional-mode scan paths, and the lane's one-cycle tag lookup
+       (-56.8 ps) were missing.
+     - Medium
+     - The table is taken from the levels' own sign-off reports, and the plan
+       says which gaps may take a pipeline stage (only the FP32 adders) and
+       which are closed by cells and wire.
+     - Sign-off timing of ``eou_lane_900``, ``eou_coalescer_900`` and
+       ``eou_900`` in the release build.
+   * - G-2
+     - The plan said the flip-flops stay RVT, but synthesis may pick LVT and
+       SLVT flops (release 1.2 already had 165), and the hold argument rested
+       on it.
+     - Medium
+     - The plan gives the flops' Vt counts of the grade's netlists, keeps them
+       allowed for the tag lookup's sake, and bounds hold by measurement.
+     - ``make check-flat-timing-900`` and ``check-flat-timing-800`` (flat
+       hold at the fast corner), ``check-hold-buffers-LEVEL``.
+   * - G-3
+     - Scaled budgets do not keep each side's share, since the 38 ps
+       uncertainty, clock-to-output and wire do not scale; with release 1.2's
+       measured sides six top sides of lane ports go 11 to 34 ps negative at
+       900 MHz.
+     - Low
+     - The share claim is withdrawn in both documents; the top's flow holds
+       each partition pin at its budget, and a port whose side stays negative
+       gets its budget moved from the measured sides.
+     - ``make check-budget-sides-900`` and ``check-budget-sides-800``.
+   * - G-4
+     - The wider M5 straps take 3.6% more of the partitions' M5 tracks, not
+       1.5%, and the lane's figures predated the strap change.
+     - Low
+     - Corrected (12.4% of the layer against 8.9%), with the partitions'
+       utilization after the change.
+     - ``make check-utilization-LEVEL`` and the partitions' sign-off routing.
+   * - G-5
+     - The hand-off carried only the 800 MHz constraints and verdicts for a
+       part built at 900 MHz.
+     - Medium
+     - ``make handoff`` copies both grades' functional constraints and the
+       shift constraints, and lists the verdicts of all six configurations.
+     - ``make handoff`` in the release build.

@@ -13,9 +13,12 @@ Hand-off views
 from the last ``make signoff`` in the same checkout. It builds nothing, and it
 stops if any view is missing. In release 1.2 the top's views were those of the
 top after its metal-only change; from release 2.0 on every level's views come
-from its own layout, built from the RTL. Beside the views it writes the commit they come from and
-every tracked file that differs from that commit (``commit``), each level's
-sign-off verdict with the configuration that gave it (``verdicts``) and a
+from its own layout, built from the RTL. From release 2.0 on each level has one
+layout, built at 900 MHz and signed off at both speed grades, so one set of
+views serves both parts and only the functional constraints differ. Beside
+the views it writes the commit they come from and every tracked file that
+differs from that commit (``commit``), the sign-off verdict of each level at
+each grade, named by its configuration (``verdicts``), and a
 checksum of every file (``SHA256SUMS``). After ``make signoff`` the only
 changed file is expected to be ``runs/signoff.csv``, into which each sign-off
 run writes its figures.
@@ -54,9 +57,12 @@ run writes its figures.
        values.
      - Slow and fast timing corners
    * - Constraints
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - Constraints of the functional and scan shift modes, in ps and fF
-     - func, shift
+     - ``LEVEL_900_func.sdc``, ``LEVEL_800_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of the functional mode at 900 MHz (1.111 ns) and at
+       800 MHz (1.25 ns), and of the scan shift mode, which is the same for
+       both grades, in ps and fF. The 900 MHz budgets are the 800 MHz ones
+       times 800/900, rounded up.
+     - func at each grade, shift
 
 Every timing figure of a path that starts or ends at an SRAM macro, and every
 arc of a timing model that passes through one, rests on the SRAMs' typical

@@ -40,17 +40,22 @@ constraints. Sign-off and the project's timing checks read each grade's own.
 The gaps at 1.111 ns
 --------------------
 
-The release 1.2 reports give the paths closest to the period at each level.
-With the same cells they lose 139 ps of period, and a path into or out of a
-budgeted port gets part of that back from the smaller budget.
+Each level's own sign-off report of release 1.2 gives the endpoints closest to
+the period. With the same cells they lose 139 ps of period, and a path into or
+out of a budgeted port gets back its budget's cut (90 ps on the memory port,
+69 ps on a 625 ps budget).
 
-.. list-table:: Closest paths of release 1.2, and the same paths at 1.111 ns
+.. list-table:: Closest endpoints of release 1.2's sign-off, and the same paths at 1.111 ns
    :header-rows: 1
 
    * - Level
      - Path
      - Slack at 1.25 ns
-     - Slack at 1.111 ns, same cells
+     - Same cells at 1.111 ns
+   * - ``eou_lane``
+     - ``u_hint_queue`` entry to ``u_tags.pin``, the tag lookup
+     - +82.2 ps
+     - -56.8 ps
    * - ``eou_lane``
      - FP32 adder of the step unit, stage 2 to stage 3
      - +63.6 ps
@@ -60,14 +65,35 @@ budgeted port gets part of that back from the smaller budget.
      - +97.9 ps
      - -41.1 ps
    * - ``eou``
-     - ``m_axi_wready`` to ``aw_ahead_q`` (input budget 812 to 722 ps)
-     - +37.6 ps
-     - -11.4 ps
+     - ``m_axi_wready`` to ``u_axi_write.aw_ahead_q[2]``
+     - +29.1 ps
+     - -19.9 ps
    * - ``eou``
-     - ``rst_n`` to ``s_axil_awready``, port to port (reset bound 1250 to
-       1111 ps, output budget 1000 to 889 ps)
+     - ``m_axi_wready`` to the write queue's ``store_count_q[1]``
+     - +33.6 ps
+     - -15.4 ps
+   * - ``eou``
+     - ``scan_in[11]`` to ``u_lane0/scan_in[3]``, functional mode
+     - +55.1 ps
+     - -14.9 ps
+   * - ``eou``
+     - ``rst_n`` to ``s_axil_awready``, port to port
      - +28.2 ps (+55.3 ps in release 1.1)
      - +27.3 ps from release 1.1's logic
+
+In all, 113 endpoints of the lane (-2.42 ns in total), 21 of the coalescer and
+seven of the top fall below zero with release 1.2's cells. Release 1.1's flat
+timing read the ``m_axi_wready`` path at +37.4 ps, because flat timing counts a
+top port from the mean clock of every register of the unit, while the top's
+own sign-off, which binds here, counts it from the top's registers alone.
+
+Not every gap may take a pipeline stage. The specification fixes the tag
+lookup to one cycle, and the write queue's ``m_axi_wready`` paths sit behind
+the port's handshake, where a stage would change what the port does. The
+functional-mode scan paths from the top's south pins to the north lanes are
+wire, and are closed by buffering. Only the FP32 adders could take a stage,
+at the cost of a cycle of latency in a loop that the throughput figure
+already counts.
 
 The last path lost 27 ps in release 1.2 because the metal-only change tapped
 the ``s_axil_awready`` driver for the AW handshake. With the change built from
@@ -83,8 +109,14 @@ the faster cells on the long paths: the lane's netlist takes 998 LVT and 680
 SLVT cells (812 and 587 at 1.25 ns) for 33 more cells in all, and its estimate
 meets 1111 ps. The layout's repairs then choose sizes and Vt on the extracted
 wires. We expect the SLVT share to stay under 10% at every level, far inside the
-32% target, so no Vt cap is set in the flow. The flip-flops stay RVT, since
-their clock-to-output sets the hold margin on every shift and short path.
+32% target, so no Vt cap is set in the flow. The flip-flops come out almost
+all RVT, but nothing forces it: synthesis may take an LVT or SLVT flop for a
+long path, and the scan swap keeps its Vt. The grade's routed netlists hold 68
+LVT and 15 SLVT flops of 7,103 in a lane, 102 and 31 of 3,616 in the
+coalescer and 2 and 1 of 2,749 at the top (release 1.2: 42 and 4, 103 and 15,
+0 and 1). Barring them would cost setup on the tag lookup, which starts from
+some of them, so they stay allowed, and flat hold at the fast corner and the
+hold-buffer share are measured with the flops that synthesis picks.
 
 The cost is leakage and fast-corner hold. Leakage is a small part of the
 workload's power at the typical corner (0.66 mW of the lane's 27.4 mW at
@@ -105,13 +137,25 @@ must pass unchanged, and the throughput stays at 17 cycles a row.
 Port budgets
 ------------
 
-Every budget scales with the period, so each side of a partition pin keeps the
-same share of the cycle. A side that meets its 900 MHz budget then meets its
-800 MHz one: an output with a 900 MHz budget ``d`` leaves its own side
-``1111 - d`` ps, which is ``800/900`` of the ``1250 - 9d/8`` ps that the
-800 MHz budget leaves, and the other side gets ``d`` at 1111 ps against
-``9d/8`` at 1250 ps. ``make checks`` judges both sides of every partition port
-in flat timing at both grades.
+Every budget scales with the period (Budgets, Speed grades). The 38 ps of
+setup uncertainty, clock-to-output and wire do not scale, so a side does not
+keep its share of the cycle. What does hold is that a side that meets its
+900 MHz budget meets its 800 MHz one. For an output budget ``D`` at 800 MHz
+and ``d`` at 900 MHz, the partition's window grows from ``1073 - d`` to
+``1212 - D`` ps, by ``139 - (D - d)``, at least 39 ps for every budget here,
+and the top's grows by ``D - d``. Inputs work the same way.
+
+The loss falls unevenly. A lane's request outputs give up 39 ps on the lane's
+side, where the time is a register and a buffer, and 100 ps on the top's side,
+where it is 150 um of wire, arbitration and the address sum. With release
+1.2's measured sides, six top sides would go negative at 900 MHz
+(``stat_hit`` -34 ps, ``rd_req_row`` -24, ``wr_valid`` -17, ``stat_update``
+-14, ``wr_req_row`` -11 and the lane's ``rst_n`` -11), while the lanes keep
+48 to 161 ps on the same ports. The top's flow holds every partition pin at
+its budget from the clock tree on (``flow/eou/budgets.tcl``), so its repair
+closes these on its own side. ``make check-budget-sides-900`` judges both sides
+of every port in flat timing. Where a side stays negative, that port's budget
+is moved toward the side with room, from the measured sides, as at 800 MHz.
 
 Power grid
 ----------
@@ -128,10 +172,13 @@ the same node at 2.04%, over the share.
 The fix is at that crossing. The partitions' M5 straps go from 0.12 to
 0.216 um, a width of the layer's width table, so that each crossing with a
 0.288 um M6 strap takes three via bars instead of two, and the strap itself has
-55% of the resistance. The same resistor network then gives about 9.4 mV at the
-coalescer at 900 MHz, 1.34%, and lowers the lanes' centres and each partition's
-own drop as well. The straps take 1.5% more of the partitions' M5 tracks, which
-the trial layouts routed without new markers. A 0.312 um strap (four bars) was
+55% of the resistance. Counting the via bars alone bounds the coalescer's
+node at about 1.5% at 900 MHz, and with the strap as well we expect about
+1.34%. The wider straps lower the lanes' centres and each partition's own
+drop too. A VDD and VSS pair of straps now blocks 14 of the 112 M5 tracks in
+each 5.4 um period instead of 10 (12.4% of the layer against 8.9%). The trial
+layouts with them routed without new router markers, and the lane's
+utilization came to 54.26% and the coalescer's to 52.66%. A 0.312 um strap (four bars) was
 tried as well and cut the coalescer's routed slack more, so it was not kept.
 
 Utilization and hold buffers
@@ -155,6 +202,15 @@ none of the targets depends on the period. The trial top's taps were 8.9 ps
 apart at the slow corner and 7.2 ps at the fast one. The top's register tree
 keeps the 28 ps lead on the partitions' registers that release 1.1 measured,
 and is measured again on the grade's build.
+
+Hand-off
+--------
+
+Chip integration gets one set of views per level, from the one layout, with
+the constraints of both grades: ``LEVEL_900_func.sdc`` for the 900 MHz part,
+``LEVEL_800_func.sdc`` (the 800 MHz ``constraints/LEVEL_func.sdc``) and
+``LEVEL_shift.sdc`` for both, and the sign-off verdicts of all six
+configurations (Integration notes).
 
 Hold at the top
 ---------------

@@ -258,11 +258,13 @@ def main():
     parser.add_argument("--runs", help="folder for the run excerpts")
     parser.add_argument("--budget-doc")
     parser.add_argument("--clock-doc")
+    parser.add_argument("--grade", help="speed grade in MHz that the reports were timed at, named in the excerpts")
     parser.add_argument("--check-sides", action="store_true", help="judge the split of the flat slack, write nothing")
     arguments = parser.parse_args()
-    if not arguments.check_sides and None in (arguments.clock, arguments.commit, arguments.runs,
-                                              arguments.budget_doc, arguments.clock_doc):
-        parser.error("--clock, --commit, --runs, --budget-doc and --clock-doc are needed unless --check-sides")
+    if not arguments.check_sides and None in (arguments.clock, arguments.commit, arguments.runs):
+        parser.error("--clock, --commit and --runs are needed unless --check-sides")
+    if (arguments.budget_doc is None) != (arguments.clock_doc is None):
+        parser.error("--budget-doc and --clock-doc go together")
 
     if arguments.check_sides:
         try:
@@ -295,7 +297,9 @@ def main():
                              "Partition's side", "Top's side"], rows)
         if untimed:
             lines += [""] + paragraph(f"No path is timed through {' or '.join(untimed)} in the functional mode.")
-        outputs = {arguments.budget_doc: replace_region(arguments.budget_doc, "flat slack table", lines)}
+        outputs = {}
+        if arguments.budget_doc:
+            outputs[arguments.budget_doc] = replace_region(arguments.budget_doc, "flat slack table", lines)
 
         # Tap table
         taps = sorted(clock["slow"]["taps"])
@@ -312,15 +316,19 @@ def main():
                               f"{slow[2]:.1f} / {fast[2]:.1f}"])
         tap_lines = [source, ""] + list_table(["Tap", "Slow", "Fast"], tap_rows) + [""]
         tap_lines += list_table(["Clock", "Flip-flops", "Insertion, slow / fast", "Skew, slow / fast"], sink_rows)
-        outputs[arguments.clock_doc] = replace_region(arguments.clock_doc, "tap table", tap_lines)
+        if arguments.clock_doc:
+            outputs[arguments.clock_doc] = replace_region(arguments.clock_doc, "tap table", tap_lines)
 
         # Run excerpts
         runs = pathlib.Path(arguments.runs)
         header = [f".. {GENERATED}", ""]
-        title = f"Flat timing by path group, commit {arguments.commit}"
+        grade = f" at {arguments.grade} MHz" if arguments.grade else ""
+        suffix = f"-{arguments.grade}" if arguments.grade else ""
+        title = f"Flat timing by path group{grade}, commit {arguments.commit}"
         excerpt = header + [title, "=" * len(title), ""] + paragraph(
             f"``make check-flat-timing`` timed the routed top with its partitions flat, from the netlists and "
-            f"parasitics of each level's sign-off run at commit ``{arguments.commit}``, on {date}. A group is named "
+            f"parasitics of each level's sign-off run at commit ``{arguments.commit}``, on {date}, against the "
+            f"constraints of the {arguments.grade or 'unit'}{' MHz grade' if arguments.grade else ''}. A group is named "
             f"by where its paths start and end: a port of the top, a cell of the top, or a partition instance. "
             f"Figures are the worst slack in ps. An asterisk marks a path that starts or ends at an SRAM macro, "
             f"whose typical-only view makes the figure an estimate.")
@@ -354,10 +362,10 @@ def main():
         excerpt += ["", "And with the least hold slack at the fast corner:", ""]
         excerpt += list_table(["Port", "Worst pin", "Hold slack"],
                               [[name, f"``{pin}``", f"{slack:.0f}"] for slack, name, pin in ranked[:5]])
-        flat_path = runs / f"{date}-flat-timing-eou.rst"
+        flat_path = runs / f"{date}-flat-timing-eou{suffix}.rst"
         outputs[flat_path] = "\n".join(excerpt) + "\n"
 
-        title = f"Clock taps and insertion, commit {arguments.commit}"
+        title = f"Clock taps and insertion{grade}, commit {arguments.commit}"
         excerpt = header + [title, "=" * len(title), ""] + paragraph(
             f"``make check-clock-tree`` read the routed top flat with its partitions at commit "
             f"``{arguments.commit}``, on {date}, in the functional mode without OCV. Arrivals are of the rising "
@@ -368,7 +376,7 @@ def main():
         excerpt += ["", "Lines from the reports::", ""]
         for corner in CORNERS:
             excerpt += [f"   {corner}: {line}" for line in clock[corner]["lines"]]
-        clock_path = runs / f"{date}-clock-taps-eou.rst"
+        clock_path = runs / f"{date}-clock-taps-eou{suffix}.rst"
         outputs[clock_path] = "\n".join(excerpt) + "\n"
     except Missing as error:
         print(f"timing_tables: cannot run: {error}", file=sys.stderr)
@@ -378,8 +386,8 @@ def main():
     runs.mkdir(parents=True, exist_ok=True)
     for path, text in outputs.items():
         pathlib.Path(path).write_text(text)
-    print(f"timing_tables: wrote {flat_path}, {clock_path} and the tables in {arguments.budget_doc} "
-          f"and {arguments.clock_doc}")
+    docs = f" and the tables in {arguments.budget_doc} and {arguments.clock_doc}" if arguments.budget_doc else ""
+    print(f"timing_tables: wrote {flat_path}, {clock_path}{docs}")
     return 0
 
 

@@ -63,7 +63,7 @@ set routed_hold_margin 5
 # register tree.
 set spare_grid {6 4}
 set spare_hot_spots {
-    regs0 180 40 root0 198 20
+    regs0 180 40 root0 196 28
     axi0 182 205 axi1 195 238
     link0 134 126 link1 243 126
     grad0 24 126 grad1 84 126
