@@ -9,6 +9,22 @@ read_db $out_dir/4_route.odb
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
 write_def $final_dir/$level.def
+
+# The vias that the flow generated take the level's name in front. pdngen names a via by its
+# layers and cut array, and the top's GDS merges every partition's: one name then stood for
+# a lane's M4 to M5 via and a different one of the top, and the lane's cell lost its own.
+set channel [open $final_dir/$level.def]
+set def_text [read $channel]
+close $channel
+if {![regexp {\nVIAS [0-9]+ ;(.*?)\nEND VIAS} $def_text -> via_section]} {
+    error "finish: no VIAS section in $final_dir/$level.def"
+}
+foreach {line via_name} [regexp -all -inline -line {^\s*- (\S+)} $via_section] {
+    regsub -all "\\m${via_name}\\M" $def_text "${level}_$via_name" def_text
+}
+set channel [open $final_dir/$level.def w]
+puts -nonewline $channel $def_text
+close $channel
 write_verilog $final_dir/$level.v
 write_db $out_dir/5_finish.odb
 
