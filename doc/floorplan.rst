@@ -534,11 +534,12 @@ an M4 pin, M4 onto an M5 pin) where its channel is crowded. In a trial, such a
 via's M5 landing on two lane pins stood too close to the lane's own M5 wiring
 along its edge, in every call of the router. Each partition is therefore routed
 with the layer across from its pins kept out of a 0.3 um strip along every edge
-that holds pins (``flow/route.tcl``); the strips come out before the layout is
-saved, so the abstract shows only real metal. While the top is routed, the cut
+that holds pins (``flow/route.tcl``); the strips come out in the ECO stage
+before the layout is filled and saved, so the abstract shows only real metal. While the top is routed, the cut
 layers V3 to V5 are blocked over each partition's outline, and M2 to M5 beyond
 a rim of 0.2 um along its edges, through which the pins are reached
-(``flow/eou/route.tcl``); the blockages come out once the routing is done.
+(``flow/eou/route.tcl``); the blockages come out once the ECO stage has routed
+its changed nets.
 With the cut layers blocked alone, the router did not close over the coalescer
 (1,941 violations left), since the strips, free in the abstracts, drew the
 top's wires into the partitions' free tracks; with M2 to M5 blocked beyond the
@@ -546,7 +547,17 @@ rim as well it closed to a few violations at partition pins. The top's
 routing stage ends with a scripted repair of what the router leaves: when two
 calls of the detailed router leave at most 20 violations, the nets named in
 them lose their wires, get new guides from an incremental global route and are
-routed again, at most three times (``flow/eou/route.tcl``). The design rules
+routed again, at most three times (``flow/eou/detailed_route.tcl``).
+
+Every level's routed database then goes through an ECO stage of its own
+(``flow/eco.tcl``, ``flow/eou/eco.tcl``), which repairs the last setup and
+hold misses on the extracted wires of the detailed routes: it extracts the
+parasitics, repairs the cells of the missing paths against the stage's
+margins (setup on the failing paths alone, hold only where an end misses the
+margin), routes the changed nets again from new global routes and undoes a
+round that loses, then fills. Until release 2.0 these steps ended the routing
+stage; as a stage of their own they can run again on a routed database
+without routing it again (``make eco-LEVEL``). The design rules
 (slew, load, fanout) are repaired at placement with ``test_mode`` free, because
 sign-off judges them on the nets that case analysis holds constant too; with it
 held, an inverter of ``test_mode`` that drives ten test multiplexers from the

@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $flow_dir/$level/settings.tcl
 
-read_db $out_dir/4_route.odb
+read_db $out_dir/5_eco.odb
 
 # Final files, written before extraction
 set final_dir $::env(FINAL_DIR)
@@ -26,7 +26,7 @@ set channel [open $final_dir/$level.def w]
 puts -nonewline $channel $def_text
 close $channel
 write_verilog $final_dir/$level.v
-write_db $out_dir/5_finish.odb
+write_db $out_dir/6_finish.odb
 
 # Extracted timing at each corner; the constraints come after the parasitics, as
 # the port budgets count from the mean clock arrival on the extracted wires
@@ -41,6 +41,6 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out_dir/5_finish_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out_dir/5_finish_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_finish_electrical.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out_dir/6_finish_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out_dir/6_finish_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/6_finish_electrical.rpt

@@ -21,9 +21,11 @@ inputs_3_cts = $(call layout_dir,$(1))/2_place.odb $(level_constraints) $(level_
   $(FLOW)/setup.tcl $(FLOW)/cts.tcl tools/layout_hooks.tcl
 inputs_4_route = $(call layout_dir,$(1))/3_cts.odb $(level_constraints) $(level_settings) \
   $(FLOW)/setup.tcl $(FLOW)/route.tcl tools/layout_hooks.tcl
-inputs_5_finish = $(call layout_dir,$(1))/4_route.odb $(level_constraints) $(level_settings) \
+inputs_5_eco = $(call layout_dir,$(1))/4_route.odb $(level_constraints) $(level_settings) \
+  $(FLOW)/setup.tcl $(FLOW)/eco.tcl tools/layout_hooks.tcl
+inputs_6_finish = $(call layout_dir,$(1))/5_eco.odb $(level_constraints) $(level_settings) \
   $(FLOW)/setup.tcl $(FLOW)/finish.tcl
-LAYOUT_STAGES := 1_floorplan:floorplan.tcl 2_place:place.tcl 3_cts:cts.tcl 4_route:route.tcl 5_finish:finish.tcl
+LAYOUT_STAGES := 1_floorplan:floorplan.tcl 2_place:place.tcl 3_cts:cts.tcl 4_route:route.tcl 5_eco:eco.tcl 6_finish:finish.tcl
 
 .PHONY: layout-force
 layout-force:
@@ -45,7 +47,7 @@ $(foreach level,$(PARTITIONS),$(foreach stage,$(LAYOUT_STAGES),\
 
 # Views for the top: abstract LEF and Liberty at each corner, each corner in its own session
 define layout_views
-$(BUILD)/$(1)/views/$(1).lef: $(call layout_dir,$(1))/5_finish.odb $(FLOW)/views.tcl $(call build_func_sdc,$(1))
+$(BUILD)/$(1)/views/$(1).lef: $(call layout_dir,$(1))/6_finish.odb $(FLOW)/views.tcl $(call build_func_sdc,$(1))
 	@mkdir -p $$(@D)
 	@for corner in slow typical fast; do \
 	  echo "views of $(1): $$$$corner"; \
@@ -68,7 +70,7 @@ CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(P
   $(foreach macro,fakeram_256x64 fakeram_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
 define layout_gds
-$(BUILD)/$(1)/final/$(1).gds: $(call layout_dir,$(1))/5_finish.odb
+$(BUILD)/$(1)/final/$(1).gds: $(call layout_dir,$(1))/6_finish.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/$(1)/final/klayout.lyt --lef-files $(CELL_LEF) --reference-dir $(BUILD)/$(1)/final
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final/$(1).def \
@@ -78,7 +80,7 @@ $(BUILD)/$(1)/final/$(1).gds: $(call layout_dir,$(1))/5_finish.odb
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call layout_gds,$(level))))
 
-.PHONY: $(foreach level,$(PARTITIONS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) \
+.PHONY: $(foreach level,$(PARTITIONS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) eco-$(level) \
   layout-$(level) views-$(level) check-floorplan-$(level) check-final-$(level) layout-early-$(level) \
   layout-signoff-$(level) layout-pictures-$(level) equiv-placed-$(level)) layout layout-ci \
   layout-ci-eou_lane layout-ci-eou_coalescer
@@ -87,7 +89,8 @@ $(foreach level,$(PARTITIONS),floorplan-$(level)): floorplan-%: $(BUILD)/%/layou
 $(foreach level,$(PARTITIONS),place-$(level)): place-%: $(BUILD)/%/layout/2_place.odb
 $(foreach level,$(PARTITIONS),cts-$(level)): cts-%: $(BUILD)/%/layout/3_cts.odb
 $(foreach level,$(PARTITIONS),route-$(level)): route-%: $(BUILD)/%/layout/4_route.odb
-$(foreach level,$(PARTITIONS),$(eval layout-$(level): $(BUILD)/$(level)/layout/5_finish.odb $(BUILD)/$(level)/final/$(level).gds))
+$(foreach level,$(PARTITIONS),eco-$(level)): eco-%: $(BUILD)/%/layout/5_eco.odb
+$(foreach level,$(PARTITIONS),$(eval layout-$(level): $(BUILD)/$(level)/layout/6_finish.odb $(BUILD)/$(level)/final/$(level).gds))
 $(foreach level,$(PARTITIONS),$(eval views-$(level): $(BUILD)/$(level)/views/$(level).lef))
 
 layout: $(foreach level,$(PARTITIONS),layout-$(level) views-$(level))
@@ -100,7 +103,7 @@ $(foreach level,$(PARTITIONS),check-floorplan-$(level)): check-floorplan-%: $(BU
 	  $(call spare_check,$*,$(BUILD)/$*/layout/placed.def) > $(BUILD)/$*/layout/check_spares_placed.log 2>&1; \
 	  spares=$$?; cat $(BUILD)/$*/layout/check_spares_placed.log; test $$status -eq 0 -a $$spares -eq 0
 
-$(foreach level,$(PARTITIONS),check-final-$(level)): check-final-%: $(BUILD)/%/layout/5_finish.odb
+$(foreach level,$(PARTITIONS),check-final-$(level)): check-final-%: $(BUILD)/%/layout/6_finish.odb
 	LEVEL=$* STAGE=final DEF=$(BUILD)/$*/final/$*.def openroad -exit $(FLOW)/check_floorplan.tcl \
 	  > $(BUILD)/$*/layout/check_final.log 2>&1; status=$$?; \
 	  grep -E '^(pass|FAIL|floorplan check)' $(BUILD)/$*/layout/check_final.log; exit $$status

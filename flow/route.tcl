@@ -12,8 +12,8 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 # wiring that ran along the edge (spacing violations at two lane pins, which the top's
 # router could not clear). While this partition is routed, the layer across from the
 # pins' own is therefore kept out of a 0.3 um strip along every edge that holds pins: M5
-# beside M4 pins, M4 beside M5 pins. The strips come out again before the layout is
-# saved, so the abstract shows only real metal there.
+# beside M4 pins, M4 beside M5 pins. The ECO stage takes the strips out again before
+# the layout is filled and saved, so the abstract shows only real metal there.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
@@ -70,25 +70,5 @@ check_antennas
 
 # Detailed route
 detailed_route -output_drc $out_dir/4_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Repair on extracted wires, where the router has a step for it
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/4_route.spef
-read_spef $out_dir/4_route.spef
-read_constraints $::env(SDC)
-if {[info commands repair_after_route] ne ""} {
-    repair_after_route $setup_margin $routed_hold_margin
-}
-check_antennas
-
-# The strips along the pin edges were for this router only
-foreach obstruction $pin_strips {
-    odb::dbObstruction_destroy $obstruction
-}
-
-# Fill, then every supply pin onto its net again
-filler_placement $fill_cells
-global_connect
-check_placement
 
 save_stage 4_route

@@ -29,8 +29,10 @@ top_inputs_2_place = $(top_layout_dir)/1_floorplan.odb $(top_common) $(FLOW)/eou
 top_inputs_3_cts = $(top_layout_dir)/2_place.odb $(top_common) $(FLOW)/eou/cts.tcl $(FLOW)/eou/clock_cells.tcl \
   $(FLOW)/eou/tap_report.tcl
 top_inputs_4_route = $(top_layout_dir)/3_cts.odb $(top_common) $(FLOW)/eou/route.tcl $(FLOW)/eou/clock_cells.tcl \
-  $(FLOW)/eou/tap_report.tcl tools/top_hooks.tcl
-top_inputs_5_finish = $(top_layout_dir)/4_route.odb $(top_common) $(FLOW)/eou/finish.tcl $(FLOW)/eou/clock_cells.tcl \
+  $(FLOW)/eou/tap_report.tcl $(FLOW)/eou/detailed_route.tcl tools/top_hooks.tcl
+top_inputs_5_eco = $(top_layout_dir)/4_route.odb $(top_common) $(FLOW)/eou/eco.tcl $(FLOW)/eou/clock_cells.tcl \
+  $(FLOW)/eou/detailed_route.tcl tools/top_hooks.tcl
+top_inputs_6_finish = $(top_layout_dir)/5_eco.odb $(top_common) $(FLOW)/eou/finish.tcl $(FLOW)/eou/clock_cells.tcl \
   $(FLOW)/eou/tap_report.tcl \
   $(foreach level,$(PARTITIONS),$(PARTITIONS_BUILD)/$(level)/final/$(level).gds)
 
@@ -46,22 +48,23 @@ $(top_layout_dir)/$(1).odb: $(top_layout_dir)/$(1).inputs
 	  || { grep -E 'Error|ERROR' $(top_layout_dir)/$(1).log | tail -20; exit 1; }
 	@grep -E '^(worst slack|tns|Design area|scan:|floorplan:|clock:|slow |fast )' $(top_layout_dir)/$(1).log || true
 endef
-$(foreach stage,1_floorplan:floorplan.tcl 2_place:place.tcl 3_cts:cts.tcl 4_route:route.tcl 5_finish:finish.tcl,\
+$(foreach stage,1_floorplan:floorplan.tcl 2_place:place.tcl 3_cts:cts.tcl 4_route:route.tcl 5_eco:eco.tcl 6_finish:finish.tcl,\
   $(eval $(call top_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))))))
 
-.PHONY: floorplan-eou place-eou cts-eou route-eou layout-eou layout-early-eou \
+.PHONY: floorplan-eou place-eou cts-eou route-eou eco-eou layout-eou layout-early-eou \
   layout-pictures-eou
 
 floorplan-eou: $(top_layout_dir)/1_floorplan.odb
 place-eou: $(top_layout_dir)/2_place.odb
 cts-eou: $(top_layout_dir)/3_cts.odb
 route-eou: $(top_layout_dir)/4_route.odb
-layout-eou: $(top_layout_dir)/5_finish.odb $(BUILD)/eou/views/eou.lef
+eco-eou: $(top_layout_dir)/5_eco.odb
+layout-eou: $(top_layout_dir)/6_finish.odb $(BUILD)/eou/views/eou.lef
 
 # The top's own views for chip integration, on the partitions' views of the same corner
 top_view_env = $(top_layout_env) VIEWS_DIR=$(CURDIR)/$(BUILD)/eou/views FUNC_SDC=$(CURDIR)/$(call build_func_sdc,eou)
 
-$(BUILD)/eou/views/eou.lef: $(top_layout_dir)/5_finish.odb $(FLOW)/views.tcl $(call build_func_sdc,eou) \
+$(BUILD)/eou/views/eou.lef: $(top_layout_dir)/6_finish.odb $(FLOW)/views.tcl $(call build_func_sdc,eou) \
   $(foreach level,$(PARTITIONS),$(PARTITIONS_BUILD)/$(level)/views/$(level)_typical.lib)
 	@mkdir -p $(@D)
 	@for corner in slow typical fast; do \

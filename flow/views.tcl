@@ -10,7 +10,7 @@ if {$::env(LEVEL) eq "eou"} {
     source $flow_dir/$level/settings.tcl
 }
 
-read_db $out_dir/5_finish.odb
+read_db $out_dir/6_finish.odb
 read_spef $::env(FINAL_DIR)/$level.spef
 
 # Functional constraints without the driving cells, which write_timing_model

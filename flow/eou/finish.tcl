@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/eou/setup.tcl
 
-read_db $out_dir/4_route.odb
+read_db $out_dir/5_eco.odb
 source $flow_dir/eou/clock_cells.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -13,7 +13,7 @@ set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
 write_def $final_dir/$level.def
 write_verilog $final_dir/$level.v
-write_db $out_dir/5_finish.odb
+write_db $out_dir/6_finish.odb
 
 # Extracted timing: the extraction is read back, since timing sees none of it until then
 define_process_corner -ext_model_index 0 X
@@ -28,11 +28,11 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out_dir/5_finish_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out_dir/5_finish_hold.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out_dir/6_finish_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out_dir/6_finish_hold.rpt
 # Design rules with test_mode free, as sign-off judges them
 unset_case_analysis [get_ports test_mode]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_finish_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/6_finish_electrical.rpt
 set_case_analysis 0 [get_ports test_mode]
 set tap_report_file $final_dir/${level}_taps.rpt
 source $flow_dir/eou/tap_report.tcl

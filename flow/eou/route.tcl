@@ -66,99 +66,11 @@ report_tns
 set tap_report_file $out_dir/4_route_taps.rpt
 source $flow_dir/eou/tap_report.tcl
 
-# Detailed route. A call that stops with violations left goes on from its wires in
-# the next; the lanes' pins sit between obstructions of their abstract, whose corners
-# the first call did not always clear.
-proc route_violations {} {
-    global out_dir
-    set channel [open $out_dir/4_route_drc.rpt]
-    set count [regexp -all {violation type} [read $channel]]
-    close $channel
-    return $count
-}
-# Signal nets named in the router's report
-proc violating_nets {} {
-    global out_dir
-    set channel [open $out_dir/4_route_drc.rpt]
-    set names [lsort -unique [regexp -all -inline {net:[^\s]+} [read $channel]]]
-    close $channel
-    set block [ord::get_db_block]
-    set nets {}
-    foreach name $names {
-        set net [$block findNet [string range $name 4 end]]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-proc detailed_route_clean {} {
-    global out_dir
-    for {set call 0} {$call < 2} {incr call} {
-        detailed_route -output_drc $out_dir/4_route_drc.rpt -droute_end_iter 64 -verbose 1
-        if {[route_violations] == 0} {
-            break
-        }
-    }
-    # A few violations that two calls left: the nets named in them lose their wires and are
-    # routed again from new guides, at most three times. With many left, rerouting their
-    # nets (416 in one trial) made things worse, so they stand for the report.
-    for {set round 0} {$round < 3 && [route_violations] > 0 && [route_violations] <= 20} {incr round} {
-        set nets [violating_nets]
-        puts "route: rerouting [llength $nets] nets: [lmap net $nets {$net getName}]"
-        global_route -start_incremental
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        global_route -end_incremental
-        detailed_route -output_drc $out_dir/4_route_drc.rpt -droute_end_iter 64 -verbose 1
-    }
-    puts "route: [route_violations] violations left"
-}
+# Detailed route
+source $flow_dir/eou/detailed_route.tcl
 detailed_route_clean
-
-# Repair on extracted wires, where the router has a step for it. The hold of the
-# gradient inputs rests on the gated slice clock, whose routed arrival came 20 ps
-# later than the global route's estimate.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/4_route.spef
-foreach corner [dict keys $corner_codes] {
-    read_spef -corner $corner $out_dir/4_route.spef
-}
-read_constraints $::env(SDC)
-hold_partitions_to_budgets
-if {[info commands repair_after_route] ne ""} {
-    repair_after_route $setup_margin $routed_hold_margin
-    detailed_route_clean
-}
 report_worst_slack -max
 report_worst_slack -min
 check_antennas
-
-# The blockages over the partitions were for the router only. The handles kept above do
-# not survive the repairs, so they are found again by layer and box.
-set removed 0
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {$key in $partition_block_boxes} {
-        odb::dbObstruction_destroy $obstruction
-        incr removed
-    }
-}
-puts "route: $removed of [llength $partition_block_boxes] blockages over the partitions removed"
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $partition_block_boxes} {
-        error "route: a blockage over a partition is left"
-    }
-}
-
-# Fill, then every supply pin onto its net again
-filler_placement $fill_cells
-global_connect
-check_placement
 
 save_stage 4_route

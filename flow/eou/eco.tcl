@@ -1,0 +1,73 @@
+# Top-level ECO stage on the routed database: the last setup and hold misses are
+# repaired on extracted wires, with the changed nets routed again, before fill
+
+source $::env(FLOW_DIR)/eou/setup.tcl
+
+read_db $out_dir/4_route.odb
+source $flow_dir/eou/clock_cells.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_wire_values
+source $flow_dir/eou/budgets.tcl
+source $flow_dir/eou/detailed_route.tcl
+source_hooks
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# The routing stage's blockages over the partitions stay while nets are routed again,
+# and are the block's only obstructions
+set partition_block_boxes {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend partition_block_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set partitions [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+if {[llength $partition_block_boxes] != 7 * $partitions} {
+    error "eco: [llength $partition_block_boxes] obstructions, not the 7 blockages of each of $partitions partitions"
+}
+
+# Global routes of the routed nets, which the changed nets are routed again from
+global_route -congestion_report_file $out_dir/5_eco_congestion.rpt
+
+# Repair on extracted wires, where the router has a step for it. The hold of the
+# gradient inputs rests on the gated slice clock, whose routed arrival came 20 ps
+# later than the global route's estimate.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/5_eco.spef
+foreach corner [dict keys $corner_codes] {
+    read_spef -corner $corner $out_dir/5_eco.spef
+}
+read_constraints $::env(SDC)
+hold_partitions_to_budgets
+report_worst_slack -max
+report_worst_slack -min
+if {[info commands repair_after_route] ne ""} {
+    repair_after_route $setup_margin $routed_hold_margin
+    detailed_route_clean
+}
+report_worst_slack -max
+report_worst_slack -min
+check_antennas
+
+# The blockages over the partitions were for the router only. The handles kept above do
+# not survive the repairs, so they are found again by layer and box.
+set removed 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$key in $partition_block_boxes} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+    }
+}
+puts "eco: $removed of [llength $partition_block_boxes] blockages over the partitions removed"
+if {[llength [$block getObstructions]] > 0} {
+    error "eco: a blockage over a partition is left"
+}
+
+# Fill, then every supply pin onto its net again
+filler_placement $fill_cells
+global_connect
+check_placement
+
+save_stage 5_eco
