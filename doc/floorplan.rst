@@ -229,12 +229,12 @@ These hold in both partitions, and the floorplan check tests them:
 Power grid
 ----------
 
-M1 and M2 carry the rails under every row. VDD and VSS straps on M5, 0.12 um
-wide with 0.072 um between the two, repeat every 5.4 um across the whole
+M1 and M2 carry the rails under every row. VDD and VSS straps on M5, 0.216 um
+wide (0.12 um until release 2.0) with 0.072 um between the two, repeat every 5.4 um across the whole
 partition, macros included, and are the partition's supply pins. A 5.4 um pitch
 puts at least one whole pair over the narrowest macro (``fakeram_32x46``, whose
 supply bars span 5.98 um), where the straps join the macro's M4 bars. The
-straps take 6% of the M5 tracks. The rails are fed every 2.7 um at most, so the
+straps block 12.4% of the M5 tracks (8.9% at 0.12 um). The rails are fed every 2.7 um at most, so the
 drop along a rail is well under a millivolt, and the partition's drop is set by
 the vias and the straps between the top's M6 straps, within the 1% that a
 partition has of the 3% per rail.

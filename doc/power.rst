@@ -51,9 +51,13 @@ Straps
      - 10.8
      - everywhere
 
-A partition's supply pins are its M5 straps, one pair every 5.4 um across its
-whole width, so every M6 strap of the top crosses every one of them. A macro
-grid over the partitions adds the vias at each crossing. The top's own M5 straps
+A partition's supply pins are its M5 straps, 0.216 um wide, one pair every
+5.4 um across its whole width, so every M6 strap of the top crosses every one of
+them. A macro grid over the partitions adds the vias at each crossing, three
+V5 bars where a 0.288 um M6 strap meets a 0.216 um M5 strap (two with the
+0.12 um straps of releases 1.0 to 1.2). Inside the partitions, pdngen's wide
+M4 to M5 via rule is kept out of the straps' connections, since its 0.096 um
+tall M4 landings break the kit's rule on M4 widths (M4.W.3). The top's own M5 straps
 stop 0.54 um short of the partitions, where they once came within spacing of a
 lane's edge shapes.
 
@@ -173,3 +177,20 @@ read 1.32% on VDD and 1.81% on VSS (12.7 mV) at 150.7 mW.
    * - 70, 37.8 um apart
      - 1.32%
      - 1.81%
+
+900 MHz grade
+~~~~~~~~~~~~~
+
+At 900 MHz every partition draws about 12.5% more current (the lane's own run
+measured 30.8 mW against 27.4 mW, the coalescer's 43.0 mW against 37.9 mW), and
+the SRAM figures of the specification grow with the clock. With release 1.2's
+grid the coalescer's node would have reached about 2.04%, over the top's 2%.
+Sign-off's analysis draws each partition's current into its M5 straps along
+the partition's centre row, and about 12 of release 1.2's 12.7 mV lay between
+there and the nearest top M6 strap: up to 0.8 um of 0.12 um strap and two V5
+bars of 11.8 ohm each. The partitions' straps went to 0.216 um, a width of the
+layer's width table, for three bars at each crossing and a little over half
+the strap's resistance (900 MHz speed grade, Power grid). In the trial build
+of commit 4396c12, sign-off read 0.43% (3.0 mV) at the top at 900 MHz, 0.33%
+inside a lane and 0.41% inside the coalescer.
+
