@@ -234,6 +234,14 @@ wide (0.12 um until release 2.0) with 0.072 um between the two, repeat every 5.4
 partition, macros included, and are the partition's supply pins. A 5.4 um pitch
 puts at least one whole pair over the narrowest macro (``fakeram_32x46``, whose
 supply bars span 5.98 um), where the straps join the macro's M4 bars. The
+first pair stands 2.7 um in from the core's west edge in the coalescer and
+2.16 um in the lane. No pair may end just short of the bars' end at a macro's
+pin edge: the bars stop 24 nm from the pins there, and an M4 to M5 via at the
+bars' end comes closer than the 40 nm of rule M4.S.2 to the router's wire on
+the pin. At 2.7 um the lane's VDD strap ended 20 nm short of the bars' end in
+the banks' east column and gave 18 such markers; at 2.16 um every pair in
+either partition stays at least 0.27 um from the bars' end at each pin edge.
+The
 straps block 12.4% of the M5 tracks (8.9% at 0.12 um). The rails are fed every 2.7 um at most, so the
 drop along a rail is well under a millivolt, and the partition's drop is set by
 the vias and the straps between the top's M6 straps, within the 1% that a

@@ -14,7 +14,12 @@ set tap_distance 25
 set strap_width 0.216
 set strap_spacing 0.072
 set strap_pitch 5.4
-set strap_offset 2.7
+# First pair 2.16 um in from the core's west edge: at 2.7 um the VDD strap ended 20 nm short
+# of the supply bars' east end in the banks' east column, where the bars stop 24 nm from the
+# pins, and its M4 to M5 vias came 29 nm from the pin wires (rule M4.S.2, 40 nm). At 2.16 um
+# every strap pair stays at least 0.27 um from the bar ends at each macro's pin edge
+# (doc/floorplan.rst, Power grid)
+set strap_offset 2.16
 
 # Placement
 set place_density 0.60
