@@ -17,3 +17,10 @@ proc repair_after_route {setup_margin hold_margin} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 }
+
+# Length limit on a net: laypnr's detailed router routes such nets before the others
+# and lets them give way last, so that a clock trunk keeps to its short way through
+# a crowded channel
+proc hook_limit_net_length {net_name max_length} {
+    set_net_routing -max_length $max_length [get_nets $net_name]
+}
