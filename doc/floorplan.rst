@@ -269,6 +269,21 @@ lane then carried three macros, two of them 39 and 54 um away: its 55 registers
 saw 156 ps of slew and arrived 72 ps after the mean, which failed sign-off's
 clock slew and port skew.
 
+The coalescer's trunks, the clock nets that drive only the tree's own buffers,
+are routed before the signal nets and held to 1.5 times their pins' bounding
+box and 5 um (``clock_trunk_detour`` in its settings, ``flow/route.tcl``). The
+staging banks stand as one block in the middle of the coalescer, with a 2.16 um
+seam between their rows, and the trunk from the tree's centre to its east side
+crosses it. Without the limit, global routing planned that trunk through the
+seam, but detailed routing found the seam full of signal wires and went round
+the banks over the top of the core, about 250 um for a 90 um box: the east
+lanes' link registers came about 58 ps late at the slow corner, and the skew
+over the port registers was 60.7 ps against 55.5 ps at 1.111 ns (first release
+attempt of 2.0, at e85a2ce). Routed first, the trunk keeps to the seam, and
+the same check reads 20.4 ps (trial run at the commit that brings the limit).
+The lane's trunks come to at most 1.9 times their boxes without the limit, so
+the lane keeps its routing as it was.
+
 Scan
 ----
 

@@ -47,6 +47,47 @@ dict for {side layer} $edge_layers {
     puts "route: [$across getName] kept out of the $side edge, whose pins are on $layer"
 }
 
+# Clock trunks, the clock nets that drive only the tree's own buffers, are routed ahead
+# of the signal nets and kept within clock_trunk_detour times their pins' bounding box.
+# Without it the coalescer's trunk to its east side found the 2.16 um seam between the
+# staging banks full of signal wires in detailed routing and went round the banks over
+# 250 um, 5.5 times its box: the east lanes' link registers came 58 ps late at the slow
+# corner, past the port-register skew limit at 1.111 ns.
+source_hooks
+if {[info exists clock_trunk_detour] && [info commands hook_limit_net_length] ne ""} {
+    set dbu [$block getDbUnitsPerMicron]
+    set trunks 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads 0
+        set leaf 0
+        set xs {}
+        set ys {}
+        foreach term [$net getITerms] {
+            set box [$term getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$term isInputSignal] || [$term getIoType] eq "INPUT"} {
+                incr loads
+                if {![regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]]} {
+                    set leaf 1
+                }
+            }
+        }
+        if {$leaf || $loads == 0} {
+            continue
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set box_length [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+        hook_limit_net_length [$net getName] [expr {$clock_trunk_detour * $box_length + 5.0}]
+        incr trunks
+    }
+    puts "route: $trunks clock trunks routed first, each within $clock_trunk_detour times its box and 5 um"
+}
+
 # Global route, and repairs on its wires. The constraints are read once the wires
 # are known, since the port budgets count from the mean clock arrival on them.
 global_route -congestion_report_file $out_dir/4_route_congestion.rpt

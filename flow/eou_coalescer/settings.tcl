@@ -82,6 +82,9 @@ set clock_max_skew 30
 set clock_cluster_diameter 20
 set clock_sink_slew 50
 set hold_margin 5
+# Clock trunks are routed first, within 1.5 times their pins' bounding box and 5 um
+# (flow/route.tcl)
+set clock_trunk_detour 1.5
 set routed_hold_margin 10
 
 # Fill: plain fillers and decaps of every Vt
