@@ -323,7 +323,7 @@ holds that port's budget of 625 ps. It comes out negative for that reason.
 
 .. written by scripts/timing_tables.py (make reports), not by hand
 
-Figures from the flat reports of commit ``8425e68``, made on 2026-12-22, in ps.
+Figures from the flat reports of commit ``3c446bc``, made on 2026-12-22, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -339,435 +339,435 @@ Figures from the flat reports of commit ``8425e68``, made on 2026-12-22, in ps.
    * - eou_lane
      - ``rst_n``
      - in
-     - 625
-     - 289 / 736
-     - 260 / 114
-     - 231
-     - 58
+     - 556
+     - 270 / 631
+     - 263 / 118
+     - 156
+     - 115
    * - eou_lane
      - ``cfg_rate``
      - in
-     - 625
-     - 531 / 890
-     - 234 / 90
-     - 357
-     - 174
+     - 556
+     - 392 / 749
+     - 221 / 82
+     - 279
+     - 113
    * - eou_lane
      - ``cfg_eps``
      - in
-     - 625
-     - 448 / 874
-     - 238 / 85
-     - 320
-     - 128
+     - 556
+     - 359 / 749
+     - 216 / 82
+     - 258
+     - 100
    * - eou_lane
      - ``cfg_flush``
      - in
-     - 625
-     - 433 / 830
-     - 277 / 113
-     - 235
-     - 197
+     - 556
+     - 324 / 706
+     - 337 / 137
+     - 151
+     - 172
    * - eou_lane
      - ``hint_valid``
      - in
-     - 625
-     - 818 / 1040
-     - 161 / 38
-     - 415
-     - 403
+     - 556
+     - 564 / 841
+     - 195 / 60
+     - 321
+     - 242
    * - eou_lane
      - ``hint_row``
      - in
-     - 625
-     - 794 / 1032
-     - 161 / 34
-     - 389
-     - 405
+     - 556
+     - 668 / 899
+     - 161 / 42
+     - 317
+     - 351
    * - eou_lane
      - ``row_valid``
      - in
-     - 625
-     - 802 / 1037
-     - 185 / 48
-     - 392
-     - 410
+     - 556
+     - 669 / 900
+     - 154 / 42
+     - 343
+     - 326
    * - eou_lane
      - ``row_first``
      - in
-     - 625
-     - 814 / 1043
-     - 178 / 50
-     - 390
-     - 424
+     - 556
+     - 682 / 906
+     - 162 / 38
+     - 327
+     - 355
    * - eou_lane
      - ``row_data``
      - in
-     - 625
-     - 768 / 1016
-     - 160 / 38
-     - 372
-     - 395
+     - 556
+     - 626 / 883
+     - 146 / 31
+     - 286
+     - 340
    * - eou_lane
      - ``hint_credit``
      - out
-     - 625
-     - 924 / 1046
-     - 84 / 46
-     - 405
-     - 519
+     - 556
+     - 770 / 906
+     - 97 / 50
+     - 320
+     - 450
    * - eou_lane
      - ``row_credit``
      - out
-     - 625
-     - 890 / 1035
-     - 111 / 58
-     - 370
-     - 519
+     - 556
+     - 695 / 869
+     - 159 / 78
+     - 243
+     - 452
    * - eou_lane
      - ``rd_req_valid``
      - out
-     - 900
-     - 338 / 710
-     - 234 / 124
-     - 104
-     - 234
+     - 800
+     - 274 / 609
+     - 234 / 133
+     - 98
+     - 176
    * - eou_lane
      - ``rd_req_row``
      - out
-     - 900
-     - 163 / 593
-     - 154 / 90
-     - 87
-     - 76
+     - 800
+     - 112 / 506
+     - 156 / 92
+     - 55
+     - 56
    * - eou_lane
      - ``rd_req_kind``
      - out
-     - 900
-     - 243 / 630
-     - 186 / 115
-     - 137
-     - 106
+     - 800
+     - 166 / 534
+     - 225 / 138
+     - 103
+     - 63
    * - eou_lane
      - ``wr_req_valid``
      - out
-     - 900
-     - 299 / 702
-     - 219 / 121
-     - 143
-     - 156
+     - 800
+     - 294 / 624
+     - 179 / 110
+     - 113
+     - 181
    * - eou_lane
      - ``wr_req_row``
      - out
-     - 900
-     - 236 / 602
-     - 190 / 103
-     - 147
-     - 89
+     - 800
+     - 163 / 534
+     - 154 / 94
+     - 71
+     - 92
    * - eou_lane
      - ``wr_req_kind``
      - out
-     - 900
-     - 292 / 648
-     - 212 / 128
-     - 147
-     - 146
+     - 800
+     - 144 / 536
+     - 223 / 137
+     - 110
+     - 33
    * - eou_lane
      - ``wr_req_part``
      - out
-     - 900
-     - 508 / 840
-     - 199 / 108
-     - 148
-     - 360
+     - 800
+     - 497 / 751
+     - 163 / 94
+     - 82
+     - 415
    * - eou_lane
      - ``wr_valid``
      - out
-     - 900
-     - 231 / 651
-     - 224 / 125
-     - 148
-     - 83
+     - 800
+     - 200 / 567
+     - 233 / 137
+     - 108
+     - 92
    * - eou_lane
      - ``wr_data``
      - out
-     - 900
-     - 341 / 715
-     - 97 / 63
-     - 140
-     - 201
+     - 800
+     - 305 / 658
+     - 100 / 64
+     - 75
+     - 231
    * - eou_lane
      - ``wr_last``
      - out
-     - 900
-     - 241 / 642
-     - 240 / 143
-     - 129
-     - 112
+     - 800
+     - 186 / 561
+     - 206 / 117
+     - 50
+     - 136
    * - eou_lane
      - ``rd_req_ready``
      - in
-     - 500
-     - 561 / 876
-     - 230 / 82
-     - 501
-     - 60
+     - 445
+     - 444 / 752
+     - 268 / 90
+     - 358
+     - 86
    * - eou_lane
      - ``wr_req_ready``
      - in
-     - 500
-     - 314 / 778
-     - 208 / 67
-     - 239
-     - 75
+     - 445
+     - 202 / 636
+     - 267 / 97
+     - 126
+     - 76
    * - eou_lane
      - ``wr_ready``
      - in
-     - 500
-     - 246 / 698
-     - 274 / 120
-     - 189
-     - 56
+     - 445
+     - 189 / 600
+     - 251 / 94
+     - 131
+     - 58
    * - eou_lane
      - ``rd_valid``
      - in
-     - 625
-     - 498 / 846
-     - 194 / 60
-     - 294
-     - 203
+     - 556
+     - 477 / 781
+     - 213 / 74
+     - 246
+     - 230
    * - eou_lane
      - ``rd_kind``
      - in
-     - 625
-     - 789 / 1030
-     - 184 / 63
-     - 388
-     - 401
+     - 556
+     - 625 / 870
+     - 186 / 65
+     - 306
+     - 319
    * - eou_lane
      - ``rd_data``
      - in
-     - 625
-     - 625 / 959
-     - 125 / 38
-     - 224
-     - 401
+     - 556
+     - 462 / 809
+     - 152 / 46
+     - 117
+     - 345
    * - eou_lane
      - ``wr_resp_valid``
      - in
-     - 625
-     - 626 / 933
-     - 186 / 51
-     - 394
-     - 232
+     - 556
+     - 500 / 801
+     - 245 / 75
+     - 274
+     - 226
    * - eou_lane
      - ``wr_resp_kind``
      - in
-     - 625
-     - 729 / 999
-     - 236 / 72
-     - 392
-     - 338
+     - 556
+     - 586 / 861
+     - 257 / 80
+     - 311
+     - 276
    * - eou_lane
      - ``stat_flush_done``
      - out
-     - 850
-     - 744 / 959
-     - 192 / 95
-     - 194
-     - 550
+     - 756
+     - 519 / 780
+     - 154 / 84
+     - 118
+     - 401
    * - eou_lane
      - ``stat_idle``
      - out
-     - 850
-     - 639 / 908
-     - 114 / 66
-     - 203
-     - 436
+     - 756
+     - 430 / 742
+     - 129 / 73
+     - 117
+     - 313
    * - eou_lane
      - ``stat_hit``
      - out
-     - 850
-     - 258 / 691
-     - 153 / 79
-     - 198
-     - 60
+     - 756
+     - 202 / 581
+     - 154 / 89
+     - 151
+     - 51
    * - eou_lane
      - ``stat_miss``
      - out
-     - 850
-     - 324 / 729
-     - 128 / 65
-     - 205
-     - 119
+     - 756
+     - 205 / 590
+     - 166 / 94
+     - 120
+     - 85
    * - eou_lane
      - ``stat_writeback``
      - out
-     - 850
-     - 410 / 770
-     - 124 / 62
-     - 208
-     - 202
+     - 756
+     - 195 / 589
+     - 164 / 97
+     - 147
+     - 47
    * - eou_lane
      - ``stat_update``
      - out
-     - 850
-     - 281 / 700
-     - 159 / 89
-     - 201
-     - 80
+     - 756
+     - 231 / 599
+     - 166 / 94
+     - 115
+     - 116
    * - eou_lane
      - ``scan_in``
      - in
-     - 625
-     - 74 / 317
-     - 90 / 29
-     - 249
-     - -175
+     - 556
+     - 88 / 281
+     - 112 / 38
+     - 296
+     - -208
    * - eou_lane
      - ``scan_out``
      - out
-     - 625
-     - 59 / 291
-     - 227 / 103
-     - 266
-     - -207
+     - 556
+     - 79 / 265
+     - 177 / 81
+     - 209
+     - -130
    * - eou_coalescer
      - ``rst_n``
      - in
-     - 625
-     - 541 / 903
-     - 255 / 95
-     - 189
-     - 351
+     - 556
+     - 314 / 691
+     - 252 / 97
+     - 70
+     - 244
    * - eou_coalescer
      - ``grad_valid``
      - in
-     - 625
-     - 752 / 1020
-     - 235 / 65
-     - 333
-     - 419
+     - 556
+     - 676 / 907
+     - 183 / 47
+     - 304
+     - 372
    * - eou_coalescer
      - ``grad_data``
      - in
-     - 800
-     - 373 / 810
-     - 167 / 41
-     - 139
-     - 234
+     - 712
+     - 362 / 735
+     - 139 / 23
+     - 134
+     - 227
    * - eou_coalescer
      - ``grad_row``
      - in
-     - 800
-     - 391 / 819
-     - 196 / 44
-     - 145
-     - 247
+     - 712
+     - 353 / 727
+     - 134 / 21
+     - 118
+     - 235
    * - eou_coalescer
      - ``grad_last``
      - in
-     - 800
-     - 599 / 932
-     - 199 / 49
-     - 173
-     - 426
+     - 712
+     - 553 / 843
+     - 153 / 27
+     - 116
+     - 437
    * - eou_coalescer
      - ``grad_last_dup``
      - in
-     - 800
-     - 486 / 870
-     - 214 / 54
-     - 168
-     - 319
+     - 712
+     - 395 / 753
+     - 157 / 30
+     - 164
+     - 231
    * - eou_coalescer
      - ``grad_ready``
      - out
-     - 750
-     - 744 / 951
-     - 144 / 85
-     - 263
-     - 481
+     - 667
+     - 592 / 813
+     - 158 / 88
+     - 227
+     - 365
    * - eou_coalescer
      - ``hint_valid``
      - out
-     - 625
-     - 709 / 936
-     - 145 / 76
-     - 264
-     - 445
+     - 556
+     - 532 / 780
+     - 160 / 87
+     - 209
+     - 324
    * - eou_coalescer
      - ``hint_row``
      - out
-     - 625
-     - 869 / 1028
-     - 33 / 21
-     - 292
-     - 576
+     - 556
+     - 760 / 899
+     - 42 / 24
+     - 269
+     - 490
    * - eou_coalescer
      - ``row_valid``
      - out
-     - 625
-     - 717 / 936
-     - 158 / 82
-     - 249
-     - 468
+     - 556
+     - 609 / 814
+     - 101 / 60
+     - 252
+     - 357
    * - eou_coalescer
      - ``row_first``
      - out
-     - 625
-     - 791 / 988
-     - 76 / 48
-     - 209
-     - 582
+     - 556
+     - 772 / 896
+     - 59 / 38
+     - 300
+     - 472
    * - eou_coalescer
      - ``row_data``
      - out
-     - 625
-     - 817 / 1001
-     - 42 / 19
-     - 244
-     - 573
+     - 556
+     - 640 / 840
+     - 76 / 48
+     - 157
+     - 483
    * - eou_coalescer
      - ``hint_credit``
      - in
-     - 625
-     - 580 / 913
-     - 196 / 55
-     - 177
-     - 403
+     - 556
+     - 411 / 776
+     - 151 / 44
+     - 84
+     - 327
    * - eou_coalescer
      - ``row_credit``
      - in
-     - 625
-     - 646 / 946
-     - 221 / 70
-     - 288
-     - 359
+     - 556
+     - 450 / 774
+     - 223 / 61
+     - 99
+     - 351
    * - eou_coalescer
      - ``stat_idle``
      - out
-     - 750
-     - 895 / 1034
-     - 102 / 57
-     - 285
-     - 610
+     - 667
+     - 716 / 875
+     - 147 / 76
+     - 191
+     - 525
    * - eou_coalescer
      - ``scan_in``
      - in
-     - 625
-     - 222 / 412
-     - 120 / 40
-     - 353
-     - -130
+     - 556
+     - 164 / 356
+     - 76 / 16
+     - 262
+     - -98
    * - eou_coalescer
      - ``scan_out``
      - out
-     - 625
-     - 140 / 360
-     - 297 / 136
-     - 215
-     - -75
+     - 556
+     - 87 / 298
+     - 258 / 129
+     - 204
+     - -117
 
 No path is timed through ``scan_en`` of eou_lane or ``scan_en`` of
 eou_coalescer in the functional mode.

@@ -144,7 +144,7 @@ those inside the partitions.
 
 .. written by scripts/timing_tables.py (make reports), not by hand
 
-Figures from the flat reports of commit ``8425e68``, made on 2026-12-22, in ps.
+Figures from the flat reports of commit ``3c446bc``, made on 2026-12-22, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -153,23 +153,23 @@ Figures from the flat reports of commit ``8425e68``, made on 2026-12-22, in ps.
      - Slow
      - Fast
    * - ``u_coalescer/clk``
-     - 181.4
-     - 136.7
+     - 179.8
+     - 135.4
    * - ``u_lane0/clk``
-     - 174.5
-     - 130.9
+     - 173.3
+     - 130.3
    * - ``u_lane1/clk``
-     - 182.1
-     - 137.3
+     - 179.0
+     - 134.7
    * - ``u_lane2/clk``
      - 170.4
-     - 127.9
+     - 128.1
    * - ``u_lane3/clk``
-     - 180.0
-     - 135.4
+     - 169.3
+     - 127.4
    * - Spread
-     - 11.7
-     - 9.4
+     - 10.5
+     - 8.0
 
 .. list-table::
    :header-rows: 1
@@ -179,13 +179,13 @@ Figures from the flat reports of commit ``8425e68``, made on 2026-12-22, in ps.
      - Insertion, slow / fast
      - Skew, slow / fast
    * - ``clk``
-     - 34532
-     - 462.5 / 312.0
-     - 89.2 / 66.5
+     - 34534
+     - 442.0 / 297.7
+     - 65.5 / 61.8
    * - ``clk_ctrl``
      - 243
-     - 422.4 / 258.8
-     - 6.8 / 6.1
+     - 410.3 / 244.6
+     - 7.4 / 7.2
 
 .. tap table end
 
