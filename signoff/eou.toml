@@ -70,18 +70,22 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Hardened partitions, with the views that their own flows write
+# Hardened partitions, with the views that their own flows write, each signed off at this
+# grade. The report is named: with both grades' runs under build/signoff, the top's 800 MHz
+# run otherwise took the coalescer's power and verdict from its 900 MHz run.
 [[macro]]
 name = "eou_coalescer"
 lef = "build/eou_coalescer/views/eou_coalescer.lef"
 gds = "build/eou_coalescer/final/eou_coalescer.gds"
 lib = { slow = "build/eou_coalescer/views/eou_coalescer_slow.lib", typical = "build/eou_coalescer/views/eou_coalescer_typical.lib", fast = "build/eou_coalescer/views/eou_coalescer_fast.lib" }
+report = "build/signoff/eou_coalescer/report.json"
 
 [[macro]]
 name = "eou_lane"
 lef = "build/eou_lane/views/eou_lane.lef"
 gds = "build/eou_lane/final/eou_lane.gds"
 lib = { slow = "build/eou_lane/views/eou_lane_slow.lib", typical = "build/eou_lane/views/eou_lane_typical.lib", fast = "build/eou_lane/views/eou_lane_fast.lib" }
+report = "build/signoff/eou_lane/report.json"
 
 # SRAM macros inside the partitions
 [[macro]]
