@@ -50,6 +50,6 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-22-release-1.2,2026-12-22,8425e68,eou_eco,eco,28,0,5,0,0,1924,12668,release 1.2: metal-only change with 13 spares; 35 nets rerouted; frozen 0 changes; SIGNOFF PASS (110 min make signoff); checks-eco 8 of 9 in that run (scan check rule on used spares) and 9 of 9 after 85b43e0; flat setup +28.2 ps and hold +5.1 ps
 2026-12-22-release-2.0-attempt-1,2026-12-22,e85a2ce,eou_lane,signoff,38,0,10,0,0,4479,25661,first release attempt of 2.0: SIGNOFF PASS at eou_lane_900 and eou_lane
 2026-12-22-release-2.0-attempt-1,2026-12-22,e85a2ce,eou_coalescer,signoff,21,0,10,0,0,2922,20586,first release attempt of 2.0: eou_coalescer_900 FAIL on port-register skew at SS (60.7 ps against 55.55 ps); eou_coalescer PASS; top not run
-2026-12-22-release-2.0,2026-12-22,3c446bc,eou_lane,signoff,38,0,10,0,0,4479,25661,release 2.0: SIGNOFF PASS at eou_lane_900 and eou_lane in make signoff and with --release; +102.0 ps at 800 MHz; SLVT 2.68%
-2026-12-22-release-2.0,2026-12-22,3c446bc,eou_coalescer,signoff,43,0,10,0,0,2902,20357,release 2.0: clock trunks routed first; port-register skew 20.4 ps; SIGNOFF PASS at both grades in make signoff and with --release; +122.5 ps at 800 MHz
-2026-12-22-release-2.0,2026-12-22,3c446bc,eou,signoff,9,0,7,0,0,1878,12275,release 2.0: SIGNOFF PASS at eou_900 and eou in make signoff (110 min); checks 23 of 23; flat setup +14.0 ps (900) and +63.0 ps (800); flat hold +9.3 ps
+2026-12-22-release-2.0-attempt-2,2026-12-22,3c446bc,eou_lane,signoff,38,0,10,0,0,4479,25661,second release attempt: SIGNOFF PASS at eou_lane_900 and eou_lane in make signoff and with --release; +102.0 ps at 800 MHz; SLVT 2.68%
+2026-12-22-release-2.0-attempt-2,2026-12-22,3c446bc,eou_coalescer,signoff,43,0,10,0,0,2902,20357,second release attempt: clock trunks routed first; port-register skew 20.4 ps; SIGNOFF PASS at both grades in make signoff and with --release; +122.5 ps at 800 MHz
+2026-12-22-release-2.0-attempt-2,2026-12-22,3c446bc,eou,signoff,9,0,7,0,0,1878,12275,second release attempt: SIGNOFF PASS at eou_900 and eou in make signoff (110 min); checks 23 of 23; flat setup +14.0 ps (900) and +63.0 ps (800); flat hold +9.3 ps; --release of eou FAIL on record (power 151.19 against 155.87 mW recorded: the 800 MHz run had counted the 900 MHz coalescer)
