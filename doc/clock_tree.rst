@@ -144,7 +144,7 @@ those inside the partitions.
 
 .. written by scripts/timing_tables.py (make reports), not by hand
 
-Figures from the flat reports of commit ``3c446bc``, made on 2026-12-22, in ps.
+Figures from the flat reports of commit ``de1f9e7``, made on 2026-12-22, in ps.
 
 .. list-table::
    :header-rows: 1

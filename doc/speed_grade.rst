@@ -221,3 +221,21 @@ clock tree or the flops, but LVT and SLVT cells on short paths lower the
 minimum delays. The top keeps its hold margin of 5 ps in the flow, and flat
 hold at the fast corner is judged in both modes at both grades. The trial top
 routed at +4.8 to +5.2 ps by the flow's own timing.
+
+Results
+-------
+
+Release 2.0's build (commit de1f9e7, record ``runs/2026-12-22-release-2.0.rst``)
+closed every level at 1.111 ns without an RTL change: setup +38.1 ps in the
+lane, +42.6 ps in the coalescer and +8.6 ps at the top (+14.0 ps flat, on
+``m_axi_wready`` to ``u_axi_write.aw_ahead_q[3]``), hold +7.3 ps at the top and
++9.3 ps flat at the fast corner. The SLVT share stayed under 8% at every level
+(2.68%, 2.71% and 7.46%), the hold buffers at 1.95%, 1.44% and 0.99% of cell
+area, utilization at 54.31% and 52.46%, and the top's drop at 1.46% on VSS at
+900 MHz. The clock taps lie 10.5 ps apart at the slow corner and 8.0 ps at the
+fast one. Beyond this plan, the trial and release builds needed three
+changes: the lane's supply straps start 2.16 um in from the core's edge, clear
+of the banks' supply bars (Floorplan, Power grid); the coalescer's clock trunks
+are routed first, so that the trunk to the east lanes keeps to the seam between
+the staging banks (Floorplan, Clock tree); and the top's 800 MHz sign-off
+configuration names its partitions' 800 MHz reports.

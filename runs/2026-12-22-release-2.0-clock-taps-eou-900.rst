@@ -1,10 +1,10 @@
 .. written by scripts/timing_tables.py (make reports), not by hand
 
-Clock taps and insertion at 900 MHz, commit 3c446bc
+Clock taps and insertion at 900 MHz, commit de1f9e7
 ===================================================
 
 ``make check-clock-tree`` read the routed top flat with its partitions at
-commit ``3c446bc``, on 2026-12-22, in the functional mode without OCV. Arrivals
+commit ``de1f9e7``, on 2026-12-22, in the functional mode without OCV. Arrivals
 are of the rising edge of ``clk`` from the clock pin, in ps. A tap is the first
 cell on the clock net inside its partition.
 

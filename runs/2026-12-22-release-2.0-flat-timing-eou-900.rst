@@ -1,10 +1,10 @@
 .. written by scripts/timing_tables.py (make reports), not by hand
 
-Flat timing by path group at 900 MHz, commit 3c446bc
+Flat timing by path group at 900 MHz, commit de1f9e7
 ====================================================
 
 ``make check-flat-timing`` timed the routed top with its partitions flat, from
-the netlists and parasitics of each level's sign-off run at commit ``3c446bc``,
+the netlists and parasitics of each level's sign-off run at commit ``de1f9e7``,
 on 2026-12-22, against the constraints of the 900 MHz grade. A group is named
 by where its paths start and end: a port of the top, a cell of the top, or a
 partition instance. Figures are the worst slack in ps. An asterisk marks a path

@@ -53,3 +53,6 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-22-release-2.0-attempt-2,2026-12-22,3c446bc,eou_lane,signoff,38,0,10,0,0,4479,25661,second release attempt: SIGNOFF PASS at eou_lane_900 and eou_lane in make signoff and with --release; +102.0 ps at 800 MHz; SLVT 2.68%
 2026-12-22-release-2.0-attempt-2,2026-12-22,3c446bc,eou_coalescer,signoff,43,0,10,0,0,2902,20357,second release attempt: clock trunks routed first; port-register skew 20.4 ps; SIGNOFF PASS at both grades in make signoff and with --release; +122.5 ps at 800 MHz
 2026-12-22-release-2.0-attempt-2,2026-12-22,3c446bc,eou,signoff,9,0,7,0,0,1878,12275,second release attempt: SIGNOFF PASS at eou_900 and eou in make signoff (110 min); checks 23 of 23; flat setup +14.0 ps (900) and +63.0 ps (800); flat hold +9.3 ps; --release of eou FAIL on record (power 151.19 against 155.87 mW recorded: the 800 MHz run had counted the 900 MHz coalescer)
+2026-12-22-release-2.0,2026-12-22,de1f9e7,eou_lane,signoff,38,0,10,0,0,4479,25661,release 2.0: layout equal to the second attempt's; SIGNOFF PASS at eou_lane_900 and eou_lane in make signoff and with --release; +102.0 ps at 800 MHz; SLVT 2.68%
+2026-12-22-release-2.0,2026-12-22,de1f9e7,eou_coalescer,signoff,43,0,10,0,0,2902,20357,release 2.0: port-register skew 20.4 ps; SIGNOFF PASS at both grades in make signoff and with --release; +122.5 ps at 800 MHz
+2026-12-22-release-2.0,2026-12-22,de1f9e7,eou,signoff,9,0,7,0,0,1878,12275,release 2.0: SIGNOFF PASS at eou_900 and eou in make signoff (95 min) and with --release; checks 23 of 23; flat setup +14.0 ps (900) and +63.0 ps (800); flat hold +9.3 ps; 151.2 mW at 800 MHz and 169.7 mW at 900 MHz

@@ -11,7 +11,7 @@ eou,exceptions,8
 eou,hold_slack_ns,0.007302
 eou,max_delays_ns,6.25
 eou,period_ns,1.25
-eou,power_mw,155.865
+eou,power_mw,151.19
 eou,setup_slack_ns,0.057562
 eou,synth_cells,7702
 eou,timed_endpoints,14241
