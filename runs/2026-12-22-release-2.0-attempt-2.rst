@@ -21,7 +21,7 @@ checks`` for both grades::
    SIGNOFF PASS eou_coalescer_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS eou: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS eou_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0; ... control_rule: off ...; boxes, compared at their pins alone: 5
+   equivalence of the top (make equiv-eou): EQUIVALENT, exit 0; scan_en held at 0, control rule off, the five partitions compared at their pins
    checks: 23 passed, 0 failed
 
 ``make`` ended without an error. The build changed one tracked file,
