@@ -8,22 +8,33 @@ read_constraints $::env(SDC)
 set_wire_values
 set block [ord::get_db_block]
 
-# SRAM clock pins stay off the tree while it is built, or the tree builder gives them
-# a macro tree of their own that arrives well before the registers
+# Each SRAM clock pin has a clock gate of its own, which stays off the tree while it is
+# built, or the tree builder gives the SRAMs a macro tree that arrives well before the
+# registers
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} {
         continue
     }
-    set pins {}
     foreach term [$inst getITerms] {
-        if {[regexp {^[rw]?clk$} [[$term getMTerm] getName]]} {
-            lappend pins $term
-            set net [$term getNet]
-            $term disconnect
+        if {![regexp {^[rw]?clk$} [[$term getMTerm] getName]]} {
+            continue
         }
+        set gate ""
+        foreach driver [[$term getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "[$inst getName]/[[$term getMTerm] getName] is not driven by a clock gate"
+        }
+        [$term getNet] setSigType CLOCK
+        set gate_clock [$gate findITerm CLK]
+        set net [$gate_clock getNet]
+        $gate_clock disconnect
+        lappend sram_clocks [list $inst $net $term $gate]
     }
-    lappend sram_clocks [list $inst $net $pins]
 }
 
 # Tree from the partition's clock pin
@@ -31,9 +42,9 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
     -sink_clustering_max_diameter $clock_cluster_diameter -max_sink_slew $clock_sink_slew
 
-# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the net
-# that feeds the nearest register leaf, so it is clocked like a register. Hung on a
-# leaf net itself, it slowed that leaf's edges past the slew limit.
+# Each SRAM clock gate is moved beside its pin and driven from the net that feeds the
+# nearest register leaf, so that the SRAM is clocked like a register. Hung on a leaf
+# net itself, an SRAM slowed that leaf's edges past the slew limit.
 proc leaf_buffers {net} {
     set found {}
     set clock_pins 0
@@ -60,10 +71,12 @@ proc leaf_buffers {net} {
     }
     return $found
 }
-set index 0
+# An SRAM clock pin (25 fF) behind synthesis's x1 clock gate had 290 ps of slew and came
+# 170 ps after the registers at SS; the x8 gate gives 33 ps and lands among them
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 foreach entry $sram_clocks {
-    lassign $entry inst net pins
-    set pin [[lindex $pins 0] getBBox]
+    lassign $entry inst net term gate
+    set pin [$term getBBox]
     set x [$pin xMin]
     set y [$pin yMin]
     set best ""
@@ -76,22 +89,15 @@ foreach entry $sram_clocks {
     }
     set leaf [lindex $best 1]
     set parent [[$leaf findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_$index"]
-    set sram_net [odb::dbNet_create $block "clknet_sram_$index"]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $sram_net
-    foreach term $pins {
-        $term connect $sram_net
-    }
+    [$gate findITerm CLK] connect $parent
+    $gate swapMaster $sram_gate_master
     set macro_box [$inst getBBox]
     set step [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
     set outward [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -$step : $step}]
-    $buffer setLocation [expr {$x + $outward}] $y
-    $buffer setPlacementStatus PLACED
-    puts [format "clock: %s on %s from %s, beside the leaf %s %.1f um away" [$inst getName] [$buffer getName] \
-        [$parent getName] [$leaf getName] [expr {[lindex $best 0] / 1000.0}]]
-    incr index
+    $gate setLocation [expr {$x + $outward}] $y
+    $gate setPlacementStatus PLACED
+    puts [format "clock: %s/%s on %s from %s, beside the leaf %s %.1f um away" [$inst getName] \
+        [[$term getMTerm] getName] [$gate getName] [$parent getName] [$leaf getName] [expr {[lindex $best 0] / 1000.0}]]
 }
 global_connect
 detailed_placement

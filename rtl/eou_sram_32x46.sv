@@ -1,4 +1,5 @@
-// Single-port 32x46 SRAM wrapper; read data is valid in the cycle after a read
+// Single-port 32x46 SRAM wrapper; read data is valid in the cycle after a read, and
+// holds through idle cycles, on which the macro's clock is gated off
 module eou_sram_32x46 (
     input  logic        clk,
     input  logic        enable,
@@ -8,8 +9,19 @@ module eou_sram_32x46 (
     output logic [45:0] read_data
 );
 
+    // The macro draws power on every clock edge, so it is clocked only when enabled.
+    // It is in no scan chain, so shift needs no edge at it.
+    logic macro_clk;
+
+    eou_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (1'b0),
+        .clk_gated   (macro_clk)
+    );
+
     fakeram_32x46 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (address),
