@@ -141,3 +141,11 @@ layout-ci-eou_coalescer:
 # both sides.
 $(foreach level,$(PARTITIONS),equiv-placed-$(level)): equiv-placed-%: $(BUILD)/%/layout/2_place.odb
 	$(call equivalence,$*,$(BUILD)/$*/equiv-placed,$(call design_files,$*),$(BUILD)/$*/layout/2_place.v,$(BUILD)/$*/synth/stages,$*_placed,scan_out)
+
+# Quick power estimate of a stage's database at the typical corner, with the activity of
+# an earlier sign-off run: make power-estimate-eou_lane STAGE=3_cts ACTIVITY=path/activity.tcl
+$(foreach level,$(PARTITIONS),power-estimate-$(level)): power-estimate-%:
+	$(call layout_env,$*) ESTIMATE_ODB=$(CURDIR)/$(BUILD)/$*/layout/$(STAGE).odb ACTIVITY=$(ACTIVITY) \
+	  $(PNR_EXE) -exit $(FLOW)/power_estimate.tcl > $(BUILD)/$*/layout/$(STAGE)_power.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/layout/$(STAGE)_power.log; exit 1; }
+	grep -E '^(activity|Sequential|Combinational|Clock|Macro|Pad|Total)' $(BUILD)/$*/layout/$(STAGE)_power.log
