@@ -57,7 +57,7 @@ KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 PARTITION_LEF := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 check_lef = $(KIT_LEF) $(if $(filter eou,$(1)),$(PARTITION_LEF))
 
-CHECK_TARGETS := check-fourstate check-step-gate \
+CHECK_TARGETS := check-fourstate check-step-gate check-sram-gates \
   $(foreach level,$(PARTITIONS),check-utilization-$(level)) \
   $(foreach level,$(LEVELS),check-spares-$(level)) \
   $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-buffers-$(level)) \
@@ -103,6 +103,32 @@ check-step-gate:
 	@grep -h '^FIGURE' $(STEP_GATE_DIR)/step_gate.log || true
 	@test "$$(cat $(STEP_GATE_DIR)/step_gate.log.status)" = 0 && grep -qx 'CHECK PASS' $(STEP_GATE_DIR)/step_gate.log \
 	  || { grep -m 5 'CHECK FAIL' $(STEP_GATE_DIR)/step_gate.log; echo "check-step-gate failed, see $(STEP_GATE_DIR)/step_gate.log"; exit 1; }
+
+# SRAM clock gates: the bench runs with every SRAM clock gate held open, so that a use of read
+# data after an idle cycle meets the models' unknown value, and with each gated SRAM clock
+# checked at its rising edge against its enable. CHECK_SRAM_RTL names another folder with the
+# wrappers, and CHECK_SRAM_REPLACE other sources, such as copies with a planted fault.
+
+SRAM_GATES_DIR := $(CHECKS_DIR)/sram_gates
+CHECK_SRAM_RTL ?= rtl
+CHECK_SRAM_REPLACE ?=
+
+check-sram-gates: $(SIM_DIR)/bench.f
+	@rm -rf $(SRAM_GATES_DIR); mkdir -p $(SRAM_GATES_DIR)
+	python3 checks/sram_gates.py open --rtl $(CHECK_SRAM_RTL) --bench-list $(SIM_DIR)/bench.f \
+	  --out $(SRAM_GATES_DIR)/open --replace $(CHECK_SRAM_REPLACE)
+	python3 checks/sram_gates.py edges --rtl $(CHECK_SRAM_RTL) --bench-list $(SIM_DIR)/bench.f \
+	  --out $(SRAM_GATES_DIR)/edges --replace $(CHECK_SRAM_REPLACE)
+	@$(BENCH_PASSED); failed=0; for mode in open edges; do run=0; passed=0; \
+	  while read -r plusargs; do \
+	    run=$$((run + 1)); log=$(SRAM_GATES_DIR)/$$mode-$$run.log; \
+	    $(call simulate,$(SRAM_GATES_DIR)/$$mode/files.f,$(call bench_top,eou),$$plusargs +period_ns=$(PERIOD_NS),$$log); status=$$?; \
+	    if [ $$status -eq 0 ] && bench_passed $$log; then passed=$$((passed + 1)); \
+	    else echo "CHECK FAIL $$mode: $$plusargs ($$log)"; grep -m 3 -E 'SRAM CLOCK EDGE|BENCH FAIL|rror' $$log; failed=$$((failed + 1)); fi; \
+	  done < $(SIM_DIR)/runs.txt; \
+	  echo "FIGURE sram_gates_$${mode}_runs_passed $$passed of $$run"; \
+	  if [ $$run -eq 0 ]; then echo "CHECK FAIL $$mode: no run listed in $(SIM_DIR)/runs.txt"; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0 && echo "CHECK PASS"
 
 # Layout figures from each level's DEF
 
