@@ -61,3 +61,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout flow, so the RTL ties scan_out low"
+
+# Power of release 2.1 at 900 MHz, typical corner, on the bench's workload: release 2.0's
+# logic power (power_mw less the limits' SRAM figures) lowered by 10%
+[[goal]]
+figure = "power_mw"
+max = 39.9

@@ -64,3 +64,9 @@ top = "eou_lane_tb"
 files = ["tb/lane/eou_lane_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
+
+# Power of release 2.1 at 900 MHz, typical corner, on the bench's workload: release 2.0's
+# logic power (power_mw less the limits' SRAM figures) lowered by 10%
+[[goal]]
+figure = "power_mw"
+max = 28.9
