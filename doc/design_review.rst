@@ -340,3 +340,123 @@ them:
      - ``make handoff`` copies both grades' functional constraints and the
        shift constraints, and lists the verdicts of all six configurations.
      - ``make handoff`` in the release build.
+
+Release 2.1 power recovery
+--------------------------
+
+The recovery plan (Power, "Where the power goes in release 2.0" and "Recovery
+plan for release 2.1") was read against the statement of work and both grades'
+limits by a reviewer with no part in it, before any RTL or layout change. The
+reviewer recomputed the plan's savings from release 2.0's per-instance power
+and activity, read the kit's clock gate tables at the SRAM pin's load, and ran
+read-only timing reports on release 2.0's databases. It found the arithmetic of
+the lever and the targets sound, the enable's setup and hold at the gate and
+the SRAM read paths well within their slack, and sign-off's power annotated
+from the final netlist's simulation, so that a gated pin is counted with its
+real edges. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - Synthesis's x1 clock gate driving a 25 fF SRAM clock pin gives about
+       385 ps of slew at SS, over the kit's limit and outside the SRAM view's
+       tables, and a clock 125 to 145 ps later than the registers'.
+     - High
+     - The first layout showed the same (290 ps of slew, 194 ps of delay at
+       SS). The clock-tree stage gives each SRAM gate an x8 clock gate of the
+       same kind: 33 ps of slew and 40 ps of delay at SS, so that the SRAM pin
+       lands among the registers' arrivals.
+     - The clock-tree stage's log, sign-off's ``electrical`` and ``slack``
+       checks and its ``equiv`` check (final netlist against synthesis) at
+       both grades.
+   * - PR-2
+     - A later SRAM clock would break the SRAM inputs' 50 ps hold at FF, where
+       release 2.0 had +22 to +34 ps, on wide data and address buses.
+     - High
+     - With the x8 gate fed from the net that feeds the nearest register leaf,
+       as the leaf buffer was, the SRAM clock arrives within the registers'
+       spread. Hold buffers are counted as a cost of the lever.
+     - Sign-off's hold slack at both grades, ``make check-hold-buffers-LEVEL``,
+       and the hold buffer counts in the README's table.
+   * - PR-3
+     - The clock-tree stage, unchanged, would stop with an error on the gated
+       nets, and on the register file would join the read and write clocks
+       again.
+     - High
+     - The stage now finds the gate that drives each SRAM clock pin, keeps it
+       under its RTL name, hangs its clock pin on the tree after the tree is
+       built, and treats each of a register file's two clocks apart; it stops
+       with an error if an SRAM clock pin is not driven by a gate.
+     - The clock-tree stage's log (one line for each of the 28 pins) and
+       sign-off's ``equiv`` and ``rtl`` checks.
+   * - PR-4
+     - The mutant bars have no margin at release 2.0 (26 of 30 at each level),
+       and the gates add mutation sites whose mutants are invisible to a
+       functional bench: an enable held at 1, or the test enable, tied low,
+       held at 1.
+     - Medium
+     - The gates' test enable stays tied low, since the SRAMs are in no scan
+       chain. Sign-off's mutants were run on the new RTL at each level before
+       the release build, and a bar missed by such a mutant would be listed
+       in ``signoff/pending`` with its reason. A project check runs the bench
+       with each gated SRAM clock checked against its enable, so that a gate
+       left open fails it.
+     - Sign-off's ``mutants`` check at all six configurations, and
+       ``make check-sram-gates``.
+   * - PR-5
+     - The SRAM models drive unknown read data after an idle clock edge, so a
+       use of read data a cycle late failed in simulation. With the gate there
+       is no edge on an idle cycle, the model holds its last read, and that
+       check no longer runs.
+     - Medium
+     - A project check runs the twelve bench runs with every SRAM gate held
+       open by its test enable, so that the models see every edge again.
+     - ``make check-sram-gates``, which a planted late use of the
+       accumulator's read data fails while the gated bench passes it.
+   * - PR-6
+     - The saving rests on the SRAM views' clock energy (1.345 pJ an edge,
+       whatever the size and the enable), which is 67.8 mW of the unit's
+       107.03 mW of logic power, and each SRAM is also counted through the
+       limits' fixed figure.
+     - Medium
+     - The power document and the README say that the lever's figures rest on
+       the views' clock energy at the typical corner, and give the SRAM views'
+       power apart from the cells'.
+     - The power document, its tables (``scripts/power_tables.py``), and the
+       README's table from 2.0 to 2.1.
+   * - PR-7
+     - 9.68 mW of the saving comes from the merge stores, which the workload
+       (every row sent once) never enables.
+     - Medium
+     - The power document says so. A figure on traffic with duplicates is not
+       made in 2.1, since sign-off's power runs only the workload.
+     - The power document; the figure on duplicates is open.
+   * - PR-8
+     - The plan counted 34 SRAM clock pins and 13 gates; the unit has 28 of
+       each. The clock pins are 63% of the logic power, not 67%; the SRAM
+       column holds the views' leakage; the lane's sum is 8.47 mW.
+     - Low
+     - Corrected in the power document.
+     - The power document against ``doc/power_use_2.0.rst``.
+   * - PR-9
+     - Nearly all the leakage that lever 6 weighed is the SRAM views' (15 uW
+       of a lane's 0.66 mW is the standard cells').
+     - Low
+     - Lever 6 restated as sizing for dynamic power.
+     - The power document.
+   * - PR-10
+     - The plan named no quick estimate before routing, gave a wrong reason
+       for leaving lever 4, and did not say how the margin given up is
+       tracked.
+     - Low
+     - The clock-tree estimate (``make power-estimate-LEVEL``) is in the power
+       document with its run record; lever 4's reason is corrected; the README
+       gives each level's setup and hold margin at 2.0 and 2.1.
+     - The run record of the estimate, and the README's table from 2.0 to 2.1.

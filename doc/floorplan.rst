@@ -259,12 +259,17 @@ are estimated on M5 and routed on M4 and M5. Built, the lane's tree reaches its
 registers 226 to 249 ps after the clock pin at the slow corner, and the
 coalescer's 213 to 232 ps.
 
-The SRAM clock pins are taken off the clock net while the tree is built,
-because the tree builder would otherwise give them a macro tree of their own
-that arrives well before the registers. Afterwards each SRAM gets a leaf buffer
-of its own beside its clock pin, driven from the net that feeds the nearest
-register leaf, so the macro is clocked like the registers around it. The first
-version hung the clock pins on the nearest leaf net itself, and one leaf in the
+Each SRAM clock pin is driven by a clock gate of its own, in the SRAM's
+wrapper, that opens only on the cycles on which the macro is enabled (a
+register file has one for each port). The gates are taken off the clock net
+while the tree is built, because the tree builder would otherwise give the
+SRAMs a macro tree of their own that arrives well before the registers.
+Afterwards each gate is moved beside its SRAM's clock pin and driven from the
+net that feeds the nearest register leaf, so the macro is clocked like the
+registers around it. Synthesis gives an x1 gate, which drove the 25 fF pin
+with 290 ps of slew and 194 ps of delay at SS, so the stage swaps it for the
+x8 gate of the same kind (33 ps of slew, 40 ps of delay). Until release 2.0
+each SRAM had a plain leaf buffer in the gate's place. An earlier version hung the clock pins on the nearest leaf net itself, and one leaf in the
 lane then carried three macros, two of them 39 and 54 um away: its 55 registers
 saw 156 ps of slew and arrived 72 ps after the mean, which failed sign-off's
 clock slew and port skew.

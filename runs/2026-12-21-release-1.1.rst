@@ -102,7 +102,7 @@ M5 beyond a 0.2 um rim.
      - 14,165, at most 14,200
      - 12,387, at most 12,400
      - 94,984, at most 95,000
-   * - Power at the workload (mW)
+   * - Power at the workload, typical corner (mW)
      - 27.4
      - 37.9
      - 151.5, all levels

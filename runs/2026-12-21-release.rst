@@ -67,7 +67,7 @@ there too.
      - 14,165, at most 14,200
      - 12,387, at most 12,400
      - 94,984, at most 95,000
-   * - Power at the workload (mW)
+   * - Power at the workload, typical corner (mW)
      - 27.3
      - 37.9
      - 150.7, all levels

@@ -50,7 +50,7 @@ the one reported there, so the flow repeats exactly at these thread counts.
      - 14,165, at most 14,200
      - 12,387, at most 12,400
      - 94,984, at most 95,000
-   * - Power (mW)
+   * - Power, typical corner (mW)
      - 27.3
      - 37.9
      - 150.7

@@ -124,7 +124,7 @@ judge::
      - +55.6 ps, +4.8 ps
    * - Clock latency, skew, port skew, slew (typical)
      - 382 ps, 22 ps, 9.3 ps, 33.1 ps
-   * - Power at the workload
+   * - Power at the workload, typical corner
      - 150.7 mW
    * - Static IR drop, VDD and VSS
      - 1.47%, 2.01%

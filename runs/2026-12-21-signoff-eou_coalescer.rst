@@ -31,7 +31,7 @@ layout, timing, power and equivalence check passed::
      - 52.02%
    * - Static IR drop
      - 0.48% (3.4 mV)
-   * - Power (of which SRAMs)
+   * - Power, typical corner (of which SRAMs)
      - 37.9 mW (30.7 mW)
 
 Gate-level simulation

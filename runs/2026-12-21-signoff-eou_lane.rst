@@ -69,7 +69,7 @@ the record row is written once a layout is signed off.
    * - Setup slack, hold slack
      - +48 ps, +9 ps
      - 0
-   * - Power
+   * - Power, typical corner
      - 27.3 mW
      -
 
@@ -123,7 +123,7 @@ pending row.
    * - Static IR drop
      -
      - 0.32% (2.2 mV)
-   * - Power
+   * - Power, typical corner
      - 27.3 mW
      - 27.3 mW
 

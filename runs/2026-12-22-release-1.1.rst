@@ -104,7 +104,7 @@ DRC deck on its GDS.
      - 14,165, at most 14,200
      - 12,387, at most 12,400
      - 94,984, at most 95,000
-   * - Power at the workload (mW)
+   * - Power at the workload, typical corner (mW)
      - 27.4
      - 37.9
      - 151.4, all levels

@@ -155,7 +155,7 @@ Before and after
    * - ``clk`` insertion and skew, flat, slow
      - 462.5, 89.2 ps
      - 462.5, 89.2 ps
-   * - Power at the workload, SS, all levels
+   * - Power at the workload, typical corner, all levels
      - 151.4 mW
      - 151.4 mW
    * - Static IR drop, worst rail

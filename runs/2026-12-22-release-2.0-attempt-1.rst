@@ -10,7 +10,7 @@ figures with the record; write it in a run of your own"). The second call, with
 the default ``--record``, ran the partitions' sign-off on those layouts:
 
 ============== ========= ======== ======== ====== ========= ======== ======
-configuration  verdict   setup ps hold ps  IR %   util %    power mW cells
+configuration  verdict   setup ps hold ps  IR %   util %    power mW (typical) cells
 ============== ========= ======== ======== ====== ========= ======== ======
 eou_lane_900   PASS (28) +38.1    +9.9     0.39   54.31     30.75    25,661
 eou_lane       PASS (28) +102.0   +9.9     0.35   54.31     27.39    25,661

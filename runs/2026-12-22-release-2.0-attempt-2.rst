@@ -42,7 +42,7 @@ the workload's at the run's clock (the top's includes every level).
      - Setup ps
      - Hold ps
      - IR drop
-     - Power mW
+     - Power mW (typical corner)
      - Other
    * - ``eou_lane_900``
      - +38.1

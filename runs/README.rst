@@ -37,3 +37,10 @@ followed and the figures before and after.
      - Cell count, macros included
    * - notes
      - What the run showed, in a few words
+
+``signoff.csv`` holds the figures that the sign-off command wrote with
+``--record`` for the six configurations that the Makefile builds (``eou_lane``,
+``eou_coalescer`` and ``eou`` at 800 MHz, and the same three with ``_900`` at
+900 MHz). Every row belongs to the last release build, whose commit the README
+names. Rows of configurations that are no longer built are dropped, as those of
+``eou_eco``, an ECO trial on the top of release 1.1, were.

@@ -240,7 +240,7 @@ def level_tables(level, fast, slow, port, args, out):
     own = {g: sum(p[4] for p in power[g].values()) for g in power}
     fixed = {g: report[g]["figures"]["power_mw"] - own[g] for g in power}
     rows.append(["of which the limits' fixed SRAM or partition figures"] + [fmt(fixed[g]) for g in ("900", "800")])
-    rows.append(["of which the SRAM views' clock and pin power"] + [fmt(sram_views[g]) for g in ("900", "800")])
+    rows.append(["of which the SRAM views' power (clock, pins and leakage)"] + [fmt(sram_views[g]) for g in ("900", "800")])
     rows.append(["logic power (total less the fixed figures)"] + [fmt(own[g]) for g in ("900", "800")])
     out += table(f"{level}: sign-off's power groups (mW, typical corner, the workload)",
                  ["group", f"{fast}", f"{slow}"], rows)
