@@ -81,15 +81,15 @@ eou_lane,wire_length_um,212345
 eou_lane_900,bench_cycles_per_row,17
 eou_lane_900,bench_cycles_per_row_random,17.87
 eou_lane_900,bench_merge_columns,4
-eou_lane_900,cell_area_um2,4472.62
+eou_lane_900,cell_area_um2,4478.61
 eou_lane_900,core_area_um2,13655.3
 eou_lane_900,die_area_um2,14164.8
 eou_lane_900,excepted_endpoints,0
 eou_lane_900,exceptions,2
-eou_lane_900,hold_slack_ns,0.010151
+eou_lane_900,hold_slack_ns,0.009899
 eou_lane_900,period_ns,1.111
-eou_lane_900,power_mw,22.1203
-eou_lane_900,setup_slack_ns,0.044454
-eou_lane_900,synth_cells,21195
-eou_lane_900,timed_endpoints,29554
-eou_lane_900,wire_length_um,214708
+eou_lane_900,power_mw,30.7518
+eou_lane_900,setup_slack_ns,0.03809
+eou_lane_900,synth_cells,20975
+eou_lane_900,timed_endpoints,29544
+eou_lane_900,wire_length_um,212345
