@@ -232,7 +232,8 @@ $(foreach grade,$(GRADES),check-budget-sides-$(grade)): check-budget-sides-%:
 	  --groups $(FLAT_GROUPS) --budgets $(call partition_budgets,$*)
 
 # Tables of the budget and clock tree documents, from the build's grade, and run excerpts of each grade,
-# from the reports that check-flat-timing-GRADE and check-clock-tree-GRADE left. REPORTS_COMMIT names the
+# from the reports that check-flat-timing-GRADE and check-clock-tree-GRADE left; the power tables from
+# the sign-off runs of both grades. REPORTS_COMMIT names the
 # sources those reports were made from.
 REPORTS_CHECKOUT ?= .
 REPORTS_COMMIT ?= $(shell git -C $(REPORTS_CHECKOUT) rev-parse --short HEAD)
@@ -250,3 +251,5 @@ reports:
 	    --commit $(REPORTS_COMMIT) --runs $(REPORTS_RUNS_DIR) \
 	    $$(if [ $$grade = $(BUILD_GRADE) ]; then echo --budget-doc doc/budgets.rst --clock-doc doc/clock_tree.rst; fi); \
 	done
+	python3 scripts/power_tables.py --signoff $(BUILD)/signoff --build $(BUILD) --out doc/power_use.rst \
+	  --run "the build of commit $(REPORTS_COMMIT)" > $(CHECKS_DIR)/power_tables.json

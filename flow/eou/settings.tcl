@@ -52,7 +52,10 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 set place_density 0.45
 set setup_margin 0
 set hold_margin 5
-set routed_hold_margin 5
+
+# The routed repair's view of hold at the top's input ports came 2 to 3 ps above sign-off's,
+# which left +1.9 ps at grad_data with a margin of 5
+set routed_hold_margin 10
 
 # Spare cells (doc/floorplan.rst, Spare cells): a 6 by 4 grid over the core, of which
 # only the centres in the middle column's bands fall outside the partitions, and
