@@ -252,4 +252,4 @@ reports:
 	    $$(if [ $$grade = $(BUILD_GRADE) ]; then echo --budget-doc doc/budgets.rst --clock-doc doc/clock_tree.rst; fi); \
 	done
 	python3 scripts/power_tables.py --signoff $(BUILD)/signoff --build $(BUILD) --out doc/power_use.rst \
-	  --run "the build of commit $(REPORTS_COMMIT)" > $(CHECKS_DIR)/power_tables.json
+	  --run "the build of commit $(REPORTS_COMMIT)" --liberty $(SLOW_LIBERTY) $(MACRO_LIBERTY) > $(CHECKS_DIR)/power_tables.json

@@ -15,7 +15,7 @@ to the registers and SRAM clock pins, and writes reStructuredText tables:
   by register, with the power of their clocking;
 - each SRAM clock pin and the share of cycles on which its enable is set.
 
-Usage: power_tables.py --signoff build/signoff --build build --out doc/power_use.rst --run NAME [--title T]
+Usage: power_tables.py --signoff build/signoff --build build --out doc/power_use.rst --run NAME --liberty FILES [--title T]
 """
 
 import argparse
@@ -27,6 +27,9 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
 import netlist  # noqa: E402
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist_stats import liberty_areas  # noqa: E402
 
 LEVELS = [
     # (level, configuration at 900 MHz, at 800 MHz, clock port)
@@ -351,11 +354,20 @@ def level_tables(level, fast, slow, port, args, out):
     free_tree = sum(power["900"][n][4] for n in tree - behind if n in power["900"])
     gated_tree = sum(power["900"][n][4] for n in behind if n in power["900"])
     gate_power = sum(power["900"][n][4] for n in gates if n in power["900"])
+    def area(names):
+        total = 0.0
+        for name in names:
+            master = cells[name][0]
+            if master not in args.areas:
+                raise SystemExit(f"{level}: no area for {master}")
+            total += args.areas[master]
+        return total
+
     out += table(f"{level}: the clock tree (900 MHz, typical corner)",
-                 ["part", "cells", "power (mW)"],
-                 [["buffers and root cells on the free clock", len(tree - behind), fmt(free_tree)],
-                  ["buffers behind a clock gate", len(behind), fmt(gated_tree)],
-                  ["clock gates", len(gates), fmt(gate_power)]])
+                 ["part", "cells", "area (um2)", "power (mW)"],
+                 [["buffers and root cells on the free clock", len(tree - behind), f"{area(tree - behind):.1f}", fmt(free_tree)],
+                  ["buffers behind a clock gate", len(behind), f"{area(behind):.1f}", fmt(gated_tree)],
+                  ["clock gates", len(gates), f"{area(gates):.1f}", fmt(gate_power)]])
     p_quiet = sum(v[2] for v in quiet.values())
     out += [f"Registers on the free clock: {free}; of these, {n_quiet} change their output on fewer than "
             f"{int(QUIET_SHARE * 100)}% of cycles and draw {p_quiet:.3f} mW at 900 MHz (their own power, "
@@ -382,7 +394,8 @@ def level_tables(level, fast, slow, port, args, out):
             + (f" ({', '.join(sorted(register_name(d) for d in dead)[:10])})" if dead else "") + ".", ""]
     summary = {
         "level": level, "registers": total[0], "gated": total[1], "gates": len(gates),
-        "tree_cells": len(tree), "quiet": n_quiet, "quiet_mw": p_quiet,
+        "tree_cells": len(tree), "tree_area_um2": area(tree), "gate_area_um2": area(gates),
+        "quiet": n_quiet, "quiet_mw": p_quiet,
         "logic_mw_900": own["900"], "logic_mw_800": own["800"],
     }
     return summary
@@ -395,6 +408,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", required=True, help="name of the build that made the figures, for the header")
     parser.add_argument("--title", default="Power use by group, unit and clock gate")
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files, for the cells' areas")
     args = parser.parse_args()
     out = [
         "..",
@@ -409,6 +423,7 @@ def main():
         "the SRAM views' own clock and pin power is counted; the top adds its partitions' reports.",
         "",
     ]
+    args.areas = liberty_areas(args.liberty)
     summaries = []
     for level, fast, slow, port in LEVELS:
         summaries.append(level_tables(level, fast, slow, port, args, out))
