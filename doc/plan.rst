@@ -48,8 +48,12 @@ derates by 10%, so every timing figure that crosses a macro is an estimate.
 Their Verilog models in the kit are incomplete (the register file's has the
 wrong ports, and the single-port model ORs writes into the array), so the
 project uses models of its own, in ``rtl/macros/``, behind wrappers. The models
-give an unknown value on read data except in the cycle after a read, so a
-design that relies on held read data fails in simulation.
+give an unknown value on read data after any clock edge without a read. Each
+wrapper gates the macro's clock with the macro's enable (each port's, for the
+register file), since the macro's view charges its clock energy on every edge,
+so on the gated design the read data holds through idle cycles. A project check
+runs the bench with the gates held open, so that a design that relies on held
+read data still fails in simulation (Project checks).
 
 Data flow
 ---------
