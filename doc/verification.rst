@@ -406,3 +406,12 @@ The counters' wrap at 32 bits, scan shift and the four-state checks belong to
 other scripts. The exact edge at which a counter clear acts and the latency of
 ``STATUS`` bits are not fixed by the specification and are checked only within
 the bounds above.
+
+From release 2.1 on, each SRAM's clock is gated by its enable, so the SRAM
+models no longer see an edge on an idle cycle and their read data holds where
+it used to go unknown. The bench itself stays as locked. ``check-sram-gates``
+(Project checks) runs the twelve runs again with every SRAM gate held open by
+its test enable, which brings back the models' unknown read data after each
+idle cycle, and once more with every gated SRAM clock checked against its
+enable at each rising edge. A gate held open changes no output of the unit, so
+only that second run sees it.
