@@ -323,7 +323,7 @@ holds that port's budget of 625 ps. It comes out negative for that reason.
 
 .. written by scripts/timing_tables.py (make reports), not by hand
 
-Figures from the flat reports of commit ``de1f9e7``, made on 2026-12-22, in ps.
+Figures from the flat reports of commit ``19a50fa``, made on 2026-12-23, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -340,434 +340,434 @@ Figures from the flat reports of commit ``de1f9e7``, made on 2026-12-22, in ps.
      - ``rst_n``
      - in
      - 556
-     - 270 / 631
-     - 263 / 118
-     - 156
-     - 115
+     - 275 / 665
+     - 288 / 127
+     - 141
+     - 134
    * - eou_lane
      - ``cfg_rate``
      - in
      - 556
-     - 392 / 749
-     - 221 / 82
-     - 279
-     - 113
+     - 350 / 727
+     - 252 / 96
+     - 240
+     - 109
    * - eou_lane
      - ``cfg_eps``
      - in
      - 556
-     - 359 / 749
-     - 216 / 82
-     - 258
-     - 100
+     - 372 / 742
+     - 261 / 104
+     - 302
+     - 70
    * - eou_lane
      - ``cfg_flush``
      - in
      - 556
-     - 324 / 706
-     - 337 / 137
+     - 361 / 728
+     - 318 / 122
+     - 210
      - 151
-     - 172
    * - eou_lane
      - ``hint_valid``
      - in
      - 556
-     - 564 / 841
-     - 195 / 60
-     - 321
-     - 242
+     - 661 / 897
+     - 189 / 53
+     - 328
+     - 333
    * - eou_lane
      - ``hint_row``
      - in
      - 556
-     - 668 / 899
-     - 161 / 42
+     - 632 / 885
+     - 168 / 41
+     - 316
      - 317
-     - 351
    * - eou_lane
      - ``row_valid``
      - in
      - 556
-     - 669 / 900
-     - 154 / 42
-     - 343
-     - 326
+     - 606 / 857
+     - 210 / 61
+     - 333
+     - 273
    * - eou_lane
      - ``row_first``
      - in
      - 556
-     - 682 / 906
-     - 162 / 38
-     - 327
-     - 355
+     - 625 / 888
+     - 162 / 39
+     - 336
+     - 289
    * - eou_lane
      - ``row_data``
      - in
      - 556
-     - 626 / 883
-     - 146 / 31
-     - 286
-     - 340
+     - 539 / 843
+     - 161 / 36
+     - 291
+     - 248
    * - eou_lane
      - ``hint_credit``
      - out
      - 556
-     - 770 / 906
-     - 97 / 50
-     - 320
-     - 450
+     - 776 / 905
+     - 95 / 52
+     - 324
+     - 452
    * - eou_lane
      - ``row_credit``
      - out
      - 556
-     - 695 / 869
-     - 159 / 78
-     - 243
-     - 452
+     - 738 / 889
+     - 95 / 54
+     - 317
+     - 421
    * - eou_lane
      - ``rd_req_valid``
      - out
      - 800
-     - 274 / 609
-     - 234 / 133
-     - 98
-     - 176
+     - 248 / 626
+     - 223 / 115
+     - 110
+     - 139
    * - eou_lane
      - ``rd_req_row``
      - out
      - 800
-     - 112 / 506
-     - 156 / 92
-     - 55
-     - 56
+     - 109 / 510
+     - 142 / 83
+     - 49
+     - 60
    * - eou_lane
      - ``rd_req_kind``
      - out
      - 800
-     - 166 / 534
-     - 225 / 138
-     - 103
-     - 63
+     - 146 / 534
+     - 196 / 115
+     - 98
+     - 48
    * - eou_lane
      - ``wr_req_valid``
      - out
      - 800
-     - 294 / 624
-     - 179 / 110
-     - 113
-     - 181
+     - 171 / 567
+     - 160 / 96
+     - 75
+     - 96
    * - eou_lane
      - ``wr_req_row``
      - out
      - 800
-     - 163 / 534
-     - 154 / 94
-     - 71
-     - 92
+     - 179 / 546
+     - 142 / 87
+     - 114
+     - 65
    * - eou_lane
      - ``wr_req_kind``
      - out
      - 800
-     - 144 / 536
-     - 223 / 137
-     - 110
-     - 33
+     - 168 / 531
+     - 208 / 126
+     - 116
+     - 52
    * - eou_lane
      - ``wr_req_part``
      - out
      - 800
-     - 497 / 751
-     - 163 / 94
-     - 82
-     - 415
+     - 431 / 727
+     - 168 / 93
+     - 85
+     - 346
    * - eou_lane
      - ``wr_valid``
      - out
      - 800
-     - 200 / 567
-     - 233 / 137
-     - 108
-     - 92
+     - 208 / 584
+     - 195 / 112
+     - 115
+     - 93
    * - eou_lane
      - ``wr_data``
      - out
      - 800
-     - 305 / 658
-     - 100 / 64
-     - 75
-     - 231
+     - 264 / 611
+     - 89 / 62
+     - 73
+     - 191
    * - eou_lane
      - ``wr_last``
      - out
      - 800
-     - 186 / 561
-     - 206 / 117
-     - 50
-     - 136
+     - 200 / 568
+     - 160 / 96
+     - 84
+     - 116
    * - eou_lane
      - ``rd_req_ready``
      - in
      - 445
-     - 444 / 752
-     - 268 / 90
-     - 358
-     - 86
+     - 450 / 751
+     - 285 / 105
+     - 385
+     - 65
    * - eou_lane
      - ``wr_req_ready``
      - in
      - 445
-     - 202 / 636
-     - 267 / 97
-     - 126
+     - 288 / 663
+     - 293 / 114
+     - 212
      - 76
    * - eou_lane
      - ``wr_ready``
      - in
      - 445
-     - 189 / 600
-     - 251 / 94
-     - 131
-     - 58
+     - 260 / 642
+     - 272 / 104
+     - 183
+     - 76
    * - eou_lane
      - ``rd_valid``
      - in
      - 556
-     - 477 / 781
-     - 213 / 74
-     - 246
-     - 230
+     - 370 / 725
+     - 225 / 75
+     - 243
+     - 127
    * - eou_lane
      - ``rd_kind``
      - in
      - 556
-     - 625 / 870
-     - 186 / 65
-     - 306
-     - 319
+     - 628 / 886
+     - 172 / 50
+     - 314
+     - 314
    * - eou_lane
      - ``rd_data``
      - in
      - 556
-     - 462 / 809
-     - 152 / 46
-     - 117
-     - 345
+     - 527 / 840
+     - 152 / 44
+     - 178
+     - 349
    * - eou_lane
      - ``wr_resp_valid``
      - in
      - 556
-     - 500 / 801
-     - 245 / 75
-     - 274
-     - 226
+     - 473 / 788
+     - 223 / 67
+     - 303
+     - 170
    * - eou_lane
      - ``wr_resp_kind``
      - in
      - 556
-     - 586 / 861
-     - 257 / 80
-     - 311
-     - 276
+     - 584 / 860
+     - 252 / 78
+     - 323
+     - 262
    * - eou_lane
      - ``stat_flush_done``
      - out
      - 756
-     - 519 / 780
-     - 154 / 84
-     - 118
-     - 401
+     - 576 / 799
+     - 196 / 108
+     - 147
+     - 430
    * - eou_lane
      - ``stat_idle``
      - out
      - 756
-     - 430 / 742
-     - 129 / 73
-     - 117
-     - 313
+     - 595 / 812
+     - 186 / 104
+     - 143
+     - 452
    * - eou_lane
      - ``stat_hit``
      - out
      - 756
-     - 202 / 581
-     - 154 / 89
-     - 151
-     - 51
+     - 236 / 602
+     - 152 / 92
+     - 118
+     - 118
    * - eou_lane
      - ``stat_miss``
      - out
      - 756
-     - 205 / 590
-     - 166 / 94
-     - 120
-     - 85
+     - 254 / 603
+     - 136 / 84
+     - 174
+     - 81
    * - eou_lane
      - ``stat_writeback``
      - out
      - 756
-     - 195 / 589
-     - 164 / 97
-     - 147
-     - 47
+     - 258 / 606
+     - 138 / 86
+     - 159
+     - 99
    * - eou_lane
      - ``stat_update``
      - out
      - 756
-     - 231 / 599
-     - 166 / 94
-     - 115
-     - 116
+     - 200 / 595
+     - 150 / 91
+     - 136
+     - 64
    * - eou_lane
      - ``scan_in``
      - in
      - 556
-     - 88 / 281
-     - 112 / 38
-     - 296
-     - -208
+     - 83 / 291
+     - 92 / 31
+     - 274
+     - -191
    * - eou_lane
      - ``scan_out``
      - out
      - 556
-     - 79 / 265
-     - 177 / 81
-     - 209
-     - -130
+     - 85 / 294
+     - 183 / 84
+     - 275
+     - -190
    * - eou_coalescer
      - ``rst_n``
      - in
      - 556
-     - 314 / 691
-     - 252 / 97
-     - 70
-     - 244
+     - 458 / 777
+     - 226 / 80
+     - 161
+     - 297
    * - eou_coalescer
      - ``grad_valid``
      - in
      - 556
-     - 676 / 907
-     - 183 / 47
-     - 304
-     - 372
+     - 657 / 898
+     - 207 / 51
+     - 308
+     - 349
    * - eou_coalescer
      - ``grad_data``
      - in
      - 712
-     - 362 / 735
-     - 139 / 23
-     - 134
-     - 227
+     - 209 / 662
+     - 141 / 31
+     - 144
+     - 65
    * - eou_coalescer
      - ``grad_row``
      - in
      - 712
-     - 353 / 727
-     - 134 / 21
-     - 118
-     - 235
+     - 252 / 678
+     - 147 / 34
+     - 178
+     - 74
    * - eou_coalescer
      - ``grad_last``
      - in
      - 712
-     - 553 / 843
-     - 153 / 27
-     - 116
-     - 437
+     - 461 / 792
+     - 175 / 42
+     - 164
+     - 297
    * - eou_coalescer
      - ``grad_last_dup``
      - in
      - 712
-     - 395 / 753
-     - 157 / 30
-     - 164
-     - 231
+     - 344 / 720
+     - 150 / 37
+     - 170
+     - 174
    * - eou_coalescer
      - ``grad_ready``
      - out
      - 667
-     - 592 / 813
-     - 158 / 88
-     - 227
-     - 365
+     - 608 / 820
+     - 147 / 84
+     - 234
+     - 375
    * - eou_coalescer
      - ``hint_valid``
      - out
      - 556
-     - 532 / 780
-     - 160 / 87
+     - 492 / 738
+     - 151 / 80
+     - 283
      - 209
-     - 324
    * - eou_coalescer
      - ``hint_row``
      - out
      - 556
-     - 760 / 899
-     - 42 / 24
-     - 269
-     - 490
+     - 752 / 884
+     - 37 / 30
+     - 258
+     - 494
    * - eou_coalescer
      - ``row_valid``
      - out
      - 556
-     - 609 / 814
-     - 101 / 60
-     - 252
-     - 357
+     - 528 / 751
+     - 181 / 97
+     - 319
+     - 210
    * - eou_coalescer
      - ``row_first``
      - out
      - 556
-     - 772 / 896
-     - 59 / 38
-     - 300
-     - 472
+     - 691 / 846
+     - 39 / 38
+     - 198
+     - 492
    * - eou_coalescer
      - ``row_data``
      - out
      - 556
-     - 640 / 840
-     - 76 / 48
-     - 157
-     - 483
+     - 616 / 824
+     - 79 / 53
+     - 193
+     - 423
    * - eou_coalescer
      - ``hint_credit``
      - in
      - 556
-     - 411 / 776
-     - 151 / 44
-     - 84
-     - 327
+     - 442 / 760
+     - 172 / 48
+     - 81
+     - 361
    * - eou_coalescer
      - ``row_credit``
      - in
      - 556
-     - 450 / 774
-     - 223 / 61
-     - 99
-     - 351
+     - 470 / 765
+     - 194 / 50
+     - 183
+     - 287
    * - eou_coalescer
      - ``stat_idle``
      - out
      - 667
-     - 716 / 875
-     - 147 / 76
-     - 191
-     - 525
+     - 759 / 895
+     - 105 / 65
+     - 238
+     - 521
    * - eou_coalescer
      - ``scan_in``
      - in
      - 556
-     - 164 / 356
-     - 76 / 16
-     - 262
-     - -98
+     - 69 / 313
+     - 95 / 22
+     - 154
+     - -85
    * - eou_coalescer
      - ``scan_out``
      - out
      - 556
-     - 87 / 298
-     - 258 / 129
-     - 204
-     - -117
+     - 106 / 309
+     - 275 / 139
+     - 197
+     - -91
 
 No path is timed through ``scan_en`` of eou_lane or ``scan_en`` of
 eou_coalescer in the functional mode.

@@ -144,7 +144,7 @@ those inside the partitions.
 
 .. written by scripts/timing_tables.py (make reports), not by hand
 
-Figures from the flat reports of commit ``de1f9e7``, made on 2026-12-22, in ps.
+Figures from the flat reports of commit ``19a50fa``, made on 2026-12-23, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -153,23 +153,23 @@ Figures from the flat reports of commit ``de1f9e7``, made on 2026-12-22, in ps.
      - Slow
      - Fast
    * - ``u_coalescer/clk``
-     - 179.8
-     - 135.4
+     - 178.6
+     - 134.3
    * - ``u_lane0/clk``
      - 173.3
-     - 130.3
+     - 130.0
    * - ``u_lane1/clk``
-     - 179.0
-     - 134.7
+     - 179.8
+     - 135.4
    * - ``u_lane2/clk``
-     - 170.4
-     - 128.1
+     - 169.6
+     - 127.3
    * - ``u_lane3/clk``
-     - 169.3
-     - 127.4
+     - 168.8
+     - 126.7
    * - Spread
-     - 10.5
-     - 8.0
+     - 11.0
+     - 8.7
 
 .. list-table::
    :header-rows: 1
@@ -180,12 +180,12 @@ Figures from the flat reports of commit ``de1f9e7``, made on 2026-12-22, in ps.
      - Skew, slow / fast
    * - ``clk``
      - 34534
-     - 442.0 / 297.7
-     - 65.5 / 61.8
+     - 446.4 / 301.3
+     - 73.3 / 62.7
    * - ``clk_ctrl``
      - 243
-     - 410.3 / 244.6
-     - 7.4 / 7.2
+     - 415.3 / 240.2
+     - 8.3 / 3.8
 
 .. tap table end
 
