@@ -136,4 +136,4 @@ The worst hold ends were the top's own input ports into ``u_grad_slice``
 stopped at its 5 ps margin. With the top's routed hold margin at 10 ps, as in
 the partitions (commit 19a50fa), the same run gave setup +10.1 ps and hold
 +8.1 ps (release 2.0: +8.6 and +7.3). Release 2.1 was then built from a clean
-checkout of that commit (record ``2026-12-22-release-2.1.rst``).
+checkout of that commit (record ``2026-12-23-release-2.1.rst``).

@@ -56,3 +56,10 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-22-release-2.0,2026-12-22,de1f9e7,eou_lane,signoff,38,0,10,0,0,4479,25661,release 2.0: layout equal to the second attempt's; SIGNOFF PASS at eou_lane_900 and eou_lane in make signoff and with --release; +102.0 ps at 800 MHz; SLVT 2.68%
 2026-12-22-release-2.0,2026-12-22,de1f9e7,eou_coalescer,signoff,43,0,10,0,0,2902,20357,release 2.0: port-register skew 20.4 ps; SIGNOFF PASS at both grades in make signoff and with --release; +122.5 ps at 800 MHz
 2026-12-22-release-2.0,2026-12-22,de1f9e7,eou,signoff,9,0,7,0,0,1878,12275,release 2.0: SIGNOFF PASS at eou_900 and eou in make signoff (95 min) and with --release; checks 23 of 23; flat setup +14.0 ps (900) and +63.0 ps (800); flat hold +9.3 ps; 151.2 mW at 800 MHz and 169.7 mW at 900 MHz
+2026-12-22-power-2.1-sram-gates,2026-12-22,bc79b39,eou_coalescer,route,-201,,9,10419,2,,,SRAM clock gates with synthesis's x1 gate: 290 ps of slew and 194 ps of delay at an SRAM clock pin (SS); 915 hold buffers at the clock tree against 280; routed -201 ps before the ECO stage
+2026-12-22-power-2.1-sram-gates,2026-12-22,bc79b39,eou_lane,signoff,45,0,10,0,0,4473,25571,SRAM clock gates as x8 gates: estimate at the clock tree 10.0 mW against 18.5 mW; SIGNOFF PASS eou_lane_900 at 22.12 mW against 30.75 mW
+2026-12-22-power-2.1-sram-gates,2026-12-22,bc79b39,eou_coalescer,signoff,19,0,10,0,0,2933,20758,SRAM clock gates as x8 gates: estimate at the clock tree 12.9 mW against 28.5 mW; SIGNOFF PASS eou_coalescer_900 at 26.92 mW against 42.80 mW; setup 23 ps below release 2.0
+2026-12-22-power-2.1-sram-gates,2026-12-22,bc79b39,eou,route,19,0,2,,,,,top on the gated partitions' views; sign-off timing alone at 900 MHz: setup +19.3 ps and hold +1.9 ps at the grad_data ports with a routed hold margin of 5 ps; +10.1 and +8.1 ps with 10 ps (19a50fa)
+2026-12-23-release-2.1,2026-12-23,19a50fa,eou_lane,signoff,45,0,10,0,0,4473,25571,release 2.1: SIGNOFF PASS at eou_lane_900 (22.12 mW) and eou_lane (19.72 mW); +94.8 ps at 800 MHz; SLVT 6.54%
+2026-12-23-release-2.1,2026-12-23,19a50fa,eou_coalescer,signoff,19,0,10,0,0,2933,20758,release 2.1: SIGNOFF PASS at eou_coalescer_900 (26.92 mW) and eou_coalescer (24.00 mW); +129.3 ps at 800 MHz; port-register skew 31.2 ps
+2026-12-23-release-2.1,2026-12-23,19a50fa,eou,signoff,10,0,8,0,0,1895,12489,release 2.1: SIGNOFF PASS at eou_900 (119.31 mW) and eou (106.35 mW) in make signoff (77 min); checks 24 of 24; flat setup +19.2 ps (900) and +69.1 ps (800); flat hold +8.1 ps
