@@ -233,3 +233,11 @@ GDS checksums (SHA-256)::
 ``make reports`` wrote the tables of the budget and clock tree documents, the
 flat timing and clock tap excerpts of both grades (renamed here from the
 dated names that the script gives) and the power tables.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone under ``/var/cache`` with an empty home folder,
+after the release runs: ``ci: 20 passed, 0 failed``, exit 0, after 561 seconds
+at 5ebf5b3 (the commit with this record and the README of 2.1) and after 585
+seconds at 19a50fa.
