@@ -4,8 +4,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD := build
-LEVELS := eou_lane eou_coalescer eou
-PARTITIONS := eou_lane eou_coalescer
+LEVELS := eou_lane eou_coalescer eou eou64_lane eou64
+PARTITIONS := eou_lane eou_coalescer eou64_lane
 THREADS ?= 4
 
 # Kit views: slow corner for synthesis and sign-off, RVT first
@@ -122,7 +122,8 @@ SYNTH_PARAMETERS ?=
 SYNTH_VARIANT ?=
 synth_dir = $(BUILD)/$(1)/synth$(if $(SYNTH_VARIANT),-$(SYNTH_VARIANT))
 netlist = $(BUILD)/$(1)/synth/$(1).v
-synth_blackboxes_eou := $(PARTITIONS)
+synth_blackboxes_eou := eou_lane eou_coalescer
+synth_blackboxes_eou64 := eou64_lane eou_coalescer
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
@@ -149,7 +150,7 @@ equiv-eou_coalescer: $(call netlist,eou_coalescer)
 TOP_EQUIV_NETLIST := $(BUILD)/signoff/$(call grade_name,eou,$(BUILD_GRADE))/layout/final.v
 equiv-eou:
 	@test -f $(TOP_EQUIV_NETLIST) || { echo "equiv-eou: $(TOP_EQUIV_NETLIST) is missing: run the top's sign-off first"; exit 1; }
-	$(call equivalence,eou,$(BUILD)/eou/equiv,$(call design_files,eou) $(foreach level,$(PARTITIONS),--blackbox $(level)),$(TOP_EQUIV_NETLIST),$(BUILD)/eou/synth/stages,eou,scan_out)
+	$(call equivalence,eou,$(BUILD)/eou/equiv,$(call design_files,eou) $(foreach level,$(top_partitions),--blackbox $(level)),$(TOP_EQUIV_NETLIST),$(BUILD)/eou/synth/stages,eou,scan_out)
 
 # Sign-off: a whole run for one level, and every level from a clean build. Each run
 # writes its figures to runs/signoff.csv unless SIGNOFF_FLAGS is set otherwise.

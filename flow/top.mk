@@ -3,6 +3,7 @@
 # The partitions' build folder, relative to the project so that make finds the rules that build it
 PARTITIONS_BUILD ?= $(BUILD)
 PARTITIONS_DIR := $(abspath $(PARTITIONS_BUILD))
+top_partitions := eou_lane eou_coalescer
 top_layout_dir := $(call layout_dir,eou)
 top_final_dir := $(BUILD)/eou/final
 top_layout_env = LEVEL=eou FLOW_DIR=$(CURDIR)/$(FLOW) OUT_DIR=$(CURDIR)/$(top_layout_dir) \
@@ -11,17 +12,17 @@ top_layout_env = LEVEL=eou FLOW_DIR=$(CURDIR)/$(FLOW) OUT_DIR=$(CURDIR)/$(top_la
   LAYOUT_HOOKS=$(CURDIR)/tools/top_hooks.tcl PORT_BUDGETS=$(abspath $(top_port_budgets))
 
 # Inputs of each stage, compared by content as for the partitions
-top_views = $(foreach level,$(PARTITIONS),$(PARTITIONS_BUILD)/$(level)/views/$(level).lef \
+top_views = $(foreach level,$(top_partitions),$(PARTITIONS_BUILD)/$(level)/views/$(level).lef \
   $(PARTITIONS_BUILD)/$(level)/views/$(level)_slow.lib $(PARTITIONS_BUILD)/$(level)/views/$(level)_fast.lib)
 top_common = $(call flow_sdc,eou) $(call build_func_sdc,eou) $(FLOW)/setup.tcl \
   $(FLOW)/eou/setup.tcl $(FLOW)/eou/settings.tcl $(top_views) $(FLOW)/eou/budgets.tcl $(top_port_budgets)
 
 # The partitions' port budgets, from their functional constraints, for the top's repairs
 top_port_budgets := $(BUILD)/eou/port_budgets.tcl
-$(top_port_budgets): scripts/port_budgets.py scripts/timing_tables.py $(foreach level,$(PARTITIONS),$(call build_func_sdc,$(level)))
+$(top_port_budgets): scripts/port_budgets.py scripts/timing_tables.py $(foreach level,$(top_partitions),$(call build_func_sdc,$(level)))
 	@mkdir -p $(@D)
 	python3 scripts/port_budgets.py --out $@ \
-	  --budgets $(foreach level,$(PARTITIONS),$(level)=$(call build_func_sdc,$(level)))
+	  --budgets $(foreach level,$(top_partitions),$(level)=$(call build_func_sdc,$(level)))
 top_inputs_1_floorplan = $(call netlist,eou) $(top_common) $(FLOW)/eou/floorplan.tcl $(FLOW)/eou/pdn.tcl \
   $(FLOW)/eou/pins.tcl $(FLOW)/scan_swap.tcl $(FLOW)/eou/clock_cells.tcl $(FLOW)/eou/clock_tree.tcl \
   $(FLOW)/eou/tap_report.tcl
@@ -34,7 +35,7 @@ top_inputs_5_eco = $(top_layout_dir)/4_route.odb $(top_common) $(FLOW)/eou/eco.t
   $(FLOW)/eou/detailed_route.tcl tools/top_hooks.tcl
 top_inputs_6_finish = $(top_layout_dir)/5_eco.odb $(top_common) $(FLOW)/eou/finish.tcl $(FLOW)/eou/clock_cells.tcl \
   $(FLOW)/eou/tap_report.tcl \
-  $(foreach level,$(PARTITIONS),$(PARTITIONS_BUILD)/$(level)/final/$(level).gds)
+  $(foreach level,$(top_partitions),$(PARTITIONS_BUILD)/$(level)/final/$(level).gds)
 
 # $(call top_stage,STAGE,SCRIPT)
 define top_stage
@@ -65,7 +66,7 @@ layout-eou: $(top_layout_dir)/6_finish.odb $(BUILD)/eou/views/eou.lef
 top_view_env = $(top_layout_env) VIEWS_DIR=$(CURDIR)/$(BUILD)/eou/views FUNC_SDC=$(CURDIR)/$(call build_func_sdc,eou)
 
 $(BUILD)/eou/views/eou.lef: $(top_layout_dir)/6_finish.odb $(FLOW)/views.tcl $(call build_func_sdc,eou) \
-  $(foreach level,$(PARTITIONS),$(PARTITIONS_BUILD)/$(level)/views/$(level)_typical.lib)
+  $(foreach level,$(top_partitions),$(PARTITIONS_BUILD)/$(level)/views/$(level)_typical.lib)
 	@mkdir -p $(@D)
 	@for corner in slow typical fast; do \
 	  echo "views of eou: $$corner"; \

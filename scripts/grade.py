@@ -22,7 +22,7 @@ import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-LEVELS = ("eou_lane", "eou_coalescer", "eou")
+LEVELS = ("eou_lane", "eou_coalescer", "eou", "eou64_lane", "eou64")
 BASE_PERIOD_PS = 1250
 GRADE = 900
 PERIOD_PS = 1111

@@ -1,0 +1,129 @@
+{
+  "top": "eou64",
+  "files": [
+    "rtl/eou64.sv",
+    "rtl/eou64_lane.sv",
+    "rtl/eou_axi_read.sv",
+    "rtl/eou_axi_write.sv",
+    "rtl/eou_bf16_square.sv",
+    "rtl/eou_clock_gate.sv",
+    "rtl/eou_clock_root.sv",
+    "rtl/eou_coalescer.sv",
+    "rtl/eou_coalescer_hint.sv",
+    "rtl/eou_coalescer_input.sv",
+    "rtl/eou_coalescer_issue.sv",
+    "rtl/eou_coalescer_link.sv",
+    "rtl/eou_coalescer_merge.sv",
+    "rtl/eou_coalescer_round.sv",
+    "rtl/eou_coalescer_slots.sv",
+    "rtl/eou_coalescer_staging.sv",
+    "rtl/eou_coalescer_sumsq.sv",
+    "rtl/eou_counters.sv",
+    "rtl/eou_fp32_add.sv",
+    "rtl/eou_fp32_bf16_mul.sv",
+    "rtl/eou_fp32_div.sv",
+    "rtl/eou_fp32_sqrt.sv",
+    "rtl/eou_grad_slice.sv",
+    "rtl/eou_lane.sv",
+    "rtl/eou_lane_accumulators.sv",
+    "rtl/eou_lane_banks.sv",
+    "rtl/eou_lane_evict.sv",
+    "rtl/eou_lane_fetch.sv",
+    "rtl/eou_lane_fill.sv",
+    "rtl/eou_lane_flush.sv",
+    "rtl/eou_lane_hint_queue.sv",
+    "rtl/eou_lane_row_buffer.sv",
+    "rtl/eou_lane_row_sequencer.sv",
+    "rtl/eou_lane_step.sv",
+    "rtl/eou_lane_tags.sv",
+    "rtl/eou_lane_update.sv",
+    "rtl/eou_lane_writeback_table.sv",
+    "rtl/eou_link_stage.sv",
+    "rtl/eou_regfile_64x64.sv",
+    "rtl/eou_regs.sv",
+    "rtl/eou_regs_core.sv",
+    "rtl/eou_request_stage.sv",
+    "rtl/eou_reset_sync.sv",
+    "rtl/eou_round_robin.sv",
+    "rtl/eou_skid_queue.sv",
+    "rtl/eou_sram_256x128.sv",
+    "rtl/eou_sram_256x64.sv",
+    "rtl/eou_sram_32x46.sv",
+    "rtl/eou_weight_update.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "eou_tb",
+    "files": [
+      "tb/eou_tb_pkg.sv",
+      "tb/eou_tb_memory.sv",
+      "tb/eou_tb_axi_monitor.sv",
+      "tb/eou_tb_axil_master.sv",
+      "tb/eou_tb_source.sv",
+      "tb/eou_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/arith_vectors.hex"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=random +seed=1",
+      "+test=duplicates +seed=1",
+      "+test=recurring +seed=1",
+      "+test=flush +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=control_reset +seed=1",
+      "+test=counters +seed=1",
+      "+test=registers +seed=1",
+      "+test=errors +seed=1",
+      "+test=precision +seed=1",
+      "+test=stress +seed=1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/eou_model.py",
+  "macros": [
+    "eou64_lane",
+    "eou_coalescer",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram_32x46",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/eou64_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cycles_per_row_at_four_columns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
