@@ -338,6 +338,96 @@ def accum_address(accum_base, row):
     return (accum_base + 16 * row) & ADDRESS_MASK
 
 
+# Lane caches
+
+LANES = 4
+WAYS = 4
+LANE_ROWS = 32
+
+
+class LaneCache:
+    """Tags of one lane's cache of `rows` rows, four ways a set.
+
+    The set of a row is the `sets`-sized field above the lane bits 1:0, and the
+    tag is every bit above that. A miss takes the way that the set's
+    round-robin pointer names and moves the pointer past it. The hardware skips
+    a pinned way, which only happens when a set sees another miss while its
+    pointer's way is still waiting for an update, and this model assumes that
+    never happens: each row is looked up after the rows before it are updated.
+    """
+
+    def __init__(self, rows=LANE_ROWS):
+        sets = rows // WAYS
+        if rows % WAYS or sets & (sets - 1):
+            raise ValueError("a lane holds four ways of a power of two sets")
+        self.sets = sets
+        self.ways = [[None] * WAYS for _ in range(sets)]
+        self.dirty = [[False] * WAYS for _ in range(sets)]
+        self.pointer = [0] * sets
+
+    def set_of(self, row):
+        return (row >> 2) % self.sets
+
+    def lookup(self, row):
+        """Looks a row up for its update. Returns (hit, dirty row evicted or None)."""
+        index = self.set_of(row)
+        ways = self.ways[index]
+        if row in ways:
+            self.dirty[index][ways.index(row)] = True
+            return True, None
+        way = self.pointer[index]
+        victim = ways[way] if self.dirty[index][way] else None
+        ways[way] = row
+        self.dirty[index][way] = True
+        self.pointer[index] = (way + 1) % WAYS
+        return False, victim
+
+    def flush(self):
+        """Dirty rows in walk order (way 0 of set 0 first); every way ends invalid."""
+        written = []
+        for index in range(self.sets):
+            for way in range(WAYS):
+                if self.ways[index][way] is not None and self.dirty[index][way]:
+                    written.append(self.ways[index][way])
+                self.ways[index][way] = None
+                self.dirty[index][way] = False
+        return written
+
+    def rows(self):
+        return [row for ways in self.ways for row in ways if row is not None]
+
+
+class UnitCache:
+    """The four lane caches, with the unit's HITS, MISSES and WRITEBACKS counts."""
+
+    def __init__(self, lane_rows=LANE_ROWS):
+        self.lane_rows = lane_rows
+        self.lanes = [LaneCache(lane_rows) for _ in range(LANES)]
+        self.hits = 0
+        self.misses = 0
+        self.writebacks = 0
+        self.written = []
+
+    def lookup(self, row):
+        hit, victim = self.lanes[row & 3].lookup(row)
+        if hit:
+            self.hits += 1
+        else:
+            self.misses += 1
+        if victim is not None:
+            self.writebacks += 1
+            self.written.append(victim)
+        return hit, victim
+
+    def flush(self):
+        written = []
+        for lane in self.lanes:
+            written += lane.flush()
+        self.writebacks += len(written)
+        self.written += written
+        return written
+
+
 # Whole unit
 
 def _zero_row(row):
@@ -348,16 +438,18 @@ class UnitModel:
     """End state of the weight and accumulator tables after a stream and a flush.
 
     Rows not yet in `weights` and `accums` take their contents from
-    `initial(row)`, which returns (64 weights, accumulator).
+    `initial(row)`, which returns (64 weights, accumulator). `lane_rows` is the
+    size of each lane's cache, which sets the hit, miss and write-back counts.
     """
 
-    def __init__(self, rate=RATE_RESET, eps=EPSILON_RESET, initial=_zero_row):
+    def __init__(self, rate=RATE_RESET, eps=EPSILON_RESET, initial=_zero_row, lane_rows=LANE_ROWS):
         self.rate = rate
         self.eps = eps
         self.initial = initial
         self.weights = {}
         self.accums = {}
         self.coalescer = Coalescer()
+        self.cache = UnitCache(lane_rows)
         self.rows_in = 0
         self.rows_updated = 0
         self.applied = []
@@ -370,6 +462,7 @@ class UnitModel:
         return self.weights[row], self.accums[row]
 
     def apply(self, finished):
+        self.cache.lookup(finished.row)
         weights, accum = self.load(finished.row)
         new_weights, new_accum, step = update_row(
             weights, accum, finished.values, finished.sumsq, self.rate, self.eps)
@@ -392,8 +485,21 @@ class UnitModel:
         return self
 
     def flush(self):
-        # Every finished row is already in the tables, so a flush changes nothing
+        # Every finished row is already in the tables, so a flush only empties the caches
+        self.cache.flush()
         return self
+
+    @property
+    def hits(self):
+        return self.cache.hits
+
+    @property
+    def misses(self):
+        return self.cache.misses
+
+    @property
+    def writebacks(self):
+        return self.cache.writebacks
 
     def memory_words(self, weight_base=0, accum_base=0):
         """{byte address: FP32 pattern} of every word the unit can have written."""

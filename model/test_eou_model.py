@@ -627,6 +627,89 @@ class Unit(unittest.TestCase):
         self.assertEqual(m.accum_address(0xFFFF_FFFF_FFF0, 2), 0x10)
 
 
+class Cache(unittest.TestCase):
+
+    def test_sets_of_both_sizes(self):
+        small = m.LaneCache(32)
+        large = m.LaneCache(64)
+        self.assertEqual((small.sets, large.sets), (8, 16))
+        # Set row[4:2] with 32 rows, row[5:2] with 64
+        self.assertEqual(small.set_of(0b111101), 7)
+        self.assertEqual(large.set_of(0b111101), 15)
+        self.assertEqual(small.set_of(32), small.set_of(0))
+        self.assertNotEqual(large.set_of(32), large.set_of(0))
+        self.assertEqual(large.set_of(64), large.set_of(0))
+        with self.assertRaises(ValueError):
+            m.LaneCache(48)
+
+    def test_round_robin_keeps_no_recency(self):
+        for rows in (32, 64):
+            stride = rows
+            lane = m.LaneCache(rows)
+            for k in range(4):
+                self.assertEqual(lane.lookup(k * stride), (False, None))
+            self.assertEqual(lane.lookup(0), (True, None))
+            # The hit on row 0 does not save it: the pointer still names its way
+            self.assertEqual(lane.lookup(4 * stride), (False, 0))
+            self.assertEqual(lane.lookup(stride), (True, None))
+            self.assertEqual(lane.lookup(0), (False, stride))
+            self.assertEqual(sorted(lane.flush()), [0, 2 * stride, 3 * stride, 4 * stride])
+            self.assertEqual(lane.rows(), [])
+
+    def test_working_set_fits_only_64_rows(self):
+        rows = [base + offset for base in (0x10000, 0x23400, 0x55000, 0x70040) for offset in range(64)]
+        counts = {}
+        for lane_rows in (32, 64):
+            unit = m.UnitModel(lane_rows=lane_rows)
+            unit.run([(row, [0] * 64, True) for row in rows * 2]).flush()
+            counts[lane_rows] = (unit.hits, unit.misses, unit.writebacks)
+        self.assertEqual(counts[32], (0, 512, 512))
+        self.assertEqual(counts[64], (256, 256, 256))
+
+    def test_lanes_apart(self):
+        unit = m.UnitCache(64)
+        for row in range(4 * 64):
+            unit.lookup(row)
+        self.assertEqual([len(lane.rows()) for lane in unit.lanes], [64] * 4)
+        self.assertTrue(all(row & 3 == index for index, lane in enumerate(unit.lanes) for row in lane.rows()))
+        self.assertEqual(len(unit.flush()), 256)
+        self.assertEqual((unit.hits, unit.misses, unit.writebacks), (0, 256, 256))
+
+
+class CacheCases(unittest.TestCase):
+
+    def test_file_is_current(self):
+        sys.path.insert(0, os.path.join(os.path.dirname(VECTORS), ".."))
+        import gen_cache_cases
+        with open(gen_cache_cases.OUTPUT) as handle:
+            self.assertEqual(handle.read(), gen_cache_cases.render())
+
+    def test_no_victim_is_pinned(self):
+        """The bench waits until the unit is idle after each phase, so a way can be
+        pinned only by a row of the same phase. A set that gets two rows in a phase
+        must miss with both: the second miss then takes the way after the first
+        one's, which an earlier phase filled."""
+        sys.path.insert(0, os.path.join(os.path.dirname(VECTORS), ".."))
+        import gen_cache_cases
+        import random as random_module
+        for name, build in gen_cache_cases.CASES.items():
+            for lane_rows in gen_cache_cases.PRODUCTS:
+                cache = m.UnitCache(lane_rows)
+                for kind, rows in build(random_module.Random(1), lane_rows):
+                    if kind == "flush":
+                        cache.flush()
+                        continue
+                    seen = {}
+                    for row in rows:
+                        hit, _ = cache.lookup(row)
+                        place = (row & 3, cache.lanes[0].set_of(row))
+                        seen.setdefault(place, []).append(hit)
+                    for place, hits in seen.items():
+                        self.assertLessEqual(len(hits), 2, name)
+                        if len(hits) == 2:
+                            self.assertEqual(hits, [False, False], name)
+
+
 @unittest.skipUnless(os.path.exists(VECTORS), "no vector file")
 class Vectors(unittest.TestCase):
 
