@@ -478,6 +478,8 @@ package eou_tb_pkg;
         int total_fetches;
         int total_hits_seen;
         int largest_chain;
+        // Row of every write-back, in the order of their first AW
+        bit [31:0] writeback_rows[$];
         bit show_rows = $test$plusargs("show_rows");
 
         // Port history used by the measurements
@@ -871,6 +873,7 @@ package eou_tb_pkg;
                 end
                 writebacks++;
                 total_writebacks++;
+                writeback_rows.push_back(32'(row));
                 writeback_cycles.push_back(cycle);
                 address_row[lane] = 32'(row);
                 address_part[lane] = 1;
@@ -1050,6 +1053,17 @@ package eou_tb_pkg;
     endclass
 
     scoreboard board;
+
+    // One phase of a cache case of the reference model: rows to send, or a flush,
+    // and the counts and written-back rows that the model gives for it
+    class cache_phase;
+        bit flush;
+        int hits;
+        int misses;
+        int writebacks;
+        bit [31:0] rows[$];
+        bit [31:0] written[$];
+    endclass
 
     // Rows built to reach the corners of the arithmetic: duplicates that cancel
     // or overflow, sums of squares with infinities in chosen partial sums, and
