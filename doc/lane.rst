@@ -5,9 +5,37 @@ A lane (``eou_lane``) owns the rows whose id has its lane number in bits 1:0.
 It keeps 32 of them in a four-way set-associative cache, applies row-wise
 Adagrad to each row that the coalescer sends it, and writes dirty rows back
 when they are evicted or flushed. The same hardened block is placed four times,
-so it has no parameters and does not know its own index. The lane number is
-taken from bits 1:0 of the hint row ids, which the lane keeps in a register
-for its write-back addresses.
+so it is instantiated without a parameter override and does not know its own
+index. The lane number is taken from bits 1:0 of the hint row ids, which the
+lane keeps in a register for its write-back addresses.
+
+The cache size is the parameter ``ROWS`` of ``eou_lane``. Its default of 32
+gives the lane that this document describes, and the 64-row unit's lane
+(``eou64_lane``) is the same core with 64 rows. ``eou_lane`` derives the widths
+of its blocks from ``ROWS``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Parameter
+     - 32 rows
+     - Use
+   * - ``WAY_BITS``
+     - 5
+     - Way index ``{set, way in set}``. The set is ``row[WAY_BITS-1:2]`` and
+       the tag ``row[31:WAY_BITS]``.
+   * - ``BANKS``
+     - 2
+     - 128-bit banks (here the two bank pairs). Beat ``b`` of a row lies in
+       bank ``b mod BANKS`` at address ``{way, b / BANKS}``.
+   * - Accumulator macros
+     - 1
+     - ``2 ** (WAY_BITS - 5)``. Way ``w`` lies in macro ``w / 32`` at address
+       ``w mod 32``.
+
+With the default, synthesis gives the same netlist as release 2.1's lane, byte
+for byte.
 
 A row passes through the lane in this order:
 

@@ -1,9 +1,12 @@
-// Lane partition: a 32-row four-way cache of FP32 weights and accumulators with the row update.
+// Lane partition: a four-way cache of FP32 weights and accumulators with the row update.
 // Hints are looked up in hint order and allocate ways, misses fetch their row
 // once no write-back of it is outstanding, and the rows that arrive from the
 // coalescer are stepped and updated one element a cycle. Dirty victims and, on
-// a flush, every dirty row are written back in five bursts.
-module eou_lane (
+// a flush, every dirty row are written back in five bursts. The cache holds
+// ROWS rows, 32 (the 32-row lane itself) or 64 (the core of eou64_lane).
+module eou_lane #(
+    parameter int ROWS = 32
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
@@ -59,6 +62,11 @@ module eou_lane (
 
     assign scan_out = 4'd0;
 
+    // Cache geometry: a bank word is one beat of 128 bits, and a bank holds 256 of them
+    localparam int WAY_BITS  = $clog2(ROWS);
+    localparam int BANKS     = ROWS / 16;
+    localparam int BANK_BITS = $clog2(BANKS);
+
     // Input registers
     logic        hint_in_valid;
     logic [31:0] hint_in_row;
@@ -105,26 +113,28 @@ module eou_lane (
     );
 
     // Cache tags, lookup and allocation
-    logic        lookup_hit;
-    logic        lookup_miss;
-    logic [4:0]  lookup_way;
-    logic        inflight_full;
-    logic        fetch_busy;
-    logic        table_full;
-    logic        allocate_valid;
-    logic [31:0] allocate_row;
-    logic [4:0]  allocate_way;
-    logic [31:0] way_filled;
-    logic        filled;
-    logic [4:0]  filled_way;
-    logic        row_done;
-    logic [4:0]  row_done_way;
-    logic        flush_active;
-    logic        flush_evict;
-    logic [4:0]  flush_way;
-    logic        flush_way_ready;
+    logic                lookup_hit;
+    logic                lookup_miss;
+    logic [WAY_BITS-1:0] lookup_way;
+    logic                inflight_full;
+    logic                fetch_busy;
+    logic                table_full;
+    logic                allocate_valid;
+    logic [31:0]         allocate_row;
+    logic [WAY_BITS-1:0] allocate_way;
+    logic [ROWS-1:0]     way_filled;
+    logic                filled;
+    logic [WAY_BITS-1:0] filled_way;
+    logic                row_done;
+    logic [WAY_BITS-1:0] row_done_way;
+    logic                flush_active;
+    logic                flush_evict;
+    logic [WAY_BITS-1:0] flush_way;
+    logic                flush_way_ready;
 
-    eou_lane_tags u_tags (
+    eou_lane_tags #(
+        .WAY_BITS (WAY_BITS)
+    ) u_tags (
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
@@ -151,13 +161,15 @@ module eou_lane (
     );
 
     // Fetch
-    logic [4:0]  fetch_way;
-    logic [31:0] fetch_row;
-    logic        fetch_issue;
-    logic        table_holds_row;
-    logic        table_reads_way;
+    logic [WAY_BITS-1:0] fetch_way;
+    logic [31:0]         fetch_row;
+    logic                fetch_issue;
+    logic                table_holds_row;
+    logic                table_reads_way;
 
-    eou_lane_fetch u_fetch (
+    eou_lane_fetch #(
+        .WAY_BITS (WAY_BITS)
+    ) u_fetch (
         .clk          (clk),
         .rst_n        (rst_n),
         .miss         (lookup_miss),
@@ -176,14 +188,16 @@ module eou_lane (
     );
 
     // Write-back table
-    logic        table_empty;
-    logic        job_valid;
-    logic [31:0] job_row;
-    logic [4:0]  job_way;
-    logic        job_take;
-    logic        readout_done;
+    logic                table_empty;
+    logic                job_valid;
+    logic [31:0]         job_row;
+    logic [WAY_BITS-1:0] job_way;
+    logic                job_take;
+    logic                readout_done;
 
-    eou_lane_writeback_table u_table (
+    eou_lane_writeback_table #(
+        .WAY_BITS (WAY_BITS)
+    ) u_table (
         .clk            (clk),
         .rst_n          (rst_n),
         .allocate       (allocate_valid),
@@ -207,7 +221,9 @@ module eou_lane (
     // Flush
     logic flush_done;
 
-    eou_lane_flush u_flush (
+    eou_lane_flush #(
+        .WAY_BITS (WAY_BITS)
+    ) u_flush (
         .clk             (clk),
         .rst_n           (rst_n),
         .request         (cfg_flush),
@@ -220,16 +236,19 @@ module eou_lane (
     );
 
     // Fill
-    logic         fill_bank_write;
-    logic         fill_bank_pair;
-    logic [7:0]   fill_bank_address;
-    logic [127:0] fill_bank_data;
-    logic         fill_accumulator_write;
-    logic [4:0]   fill_accumulator_way;
-    logic [31:0]  fill_accumulator_value;
-    logic         fill_outstanding;
+    logic                 fill_bank_write;
+    logic [BANK_BITS-1:0] fill_bank;
+    logic [7:0]           fill_bank_address;
+    logic [127:0]         fill_bank_data;
+    logic                 fill_accumulator_write;
+    logic [WAY_BITS-1:0]  fill_accumulator_way;
+    logic [31:0]          fill_accumulator_value;
+    logic                 fill_outstanding;
 
-    eou_lane_fill u_fill (
+    eou_lane_fill #(
+        .WAY_BITS (WAY_BITS),
+        .BANKS    (BANKS)
+    ) u_fill (
         .clk               (clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
@@ -239,7 +258,7 @@ module eou_lane (
         .fetch_issue       (fetch_issue),
         .fetch_way         (fetch_way),
         .bank_write        (fill_bank_write),
-        .bank_pair         (fill_bank_pair),
+        .bank_index        (fill_bank),
         .bank_address      (fill_bank_address),
         .bank_data         (fill_bank_data),
         .accumulator_write (fill_accumulator_write),
@@ -281,21 +300,23 @@ module eou_lane (
     );
 
     // Step sequencing
-    logic        step_read_request;
-    logic        step_write_request;
-    logic [4:0]  step_way;
-    logic [31:0] step_accumulator;
-    logic        step_read_grant;
-    logic        step_write_grant;
-    logic [31:0] accumulator_read_data;
-    logic        ready_valid;
-    logic [4:0]  ready_way;
-    logic        ready_slot;
-    logic [31:0] ready_step;
-    logic        ready_take;
-    logic        sequencer_idle;
+    logic                step_read_request;
+    logic                step_write_request;
+    logic [WAY_BITS-1:0] step_way;
+    logic [31:0]         step_accumulator;
+    logic                step_read_grant;
+    logic                step_write_grant;
+    logic [31:0]         accumulator_read_data;
+    logic                ready_valid;
+    logic [WAY_BITS-1:0] ready_way;
+    logic                ready_slot;
+    logic [31:0]         ready_step;
+    logic                ready_take;
+    logic                sequencer_idle;
 
-    eou_lane_row_sequencer u_sequencer (
+    eou_lane_row_sequencer #(
+        .WAY_BITS (WAY_BITS)
+    ) u_sequencer (
         .clk                       (clk),
         .rst_n                     (rst_n),
         .scan_en                   (scan_en),
@@ -325,19 +346,22 @@ module eou_lane (
     );
 
     // Update engine
-    logic         update_read_request;
-    logic         update_read_pair;
-    logic [7:0]   update_read_address;
-    logic         update_read_grant;
-    logic         update_write_request;
-    logic         update_write_pair;
-    logic [7:0]   update_write_address;
-    logic [127:0] update_write_data;
-    logic         update_write_grant;
-    logic [1:0][127:0] pair_read_data;
-    logic         update_idle;
+    logic                    update_read_request;
+    logic [BANK_BITS-1:0]    update_read_bank;
+    logic [7:0]              update_read_address;
+    logic                    update_read_grant;
+    logic                    update_write_request;
+    logic [BANK_BITS-1:0]    update_write_bank;
+    logic [7:0]              update_write_address;
+    logic [127:0]            update_write_data;
+    logic                    update_write_grant;
+    logic [BANKS-1:0][127:0] bank_read_data;
+    logic                    update_idle;
 
-    eou_lane_update u_update (
+    eou_lane_update #(
+        .WAY_BITS (WAY_BITS),
+        .BANKS    (BANKS)
+    ) u_update (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
@@ -351,12 +375,12 @@ module eou_lane (
         .buffer_data    (buffer_data),
         .buffer_release (buffer_release),
         .read_request   (update_read_request),
-        .read_pair      (update_read_pair),
+        .read_bank      (update_read_bank),
         .read_address   (update_read_address),
         .read_grant     (update_read_grant),
-        .pair_read_data (pair_read_data),
+        .bank_read_data (bank_read_data),
         .write_request  (update_write_request),
-        .write_pair     (update_write_pair),
+        .write_bank     (update_write_bank),
         .write_address  (update_write_address),
         .write_data     (update_write_data),
         .write_grant    (update_write_grant),
@@ -366,16 +390,19 @@ module eou_lane (
     );
 
     // Eviction
-    logic       evict_read_request;
-    logic       evict_read_pair;
-    logic [7:0] evict_read_address;
-    logic       evict_read_grant;
-    logic       evict_accumulator_request;
-    logic [4:0] evict_accumulator_way;
-    logic       evict_accumulator_grant;
-    logic       evict_idle;
+    logic                 evict_read_request;
+    logic [BANK_BITS-1:0] evict_read_bank;
+    logic [7:0]           evict_read_address;
+    logic                 evict_read_grant;
+    logic                 evict_accumulator_request;
+    logic [WAY_BITS-1:0]  evict_accumulator_way;
+    logic                 evict_accumulator_grant;
+    logic                 evict_idle;
 
-    eou_lane_evict u_evict (
+    eou_lane_evict #(
+        .WAY_BITS (WAY_BITS),
+        .BANKS    (BANKS)
+    ) u_evict (
         .clk                      (clk),
         .rst_n                    (rst_n),
         .scan_en                  (scan_en),
@@ -385,10 +412,10 @@ module eou_lane (
         .job_take                 (job_take),
         .readout_done             (readout_done),
         .bank_read_request        (evict_read_request),
-        .bank_read_pair           (evict_read_pair),
+        .bank_read_index          (evict_read_bank),
         .bank_read_address        (evict_read_address),
         .bank_read_grant          (evict_read_grant),
-        .pair_read_data           (pair_read_data),
+        .bank_read_data           (bank_read_data),
         .accumulator_read_request (evict_accumulator_request),
         .accumulator_way          (evict_accumulator_way),
         .accumulator_read_grant   (evict_accumulator_grant),
@@ -406,29 +433,33 @@ module eou_lane (
     );
 
     // Memories
-    eou_lane_banks u_banks (
+    eou_lane_banks #(
+        .BANKS (BANKS)
+    ) u_banks (
         .clk                  (clk),
         .fill_write           (fill_bank_write),
-        .fill_pair            (fill_bank_pair),
+        .fill_bank            (fill_bank),
         .fill_address         (fill_bank_address),
         .fill_data            (fill_bank_data),
         .update_write_request (update_write_request),
-        .update_write_pair    (update_write_pair),
+        .update_write_bank    (update_write_bank),
         .update_write_address (update_write_address),
         .update_write_data    (update_write_data),
         .update_write_grant   (update_write_grant),
         .update_read_request  (update_read_request),
-        .update_read_pair     (update_read_pair),
+        .update_read_bank     (update_read_bank),
         .update_read_address  (update_read_address),
         .update_read_grant    (update_read_grant),
         .evict_read_request   (evict_read_request),
-        .evict_read_pair      (evict_read_pair),
+        .evict_read_bank      (evict_read_bank),
         .evict_read_address   (evict_read_address),
         .evict_read_grant     (evict_read_grant),
-        .pair_read_data       (pair_read_data)
+        .bank_read_data       (bank_read_data)
     );
 
-    eou_lane_accumulators u_accumulators (
+    eou_lane_accumulators #(
+        .WAY_BITS (WAY_BITS)
+    ) u_accumulators (
         .clk                (clk),
         .fill_write         (fill_accumulator_write),
         .fill_way           (fill_accumulator_way),

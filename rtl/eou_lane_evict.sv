@@ -4,59 +4,64 @@
 // stage drives the write data port. A burst (four weight beats of a part, or
 // the accumulator beat) is requested once all its beats are in the buffer, so
 // its beats can follow the grant without a gap.
-module eou_lane_evict (
-    input  logic               clk,
-    input  logic               rst_n,
-    input  logic               scan_en,
+module eou_lane_evict #(
+    parameter int WAY_BITS = 5,
+    parameter int BANKS    = 2,
+    localparam int BANK_BITS = $clog2(BANKS)
+) (
+    input  logic                   clk,
+    input  logic                   rst_n,
+    input  logic                   scan_en,
 
     // Write-back to run
-    input  logic               job_valid,
-    input  logic [31:0]        job_row,
-    input  logic [4:0]         job_way,
-    output logic               job_take,
-    output logic               readout_done,
+    input  logic                   job_valid,
+    input  logic [31:0]            job_row,
+    input  logic [WAY_BITS-1:0]    job_way,
+    output logic                   job_take,
+    output logic                   readout_done,
 
     // Bank read
-    output logic               bank_read_request,
-    output logic               bank_read_pair,
-    output logic [7:0]         bank_read_address,
-    input  logic               bank_read_grant,
-    input  logic [1:0][127:0]  pair_read_data,
+    output logic                   bank_read_request,
+    output logic [BANK_BITS-1:0]   bank_read_index,
+    output logic [7:0]             bank_read_address,
+    input  logic                   bank_read_grant,
+    input  logic [BANKS-1:0][127:0] bank_read_data,
 
     // Accumulator read
-    output logic               accumulator_read_request,
-    output logic [4:0]         accumulator_way,
-    input  logic               accumulator_read_grant,
-    input  logic [31:0]        accumulator_read_data,
+    output logic                   accumulator_read_request,
+    output logic [WAY_BITS-1:0]    accumulator_way,
+    input  logic                   accumulator_read_grant,
+    input  logic [31:0]            accumulator_read_data,
 
     // Write requests
-    output logic               wr_req_valid,
-    input  logic               wr_req_ready,
-    output logic [31:0]        wr_req_row,
-    output logic               wr_req_kind,
-    output logic [1:0]         wr_req_part,
+    output logic                   wr_req_valid,
+    input  logic                   wr_req_ready,
+    output logic [31:0]            wr_req_row,
+    output logic                   wr_req_kind,
+    output logic [1:0]             wr_req_part,
 
     // Write data
-    output logic               wr_valid,
-    input  logic               wr_ready,
-    output logic [127:0]       wr_data,
-    output logic               wr_last,
+    output logic                   wr_valid,
+    input  logic                   wr_ready,
+    output logic [127:0]           wr_data,
+    output logic                   wr_last,
 
-    output logic               idle
+    output logic                   idle
 );
 
     // Job: beats 0 to 15 are weights, beat 16 the accumulator
-    logic        active;
-    logic [31:0] row;
-    logic [4:0]  way;
-    logic [4:0]  read_beat;
-    logic [4:0]  loaded_beats;
-    logic [2:0]  request_part;
+    logic                 active;
+    logic [31:0]          row;
+    logic [WAY_BITS-1:0]  way;
+    logic [4:0]           read_beat;
+    logic [4:0]           loaded_beats;
+    logic [2:0]           request_part;
 
-    logic        flight_valid;
-    logic        flight_accumulator;
-    logic        flight_pair;
-    logic        flight_last;
+    // The bank of the read in flight keeps its name from the 32-row lane, whose banks are pairs of macros
+    logic                 flight_valid;
+    logic                 flight_accumulator;
+    logic [BANK_BITS-1:0] flight_pair;
+    logic                 flight_last;
 
     // Buffer
     logic [2:0]   buffer_count;
@@ -77,8 +82,8 @@ module eou_lane_evict (
     assign request_accept = wr_req_valid && wr_req_ready;
 
     assign bank_read_request        = reading && !read_beat[4];
-    assign bank_read_pair           = read_beat[0];
-    assign bank_read_address        = {way, read_beat[3:1]};
+    assign bank_read_index          = read_beat[BANK_BITS-1:0];
+    assign bank_read_address        = {way, read_beat[3:BANK_BITS]};
     assign accumulator_read_request = reading && read_beat[4];
     assign accumulator_way          = way;
 
@@ -139,7 +144,7 @@ module eou_lane_evict (
         end
         if (read_grant) begin
             flight_accumulator <= read_beat[4];
-            flight_pair        <= read_beat[0];
+            flight_pair        <= read_beat[BANK_BITS-1:0];
             flight_last        <= read_beat[4] || read_beat[1:0] == 2'b11;
         end
         if (active && !wr_req_valid && request_due) begin
@@ -154,7 +159,7 @@ module eou_lane_evict (
     logic [127:0] load_data;
 
     assign count_after_send = buffer_count - {2'd0, send};
-    assign load_data        = flight_accumulator ? {96'd0, accumulator_read_data} : pair_read_data[flight_pair];
+    assign load_data        = flight_accumulator ? {96'd0, accumulator_read_data} : bank_read_data[flight_pair];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

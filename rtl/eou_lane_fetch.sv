@@ -1,28 +1,30 @@
 // Lane fetch register: holds one miss and issues its weight and accumulator reads.
 // The reads are requested only when the write-back table holds no write-back of
 // the row and no eviction is still reading the old row out of the same way.
-module eou_lane_fetch (
-    input  logic        clk,
-    input  logic        rst_n,
+module eou_lane_fetch #(
+    parameter int WAY_BITS = 5
+) (
+    input  logic                clk,
+    input  logic                rst_n,
 
     // Miss from the lookup
-    input  logic        miss,
-    input  logic [4:0]  miss_way,
-    input  logic [31:0] miss_row,
-    output logic        busy,
-    output logic [4:0]  way,
-    output logic [31:0] row,
+    input  logic                miss,
+    input  logic [WAY_BITS-1:0] miss_way,
+    input  logic [31:0]         miss_row,
+    output logic                busy,
+    output logic [WAY_BITS-1:0] way,
+    output logic [31:0]         row,
 
     // Table checks
-    input  logic        row_held,
-    input  logic        way_held,
+    input  logic                row_held,
+    input  logic                way_held,
 
     // Read requests
-    output logic        rd_req_valid,
-    input  logic        rd_req_ready,
-    output logic [31:0] rd_req_row,
-    output logic        rd_req_kind,
-    output logic        issue
+    output logic                rd_req_valid,
+    input  logic                rd_req_ready,
+    output logic [31:0]         rd_req_row,
+    output logic                rd_req_kind,
+    output logic                issue
 );
 
     logic accept;

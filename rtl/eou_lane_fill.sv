@@ -3,35 +3,39 @@
 // follow the weight fetches and accumulator beats the accumulator fetches, so
 // each kind keeps its own read pointer into the same order. A way is reported
 // filled once both of its parts are in, in fetch order.
-module eou_lane_fill (
-    input  logic         clk,
-    input  logic         rst_n,
-    input  logic         scan_en,
+module eou_lane_fill #(
+    parameter int WAY_BITS = 5,
+    parameter int BANKS    = 2,
+    localparam int BANK_BITS = $clog2(BANKS)
+) (
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 scan_en,
 
     // Read data from the top
-    input  logic         rd_valid,
-    input  logic         rd_kind,
-    input  logic [127:0] rd_data,
+    input  logic                 rd_valid,
+    input  logic                 rd_kind,
+    input  logic [127:0]         rd_data,
 
     // Fetch order
-    input  logic         fetch_issue,
-    input  logic [4:0]   fetch_way,
+    input  logic                 fetch_issue,
+    input  logic [WAY_BITS-1:0]  fetch_way,
 
     // Weight banks
-    output logic         bank_write,
-    output logic         bank_pair,
-    output logic [7:0]   bank_address,
-    output logic [127:0] bank_data,
+    output logic                 bank_write,
+    output logic [BANK_BITS-1:0] bank_index,
+    output logic [7:0]           bank_address,
+    output logic [127:0]         bank_data,
 
     // Accumulator store
-    output logic         accumulator_write,
-    output logic [4:0]   accumulator_way,
-    output logic [31:0]  accumulator_value,
+    output logic                 accumulator_write,
+    output logic [WAY_BITS-1:0]  accumulator_way,
+    output logic [31:0]          accumulator_value,
 
     // Completion
-    output logic         filled,
-    output logic [4:0]   filled_way,
-    output logic         outstanding
+    output logic                 filled,
+    output logic [WAY_BITS-1:0]  filled_way,
+    output logic                 outstanding
 );
 
     // Read data register
@@ -62,12 +66,12 @@ module eou_lane_fill (
     end
 
     // Fetch order, one entry per outstanding fetch
-    logic [4:0] order_way [16];
-    logic [4:0] push_pointer;
-    logic [4:0] weight_pointer;
-    logic [4:0] accumulator_pointer;
-    logic [4:0] complete_pointer;
-    logic [3:0] weight_beat;
+    logic [WAY_BITS-1:0] order_way [16];
+    logic [4:0]          push_pointer;
+    logic [4:0]          weight_pointer;
+    logic [4:0]          accumulator_pointer;
+    logic [4:0]          complete_pointer;
+    logic [3:0]          weight_beat;
 
     logic weight_beat_in;
     logic accumulator_beat_in;
@@ -109,10 +113,10 @@ module eou_lane_fill (
         end
     end
 
-    // Writes
+    // Writes; beat b of a row goes to bank b mod BANKS
     assign bank_write   = weight_beat_in;
-    assign bank_pair    = weight_beat[0];
-    assign bank_address = {order_way[weight_pointer[3:0]], weight_beat[3:1]};
+    assign bank_index   = weight_beat[BANK_BITS-1:0];
+    assign bank_address = {order_way[weight_pointer[3:0]], weight_beat[3:BANK_BITS]};
     assign bank_data    = beat_data;
 
     assign accumulator_write = accumulator_beat_in;

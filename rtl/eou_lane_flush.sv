@@ -1,17 +1,19 @@
-// Lane flush: stops the lookup, walks the 32 ways and waits for the write-back table to empty.
+// Lane flush: stops the lookup, walks every way and waits for the write-back table to empty.
 // The walk moves on from a way once the tags report it ready: invalid, or
 // unpinned with a table entry free if it is dirty. The lookup stays stopped
 // until the request falls after the flush is done.
-module eou_lane_flush (
-    input  logic       clk,
-    input  logic       rst_n,
-    input  logic       request,
-    output logic       active,
-    output logic       evict,
-    output logic [4:0] way,
-    input  logic       way_ready,
-    input  logic       table_empty,
-    output logic       done
+module eou_lane_flush #(
+    parameter int WAY_BITS = 5
+) (
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic                request,
+    output logic                active,
+    output logic                evict,
+    output logic [WAY_BITS-1:0] way,
+    input  logic                way_ready,
+    input  logic                table_empty,
+    output logic                done
 );
 
     typedef enum logic [1:0] {
@@ -37,8 +39,8 @@ module eou_lane_flush (
                 end
                 WALK: begin
                     if (way_ready) begin
-                        way <= way + 5'd1;
-                        if (way == 5'd31) begin
+                        way <= way + WAY_BITS'(1);
+                        if (way == '1) begin
                             state <= DRAIN;
                         end
                     end

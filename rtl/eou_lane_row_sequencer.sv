@@ -4,54 +4,57 @@
 // the step unit, which takes its operands on start. The new accumulator is
 // written back, and the row is offered to the update once all its beats are in.
 // The step of one row runs while the update engine works on the row before it.
-module eou_lane_row_sequencer (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        scan_en,
+module eou_lane_row_sequencer #(
+    parameter int WAY_BITS = 5,
+    localparam int WAYS = 2 ** WAY_BITS
+) (
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic                scan_en,
 
     // Looked-up rows, in hint order
-    input  logic        lookup_valid,
-    input  logic [4:0]  lookup_way,
-    output logic        inflight_full,
+    input  logic                lookup_valid,
+    input  logic [WAY_BITS-1:0] lookup_way,
+    output logic                inflight_full,
 
     // Ways whose fill is complete
-    input  logic [31:0] way_filled,
+    input  logic [WAYS-1:0]     way_filled,
 
     // Row buffer headers
-    output logic        header_slot,
-    input  logic [1:0]  header_valid,
-    input  logic [31:0] header_sum_squares,
-    input  logic [1:0]  row_complete,
+    output logic                header_slot,
+    input  logic [1:0]          header_valid,
+    input  logic [31:0]         header_sum_squares,
+    input  logic [1:0]          row_complete,
 
     // Accumulator store
-    output logic        accumulator_read_request,
-    output logic        accumulator_write_request,
-    output logic [4:0]  accumulator_way,
-    output logic [31:0] accumulator_value,
-    input  logic        accumulator_read_grant,
-    input  logic        accumulator_write_grant,
-    input  logic [31:0] accumulator_read_data,
+    output logic                accumulator_read_request,
+    output logic                accumulator_write_request,
+    output logic [WAY_BITS-1:0] accumulator_way,
+    output logic [31:0]         accumulator_value,
+    input  logic                accumulator_read_grant,
+    input  logic                accumulator_write_grant,
+    input  logic [31:0]         accumulator_read_data,
 
     // Register values
-    input  logic [31:0] cfg_rate,
-    input  logic [31:0] cfg_eps,
+    input  logic [31:0]         cfg_rate,
+    input  logic [31:0]         cfg_eps,
 
     // Row ready for the update
-    output logic        ready_valid,
-    output logic [4:0]  ready_way,
-    output logic        ready_slot,
-    output logic [31:0] ready_step,
-    input  logic        ready_take,
+    output logic                ready_valid,
+    output logic [WAY_BITS-1:0] ready_way,
+    output logic                ready_slot,
+    output logic [31:0]         ready_step,
+    input  logic                ready_take,
 
-    output logic        idle
+    output logic                idle
 );
 
     // In-flight queue of ways
-    logic [4:0] inflight_way [16];
-    logic [4:0] inflight_write_pointer;
-    logic [4:0] inflight_read_pointer;
-    logic       inflight_empty;
-    logic [4:0] head_way;
+    logic [WAY_BITS-1:0] inflight_way [16];
+    logic [4:0]          inflight_write_pointer;
+    logic [4:0]          inflight_read_pointer;
+    logic                inflight_empty;
+    logic [WAY_BITS-1:0] head_way;
 
     assign inflight_empty = inflight_write_pointer == inflight_read_pointer;
     assign inflight_full  = inflight_write_pointer == {!inflight_read_pointer[4], inflight_read_pointer[3:0]};
@@ -72,14 +75,14 @@ module eou_lane_row_sequencer (
         WRITE
     } state_t;
 
-    state_t     state;
-    logic       ready_held;
-    logic       take_row;
-    logic       step_busy;
-    logic       step_done;
-    logic [31:0] step_value;
-    logic [4:0]  way;
-    logic        slot;
+    state_t              state;
+    logic                ready_held;
+    logic                take_row;
+    logic                step_busy;
+    logic                step_done;
+    logic [31:0]         step_value;
+    logic [WAY_BITS-1:0] way;
+    logic                slot;
 
     assign take_row = state == WAIT_ROW && !inflight_empty && !ready_held && !step_busy && header_valid[slot] && way_filled[head_way];
 

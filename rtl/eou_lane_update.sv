@@ -1,70 +1,74 @@
 // Lane update engine: applies w = w - step * g to one element a cycle, rows back to back.
-// A read stage fetches each group of four weights (one bank-pair word) into a
+// A read stage fetches each group of four weights (one bank word) into a
 // two-entry group buffer together with its gradient beat, running up to two
 // groups ahead of the issue. Issued elements pass through the six-cycle weight
 // update, are gathered again into groups in a three-entry write queue and are
 // written back to the same bank word. A row is done when its last group is written.
-module eou_lane_update (
-    input  logic               clk,
-    input  logic               rst_n,
-    input  logic               scan_en,
+module eou_lane_update #(
+    parameter int WAY_BITS = 5,
+    parameter int BANKS    = 2,
+    localparam int BANK_BITS = $clog2(BANKS)
+) (
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    scan_en,
 
     // Next row, ready for update
-    input  logic               row_valid,
-    input  logic [4:0]         row_way,
-    input  logic               row_slot,
-    input  logic [31:0]        row_step,
-    output logic               row_take,
+    input  logic                    row_valid,
+    input  logic [WAY_BITS-1:0]     row_way,
+    input  logic                    row_slot,
+    input  logic [31:0]             row_step,
+    output logic                    row_take,
 
     // Row buffer
-    output logic               buffer_slot,
-    output logic [3:0]         buffer_beat,
-    input  logic [63:0]        buffer_data,
-    output logic               buffer_release,
+    output logic                    buffer_slot,
+    output logic [3:0]              buffer_beat,
+    input  logic [63:0]             buffer_data,
+    output logic                    buffer_release,
 
     // Bank read
-    output logic               read_request,
-    output logic               read_pair,
-    output logic [7:0]         read_address,
-    input  logic               read_grant,
-    input  logic [1:0][127:0]  pair_read_data,
+    output logic                    read_request,
+    output logic [BANK_BITS-1:0]    read_bank,
+    output logic [7:0]              read_address,
+    input  logic                    read_grant,
+    input  logic [BANKS-1:0][127:0] bank_read_data,
 
     // Bank write
-    output logic               write_request,
-    output logic               write_pair,
-    output logic [7:0]         write_address,
-    output logic [127:0]       write_data,
-    input  logic               write_grant,
+    output logic                    write_request,
+    output logic [BANK_BITS-1:0]    write_bank,
+    output logic [7:0]              write_address,
+    output logic [127:0]            write_data,
+    input  logic                    write_grant,
 
     // Row written back
-    output logic               row_done,
-    output logic [4:0]         row_done_way,
-    output logic               idle
+    output logic                    row_done,
+    output logic [WAY_BITS-1:0]     row_done_way,
+    output logic                    idle
 );
 
     // Read stage
-    logic       read_active;
-    logic [4:0] read_way;
-    logic       read_slot;
-    logic       read_parity;
-    logic [3:0] read_group;
-    logic       next_parity;
+    logic                read_active;
+    logic [WAY_BITS-1:0] read_way;
+    logic                read_slot;
+    logic                read_parity;
+    logic [3:0]          read_group;
+    logic                next_parity;
 
-    logic       flight_valid;
-    logic [4:0] flight_way;
-    logic       flight_slot;
-    logic       flight_parity;
-    logic [3:0] flight_group;
+    logic                flight_valid;
+    logic [WAY_BITS-1:0] flight_way;
+    logic                flight_slot;
+    logic                flight_parity;
+    logic [3:0]          flight_group;
 
     // Group buffer
-    logic [1:0]   group_count;
-    logic         group_write_pointer;
-    logic         group_read_pointer;
-    logic [127:0] group_weights  [2];
-    logic [63:0]  group_gradient [2];
-    logic [4:0]   group_way      [2];
-    logic [3:0]   group_index    [2];
-    logic         group_parity   [2];
+    logic [1:0]          group_count;
+    logic                group_write_pointer;
+    logic                group_read_pointer;
+    logic [127:0]        group_weights  [2];
+    logic [63:0]         group_gradient [2];
+    logic [WAY_BITS-1:0] group_way      [2];
+    logic [3:0]          group_index    [2];
+    logic                group_parity   [2];
 
     // Issue
     logic [1:0]   element;
@@ -80,9 +84,9 @@ module eou_lane_update (
     logic [1:0]   head_pointer;
     logic [1:0]   gather_element;
     logic [2:0]   write_complete;
-    logic [31:0]  write_element [3][4];
-    logic [4:0]   write_way     [3];
-    logic [3:0]   write_group   [3];
+    logic [31:0]         write_element [3][4];
+    logic [WAY_BITS-1:0] write_way     [3];
+    logic [3:0]          write_group   [3];
 
     logic [31:0]  step_register [2];
 
@@ -92,8 +96,8 @@ module eou_lane_update (
     assign row_take      = row_valid && !read_active;
     assign reserved_full = (group_count + {1'b0, flight_valid}) == 2'd2;
     assign read_request  = read_active && (!reserved_full || group_pop);
-    assign read_pair     = read_group[0];
-    assign read_address  = {read_way, read_group[3:1]};
+    assign read_bank     = read_group[BANK_BITS-1:0];
+    assign read_address  = {read_way, read_group[3:BANK_BITS]};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -166,14 +170,14 @@ module eou_lane_update (
             .clk_gated   (group_clk)
         );
 
-        logic [127:0] weights;
-        logic [63:0]  gradient;
-        logic [4:0]   way;
-        logic [3:0]   index;
-        logic         parity;
+        logic [127:0]        weights;
+        logic [63:0]         gradient;
+        logic [WAY_BITS-1:0] way;
+        logic [3:0]          index;
+        logic                parity;
 
         always_ff @(posedge group_clk) begin
-            weights  <= pair_read_data[flight_group[0]];
+            weights  <= bank_read_data[flight_group[BANK_BITS-1:0]];
             gradient <= buffer_data;
             way      <= flight_way;
             index    <= flight_group;
@@ -333,10 +337,10 @@ module eou_lane_update (
     end
 
     // Head of the write queue
-    logic         head_complete;
-    logic [4:0]   head_way;
-    logic [3:0]   head_group;
-    logic [127:0] head_data;
+    logic                head_complete;
+    logic [WAY_BITS-1:0] head_way;
+    logic [3:0]          head_group;
+    logic [127:0]        head_data;
 
     always_comb begin
         case (head_pointer)
@@ -362,8 +366,8 @@ module eou_lane_update (
     end
 
     assign write_request = head_complete;
-    assign write_pair    = head_group[0];
-    assign write_address = {head_way, head_group[3:1]};
+    assign write_bank    = head_group[BANK_BITS-1:0];
+    assign write_address = {head_way, head_group[3:BANK_BITS]};
     assign write_data    = head_data;
     assign write_last    = head_group == 4'd15;
 

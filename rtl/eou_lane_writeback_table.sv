@@ -4,40 +4,42 @@
 // a pointer per stage: read-out job, read-out done, weight responses and
 // accumulator response. An entry is freed when both response pointers have
 // passed it.
-module eou_lane_writeback_table (
-    input  logic        clk,
-    input  logic        rst_n,
+module eou_lane_writeback_table #(
+    parameter int WAY_BITS = 5
+) (
+    input  logic                clk,
+    input  logic                rst_n,
 
     // New write-back
-    input  logic        allocate,
-    input  logic [31:0] allocate_row,
-    input  logic [4:0]  allocate_way,
-    output logic        full,
-    output logic        empty,
+    input  logic                allocate,
+    input  logic [31:0]         allocate_row,
+    input  logic [WAY_BITS-1:0] allocate_way,
+    output logic                full,
+    output logic                empty,
 
     // Read-out by the eviction
-    output logic        job_valid,
-    output logic [31:0] job_row,
-    output logic [4:0]  job_way,
-    input  logic        job_take,
-    input  logic        readout_done,
+    output logic                job_valid,
+    output logic [31:0]         job_row,
+    output logic [WAY_BITS-1:0] job_way,
+    input  logic                job_take,
+    input  logic                readout_done,
 
     // Write responses
-    input  logic        response_valid,
-    input  logic        response_kind,
+    input  logic                response_valid,
+    input  logic                response_kind,
 
     // Checks for the fetch register
-    input  logic [31:0] check_row,
-    input  logic [4:0]  check_way,
-    output logic        holds_row,
-    output logic        reads_way
+    input  logic [31:0]         check_row,
+    input  logic [WAY_BITS-1:0] check_way,
+    output logic                holds_row,
+    output logic                reads_way
 );
 
-    logic [31:0] entry_row [4];
-    logic [4:0]  entry_way [4];
-    logic [3:0]  entry_valid;
-    logic [3:0]  entry_waiting;
-    logic [3:0]  entry_reading;
+    logic [31:0]         entry_row [4];
+    logic [WAY_BITS-1:0] entry_way [4];
+    logic [3:0]          entry_valid;
+    logic [3:0]          entry_waiting;
+    logic [3:0]          entry_reading;
 
     // Response pointers carry a wrap bit, since all four entries can be past one of them
     logic [1:0]  allocate_pointer;
