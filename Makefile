@@ -20,7 +20,8 @@ kit_liberty = $(foreach vt,$(VTS),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBERTY := $(call kit_liberty,SS)
 FAST_LIBERTY := $(call kit_liberty,FF)
-MACRO_LIBERTY := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_32x46.lib $(LIB_DIR)/fakeregfile_64x64.lib
+MACRO_LIBERTY := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_32x46.lib $(LIB_DIR)/fakeregfile_64x64.lib \
+  $(LIB_DIR)/fakeram_256x128.lib
 
 # Simulation models of the SRAM macros and of the kit's clock gate
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
@@ -280,6 +281,6 @@ check-ci: ci
 
 $(foreach level,$(LEVELS),stats-$(level)): stats-%: synth-%
 	python3 scripts/netlist_stats.py $(call netlist,$*) --liberty $(SLOW_LIBERTY) $(MACRO_LIBERTY) \
-	  --macros fakeram_256x64 fakeram_32x46 fakeregfile_64x64
+	  --macros fakeram_256x64 fakeram_32x46 fakeregfile_64x64 fakeram_256x128
 
 stats: $(foreach level,$(LEVELS),stats-$(level))
