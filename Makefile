@@ -62,6 +62,7 @@ all: synth
 
 check-files:
 	python3 scripts/design_files.py check
+	python3 scripts/derive_top.py check
 
 KIT_CELLS := $(BUILD)/cells/kit_cells.v
 
