@@ -66,6 +66,7 @@
       "rtl/eou_reset_sync.sv",
       "rtl/eou_round_robin.sv",
       "rtl/eou_skid_queue.sv",
+      "rtl/eou_sram_256x64.sv",
       "tb/eou_tb_pkg.sv",
       "tb/eou_tb_memory.sv",
       "tb/eou_tb_axi_monitor.sv",

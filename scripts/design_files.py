@@ -8,7 +8,8 @@ import shlex
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-LEVELS = ("eou", "eou_coalescer", "eou_lane")
+# Each product's top with its partitions; the coalescer is shared by both
+PRODUCTS = {"eou": ("eou_coalescer", "eou_lane"), "eou64": ("eou_coalescer", "eou64_lane")}
 TOP = "eou"
 
 
@@ -25,28 +26,36 @@ def bench(level):
 
 
 def check():
-    """Every RTL file is in the top's list, and each partition's list is part of it."""
+    """Every RTL file is in a top's list, each partition's list is part of its tops' lists, and
+    its bench begins with the rest of the RTL of the top that it is tested in."""
     problems = []
-    top_files = rtl(TOP)
     on_disk = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl").glob("*.sv"))
-    problems += [f"{name} is not in designs/{TOP}.json" for name in on_disk if name not in top_files]
-    problems += [f"{name} in designs/{TOP}.json does not exist" for name in top_files if not (ROOT / name).exists()]
-    for level in LEVELS:
-        stated = design(level)
-        files, bench_files = stated["files"], stated["bench"]["files"]
+    listed = {name for top in PRODUCTS for name in rtl(top)}
+    problems += [f"{name} is in no top's list" for name in on_disk if name not in listed]
+    for top, partitions in PRODUCTS.items():
+        top_files = rtl(top)
+        problems += [f"{name} in designs/{top}.json does not exist" for name in top_files if not (ROOT / name).exists()]
+        if len(set(top_files)) != len(top_files):
+            problems.append(f"designs/{top}.json names a file twice")
+        for level in partitions:
+            problems += [f"{name} of {level} is not in designs/{top}.json" for name in rtl(level) if name not in top_files]
+            for macro in design(level).get("macros") or []:
+                if macro not in design(top).get("macros", []):
+                    problems.append(f"macro {macro} of {level} is not listed at {top}")
+    for level in sorted({level for partitions in PRODUCTS.values() for level in partitions}):
+        files, bench_files = rtl(level), bench(level)["files"]
         if len(set(files)) != len(files):
             problems.append(f"designs/{level}.json names a file twice")
-        if level == TOP:
+        tops = [top for top in PRODUCTS if f"rtl/{top}.sv" in bench_files]
+        if len(tops) != 1:
+            problems.append(f"the bench of {level} must hold the RTL of one top, not {len(tops)}")
             continue
-        problems += [f"{name} of {level} is not in designs/{TOP}.json" for name in files if name not in top_files]
-        rest = [name for name in top_files if name not in files]
+        top = tops[0]
+        rest = [name for name in rtl(top) if name not in files]
         if bench_files[:len(rest)] != rest:
-            problems.append(f"the bench of {level} must begin with the rest of the top's RTL, in the top's order")
-        if bench_files[len(rest):] != bench(TOP)["files"]:
-            problems.append(f"the bench of {level} must end with the top's bench files")
-        for macro in stated.get("macros") or []:
-            if macro not in design(TOP).get("macros", []):
-                problems.append(f"macro {macro} of {level} is not listed at the top")
+            problems.append(f"the bench of {level} must begin with the rest of {top}'s RTL, in {top}'s order")
+        if bench_files[len(rest):] != bench(top)["files"]:
+            problems.append(f"the bench of {level} must end with {top}'s bench files")
     for message in problems:
         print(message, file=sys.stderr)
     return not problems
