@@ -36,7 +36,9 @@ Levels
      - 4 ``fakeram_256x64``, 1 ``fakeram_32x46``
      -
 
-That is 26 macros. The lane is hardened once and placed four times, so it has
+That is 26 macros. A derivative with 64-row lane caches, ``eou64``, is built
+from the same sources and reuses the hardened coalescer (Derivative with 64-row
+lane caches). The lane is hardened once and placed four times, so it has
 no parameter and no lane index inside. The coalescer has one parameter,
 ``MERGE_COLUMNS``, the number of FP32 merge adders. It may be 2 or 4, because a
 beat and a merge-store word both hold four elements and three adders would
