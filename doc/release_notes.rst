@@ -43,7 +43,8 @@ Release 2.1
 
 Release 2.1 is commit 19a50fa, and every figure of this section that names
 release 2.1 comes from its one build (record ``runs/2026-12-23-release-2.1.rst``). Its routed top is drawn
-in ``doc/images/eou_spares.png`` (``make picture`` at its build).
+in ``doc/images/eou_spares_2.1.png`` (``make picture`` at its build, kept under
+that name when later builds redraw ``eou_spares.png``).
 
 Release 2.1 lowers the unit's power at 900 MHz in release 2.0's outlines, with
 every unit and macro at its size, ``MERGE_COLUMNS`` at 4, the same function and
