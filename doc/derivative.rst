@@ -230,12 +230,11 @@ and a ``fakeram_32x46`` at 0.8 and 0.9 mW.
 Sizes, outline and floorplan
 ----------------------------
 
-The plan's estimate is about 19,500 um2 of cells a lane, which at 54%
-utilization gives a lane of about 147 by 133 um and a top of about 416 by
-277 um. The lanes are wider than tall so that two lanes, the 97.2 um wide
-coalescer and two channels fill the 3:2 width; square lanes would leave a dead
-band at the east and west edges and a top about 10% larger. The sizes from the
-first synthesis, the outlines derived from them and the floorplans of the lane
-and the top are in Floorplan (Derivative lane, Derivative top); the outline
-becomes a goal on ``die_area_um2`` in the four sign-off configurations of the
-derivative at its RTL freeze.
+The plan's estimate is a lane outline of about 19,500 um2, about 147 by
+133 um, and a top of about 416 by 277 um. The lanes are wider than tall so that
+two lanes, the 97.2 um wide coalescer and two channels fill the 3:2 width;
+square lanes would leave a dead band at the east and west edges and a top about
+10% larger. The outline is derived from the first synthesis of ``eou64_lane``,
+and the floorplans of the lane and the top follow from it in Floorplan of the
+partitions. The outline becomes a goal on ``die_area_um2`` in the four sign-off
+configurations of the derivative at its RTL freeze.
