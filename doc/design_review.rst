@@ -1,6 +1,350 @@
 Design review
 =============
 
+Derivative with 64-row lane caches
+----------------------------------
+
+The derivative's specification (Derivative with 64-row lane caches) and the
+four locked limits of ``eou64_lane``, ``eou64_lane_900``, ``eou64`` and
+``eou64_900`` were read against the statement of work before any of the
+derivative's RTL was written, with Lane, Floorplan of the partitions, Clock
+tree, Partition port budgets, Power and Verification as the 32-row background.
+Sizes were recomputed from the kit's LEF and Liberty views of the macros and
+from release 2.1's recorded figures. The 32-row unit's bench was built in
+Verilator at commit ad319fe and its runs were made, once with a print added to
+a copy of the bench to time the flush that follows a core reset.
+
+No fault was found in the set and tag widths (``row[5:2]``, ``row[31:6]``,
+64 tags of 26 bits), the 6-bit way index, the bank address ``{way, b[3:2]}``
+of 8 bits, the accumulator split (macro ``way[5]``, address ``way[4:0]``), the
+pin-count bound of 19, which does not depend on the cache size, or the
+write-back table. The bank schedule's arithmetic holds: a frame has 16 bank
+slots, the fill takes 4, the update 2 and the eviction at most 4, the fill is
+granted in the cycle it asks, the update's write waits at most one cycle and
+its read at most two. The four limits files equal their locked copies and
+restate the statement of work's bars, so none of them goes into
+``signoff/pending``. The SRAM power of a ``fakeram_256x128`` is the
+derivative's own assumption, since the statement of work gives no figure for
+that macro (DR-11). The findings of this section are numbered from DR-1, and
+a case of the review of the unit plan below is named as the unit plan's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A flush pending across a core reset must complete within 64 cycles of
+       the release (Interface specification, Clocks and resets). The walk
+       passes one way a cycle, so at 64 ways the walk alone takes 64 cycles.
+       The 32-row unit's ``core_reset`` run reads ``FLUSH_DONE`` 45 cycles
+       after the release, 32 of them the walk, so the 64-row lanes take about
+       77 and the run fails. A flush of four full lanes also doubles, to at
+       least 4,352 cycles of W beats (256 rows of 17).
+     - High
+     - At 64 rows the walk passes a whole set in one cycle when none of its
+       four ways is valid, so a walk after a reset takes 16 cycles. The 32-row
+       lane keeps its walk of one way a cycle, so that it stays equivalent to
+       release 2.1. The derivative document gives the walk and the flush times
+       of both sizes.
+     - Bench ``core_reset`` at ``eou64`` (its 64-cycle check), a flush of an
+       empty lane in the lane testbench at ``eou64_lane``, and a bench case
+       that flushes 64 dirty rows a lane.
+   * - DR-2
+     - The bench's set-conflict cases take rows 32 apart as one set of one
+       lane. At 64 rows the set is ``row[5:2]``, so such rows fall in sets
+       ``s`` and ``s + 8`` by turns. ``counters`` pushes rows 32, 64, 96 and
+       128 after rows 0 to 31 and expects one eviction: in ``eou64`` rows 32
+       and 96 go to set 8, nothing is evicted and the run fails. ``recurring``
+       expects one write-back for rows 96, 0, 32, 64, 96, 128 and gets none,
+       so the pin-count case of the unit plan's DR-2 never arises. In
+       ``flush`` row 8 shares set 2 only with rows 72, 136 and 200 and is not
+       evicted after the flush (the unit plan's DR-8), and the six rows that
+       cycle through one set of each lane split three and three, so the table
+       never fills. The lane testbench's three crowded sets have the same
+       stride.
+     - High
+     - The bench and the lane testbench take the rows that a lane caches (32
+       or 64) as a parameter, given by a plusarg in every run of each design
+       description, and take rows of one set of one lane that many ids apart.
+       The expected counts of these cases follow from it, and the 32-row
+       unit's runs keep their present values.
+     - The twelve runs at ``eou`` and ``eou64``, with the fetch and write-back
+       counts of these cases checked at both sizes, and the lane testbench at
+       ``eou64_lane``.
+   * - DR-3
+     - The workload run measures from the 160th to the 416th write-back of 560
+       rows. With 64-row caches the first eviction comes at row 256, so the run
+       has 304 write-backs before its closing flush, prints "only 304
+       write-backs, too few to measure" and fails. Its 160th write-back would
+       also be row 416's, not row 320's.
+     - High
+     - At 64 rows the window runs from write-back 64 to write-back 320 (rows
+       320 to 576), and the run sends 592 rows, the same tail of 16 rows as
+       the 32-row run. The indices follow from the cache size, so the 32-row
+       run keeps 160, 416 and 560. The derivative document states the window
+       in write-backs and the run's length.
+     - Bench ``workload`` at ``eou64`` and ``eou64_900`` (``FIGURE
+       cycles_per_row`` against the goal).
+   * - DR-4
+     - A fault that leaves the data right but the cache smaller, or replaced
+       in another order, changes only the hit and miss counters, the fetches
+       and the rows written back. With the round-robin pointers of sets 8 to
+       15 taken from sets 0 to 7, or the set cut to ``row[4:2]`` with the tag
+       at ``row[31:5]``, every row is still written back with its right
+       updates and every release 2.1 run passes. The twelve runs alone catch
+       26 of the 32-row lane's 30 mutants, the bar with no margin, and two
+       more are caught only by the lane testbench (``wr_valid`` between
+       bursts, the last write at group 13), which the derivative's
+       configurations do not yet run. A mutant drawn in code that only the
+       other size elaborates cannot be caught at that level.
+     - High
+     - A working-set case sends rows 0 to 255 twice with no flush between: 64
+       rows a lane in 16 sets, so ``eou64`` hits all 256 of the second pass,
+       while ``eou``, with eight rows to a set, hits none. A round-robin case
+       sends five rows 64 apart in set 0 and five in set 8 of each lane, by
+       turns. Both compare the counters, the fetches and the rows written back
+       with the model at the configured size. The lane testbench takes the
+       size and runs in both of ``eou64_lane``'s configurations.
+       Size-specific logic sits where only its own size elaborates it, or
+       each such survivor gets its reason.
+     - The new runs at ``eou`` and ``eou64``, the model at both sizes, and
+       sign-off's mutants and coverage at ``eou64_lane`` and ``eou64``, with
+       the caught counts before and after.
+   * - DR-5
+     - A lane of 147 by 133 um has a core of about 144.8 by 130.8 um
+       (18,950 um2), which at 54% holds 10,230 um2 of cells and macros. The
+       macros take 5,754 um2 by their LEF outlines (four banks of 16.72 by
+       84 um, two of 6.08 by 11.2 um), which leaves 4,480 um2 for standard
+       cells. That is what the 32-row lane's take at release 2.1 (4,473 um2),
+       while the 64-row lane is planned at 25,000 cells against the 32-row
+       lane's 21,052 at its first synthesis. Scaled by cells, they take about
+       5,310 um2, so the lane would stand at 58.4% and needs about 21,100 um2
+       (about 153 by 138 um), and the top about 430 by 287 um. The derivative
+       document also called the 19,500 um2 the cells' area, which at 54% needs
+       a lane of 36,100 um2.
+     - Medium
+     - Corrected in the derivative document: 19,500 um2 is the lane's
+       outline. The outline is derived from the first synthesis of
+       ``eou64_lane`` with the 32-row lane's growth from synthesis to routing
+       (Floorplan of the partitions, Sizing the outline).
+     - First synthesis of ``eou64_lane``, the utilization check after
+       placement (within one point of 54%), and the ``die_area_um2`` goals at
+       RTL freeze.
+   * - DR-6
+     - The 32-row lane's two-by-two bank block does not fit: two 84 um banks
+       one grid step apart stand 170.2 um tall in a core about 130.8 um tall.
+       The banks must stand in one row. With every pin edge facing a channel
+       of 14 um inside 2 um halos, two back-to-back pairs take
+       4 x 16.72 + 2 x 18.1 = 103.1 um of the 144.8 um core width, and each
+       channel faces two pin edges of 267 pins over the banks' full 84 um (534
+       nets, against 278 in the 32-row lane's channel), with the drivers and
+       hold buffers of their inputs (552 SRAM inputs with 50 ps of hold time,
+       against 296). Banks 0 and 3 then stand about 85 um apart on the read
+       multiplexer and the write data.
+     - Medium
+     - The lane floorplan is derived before RTL freeze: the banks' row and
+       orientations, the channel widths from the pin and hold-buffer counts,
+       and the place of the read multiplexer, with a trial placement and route
+       of the bank block.
+     - The floorplan check on ``eou64_lane`` (macro rules, halos, edge gaps)
+       and a routed lane with every bank pin reached and no routing
+       violation.
+   * - DR-7
+     - The derivative document pointed to sections of Floorplan of the
+       partitions for the first synthesis, the outlines and the two
+       floorplans, which do not exist. It gives no H-tree lengths, drop
+       estimate, power estimate or integration notes (die, bumps, supply
+       current) for the derivative.
+     - Medium
+     - The reference is corrected in the derivative document. From the
+       outline given there, the trunk from the clock pin to the tree's centre
+       is 138.5 um (125.8 um now), the lane legs about 5.6 um longer and the
+       centred coalescer's leg unchanged. At the trunk's 14.1 ohm/um the taps
+       come about 10 ps later, with the spread unchanged. The other estimates
+       are DR-5, DR-10, DR-11 and DR-14.
+     - The derivative document at RTL freeze, the tree script's printed
+       lengths and the tap report at ``eou64``.
+   * - DR-8
+     - The coalescer's budgets are frozen with its layout and sign-off runs,
+       and the lanes' budgets are the 32-row unit's, so a top side that the
+       larger top overruns can no longer take margin from the partition, as in
+       release 1.1. At 900 MHz in release 2.1's flat reports the top's sides
+       are +65 and +74 ps for ``grad_data`` and ``grad_row``, and +48, +52 and
+       +60 ps for the lane's ``rd_req_kind``, ``wr_req_kind`` and
+       ``rd_req_row``. In the derivative's outline the gradient wire from the
+       west pins to the coalescer grows by about 19 um, to about 159 um, and
+       a south lane's request pins stand about 25 um farther from the north
+       pins: 10 to 17 ps at the 15 to 20 ps per 30 um that Floorplan of the
+       partitions gives for such wires. The links keep three cycles: with the
+       coalescer centred, its lane 0 link pins stand 162 to 198 um up, inside
+       lane 0's span of 143 to 276 um, the channels are 11.3 um and the gap
+       between lane rows about 9 um.
+     - Medium
+     - The derivative's lane puts its link pins 19 to 55 um from its south
+       end, facing the coalescer's. The top's flow holds every partition pin
+       at its budget as in the 32-row top, and the gradient slice and the
+       request stage are placed for the longer wires. A side that stays
+       negative is closed in the top, never by a change to the coalescer,
+       which would make it a new partition of both products.
+     - ``check-budget-sides-800`` and ``check-budget-sides-900`` at
+       ``eou64``, the channel-width check, and flat timing of ``eou64`` at
+       both grades.
+   * - DR-9
+     - The one-cycle tag lookup is among the lane's closest paths at 900 MHz.
+       With release 1.2's cells it read -56.8 ps at 1.111 ns, and release
+       2.1's lane closes with +44.5 ps in all. At 16 sets the head's set
+       selects among 16 sets of tags, valid bits and pin counts, one more
+       level of 2:1 selection than at 8 sets (about 15 to 20 ps at the slow
+       corner). The ways' tag, valid, dirty, filled and pin-count flip-flops
+       number 2,176 over a larger area (1,120 at 32 rows), and allocation
+       decodes to 64 pin counts. The plan gives no trial figure.
+     - Medium
+     - A trial synthesis and placement of ``eou64_lane`` at 1.111 ns reports
+       the lookup path before RTL freeze. If it is short, the head's set of
+       four tags and states is selected into registers in the cycle before the
+       lookup, which lookups two cycles apart leave free after every pop (one
+       added cycle for a hint that enters an empty queue). The lookup itself
+       stays one cycle.
+     - Placed timing of ``eou64_lane`` at 900 MHz, within about 5% of the
+       period, and sign-off's slack at ``eou64_lane_900``.
+   * - DR-10
+     - Flat skew at release 2.1 is 73.3 ps at the slow corner against 100 ps,
+       with a lane's registers 226 to 249 ps behind its pin and the
+       coalescer's set by its reused tree. The derivative lane has 40 to 50%
+       more core and about 16% more flip-flops. A lane tree 20 to 27 ps
+       slower at its latest register (one more buffer level) brings the skew
+       to 93 to 100 ps, since the coalescer's registers cannot follow.
+     - Medium
+     - The lane's tree is bounded so that its latest register arrives within
+       about 10 ps of the 32-row lane's, by its leaf clusters and skew bound
+       (Floorplan of the partitions, Clock tree). The top's register tree
+       stays aimed at the five partitions' mean. The derivative document
+       gives the estimate.
+     - The flat clock check at ``eou64`` at both grades, and the clock-tree
+       stage log of ``eou64_lane``.
+   * - DR-11
+     - Each beat access enables one 256x128 bank where it enabled two 256x64
+       banks, so a bank is enabled on about 18% of the workload's cycles
+       instead of 36.6%, and the kit's views charge 1.345 pJ an edge for both
+       macros. At 900 MHz the banks' view clock power falls from about 3.5 to
+       1.8 mW a lane, while the limits' fixed figures rise from 12.18 to
+       24.32 mW a lane. Estimated, a lane draws about 33 mW and the unit about
+       164 mW, against 22.12 and 119.31 mW, so 48.6 mW of the difference is
+       the fixed figure, and the logic power is about the same (53 against
+       56.61 mW). The 5.0 mW figure takes a 256x128 bank accessed as often as
+       a 256x64 bank of the 32-row lane. It is conservative for the drop
+       analysis.
+     - Medium
+     - The power document and the comparison table give the fixed figures
+       apart from logic power, say that the derivative's are an assumption
+       for the drop analysis, and compare energy per row on logic power. The
+       derivative gets power goals at 900 MHz from its first estimate, as
+       release 2.1 did.
+     - Sign-off's power at ``eou64_lane_900`` and ``eou64_900`` on the
+       workload, the quick power estimate on the derivative's clock-tree
+       databases, and the power tables.
+   * - DR-12
+     - The 32-row lane gains a size parameter, and synthesis names its
+       registers and generate blocks from the changed source, so its netlist,
+       scan order, spare placement and GDS can change while the equivalence
+       check still passes. The macro script places the banks by name
+       (``u_banks.g_pair[0].u_bank_low.u_macro``). The proof's reference,
+       release 2.1's RTL, exists only in the repository's history at commit
+       19a50fa, which a shallow clone lacks.
+     - Medium
+     - At the default size every instance, generate label and register name
+       of the 32-row lane stays as in release 2.1. The project check proves
+       ``eou_lane`` and ``eou`` against release 2.1's RTL taken from commit
+       19a50fa and fails when that commit is missing. The release build
+       compares the 32-row unit's netlists and GDS digests with release
+       2.1's.
+     - The equivalence check at ``eou_lane`` and ``eou`` in ``make checks``,
+       seen to fail once on a planted difference, and the GDS digests of
+       ``eou_lane`` and ``eou`` against release 2.1's.
+   * - DR-13
+     - The build lists name the derivative's levels before their RTL exists.
+       At ad319fe the lint of ``eou64_lane`` stops on the missing
+       ``rtl/eou64_lane.sv``, so ``make ci`` fails there, and so do the
+       synthesis, bench and early steps of the four new configurations. The
+       lists of SRAM masters lack ``fakeram_256x128``: the synthesis Liberty,
+       the layout LEFs, the SRAM clock-gate stage (``flow/setup.tcl``), the
+       floorplan check, the SRAM gate check, flat timing, the equivalence
+       jobs and the netlist statistics. The file check covers only the 32-row
+       levels and will fail once ``rtl/eou64.sv`` exists, which is not in
+       ``designs/eou.json``. The 32-row unit's flat timing, clock tree and
+       budget-side checks take every level of the partition list, which now
+       holds ``eou64_lane``, so they read the derivative lane's netlist,
+       parasitics and budgets. ``make signoff`` signs off and proves only the
+       ``eou`` top.
+     - Medium
+     - The level lists land with the RTL, or the derivative's steps stand in
+       ``signoff/pending`` until then. Each macro list is taken from the
+       ``macros`` of the level's design description, the file check covers
+       both products, each top's project checks take its own partitions, and
+       ``make signoff`` covers ``eou64`` and ``eou64_900`` with the top's
+       equivalence proof.
+     - ``make ci`` at the landing of the derivative's RTL, within 20 minutes,
+       the floorplan check on ``eou64_lane`` and ``check-sram-gates`` at
+       ``eou64``.
+   * - DR-14
+     - The plan gives no drop estimate. Inside a lane, a bank's 5.63 mW at
+       900 MHz reaches the M5 straps over the same 16.72 um width as a
+       256x64's 2.82 mW, so the current a strap carries over a bank doubles.
+       From release 2.1's 0.31% the lane reads at most about 0.6% of its 1%.
+       At the top, release 2.1 reads 0.92% at 900 MHz at the coalescer's
+       centre, whose current does not change. The top's drop estimate sets
+       each partition's power by master name (``partition_power_mw``) and
+       has no entry for ``eou64_lane``, so a derivative top run with it stops
+       there. The bump script puts eight rows on a die taller than 280.6 um,
+       none through the coalescer's centre, and at 416 um its eleven columns
+       put one supply's bump at that centre and the other's 37.8 um away.
+     - Low
+     - The derivative document gives the estimates. The drop estimate takes
+       each product's partition powers, about 33 mW a lane at 900 MHz. The
+       bump array is judged at the final outline.
+     - Sign-off's drop at ``eou64_lane``, ``eou64_lane_900``, ``eou64`` and
+       ``eou64_900``.
+   * - DR-15
+     - The derivative document has the top ``eou64`` written from
+       ``rtl/eou.sv`` by ``scripts/derive_top.py``, which does not exist yet,
+       and says neither that its output is committed nor what holds it to its
+       source. The statement of work asks for hand-written RTL, one module per
+       file, which sign-off's design and equivalence checks read from the
+       repository.
+     - Low
+     - ``rtl/eou64.sv`` is committed. A project check fails when it differs
+       from ``rtl/eou.sv`` by more than the two module names (the top's and
+       the lane's), and is seen to fail once.
+     - The check in ``make checks`` and in CI.
+   * - DR-16
+     - The random run measures rows 160 to 480 of 500 unique random ids. At 64
+       rows about 32% of the misses in that window find a free way and write
+       nothing back, against about 4% at 32 rows (200 draws of the ids by a
+       short script), so ``eou64``'s random figure comes out lower for a
+       reason that has nothing to do with its rate.
+     - Low
+     - The README gives the random figure of each product with this note,
+       or the 64-row run first sends 256 rows to fill the caches.
+     - Bench ``random`` at ``eou64`` (``FIGURE cycles_per_row_random``).
+   * - DR-17
+     - The 32-row lane's spare rule (a grid of about 30 um and five clusters
+       beside control) gives the derivative's core of 144.8 by 130.8 um a 5 by
+       5 grid and 30 clusters, 600 cells. At release 2.1's ratio of placed to
+       synthesized cells a 25,000-cell lane places about 29,900 other cells,
+       so the share is 2.0%, at the edge of 1 to 2%.
+     - Low
+     - A 5 by 4 grid (29 by 33 um, every cell within about 22 um of a centre,
+       inside the check's 25 um) and 25 clusters, 500 cells, about 1.7%.
+     - The spare-cell check on the placed ``eou64_lane``.
+
+Unit plan
+---------
+
 The plan was reviewed before design work by readers who had only the statement
 of work and the plan. Each finding below is a case that they worked through by
 hand and that broke the plan as it then stood, with the fix now in the
