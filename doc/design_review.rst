@@ -25,8 +25,8 @@ its read at most two. The four limits files equal their locked copies and
 restate the statement of work's bars, so none of them goes into
 ``signoff/pending``. The SRAM power of a ``fakeram_256x128`` is the
 derivative's own assumption, since the statement of work gives no figure for
-that macro (DR-11). The findings of this section are numbered from DR-1, and
-a case of the review of the unit plan below is named as the unit plan's.
+that macro (DV-11). The findings of this section are numbered DV-1 onwards, apart from the
+unit plan's DR-1 onwards below.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ a case of the review of the unit plan below is named as the unit plan's.
      - Severity
      - Fix
      - Covered by
-   * - DR-1
+   * - DV-1
      - A flush pending across a core reset must complete within 64 cycles of
        the release (Interface specification, Clocks and resets). The walk
        passes one way a cycle, so at 64 ways the walk alone takes 64 cycles.
@@ -54,7 +54,7 @@ a case of the review of the unit plan below is named as the unit plan's.
      - Bench ``core_reset`` at ``eou64`` (its 64-cycle check), a flush of an
        empty lane in the lane testbench at ``eou64_lane``, and a bench case
        that flushes 64 dirty rows a lane.
-   * - DR-2
+   * - DV-2
      - The bench's set-conflict cases take rows 32 apart as one set of one
        lane. At 64 rows the set is ``row[5:2]``, so such rows fall in sets
        ``s`` and ``s + 8`` by turns. ``counters`` pushes rows 32, 64, 96 and
@@ -76,7 +76,7 @@ a case of the review of the unit plan below is named as the unit plan's.
      - The twelve runs at ``eou`` and ``eou64``, with the fetch and write-back
        counts of these cases checked at both sizes, and the lane testbench at
        ``eou64_lane``.
-   * - DR-3
+   * - DV-3
      - The workload run measures from the 160th to the 416th write-back of 560
        rows. With 64-row caches the first eviction comes at row 256, so the run
        has 304 write-backs before its closing flush, prints "only 304
@@ -90,7 +90,7 @@ a case of the review of the unit plan below is named as the unit plan's.
        in write-backs and the run's length.
      - Bench ``workload`` at ``eou64`` and ``eou64_900`` (``FIGURE
        cycles_per_row`` against the goal).
-   * - DR-4
+   * - DV-4
      - A fault that leaves the data right but the cache smaller, or replaced
        in another order, changes only the hit and miss counters, the fetches
        and the rows written back. With the round-robin pointers of sets 8 to
@@ -115,7 +115,7 @@ a case of the review of the unit plan below is named as the unit plan's.
      - The new runs at ``eou`` and ``eou64``, the model at both sizes, and
        sign-off's mutants and coverage at ``eou64_lane`` and ``eou64``, with
        the caught counts before and after.
-   * - DR-5
+   * - DV-5
      - A lane of 147 by 133 um has a core of about 144.8 by 130.8 um
        (18,950 um2), which at 54% holds 10,230 um2 of cells and macros. The
        macros take 5,754 um2 by their LEF outlines (four banks of 16.72 by
@@ -135,7 +135,7 @@ a case of the review of the unit plan below is named as the unit plan's.
      - First synthesis of ``eou64_lane``, the utilization check after
        placement (within one point of 54%), and the ``die_area_um2`` goals at
        RTL freeze.
-   * - DR-6
+   * - DV-6
      - The 32-row lane's two-by-two bank block does not fit: two 84 um banks
        one grid step apart stand 170.2 um tall in a core about 130.8 um tall.
        The banks must stand in one row. With every pin edge facing a channel
@@ -154,7 +154,7 @@ a case of the review of the unit plan below is named as the unit plan's.
      - The floorplan check on ``eou64_lane`` (macro rules, halos, edge gaps)
        and a routed lane with every bank pin reached and no routing
        violation.
-   * - DR-7
+   * - DV-7
      - The derivative document pointed to sections of Floorplan of the
        partitions for the first synthesis, the outlines and the two
        floorplans, which do not exist. It gives no H-tree lengths, drop
@@ -166,10 +166,10 @@ a case of the review of the unit plan below is named as the unit plan's.
        is 138.5 um (125.8 um now), the lane legs about 5.6 um longer and the
        centred coalescer's leg unchanged. At the trunk's 14.1 ohm/um the taps
        come about 10 ps later, with the spread unchanged. The other estimates
-       are DR-5, DR-10, DR-11 and DR-14.
+       are DV-5, DV-10, DV-11 and DV-14.
      - The derivative document at RTL freeze, the tree script's printed
        lengths and the tap report at ``eou64``.
-   * - DR-8
+   * - DV-8
      - The coalescer's budgets are frozen with its layout and sign-off runs,
        and the lanes' budgets are the 32-row unit's, so a top side that the
        larger top overruns can no longer take margin from the partition, as in
@@ -194,7 +194,7 @@ a case of the review of the unit plan below is named as the unit plan's.
      - ``check-budget-sides-800`` and ``check-budget-sides-900`` at
        ``eou64``, the channel-width check, and flat timing of ``eou64`` at
        both grades.
-   * - DR-9
+   * - DV-9
      - The one-cycle tag lookup is among the lane's closest paths at 900 MHz.
        With release 1.2's cells it read -56.8 ps at 1.111 ns, and release
        2.1's lane closes with +44.5 ps in all. At 16 sets the head's set
@@ -212,7 +212,7 @@ a case of the review of the unit plan below is named as the unit plan's.
        stays one cycle.
      - Placed timing of ``eou64_lane`` at 900 MHz, within about 5% of the
        period, and sign-off's slack at ``eou64_lane_900``.
-   * - DR-10
+   * - DV-10
      - Flat skew at release 2.1 is 73.3 ps at the slow corner against 100 ps,
        with a lane's registers 226 to 249 ps behind its pin and the
        coalescer's set by its reused tree. The derivative lane has 40 to 50%
@@ -227,7 +227,7 @@ a case of the review of the unit plan below is named as the unit plan's.
        gives the estimate.
      - The flat clock check at ``eou64`` at both grades, and the clock-tree
        stage log of ``eou64_lane``.
-   * - DR-11
+   * - DV-11
      - Each beat access enables one 256x128 bank where it enabled two 256x64
        banks, so a bank is enabled on about 18% of the workload's cycles
        instead of 36.6%, and the kit's views charge 1.345 pJ an edge for both
@@ -248,7 +248,7 @@ a case of the review of the unit plan below is named as the unit plan's.
      - Sign-off's power at ``eou64_lane_900`` and ``eou64_900`` on the
        workload, the quick power estimate on the derivative's clock-tree
        databases, and the power tables.
-   * - DR-12
+   * - DV-12
      - The 32-row lane gains a size parameter, and synthesis names its
        registers and generate blocks from the changed source, so its netlist,
        scan order, spare placement and GDS can change while the equivalence
@@ -266,7 +266,7 @@ a case of the review of the unit plan below is named as the unit plan's.
      - The equivalence check at ``eou_lane`` and ``eou`` in ``make checks``,
        seen to fail once on a planted difference, and the GDS digests of
        ``eou_lane`` and ``eou`` against release 2.1's.
-   * - DR-13
+   * - DV-13
      - The build lists name the derivative's levels before their RTL exists.
        At ad319fe the lint of ``eou64_lane`` stops on the missing
        ``rtl/eou64_lane.sv``, so ``make ci`` fails there, and so do the
@@ -291,7 +291,7 @@ a case of the review of the unit plan below is named as the unit plan's.
      - ``make ci`` at the landing of the derivative's RTL, within 20 minutes,
        the floorplan check on ``eou64_lane`` and ``check-sram-gates`` at
        ``eou64``.
-   * - DR-14
+   * - DV-14
      - The plan gives no drop estimate. Inside a lane, a bank's 5.63 mW at
        900 MHz reaches the M5 straps over the same 16.72 um width as a
        256x64's 2.82 mW, so the current a strap carries over a bank doubles.
@@ -309,7 +309,7 @@ a case of the review of the unit plan below is named as the unit plan's.
        bump array is judged at the final outline.
      - Sign-off's drop at ``eou64_lane``, ``eou64_lane_900``, ``eou64`` and
        ``eou64_900``.
-   * - DR-15
+   * - DV-15
      - The derivative document has the top ``eou64`` written from
        ``rtl/eou.sv`` by ``scripts/derive_top.py``, which does not exist yet,
        and says neither that its output is committed nor what holds it to its
@@ -321,7 +321,7 @@ a case of the review of the unit plan below is named as the unit plan's.
        from ``rtl/eou.sv`` by more than the two module names (the top's and
        the lane's), and is seen to fail once.
      - The check in ``make checks`` and in CI.
-   * - DR-16
+   * - DV-16
      - The random run measures rows 160 to 480 of 500 unique random ids. At 64
        rows about 32% of the misses in that window find a free way and write
        nothing back, against about 4% at 32 rows (200 draws of the ids by a
@@ -331,7 +331,7 @@ a case of the review of the unit plan below is named as the unit plan's.
      - The README gives the random figure of each product with this note,
        or the 64-row run first sends 256 rows to fill the caches.
      - Bench ``random`` at ``eou64`` (``FIGURE cycles_per_row_random``).
-   * - DR-17
+   * - DV-17
      - The 32-row lane's spare rule (a grid of about 30 um and five clusters
        beside control) gives the derivative's core of 144.8 by 130.8 um a 5 by
        5 grid and 30 clusters, 600 cells. At release 2.1's ratio of placed to
