@@ -131,6 +131,7 @@ module eou_lane #(
     logic                flush_evict;
     logic [WAY_BITS-1:0] flush_way;
     logic                flush_way_ready;
+    logic                flush_set_empty;
 
     eou_lane_tags #(
         .WAY_BITS (WAY_BITS)
@@ -157,7 +158,8 @@ module eou_lane #(
         .row_done_way    (row_done_way),
         .flush_evict     (flush_evict),
         .flush_way       (flush_way),
-        .flush_way_ready (flush_way_ready)
+        .flush_way_ready (flush_way_ready),
+        .flush_set_empty (flush_set_empty)
     );
 
     // Fetch
@@ -221,8 +223,10 @@ module eou_lane #(
     // Flush
     logic flush_done;
 
+    // The 64-row walk passes empty sets whole (Derivative with 64-row lane caches, Flush)
     eou_lane_flush #(
-        .WAY_BITS (WAY_BITS)
+        .WAY_BITS        (WAY_BITS),
+        .SKIP_EMPTY_SETS (ROWS > 32)
     ) u_flush (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -231,6 +235,7 @@ module eou_lane #(
         .evict           (flush_evict),
         .way             (flush_way),
         .way_ready       (flush_way_ready),
+        .set_empty       (flush_set_empty),
         .table_empty     (table_empty),
         .done            (flush_done)
     );

@@ -40,7 +40,8 @@ module eou_lane_tags #(
     // Flush walk
     input  logic                flush_evict,
     input  logic [WAY_BITS-1:0] flush_way,
-    output logic                flush_way_ready
+    output logic                flush_way_ready,
+    output logic                flush_set_empty
 );
 
     // Four ways a set; the set is row[WAY_BITS-1:2] and the tag the bits above it
@@ -130,6 +131,7 @@ module eou_lane_tags #(
 
     assign flush_dirty     = valid[flush_way] && dirty[flush_way];
     assign flush_way_ready = !valid[flush_way] || (pin[flush_way] == 5'd0 && !(flush_dirty && table_full));
+    assign flush_set_empty = !(|valid[{flush_way[WAY_BITS-1:2], 2'd0} +: 4]);
 
     // Write-back requests; the lane number comes from the hints
     logic lookup_evict;
