@@ -74,8 +74,8 @@ Cache
      - 1 ``fakeram_32x46``, address ``way``
      - 2 ``fakeram_32x46``, macro ``way[5]``, address ``way[4:0]``
    * - Flush walk
-     - ways 0 to 31
-     - ways 0 to 63
+     - ways 0 to 31, one a cycle
+     - ways 0 to 63, one a cycle, and a set with no valid way in one cycle
 
 Everything else in Lane is the same at both sizes: the round-robin pointer
 and victim register of each set, the 5-bit pin counts and their bound of 19,
@@ -84,6 +84,14 @@ fill order, the rule that no row is fetched while a write-back of it is
 outstanding, the step and update engines and the eviction path. The lookup
 still takes one cycle: the set's four tags are compared, and the hit and the
 selected way go onto the bank address.
+
+A flush that is pending across a core reset must end within 64 cycles of the
+release (Interface specification, Clocks and resets). A walk of one way a
+cycle over 64 ways would take about 67 cycles in an empty lane, so the 64-row
+walk passes a set whose four ways are all invalid in one cycle, and an empty
+64-row lane walks its 16 sets in 16 cycles. During the walk the lookup is
+stopped, so no way becomes valid behind it. The 32-row lane keeps its walk of
+one way a cycle, so that it stays as released.
 
 The lane's pipeline and tables change only in their sizes, and the bank
 schedule keeps its order of priority, so the lane protocol models (Lane
