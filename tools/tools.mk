@@ -64,3 +64,54 @@ endef
 
 # Place and route with laypnr, which takes OpenROAD's command line and Tcl
 PNR_EXE ?= laypnr
+
+# Equivalence of two RTL designs of one top, by eqcheck
+# eqcheck reads word-level cells on the golden side only, and against such a golden it pairs
+# registers by behaviour, so a planted difference ended undecided. Both references are therefore
+# lowered to Yosys's one-bit gates (techmap alone, every register named after its RTL signal,
+# unknown values set to 0), and three proofs run, each register by register: each side's gates
+# against its own reference, which checks the lowering and that no unknown value is seen, then
+# the candidate's gates against the golden's, where registers pair by name.
+# JOB names tools/eqcheck/JOB.yaml for the last proof and JOB_lowering.yaml for the other two.
+# $(call rtl_equivalence,TOP,FOLDER,GOLDEN_SOURCES,CANDIDATE_SOURCES,BLACKBOXES,JOB)
+RTL_EQUIVALENCE_THREADS ?= 2
+RTL_EQUIVALENCE_PROOFS := golden_lowering candidate_lowering candidate_against_golden
+
+# $(call rtl_reference,TOP,OUTPUT,BLACKBOXES) followed by the sources
+rtl_reference = gatesyn ref --top $(1) $(foreach liberty,$(SLOW_LIBERTY) $(MACRO_LIBERTY),--lib $(liberty)) \
+  $(foreach box,$(3),--blackbox $(box)) --names flat --threads $(RTL_EQUIVALENCE_THREADS) -o $(2) --findings $(2).findings
+
+# $(call lower_to_gates,TOP,FOLDER,SIDE)
+define lower_to_gates
+	@cd $(2) && yosys -q -l $(3)_gates.log -p "$$(for liberty in lib/*.lib; do echo "read_liberty -lib $$liberty;"; done) \
+	  read_verilog -lib $(3).v.boxes; read_verilog -icells $(3).v; hierarchy -check -top $(1); \
+	  techmap; setundef -zero; opt_clean; write_verilog -noexpr -noattr $(3)_gates.v" > /dev/null 2>&1 \
+	  || { tail -20 $(3)_gates.log; echo "CHECK FAIL $(1): the $(3) reference was not lowered to gates"; exit 1; }
+	@cp $(2)/$(3).v.boxes $(2)/$(3)_gates.v.boxes
+endef
+
+define rtl_equivalence
+	@rm -rf $(2)
+	@mkdir -p $(2)/lib
+	@for liberty in $(SLOW_LIBERTY) $(MACRO_LIBERTY); do \
+	  name=$$(basename $$liberty .gz); \
+	  case $$liberty in *.gz) gzip -dc $$liberty > $(2)/lib/$$name ;; *) cp $$liberty $(2)/lib/$$name ;; esac; \
+	done
+	@echo "references of $(1)"
+	@$(call rtl_reference,$(1),$(2)/golden.v,$(5)) $(3) > $(2)/golden_ref.log 2>&1 \
+	  || { tail -20 $(2)/golden_ref.log; echo "CHECK FAIL $(1): no reference of the golden RTL"; exit 1; }
+	@$(call rtl_reference,$(1),$(2)/candidate.v,$(5)) $(4) > $(2)/candidate_ref.log 2>&1 \
+	  || { tail -20 $(2)/candidate_ref.log; echo "CHECK FAIL $(1): no reference of the candidate RTL"; exit 1; }
+	$(call lower_to_gates,$(1),$(2),golden)
+	$(call lower_to_gates,$(1),$(2),candidate)
+	@link() { mkdir -p $(2)/$$1/in; cp -rl $(2)/lib $(2)/$$1/in/lib; \
+	  for suffix in .v .v.boxes; do ln $(2)/$$2$$suffix $(2)/$$1/in/golden$$suffix; ln $(2)/$$3$$suffix $(2)/$$1/in/gates$$suffix; done; }; \
+	link golden_lowering golden golden_gates; link candidate_lowering candidate candidate_gates; link candidate_against_golden golden_gates candidate_gates
+	@failed=0; for proof in $(RTL_EQUIVALENCE_PROOFS); do \
+	  job=$(CURDIR)/tools/eqcheck/$(6)$$(test $$proof = candidate_against_golden || echo _lowering).yaml; \
+	  echo "equivalence of $(1), $${proof//_/ }"; \
+	  (cd $$(realpath $(2)/$$proof) && eqcheck --config $$job > eqcheck.log 2>&1); status=$$?; \
+	  python3 tools/equivalence_report.py $(2)/$$proof/report.json --status $$status --name "$(1) $${proof//_/ }" \
+	    --log $(2)/$$proof/eqcheck.log || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+endef
