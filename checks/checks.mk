@@ -57,7 +57,7 @@ KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 PARTITION_LEF := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 check_lef = $(KIT_LEF) $(if $(filter eou,$(1)),$(PARTITION_LEF))
 
-CHECK_TARGETS := check-fourstate check-step-gate check-sram-gates \
+CHECK_TARGETS := check-rtl-release check-fourstate check-step-gate check-sram-gates \
   $(foreach level,$(PARTITIONS),check-utilization-$(level)) \
   $(foreach level,$(LEVELS),check-spares-$(level)) \
   $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-buffers-$(level)) \
@@ -73,6 +73,35 @@ checks:
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "MISS: $$check"; fi; \
 	done; \
 	echo "checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The 32-row unit's RTL against release 2.1's, which is read from the repository's history, so a
+# clone without that commit fails. Three proofs cover every module once: the lane and the coalescer
+# each whole, with their SRAMs at their pins, and the top's own logic with both partitions as black
+# boxes. The top instantiates them without parameters, so the boxes stand for exactly the modules
+# proved alone. CHECK_RELEASE_RTL names another folder with the current sources, such as a copy
+# with a planted fault.
+
+RTL_RELEASE_COMMIT := 19a50fa3e4bba105f419f4549ac5ccdaf6c7bc18
+RTL_RELEASE_DIR := $(CHECKS_DIR)/rtl_release
+RTL_RELEASE_LEVELS := eou_lane eou_coalescer eou
+RTL_RELEASE_BLACKBOXES_eou := eou_lane eou_coalescer
+CHECK_RELEASE_RTL ?= rtl
+release_sources = $$(python3 $(RTL_RELEASE_DIR)/release/scripts/design_files.py rtl $(1) | tr ' ' '\n' | sed 's|^|$(RTL_RELEASE_DIR)/release/|')
+current_sources = $(patsubst rtl/%,$(CHECK_RELEASE_RTL)/%,$(call design_files,$(1)))
+
+.PHONY: $(foreach level,$(RTL_RELEASE_LEVELS),rtl-release-$(level))
+
+check-rtl-release:
+	@rm -rf $(RTL_RELEASE_DIR); mkdir -p $(RTL_RELEASE_DIR)/release
+	@git rev-parse -q --verify '$(RTL_RELEASE_COMMIT)^{commit}' > /dev/null \
+	  || { echo "CHECK FAIL: commit $(RTL_RELEASE_COMMIT) of release 2.1 is not in this clone"; exit 1; }
+	set -o pipefail; git archive $(RTL_RELEASE_COMMIT) rtl designs scripts/design_files.py | tar -x -C $(RTL_RELEASE_DIR)/release
+	@failed=0; for level in $(RTL_RELEASE_LEVELS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rtl-release-$$level || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0 && echo "CHECK PASS"
+
+$(foreach level,$(RTL_RELEASE_LEVELS),rtl-release-$(level)): rtl-release-%:
+	$(call rtl_equivalence,$*,$(RTL_RELEASE_DIR)/$*,$(call release_sources,$*),$(call current_sources,$*),$(RTL_RELEASE_BLACKBOXES_$*),rtl_release_$*)
 
 # Four-state reset simulation of the top, both release orders
 
