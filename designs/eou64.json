@@ -72,18 +72,20 @@
     }
   ],
   "bench": {
-    "top": "eou_tb",
+    "top": "eou64_tb",
     "files": [
       "tb/eou_tb_pkg.sv",
       "tb/eou_tb_memory.sv",
       "tb/eou_tb_axi_monitor.sv",
       "tb/eou_tb_axil_master.sv",
       "tb/eou_tb_source.sv",
-      "tb/eou_tb.sv"
+      "tb/eou_tb_bench.sv",
+      "tb/eou64_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/arith_vectors.hex"
+      "tests/cases/arith_vectors.hex",
+      "tests/cases/cache_cases.txt"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [

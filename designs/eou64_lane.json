@@ -39,7 +39,7 @@
     "sync": true
   },
   "bench": {
-    "top": "eou_tb",
+    "top": "eou64_tb",
     "files": [
       "rtl/eou64.sv",
       "rtl/eou_axi_read.sv",
@@ -72,11 +72,13 @@
       "tb/eou_tb_axi_monitor.sv",
       "tb/eou_tb_axil_master.sv",
       "tb/eou_tb_source.sv",
-      "tb/eou_tb.sv"
+      "tb/eou_tb_bench.sv",
+      "tb/eou64_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/arith_vectors.hex"
+      "tests/cases/arith_vectors.hex",
+      "tests/cases/cache_cases.txt"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [

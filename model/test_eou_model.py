@@ -710,6 +710,50 @@ class CacheCases(unittest.TestCase):
                             self.assertEqual(hits, [False, False], name)
 
 
+    def test_faults_of_the_64_row_cache_change_the_cases(self):
+        """Two faults that keep every row's data right: a set that reads the pointer
+        of the set half the cache away, and a set index cut to 32-row width."""
+        sys.path.insert(0, os.path.join(os.path.dirname(VECTORS), ".."))
+        import gen_cache_cases
+
+        class SharedPointer(m.LaneCache):
+            def lookup(self, row):
+                index = self.set_of(row)
+                ways = self.ways[index]
+                if row in ways:
+                    return True, None
+                # The victim comes from the other set's pointer, the update goes to its own
+                way = self.pointer[index % (self.sets // 2)]
+                victim = ways[way] if self.dirty[index][way] else None
+                ways[way] = row
+                self.dirty[index][way] = True
+                self.pointer[index] = (way + 1) % m.WAYS
+                return False, victim
+
+        class CutSet(m.LaneCache):
+            def set_of(self, row):
+                return (row >> 2) % (self.sets // 2)
+
+        def outcome(lane_class, phases):
+            lanes = [lane_class(64) for _ in range(m.LANES)]
+            result = []
+            for kind, rows in phases:
+                if kind == "flush":
+                    result.append(sorted(row for lane in lanes for row in lane.flush()))
+                else:
+                    result.append([lanes[row & 3].lookup(row) for row in rows])
+            return result
+
+        def caught(lane_class):
+            for name, build in gen_cache_cases.CASES.items():
+                phases = build(random.Random("%d %s" % (gen_cache_cases.SEED, name)), 64)
+                if outcome(lane_class, phases) != outcome(m.LaneCache, phases):
+                    yield name
+
+        self.assertIn("round_robin", list(caught(SharedPointer)))
+        self.assertIn("working_set", list(caught(CutSet)))
+
+
 @unittest.skipUnless(os.path.exists(VECTORS), "no vector file")
 class Vectors(unittest.TestCase):
 

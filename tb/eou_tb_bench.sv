@@ -97,6 +97,11 @@ module eou_tb_bench #(
     localparam int SET_STRIDE = 4 * SETS;
     localparam int UNIT_ROWS = 4 * LANE_ROWS;
 
+    // First write-back of the workload's window: row 288 of the 32-row unit, as
+    // in release 2.1, and row 320 of the 64-row unit, 64 rows after the caches
+    // are full of dirty rows
+    localparam int WINDOW_FIRST = LANE_ROWS == 32 ? 160 : 64;
+
     // Clock period
     real period_ns = 1.25;
 
@@ -936,7 +941,7 @@ module eou_tb_bench #(
         u_memory.write_latency = 64;
         power_on();
         set_tables(WEIGHT_TABLE, ACCUM_TABLE);
-        rows = UNIT_ROWS + 432;
+        rows = UNIT_ROWS + WINDOW_FIRST + 256 + 16;
         push_consecutive(0, rows);
         polling = 1;
         fork
@@ -955,13 +960,13 @@ module eou_tb_bench #(
         note($sformatf("input took 256 beats in %0d cycles (%.3f beats a cycle)", last - first, beat_rate));
 
         // Every miss once the caches hold UNIT_ROWS rows evicts a dirty row, so write-backs mark finished rows
-        if (board.writeback_cycles.size() < 160 + 256 + 1) begin
+        if (board.writeback_cycles.size() < WINDOW_FIRST + 256 + 1) begin
             fail($sformatf("only %0d write-backs, too few to measure", board.writeback_cycles.size()));
             rate = 0;
         end else begin
-            rate = real'(board.writeback_cycles[160 + 256] - board.writeback_cycles[160]) / 256.0;
+            rate = real'(board.writeback_cycles[WINDOW_FIRST + 256] - board.writeback_cycles[WINDOW_FIRST]) / 256.0;
         end
-        polled = polled_rate(UNIT_ROWS + 32, 256);
+        polled = polled_rate(LANE_ROWS == 32 ? 160 : UNIT_ROWS + WINDOW_FIRST, 256);
         note($sformatf("ROWS_UPDATED polling gives %.2f cycles a row", polled));
         $display("FIGURE cycles_per_row %.2f", rate);
         $display("FIGURE merge_columns %0d", merge_columns);
@@ -970,11 +975,19 @@ module eou_tb_bench #(
 
     task automatic test_random();
         real rate;
+        int prefill;
         memory_default();
         u_memory.read_latency = 64;
         u_memory.write_latency = 64;
         power_on();
         set_tables(WEIGHT_TABLE, ACCUM_TABLE);
+        // The 64-row caches are filled with dirty rows first. Otherwise about a third of
+        // the misses in the window would find a free way and write nothing back.
+        prefill = LANE_ROWS == 32 ? 0 : UNIT_ROWS;
+        if (prefill > 0) begin
+            push_consecutive(0, prefill);
+            wait_idle();
+        end
         // Unique random ids over the whole id range, as in the throughput case of the design review
         push_batches(500, 0, 64, 0, 1, 0);
         polling = 1;
@@ -985,7 +998,7 @@ module eou_tb_bench #(
         wait_idle();
         polling = 0;
         while (read_serving != read_tickets) @(posedge clk);
-        rate = polled_rate(160, 320);
+        rate = polled_rate(prefill + 160, 320);
         $display("FIGURE cycles_per_row_random %.2f", rate);
         note($sformatf("%0d rows, %0d fetched, %0d write-backs", board.total_groups, board.total_fetches, board.total_writebacks));
 

@@ -20,10 +20,13 @@ def set_bits(lane_rows):
     return (lane_rows // m.WAYS).bit_length() - 1
 
 
-def one_row_per_set(lane_rows, tag):
-    """A row in every set of every lane, all with one tag, in id order."""
+def one_row_per_set(lane_rows, tag, high_tag=None):
+    """A row in every set of every lane, in id order, with `tag` in the lower half
+    of the sets and `high_tag` (by default the same) in the upper half."""
     sets = lane_rows // m.WAYS
-    return [(tag << (2 + set_bits(lane_rows))) | (index << 2) | lane
+    if high_tag is None:
+        high_tag = tag
+    return [((tag if index < sets // 2 else high_tag) << (2 + set_bits(lane_rows))) | (index << 2) | lane
             for index in range(sets) for lane in range(m.LANES)]
 
 
@@ -41,12 +44,15 @@ def working_set(rng, lane_rows):
 
 
 def round_robin(rng, lane_rows):
-    """Rows of five tags in every set: the four ways filled, then a hit on the
-    first tag ahead of a miss. Round robin evicts the first tag there, where
-    least-recently-used replacement would keep it and evict the second."""
-    tags = sorted(rng.sample(range(1, 1 << 12), 5))
-    order = [0, 1, 2, 3, 0, 4, 1, 0, 2, 3]
-    return [("rows", one_row_per_set(lane_rows, tags[k])) for k in order] + [("flush", [])]
+    """Rows of seven tags in every set. The four ways are filled, then a hit on
+    the first tag comes ahead of a miss: round robin evicts the first tag there,
+    where least-recently-used replacement would keep it and evict the second.
+    Then the lower and upper halves of the sets take different tags, so that
+    their pointers part, which a pointer shared between a set and the set half
+    the cache away would not follow."""
+    tags = sorted(rng.sample(range(1, 1 << 12), 7))
+    order = [(0, 0), (1, 1), (2, 2), (3, 3), (0, 0), (4, 4), (1, 1), (0, 0), (5, 2), (6, 6), (2, 5), (3, 3)]
+    return [("rows", one_row_per_set(lane_rows, tags[low], tags[high])) for low, high in order] + [("flush", [])]
 
 
 def capacity(rng, lane_rows):

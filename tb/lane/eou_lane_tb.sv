@@ -1,7 +1,50 @@
 `timescale 1ns/1ps
 
-// Lane testbench at the lane's own ports
-module eou_lane_tb;
+// Lane testbench at the lane's own ports: a stream of one lane crowded into
+// three of the LANE_ROWS / 4 sets, link credits, memory and the port checks
+module eou_lane_tb_bench #(
+    parameter int LANE_ROWS = 32
+) (
+    output logic         clk = 0,
+    output logic         rst_n = 0,
+    output logic         scan_en = 0,
+    output logic [3:0]   scan_in = 0,
+    input  logic [3:0]   scan_out,
+    output logic         hint_valid = 0,
+    output logic [31:0]  hint_row = 0,
+    input  logic         hint_credit,
+    output logic         row_valid = 0,
+    output logic         row_first = 0,
+    output logic [63:0]  row_data = 0,
+    input  logic         row_credit,
+    input  logic         rd_req_valid,
+    output logic         rd_req_ready = 0,
+    input  logic [31:0]  rd_req_row,
+    input  logic         rd_req_kind,
+    output logic         rd_valid = 0,
+    output logic         rd_kind = 0,
+    output logic [127:0] rd_data = 0,
+    input  logic         wr_req_valid,
+    output logic         wr_req_ready = 0,
+    input  logic [31:0]  wr_req_row,
+    input  logic         wr_req_kind,
+    input  logic [1:0]   wr_req_part,
+    input  logic         wr_valid,
+    output logic         wr_ready = 0,
+    input  logic [127:0] wr_data,
+    input  logic         wr_last,
+    output logic         wr_resp_valid = 0,
+    output logic         wr_resp_kind = 0,
+    output logic [31:0]  cfg_rate,
+    output logic [31:0]  cfg_eps,
+    output logic         cfg_flush = 0,
+    input  logic         stat_flush_done,
+    input  logic         stat_idle,
+    input  logic         stat_hit,
+    input  logic         stat_miss,
+    input  logic         stat_writeback,
+    input  logic         stat_update
+);
 
     localparam int ROWS = 160;
     localparam int HINT_CREDITS = 16;
@@ -12,95 +55,17 @@ module eou_lane_tb;
 
     // Shortest time from a row's row_credit pulse to its stat_update pulse
     localparam longint CREDIT_TO_UPDATE = 13;
+    localparam longint EMPTY_FLUSH_LIMIT = 64;
+    longint empty_flush_start;
+    longint empty_flush_cycles;
+
+    // Tag bits start above the set, so rows of one set are LANE_ROWS ids apart
+    localparam int TAG_SHIFT = $clog2(LANE_ROWS);
 
     real period_ns = 1.25;
-    logic clk = 0;
-    logic rst_n = 0;
 
-    logic [3:0] scan_out;
-
-    logic hint_valid = 0;
-    logic [31:0] hint_row = 0;
-    logic hint_credit;
-
-    logic row_valid = 0;
-    logic row_first = 0;
-    logic [63:0] row_data = 0;
-    logic row_credit;
-
-    logic rd_req_valid;
-    logic rd_req_ready = 0;
-    logic [31:0] rd_req_row;
-    logic rd_req_kind;
-
-    logic rd_valid = 0;
-    logic rd_kind = 0;
-    logic [127:0] rd_data = 0;
-
-    logic wr_req_valid;
-    logic wr_req_ready = 0;
-    logic [31:0] wr_req_row;
-    logic wr_req_kind;
-    logic [1:0] wr_req_part;
-
-    logic wr_valid;
-    logic wr_ready = 0;
-    logic [127:0] wr_data;
-    logic wr_last;
-
-    logic wr_resp_valid = 0;
-    logic wr_resp_kind = 0;
-
-    logic cfg_flush = 0;
-
-    logic stat_flush_done;
-    logic stat_idle;
-    logic stat_hit;
-    logic stat_miss;
-    logic stat_writeback;
-    logic stat_update;
-
-    eou_lane dut (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .scan_en         (1'b0),
-        .scan_in         (4'd0),
-        .scan_out        (scan_out),
-        .hint_valid      (hint_valid),
-        .hint_row        (hint_row),
-        .hint_credit     (hint_credit),
-        .row_valid       (row_valid),
-        .row_first       (row_first),
-        .row_data        (row_data),
-        .row_credit      (row_credit),
-        .rd_req_valid    (rd_req_valid),
-        .rd_req_ready    (rd_req_ready),
-        .rd_req_row      (rd_req_row),
-        .rd_req_kind     (rd_req_kind),
-        .rd_valid        (rd_valid),
-        .rd_kind         (rd_kind),
-        .rd_data         (rd_data),
-        .wr_req_valid    (wr_req_valid),
-        .wr_req_ready    (wr_req_ready),
-        .wr_req_row      (wr_req_row),
-        .wr_req_kind     (wr_req_kind),
-        .wr_req_part     (wr_req_part),
-        .wr_valid        (wr_valid),
-        .wr_ready        (wr_ready),
-        .wr_data         (wr_data),
-        .wr_last         (wr_last),
-        .wr_resp_valid   (wr_resp_valid),
-        .wr_resp_kind    (wr_resp_kind),
-        .cfg_rate        (RATE),
-        .cfg_eps         (EPSILON),
-        .cfg_flush       (cfg_flush),
-        .stat_flush_done (stat_flush_done),
-        .stat_idle       (stat_idle),
-        .stat_hit        (stat_hit),
-        .stat_miss       (stat_miss),
-        .stat_writeback  (stat_writeback),
-        .stat_update     (stat_update)
-    );
+    assign cfg_rate = RATE;
+    assign cfg_eps = EPSILON;
 
     initial begin
         void'($value$plusargs("period_ns=%f", period_ns));
@@ -183,7 +148,7 @@ module eou_lane_tb;
             end else if (i > 8 && chance(state, 30)) begin
                 row = stream[i - pick(state, 2, 8)];
             end else begin
-                row = (32'(pick(state, 0, 11)) << 5) | (32'(pick(state, 0, 2)) << 2) | 32'(lane);
+                row = (32'(pick(state, 0, 11)) << TAG_SHIFT) | (32'(pick(state, 0, 2)) << 2) | 32'(lane);
             end
             stream.push_back(row);
         end
@@ -560,11 +525,109 @@ module eou_lane_tb;
         end
         if (credit_cycle.size() != 0) fail($sformatf("%0d row credits without stat_update", credit_cycle.size()));
 
-        $display("lane %0d: %0d rows, %0d hits, %0d misses, %0d write-backs, stat_update at least %0d cycles after row_credit",
-                 lane, ROWS, hits, misses, writebacks, closest_update);
+        // A flush of the empty lane. The unit ends a flush pending across a core
+        // reset within 64 cycles of the release, when every lane is empty, so a
+        // lane's own walk must take less.
+        empty_flush_start = cycle;
+        flush("empty");
+        empty_flush_cycles = cycle - empty_flush_start;
+        if (empty_flush_cycles >= EMPTY_FLUSH_LIMIT) begin
+            fail($sformatf("flush of the empty lane took %0d cycles, expected under %0d", empty_flush_cycles, EMPTY_FLUSH_LIMIT));
+        end
+
+        $display("lane %0d: %0d rows, %0d hits, %0d misses, %0d write-backs, stat_update at least %0d cycles after row_credit, empty flush %0d cycles",
+                 lane, ROWS, hits, misses, writebacks, closest_update, empty_flush_cycles);
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL: %0d errors", errors);
         $finish;
     end
+
+endmodule
+
+// The 32-row lane
+module eou_lane_tb;
+    logic clk;
+    logic rst_n;
+    logic scan_en;
+    logic [3:0] scan_in;
+    logic [3:0] scan_out;
+    logic hint_valid;
+    logic [31:0] hint_row;
+    logic hint_credit;
+    logic row_valid;
+    logic row_first;
+    logic [63:0] row_data;
+    logic row_credit;
+    logic rd_req_valid;
+    logic rd_req_ready;
+    logic [31:0] rd_req_row;
+    logic rd_req_kind;
+    logic rd_valid;
+    logic rd_kind;
+    logic [127:0] rd_data;
+    logic wr_req_valid;
+    logic wr_req_ready;
+    logic [31:0] wr_req_row;
+    logic wr_req_kind;
+    logic [1:0] wr_req_part;
+    logic wr_valid;
+    logic wr_ready;
+    logic [127:0] wr_data;
+    logic wr_last;
+    logic wr_resp_valid;
+    logic wr_resp_kind;
+    logic [31:0] cfg_rate;
+    logic [31:0] cfg_eps;
+    logic cfg_flush;
+    logic stat_flush_done;
+    logic stat_idle;
+    logic stat_hit;
+    logic stat_miss;
+    logic stat_writeback;
+    logic stat_update;
+
+    eou_lane dut (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in),
+        .scan_out        (scan_out),
+        .hint_valid      (hint_valid),
+        .hint_row        (hint_row),
+        .hint_credit     (hint_credit),
+        .row_valid       (row_valid),
+        .row_first       (row_first),
+        .row_data        (row_data),
+        .row_credit      (row_credit),
+        .rd_req_valid    (rd_req_valid),
+        .rd_req_ready    (rd_req_ready),
+        .rd_req_row      (rd_req_row),
+        .rd_req_kind     (rd_req_kind),
+        .rd_valid        (rd_valid),
+        .rd_kind         (rd_kind),
+        .rd_data         (rd_data),
+        .wr_req_valid    (wr_req_valid),
+        .wr_req_ready    (wr_req_ready),
+        .wr_req_row      (wr_req_row),
+        .wr_req_kind     (wr_req_kind),
+        .wr_req_part     (wr_req_part),
+        .wr_valid        (wr_valid),
+        .wr_ready        (wr_ready),
+        .wr_data         (wr_data),
+        .wr_last         (wr_last),
+        .wr_resp_valid   (wr_resp_valid),
+        .wr_resp_kind    (wr_resp_kind),
+        .cfg_rate        (cfg_rate),
+        .cfg_eps         (cfg_eps),
+        .cfg_flush       (cfg_flush),
+        .stat_flush_done (stat_flush_done),
+        .stat_idle       (stat_idle),
+        .stat_hit        (stat_hit),
+        .stat_miss       (stat_miss),
+        .stat_writeback  (stat_writeback),
+        .stat_update     (stat_update)
+    );
+
+    eou_lane_tb_bench #(.LANE_ROWS(32)) bench (.*);
 
 endmodule
