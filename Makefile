@@ -74,42 +74,53 @@ lint: check-files $(KIT_CELLS)
 	  verilator --lint-only -Wall --top-module $(level) $(CELL_MODELS) $(MACRO_MODELS) -v $(KIT_CELLS) $(call design_files,$(level)); \
 	  $(call lint_rules,$(level),$(call design_files,$(level)),$(KIT_CELLS) $(CELL_MODELS) $(MACRO_MODELS));)
 
-# Simulation of the top-level testbench, from designs/eou.json
+# Simulation of each product's top-level testbench, from designs/eou.json and designs/eou64.json.
+# The 32-row unit's files stay in SIM_DIR, where the project checks read them; the 64-row unit's
+# go to SIM_DIR/eou64.
 
 SIM_DIR := $(BUILD)/sim
 PERIOD_NS := 1.25
 TIMESCALE := 1ns/1ps
-
-$(SIM_DIR)/bench.f: designs/eou.json
-	mkdir -p $(SIM_DIR)
-	printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(call design_files,eou) $(call bench_files,eou) > $@
-	python3 scripts/design_files.py runs eou > $(SIM_DIR)/runs.txt
+SIM_TOPS := eou eou64
+sim_dir = $(if $(filter eou,$(1)),$(SIM_DIR),$(SIM_DIR)/$(1))
 
 # A run passes when it prints BENCH PASS and never BENCH FAIL; the simulators add their own closing lines
 BENCH_PASSED := bench_passed() { grep -qx "BENCH PASS" $$1 && ! grep -q "BENCH FAIL" $$1; }
 
+.PHONY: $(foreach top,$(SIM_TOPS),sim-verilator-$(top) sim-simulator-$(top))
+
 sim: sim-verilator sim-simulator
+sim-verilator: $(foreach top,$(SIM_TOPS),sim-verilator-$(top))
+sim-simulator: $(foreach top,$(SIM_TOPS),sim-simulator-$(top))
 
-sim-verilator: $(SIM_DIR)/bench.f
-	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale $(TIMESCALE) --top-module $(call bench_top,eou) \
-	  -f $(SIM_DIR)/bench.f -Mdir $(SIM_DIR)/verilator -o bench > $(SIM_DIR)/verilator-build.log 2>&1 \
-	  || { tail -30 $(SIM_DIR)/verilator-build.log; exit 1; }
-	$(BENCH_PASSED); run=0; failed=0; while read -r plusargs; do \
-	  run=$$((run + 1)); log=$(SIM_DIR)/verilator-$$run.log; \
-	  $(SIM_DIR)/verilator/bench $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	  if bench_passed $$log; then echo "pass: $$plusargs"; \
-	  else echo "FAIL: $$plusargs ($$log)"; failed=$$((failed + 1)); fi; \
-	done < $(SIM_DIR)/runs.txt; \
-	echo "verilator: $$((run - failed)) passed, $$failed failed"; test $$failed -eq 0
+define sim_rules
+$(call sim_dir,$(1))/bench.f: designs/$(1).json
+	mkdir -p $(call sim_dir,$(1))
+	printf '%s\n' $$(MACRO_MODELS) $$(CELL_MODELS) $$(call design_files,$(1)) $$(call bench_files,$(1)) > $$@
+	python3 scripts/design_files.py runs $(1) > $(call sim_dir,$(1))/runs.txt
 
-sim-simulator: $(SIM_DIR)/bench.f
-	$(BENCH_PASSED); run=0; failed=0; while read -r plusargs; do \
-	  run=$$((run + 1)); log=$(SIM_DIR)/simulator-$$run.log; \
-	  $(call simulate,$(SIM_DIR)/bench.f,$(call bench_top,eou),$$plusargs +period_ns=$(PERIOD_NS),$$log); status=$$?; \
-	  if [ $$status -eq 0 ] && bench_passed $$log; then echo "pass: $$plusargs"; \
-	  else echo "FAIL: $$plusargs ($$log)"; failed=$$((failed + 1)); fi; \
-	done < $(SIM_DIR)/runs.txt; \
-	echo "simulator: $$((run - failed)) passed, $$failed failed"; test $$failed -eq 0
+sim-verilator-$(1): $(call sim_dir,$(1))/bench.f
+	verilator --binary --timing -j $$(THREADS) -Wno-fatal --timescale $$(TIMESCALE) --top-module $$(call bench_top,$(1)) \
+	  -f $(call sim_dir,$(1))/bench.f -Mdir $(call sim_dir,$(1))/verilator -o bench > $(call sim_dir,$(1))/verilator-build.log 2>&1 \
+	  || { tail -30 $(call sim_dir,$(1))/verilator-build.log; exit 1; }
+	$$(BENCH_PASSED); run=0; failed=0; while read -r plusargs; do \
+	  run=$$$$((run + 1)); log=$(call sim_dir,$(1))/verilator-$$$$run.log; \
+	  $(call sim_dir,$(1))/verilator/bench $$$$plusargs +period_ns=$$(PERIOD_NS) > $$$$log 2>&1; \
+	  if bench_passed $$$$log; then echo "pass: $$$$plusargs"; \
+	  else echo "FAIL: $$$$plusargs ($$$$log)"; failed=$$$$((failed + 1)); fi; \
+	done < $(call sim_dir,$(1))/runs.txt; \
+	echo "verilator, $(1): $$$$((run - failed)) passed, $$$$failed failed"; test $$$$failed -eq 0
+
+sim-simulator-$(1): $(call sim_dir,$(1))/bench.f
+	$$(BENCH_PASSED); run=0; failed=0; while read -r plusargs; do \
+	  run=$$$$((run + 1)); log=$(call sim_dir,$(1))/simulator-$$$$run.log; \
+	  $$(call simulate,$(call sim_dir,$(1))/bench.f,$$(call bench_top,$(1)),$$$$plusargs +period_ns=$$(PERIOD_NS),$$$$log); status=$$$$?; \
+	  if [ $$$$status -eq 0 ] && bench_passed $$$$log; then echo "pass: $$$$plusargs"; \
+	  else echo "FAIL: $$$$plusargs ($$$$log)"; failed=$$$$((failed + 1)); fi; \
+	done < $(call sim_dir,$(1))/runs.txt; \
+	echo "simulator, $(1): $$$$((run - failed)) passed, $$$$failed failed"; test $$$$failed -eq 0
+endef
+$(foreach top,$(SIM_TOPS),$(eval $(call sim_rules,$(top))))
 
 # Protocol models, outside CI: rumur runs them by model/Makefile, with the rejected
 # choices that must fail and the permitted variants that must pass
