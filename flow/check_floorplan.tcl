@@ -10,7 +10,11 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach master {fakeram_256x64 fakeram_32x46 fakeregfile_64x64} {
+set sram_masters {fakeram_256x64 fakeram_32x46 fakeregfile_64x64}
+if {$level eq "eou64_lane"} {
+    set sram_masters {fakeram_256x128 fakeram_32x46}
+}
+foreach master $sram_masters {
     read_lef $platform/lef/$master.lef
 }
 read_def $::env(DEF)

@@ -66,13 +66,15 @@ $(foreach level,$(PARTITIONS),$(eval $(call layout_views,$(level))))
 # The SRAMs have no layout.
 GDS_ALLOW_EMPTY := fake.*
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,fakeram_256x64 fakeram_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+# The 64-row lane's banks are 256x128.
+layout_srams = $(if $(filter eou64_lane,$(1)),fakeram_256x128 fakeram_32x46,fakeram_256x64 fakeram_32x46 fakeregfile_64x64)
+cell_lef = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(call layout_srams,$(1)),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 define layout_gds
 $(BUILD)/$(1)/final/$(1).gds: $(call layout_dir,$(1))/6_finish.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(BUILD)/$(1)/final/klayout.lyt --lef-files $(CELL_LEF) --reference-dir $(BUILD)/$(1)/final
+	  --output $(BUILD)/$(1)/final/klayout.lyt --lef-files $(call cell_lef,$(1)) --reference-dir $(BUILD)/$(1)/final
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final/$(1).def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/final/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(call layout_dir,$(1))/5_gds.log 2>&1 \
@@ -117,9 +119,9 @@ $(foreach level,$(PARTITIONS),layout-signoff-$(level)): layout-signoff-%: views-
 
 # Pictures of the placed and final layouts
 $(foreach level,$(PARTITIONS),layout-pictures-$(level)): layout-pictures-%:
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/layout/placed.def IMAGE=$(BUILD)/$*/layout/placed.png \
+	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF=$(BUILD)/$*/layout/placed.def IMAGE=$(BUILD)/$*/layout/placed.png \
 	  openroad -exit $(FLOW)/picture.tcl > $(BUILD)/$*/layout/picture.log 2>&1
-	if [ -f $(BUILD)/$*/final/$*.def ]; then QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/final/$*.def \
+	if [ -f $(BUILD)/$*/final/$*.def ]; then QT_QPA_PLATFORM=offscreen LEVEL=$* DEF=$(BUILD)/$*/final/$*.def \
 	  IMAGE=$(BUILD)/$*/layout/final.png WIRES=1 openroad -exit $(FLOW)/picture.tcl >> $(BUILD)/$*/layout/picture.log 2>&1; fi
 
 # Continuous integration: each partition through placement, its floorplan check with its spare cells,

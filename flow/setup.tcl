@@ -5,6 +5,9 @@ set flow_dir $::env(FLOW_DIR)
 set out_dir $::env(OUT_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set sram_masters {fakeram_256x64 fakeram_32x46 fakeregfile_64x64}
+if {$level eq "eou64_lane"} {
+    set sram_masters {fakeram_256x128 fakeram_32x46}
+}
 file mkdir $out_dir
 
 set_thread_count $::env(THREADS)
