@@ -14,7 +14,7 @@ set tap_distance 25
 set strap_width 0.216
 set strap_spacing 0.072
 set strap_pitch 5.4
-set strap_offset 2.16
+set strap_offset 4.608
 
 # Placement
 set place_density 0.60
