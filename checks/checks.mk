@@ -9,6 +9,7 @@ CHECK_STA_TIMEOUT ?= 3600
 # Targets of the specification
 UTILIZATION_PCT_eou_lane := 54
 UTILIZATION_PCT_eou_coalescer := 52
+UTILIZATION_PCT_eou64_lane := 54
 UTILIZATION_TOLERANCE_PCT := 1
 SLVT_MAX_PCT := 32
 HOLD_BUFFER_MAX_PCT := 10
@@ -25,15 +26,19 @@ SPARE_MIX := INVx1=2,INVx4=1,BUFx2=1,BUFx4=1,NAND2x1=2,NOR2x1=2,NAND3x1=1,AOI21x
 SPARE_CLUSTERS_eou_lane := 21
 SPARE_CLUSTERS_eou_coalescer := 16
 SPARE_CLUSTERS_eou := 12
+SPARE_CLUSTERS_eou64_lane := 25
 SPARE_GRID_eou_lane := 16
 SPARE_GRID_eou_coalescer := 12
 SPARE_GRID_eou := 4
+SPARE_GRID_eou64_lane := 20
 SPARE_REACH_UM_eou_lane := 25
 SPARE_REACH_UM_eou_coalescer := 25
 SPARE_REACH_UM_eou := 60
+SPARE_REACH_UM_eou64_lane := 25
 SPARE_NEAR_eou_lane := u_tags:2 u_fill:1 u_evict:2
 SPARE_NEAR_eou_coalescer := u_merge:2 u_staging:2
 SPARE_NEAR_eou := u_regs.:2 u_clock_root:1 u_axi_read.u_request:1 u_axi_write.u_w_queue:1 g_link:2
+SPARE_NEAR_eou64_lane := u_core.u_tags:2 u_core.u_fill:1 u_core.u_evict:2
 # Spares that a metal-only change of a level uses, as the list that its layout writes
 SPARES_USED_eou ?=
 # $(call spare_check,LEVEL,DEF)
@@ -55,7 +60,7 @@ KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 PARTITION_LEF := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
-check_lef = $(KIT_LEF) $(if $(filter eou,$(1)),$(PARTITION_LEF))
+check_lef = $(KIT_LEF) $(if $(filter eou64_lane eou64,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x128.lef) $(if $(filter eou,$(1)),$(PARTITION_LEF))
 
 CHECK_TARGETS := check-fourstate check-step-gate check-sram-gates \
   $(foreach level,$(PARTITIONS),check-utilization-$(level)) \

@@ -23,15 +23,29 @@ foreach bank {0 1 2 3} {
     place_macro -macro_name $inst -location [list $x $block_y] -orientation $orientation -exact
 }
 
-# Accumulator stores
+# Phase of a pin edge's supply bar end in the M5 strap period
+set pair_span [expr {2 * $strap_width + $strap_spacing}]
+proc strap_phase {bar_end} {
+    global core_left strap_offset strap_pitch
+    expr {fmod($bar_end - $core_left - $strap_offset + 100 * $strap_pitch, $strap_pitch)}
+}
+
+# Accumulator stores: stacked beside the step unit, which reads, adds and writes back
+# each row's accumulator, a row channel east of the bank block. A first placement put
+# the step unit's registers around (132, 45) um. The stores move east until their pin
+# edges' bar ends lie midway between two strap pairs (rule below).
 set store_width 6.08
 set store_height 11.2
-set store_x [expr {$core_right - 14.0 - $store_width}]
-set store_y [expr {floor(($core_top - $store_height) / 0.048) * 0.048}]
-set store_pitch [expr {ceil(($store_height + $macro_grid) / 0.048) * 0.048}]
-foreach store {0 1} {
-    set inst [get_full_name [get_cells "u_core.u_accumulators.g_store\\\[$store\\\].u_store.u_macro"]]
-    set y [expr {$store_y - $store * $store_pitch}]
+set store_pitch [expr {ceil(($store_height + $macro_grid) / $macro_grid) * $macro_grid}]
+set block_right [expr {$core_left + 4 * $bank_width + 2 * $channel + $back_gap}]
+set store_x [expr {$block_right + 2 * $macro_halo + $macro_edge_gap}]
+set bar_end [expr {$store_x + $store_width - 0.048}]
+set store_x [expr {$store_x + fmod(($pair_span + $strap_pitch) / 2 - [strap_phase $bar_end] + $strap_pitch, $strap_pitch)}]
+set store_x [expr {ceil($store_x / 0.054) * 0.054}]
+set store_y [expr {round((45.0 - ($store_pitch + $store_height) / 2) / $macro_grid) * $macro_grid}]
+set stores [lsort [lmap cell [get_cells -filter "ref_name == fakeram_32x46"] {get_full_name $cell}]]
+foreach inst $stores store {0 1} {
+    set y [expr {$store_y + $store * $store_pitch}]
     place_macro -macro_name $inst -location [list $store_x $y] -orientation MY -exact
 }
 
@@ -39,14 +53,13 @@ foreach store {0 1} {
 # ends near there puts its M4 to M5 vias within the 40 nm of rule M4.S.2 of the
 # router's wires on the pins, or gets no via at all. Every pin edge's bar end must
 # therefore lie at least 0.27 um from both straps of a pair.
-set pair_span [expr {2 * $strap_width + $strap_spacing}]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set box [$inst getBBox]
     set bar_end [expr {[$inst getOrient] eq "MY" ? [ord::dbu_to_microns [$box xMax]] - 0.048 : [ord::dbu_to_microns [$box xMin]] + 0.048}]
-    set phase [expr {fmod($bar_end - $core_left - $strap_offset + 100 * $strap_pitch, $strap_pitch)}]
+    set phase [strap_phase $bar_end]
     if {$phase < $pair_span + 0.27 || $phase > $strap_pitch - 0.27} {
         error [format "macros: %s has its pin edge's bar end at %.3f um, %.3f um into the strap period" [$inst getName] $bar_end $phase]
     }

@@ -1,8 +1,8 @@
 # eou64_lane: outline and floorplan settings, derived in doc/floorplan.rst
 
 # Outline
-set die_width 147.312
-set die_height 133.92
+set die_width 155.952
+set die_height 138.24
 set core_margin 1.08
 set target_utilization 54.0
 
@@ -20,9 +20,15 @@ set strap_offset 4.608
 set place_density 0.60
 set setup_margin 0
 
-# Spare cells (doc/floorplan.rst, Spare cells)
+# Spare cells (doc/floorplan.rst, Spare cells): a 5 by 4 grid over the core, centres on
+# macros moved to the nearest free sites, and clusters beside the tag, fill and evict
+# control, where their registers lay in the first placement
 set spare_grid {5 4}
-set spare_hot_spots {}
+set spare_hot_spots {
+    tags0 112 88 tags1 134 112
+    fill0 80 120
+    evict0 120 72 evict1 142 96
+}
 set spare_grid_on_blocks move
 set spare_clock_net clk
 set spare_keep_out $macro_halo
