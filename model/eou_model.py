@@ -349,11 +349,11 @@ class LaneCache:
     """Tags of one lane's cache of `rows` rows, four ways a set.
 
     The set of a row is the `sets`-sized field above the lane bits 1:0, and the
-    tag is every bit above that. A miss takes the way that the set's
-    round-robin pointer names and moves the pointer past it. The hardware skips
-    a pinned way, which only happens when a set sees another miss while its
-    pointer's way is still waiting for an update, and this model assumes that
-    never happens: each row is looked up after the rows before it are updated.
+    tag is every bit above that. A miss takes the first way from the set's
+    round-robin pointer that is not pinned and moves the pointer past it. A
+    lookup pins its way until `settle`, which stands for the updates of every
+    row looked up so far being done. A lookup that finds every way of its set
+    pinned would wait in the lane, and raises an error here.
     """
 
     def __init__(self, rows=LANE_ROWS):
@@ -364,6 +364,7 @@ class LaneCache:
         self.ways = [[None] * WAYS for _ in range(sets)]
         self.dirty = [[False] * WAYS for _ in range(sets)]
         self.pointer = [0] * sets
+        self.pinned = set()
 
     def set_of(self, row):
         return (row >> 2) % self.sets
@@ -373,17 +374,28 @@ class LaneCache:
         index = self.set_of(row)
         ways = self.ways[index]
         if row in ways:
-            self.dirty[index][ways.index(row)] = True
+            way = ways.index(row)
+            self.dirty[index][way] = True
+            self.pinned.add((index, way))
             return True, None
-        way = self.pointer[index]
+        free = [(self.pointer[index] + k) % WAYS for k in range(WAYS)
+                if (index, (self.pointer[index] + k) % WAYS) not in self.pinned]
+        if not free:
+            raise ValueError("row %#x waits: every way of set %d is pinned" % (row, index))
+        way = free[0]
         victim = ways[way] if self.dirty[index][way] else None
         ways[way] = row
         self.dirty[index][way] = True
         self.pointer[index] = (way + 1) % WAYS
+        self.pinned.add((index, way))
         return False, victim
+
+    def settle(self):
+        self.pinned.clear()
 
     def flush(self):
         """Dirty rows in walk order (way 0 of set 0 first); every way ends invalid."""
+        self.settle()
         written = []
         for index in range(self.sets):
             for way in range(WAYS):
@@ -418,6 +430,10 @@ class UnitCache:
             self.writebacks += 1
             self.written.append(victim)
         return hit, victim
+
+    def settle(self):
+        for lane in self.lanes:
+            lane.settle()
 
     def flush(self):
         written = []
@@ -462,7 +478,9 @@ class UnitModel:
         return self.weights[row], self.accums[row]
 
     def apply(self, finished):
+        # Each row is looked up once the rows before it are updated
         self.cache.lookup(finished.row)
+        self.cache.settle()
         weights, accum = self.load(finished.row)
         new_weights, new_accum, step = update_row(
             weights, accum, finished.values, finished.sumsq, self.rate, self.eps)

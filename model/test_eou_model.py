@@ -646,13 +646,19 @@ class Cache(unittest.TestCase):
         for rows in (32, 64):
             stride = rows
             lane = m.LaneCache(rows)
+
+            def lookup(row):
+                result = lane.lookup(row)
+                lane.settle()
+                return result
+
             for k in range(4):
-                self.assertEqual(lane.lookup(k * stride), (False, None))
-            self.assertEqual(lane.lookup(0), (True, None))
+                self.assertEqual(lookup(k * stride), (False, None))
+            self.assertEqual(lookup(0), (True, None))
             # The hit on row 0 does not save it: the pointer still names its way
-            self.assertEqual(lane.lookup(4 * stride), (False, 0))
-            self.assertEqual(lane.lookup(stride), (True, None))
-            self.assertEqual(lane.lookup(0), (False, stride))
+            self.assertEqual(lookup(4 * stride), (False, 0))
+            self.assertEqual(lookup(stride), (True, None))
+            self.assertEqual(lookup(0), (False, stride))
             self.assertEqual(sorted(lane.flush()), [0, 2 * stride, 3 * stride, 4 * stride])
             self.assertEqual(lane.rows(), [])
 
@@ -676,6 +682,21 @@ class Cache(unittest.TestCase):
         self.assertEqual((unit.hits, unit.misses, unit.writebacks), (0, 256, 256))
 
 
+    def test_pinned_ways_are_passed(self):
+        lane = m.LaneCache(64)
+        for k in range(4):
+            lane.lookup(k * 64)
+        lane.settle()
+        # Row 0 pins way 0, where the pointer stands, so the miss takes way 1
+        self.assertEqual(lane.lookup(0), (True, None))
+        self.assertEqual(lane.lookup(4 * 64), (False, 64))
+        self.assertEqual(lane.pointer[0], 2)
+        for k in (2, 3):
+            lane.lookup(k * 64)
+        with self.assertRaises(ValueError):
+            lane.lookup(5 * 64)
+
+
 class CacheCases(unittest.TestCase):
 
     def test_file_is_current(self):
@@ -684,31 +705,36 @@ class CacheCases(unittest.TestCase):
         with open(gen_cache_cases.OUTPUT) as handle:
             self.assertEqual(handle.read(), gen_cache_cases.render())
 
-    def test_no_victim_is_pinned(self):
-        """The bench waits until the unit is idle after each phase, so a way can be
-        pinned only by a row of the same phase. A set that gets two rows in a phase
-        must miss with both: the second miss then takes the way after the first
-        one's, which an earlier phase filled."""
+    def test_victims_and_update_timing(self):
+        """The bench waits until the unit is idle after each phase. Outside held
+        phases no count and no victim may depend on when the rows of a phase are
+        updated: releasing every pin right after its lookup gives the same as
+        holding them to the phase's end. A held phase keeps them behind a slow
+        fetch, and its victims depend on that."""
         sys.path.insert(0, os.path.join(os.path.dirname(VECTORS), ".."))
         import gen_cache_cases
-        import random as random_module
+
+        def outcome(phases, lane_rows, hold):
+            cache = m.UnitCache(lane_rows)
+            result = []
+            for kind, rows in phases:
+                if kind == "flush":
+                    result.append(sorted(cache.flush()))
+                    continue
+                looked_up = []
+                for row in rows:
+                    looked_up.append(cache.lookup(row))
+                    if not hold:
+                        cache.settle()
+                cache.settle()
+                result.append(looked_up)
+            return result
+
         for name, build in gen_cache_cases.CASES.items():
             for lane_rows in gen_cache_cases.PRODUCTS:
-                cache = m.UnitCache(lane_rows)
-                for kind, rows in build(random_module.Random(1), lane_rows):
-                    if kind == "flush":
-                        cache.flush()
-                        continue
-                    seen = {}
-                    for row in rows:
-                        hit, _ = cache.lookup(row)
-                        place = (row & 3, cache.lanes[0].set_of(row))
-                        seen.setdefault(place, []).append(hit)
-                    for place, hits in seen.items():
-                        self.assertLessEqual(len(hits), 2, name)
-                        if len(hits) == 2:
-                            self.assertEqual(hits, [False, False], name)
-
+                phases = build(random.Random(1), lane_rows)
+                same = outcome(phases, lane_rows, True) == outcome(phases, lane_rows, False)
+                self.assertEqual(same, all(kind != "held" for kind, _ in phases), name)
 
     def test_faults_of_the_64_row_cache_change_the_cases(self):
         """Two faults that keep every row's data right: a set that reads the pointer
@@ -741,7 +767,11 @@ class CacheCases(unittest.TestCase):
                 if kind == "flush":
                     result.append(sorted(row for lane in lanes for row in lane.flush()))
                 else:
-                    result.append([lanes[row & 3].lookup(row) for row in rows])
+                    looked_up = []
+                    for row in rows:
+                        looked_up.append(lanes[row & 3].lookup(row))
+                        lanes[row & 3].settle()
+                    result.append(looked_up)
             return result
 
         def caught(lane_class):

@@ -770,12 +770,13 @@ module eou_tb_bench #(
                 phase = new;
                 void'($fgets(line, file));
                 if ($sscanf(line, "%s %d %d %d %d %d", word, row_count, phase.hits, phase.misses, phase.writebacks,
-                            written_count) != 6 || (word != "rows" && word != "flush")) begin
+                            written_count) != 6 || (word != "rows" && word != "held" && word != "flush")) begin
                     fail($sformatf("%s: case %s phase %0d unreadable: %s", path, name, p, line));
                     phases.delete();
                     break;
                 end
                 phase.flush = word == "flush";
+                phase.held = word == "held";
                 for (int i = 0; i < row_count + written_count; i++) begin
                     void'($fgets(line, file));
                     void'($sscanf(line, "%h", value));
@@ -792,9 +793,14 @@ module eou_tb_bench #(
 
     // Each phase sends its rows and waits until the unit is idle, or flushes.
     // HITS, MISSES and WRITEBACKS must then have moved by the model's counts, and
-    // the rows written back must be the model's. A set gets at most two rows in
-    // a phase, both misses where there are two, so every victim was filled in an
-    // earlier phase and is unpinned, and the model's choice of victim is exact.
+    // the rows written back must be the model's. Outside held phases a set gets at
+    // most two rows in a phase, both misses where there are two, so every victim
+    // was filled in an earlier phase and is unpinned. In a held phase the reads
+    // take HELD_LATENCY cycles, so the first miss of each lane holds every later
+    // update of the lane, and every row of the phase stays pinned until all its
+    // hints are looked up. Either way the model's choice of victim is exact.
+    localparam int HELD_LATENCY = 1000;
+
     task automatic run_cache_case(input string name);
         cache_phase phases[$];
         bit [31:0] start_counts[3];
@@ -803,6 +809,7 @@ module eou_tb_bench #(
         int expected[3];
         int first;
         int difference;
+        int latency;
         bit [7:0] addresses[3];
         string names[3];
         addresses = '{HITS, MISSES, WRITEBACKS};
@@ -811,12 +818,15 @@ module eou_tb_bench #(
         foreach (phases[p]) begin
             foreach (addresses[i]) reg_read(addresses[i], start_counts[i]);
             first = board.writeback_rows.size();
+            latency = u_memory.read_latency;
+            if (phases[p].held) u_memory.read_latency = HELD_LATENCY;
             if (phases[p].flush) begin
                 flush();
             end else begin
                 foreach (phases[p].rows[i]) push_row(phases[p].rows[i]);
             end
             wait_idle();
+            u_memory.read_latency = latency;
             expected = '{phases[p].hits, phases[p].misses, phases[p].writebacks};
             foreach (addresses[i]) begin
                 reg_read(addresses[i], end_counts[i]);
@@ -1037,6 +1047,18 @@ module eou_tb_bench #(
         end
         wait_idle();
 
+        // Sums whose leading part cancels, so that they are normalized over every
+        // distance, and infinite partial sums met by values of the other sign
+        for (int i = 0; i < 8; i++) begin
+            prepare_row(32'(42000 + i));
+            crafter.far_cancellation(32'(42000 + i));
+        end
+        for (int i = 0; i < 128; i++) begin
+            prepare_row(32'(43000 + i));
+            crafter.infinity_chain(32'(43000 + i));
+        end
+        wait_idle();
+
         // The same id again right after its last duplicate, as where two batches meet
         for (int i = 0; i < 24; i++) begin
             bit [31:0] row;
@@ -1111,10 +1133,18 @@ module eou_tb_bench #(
         wait_idle();
         check_counters("after the hint queue filled");
 
+        // Misses whose pointer names a pinned way, which must pass to the next
+        // way that no row in flight holds, at every pointer and with one to three
+        // pinned ways ahead of the victim
+        u_memory.read_latency = 60;
+        wait_idle();
+        flush();
+        wait_idle();
+        run_cache_case("pinned_victims");
+
         // Round robin in every set of every lane: the first tag of a set is
         // evicted by a fifth tag although it hit just before
         if (LANE_ROWS == 64) begin
-            u_memory.read_latency = 60;
             wait_idle();
             flush();
             wait_idle();
@@ -1335,6 +1365,9 @@ module eou_tb_bench #(
                 end
             join
         end
+        // The first row after a core reset has duplicates, so its first beat's
+        // partial sum must be found where the merge stage wrote it
+        push_row(700, 3);
         push_consecutive(0, 40);
         end_of_run();
     endtask
@@ -1859,6 +1892,8 @@ module eou_tb_bench #(
         special_batch(32'h3C23D70A, 32'hBF800000, 21000);
         special_batch(32'h3C23D70A, 32'h00000001, 21200);
         special_batch(32'h3F800000, 32'h807FFFFF, 21400);
+        // An infinite RATE: infinite steps, and NaN where the divisor is infinite too
+        special_batch(32'h7F800000, 32'h322BCC77, 21600);
         stream.profile = 1;
 
         // Weights against their own products, in every lane

@@ -1054,10 +1054,12 @@ package eou_tb_pkg;
 
     scoreboard board;
 
-    // One phase of a cache case of the reference model: rows to send, or a flush,
-    // and the counts and written-back rows that the model gives for it
+    // One phase of a cache case of the reference model: rows to send, held behind a
+    // slow fetch or not, or a flush, and the counts and written-back rows that the
+    // model gives for it
     class cache_phase;
         bit flush;
+        bit held;
         int hits;
         int misses;
         int writebacks;
@@ -1168,6 +1170,45 @@ package eou_tb_pkg;
                 memory.write(weight_address(board.weight_base, row) + 48'(16 * b), word, 16'hFFFF);
             end
             for (int d = 0; d < count; d++) stream.push_instance(row, values[d], d == count - 1, 0);
+            stream.groups_pushed++;
+        endfunction
+
+        // Three duplicates x, y and -x in every element, with y 1 to 26 binades
+        // below x, so that the last addition cancels the leading part of the sum
+        // and its result is normalized by as many places. Over two rows each merge
+        // column meets every distance.
+        function void far_cancellation(bit [31:0] row);
+            bit [1023:0] values[3];
+            bit [15:0] x;
+            int distance;
+            for (int j = 0; j < 64; j++) begin
+                x = {1'(rng.next()), 8'(rng.range(140, 160)), 7'(rng.next())};
+                distance = 1 + (j / 4 + 13 * int'(row % 2) + 5 * (j % 4)) % 26;
+                values[0][16*j +: 16] = x;
+                values[1][16*j +: 16] = {1'(rng.next()), x[14:7] - 8'(distance), 7'(rng.next())};
+                values[2][16*j +: 16] = x ^ 16'h8000;
+            end
+            for (int d = 0; d < 3; d++) stream.push_instance(row, values[d], d == 2, 0);
+            stream.groups_pushed++;
+        endfunction
+
+        // One element, in merge column row % 4, whose duplicates are an infinity,
+        // a finite value of the other sign and the same infinity again, so that
+        // the sign of the infinite partial sum decides between an infinity and a
+        // NaN. The other elements are small.
+        function void infinity_chain(bit [31:0] row);
+            bit [1023:0] values[3];
+            bit [15:0] infinity;
+            int element;
+            for (int d = 0; d < 3; d++) begin
+                for (int j = 0; j < 64; j++) values[d][16*j +: 16] = small_grad();
+            end
+            element = 4 * int'((row / 4) % 16) + int'(row % 4);
+            infinity = {1'(row / 64), 8'hFF, 7'b0};
+            values[0][16*element +: 16] = infinity;
+            values[1][16*element +: 16] = {~infinity[15], 8'(rng.range(100, 140)), 7'(rng.next())};
+            values[2][16*element +: 16] = infinity;
+            for (int d = 0; d < 3; d++) stream.push_instance(row, values[d], d == 2, 0);
             stream.groups_pushed++;
         endfunction
 
