@@ -352,8 +352,9 @@ class LaneCache:
     tag is every bit above that. A miss takes the first way from the set's
     round-robin pointer that is not pinned and moves the pointer past it. A
     lookup pins its way until `settle`, which stands for the updates of every
-    row looked up so far being done. A lookup that finds every way of its set
-    pinned would wait in the lane, and raises an error here.
+    row looked up so far being done. A miss that finds every way of its set
+    pinned waits, as the lane does, while the updates finish in lookup order,
+    until one of its set's ways is free.
     """
 
     def __init__(self, rows=LANE_ROWS):
@@ -364,7 +365,7 @@ class LaneCache:
         self.ways = [[None] * WAYS for _ in range(sets)]
         self.dirty = [[False] * WAYS for _ in range(sets)]
         self.pointer = [0] * sets
-        self.pinned = set()
+        self.pinned = []
 
     def set_of(self, row):
         return (row >> 2) % self.sets
@@ -376,18 +377,20 @@ class LaneCache:
         if row in ways:
             way = ways.index(row)
             self.dirty[index][way] = True
-            self.pinned.add((index, way))
+            self.pinned.append((index, way))
             return True, None
-        free = [(self.pointer[index] + k) % WAYS for k in range(WAYS)
-                if (index, (self.pointer[index] + k) % WAYS) not in self.pinned]
-        if not free:
-            raise ValueError("row %#x waits: every way of set %d is pinned" % (row, index))
+        while True:
+            free = [(self.pointer[index] + k) % WAYS for k in range(WAYS)
+                    if (index, (self.pointer[index] + k) % WAYS) not in self.pinned]
+            if free:
+                break
+            self.pinned.pop(0)
         way = free[0]
         victim = ways[way] if self.dirty[index][way] else None
         ways[way] = row
         self.dirty[index][way] = True
         self.pointer[index] = (way + 1) % WAYS
-        self.pinned.add((index, way))
+        self.pinned.append((index, way))
         return False, victim
 
     def settle(self):

@@ -693,8 +693,9 @@ class Cache(unittest.TestCase):
         self.assertEqual(lane.pointer[0], 2)
         for k in (2, 3):
             lane.lookup(k * 64)
-        with self.assertRaises(ValueError):
-            lane.lookup(5 * 64)
+        # All four pinned: the miss waits for the first pinned row's update, row 0's
+        self.assertEqual(lane.lookup(5 * 64), (False, 0))
+        self.assertEqual(lane.pointer[0], 1)
 
 
 class CacheCases(unittest.TestCase):

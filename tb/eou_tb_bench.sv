@@ -797,9 +797,10 @@ module eou_tb_bench #(
     // most two rows in a phase, both misses where there are two, so every victim
     // was filled in an earlier phase and is unpinned. In a held phase the reads
     // take HELD_LATENCY cycles, so the first miss of each lane holds every later
-    // update of the lane, and every row of the phase stays pinned until all its
-    // hints are looked up. Either way the model's choice of victim is exact.
-    localparam int HELD_LATENCY = 1000;
+    // update of the lane, and every row of the phase stays pinned until its
+    // lane's last hint, which may wait for them. Either way the model's choice of
+    // victim is exact.
+    localparam int HELD_LATENCY = 2000;
 
     task automatic run_cache_case(input string name);
         cache_phase phases[$];
@@ -1133,9 +1134,9 @@ module eou_tb_bench #(
         wait_idle();
         check_counters("after the hint queue filled");
 
-        // Misses whose pointer names a pinned way, which must pass to the next
-        // way that no row in flight holds, at every pointer and with one to three
-        // pinned ways ahead of the victim
+        // Misses whose pointer names a pinned way, in every set: one to three
+        // pinned ways ahead of the victim, which the miss must pass, or all four,
+        // where it must wait
         u_memory.read_latency = 60;
         wait_idle();
         flush();
@@ -1970,7 +1971,7 @@ module eou_tb_bench #(
         check_vectors();
         // The 64-row unit's recurring and flush runs add the round-robin and capacity cases
         case (test_name)
-            "recurring": cycle_limit = LANE_ROWS == 64 ? 50000 : 20000;
+            "recurring": cycle_limit = LANE_ROWS == 64 ? 90000 : 40000;
             "flush": cycle_limit = LANE_ROWS == 64 ? 80000 : 40000;
             "duplicates", "precision": cycle_limit = 90000;
             "counters": cycle_limit = 40000;

@@ -65,37 +65,52 @@ def capacity(rng, lane_rows):
 
 
 def pinned_victims(rng, lane_rows):
-    """Misses whose set's pointer names a pinned way. The last phase is held: the
-    bench makes its first fetch in each lane slow, so that each row looked up in
-    the phase stays pinned to its end. In lane l, sets 1 to 3 first get their pointers to way l
-    by l extra misses. Then the first row of every lane misses in set 0, and in
-    set j (1 to 3) the rows of the j ways from the pointer hit, which pins them,
-    ahead of a miss that must take the next way, j places from the pointer."""
+    """Misses whose set's pointer names a pinned way. A held phase makes the
+    first fetch of each lane slow, so that each row looked up after it in the
+    lane stays pinned until the lane's last hint of the phase is looked up. In
+    each held phase every lane misses once in one set to hold the rest, then in
+    four other sets the rows of the first 1, 2, 3 and 4 ways from the pointer
+    hit and a miss follows, which must take the next way or, with all four
+    pinned, wait for the first of them. Over the held phases every set of a
+    lane meets each of the four."""
     sets = lane_rows // m.WAYS
-    tags = sorted(rng.sample(range(1, 1 << 12), 12))
     shift = 2 + set_bits(lane_rows)
+    fresh = iter(sorted(rng.sample(range(1, 1 << 12), 4 + 2 * sets)))
 
     def row(tag, index, lane):
         return (tag << shift) | (index << 2) | lane
 
-    fill = [("rows", [row(tags[k], index, lane) for index in range(1, 4) for lane in range(m.LANES)])
-            for k in range(4)]
-    # Pointer of lane l at way l: its sets 1 to 3 take l more tags, so way w then holds tag 4 + w for w < l
-    turn = [("rows", [row(tags[4 + k], index, lane) for index in range(1, 4) for lane in range(m.LANES) if lane > k])
-            for k in range(3)]
+    # Every way valid and dirty, then the pointer of set s moved on by s mod 4
+    phases = [("rows", one_row_per_set(lane_rows, next(fresh))) for _ in range(4)]
+    for k in range(1, 4):
+        turn = next(fresh)
+        phases.append(("rows", [row(turn, index, lane) for index in range(sets) for lane in range(m.LANES)
+                                if index % 4 >= k]))
 
-    def held(index, lane, way):
-        return tags[4 + way] if way < lane else tags[way]
+    cache = m.UnitCache(lane_rows)
+    for _, rows in phases:
+        for entry in rows:
+            cache.lookup(entry)
+        cache.settle()
 
-    blocked = []
-    for lane in range(m.LANES):
-        blocked.append(row(tags[8], 0, lane))
-    for index in range(1, 4):
+    for group in range(sets // 4):
+        hold = next(fresh)
+        miss = next(fresh)
+        held = []
         for lane in range(m.LANES):
-            blocked += [row(held(index, lane, (lane + k) % m.WAYS), index, lane) for k in range(index)]
-            blocked.append(row(tags[9 + index - 1], index, lane))
-    assert sets > 3
-    return fill + turn + [("held", blocked), ("flush", [])]
+            base = 4 * group + lane
+            held.append(row(hold, (base + 1) % sets, lane))
+            for pinned in range(1, 5):
+                index = (base + 2 * pinned) % sets
+                ways = cache.lanes[lane].ways[index]
+                pointer = cache.lanes[lane].pointer[index]
+                held += [ways[(pointer + k) % m.WAYS] for k in range(pinned)]
+                held.append(row(miss, index, lane))
+        for entry in held:
+            cache.lookup(entry)
+        cache.settle()
+        phases.append(("held", held))
+    return phases + [("flush", [])]
 
 
 CASES = {
