@@ -62,6 +62,15 @@ define simulate
 	poppy sim -f $(1) --top $(2) --timescale $(TIMESCALE) --threads $(THREADS) --seed 1 $(3) > $(4) 2>&1
 endef
 
+# The same with a routed netlist among the sources (no timing checks or path delays), writing the
+# switching activity of one instance as SAIF. Registers start at 0: from unknown, the lane's
+# netlist keeps unknowns in registers without reset that stall the run in four states.
+# $(call simulate_activity,FILELIST,TOP,PLUSARGS,LOG,SAIF,SCOPE)
+define simulate_activity
+	poppy sim -f $(1) --top $(2) --timescale $(TIMESCALE) --threads $(THREADS) --seed 1 -nospecify --x-initial 0 \
+	  --activity $(5) --activity-scope $(6) $(3) > $(4) 2>&1
+endef
+
 # Place and route with laypnr, which takes OpenROAD's command line and Tcl
 PNR_EXE ?= laypnr
 
