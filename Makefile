@@ -193,6 +193,30 @@ include flow/top.mk
 # The project's own checks of the targets that sign-off does not measure
 include checks/checks.mk
 
+# Switching activity of a partition of the 32-row unit on a bench run other than the workload, as
+# the activity script that make power-estimate-LEVEL reads: the unit's bench with the partition as
+# its routed netlist (from its sign-off run, or ACTIVITY_NETLIST_LEVEL), the rest as RTL, and the
+# activity of one instance (lane 0 for the lane) over the whole run. The duplicates run by default.
+ACTIVITY_DIR := $(BUILD)/activity
+ACTIVITY_RUN ?= +test=duplicates +seed=1
+ACTIVITY_NAME ?= duplicates
+ACTIVITY_LEVELS := eou_lane eou_coalescer
+activity_scope_eou_lane := eou_tb.dut.u_lane0
+activity_scope_eou_coalescer := eou_tb.dut.u_coalescer
+activity_netlist = $(or $(ACTIVITY_NETLIST_$(1)),$(call check_netlist,$(1)))
+activity_file = $(ACTIVITY_DIR)/$(1)/$(ACTIVITY_NAME)
+
+.PHONY: $(foreach level,$(ACTIVITY_LEVELS),activity-$(level))
+$(foreach level,$(ACTIVITY_LEVELS),activity-$(level)): activity-%: $(SCAN_MODELS)
+	@test -f $(call activity_netlist,$*) || { echo "activity-$*: $(call activity_netlist,$*) is missing"; exit 1; }
+	@mkdir -p $(ACTIVITY_DIR)/$*
+	@printf '%s\n' $(MACRO_MODELS) $(SCAN_MODELS) $(filter-out rtl/$*.sv,$(call design_files,eou)) \
+	  $(call activity_netlist,$*) $(call bench_files,eou) > $(ACTIVITY_DIR)/$*/files.f
+	$(call simulate_activity,$(ACTIVITY_DIR)/$*/files.f,$(call bench_top,eou),$(ACTIVITY_RUN) +period_ns=$(PERIOD_NS),$(call activity_file,$*).log,$(call activity_file,$*).saif,$(activity_scope_$*))
+	@$(BENCH_PASSED); bench_passed $(call activity_file,$*).log || { tail -5 $(call activity_file,$*).log; exit 1; }
+	python3 scripts/saif_activity.py --saif $(call activity_file,$*).saif --scope $(activity_scope_$*) \
+	  --netlist $(call activity_netlist,$*) --out $(call activity_file,$*).tcl
+
 # The README's picture: the routed top from its GDS, with every spare-cell cluster of the top and of
 # each partition instance marked (KLayout's Python module)
 PYTHON_EXE ?= python3
