@@ -1895,6 +1895,8 @@ module eou_tb_bench #(
         special_batch(32'h3F800000, 32'h807FFFFF, 21400);
         // An infinite RATE: infinite steps, and NaN where the divisor is infinite too
         special_batch(32'h7F800000, 32'h322BCC77, 21600);
+        // A negative RATE: negative steps, whose sign comes from RATE alone
+        special_batch(32'hBC23D70A, 32'h322BCC77, 21800);
         stream.profile = 1;
 
         // Weights against their own products, in every lane
