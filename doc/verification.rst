@@ -479,34 +479,40 @@ no before figure. After is the bench of this document.
      - Branches, after
    * - ``eou_lane``
      - 28 of 30
-     - AFTER_eou_lane
-     - 20 and CONTROL_eou_lane of 20
+     - 28 of 30
+     - 20 and 20 of 20
      - 99.5% (729 of 733)
      - 99.4% (339 of 341)
    * - ``eou_coalescer``
      - 26 of 30
-     - AFTER_eou_coalescer
-     - 16 and CONTROL_eou_coalescer of 20
+     - 27 of 30
+     - 16 and 16 of 20
      - 100% (318 of 318)
      - 100% (143 of 143)
    * - ``eou``
      - 26 of 30
-     - AFTER_eou
-     - 19 and CONTROL_eou of 20
+     - 26 of 30
+     - 19 and 19 of 20
      - 99.7% (1,340 of 1,344)
      - 99.7% (595 of 597)
    * - ``eou64_lane``
      - 26 of 30
-     - AFTER_eou64_lane
-     - 19 and CONTROL_eou64_lane of 20
+     - 29 of 30
+     - 19 and 19 of 20
      - 99.5% (738 of 742)
      - 99.4% (344 of 346)
    * - ``eou64``
      - not run
-     - AFTER_eou64
-     - CONTROL_eou64 of 20
-     - COVERAGE_eou64
-     - BRANCHES_eou64
+     - 27 of 30
+     - 19 of 20 after
+     - 99.7% (1,349 of 1,353)
+     - 99.7% (600 of 602)
+
+The 32-row lane's 28 is not release 2.1's 28. At the new RTL two of its 30
+were new mutants in one set's unpinned-way check, and an earlier form of the
+pinned-victims case, which reached only three sets, left them alive (26 of
+30). The 32-row top's four survivors are the same as in release 2.1, and the
+coalescer's draw did not move.
 
 The lane testbench counts for mutants and coverage, but not at a release.
 The lane configurations of the 64-row unit need its ``[[extra_bench]]`` entry
