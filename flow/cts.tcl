@@ -37,6 +37,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A level that names register_gate_master gets that gate in place of synthesis's x1 gate
+# wherever a gate clocks registers, since the x1 gate's delay into its own subtree adds to
+# the latest branch of the tree
+if {[info exists register_gate_master]} {
+    set gate_master [[ord::get_db] findMaster $register_gate_master]
+    set clock_net [$block findNet clk]
+    set resized 0
+    foreach inst [$block getInsts] {
+        if {[string match ICGx1_* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $clock_net} {
+            $inst swapMaster $gate_master
+            incr resized
+        }
+    }
+    detailed_placement
+    puts "clock: $resized register clock gates take $register_gate_master"
+}
+
 # Tree from the partition's clock pin
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \

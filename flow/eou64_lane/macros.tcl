@@ -11,7 +11,7 @@ set bank_height 84.0
 # bank R0 with its pins west, so that every pin edge faces rows for its drivers and
 # hold buffers. The two pairs stand back to back. The block is centred vertically, so
 # each channel opens to rows at both ends.
-set channel 19.44
+set channel 21.6
 set back_gap 4.32
 set block_y [expr {round((($core_bottom + $core_top) / 2 - $bank_height / 2) / $macro_grid) * $macro_grid}]
 set pair_width [expr {2 * $bank_width + $channel}]
@@ -30,23 +30,36 @@ proc strap_phase {bar_end} {
     expr {fmod($bar_end - $core_left - $strap_offset + 100 * $strap_pitch, $strap_pitch)}
 }
 
-# Accumulator stores: stacked beside the step unit, which reads, adds and writes back
-# each row's accumulator, a row channel east of the bank block. A first placement put
-# the step unit's registers around (132, 45) um. The stores move east until their pin
-# edges' bar ends lie midway between two strap pairs (rule below).
+# Accumulator stores: stacked in the row channel between the bank block and the east
+# edge, level with the step unit, which reads, adds and writes back each row's
+# accumulator; a first placement put its registers around y = 45 um. Their pins face
+# west, toward it. Of the places that keep the tap span to the bank block and to the
+# core edge, the stores take the one whose pin edge's bar end lies farthest from a
+# strap pair (rule below).
 set store_width 6.08
 set store_height 11.2
 set store_pitch [expr {ceil(($store_height + $macro_grid) / $macro_grid) * $macro_grid}]
 set block_right [expr {$core_left + 4 * $bank_width + 2 * $channel + $back_gap}]
-set store_x [expr {$block_right + 2 * $macro_halo + $macro_edge_gap}]
-set bar_end [expr {$store_x + $store_width - 0.048}]
-set store_x [expr {$store_x + fmod(($pair_span + $strap_pitch) / 2 - [strap_phase $bar_end] + $strap_pitch, $strap_pitch)}]
-set store_x [expr {ceil($store_x / 0.054) * 0.054}]
+set store_low [expr {$block_right + 2 * $macro_halo + $macro_edge_gap}]
+set store_high [expr {$core_right - $macro_edge_gap - $store_width}]
+set store_x ""
+set best_clearance 0
+for {set x [expr {ceil($store_low / 0.054) * 0.054}]} {$x <= $store_high} {set x [expr {$x + 0.054}]} {
+    set phase [strap_phase [expr {$x + 0.048}]]
+    set clearance [expr {min($phase - $pair_span, $strap_pitch - $phase)}]
+    if {$clearance > $best_clearance} {
+        set best_clearance $clearance
+        set store_x $x
+    }
+}
+if {$store_x eq ""} {
+    error "macros: no place for the accumulator stores between $store_low and $store_high um"
+}
 set store_y [expr {round((45.0 - ($store_pitch + $store_height) / 2) / $macro_grid) * $macro_grid}]
 set stores [lsort [lmap cell [get_cells -filter "ref_name == fakeram_32x46"] {get_full_name $cell}]]
 foreach inst $stores store {0 1} {
     set y [expr {$store_y + $store * $store_pitch}]
-    place_macro -macro_name $inst -location [list $store_x $y] -orientation MY -exact
+    place_macro -macro_name $inst -location [list $store_x $y] -orientation R0 -exact
 }
 
 # The M4 supply bars of a macro stop 48 nm inside its pin edge, and an M5 strap that

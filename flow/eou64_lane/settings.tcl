@@ -14,10 +14,12 @@ set tap_distance 25
 set strap_width 0.216
 set strap_spacing 0.072
 set strap_pitch 5.4
-set strap_offset 4.608
+set strap_offset 2.928
 
 # Placement
-set place_density 0.60
+# Denser than the 32-row lane's 0.60: the registers of each clock gate then spread less,
+# and the deepest gated branch sets the tree's insertion
+set place_density 0.80
 set setup_margin 0
 
 # Spare cells (doc/floorplan.rst, Spare cells): a 5 by 4 grid over the core, centres on
@@ -42,6 +44,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_cluster_diameter 20
 set clock_sink_slew 50
+set register_gate_master ICGx4_ASAP7_75t_L
 set hold_margin 5
 set routed_hold_margin 10
 
