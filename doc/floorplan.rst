@@ -3,7 +3,9 @@ Floorplan of the partitions
 
 The unit has two hardened partitions. The lane (``eou_lane``) is laid out once
 and placed four times in the top, and the coalescer (``eou_coalescer``) once, in
-the centre of the top's middle column. Both are rectangles whose core stands
+the centre of the top's middle column. The 64-row product places its own lane
+(``eou64_lane``, in its own section below) four times around the same
+coalescer. Both are rectangles whose core stands
 1.08 um (four rows) in from the die edge, so that the outer rails get their
 vias to the straps. Utilization is counted as sign-off counts it: standard
 cells, taps and macros over the core, fill and decaps left out. Both routing
@@ -70,6 +72,7 @@ tracks and the rows line up the same way in every mirrored copy.
 The lane came out of synthesis 11% above its plan of 19,000 cells, and its
 flip-flops alone take 2,059 um2, so its die is 119 um square instead of the
 98 um that the plan assumed. The top's outline follows the partitions' LEFs.
+The 64-row lane's outline is sized the same way in its own section.
 
 Lane
 ----
@@ -209,6 +212,194 @@ with no violation.
      - ``rst_n``, ``scan_*``, ``stat_idle``
      - 36.6 to 60.6
 
+64-row lane
+-----------
+
+The 64-row product has a lane of its own, ``eou64_lane``, which wraps the same
+lane core with a 64-row cache. It keeps the 32-row lane's ports, pin order,
+layers, grid, halos, scan chains, spare-cell mix and clock-tree settings, and
+is laid out by the same scripts with its settings in
+``flow/eou64_lane/settings.tcl`` and ``flow/eou64_lane/macros.tcl``. Its
+macros are four ``fakeram_256x128`` banks of 16.72 by 84 um, one for each
+word of a beat (word ``w`` in bank ``w mod 4``), and two ``fakeram_32x46``
+accumulator stores of 6.08 by 11.2 um. One layout serves both grades, and it
+is built at 900 MHz.
+
+Outline
+~~~~~~~
+
+We sized the outline as the 32-row lane's, from the synthesized netlist to the
+area at the end of the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area (um2)
+     - 64-row lane
+   * - Standard cells after synthesis (25,673 cells)
+     - 4,270.6
+   * - Scan flops (0.073 um2 more each, 8,216 of them)
+     - 598.9
+   * - Taps and end caps
+     - 93.1
+   * - Spare cells (25 clusters of 20)
+     - 59.8
+   * - Port buffers, clock tree, hold buffers and repairs, to routing
+     - 481.9
+   * - Macros, by their LEF outlines
+     - 5,754.1
+   * - Total at the end of the flow
+     - 11,258.4
+   * - Core at the target (54%)
+     - 20,849
+   * - Core chosen (um)
+     - 153.792 x 136.08
+   * - Utilization reached
+     - 53.80%
+   * - Die (um)
+     - 155.952 x 138.24
+
+The plan's first estimate, a lane of about 147 by 133 um, would have held
+4,480 um2 of standard cells at 54%, while the netlist ends the flow with
+5,504 um2, so the outline grew by 10%. Its proportions come from the top. The
+top is a 3:2 rectangle whose height is two lanes, one 12 um channel and two
+1.08 um margins, and its width must hold two lanes, the reused coalescer
+(97.2 um) and two channels of at most 12 um. A lane of height H is then at
+most 1.5 H - 51.15 um wide. We took the height as a whole number of 2.16 um
+steps and the width as a multiple of 0.432 um, and checked the result at the
+end of the flow, so the top comes to about 435.8 by 290.5 um with 1.34 um
+between each lane and the nearest die edge.
+
+The outline gives the ``die_area_um2`` goal of the two sign-off configurations
+of ``eou64_lane``: at most 21,600 um2 against the die's 21,558.8 um2.
+
+Banks and accumulator stores
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank is 84 um tall and the core 136 um, so the banks cannot stack as the
+32-row lane's did. They stand in one row on the west, outer edge as two pairs,
+each pair facing one channel: the west bank MY with its pins east, the east
+bank R0 with its pins west. Every pin edge then faces rows that hold its
+drivers and hold buffers, and the two pairs stand back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left (um)
+   * - ``u_core.u_banks.g_bank[0].u_bank.u_macro``
+     - MY
+     - 1.08, 28.08
+   * - ``u_core.u_banks.g_bank[1].u_bank.u_macro``
+     - R0
+     - 39.4, 28.08
+   * - ``u_core.u_banks.g_bank[2].u_bank.u_macro``
+     - MY
+     - 60.44, 28.08
+   * - ``u_core.u_banks.g_bank[3].u_bank.u_macro``
+     - R0
+     - 98.76, 28.08
+   * - ``u_core.u_accumulators.g_store[1].u_store.u_macro``
+     - R0
+     - 134.784, 32.4
+   * - ``u_core.u_accumulators.u_store.u_macro``
+     - R0
+     - 134.784, 47.52
+
+.. figure:: images/eou64_lane_placed.png
+
+   The placed 64-row lane: the banks on the west, the channels between the
+   facing banks, the stores east of the block and the logic in the bands and
+   the east part.
+
+.. figure:: images/eou64_lane_routed.png
+
+   The routed 64-row lane with its signal and clock wires.
+
+The channels are 21.6 um between the facing banks, 17.6 um of rows inside the
+halos, for 534 bank pins each where the 32-row lane's channel served 278. A
+bank's read data leaves its lower half and its write data and address enter
+its upper half, so the channel's nets spread over both of its ends. The block
+is centred vertically, with 25 um and 23 um of rows below and above it, and
+the logic fills the east part of the lane and both bands. A block on the
+south edge gave the tree 40 to 50 ps less insertion, but all 944 nets of the
+east channel then had to leave through its north end, which global routing
+could not fit (the floorplan run record). The backs of the two pairs stand
+4.32 um apart, within their halos, so no row piece lies between them.
+
+The accumulator stores stand one above the other in the row channel between
+the bank block and the east edge, at least the tap span from both, with their
+pins west toward the step unit. The step unit reads each row's accumulator,
+adds the mean squared gradient and writes it back, and a first placement put
+its registers around y = 45 um, so the stores are centred there.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the 32-row lane's: rails on M1 and M2, VDD and VSS straps on M5
+every 5.4 um, the partition's supply pins. Only the first pair's offset
+differs, 2.928 um from the core's west edge. With the 32-row lane's 18.1 um
+channels two bank pin edges fell under a strap, whose vias to the supply bars
+came out (218 warnings in the floorplan). The channel width and the offset
+put every bank pin edge's bar end 2.36 um from the nearest strap pair, the
+largest distance the 5.4 um pitch allows, and ``macros.tcl`` places the
+stores where their pin edge stands farthest from a pair. The script stops
+when any macro comes within 0.27 um.
+
+Pins
+~~~~
+
+The pins keep the 32-row lane's order on the east edge, on M4, with the spans
+stretched to the taller edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Span from the south end (um)
+     - Faces
+   * - ``hint_*``, ``row_*``
+     - 6 to 59.1
+     - the coalescer
+   * - ``stat_*``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 60.1 to 67.6
+     - the channel to the south band
+   * - ``clk``
+     - 69.12 (the middle)
+     - the H-tree's branch
+   * - ``cfg_*``
+     - 70.6 to 89.1
+     - the channel to the south band
+   * - ``rd_*``, ``wr_*``
+     - 91.1 to 134.2
+     - the top's north band
+
+Clock tree
+~~~~~~~~~~
+
+The tree has the 32-row lane's buffers, skew bound, leaf diameter and sink
+slew. Two settings differ, because the deepest gated branch sets the whole
+tree's insertion. The registers behind one clock gate spread further here: the
+update's word registers capture read data of all four banks and lie along the
+bank channel, over 45 by 111 um in one placement. Placement is therefore
+denser (0.80 against 0.60), and the stage gives every gate that clocks
+registers ``ICGx4_ASAP7_75t_L`` in place of synthesis's x1 gate
+(``register_gate_master``), which took 41 to 47 ps into its own subtree at the
+slow corner. Together they brought the tree from 325 to 340 ps down to 271 to
+290 ps in the same placement trials. The final tree reaches the registers 276
+to 302 ps after the clock pin at the slow corner, about 48 ps later than the
+32-row lane's at its latest register. The SRAM clock gates are handled as in
+the 32-row lane.
+
+Spare cells
+~~~~~~~~~~~
+
+Clusters stand on a 5 by 4 grid over the core (31 by 34 um) and beside the
+registers of the tag array (two), the fill (one) and the eviction (two), 25
+clusters and 500 cells, 1.61% of the other standard cells. Every logic cell
+lies within 23.7 um of a cluster.
+
 Macro placement rules
 ---------------------
 
@@ -257,7 +448,8 @@ corner: a leaf of the step unit's gated clock that spanned 26 um came to 82 ps
 at the typical corner after routing, where sign-off allows 60 ps. Clock wires
 are estimated on M5 and routed on M4 and M5. Built, the lane's tree reaches its
 registers 226 to 249 ps after the clock pin at the slow corner, and the
-coalescer's 213 to 232 ps.
+coalescer's 213 to 232 ps. The 64-row lane's tree differs in two settings,
+given in its own section.
 
 Each SRAM clock pin is driven by a clock gate of its own, in the SRAM's
 wrapper, that opens only on the cycles on which the macro is enabled (a

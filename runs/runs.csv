@@ -63,3 +63,10 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-23-release-2.1,2026-12-23,19a50fa,eou_lane,signoff,45,0,10,0,0,4473,25571,release 2.1: SIGNOFF PASS at eou_lane_900 (22.12 mW) and eou_lane (19.72 mW); +94.8 ps at 800 MHz; SLVT 6.54%
 2026-12-23-release-2.1,2026-12-23,19a50fa,eou_coalescer,signoff,19,0,10,0,0,2933,20758,release 2.1: SIGNOFF PASS at eou_coalescer_900 (26.92 mW) and eou_coalescer (24.00 mW); +129.3 ps at 800 MHz; port-register skew 31.2 ps
 2026-12-23-release-2.1,2026-12-23,19a50fa,eou,signoff,10,0,8,0,0,1895,12489,release 2.1: SIGNOFF PASS at eou_900 (119.31 mW) and eou (106.35 mW) in make signoff (77 min); checks 24 of 24; flat setup +19.2 ps (900) and +69.1 ps (800); flat hold +8.1 ps
+2026-12-23-floorplan-eou64_lane,2026-12-23,386ea74,eou64_lane,floorplan,,,,,,,,"macros alone: 18.144 um channels put two bank pin edges under an M5 strap, 218 missing M4 to M5 vias; 19.44 um channels and straps from 4.608 um"
+2026-12-23-floorplan-eou64_lane,2026-12-23,c4e7de8,eou64_lane,route,17,0,10,0,1,5570,32098,"first layout at the trial outline 155.952 x 138.24 um: 54.11%; tree 295 to 312 ps; the one router violation is the clock pin's cap, as in the 32-row lane"
+2026-12-23-signoff-eou64_lane,2026-12-23,c4e7de8,eou64_lane,signoff,33,0,10,0,0,5477,32098,"first whole sign-off at 900 MHz: every layout and timing check passes; bench, gatesim, mutants, power and IR fail as the bench does not yet hold the 64-row unit"
+2026-12-23-floorplan-eou64_lane,2026-12-23,ceb0457,eou64_lane,cts,10,0,9,,,,,"netlist with the 64-row flush walk, banks centred, density 0.60: tree 325 to 340 ps against the 32-row lane's 229 to 254"
+2026-12-23-floorplan-eou64_lane,2026-12-23,ceb0457,eou64_lane,route,,,,,,,,"banks on the south edge: tree 266 to 285 ps but global routing fails at the east channel's north end (944 nets over 977 tracks); with soft blockages in the channels 13% of the die over capacity"
+2026-12-23-floorplan-eou64_lane,2026-12-23,6c55f36,eou64_lane,route,13,0,10,0,1,5504,31467,"banks centred, 21.6 um channels, density 0.80, register gates ICGx4: tree 276 to 302 ps; 53.80%; SLVT 4.64%, hold buffers 1.48%"
+2026-12-23-signoff-eou64_lane,2026-12-23,6c55f36,eou64_lane,signoff,50,0,9,0,0,5411,31467,"eou64_lane_900 and eou64_lane: 27 checks pass at each grade, only the record unwritten; +89.1 ps at 800 MHz; IR 0.216% and 0.192%; 33.02 and 29.43 mW"

@@ -1,0 +1,136 @@
+Floorplan of the 64-row lane
+============================
+
+The 64-row lane (``eou64_lane``) was laid out from its first netlist: 25,675
+cells with 8,216 flip-flops, and after the RTL's change of the flush walk
+25,679 cells with the same flip-flops (4,270.6 um2 of standard cells by their
+LEF outlines). Each idea was judged at placement and at the clock tree, which
+take under half a minute together, and the chosen one through routing. The
+layout flow's shared scripts now also serve this level. Their DEFs of the
+32-row lane at floorplan, placement and clock tree are byte for byte those of
+the scripts before the change.
+
+Supply straps over the bank edges
+---------------------------------
+
+With 18.144 um channels, as in the 32-row lane, a floorplan of the macros
+alone left 218 M4 to M5 vias out::
+
+   [WARNING PDN-0110] No via inserted between M4 and M5 at (73.6200, 104.6400) - (73.6560, 104.7360) on VDD
+
+The VDD strap ended exactly at the supply bars' end on the pin edges of two
+banks (x = 35.99 and 73.62 um), which is the case that broke rule M4.S.2 in
+the 32-row lane. The channel width and the straps' first offset now put every
+pin edge's bar end midway between two strap pairs (21.6 um and 2.928 um, 2.36
+um clear), and the macro script stops on a macro that comes within 0.27 um of
+a pair.
+
+Outline
+-------
+
+The trial outline came from the top's proportions: the top's height is two
+lanes, one 12 um channel and two 1.08 um margins, its width is 1.5 times that,
+and two lanes, the 97.2 um coalescer and two 12 um channels must fill it. A
+lane of height H is then at most 1.5 H - 51.15 um wide. At 155.952 by
+138.24 um the first run to the end of the flow used 54.11% of the core, and
+the final layout 53.80%, so the trial outline stands.
+
+Clock insertion
+---------------
+
+The first tree reached the registers 295 to 312 ps after the clock pin at the
+slow corner, and 325 to 340 ps on the netlist with the new flush walk, where
+the 32-row lane's takes 229 to 254 ps. The latest branches are those of clock
+gates whose registers lie far apart. The update's two word registers (203
+flip-flops each) capture read data of all four banks and lie along the bank
+channel over 45 by 111 um, and the step unit's 573 gated registers took 69
+by 93 um. Below their x1 gates the tree needed four to six buffer levels
+(190 to 203 ps), and the tree builder brought every other register to that
+time.
+
+.. list-table:: Tree estimates at the slow corner, each from its own placement
+   :header-rows: 1
+
+   * - Trial
+     - Insertion (ps)
+     - Setup after the tree (ps)
+     - Global route
+   * - Banks centred, 19.44 um channels, density 0.60
+     - 325.2 to 339.8
+     - +10.4
+     - 7 overflows, cleared
+   * - The same, register gates ICGx4
+     - 296.8 to 319.3
+     - +42.4
+     -
+   * - Density 0.80
+     - 290.3 to 312.7
+     - +19.7
+     -
+   * - Density 0.80, register gates ICGx4
+     - 273.4 to 303.8
+     - +22.7
+     -
+   * - Banks on the south edge, density 0.60
+     - 266.0 to 284.6
+     - +38.5
+     - fails: 944 nets over 977 tracks at the east channel's mouth
+   * - The same, channels kept free of logic by soft blockages
+     - 267.4 to 288.7
+     - +11.4
+     - fails: 13% of the die over capacity in the south-east
+   * - Banks 16 um above the south edge, 21.6 um channels, ICGx4
+     - 279.9 to 307.4
+     - +19.9
+     - routes
+   * - Banks centred, 21.6 um channels, density 0.80, ICGx4 (chosen)
+     - 271.4 to 290.4
+     - +25.4
+     - routes
+   * - The chosen floorplan with the accumulator stores 14 um inside the
+       east edge (final)
+     - 276.1 to 302.0
+     - +17.4
+     - routes
+
+Copies of the widest clock gates, one for each part of their registers, made
+the tree later (342 to 362 ps) and left the copies' test enables 216 ps short
+of setup, so they were dropped. The tree builder's own option to copy clock
+gates made no copy here. The chosen floorplan keeps the banks centred, since
+the south-edge block routes only through the channels' north mouths. Its
+insertion is still about 48 ps over the 32-row lane's, which the top's flat
+skew must absorb (see below).
+
+The router ends each run with one violation, a short between the clock net's
+M4 taper on its pin and the obstruction that caps the pin's inner end. The
+32-row lane's layout has the same one at the same place relative to its pin.
+The cap is an abstract's obstruction, not metal, and sign-off's routing and
+DRC checks pass.
+
+.. list-table:: First layout against the final one, 900 MHz constraints, flow's extraction
+   :header-rows: 1
+
+   * - Figure
+     - First layout (c4e7de8)
+     - Final (6c55f36)
+   * - Utilization
+     - 54.11%
+     - 53.80%
+   * - Setup, hold (ps)
+     - +16.6, +10.3
+     - +12.7, +10.3
+   * - Tree insertion, slow (ps)
+     - 294.6 to 311.5
+     - 276.1 to 302.0
+   * - Hold buffers (share of cell area)
+     - 1,766 (2.08%)
+     - 1,283 (1.48%)
+   * - SLVT share of cells
+     - 4.23%
+     - 4.64%
+   * - Spare cells (share)
+     - 500 (1.58%)
+     - 500 (1.61%)
+
+Not settled here: whether the top's flat skew holds 100 ps with this lane
+beside the reused coalescer, whose registers come 213 to 232 ps after its pin.
