@@ -270,8 +270,9 @@ steps and the width as a multiple of 0.432 um, and checked the result at the
 end of the flow, so the top comes to about 435.8 by 290.5 um with 1.34 um
 between each lane and the nearest die edge.
 
-The outline gives the ``die_area_um2`` goal of the two sign-off configurations
-of ``eou64_lane``: at most 21,600 um2 against the die's 21,558.8 um2.
+At the RTL freeze the outline becomes the ``die_area_um2`` goal of the two
+sign-off configurations of ``eou64_lane``: at most 21,600 um2, against the
+die's 21,558.8 um2.
 
 Banks and accumulator stores
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

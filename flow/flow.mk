@@ -85,7 +85,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call layout_gds,$(level))))
 .PHONY: $(foreach level,$(PARTITIONS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) eco-$(level) \
   layout-$(level) views-$(level) check-floorplan-$(level) check-final-$(level) layout-early-$(level) \
   layout-signoff-$(level) layout-pictures-$(level) equiv-placed-$(level)) layout layout-ci \
-  layout-ci-eou_lane layout-ci-eou_coalescer
+  layout-ci-eou_lane layout-ci-eou_coalescer layout-ci-eou64_lane
 
 $(foreach level,$(PARTITIONS),floorplan-$(level)): floorplan-%: $(BUILD)/%/layout/1_floorplan.odb
 $(foreach level,$(PARTITIONS),place-$(level)): place-%: $(BUILD)/%/layout/2_place.odb
@@ -137,6 +137,11 @@ layout-ci-eou_lane:
 layout-ci-eou_coalescer:
 	$(MAKE) --no-print-directory place-eou_coalescer
 	$(MAKE) --no-print-directory check-floorplan-eou_coalescer
+
+layout-ci-eou64_lane:
+	$(MAKE) --no-print-directory place-eou64_lane
+	$(MAKE) --no-print-directory check-floorplan-eou64_lane
+	$(MAKE) --no-print-directory layout-early-eou64_lane
 
 # Equivalence of the placed netlist, the last of the flow in CI, with the RTL. The
 # chains are stitched by then, so scan_en is held low and scan_out is left out on
