@@ -92,6 +92,15 @@ time.
      - 276.1 to 302.0
      - +17.4
      - routes
+   * - The final floorplan with each register gate moved to the middle of
+       its registers before the tree
+     - 264.3 to 298.0
+     - +27.9
+     -
+   * - Banks on the south edge, 21.6 um channels, density 0.80, ICGx4
+     - 250.5 to 282.4
+     - +32.4
+     - fails: up to 156% at the east channel's north end
 
 Copies of the widest clock gates, one for each part of their registers, made
 the tree later (342 to 362 ps) and left the copies' test enables 216 ps short
@@ -132,5 +141,22 @@ DRC checks pass.
      - 500 (1.58%)
      - 500 (1.61%)
 
-Not settled here: whether the top's flat skew holds 100 ps with this lane
-beside the reused coalescer, whose registers come 213 to 232 ps after its pin.
+Both checks that the macro script and the floorplan check add for this level
+were seen to fail on a bad input: a store placed 14 um from the east edge
+without regard to the straps stopped the floorplan stage
+(``macros: u_core.u_accumulators.g_store\[1\].u_store.u_macro has its pin
+edge's bar end at 140.824 um, 0.136 um into the strap period``), and with the
+21.6 um channels the stores' first place was 12.82 um from the east edge,
+which the floorplan check failed (``FAIL macro_edge_gap``).
+
+Not settled: whether the top's flat skew holds 100 ps with this lane beside
+the reused coalescer. Timed by the flow on the final layout's extraction at the
+slow corner, the lane's registers come 294 to 347 ps after its pin (mean 323),
+where the 32-row lane's come 228 to 290 ps (mean 246) in the same measure. At
+release 2.1 the flat skew was 73.3 ps with the 32-row lanes, and a lane whose
+latest register comes 57 ps later would put it near 130 ps unless the top
+makes up for it. Review finding DV-10 asked for the lane's latest register
+within about 10 ps of the 32-row lane's, and this layout misses that by about
+50 ps. The trials above show the lever: a smaller spread of each clock gate's
+registers, which a bank block on the south edge gives but which no channel
+width tried here could route.
