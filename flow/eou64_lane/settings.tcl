@@ -18,8 +18,9 @@ set strap_offset 2.928
 
 # Placement
 # Denser than the 32-row lane's 0.60: the registers of each clock gate then spread less,
-# and the deepest gated branch sets the tree's insertion
-set place_density 0.80
+# and the deepest gated branch sets the tree's insertion (276 to 302 ps at 0.80, 239 to
+# 268 ps at 0.90)
+set place_density 0.90
 set setup_margin 0
 
 # Spare cells (doc/floorplan.rst, Spare cells): a 5 by 4 grid over the core, centres on
