@@ -217,8 +217,8 @@ with no violation.
 
 The 64-row product has a lane of its own, ``eou64_lane``, which wraps the same
 lane core with a 64-row cache. It keeps the 32-row lane's ports, pin order,
-layers, grid, halos, scan chains, spare-cell mix and clock-tree settings, and
-is laid out by the same scripts with its settings in
+layers, grid, halos, scan chains, spare-cell mix, clock buffers and skew bound,
+and is laid out by the same scripts with its settings in
 ``flow/eou64_lane/settings.tcl`` and ``flow/eou64_lane/macros.tcl``. Its
 macros are four ``fakeram_256x128`` banks of 16.72 by 84 um, one for each
 word of a beat (word ``w`` in bank ``w mod 4``), and two ``fakeram_32x46``
@@ -245,23 +245,23 @@ area at the end of the flow:
    * - Spare cells (25 clusters of 20)
      - 59.8
    * - Port buffers, clock tree, hold buffers and repairs, to routing
-     - 481.9
+     - 450.6
    * - Macros, by their LEF outlines
      - 5,754.1
    * - Total at the end of the flow
-     - 11,258.4
+     - 11,227.1
    * - Core at the target (54%)
-     - 20,849
+     - 20,791
    * - Core chosen (um)
      - 153.792 x 136.08
    * - Utilization reached
-     - 53.80%
+     - 53.65%
    * - Die (um)
      - 155.952 x 138.24
 
 The plan's first estimate, a lane of about 147 by 133 um, would have held
 4,480 um2 of standard cells at 54%, while the netlist ends the flow with
-5,504 um2, so the outline grew by 10%. Its proportions come from the top. The
+5,473 um2, so the outline grew by 10%. Its proportions come from the top. The
 top is a 3:2 rectangle whose height is two lanes, one 12 um channel and two
 1.08 um margins, and its width must hold two lanes, the reused coalescer
 (97.2 um) and two channels of at most 12 um. A lane of height H is then at
@@ -343,8 +343,8 @@ every 5.4 um, the partition's supply pins. Only the first pair's offset
 differs, 2.928 um from the core's west edge. With the 32-row lane's 18.1 um
 channels two bank pin edges fell under a strap, whose vias to the supply bars
 came out (218 warnings in the floorplan). The channel width and the offset
-put every bank pin edge's bar end 2.36 um from the nearest strap pair, the
-largest distance the 5.4 um pitch allows, and ``macros.tcl`` places the
+put every bank pin edge's bar end 2.36 um from the nearest strap pair, close
+to the 2.45 um that the 5.4 um pitch allows at most, and ``macros.tcl`` places the
 stores where their pin edge stands farthest from a pair. The script stops
 when any macro comes within 0.27 um.
 
@@ -383,23 +383,25 @@ The tree has the 32-row lane's buffers, skew bound, leaf diameter and sink
 slew. Two settings differ, because the deepest gated branch sets the whole
 tree's insertion. The registers behind one clock gate spread further here: the
 update's word registers capture read data of all four banks and lie along the
-bank channel, over 45 by 111 um in one placement. Placement is therefore
-denser (0.80 against 0.60), and the stage gives every gate that clocks
-registers ``ICGx4_ASAP7_75t_L`` in place of synthesis's x1 gate
+bank channel, over 45 by 111 um in one placement, and below their gate the
+tree needed four buffer levels. Placement is therefore denser (0.90 against
+0.60), and the stage gives every gate that clocks registers
+``ICGx4_ASAP7_75t_L`` in place of synthesis's x1 gate
 (``register_gate_master``), which took 41 to 47 ps into its own subtree at the
-slow corner. Together they brought the tree from 325 to 340 ps down to 271 to
-290 ps in the same placement trials. The final tree reaches the registers 276
-to 302 ps after the clock pin at the slow corner, about 48 ps later than the
-32-row lane's at its latest register. The SRAM clock gates are handled as in
-the 32-row lane.
+slow corner. The tree builder's estimate of the tree went from 325 to 340 ps
+at density 0.60 with x1 gates to 239 to 268 ps, against the 32-row lane's 229
+to 254 ps. On the final layout's extraction at the slow corner the registers
+come 247 to 281 ps after the clock pin (mean 266 ps), and the 32-row lane's
+228 to 290 ps (mean 246 ps). The SRAM clock gates are handled as in the
+32-row lane.
 
 Spare cells
 ~~~~~~~~~~~
 
 Clusters stand on a 5 by 4 grid over the core (31 by 34 um) and beside the
 registers of the tag array (two), the fill (one) and the eviction (two), 25
-clusters and 500 cells, 1.61% of the other standard cells. Every logic cell
-lies within 23.7 um of a cluster.
+clusters and 500 cells, 1.64% of the other standard cells. Every logic cell
+lies within 23.5 um of a cluster.
 
 Macro placement rules
 ---------------------

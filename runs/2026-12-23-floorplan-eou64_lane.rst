@@ -33,7 +33,7 @@ lanes, one 12 um channel and two 1.08 um margins, its width is 1.5 times that,
 and two lanes, the 97.2 um coalescer and two 12 um channels must fill it. A
 lane of height H is then at most 1.5 H - 51.15 um wide. At 155.952 by
 138.24 um the first run to the end of the flow used 54.11% of the core, and
-the final layout 53.80%, so the trial outline stands.
+the final layout 53.65%, so the trial outline stands.
 
 Clock insertion
 ---------------
@@ -101,14 +101,23 @@ time.
      - 250.5 to 282.4
      - +32.4
      - fails: up to 156% at the east channel's north end
+   * - The final floorplan at density 0.90
+     - 238.6 to 268.4
+     - +32.0
+     - routes
+   * - The same, with the gates moved to the middle of their registers
+     - 250.9 to 274.3
+     - +26.9
+     -
 
 Copies of the widest clock gates, one for each part of their registers, made
 the tree later (342 to 362 ps) and left the copies' test enables 216 ps short
 of setup, so they were dropped. The tree builder's own option to copy clock
 gates made no copy here. The chosen floorplan keeps the banks centred, since
-the south-edge block routes only through the channels' north mouths. Its
-insertion is still about 48 ps over the 32-row lane's, which the top's flat
-skew must absorb (see below).
+the south-edge block routes only through the channels' north mouths.
+Density 0.90 then brought the tree to 238.6 to 268.4 ps, 14 ps over the 32-row
+lane's at its latest register, and the layout routed with more setup slack
+than at 0.80, so it is the final one.
 
 The router ends each run with one violation, a short between the clock net's
 M4 taper on its pin and the obstruction that caps the pin's inner end. The
@@ -116,30 +125,41 @@ M4 taper on its pin and the obstruction that caps the pin's inner end. The
 The cap is an abstract's obstruction, not metal, and sign-off's routing and
 DRC checks pass.
 
-.. list-table:: First layout against the final one, 900 MHz constraints, flow's extraction
+.. list-table:: Layouts to the end of the flow, 900 MHz constraints, flow's extraction
    :header-rows: 1
 
    * - Figure
      - First layout (c4e7de8)
-     - Final (6c55f36)
+     - Density 0.80 (6c55f36)
+     - Final, density 0.90 (f0b4c4c)
    * - Utilization
      - 54.11%
      - 53.80%
+     - 53.65%
    * - Setup, hold (ps)
      - +16.6, +10.3
      - +12.7, +10.3
-   * - Tree insertion, slow (ps)
+     - +35.1, +11.6
+   * - Tree estimate, slow (ps)
      - 294.6 to 311.5
      - 276.1 to 302.0
+     - 238.6 to 268.4
+   * - Registers after the pin, extracted, slow (ps)
+     -
+     - 294 to 347 (mean 323)
+     - 247 to 281 (mean 266)
    * - Hold buffers (share of cell area)
      - 1,766 (2.08%)
      - 1,283 (1.48%)
+     - 939 (1.10%)
    * - SLVT share of cells
      - 4.23%
      - 4.64%
+     - 3.98%
    * - Spare cells (share)
      - 500 (1.58%)
      - 500 (1.61%)
+     - 500 (1.64%)
 
 Both checks that the macro script and the floorplan check add for this level
 were seen to fail on a bad input: a store placed 14 um from the east edge
@@ -151,12 +171,8 @@ which the floorplan check failed (``FAIL macro_edge_gap``).
 
 Not settled: whether the top's flat skew holds 100 ps with this lane beside
 the reused coalescer. Timed by the flow on the final layout's extraction at the
-slow corner, the lane's registers come 294 to 347 ps after its pin (mean 323),
-where the 32-row lane's come 228 to 290 ps (mean 246) in the same measure. At
-release 2.1 the flat skew was 73.3 ps with the 32-row lanes, and a lane whose
-latest register comes 57 ps later would put it near 130 ps unless the top
-makes up for it. Review finding DV-10 asked for the lane's latest register
-within about 10 ps of the 32-row lane's, and this layout misses that by about
-50 ps. The trials above show the lever: a smaller spread of each clock gate's
-registers, which a bank block on the south edge gives but which no channel
-width tried here could route.
+slow corner, the lane's registers come 247 to 281 ps after its pin (mean
+266 ps), where the 32-row lane's come 228 to 290 ps (mean 246 ps) in the same
+measure, so the latest register is no later than in the 32-row lane, as
+review finding DV-10 asks, and the mean is 20 ps later. The top's flat clock
+check decides.

@@ -70,3 +70,5 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-23-floorplan-eou64_lane,2026-12-23,ceb0457,eou64_lane,route,,,,,,,,"banks on the south edge: tree 266 to 285 ps but global routing fails at the east channel's north end (944 nets over 977 tracks); with soft blockages in the channels 13% of the die over capacity"
 2026-12-23-floorplan-eou64_lane,2026-12-23,6c55f36,eou64_lane,route,13,0,10,0,1,5504,31467,"banks centred, 21.6 um channels, density 0.80, register gates ICGx4: tree 276 to 302 ps; 53.80%; SLVT 4.64%, hold buffers 1.48%"
 2026-12-23-signoff-eou64_lane,2026-12-23,6c55f36,eou64_lane,signoff,50,0,9,0,0,5411,31467,"eou64_lane_900 and eou64_lane: 27 checks pass at each grade, only the record unwritten; +89.1 ps at 800 MHz; IR 0.216% and 0.192%; 33.02 and 29.43 mW"
+2026-12-23-floorplan-eou64_lane,2026-12-23,f0b4c4c,eou64_lane,route,35,0,12,0,1,5473,31022,"density 0.90: tree 239 to 268 ps, registers 247 to 281 ps after the pin extracted (32-row lane 228 to 290); 53.65%; SLVT 3.98%, hold buffers 1.10%"
+2026-12-23-signoff-eou64_lane,2026-12-23,f0b4c4c,eou64_lane,signoff,53,0,12,0,0,5380,31016,"final layout, eou64_lane_900 and eou64_lane: 27 checks pass at each grade, only the record unwritten; +111.0 ps at 800 MHz; IR 0.359% and 0.320%; 32.81 and 29.24 mW; mean clock arrival 245 ps"
