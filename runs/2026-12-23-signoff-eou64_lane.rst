@@ -10,11 +10,11 @@ both grades and on both layouts but the record, since the runs were made
 without ``--record``: the rows of ``runs/signoff.csv`` come from the release
 build::
 
-   PASS  slack        36 of 36 items passed, 405 s
-   PASS  clocks       10 of 10 items passed, 680 s
-   PASS  ir           2 of 2 items passed, 946 s
-   PASS  drc          3 of 3 items passed, 1218 s
-   PASS  mutants      2 of 2 items passed, 1412 s
+   PASS  slack        36 of 36 items passed, 252 s
+   PASS  clocks       10 of 10 items passed, 644 s
+   PASS  ir           2 of 2 items passed, 915 s
+   PASS  drc          3 of 3 items passed, 1079 s
+   PASS  mutants      2 of 2 items passed, 1320 s
    ERROR record       0 of 1 items passed, 0 s
    SIGNOFF FAIL eou64_lane_900 (not signed off): 27 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
