@@ -61,3 +61,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout flow, so the RTL ties scan_out low"
+
+# The lane at its own ports, for the port rules that the top never exercises
+[[extra_bench]]
+top = "eou64_lane_tb"
+files = ["tb/lane/eou_lane_tb.sv", "tb/lane/eou64_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
+# Outline at the derivative's RTL freeze: 155.952 by 138.24 um, derived in doc/floorplan.rst
+# (64-row lane)
+[[goal]]
+figure = "die_area_um2"
+max = 21600
