@@ -6,6 +6,10 @@ SHELL := /bin/bash
 BUILD := build
 LEVELS := eou_lane eou_coalescer eou eou64_lane eou64
 PARTITIONS := eou_lane eou_coalescer eou64_lane
+# The two products: each top and the partitions that it holds
+TOPS := eou eou64
+top_partitions_eou := eou_lane eou_coalescer
+top_partitions_eou64 := eou64_lane eou_coalescer
 THREADS ?= 4
 
 # Kit views: slow corner for synthesis and sign-off, RVT first
@@ -21,6 +25,8 @@ kit_liberty = $(foreach vt,$(VTS),\
 SLOW_LIBERTY := $(call kit_liberty,SS)
 FAST_LIBERTY := $(call kit_liberty,FF)
 MACRO_LIBERTY := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_32x46.lib $(LIB_DIR)/fakeregfile_64x64.lib
+# The derivative's lane adds its 256x128 banks; the 32-row levels read the views above alone
+macro_liberty = $(if $(filter eou64_lane eou64,$(1)),$(LIB_DIR)/fakeram_256x128.lib) $(MACRO_LIBERTY)
 
 # Simulation models of the SRAM macros and of the kit's clock gate
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
@@ -145,12 +151,15 @@ equiv-eou_lane: $(call netlist,eou_lane)
 equiv-eou_coalescer: $(call netlist,eou_coalescer)
 	$(call equivalence,eou_coalescer,$(BUILD)/eou_coalescer/equiv,$(call design_files,eou_coalescer),$<,$(BUILD)/eou_coalescer/synth/stages)
 
-# The top's routed netlist from its sign-off run, with the partitions as black boxes at their pins
-# and the scan outputs taken off, against its RTL
-TOP_EQUIV_NETLIST := $(BUILD)/signoff/$(call grade_name,eou,$(BUILD_GRADE))/layout/final.v
-equiv-eou:
-	@test -f $(TOP_EQUIV_NETLIST) || { echo "equiv-eou: $(TOP_EQUIV_NETLIST) is missing: run the top's sign-off first"; exit 1; }
-	$(call equivalence,eou,$(BUILD)/eou/equiv,$(call design_files,eou) $(foreach level,$(top_partitions),--blackbox $(level)),$(TOP_EQUIV_NETLIST),$(BUILD)/eou/synth/stages,eou,scan_out)
+equiv-eou64_lane: $(call netlist,eou64_lane)
+	$(call equivalence,eou64_lane,$(BUILD)/eou64_lane/equiv,$(call design_files,eou64_lane),$<,$(BUILD)/eou64_lane/synth/stages)
+
+# Each top's routed netlist from its sign-off run, with its partitions as black boxes at their
+# pins and the scan outputs taken off, against its RTL
+top_equiv_netlist = $(BUILD)/signoff/$(call grade_name,$(1),$(BUILD_GRADE))/layout/final.v
+$(foreach top,$(TOPS),equiv-$(top)): equiv-%:
+	@test -f $(call top_equiv_netlist,$*) || { echo "equiv-$*: $(call top_equiv_netlist,$*) is missing: run the top's sign-off first"; exit 1; }
+	$(call equivalence,$*,$(BUILD)/$*/equiv,$(call design_files,$*) $(foreach level,$(top_partitions_$*),--blackbox $(level)),$(call top_equiv_netlist,$*),$(BUILD)/$*/synth/stages,$*,scan_out)
 
 # Sign-off: a whole run for one level, and every level from a clean build. Each run
 # writes its figures to runs/signoff.csv unless SIGNOFF_FLAGS is set otherwise.
@@ -160,18 +169,18 @@ SIGNOFF_FLAGS ?= --record
 $(foreach config,$(CONFIGS),signoff-$(config)): signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
-# The partitions first, each at both grades, then the top, whose runs read the partitions' reports of
-# the same grade; then the top's equivalence with its RTL and every project check of both grades.
-# With make -j2 two runs go side by side.
-signoff: synth layout layout-eou
+# The partitions of both products first, each at both grades, then the two tops, whose runs read
+# their partitions' reports of the same grade; then each top's equivalence with its RTL and every
+# project check of both products at both grades. With make -j2 two runs go side by side.
+signoff: synth layout $(foreach top,$(TOPS),layout-$(top))
 	$(MAKE) signoff-partitions
 	$(MAKE) signoff-top
-	$(MAKE) equiv-eou
+	$(MAKE) $(foreach top,$(TOPS),equiv-$(top))
 	$(MAKE) checks
 
 .PHONY: signoff-partitions signoff-top
 signoff-partitions: $(foreach level,$(PARTITIONS),$(foreach grade,$(GRADES),signoff-$(call grade_name,$(level),$(grade))))
-signoff-top: $(foreach grade,$(GRADES),signoff-$(call grade_name,eou,$(grade)))
+signoff-top: $(foreach top,$(TOPS),$(foreach grade,$(GRADES),signoff-$(call grade_name,$(top),$(grade))))
 
 # Layout of the partitions, then of the top on their views
 include flow/flow.mk
@@ -180,25 +189,29 @@ include flow/top.mk
 # The project's own checks of the targets that sign-off does not measure
 include checks/checks.mk
 
-# The README's picture: the routed top from its GDS, with every spare-cell cluster of the top and of
+# The README's pictures: each routed top from its GDS, with every spare-cell cluster of the top and of
 # each partition instance marked (KLayout's Python module)
 PYTHON_EXE ?= python3
-PICTURE := doc/images/eou_spares.png
+picture_file = doc/images/$(1)_spares.png
 
-.PHONY: picture
-picture:
-	$(PYTHON_EXE) scripts/spare_picture.py --gds $(BUILD)/eou/final/eou.gds --def $(BUILD)/eou/final/eou.def \
-	  --partition $(foreach level,$(PARTITIONS),$(level)=$(BUILD)/$(level)/final/$(level).def) \
-	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(PICTURE) --width 480 --mark 5 \
+.PHONY: picture $(foreach top,$(TOPS),picture-$(top))
+picture: $(foreach top,$(TOPS),picture-$(top))
+
+$(foreach top,$(TOPS),picture-$(top)): picture-%:
+	$(PYTHON_EXE) scripts/spare_picture.py --gds $(BUILD)/$*/final/$*.gds --def $(BUILD)/$*/final/$*.def \
+	  --partition $(foreach level,$(top_partitions_$*),$(level)=$(BUILD)/$(level)/final/$(level).def) \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(call picture_file,$*) --width 480 --mark 5 \
 	  --show 20/0:404040 60/0:304070
 
-# Hand-off views from the last make signoff: for each level its GDS, abstract LEF, Liberty at the slow,
-# typical and fast corners, the routed netlist, the parasitics that sign-off extracted for each timing
-# corner, and the constraints of each grade and mode (the shift mode has one file for both grades). Both
-# grades share one layout per level, so the views and parasitics are the same for both; the parasitics
-# come from the run of the build's grade. A missing view stops the target. The verdicts file lists every
-# configuration's sign-off verdict. The commit file names the commit built from and every tracked file
-# that differs from it, such as the sign-off table that the runs rewrite.
+# Hand-off views of both products from the last make signoff: for each level its GDS, abstract LEF,
+# Liberty at the slow, typical and fast corners, the routed netlist, the parasitics that sign-off
+# extracted for each timing corner, and the constraints of each grade and mode (the shift mode has one
+# file for both grades). Both grades share one layout per level, so the views and parasitics are the
+# same for both; the parasitics come from the run of the build's grade. The coalescer is one level of
+# both products and is handed off once. A missing view stops the target. The verdicts file lists every
+# configuration's sign-off verdict, and the products file the levels of each product. The commit file
+# names the commit built from and every tracked file that differs from it, such as the sign-off table
+# that the runs rewrite.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -220,18 +233,22 @@ handoff:
 	  python3 -c "import json, sys; print(sys.argv[2], json.load(open(sys.argv[1]))['verdict'])" \
 	    $(BUILD)/signoff/$$config/report.json $$config; \
 	done > $(HANDOFF)/verdicts
+	@$(foreach top,$(TOPS),echo "$(top): $(top) $(top_partitions_$(top))";) > $(HANDOFF)/products
 	@{ echo "commit $$(git rev-parse HEAD)"; \
 	  git status --porcelain --untracked-files=no | sed 's/^.. /changed by the build: /'; } > $(HANDOFF)/commit
 	@cat $(HANDOFF)/commit
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS
 
-# Continuous integration: the constraints of the 900 MHz grade against their generator, design,
-# bench, mutants and coverage of the 900 MHz configurations and design and bench of the 800 MHz ones
-# (each with the lock), the step unit's clock gate check, early constraint checks of both grades on
-# the synthesized netlists, each partition through placement with its floorplan and spare-cell check,
-# and equivalence of the placed lane, the last netlist of that flow, with its RTL. The steps of a wave
-# run side by side, each into its own log, after every step of the wave before.
+# Continuous integration. For the 32-row unit: the constraints of the 900 MHz grade against their
+# generator, design, bench, mutants and coverage of the 900 MHz configurations and design and bench of
+# the 800 MHz ones (each with the lock), the step unit's clock gate check, early constraint checks of
+# both grades on the synthesized netlists, each partition through placement with its floorplan and
+# spare-cell check, and equivalence of the placed lane, the last netlist of that flow, with its RTL.
+# For the derivative: design and bench of its lane and top at 800 MHz (with the lock), and its lane
+# through placement with the floorplan check, early sign-off and equivalence of the placed netlist.
+# Lint and synthesis cover every level of both. The steps of a wave run side by side, each into its
+# own log, after every step of the wave before.
 
 # The top's mutants take longest, since its RTL holds the partitions', so its run gets the most cores
 BENCH_THREADS ?= 3
@@ -254,10 +271,13 @@ $(foreach config,$(CONFIGS),early-$(config)): early-%:
 	$(MAKE) --no-print-directory synth-$(call early_level,$*)
 	signoff run signoff/$*.toml --early $(call netlist,$(call early_level,$*)) -j $(EARLY_THREADS) --out $(BUILD)/ci/$*/early
 
+CI_LEVELS := eou_lane eou_coalescer eou
+CI_CONFIGS := $(foreach level,$(CI_LEVELS),$(foreach grade,$(GRADES),$(call grade_name,$(level),$(grade))))
 CI_WAVES := check-files check-constraints lint synth check-step-gate \
-  then $(foreach config,$(GRADE_CONFIGS) $(OTHER_CONFIGS),bench-$(config)) \
-  then $(foreach config,$(CONFIGS),early-$(config)) layout-ci-eou_lane layout-ci-eou_coalescer \
-  then equiv-placed-eou_lane
+  then $(foreach config,$(filter $(CI_CONFIGS),$(GRADE_CONFIGS) $(OTHER_CONFIGS)),bench-$(config)) \
+    bench-eou64_lane bench-eou64 \
+  then $(foreach config,$(CI_CONFIGS),early-$(config)) layout-ci-eou_lane layout-ci-eou_coalescer layout-ci-eou64_lane \
+  then equiv-placed-eou_lane equiv-placed-eou64_lane
 
 ci:
 	@mkdir -p $(BUILD)/ci/logs; passed=0; failed=0; wave=; \
@@ -279,7 +299,7 @@ check-ci: ci
 # Cell counts, areas and the SLVT share of each synthesized netlist
 
 $(foreach level,$(LEVELS),stats-$(level)): stats-%: synth-%
-	python3 scripts/netlist_stats.py $(call netlist,$*) --liberty $(SLOW_LIBERTY) $(MACRO_LIBERTY) \
-	  --macros fakeram_256x64 fakeram_32x46 fakeregfile_64x64
+	python3 scripts/netlist_stats.py $(call netlist,$*) --liberty $(SLOW_LIBERTY) $(call macro_liberty,$*) \
+	  --macros fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeregfile_64x64
 
 stats: $(foreach level,$(LEVELS),stats-$(level))

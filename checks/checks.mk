@@ -1,5 +1,6 @@
-# The project's own checks of what sign-off does not measure. Included by the Makefile after
-# BUILD, LEVELS, PARTITIONS, the Liberty lists and the model lists are set.
+# The project's own checks of what sign-off does not measure, for both products. Included by the
+# Makefile after BUILD, LEVELS, PARTITIONS, TOPS, the Liberty lists and the model lists are set. The
+# 32-row unit's checks keep their names; those of the derivative's top name it.
 
 include tools/fourstate.mk
 
@@ -9,6 +10,7 @@ CHECK_STA_TIMEOUT ?= 3600
 # Targets of the specification
 UTILIZATION_PCT_eou_lane := 54
 UTILIZATION_PCT_eou_coalescer := 52
+UTILIZATION_PCT_eou64_lane := 54
 UTILIZATION_TOLERANCE_PCT := 1
 SLVT_MAX_PCT := 32
 HOLD_BUFFER_MAX_PCT := 10
@@ -50,20 +52,25 @@ check_spef = $(or $(CHECK_SPEF_$(1)_$(2)),$(BUILD)/signoff/$(call grade_name,$(1
 SPEF_CORNER_slow := SS
 SPEF_CORNER_fast := FF
 
-SRAM_MASTERS := fakeram_256x64 fakeram_32x46 fakeregfile_64x64
+SRAM_MASTERS := fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeregfile_64x64
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
-PARTITION_LEF := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
-check_lef = $(KIT_LEF) $(if $(filter eou,$(1)),$(PARTITION_LEF))
+partition_lef = $(foreach level,$(top_partitions_$(1)),$(BUILD)/$(level)/views/$(level).lef)
+check_lef = $(KIT_LEF) $(if $(filter $(TOPS),$(1)),$(call partition_lef,$(1)))
 
-CHECK_TARGETS := check-fourstate check-step-gate check-sram-gates \
+# $(call top_check,NAME,TOP): the 32-row top's check keeps its plain name
+top_check = $(1)$(if $(filter-out eou,$(2)),-$(2))
+top_checks = $(foreach top,$(TOPS),$(call top_check,$(1),$(top)))
+
+CHECK_TARGETS := $(call top_checks,check-fourstate) check-step-gate $(call top_checks,check-sram-gates) \
   $(foreach level,$(PARTITIONS),check-utilization-$(level)) \
   $(foreach level,$(LEVELS),check-spares-$(level)) \
   $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-buffers-$(level)) \
-  check-channels \
+  $(call top_checks,check-channels) \
   $(foreach level,$(LEVELS),check-scan-$(level)) \
-  $(foreach grade,$(GRADES),check-clock-tree-$(grade) check-flat-timing-$(grade) check-budget-sides-$(grade))
+  $(foreach top,$(TOPS),$(foreach grade,$(GRADES),$(call top_check,check-clock-tree,$(top))-$(grade) \
+    $(call top_check,check-flat-timing,$(top))-$(grade) $(call top_check,check-budget-sides,$(top))-$(grade)))
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -74,18 +81,26 @@ checks:
 	done; \
 	echo "checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Four-state reset simulation of the top, both release orders
+# Four-state reset simulation of each top, both release orders. The testbench instantiates the
+# 32-row top, so the derivative's run takes a copy that instantiates its own.
 
-FOURSTATE_DIR := $(CHECKS_DIR)/fourstate
-fourstate_rtl_files = $(call design_files,eou)
+fourstate_dir = $(CHECKS_DIR)/$(call top_check,fourstate,$(1))
+fourstate_bench = $(if $(filter eou,$(1)),checks/fourstate_tb.sv,$(call fourstate_dir,$(1))/fourstate_tb.sv)
 
-check-fourstate:
-	@mkdir -p $(FOURSTATE_DIR)
-	@rm -f $(FOURSTATE_DIR)/*.log $(FOURSTATE_DIR)/*.status
-	@printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS) $(fourstate_rtl_files) checks/fourstate_tb.sv > $(FOURSTATE_DIR)/files.f
-	$(call fourstate_rtl,$(FOURSTATE_DIR)/files.f,fourstate_tb,+order=core_first,$(FOURSTATE_DIR)/core_first.log)
-	$(call fourstate_rtl,$(FOURSTATE_DIR)/files.f,fourstate_tb,+order=control_first,$(FOURSTATE_DIR)/control_first.log)
-	python3 checks/fourstate.py --top-rtl rtl/eou.sv $(FOURSTATE_DIR)/core_first.log $(FOURSTATE_DIR)/control_first.log
+define fourstate_rules
+$(call top_check,check-fourstate,$(1)):
+	@mkdir -p $(call fourstate_dir,$(1))
+	@rm -f $(call fourstate_dir,$(1))/*.log $(call fourstate_dir,$(1))/*.status
+	$(if $(filter eou,$(1)),,@sed -E 's/^\s*eou dut /    $(1) dut /' checks/fourstate_tb.sv > $(call fourstate_bench,$(1)); \
+	  test "$$$$(grep -cE '^\s*$(1) dut ' $(call fourstate_bench,$(1)))" = 1 \
+	  || { echo "check-fourstate: no single instance of eou in checks/fourstate_tb.sv to replace"; exit 1; })
+	@printf '%s\n' $$(MACRO_MODELS) $$(CELL_MODELS) $$(call design_files,$(1)) $(call fourstate_bench,$(1)) \
+	  > $(call fourstate_dir,$(1))/files.f
+	$$(call fourstate_rtl,$(call fourstate_dir,$(1))/files.f,fourstate_tb,+order=core_first,$(call fourstate_dir,$(1))/core_first.log)
+	$$(call fourstate_rtl,$(call fourstate_dir,$(1))/files.f,fourstate_tb,+order=control_first,$(call fourstate_dir,$(1))/control_first.log)
+	python3 checks/fourstate.py --top-rtl rtl/$(1).sv $(call fourstate_dir,$(1))/core_first.log $(call fourstate_dir,$(1))/control_first.log
+endef
+$(foreach top,$(TOPS),$(eval $(call fourstate_rules,$(top))))
 
 # Clock gating of the lane's step unit: no edge of its working clock in a cycle without busy or start.
 # A gate left open changes no output of the lane, so only this check sees it.
@@ -106,29 +121,41 @@ check-step-gate:
 
 # SRAM clock gates: the bench runs with every SRAM clock gate held open, so that a use of read
 # data after an idle cycle meets the models' unknown value, and with each gated SRAM clock
-# checked at its rising edge against its enable. CHECK_SRAM_RTL names another folder with the
-# wrappers, and CHECK_SRAM_REPLACE other sources, such as copies with a planted fault.
+# checked at its rising edge against its enable, for each product with the wrappers that its RTL
+# holds. CHECK_SRAM_RTL names another folder with the wrappers, and CHECK_SRAM_REPLACE other
+# sources, such as copies with a planted fault.
 
-SRAM_GATES_DIR := $(CHECKS_DIR)/sram_gates
 CHECK_SRAM_RTL ?= rtl
 CHECK_SRAM_REPLACE ?=
+SRAM_WRAPPERS_eou := eou_sram_256x64.sv eou_sram_32x46.sv eou_regfile_64x64.sv
+SRAM_WRAPPERS_eou64 := eou_sram_256x128.sv eou_sram_256x64.sv eou_sram_32x46.sv eou_regfile_64x64.sv
+sram_gates_dir = $(CHECKS_DIR)/$(call top_check,sram_gates,$(1))
 
-check-sram-gates: $(SIM_DIR)/bench.f
-	@rm -rf $(SRAM_GATES_DIR); mkdir -p $(SRAM_GATES_DIR)
-	python3 checks/sram_gates.py open --rtl $(CHECK_SRAM_RTL) --bench-list $(SIM_DIR)/bench.f \
-	  --out $(SRAM_GATES_DIR)/open --replace $(CHECK_SRAM_REPLACE)
-	python3 checks/sram_gates.py edges --rtl $(CHECK_SRAM_RTL) --bench-list $(SIM_DIR)/bench.f \
-	  --out $(SRAM_GATES_DIR)/edges --replace $(CHECK_SRAM_REPLACE)
-	@$(BENCH_PASSED); failed=0; for mode in open edges; do run=0; passed=0; \
+# The 32-row unit's bench list is the simulation's; the derivative's is written here
+sram_bench_list = $(if $(filter eou,$(1)),$(SIM_DIR)/bench.f,$(call sram_gates_dir,$(1))/bench.f)
+sram_runs = $(if $(filter eou,$(1)),$(SIM_DIR)/runs.txt,$(call sram_gates_dir,$(1))/runs.txt)
+
+define sram_gates_rules
+$(call top_check,check-sram-gates,$(1)): $(if $(filter eou,$(1)),$(SIM_DIR)/bench.f)
+	@rm -rf $(call sram_gates_dir,$(1)); mkdir -p $(call sram_gates_dir,$(1))
+	$(if $(filter eou,$(1)),,@printf '%s\n' $$(MACRO_MODELS) $$(CELL_MODELS) $$(call design_files,$(1)) $$(call bench_files,$(1)) \
+	  > $(call sram_bench_list,$(1)); python3 scripts/design_files.py runs $(1) > $(call sram_runs,$(1)))
+	python3 checks/sram_gates.py open --rtl $$(CHECK_SRAM_RTL) --bench-list $(call sram_bench_list,$(1)) \
+	  --out $(call sram_gates_dir,$(1))/open --wrappers $(SRAM_WRAPPERS_$(1)) --replace $$(CHECK_SRAM_REPLACE)
+	python3 checks/sram_gates.py edges --rtl $$(CHECK_SRAM_RTL) --bench-list $(call sram_bench_list,$(1)) \
+	  --out $(call sram_gates_dir,$(1))/edges --wrappers $(SRAM_WRAPPERS_$(1)) --replace $$(CHECK_SRAM_REPLACE)
+	@$$(BENCH_PASSED); failed=0; for mode in open edges; do run=0; passed=0; \
 	  while read -r plusargs; do \
-	    run=$$((run + 1)); log=$(SRAM_GATES_DIR)/$$mode-$$run.log; \
-	    $(call simulate,$(SRAM_GATES_DIR)/$$mode/files.f,$(call bench_top,eou),$$plusargs +period_ns=$(PERIOD_NS),$$log); status=$$?; \
-	    if [ $$status -eq 0 ] && bench_passed $$log; then passed=$$((passed + 1)); \
-	    else echo "CHECK FAIL $$mode: $$plusargs ($$log)"; grep -m 3 -E 'SRAM CLOCK EDGE|BENCH FAIL|rror' $$log; failed=$$((failed + 1)); fi; \
-	  done < $(SIM_DIR)/runs.txt; \
-	  echo "FIGURE sram_gates_$${mode}_runs_passed $$passed of $$run"; \
-	  if [ $$run -eq 0 ]; then echo "CHECK FAIL $$mode: no run listed in $(SIM_DIR)/runs.txt"; failed=$$((failed + 1)); fi; \
-	done; test $$failed -eq 0 && echo "CHECK PASS"
+	    run=$$$$((run + 1)); log=$(call sram_gates_dir,$(1))/$$$$mode-$$$$run.log; \
+	    $$(call simulate,$(call sram_gates_dir,$(1))/$$$$mode/files.f,$$(call bench_top,$(1)),$$$$plusargs +period_ns=$$(PERIOD_NS),$$$$log); status=$$$$?; \
+	    if [ $$$$status -eq 0 ] && bench_passed $$$$log; then passed=$$$$((passed + 1)); \
+	    else echo "CHECK FAIL $$$$mode: $$$$plusargs ($$$$log)"; grep -m 3 -E 'SRAM CLOCK EDGE|BENCH FAIL|rror' $$$$log; failed=$$$$((failed + 1)); fi; \
+	  done < $(call sram_runs,$(1)); \
+	  echo "FIGURE sram_gates_$$$${mode}_runs_passed $$$$passed of $$$$run"; \
+	  if [ $$$$run -eq 0 ]; then echo "CHECK FAIL $$$$mode: no run listed in $(call sram_runs,$(1))"; failed=$$$$((failed + 1)); fi; \
+	done; test $$$$failed -eq 0 && echo "CHECK PASS"
+endef
+$(foreach top,$(TOPS),$(eval $(call sram_gates_rules,$(top))))
 
 # Layout figures from each level's DEF
 
@@ -145,9 +172,12 @@ $(foreach level,$(LEVELS),check-slvt-$(level)): check-slvt-%:
 $(foreach level,$(LEVELS),check-hold-buffers-$(level)): check-hold-buffers-%:
 	python3 checks/layout_metrics.py hold $(call check_def,$*) --lef $(call check_lef,$*) --max $(HOLD_BUFFER_MAX_PCT)
 
-check-channels:
-	python3 checks/layout_metrics.py channels $(call check_def,eou) --lef $(call check_lef,eou) \
-	  --partitions $(PARTITIONS) --max $(CHANNEL_MAX_UM)
+define channel_rules
+$(call top_check,check-channels,$(1)):
+	python3 checks/layout_metrics.py channels $(call check_def,$(1)) --lef $(call check_lef,$(1)) \
+	  --partitions $(top_partitions_$(1)) --max $(CHANNEL_MAX_UM)
+endef
+$(foreach top,$(TOPS),$(eval $(call channel_rules,$(top))))
 
 # Scan shift through every chain of each level's routed netlist, at the top across its partitions.
 # The kit ships RVT models only, so the LVT and SLVT models are renamed copies. Flop outputs get 1 ns,
@@ -157,7 +187,7 @@ SCAN_MODEL_DIR := $(CHECKS_DIR)/cells
 SCAN_MODEL_SOURCE := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_MODEL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101
 SCAN_MODELS := $(foreach vt,R L SL,$(foreach group,$(SCAN_MODEL_GROUPS) physical,$(SCAN_MODEL_DIR)/$(vt)_$(group).v))
-scan_netlists = $(call check_netlist,$(1)) $(if $(filter eou,$(1)),$(foreach level,$(PARTITIONS),$(call check_netlist,$(level))))
+scan_netlists = $(call check_netlist,$(1)) $(foreach level,$(top_partitions_$(1)),$(call check_netlist,$(level)))
 
 $(SCAN_MODELS) &: $(wildcard $(SCAN_MODEL_SOURCE)/*.v)
 	@mkdir -p $(SCAN_MODEL_DIR)
@@ -177,59 +207,66 @@ $(foreach level,$(LEVELS),check-scan-$(level)): check-scan-%: $(SCAN_MODELS)
 	$(call fourstate_netlist,$(CHECKS_DIR)/scan/$*/files.f,scan_tb,,$(CHECKS_DIR)/scan/$*/shift.log)
 	python3 checks/scan_shift.py judge --out $(CHECKS_DIR)/scan/$*
 
-# Clock tree and flat timing of the top with every partition (four lanes and the coalescer, so five
+# Clock tree and flat timing of each top with every partition (four lanes and the coalescer, so five
 # clock taps), from the routed netlists and the extracted parasitics, one session for each corner and mode
 
 FLAT_MODES := func shift
 CLOCK_TAPS := 5
 FLAT_CORNERS := slow fast
-flat_liberty_slow = $(SLOW_LIBERTY) $(MACRO_LIBERTY)
-flat_liberty_fast = $(FAST_LIBERTY) $(MACRO_LIBERTY)
+# $(call flat_liberty,CORNER,TOP)
+flat_liberty = $(if $(filter slow,$(1)),$(SLOW_LIBERTY),$(FAST_LIBERTY)) $(call macro_liberty,$(2))
 
-# $(call flat_session,SCRIPT,MODE,CORNER,REPORT,GRADE)
-flat_sdc = $(if $(filter func,$(1)),$(call func_sdc,eou,$(2)),constraints/eou_$(1).sdc)
+# $(call flat_session,SCRIPT,MODE,CORNER,REPORT,GRADE,TOP)
+flat_sdc = $(if $(filter func,$(1)),$(call func_sdc,$(3),$(2)),constraints/$(3)_$(1).sdc)
 define flat_session
-	(FLAT_TOP=eou FLAT_NETLISTS="$(foreach level,$(PARTITIONS) eou,$(call check_netlist,$(level)))" \
-	  FLAT_SPEF="-=$(call check_spef,eou,$(3)) $(foreach level,$(PARTITIONS),$(level)=$(call check_spef,$(level),$(3)))" \
-	  FLAT_LIBERTY="$(flat_liberty_$(3))" FLAT_SDC=$(call flat_sdc,$(2),$(5)) FLAT_SRAMS="$(SRAM_MASTERS)" \
+	(FLAT_TOP=$(6) FLAT_NETLISTS="$(foreach level,$(top_partitions_$(6)) $(6),$(call check_netlist,$(level)))" \
+	  FLAT_SPEF="-=$(call check_spef,$(6),$(3)) $(foreach level,$(top_partitions_$(6)),$(level)=$(call check_spef,$(level),$(3)))" \
+	  FLAT_LIBERTY="$(call flat_liberty,$(3),$(6))" FLAT_SDC=$(call flat_sdc,$(2),$(5),$(6)) FLAT_SRAMS="$(SRAM_MASTERS)" \
 	  FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT=$(4) \
 	  timeout $(CHECK_STA_TIMEOUT) sta -exit checks/$(1) > $(basename $(4)).log 2>&1 \
 	  || echo "$(1) $(2) $(3) stopped, see $(basename $(4)).log") &
 endef
-
-# Each grade reads its own functional constraints; the shift mode is the same in both. Reports go
-# to CHECKS_DIR/GRADE.
-$(foreach grade,$(GRADES),check-clock-tree-$(grade)): check-clock-tree-%:
-	@mkdir -p $(CHECKS_DIR)/$*/clock
-	@rm -f $(CHECKS_DIR)/$*/clock/*.rpt
-	@$(foreach corner,$(FLAT_CORNERS),$(call flat_session,clock_tree.tcl,func,$(corner),$(CHECKS_DIR)/$*/clock/$(corner).rpt,$*)) wait
-	python3 checks/timing_reports.py clock $(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/$*/clock/$(corner).rpt) \
-	  --clocks clk clk_ctrl --divided clk_ctrl --insertion $(INSERTION_MAX_PS) \
-	  --divided-insertion $(DIVIDED_INSERTION_MAX_PS) --skew $(SKEW_MAX_PS) \
-	  --taps $(CLOCK_TAPS) --tap-spread $(TAP_SPREAD_MAX_PS)
 
 # Path groups of the flat report, by where a path starts and ends: the top's ports, the top's own cells, or
 # a partition instance
 FLAT_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3 u_coalescer
 FLAT_GROUPS := port_to_port top port_to_partition partition_to_port top_to_partition partition_to_top \
   partition_to_partition $(foreach instance,$(FLAT_INSTANCES),inside_$(instance))
-flat_reports = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/$(1)/flat/$(mode)_$(corner).rpt))
-partition_budgets = $(foreach level,$(PARTITIONS),$(level)=$(call func_sdc,$(level),$(1)))
 
-$(foreach grade,$(GRADES),check-flat-timing-$(grade)): check-flat-timing-%:
-	@mkdir -p $(CHECKS_DIR)/$*/flat
-	@rm -f $(CHECKS_DIR)/$*/flat/*.rpt
+# Each grade reads its own functional constraints; the shift mode is the same in both. Reports go
+# to CHECKS_DIR/GRADE for the 32-row top and to CHECKS_DIR/TOP/GRADE for the derivative's.
+# $(call flat_dir,TOP,GRADE)
+flat_dir = $(CHECKS_DIR)/$(if $(filter-out eou,$(1)),$(1)/)$(2)
+flat_reports = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_dir,$(2),$(1))/flat/$(mode)_$(corner).rpt))
+partition_budgets = $(foreach level,$(top_partitions_$(2)),$(level)=$(call func_sdc,$(level),$(1)))
+
+# $(call flat_rules,TOP,GRADE)
+define flat_rules
+$(call top_check,check-clock-tree,$(1))-$(2):
+	@mkdir -p $(call flat_dir,$(1),$(2))/clock
+	@rm -f $(call flat_dir,$(1),$(2))/clock/*.rpt
+	@$(foreach corner,$(FLAT_CORNERS),$(call flat_session,clock_tree.tcl,func,$(corner),$(call flat_dir,$(1),$(2))/clock/$(corner).rpt,$(2),$(1))) wait
+	python3 checks/timing_reports.py clock $(foreach corner,$(FLAT_CORNERS),$(call flat_dir,$(1),$(2))/clock/$(corner).rpt) \
+	  --clocks clk clk_ctrl --divided clk_ctrl --insertion $(INSERTION_MAX_PS) \
+	  --divided-insertion $(DIVIDED_INSERTION_MAX_PS) --skew $(SKEW_MAX_PS) \
+	  --taps $(CLOCK_TAPS) --tap-spread $(TAP_SPREAD_MAX_PS)
+
+$(call top_check,check-flat-timing,$(1))-$(2):
+	@mkdir -p $(call flat_dir,$(1),$(2))/flat
+	@rm -f $(call flat_dir,$(1),$(2))/flat/*.rpt
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	  $(call flat_session,flat_timing.tcl,$(mode),$(corner),$(CHECKS_DIR)/$*/flat/$(mode)_$(corner).rpt,$*))) wait
-	python3 checks/timing_reports.py flat $(call flat_reports,$*) \
+	  $(call flat_session,flat_timing.tcl,$(mode),$(corner),$(call flat_dir,$(1),$(2))/flat/$(mode)_$(corner).rpt,$(2),$(1)))) wait
+	python3 checks/timing_reports.py flat $(call flat_reports,$(2),$(1)) \
 	  --expect $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode):$(corner))) \
 	  --groups $(FLAT_GROUPS)
 
 # The split of the flat setup slack at every partition port: neither side negative, scan ports aside,
-# from the reports that check-flat-timing-GRADE left and the grade's partition budgets
-$(foreach grade,$(GRADES),check-budget-sides-$(grade)): check-budget-sides-%:
-	python3 scripts/timing_tables.py --check-sides --flat $(call flat_reports,$*) \
-	  --groups $(FLAT_GROUPS) --budgets $(call partition_budgets,$*)
+# from the reports that the flat timing check of the grade left and the grade's partition budgets
+$(call top_check,check-budget-sides,$(1))-$(2):
+	python3 scripts/timing_tables.py --check-sides --flat $(call flat_reports,$(2),$(1)) \
+	  --groups $(FLAT_GROUPS) --budgets $(call partition_budgets,$(2),$(1))
+endef
+$(foreach top,$(TOPS),$(foreach grade,$(GRADES),$(eval $(call flat_rules,$(top),$(grade)))))
 
 # Tables of the budget and clock tree documents, from the build's grade, and run excerpts of each grade,
 # from the reports that check-flat-timing-GRADE and check-clock-tree-GRADE left; the power tables from
@@ -246,7 +283,7 @@ reports:
 	    --flat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/$$grade/flat/$(mode)_$(corner).rpt)) \
 	    --clock $(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/$$grade/clock/$(corner).rpt) \
 	    --groups $(FLAT_GROUPS) \
-	    --budgets $$(for level in $(PARTITIONS); do \
+	    --budgets $$(for level in $(top_partitions_eou); do \
 	      if [ $$grade = 800 ]; then echo $$level=constraints/$${level}_func.sdc; else echo $$level=constraints/$${level}_$${grade}_func.sdc; fi; done) \
 	    --commit $(REPORTS_COMMIT) --runs $(REPORTS_RUNS_DIR) \
 	    $$(if [ $$grade = $(BUILD_GRADE) ]; then echo --budget-doc doc/budgets.rst --clock-doc doc/clock_tree.rst; fi); \

@@ -7,7 +7,7 @@ edges: each gated SRAM clock checked at its rising edge against its enable, whic
        must not be low there (an unknown one, before reset, is let pass)
 
 Writes the copies into OUT and a file list, which is BENCH_LIST with the
-wrappers replaced by the copies.
+wrappers replaced by the copies. WRAPPERS names those of the product's RTL.
 """
 
 import argparse
@@ -17,6 +17,7 @@ import sys
 
 # wrapper -> (gated clock, enable) pairs
 WRAPPERS = {
+    "eou_sram_256x128.sv": [("macro_clk", "enable")],
     "eou_sram_256x64.sv": [("macro_clk", "enable")],
     "eou_sram_32x46.sv": [("macro_clk", "enable")],
     "eou_regfile_64x64.sv": [("write_clk", "write"), ("read_clk", "read")],
@@ -35,12 +36,18 @@ def main():
     parser.add_argument("--rtl", required=True, help="folder of the wrappers to copy")
     parser.add_argument("--bench-list", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--wrappers", nargs="+", default=["eou_sram_256x64.sv", "eou_sram_32x46.sv", "eou_regfile_64x64.sv"],
+                        help="the wrappers to copy, of those this check knows")
     parser.add_argument("--replace", nargs="*", default=[], help="other sources that take the place of the listed ones of that name")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     copies = {}
-    for wrapper, clocks in WRAPPERS.items():
+    unknown = [wrapper for wrapper in args.wrappers if wrapper not in WRAPPERS]
+    if unknown:
+        fail(f"no gates known for {', '.join(unknown)}")
+    for wrapper in args.wrappers:
+        clocks = WRAPPERS[wrapper]
         path = os.path.join(args.rtl, wrapper)
         if not os.path.exists(path):
             fail(f"{path} is missing")

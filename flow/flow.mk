@@ -83,7 +83,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call layout_gds,$(level))))
 .PHONY: $(foreach level,$(PARTITIONS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) eco-$(level) \
   layout-$(level) views-$(level) check-floorplan-$(level) check-final-$(level) layout-early-$(level) \
   layout-signoff-$(level) layout-pictures-$(level) equiv-placed-$(level)) layout layout-ci \
-  layout-ci-eou_lane layout-ci-eou_coalescer
+  layout-ci-eou_lane layout-ci-eou_coalescer layout-ci-eou64_lane
 
 $(foreach level,$(PARTITIONS),floorplan-$(level)): floorplan-%: $(BUILD)/%/layout/1_floorplan.odb
 $(foreach level,$(PARTITIONS),place-$(level)): place-%: $(BUILD)/%/layout/2_place.odb
@@ -123,9 +123,9 @@ $(foreach level,$(PARTITIONS),layout-pictures-$(level)): layout-pictures-%:
 	  IMAGE=$(BUILD)/$*/layout/final.png WIRES=1 openroad -exit $(FLOW)/picture.tcl >> $(BUILD)/$*/layout/picture.log 2>&1; fi
 
 # Continuous integration: each partition through placement, its floorplan check with its spare cells,
-# and the lane's early sign-off. The top needs the partitions' finished layouts, so its spare cells are
-# checked by make checks only.
-layout-ci: layout-ci-eou_lane
+# and each lane's early sign-off. The tops need the partitions' finished layouts, so their spare cells
+# are checked by make checks only.
+layout-ci: layout-ci-eou_lane layout-ci-eou_coalescer layout-ci-eou64_lane
 
 layout-ci-eou_lane:
 	$(MAKE) --no-print-directory place-eou_lane
@@ -135,6 +135,11 @@ layout-ci-eou_lane:
 layout-ci-eou_coalescer:
 	$(MAKE) --no-print-directory place-eou_coalescer
 	$(MAKE) --no-print-directory check-floorplan-eou_coalescer
+
+layout-ci-eou64_lane:
+	$(MAKE) --no-print-directory place-eou64_lane
+	$(MAKE) --no-print-directory check-floorplan-eou64_lane
+	$(MAKE) --no-print-directory layout-early-eou64_lane
 
 # Equivalence of the placed netlist, the last of the flow in CI, with the RTL. The
 # chains are stitched by then, so scan_en is held low and scan_out is left out on

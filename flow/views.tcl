@@ -3,7 +3,8 @@
 
 set view_corner $::env(VIEW_CORNER)
 set ::env(CORNERS) [list $view_corner [dict get {slow SS typical TT fast FF} $view_corner]]
-if {$::env(LEVEL) eq "eou"} {
+# A top reads its partitions' views, whose folder only a top's stages are given
+if {[info exists ::env(PARTITIONS_DIR)]} {
     source $::env(FLOW_DIR)/eou/setup.tcl
 } else {
     source $::env(FLOW_DIR)/setup.tcl

@@ -17,10 +17,10 @@ source $::env(PORT_BUDGETS)
 # arrival plus the partition's own insertion, from its timing view. With ideal clocks
 # the views give no such mean, so the placement stage keeps them as they are.
 proc hold_partitions_to_budgets {} {
-    global port_budgets partitions_dir
+    global port_budgets partitions_dir lane_master coalescer_master
     set outputs 0
     set inputs 0
-    foreach cell [get_cells -filter "ref_name == eou_lane || ref_name == eou_coalescer"] {
+    foreach cell [get_cells -filter "ref_name == $lane_master || ref_name == $coalescer_master"] {
         set master [get_property $cell ref_name]
         set name [get_full_name $cell]
         if {![dict exists $port_budgets $master]} {

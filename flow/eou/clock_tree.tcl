@@ -10,11 +10,11 @@ set clock_cells {}
 
 # Partition clock pins
 set lane_pins {}
-foreach cell [get_cells -filter "ref_name == eou_lane"] {
+foreach cell [get_cells -filter "ref_name == $lane_master"] {
     regexp {([0-3])$} [get_full_name $cell] -> lane
     dict set lane_pins $lane [[$block findInst [get_full_name $cell]] findITerm clk]
 }
-set coalescer_inst [$block findInst [get_full_name [get_cells -filter "ref_name == eou_coalescer"]]]
+set coalescer_inst [$block findInst [get_full_name [get_cells -filter "ref_name == $coalescer_master"]]]
 set coalescer_pin [$coalescer_inst findITerm clk]
 foreach lane {0 1 2 3} {
     lassign [term_centre [dict get $lane_pins $lane]] lane_x($lane) lane_y($lane)

@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 
 # Partitions' registers: tap arrival plus their own insertion, at the slow corner
 set partition_arrivals {}
-foreach cell [get_cells -filter "ref_name == eou_lane || ref_name == eou_coalescer"] {
+foreach cell [get_cells -filter "ref_name == $lane_master || ref_name == $coalescer_master"] {
     set pin [get_pins [get_full_name $cell]/clk]
     set view $partitions_dir/[get_property $cell ref_name]/views/[get_property $cell ref_name]_slow.lib
     set insertion [partition_insertion $view [get_property $pin slew_max_rise]]

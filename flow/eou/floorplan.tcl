@@ -25,12 +25,12 @@ proc snap {value step} {
 set site [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getSite]
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set lane_master [[ord::get_db] findMaster eou_lane]
-set coalescer_master [[ord::get_db] findMaster eou_coalescer]
-set lane_width [microns [$lane_master getWidth]]
-set lane_height [microns [$lane_master getHeight]]
-set coalescer_width [microns [$coalescer_master getWidth]]
-set coalescer_height [microns [$coalescer_master getHeight]]
+set lane_view [[ord::get_db] findMaster $lane_master]
+set coalescer_view [[ord::get_db] findMaster $coalescer_master]
+set lane_width [microns [$lane_view getWidth]]
+set lane_height [microns [$lane_view getHeight]]
+set coalescer_width [microns [$coalescer_view getWidth]]
+set coalescer_height [microns [$coalescer_view getHeight]]
 
 set lane_gap [expr {floor($channel_limit / $row_height) * $row_height}]
 set core_margin [expr {$core_margin_rows * $row_height}]
@@ -66,7 +66,7 @@ proc partition_box {name} {
     set box [[[ord::get_db_block] findInst $name] getBBox]
     return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
 }
-set coalescer [get_full_name [get_cells -filter "ref_name == eou_coalescer"]]
+set coalescer [get_full_name [get_cells -filter "ref_name == $coalescer_master"]]
 place_macro -macro_name $coalescer -location [list $coalescer_x $coalescer_y] -orientation R0
 lassign [partition_box $coalescer] coalescer_left coalescer_bottom coalescer_right coalescer_top
 
@@ -74,7 +74,7 @@ lassign [partition_box $coalescer] coalescer_left coalescer_bottom coalescer_rig
 # the middle column less two channels leaves the lanes as far in from the west and
 # east edges as the channel limit needs, the same on both sides.
 set lanes {}
-foreach cell [get_cells -filter "ref_name == eou_lane"] {
+foreach cell [get_cells -filter "ref_name == $lane_master"] {
     set name [get_full_name $cell]
     if {![regexp {^u_lane([0-3])$} $name -> lane]} {
         error "floorplan: lane instance $name has no lane index"

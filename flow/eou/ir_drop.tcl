@@ -16,7 +16,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Power: the partitions' from settings, the top's own cells from their activity
-foreach cell [get_cells -filter "ref_name == eou_lane || ref_name == eou_coalescer"] {
+foreach cell [get_cells -filter "ref_name == $lane_master || ref_name == $coalescer_master"] {
     set power [dict get $partition_power_mw [get_property $cell ref_name]]
     set_pdnsim_inst_power -inst [get_full_name $cell] -power [expr {$power / 1000.0}] -corner typical
 }

@@ -1,12 +1,12 @@
-# Picture of the top, in OpenROAD, from DEF and IMAGE: partitions, cells and clock
-# wires, with the signal wires where WIRES is set
+# Picture of a top, in OpenROAD, from DEF, IMAGE and the PARTITIONS that it holds:
+# partitions, cells and clock wires, with the signal wires where WIRES is set
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach partition {eou_lane eou_coalescer} {
+foreach partition $::env(PARTITIONS) {
     read_lef $::env(PARTITIONS_DIR)/$partition/views/$partition.lef
 }
 read_def $::env(DEF)

@@ -7,6 +7,8 @@ set channel_limit 12.0
 set core_margin_rows 4
 set partition_halo 0.54
 set partitions {eou_lane eou_coalescer}
+set lane_master eou_lane
+set coalescer_master eou_coalescer
 
 # Lane corners: bit 0 of the lane index picks the east column, bit 1 the south row.
 # Each copy is mirrored toward the middle column, so its pin edge faces it.

@@ -1,7 +1,7 @@
 # Kit, settings and partition timing views shared by the top's layout stages
 
 source $::env(FLOW_DIR)/setup.tcl
-source $flow_dir/eou/settings.tcl
+source $flow_dir/$level/settings.tcl
 
 set partitions_dir $::env(PARTITIONS_DIR)
 foreach partition $partitions {

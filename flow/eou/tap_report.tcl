@@ -3,7 +3,7 @@
 # to $tap_report_file.
 
 set tap_pins {}
-foreach cell [get_cells -filter "ref_name == eou_lane || ref_name == eou_coalescer"] {
+foreach cell [get_cells -filter "ref_name == $lane_master || ref_name == $coalescer_master"] {
     lappend tap_pins [get_full_name $cell]/clk
 }
 set tap_pins [lsort -dictionary $tap_pins]
