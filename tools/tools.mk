@@ -14,7 +14,7 @@ define synthesize
 	@echo "synthesis of $(1) into $(2)"
 	@SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SOURCES='$(3)' SYNTH_SDC='$(4)' \
 	SYNTH_BLACKBOXES='$(5)' SYNTH_PARAMETERS='$(6)' \
-	SYNTH_LIBERTY='$(SLOW_LIBERTY) $(MACRO_LIBERTY)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_LIBERTY='$(SLOW_LIBERTY) $(call macro_liberty,$(1))' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
 	gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|Warning' $(2)/synth.log | head -20 || true
@@ -43,11 +43,11 @@ endef
 define equivalence
 	rm -rf $(2)
 	mkdir -p $(2)/in/lib
-	for liberty in $(SLOW_LIBERTY) $(MACRO_LIBERTY); do \
+	for liberty in $(SLOW_LIBERTY) $(call macro_liberty,$(1)); do \
 	  name=$$(basename $$liberty .gz); \
 	  case $$liberty in *.gz) gzip -dc $$liberty > $(2)/in/lib/$$name ;; *) cp $$liberty $(2)/in/lib/$$name ;; esac; \
 	done
-	gatesyn ref --top $(1) $(foreach liberty,$(SLOW_LIBERTY) $(MACRO_LIBERTY),--lib $(liberty)) \
+	gatesyn ref --top $(1) $(foreach liberty,$(SLOW_LIBERTY) $(call macro_liberty,$(1)),--lib $(liberty)) \
 	  $(foreach port,$(7),--remove-port $(port)) \
 	  -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(3) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 	$(if $(7),python3 scripts/drop_outputs.py $(4) $(2)/in/net.v --top $(1) $(foreach port,$(7),--port $(port)),cp $(4) $(2)/in/net.v)
