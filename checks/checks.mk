@@ -27,15 +27,19 @@ SPARE_MIX := INVx1=2,INVx4=1,BUFx2=1,BUFx4=1,NAND2x1=2,NOR2x1=2,NAND3x1=1,AOI21x
 SPARE_CLUSTERS_eou_lane := 21
 SPARE_CLUSTERS_eou_coalescer := 16
 SPARE_CLUSTERS_eou := 12
+SPARE_CLUSTERS_eou64 := 12
 SPARE_GRID_eou_lane := 16
 SPARE_GRID_eou_coalescer := 12
 SPARE_GRID_eou := 4
+SPARE_GRID_eou64 := 4
 SPARE_REACH_UM_eou_lane := 25
 SPARE_REACH_UM_eou_coalescer := 25
 SPARE_REACH_UM_eou := 60
+SPARE_REACH_UM_eou64 := 60
 SPARE_NEAR_eou_lane := u_tags:2 u_fill:1 u_evict:2
 SPARE_NEAR_eou_coalescer := u_merge:2 u_staging:2
 SPARE_NEAR_eou := u_regs.:2 u_clock_root:1 u_axi_read.u_request:1 u_axi_write.u_w_queue:1 g_link:2
+SPARE_NEAR_eou64 := $(SPARE_NEAR_eou)
 # Spares that a metal-only change of a level uses, as the list that its layout writes
 SPARES_USED_eou ?=
 # $(call spare_check,LEVEL,DEF)
