@@ -85,6 +85,13 @@ layout-early-$(1): $(call top_layout_dir,$(1))/2_place.odb
 	signoff run signoff/$(1).toml --early $(call top_layout_dir,$(1))/2_place.def -j $(LAYOUT_THREADS) \
 	  --out $(BUILD)/signoff-early/$(1)
 
+# Static drop of a stage's database (STAGE, by default the final one), fed at the bumps, with the
+# partitions' power from the settings: an estimate ahead of sign-off
+ir-estimate-$(1):
+	$(call top_layout_env,$(1)) IR_STAGE=$$(or $$(STAGE),6_finish) $(PNR_EXE) -exit $(FLOW)/eou/ir_drop.tcl \
+	  > $(call top_layout_dir,$(1))/ir_estimate.log 2>&1 || { tail -20 $(call top_layout_dir,$(1))/ir_estimate.log; exit 1; }
+	@grep -E '^(Total power|Worstcase IR drop|Percentage drop)' $(call top_layout_dir,$(1))/ir_estimate.log
+
 # Pictures of the floorplan, the placed and the final top
 layout-pictures-$(1):
 	for stage in 1_floorplan 2_place; do \
@@ -100,4 +107,4 @@ endef
 $(foreach top,$(TOPS),$(eval $(call top_rules,$(top))))
 
 .PHONY: $(foreach top,$(TOPS),floorplan-$(top) place-$(top) cts-$(top) route-$(top) eco-$(top) layout-$(top) \
-  layout-early-$(top) layout-pictures-$(top))
+  layout-early-$(top) layout-pictures-$(top) ir-estimate-$(top))

@@ -63,3 +63,4 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-23-release-2.1,2026-12-23,19a50fa,eou_lane,signoff,45,0,10,0,0,4473,25571,release 2.1: SIGNOFF PASS at eou_lane_900 (22.12 mW) and eou_lane (19.72 mW); +94.8 ps at 800 MHz; SLVT 6.54%
 2026-12-23-release-2.1,2026-12-23,19a50fa,eou_coalescer,signoff,19,0,10,0,0,2933,20758,release 2.1: SIGNOFF PASS at eou_coalescer_900 (26.92 mW) and eou_coalescer (24.00 mW); +129.3 ps at 800 MHz; port-register skew 31.2 ps
 2026-12-23-release-2.1,2026-12-23,19a50fa,eou,signoff,10,0,8,0,0,1895,12489,release 2.1: SIGNOFF PASS at eou_900 (119.31 mW) and eou (106.35 mW) in make signoff (77 min); checks 24 of 24; flat setup +19.2 ps (900) and +69.1 ps (800); flat hold +8.1 ps
+2026-12-23-flow-two-products,2026-12-23,944482e,eou,route,12,0,10,,0,,,"32-row unit rebuilt with the flow for two products: netlists, every DEF, views and SPEF identical to the unchanged main's build and to release 2.1's, GDS identical but for time stamps"
