@@ -27,18 +27,22 @@ SPARE_MIX := INVx1=2,INVx4=1,BUFx2=1,BUFx4=1,NAND2x1=2,NOR2x1=2,NAND3x1=1,AOI21x
 SPARE_CLUSTERS_eou_lane := 21
 SPARE_CLUSTERS_eou_coalescer := 16
 SPARE_CLUSTERS_eou := 12
+SPARE_CLUSTERS_eou64_lane := 25
 SPARE_CLUSTERS_eou64 := 12
 SPARE_GRID_eou_lane := 16
 SPARE_GRID_eou_coalescer := 12
 SPARE_GRID_eou := 4
+SPARE_GRID_eou64_lane := 20
 SPARE_GRID_eou64 := 4
 SPARE_REACH_UM_eou_lane := 25
 SPARE_REACH_UM_eou_coalescer := 25
 SPARE_REACH_UM_eou := 60
+SPARE_REACH_UM_eou64_lane := 25
 SPARE_REACH_UM_eou64 := 60
 SPARE_NEAR_eou_lane := u_tags:2 u_fill:1 u_evict:2
 SPARE_NEAR_eou_coalescer := u_merge:2 u_staging:2
 SPARE_NEAR_eou := u_regs.:2 u_clock_root:1 u_axi_read.u_request:1 u_axi_write.u_w_queue:1 g_link:2
+SPARE_NEAR_eou64_lane := u_core.u_tags:2 u_core.u_fill:1 u_core.u_evict:2
 SPARE_NEAR_eou64 := $(SPARE_NEAR_eou)
 # Spares that a metal-only change of a level uses, as the list that its layout writes
 SPARES_USED_eou ?=
@@ -56,12 +60,15 @@ check_spef = $(or $(CHECK_SPEF_$(1)_$(2)),$(BUILD)/signoff/$(call grade_name,$(1
 SPEF_CORNER_slow := SS
 SPEF_CORNER_fast := FF
 
-SRAM_MASTERS := fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeregfile_64x64
+SRAM_MASTERS := fakeram_256x64 fakeram_32x46 fakeregfile_64x64
+# The derivative's lane adds its 256x128 banks
+sram_masters = $(if $(filter eou64_lane eou64,$(1)),fakeram_256x128) $(SRAM_MASTERS)
 KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 partition_lef = $(foreach level,$(top_partitions_$(1)),$(BUILD)/$(level)/views/$(level).lef)
-check_lef = $(KIT_LEF) $(if $(filter $(TOPS),$(1)),$(call partition_lef,$(1)))
+check_lef = $(KIT_LEF) $(if $(filter eou64_lane eou64,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x128.lef) \
+  $(if $(filter $(TOPS),$(1)),$(call partition_lef,$(1)))
 
 # $(call top_check,NAME,TOP): the 32-row top's check keeps its plain name
 top_check = $(1)$(if $(filter-out eou,$(2)),-$(2))
@@ -225,7 +232,7 @@ flat_sdc = $(if $(filter func,$(1)),$(call func_sdc,$(3),$(2)),constraints/$(3)_
 define flat_session
 	(FLAT_TOP=$(6) FLAT_NETLISTS="$(foreach level,$(top_partitions_$(6)) $(6),$(call check_netlist,$(level)))" \
 	  FLAT_SPEF="-=$(call check_spef,$(6),$(3)) $(foreach level,$(top_partitions_$(6)),$(level)=$(call check_spef,$(level),$(3)))" \
-	  FLAT_LIBERTY="$(call flat_liberty,$(3),$(6))" FLAT_SDC=$(call flat_sdc,$(2),$(5),$(6)) FLAT_SRAMS="$(SRAM_MASTERS)" \
+	  FLAT_LIBERTY="$(call flat_liberty,$(3),$(6))" FLAT_SDC=$(call flat_sdc,$(2),$(5),$(6)) FLAT_SRAMS="$(call sram_masters,$(6))" \
 	  FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT=$(4) \
 	  timeout $(CHECK_STA_TIMEOUT) sta -exit checks/$(1) > $(basename $(4)).log 2>&1 \
 	  || echo "$(1) $(2) $(3) stopped, see $(basename $(4)).log") &
