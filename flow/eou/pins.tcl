@@ -23,6 +23,14 @@ set_io_pin_constraint -pin_names $gradient \
 # clock pin sits exactly at the centre of the south edge, where the trunk starts.
 set south_registers [get_ports s_axil_*]
 set south_control [get_ports {rst_n ctrl_rst_n ctrl_phase test_mode scan_en scan_in[*] scan_out[*]}]
+
+# A top may move the scan ports of the west partitions' chains west of the clock pin
+# (west_scan_ports in its settings), where they are nearer those partitions' pins
+if {[info exists west_scan_ports]} {
+    set west_ports [get_ports $west_scan_ports]
+    set south_registers [concat $south_registers $west_ports]
+    set south_control [lmap port $south_control {expr {$port in $west_ports ? [continue] : $port}}]
+}
 set_io_pin_constraint -pin_names $south_registers -region [format "bottom:%.3f-%.3f" $middle_left [expr {$centre - 2}]]
 set_io_pin_constraint -pin_names $south_control -region [format "bottom:%.3f-%.3f" [expr {$centre + 2}] $middle_right]
 place_pin -pin_name clk -layer M7 -location [list $centre 0] -force_to_die_boundary

@@ -7,6 +7,21 @@ source $flow_dir/eou/settings.tcl
 set partitions {eou64_lane eou_coalescer}
 set lane_master eou64_lane
 
+# Scan ports of the west lanes' chains west of the clock pin: from the north-west
+# lane's pins the south-east part of the south edge was 283 um away, and its
+# scan_out paths missed the port budget by 12.5 ps at the routed stage
+set west_scan_ports {scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_out[11] scan_out[10] scan_out[9] scan_out[8]
+    scan_in[19] scan_in[18] scan_in[17] scan_in[16] scan_out[19] scan_out[18] scan_out[17] scan_out[16]}
+
+# Clock balance and repair (clock tree document, The derivative's tree). The 64-row
+# lanes' own trees are about 60 ps deeper than the coalescer's, so the top's registers,
+# balanced to the partitions' mean, stand about that much after the coalescer's. The
+# scan inputs into the coalescer then start late against its clock, while the lanes'
+# scan outputs end late against the top's: the lead is lowered to share the period
+# between them, and the repairs aim at a margin.
+set clock_register_lead 10
+set setup_margin 10
+
 # Spare clusters beside the same units as in the 32-row top, at the places where their
 # registers lie in this outline: the register block and the clock root in the south
 # band, the AXI4 master's request stages and write queue in the north band, the link
@@ -15,8 +30,8 @@ set lane_master eou64_lane
 set spare_hot_spots {
     regs0 201 44 root0 214 36
     axi0 203 216 axi1 216 266
-    link0 155 140 link1 265 140
-    grad0 24 140 grad1 84 140
+    link0 163 145 link1 272 145
+    grad0 24 145 grad1 84 145
 }
 
 # Power for the drop estimate, in mW at the typical corner, until the partitions' own
