@@ -247,3 +247,58 @@ routing, and only the ends that miss the 5 ps margin get hold cells. In the
 release 1.1 build the top has 312 hold cells (24.9 um2, 1.3% of its cell
 area), and its worst hold slack at its sign-off is +5.0 ps (release 1.0:
 +4.8 ps).
+
+The derivative's tree
+---------------------
+
+The derivative's top ``eou64`` runs the same script, so its H-tree has the same
+levels and cells as the 32-row top's, and the script checks the same symmetry of
+the lanes' clock pins. Its lengths follow from the larger lanes (Floorplan of
+the partitions, Derivative top):
+
+.. list-table:: H-tree of the derivative, as the script prints it
+   :header-rows: 1
+
+   * - Figure
+     - ``eou64``
+     - ``eou``
+   * - Clock pin (um)
+     - 217.87, 0
+     - 188.75, 0
+   * - Tree centre (um)
+     - 217.89, 145.26
+     - 188.73, 125.82
+   * - Bar ends, from the centre (um)
+     - 74.01
+     - 78.85
+   * - Lane legs (um)
+     - 99.68
+     - 94.79
+   * - Coalescer leg (um)
+     - 119.03
+     - 119.07
+
+The trunk is 19 um longer and the lane legs 5 um longer than in the 32-row top.
+In the first routed layout of the derivative the taps arrive 184.3 to 192.0 ps
+after the clock pin at the slow corner, 7.6 ps apart, and 138.7 to 145.3 ps at
+the fast corner, 6.6 ps apart (the finishing stage's tap report, with the 5%
+derates, late arrivals). The coalescer's tap is again the latest.
+
+The 64-row lane's own tree is deeper than the 32-row lane's: from its clock pin
+to the middle of its registers it takes 289 ps at the slow corner by its view,
+against 230 ps, while the reused coalescer keeps its 218 ps. The balance below
+the register root aims the top's registers at the mean of the five partitions'
+registers, which the four lanes now pull about 60 ps past the coalescer's. The
+paths that feel this are the scan ports, whose functional budgets give half the
+period to the top's pin and half to the partition's pin (Partition port
+budgets, Scan ports): the scan inputs into the coalescer start from the top's
+mean arrival and end on the early coalescer, and the lanes' scan outputs start
+on the late lanes and end on the top's mean. On the trial lane, with the
+32-row top's lead of 28 ps, the first missed by 12.1 ps and the second by
+12.5 ps in the flow's extracted timing. The derivative's top therefore aims
+its registers with a lead of 10 ps and repairs to a setup margin of 10 ps
+(``flow/eou64/settings.tcl``), and the west lanes' scan ports moved nearer
+those lanes (Floorplan of the partitions, Pins). On the present lane the tree
+stage puts the partitions' registers at 478.7 ps and the top's at 493.4 ps
+after two delay cells, and the routed top's worst scan paths have 19.3 ps
+(into the coalescer) and 12.3 ps (out of lane 0) to spare.

@@ -597,3 +597,165 @@ routes ended, with setup already met, with a pass that sized 3,873 cells and
 added 3,231 buffers against the coupling of neighbouring wires, which no limit
 asks for. The release's flow gives that repair the cells of failing paths
 alone (``tools/top_hooks.tcl``), and the top came back to 12,668 own cells.
+
+Derivative top
+--------------
+
+The derivative's top ``eou64`` is laid out by the 32-row top's scripts
+(``flow/eou/``) with its own settings (``flow/eou64/settings.tcl``), which start
+from the 32-row top's and change only what the larger lanes move. It holds the
+four 64-row lanes and the 32-row unit's coalescer, whose layout, views and
+sign-off runs it takes as they are. The outline again follows the partitions'
+abstracts by query, so it is derived here from the lane's outline of
+155.952 by 138.24 um (Derivative lane) and the coalescer's 97.2 by 127.44 um.
+
+.. list-table:: Outline of the derivative's top
+   :header-rows: 1
+
+   * - Step
+     - Figure (um)
+   * - Core height: two lanes and the channel between the lane rows (44 rows,
+       the widest whole number of rows within 12 um)
+     - 2 x 138.24 + 11.88 = 288.36
+   * - Die height, with the core four rows in from the die edge
+     - 288.36 + 2 x 1.08 = 290.52
+   * - Die width at 3:2, on the site grid
+     - 1.5 x 290.52 = 435.78
+   * - Middle column: the core width less two lanes
+     - 433.62 - 2 x 155.952 = 121.716
+   * - Channels beside the coalescer, before the lanes move in
+     - (121.716 - 97.2) / 2 = 12.258
+   * - Lanes moved in from the west and east edges (five sites) to keep both
+       channels within 12 um
+     - 0.27
+   * - Channels beside the coalescer, measured after the partitions are placed
+       on their tracks
+     - 11.994 (west), 11.982 (east)
+   * - North and south bands above and below the coalescer
+     - 80.448, 80.472
+   * - Die area
+     - 126,603 um2
+
+The plan's estimate was a top of about 416 by 277 um on lanes of 147 by
+133 um. The lane came out of its first synthesis at 155.952 by 138.24 um, and
+the top follows it: it is 10% larger than the estimate and 33% larger than the
+32-row top (377.46 by 251.64 um). The 3:2 rectangle is filled as the plan
+intended: the wide lanes, the coalescer and the two channels take the width
+with only 0.27 um to spare at the west and east edges, where square lanes of
+the same area would have left a band of about 13 um on each side.
+
+.. list-table:: Partitions of the derivative's top
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Origin (um)
+   * - ``u_lane0`` (north-west)
+     - R0
+     - (1.35, 151.2)
+   * - ``u_lane1`` (north-east)
+     - MY
+     - (278.478, 151.2)
+   * - ``u_lane2`` (south-west)
+     - MX
+     - (1.35, 1.08)
+   * - ``u_lane3`` (south-east)
+     - R180
+     - (278.478, 1.08)
+   * - ``u_coalescer``
+     - R0
+     - (169.296, 81.552)
+
+The reused coalescer
+~~~~~~~~~~~~~~~~~~~~
+
+The coalescer fits the new top without a change. Its width sets the channels
+beside it, and those stay within the specification's 12 um once the lanes move
+in by 0.27 um. Its links keep the 32-row unit's hop of three cycles each way
+(its output register, the top's link stage in the channel and the lane's input
+register), against the specification's four. The link pins still face each
+other across one channel: a north lane's link pins span 157.2 to 210.3 um of
+height and the coalescer's link pins for that lane 169.0 to 205.0 um, and
+mirrored so in the south. In the routed top the worst path from the coalescer
+into the top's registers has 547 ps to spare and the worst from the top's
+registers into the coalescer 332 ps, in the flow's extracted timing at the
+slow corner.
+
+What does change is the clock. The 64-row lane's own tree is about 60 ps
+deeper than the coalescer's (287 against 218 ps from the clock pin to the
+middle of the registers, from their slow views), so the coalescer's registers
+now run early against the rest of the unit. The paths that feel it are the
+scan ports, whose budgets split the period evenly between the top's pin and the
+partition's pin, so that little is left on either side. The clock tree document
+(The derivative's tree) gives the balance and what it costs.
+
+Pins
+~~~~
+
+The edges are those of the 32-row top: the memory port on the north edge of the
+middle column, the gradient input on the west edge in the gap between the west
+lanes (its 100 pins from 139.88 to 145.68 um), control and test on the south edge of the middle column, and the
+clock pin at the centre of the south edge (217.872, 0 um). One thing moves. In
+the 32-row top every scan port lies east of the clock pin, and from the
+north-west lane's pins that end of the south edge is 283 um away; on the taller
+derivative that lane's scan outputs missed their port budget by 12.5 ps in the
+first routed trial. The scan ports of the two west lanes' chains
+(``scan_in[19:16]``, ``scan_in[11:8]`` and their outputs) therefore stand west
+of the clock pin, beside the register port (``west_scan_ports`` in the
+settings), at about 158 um from the west edge, which takes the north-west
+lane's scan wires from 283 to about 216 um.
+
+Routing over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 32-row top keeps the rim of 0.2 um inside each partition open on M2 to M5
+all round. On the derivative the router used that rim to run M3 and M5 wires
+for up to 15 um along the lanes' pin edges, inside their outlines, and dropped
+vias there onto the blocked cut layers: 30 violations were left at the lanes'
+edges, and the extraction that follows found ten nets touching another net.
+The derivative's top opens the rim only where a pin is reached across it, on
+M4 along the partitions' west and east edges and on M5 along their south and
+north edges, and blocks M2, M3 and the rest of M4 and M5 over the whole outline
+(``partition_rims`` in the settings, ``flow/eou/route.tcl``).
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Each lane draws more than the 32-row lane, mostly in its banks: four
+``fakeram_256x128`` at 5.63 mW and two ``fakeram_32x46`` at 0.9 mW are 24.3 mW
+at 900 MHz, against 12.2 mW for the 32-row lane's SRAMs. The drop estimate
+(``make ir-estimate-eou64``, ``flow/eou/ir_drop.tcl``) feeds the grid at the
+bumps and takes each partition's power from the settings, 40 mW a lane and
+35 mW for the coalescer, with the top's own cells at their activity. On the routed derivative it
+reads 0.74% on VDD and 0.77% on VSS for 202 mW in all, against the
+specification's 2% at the top. On the 32-row top the same estimate, at 30 and
+35 mW, reads 1.22% for 162 mW, where sign-off read 0.92% at the 119.3 mW of the
+routed unit, so the estimate errs on the safe side. The derivative's die is
+larger and carries 96 bumps against 70, so its drop is lower for more power.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative's top keeps the 32-row top's twelve clusters: the 6 by 4 grid,
+of which again only the four centres in the middle column's north and south
+bands fall outside the partitions, and eight beside the units where changes
+land, placed where a trial placement of this outline put their registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Centre (um)
+     - Beside
+   * - ``regs0``, ``root0``
+     - (201, 44), (214, 36)
+     - the register block, the clock root and its reset synchronizers
+   * - ``axi0``, ``axi1``
+     - (203, 216), (216, 266)
+     - the AXI4 request stages and the write queue
+   * - ``link0``, ``link1``
+     - (163, 145), (272, 145)
+     - the link stages, in the channels beside the coalescer
+   * - ``grad0``, ``grad1``
+     - (24, 145), (84, 145)
+     - the gradient input's buffers, in the gap between the west lanes

@@ -33,8 +33,20 @@ foreach inst [$block getInsts] {
             lappend partition_block_boxes [list $layer {*}$outline]
         }
         foreach layer {M2 M3 M4 M5} {
-            odb::dbObstruction_create $block [$tech findLayer $layer] {*}$inner
-            lappend partition_block_boxes [list $layer {*}$inner]
+            set keep $inner
+            # A top that names partition_rims opens the rim only on the pins' own layers, and
+            # only along the edges that such a pin can reach across (x: west and east, y: south
+            # and north); the other layers are blocked over the whole outline
+            if {[info exists partition_rims]} {
+                lassign $outline left bottom right top
+                set keep [switch -- [expr {[dict exists $partition_rims $layer] ? [dict get $partition_rims $layer] : ""}] {
+                    x {list [expr {$left + $rim}] $bottom [expr {$right - $rim}] $top}
+                    y {list $left [expr {$bottom + $rim}] $right [expr {$top - $rim}]}
+                    default {list {*}$outline}
+                }]
+            }
+            odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keep
+            lappend partition_block_boxes [list $layer {*}$keep]
         }
     }
 }

@@ -22,6 +22,13 @@ set west_scan_ports {scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_out[11] 
 set clock_register_lead 10
 set setup_margin 10
 
+# Routing over the partitions: the rim inside each outline is open only on M4 along the
+# west and east edges and on M5 along the south and north edges, where the partitions'
+# signal pins lie. With the rim open on M2 to M5 all round, the router ran M3 and M5
+# wires for up to 15 um inside the lanes' pin edges and dropped vias there, and 30
+# violations were left.
+set partition_rims {M4 x M5 y}
+
 # Spare clusters beside the same units as in the 32-row top, at the places where their
 # registers lie in this outline: the register block and the clock root in the south
 # band, the AXI4 master's request stages and write queue in the north band, the link
