@@ -279,9 +279,9 @@ the partitions, Derivative top):
      - 119.07
 
 The trunk is 19 um longer and the lane legs 5 um longer than in the 32-row top.
-In the first routed layout of the derivative the taps arrive 184.3 to 192.0 ps
-after the clock pin at the slow corner, 7.6 ps apart, and 138.7 to 145.3 ps at
-the fast corner, 6.6 ps apart (the finishing stage's tap report, with the 5%
+In the routed layout that was signed off, the taps arrive 189.3 to 200.2 ps
+after the clock pin at the slow corner, 11.0 ps apart, and 143.1 to 152.9 ps at
+the fast corner, 9.8 ps apart (the finishing stage's tap report, with the 5%
 derates, late arrivals). The coalescer's tap is again the latest.
 
 The 64-row lane's own tree is deeper than the 32-row lane's: from its clock pin
@@ -291,14 +291,21 @@ the register root aims the top's registers at the mean of the five partitions'
 registers, which the four lanes now pull about 60 ps past the coalescer's. The
 paths that feel this are the scan ports, whose functional budgets give half the
 period to the top's pin and half to the partition's pin (Partition port
-budgets, Scan ports): the scan inputs into the coalescer start from the top's
-mean arrival and end on the early coalescer, and the lanes' scan outputs start
-on the late lanes and end on the top's mean. On the trial lane, with the
-32-row top's lead of 28 ps, the first missed by 12.1 ps and the second by
-12.5 ps in the flow's extracted timing. The derivative's top therefore aims
-its registers with a lead of 10 ps and repairs to a setup margin of 10 ps
-(``flow/eou64/settings.tcl``), and the west lanes' scan ports moved nearer
-those lanes (Floorplan of the partitions, Pins). On the present lane the tree
-stage puts the partitions' registers at 478.7 ps and the top's at 493.4 ps
-after two delay cells, and the routed top's worst scan paths have 19.3 ps
-(into the coalescer) and 12.3 ps (out of lane 0) to spare.
+budgets, Scan ports). The scan inputs into the coalescer start from the top's
+mean arrival and end on the early coalescer, so they want the top's registers
+early. The lanes' scan outputs start on the late lanes and end on the top's
+mean arrival, so they want them late, the more since the 64-row lane's scan
+outputs leave its pins about 100 ps later than the 32-row lane's (616 to
+624 ps after its clock pin at the slow corner by its view, where its chains end
+on late registers behind small port buffers).
+
+Moving the top's registers shifts slack from one group to the other, so the
+lead only sets the split. On the routed trials the two worst paths summed to
+20 to 40 ps: with the 32-row top's lead of 28 ps the coalescer's scan inputs
+missed by 12.1 ps and the lanes' outputs by 12.5 ps, before the west lanes'
+scan ports moved nearer those lanes (Floorplan of the partitions, Pins). The
+derivative's top sets a lead of 34 ps with a ``BUFx6f`` delay cell, whose
+steps are finer than the 15 ps of a ``BUFx12f``, and repairs to a setup margin
+of 10 ps (``flow/eou64/settings.tcl``). In the layout that was signed off the
+tree stage put the partitions' registers at 486.2 ps and the top's at
+513.4 ps after three delay cells, on the global route's estimate.

@@ -666,6 +666,17 @@ the same area would have left a band of about 13 um on each side.
      - R0
      - (169.296, 81.552)
 
+.. figure:: images/eou64_placed.png
+
+   The derivative's top after placement: the lanes in the corners, mirrored
+   toward the middle column, and the coalescer in its centre.
+
+.. figure:: images/eou64_routed.png
+
+   The routed derivative's top with its clock and signal wires: the gradient
+   input along the gap between the west lanes, the memory port's wires in the
+   north band and the register port's in the south band.
+
 The reused coalescer
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -739,7 +750,7 @@ Spare cells
 The derivative's top keeps the 32-row top's twelve clusters: the 6 by 4 grid,
 of which again only the four centres in the middle column's north and south
 bands fall outside the partitions, and eight beside the units where changes
-land, placed where a trial placement of this outline put their registers.
+land, placed where the routed layouts of this outline put their registers.
 
 .. list-table::
    :header-rows: 1
@@ -748,10 +759,10 @@ land, placed where a trial placement of this outline put their registers.
      - Centre (um)
      - Beside
    * - ``regs0``, ``root0``
-     - (201, 44), (214, 36)
+     - (201, 44), (216, 50)
      - the register block, the clock root and its reset synchronizers
    * - ``axi0``, ``axi1``
-     - (203, 216), (216, 266)
+     - (208, 232), (216, 266)
      - the AXI4 request stages and the write queue
    * - ``link0``, ``link1``
      - (163, 145), (272, 145)

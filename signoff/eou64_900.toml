@@ -143,3 +143,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout flow, so the RTL ties scan_out low"
 
+# Outline at the derivative's RTL freeze: the 3:2 rectangle around two 64-row lanes and an
+# 11.88 um channel, 435.78 by 290.52 um (Floorplan of the partitions, Derivative top)
+[[goal]]
+figure = "die_area_um2"
+max = 126700

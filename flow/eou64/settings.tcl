@@ -17,9 +17,11 @@ set west_scan_ports {scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_out[11] 
 # lanes' own trees are about 60 ps deeper than the coalescer's, so the top's registers,
 # balanced to the partitions' mean, stand about that much after the coalescer's. The
 # scan inputs into the coalescer then start late against its clock, while the lanes'
-# scan outputs end late against the top's: the lead is lowered to share the period
-# between them, and the repairs aim at a margin.
-set clock_register_lead 10
+# scan outputs end early against the top's: the lead sets where the top's registers
+# stand between the two, and the smaller delay cell sets it in finer steps than the
+# 15 ps of the 32-row top's. The repairs aim at a margin.
+set clock_register_lead 34
+set clock_delay_cell BUFx6f_ASAP7_75t_L
 set setup_margin 10
 
 # Routing over the partitions: the rim inside each outline is open only on M4 along the
@@ -35,8 +37,8 @@ set partition_rims {M4 x M5 y}
 # stages in the channels beside the coalescer and the gradient input in the gap
 # between the west lanes
 set spare_hot_spots {
-    regs0 201 44 root0 214 36
-    axi0 203 216 axi1 216 266
+    regs0 201 44 root0 216 50
+    axi0 208 232 axi1 216 266
     link0 163 145 link1 272 145
     grad0 24 145 grad1 84 145
 }
