@@ -247,3 +247,65 @@ routing, and only the ends that miss the 5 ps margin get hold cells. In the
 release 1.1 build the top has 312 hold cells (24.9 um2, 1.3% of its cell
 area), and its worst hold slack at its sign-off is +5.0 ps (release 1.0:
 +4.8 ps).
+
+The derivative's tree
+---------------------
+
+The derivative's top ``eou64`` runs the same script, so its H-tree has the same
+levels and cells as the 32-row top's, and the script checks the same symmetry of
+the lanes' clock pins. Its lengths follow from the larger lanes (Floorplan of
+the partitions, Derivative top):
+
+.. list-table:: H-tree of the derivative, as the script prints it
+   :header-rows: 1
+
+   * - Figure
+     - ``eou64``
+     - ``eou``
+   * - Clock pin (um)
+     - 217.87, 0
+     - 188.75, 0
+   * - Tree centre (um)
+     - 217.89, 145.26
+     - 188.73, 125.82
+   * - Bar ends, from the centre (um)
+     - 74.01
+     - 78.85
+   * - Lane legs (um)
+     - 99.68
+     - 94.79
+   * - Coalescer leg (um)
+     - 119.03
+     - 119.07
+
+The trunk is 19 um longer and the lane legs 5 um longer than in the 32-row top.
+In the routed layout that was signed off, the taps arrive 189.3 to 200.2 ps
+after the clock pin at the slow corner, 11.0 ps apart, and 143.1 to 152.9 ps at
+the fast corner, 9.8 ps apart (the finishing stage's tap report, with the 5%
+derates, late arrivals). The coalescer's tap is again the latest.
+
+The 64-row lane's own tree is deeper than the 32-row lane's: from its clock pin
+to the middle of its registers it takes 289 ps at the slow corner by its view,
+against 230 ps, while the reused coalescer keeps its 218 ps. The balance below
+the register root aims the top's registers at the mean of the five partitions'
+registers, which the four lanes now pull about 60 ps past the coalescer's. The
+paths that feel this are the scan ports, whose functional budgets give half the
+period to the top's pin and half to the partition's pin (Partition port
+budgets, Scan ports). The scan inputs into the coalescer start from the top's
+mean arrival and end on the early coalescer, so they want the top's registers
+early. The lanes' scan outputs start on the late lanes and end on the top's
+mean arrival, so they want them late, the more since the 64-row lane's scan
+outputs leave its pins about 100 ps later than the 32-row lane's (616 to
+624 ps after its clock pin at the slow corner by its view, where its chains end
+on late registers behind small port buffers).
+
+Moving the top's registers shifts slack from one group to the other, so the
+lead only sets the split. On the routed trials the two worst paths summed to
+20 to 40 ps: with the 32-row top's lead of 28 ps the coalescer's scan inputs
+missed by 12.1 ps and the lanes' outputs by 12.5 ps, before the west lanes'
+scan ports moved nearer those lanes (Floorplan of the partitions, Pins). The
+derivative's top sets a lead of 34 ps with a ``BUFx6f`` delay cell, whose
+steps are finer than the 15 ps of a ``BUFx12f``, and repairs to a setup margin
+of 10 ps (``flow/eou64/settings.tcl``). In the layout that was signed off the
+tree stage put the partitions' registers at 486.2 ps and the top's at
+513.4 ps after three delay cells, on the global route's estimate.

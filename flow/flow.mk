@@ -125,9 +125,9 @@ $(foreach level,$(PARTITIONS),layout-pictures-$(level)): layout-pictures-%:
 	  IMAGE=$(BUILD)/$*/layout/final.png WIRES=1 openroad -exit $(FLOW)/picture.tcl >> $(BUILD)/$*/layout/picture.log 2>&1; fi
 
 # Continuous integration: each partition through placement, its floorplan check with its spare cells,
-# and the lane's early sign-off. The top needs the partitions' finished layouts, so its spare cells are
-# checked by make checks only.
-layout-ci: layout-ci-eou_lane
+# and each lane's early sign-off. The tops need the partitions' finished layouts, so their spare cells
+# are checked by make checks only.
+layout-ci: layout-ci-eou_lane layout-ci-eou_coalescer layout-ci-eou64_lane
 
 layout-ci-eou_lane:
 	$(MAKE) --no-print-directory place-eou_lane

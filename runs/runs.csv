@@ -72,3 +72,4 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-23-signoff-eou64_lane,2026-12-23,6c55f36,eou64_lane,signoff,50,0,9,0,0,5411,31467,"eou64_lane_900 and eou64_lane: 27 checks pass at each grade, only the record unwritten; +89.1 ps at 800 MHz; IR 0.216% and 0.192%; 33.02 and 29.43 mW"
 2026-12-23-floorplan-eou64_lane,2026-12-23,f0b4c4c,eou64_lane,route,35,0,12,0,1,5473,31022,"density 0.90: tree 239 to 268 ps, registers 247 to 281 ps after the pin extracted (32-row lane 228 to 290); 53.65%; SLVT 3.98%, hold buffers 1.10%"
 2026-12-23-signoff-eou64_lane,2026-12-23,f0b4c4c,eou64_lane,signoff,53,0,12,0,0,5380,31016,"final layout, eou64_lane_900 and eou64_lane: 27 checks pass at each grade, only the record unwritten; +111.0 ps at 800 MHz; IR 0.359% and 0.320%; 32.81 and 29.24 mW; mean clock arrival 245 ps"
+2026-12-23-flow-two-products,2026-12-23,944482e,eou,route,12,0,10,,0,,,"32-row unit rebuilt with the flow for two products: netlists, every DEF, views and SPEF identical to the unchanged main's build and to release 2.1's, GDS identical but for time stamps"
