@@ -73,3 +73,9 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-23-floorplan-eou64_lane,2026-12-23,f0b4c4c,eou64_lane,route,35,0,12,0,1,5473,31022,"density 0.90: tree 239 to 268 ps, registers 247 to 281 ps after the pin extracted (32-row lane 228 to 290); 53.65%; SLVT 3.98%, hold buffers 1.10%"
 2026-12-23-signoff-eou64_lane,2026-12-23,f0b4c4c,eou64_lane,signoff,53,0,12,0,0,5380,31016,"final layout, eou64_lane_900 and eou64_lane: 27 checks pass at each grade, only the record unwritten; +111.0 ps at 800 MHz; IR 0.359% and 0.320%; 32.81 and 29.24 mW; mean clock arrival 245 ps"
 2026-12-23-flow-two-products,2026-12-23,944482e,eou,route,12,0,10,,0,,,"32-row unit rebuilt with the flow for two products: netlists, every DEF, views and SPEF identical to the unchanged main's build and to release 2.1's, GDS identical but for time stamps"
+2026-12-23-route-eou64,2026-12-23,4857274,eou64,route,6,0,11,,0,,,"stand-in lane (32-row lane's netlist at the planned 147.312 x 133.92 um) in a scratch clone: the scripts ran unchanged to GDS on a 422.82 x 281.88 um die; taps 10.3 ps apart"
+2026-12-23-route-eou64,2026-12-23,48bab69,eou64,route,-13,-27,8,,,,,"trial lane 155.952 x 138.24 um with the 32-row top's settings: die 435.78 x 290.52 um; scan inputs into the coalescer -12.1 ps and lanes' scan outputs -12.5 ps"
+2026-12-23-route-eou64,2026-12-23,a92a24e,eou64,route,9,0,7,,8,,,"west lanes' scan ports west of the clock pin, lead 10 ps, setup margin 10 ps: scan groups +28.1 and +9.1 ps"
+2026-12-23-route-eou64,2026-12-23,d9ed4ab,eou64,route,,,,,30,,,"lane of 6c55f36: 30 router violations at the lanes' pin edges and ten touching nets, ECO extraction stopped (RCX-0577)"
+2026-12-23-route-eou64,2026-12-23,14d7643,eou64,route,12,0,10,,4,,,"rim over the partitions open only on M4 along west and east edges and M5 along south and north: 4 router markers at two pins of the west lanes"
+2026-12-23-route-eou64,2026-12-23,d15e96b,eou64,route,-12,-15,7,,5,,,"spare clusters moved into the register areas; lead 34 ps with BUFx6f steps: lanes' scan outputs -11.8 ps in the flow's timing; the layout sent to sign-off"
