@@ -238,11 +238,61 @@ and a ``fakeram_32x46`` at 0.8 and 0.9 mW.
 Sizes, outline and floorplan
 ----------------------------
 
-The plan's estimate is a lane outline of about 19,500 um2, about 147 by
-133 um, and a top of about 416 by 277 um. The lanes are wider than tall so that
-two lanes, the 97.2 um wide coalescer and two channels fill the 3:2 width;
-square lanes would leave a dead band at the east and west edges and a top about
-10% larger. The outline is derived from the first synthesis of ``eou64_lane``,
-and the floorplans of the lane and the top follow from it in Floorplan of the
-partitions. The outline becomes a goal on ``die_area_um2`` in the four sign-off
-configurations of the derivative at its RTL freeze.
+The plan's first estimate was a lane outline of about 19,500 um2, about 147 by
+133 um, and a top of about 416 by 277 um, wider than tall so that two lanes,
+the 97.2 um wide coalescer and two channels fill the 3:2 width. Square lanes
+would leave a dead band at the east and west edges and a top about 10% larger.
+
+The first synthesis of ``eou64_lane`` (commit 58a0dc4) gave 25,669 cells with
+4,264.5 um2 of standard cells, and the six macros take 5,754.1 um2 by their
+LEF outlines. With the 32-row lane's growth from synthesis to the end of the
+flow (scan flops, taps, spares, port buffers, clock tree and repairs) the lane
+ends the flow with about 11,227 um2 of cells and macros, which at 54% needs a
+core of about 20,791 um2. The outline follows from that and from the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eou64_lane``
+     - ``eou64``
+   * - Die (um)
+     - 155.952 x 138.24
+     - 435.78 x 290.52 (3:2)
+   * - Die area (um2), and the ``die_area_um2`` goal of both grades
+     - 21,558.8, at most 21,600
+     - 126,603, at most 126,700
+   * - How it is derived
+     - core 153.792 x 136.08 um at 54% of the cells and macros at the end of
+       the flow; a lane of height H is at most 1.5 H - 51.15 um wide so that
+       two lanes, the coalescer and two channels fill the top's width
+     - two lanes and an 11.88 um channel tall, 1.5 times as wide; channels of
+       11.994 and 11.982 um beside the coalescer
+   * - Macros
+     - four banks in one row as two facing pairs, 21.6 um channels between
+       the facing pin edges, the accumulator stores east of the block
+     - none of its own; the coalescer central, the lanes in the corners
+       mirrored toward it
+
+The lane's banks are 84 um tall in a core of 136 um, so they cannot stack as
+the 32-row lane's do. Floorplan of the partitions (64-row lane and Derivative
+top) gives both floorplans, their pins, the power grids and the spare
+clusters. Clock tree (The derivative's tree) gives the H-tree: the trunk from
+the clock pin at (217.87, 0) to the tree centre at (217.89, 145.26) um, bar
+ends 74.01 um from the centre, lane legs of 99.68 um and the coalescer leg of
+119.03 um. The top's drop estimate on the routed layout read 0.74% on VDD and
+0.77% on VSS for 202 mW, against 2% at the top (Floorplan of the partitions,
+Power estimate); the review's estimate for a lane was at most about 0.6% of
+its 1%.
+
+RTL freeze
+----------
+
+The derivative's RTL is frozen at commit 1be6332, the last change to ``rtl/``:
+the lane core with its size parameter, ``eou64_lane``, the 256x128 bank
+wrapper, the top written by ``scripts/derive_top.py``, and the 64-row flush
+walk that passes an empty set in one cycle. The outlines above, derived from
+the frozen RTL, are the ``die_area_um2`` goals of the four sign-off
+configurations of the derivative (commits 206a783 for the lane and d15e96b
+for the top). A later change to the RTL of either product needs a reason
+from a report, a review finding or a failing test, named in its commit.
