@@ -728,7 +728,7 @@ real edges. The findings and what became of them:
        as the leaf buffer was, the SRAM clock arrives within the registers'
        spread. Hold buffers are counted as a cost of the lever.
      - Sign-off's hold slack at both grades, ``make check-hold-buffers-LEVEL``,
-       and the hold buffer counts in the README's table.
+       and the hold buffer counts in the 2.1 table of the Release notes.
    * - PR-3
      - The clock-tree stage, unchanged, would stop with an error on the gated
        nets, and on the register file would join the read and write clocks
@@ -770,11 +770,11 @@ real edges. The findings and what became of them:
        107.03 mW of logic power, and each SRAM is also counted through the
        limits' fixed figure.
      - Medium
-     - The power document and the README say that the lever's figures rest on
+     - The power document and the Release notes say that the lever's figures rest on
        the views' clock energy at the typical corner, and give the SRAM views'
        power apart from the cells'.
      - The power document, its tables (``scripts/power_tables.py``), and the
-       README's table from 2.0 to 2.1.
+       Release notes' table from 2.0 to 2.1.
    * - PR-7
      - 9.68 mW of the saving comes from the merge stores, which the workload
        (every row sent once) never enables.
@@ -801,6 +801,7 @@ real edges. The findings and what became of them:
        tracked.
      - Low
      - The clock-tree estimate (``make power-estimate-LEVEL``) is in the power
-       document with its run record; lever 4's reason is corrected; the README
-       gives each level's setup and hold margin at 2.0 and 2.1.
-     - The run record of the estimate, and the README's table from 2.0 to 2.1.
+       document with its run record; lever 4's reason is corrected; the Release
+       notes give each level's setup and hold margin at 2.0 and 2.1.
+     - The run record of the estimate, and the Release notes' table from 2.0
+       to 2.1.
