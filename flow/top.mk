@@ -28,9 +28,9 @@ top_inputs_1_floorplan = $(call netlist,$(1)) $(call top_common,$(1)) $(FLOW)/eo
   $(FLOW)/eou/pins.tcl $(FLOW)/scan_swap.tcl $(FLOW)/eou/clock_cells.tcl $(FLOW)/eou/clock_tree.tcl \
   $(FLOW)/eou/tap_report.tcl
 top_inputs_2_place = $(call top_layout_dir,$(1))/1_floorplan.odb $(call top_common,$(1)) $(FLOW)/eou/place.tcl \
-  $(FLOW)/spares.tcl $(FLOW)/scan_stitch.tcl
+  $(FLOW)/eou/port_buffers.tcl $(FLOW)/spares.tcl $(FLOW)/scan_stitch.tcl
 top_inputs_3_cts = $(call top_layout_dir,$(1))/2_place.odb $(call top_common,$(1)) $(FLOW)/eou/cts.tcl \
-  $(FLOW)/eou/clock_cells.tcl $(FLOW)/eou/tap_report.tcl
+  $(FLOW)/eou/port_buffers.tcl $(FLOW)/eou/clock_cells.tcl $(FLOW)/eou/tap_report.tcl
 top_inputs_4_route = $(call top_layout_dir,$(1))/3_cts.odb $(call top_common,$(1)) $(FLOW)/eou/route.tcl \
   $(FLOW)/eou/clock_cells.tcl $(FLOW)/eou/tap_report.tcl $(FLOW)/eou/detailed_route.tcl tools/top_hooks.tcl
 top_inputs_5_eco = $(call top_layout_dir,$(1))/4_route.odb $(call top_common,$(1)) $(FLOW)/eou/eco.tcl \

@@ -108,6 +108,10 @@ estimate_parasitics -placement
 # Setup. Hold waits for the routing stage: on placement estimates the tree's
 # arrivals part from the routed ones, which pads paths that meet hold once routed.
 repair_timing -setup -setup_margin $setup_margin
+# The repair may take out a buffer that stood for an input port's own: in the derivative's
+# top it removed the one on grad_valid, which then met an AND2 directly
+source $flow_dir/eou/port_buffers.tcl
+puts "ports: [buffer_bare_inputs input_cts_ _cts_buffered] inputs buffered again after setup repair"
 detailed_placement
 check_placement
 

@@ -16,22 +16,9 @@ source $flow_dir/scan_stitch.tcl
 # A buffer at every port that switches, as sign-off asks. buffer_ports leaves out the
 # inputs under case analysis, so any input that still meets logic gets one by hand.
 buffer_ports -buffer_cell $port_buffer_cell
+source $flow_dir/eou/port_buffers.tcl
 set block [ord::get_db_block]
-foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-    }
-    set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        continue
-    }
-    if {[llength $loads] == 0 || [[$block findInst clock_root] findITerm A] in $loads} {
-        continue
-    }
-    set name [regsub -all {[][]} [$port getName] _]
-    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name input_$name -net_name ${name}_buffered
-}
+buffer_bare_inputs input_ _buffered
 
 # Timing-driven placement from there
 global_placement -timing_driven -skip_initial_place -density $place_density

@@ -35,12 +35,16 @@ set partition_rims {M4 x M5 y}
 # registers lie in this outline: the register block and the clock root in the south
 # band, the AXI4 master's request stages and write queue in the north band, the link
 # stages in the channels beside the coalescer and the gradient input in the gap
-# between the west lanes
+# between the west lanes. The gap has one cluster where the 32-row top has two: the
+# derivative's top has fewer other cells (11,983 in the layout of 18ecdbc), so twelve
+# clusters of 20 were 2.00% of them and missed the spare check's bound of 2%. One
+# cluster at 54 um from the west edge reaches the gradient input's port buffers on
+# that edge within 54 um, and link0 the east end of the gap.
 set spare_hot_spots {
     regs0 201 44 root0 216 50
     axi0 208 232 axi1 216 266
     link0 163 145 link1 272 145
-    grad0 24 145 grad1 84 145
+    grad0 54 145
 }
 
 # Power for the drop estimate, in mW at the typical corner, until the partitions' own
