@@ -149,7 +149,7 @@ def build_rows(arguments):
                     reports[name] = report(signoff, name)
 
     macro_counts = {
-        "eou_lane": {"fakeram_256x64": 4, "fakeram_32x46": 2},
+        "eou_lane": {"fakeram_256x64": 4, "fakeram_32x46": 1},
         "eou64_lane": {"fakeram_256x128": 4, "fakeram_32x46": 2},
         "eou_coalescer": {"fakeregfile_64x64": 2, "fakeram_256x64": 4},
     }
@@ -183,7 +183,7 @@ def build_rows(arguments):
                     f"{figure(r900, 'die_area_um2'):,.0f} um2")
         if what == "utilization":
             if is_top:
-                return "partitions and top cells: " + f"{figure(r900, 'utilisation_pct'):.2f}%"
+                return ""
             return f"{float(check_figure(figures, f'check-utilization-{level}', 'utilization_pct')):.2f}%"
         if what in ("setup", "hold"):
             key = f"{what}_slack_ns"
