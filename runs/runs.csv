@@ -79,3 +79,7 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-23-route-eou64,2026-12-23,d9ed4ab,eou64,route,,,,,30,,,"lane of 6c55f36: 30 router violations at the lanes' pin edges and ten touching nets, ECO extraction stopped (RCX-0577)"
 2026-12-23-route-eou64,2026-12-23,14d7643,eou64,route,12,0,10,,4,,,"rim over the partitions open only on M4 along west and east edges and M5 along south and north: 4 router markers at two pins of the west lanes"
 2026-12-23-route-eou64,2026-12-23,d15e96b,eou64,route,-12,-15,7,,5,,,"spare clusters moved into the register areas; lead 34 ps with BUFx6f steps: lanes' scan outputs -11.8 ps in the flow's timing; the layout sent to sign-off"
+2026-12-23-trial-3.0,2026-12-23,18ecdbc,eou64_lane,signoff,53,0,12,0,0,5380,31016,"trial build of 3.0: SIGNOFF PASS at eou64_lane_900 (32.81 mW) and eou64_lane (29.24 mW), and at --release; +111.0 ps at 800 MHz"
+2026-12-23-trial-3.0,2026-12-23,18ecdbc,eou,signoff,10,0,8,0,0,1895,12489,"trial build of 3.0: the 32-row unit's ten files identical to release 2.1 rebuilt, GDS but for time stamps; SIGNOFF PASS at all six, and at --release"
+2026-12-23-trial-3.0,2026-12-23,18ecdbc,eou64,signoff,17,0,4,0,0,1878,12223,"trial build of 3.0: SIGNOFF PASS at eou64_900 (161.81 mW) and eou64 (144.21 mW), and at --release; flat +19.2 ps, hold +1.0 ps; check-spares-eou64 missed (2.00%)"
+2026-12-23-spares-eou64,2026-12-23,08d6e0b,eou64,route,16,0,9,,,,,"eleven spare clusters (1.82%); grad_valid's buffer restored after the clock-tree repair; sign-off slack and electrical pass at eou64_900 (+16.8 ps, hold +9.8 ps)"
