@@ -279,10 +279,14 @@ the partitions, Derivative top):
      - 119.07
 
 The trunk is 19 um longer and the lane legs 5 um longer than in the 32-row top.
-In the routed layout that was signed off, the taps arrive 189.3 to 200.2 ps
+In the routed layout of commit d15e96b, on an earlier lane, the taps arrive 189.3 to 200.2 ps
 after the clock pin at the slow corner, 11.0 ps apart, and 143.1 to 152.9 ps at
 the fast corner, 9.8 ps apart (the finishing stage's tap report, with the 5%
-derates, late arrivals). The coalescer's tap is again the latest.
+derates, late arrivals). The coalescer's tap is again the latest. In the trial build of release 3.0
+(commit 18ecdbc, on the final lane) the flat clock check read taps 9.7 ps
+apart at the slow corner and 8.4 ps at the fast one, 450.4 ps of insertion and
+63.4 ps of skew at the slow corner, and the scan inputs into the coalescer and
+the lanes' scan outputs ended at +39.2 and +54.0 ps in the flow's timing.
 
 The 64-row lane's own tree is deeper than the 32-row lane's: from its clock pin
 to the middle of its registers it takes 289 ps at the slow corner by its view,
@@ -306,6 +310,6 @@ missed by 12.1 ps and the lanes' outputs by 12.5 ps, before the west lanes'
 scan ports moved nearer those lanes (Floorplan of the partitions, Pins). The
 derivative's top sets a lead of 34 ps with a ``BUFx6f`` delay cell, whose
 steps are finer than the 15 ps of a ``BUFx12f``, and repairs to a setup margin
-of 10 ps (``flow/eou64/settings.tcl``). In the layout that was signed off the
+of 10 ps (``flow/eou64/settings.tcl``). In the layout of commit d15e96b the
 tree stage put the partitions' registers at 486.2 ps and the top's at
 513.4 ps after three delay cells, on the global route's estimate.

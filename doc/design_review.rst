@@ -342,6 +342,59 @@ unit plan's DR-1 onwards below.
        inside the check's 25 um) and 25 clusters, 500 cells, about 1.7%.
      - The spare-cell check on the placed ``eou64_lane``.
 
+Outcome of the derivative's findings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each fix above landed before the derivative's sign-off runs. The figures are
+those of the trial build of release 3.0 at commit 18ecdbc (record
+``runs/2026-12-23-trial-3.0.rst``), which passed sign-off at all ten
+configurations and missed one project check, unless a line names another run.
+
+- DV-1: the 64-row walk passes an empty set in one cycle (commit 1be6332).
+  ``core_reset`` passes at ``eou64`` and ``eou64_900``, with its 64-cycle
+  check, and the 32-row lane's netlist stayed byte-identical to release 2.1's.
+- DV-2 and DV-3: the bench and the lane testbench take the cache size, and the
+  workload's window follows it. ``workload`` gives 17.00 cycles a row at both
+  products and both grades.
+- DV-4: the ``working_set`` and ``round_robin`` cases run at both sizes. The
+  caught counts at the 900 MHz configurations went from 26 to 29 of 30 at
+  ``eou64_lane`` and are 27 of 30 at ``eou64`` (Verification, Mutants and
+  coverage); each survivor has its reason there.
+- DV-5 and DV-6: the lane was sized from its first synthesis at 155.952 by
+  138.24 um, 10% over the plan's estimate, with the banks in one row as two
+  facing pairs. It reaches 53.65% (54% within one point), routes with no
+  router violation, and passes the floorplan check.
+- DV-7: the derivative document gives the outline, the H-tree lengths and the
+  drop estimate (Sizes, outline and floorplan).
+- DV-8: the coalescer was reused unchanged; its channels are 11.994 and
+  11.982 um and its links keep three cycles. ``check-budget-sides`` passes at
+  ``eou64`` at both grades (no non-scan partition port with a negative side).
+- DV-9: the one-cycle lookup was kept. The lane closes at +52.8 ps at 900 MHz
+  in its own sign-off.
+- DV-10: placed at density 0.90, the lane's registers stand 247 to 281 ps
+  after its clock pin on the flow's extraction, against 228 to 290 ps in the
+  32-row lane (run record ``2026-12-23-floorplan-eou64_lane.rst``). The flat
+  skew of ``eou64`` is 63.4 ps at the slow corner, against 100 ps.
+- DV-11: the derivative's power is reported at both grades, with the fixed
+  SRAM figures apart, in the comparison of the two products. No power goal was
+  set for it: the lane draws 32.81 mW at 900 MHz against the estimate of about
+  33 mW, and the unit 161.81 mW against about 164 mW.
+- DV-12: ``check-rtl-release`` proves ``eou_lane``, ``eou_coalescer`` and
+  ``eou`` against release 2.1's RTL in ``make checks``, and was seen to fail
+  on a planted difference and in a shallow clone. The 32-row GDS equals
+  release 2.1's rebuilt from 19a50fa in every byte but the time stamps.
+- DV-13: the level lists, macro lists and checks cover both products, and
+  ``make signoff`` signs off and proves both tops.
+- DV-14: the drop reads 0.36% inside the 64-row lane and 0.85% at
+  ``eou64`` at 900 MHz, against 1% and 2%.
+- DV-15: ``rtl/eou64.sv`` is written by ``scripts/derive_top.py`` and checked
+  against ``rtl/eou.sv`` in ``check-files``, seen to fail on a stale copy.
+- DV-16: the README gives the random figure of each product (17.42 and
+  17.87 cycles a row) with the note.
+- DV-17: the lane has 25 clusters of 20 cells, 500 spare cells, 1.64% of its
+  other cells. The derivative's top, with the 32-row top's twelve clusters,
+  came to 2.00% and missed the spare check; it now has eleven (1.82%).
+
 Unit plan
 ---------
 

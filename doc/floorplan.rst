@@ -942,10 +942,17 @@ larger and carries 96 bumps against 70, so its drop is lower for more power.
 Spare cells
 ~~~~~~~~~~~
 
-The derivative's top keeps the 32-row top's twelve clusters: the 6 by 4 grid,
-of which again only the four centres in the middle column's north and south
-bands fall outside the partitions, and eight beside the units where changes
-land, placed where the routed layouts of this outline put their registers.
+The derivative's top has eleven clusters: the 6 by 4 grid, of which again only
+the four centres in the middle column's north and south bands fall outside the
+partitions, and seven beside the units where changes land, placed where the
+routed layouts of this outline put their registers. The gradient input's gap
+has one cluster where the 32-row top has two: with two, the twelve clusters
+were 240 spare cells, 2.00% of the top's 11,983 other standard cells in the
+trial build of release 3.0 (commit 18ecdbc), and the spare check failed on its
+bound of 1 to 2%. One cluster at 54 um from the west edge reaches the port
+buffers on that edge within 54 um, and ``link0`` the east end of the gap. With
+eleven the layout of 08d6e0b has 220 spare cells, 1.82%, and every other logic
+cell lies within 56.4 um of a cluster (at most 60).
 
 .. list-table::
    :header-rows: 1
@@ -962,6 +969,6 @@ land, placed where the routed layouts of this outline put their registers.
    * - ``link0``, ``link1``
      - (163, 145), (272, 145)
      - the link stages, in the channels beside the coalescer
-   * - ``grad0``, ``grad1``
-     - (24, 145), (84, 145)
+   * - ``grad0``
+     - (54, 145)
      - the gradient input's buffers, in the gap between the west lanes
