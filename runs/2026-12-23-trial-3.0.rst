@@ -82,5 +82,10 @@ meets logic after its repair: one in ``eou64``, none in ``eou``, whose DEF,
 netlist and views stay identical to this build's. On that layout ``eou64_900``
 passes slack and electrical (+16.8 ps, hold +9.8 ps), the spare check passes
 (220 cells, 1.82%, reach 56.4 um) and the flow ends at +15.6 ps and +8.8 ps.
-The whole release build is still to be run at the commit that holds these
-changes.
+A whole ``eou64_900`` sign-off run on that layout (without ``--record``, with
+the partitions' reports of this build copied beside it, since their layouts are
+the same) passed 28 checks, drc and lvs among them, with setup +16.8 ps and
+hold +9.8 ps; it failed ``levels``, whose partition runs had judged the other
+build's GDS files (same layout, other time stamps), and ``record``, which it
+did not write. The whole release build is still to be run at the commit that
+holds these changes.
