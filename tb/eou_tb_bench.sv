@@ -102,6 +102,9 @@ module eou_tb_bench #(
     // are full of dirty rows
     localparam int WINDOW_FIRST = LANE_ROWS == 32 ? 160 : 64;
 
+    // Read latencies above 64 in the workload's sweep
+    localparam int SWEEP_LONG_LATENCIES[10] = '{128, 140, 144, 152, 160, 170, 180, 192, 224, 256};
+
     // Clock period
     real period_ns = 1.25;
 
@@ -938,30 +941,110 @@ module eou_tb_bench #(
         u_memory.reorder = 1;
     endtask
 
-    // Consecutive unique rows that all miss, against a memory without bubbles
+    // Consecutive unique rows that all miss, against a memory without bubbles, at
+    // every read latency of the sweep in turn, from 1 upward. The first latency
+    // starts from power-on. The stream then keeps running, and each later window
+    // opens at the first write-back after every open read was taken at the new
+    // latency, so no read of another latency is answered inside its 256 rows.
+    localparam int SWEEP_WINDOW = 256;
+    localparam int SWEEP_STEP_ROWS = 32;
+
+    int sweep_next_row;
+    bit sweep_feeding;
+
+    // Keeps the source from running dry while the sweep lasts
+    task automatic feed_sweep();
+        while (sweep_feeding) begin
+            if (stream.beats.size() < 16 * 8) begin
+                push_consecutive(32'(sweep_next_row), 8);
+                sweep_next_row += 8;
+            end
+            @(posedge clk);
+        end
+    endtask
+
+    // Cycles a row over the SWEEP_WINDOW rows from write-back first. Each end is the
+    // mean of four write-backs in a row, one from each lane, so that where the
+    // lanes' turns on W fall within a row time does not move the figure.
+    function automatic real window_rate(int first);
+        longint start;
+        longint finish;
+        start = 0;
+        finish = 0;
+        for (int i = 0; i < 4; i++) begin
+            start += board.writeback_cycles[first + i];
+            finish += board.writeback_cycles[first + SWEEP_WINDOW + i];
+        end
+        return real'(finish - start) / real'(4 * SWEEP_WINDOW);
+    endfunction
+
     task automatic test_workload();
-        int rows;
+        int latencies[$];
         real beat_rate;
         int merge_columns;
         longint first;
         longint last;
         real rate;
         real polled;
+        real worst;
+        int worst_latency;
+        int window_first;
+        int polled_first;
         memory_default();
-        u_memory.read_latency = 64;
+        for (int latency = 1; latency <= 64; latency++) latencies.push_back(latency);
+        foreach (SWEEP_LONG_LATENCIES[i]) latencies.push_back(SWEEP_LONG_LATENCIES[i]);
+        u_memory.read_latency = latencies[0];
         u_memory.write_latency = 64;
         power_on();
         set_tables(WEIGHT_TABLE, ACCUM_TABLE);
-        rows = UNIT_ROWS + WINDOW_FIRST + 256 + 16;
-        push_consecutive(0, rows);
+
+        sweep_next_row = UNIT_ROWS + WINDOW_FIRST + SWEEP_WINDOW + 16;
+        push_consecutive(0, sweep_next_row);
+        sweep_feeding = 1;
         polling = 1;
         fork
             poll_counters(core_release_cycle);
+            feed_sweep();
         join_none
+
+        polled_first = LANE_ROWS == 32 ? 160 : UNIT_ROWS + WINDOW_FIRST;
+        worst = 0;
+        worst_latency = 0;
+        foreach (latencies[n]) begin
+            if (n == 0) begin
+                window_first = WINDOW_FIRST;
+            end else begin
+                u_memory.read_latency = latencies[n];
+                while (!u_memory.reads_at_latency(latencies[n])) @(posedge clk);
+                window_first = board.writeback_cycles.size();
+                // A longer step pauses the R channel for as many cycles, and that pause
+                // reaches the write-backs some rows later
+                if (latencies[n] - latencies[n - 1] > 1) window_first += SWEEP_STEP_ROWS;
+            end
+            while (board.writeback_cycles.size() < window_first + SWEEP_WINDOW + 4) @(posedge clk);
+            if (u_memory.other_latency_beat >= board.writeback_cycles[window_first]) begin
+                fail($sformatf("read latency %0d: a read of another latency answered at cycle %0d, inside the window from cycle %0d",
+                               latencies[n], u_memory.other_latency_beat, board.writeback_cycles[window_first]));
+            end
+            rate = window_rate(window_first);
+            note($sformatf("read latency %0d: %.2f cycles a row over the %0d rows from write-back %0d", latencies[n], rate,
+                           SWEEP_WINDOW, window_first));
+            if (rate > worst) begin
+                worst = rate;
+                worst_latency = latencies[n];
+            end
+            if (n == 0) begin
+                // Counters are polled at the first latency only, since each poll searches the whole history
+                while (poll_updated.size() == 0 || poll_updated[$] < polled_first + SWEEP_WINDOW) @(posedge clk);
+                polling = 0;
+                while (read_serving != read_tickets) @(posedge clk);
+                polled = polled_rate(polled_first, SWEEP_WINDOW);
+                note($sformatf("ROWS_UPDATED polling gives %.2f cycles a row at read latency %0d", polled, latencies[0]));
+            end
+        end
+        sweep_feeding = 0;
         wait_source();
         wait_idle();
-        polling = 0;
-        while (read_serving != read_tickets) @(posedge clk);
 
         // Input rate before the staging buffer fills: one beat a cycle is four merge columns
         first = board.beat_cycles[64];
@@ -969,18 +1052,15 @@ module eou_tb_bench #(
         beat_rate = 256.0 / real'(last - first);
         merge_columns = beat_rate > 0.75 ? 4 : (beat_rate > 0.375 ? 2 : 1);
         note($sformatf("input took 256 beats in %0d cycles (%.3f beats a cycle)", last - first, beat_rate));
-
-        // Every miss once the caches hold UNIT_ROWS rows evicts a dirty row, so write-backs mark finished rows
-        if (board.writeback_cycles.size() < WINDOW_FIRST + 256 + 1) begin
-            fail($sformatf("only %0d write-backs, too few to measure", board.writeback_cycles.size()));
-            rate = 0;
-        end else begin
-            rate = real'(board.writeback_cycles[WINDOW_FIRST + 256] - board.writeback_cycles[WINDOW_FIRST]) / 256.0;
-        end
-        polled = polled_rate(LANE_ROWS == 32 ? 160 : UNIT_ROWS + WINDOW_FIRST, 256);
-        note($sformatf("ROWS_UPDATED polling gives %.2f cycles a row", polled));
-        $display("FIGURE cycles_per_row %.2f", rate);
+        note($sformatf("slowest of %0d read latencies: %0d, at %.2f cycles a row", latencies.size(), worst_latency, worst));
+        $display("FIGURE cycles_per_row %.2f", worst);
         $display("FIGURE merge_columns %0d", merge_columns);
+
+        // Judged at the figure's two decimals, since a window's ends may lie a cycle off the row period
+        if (worst * real'(merge_columns) / 4.0 >= 17.005) begin
+            fail($sformatf("%.2f cycles a row at read latency %0d with %0d merge columns, above 17.00 at four", worst, worst_latency,
+                           merge_columns));
+        end
         end_of_run();
     endtask
 
@@ -1979,6 +2059,7 @@ module eou_tb_bench #(
             "counters": cycle_limit = 40000;
             "registers": cycle_limit = 30000;
             "core_reset", "stress": cycle_limit = 60000;
+            "workload": cycle_limit = 600000;
             default: cycle_limit = 40000;
         endcase
         void'($value$plusargs("cycle_limit=%d", cycle_limit));

@@ -59,6 +59,7 @@ module eou_tb_memory
         bit [3:0] id;
         bit [47:0] address;
         bit [7:0] length;
+        longint accepted_at;
         longint ready_at;
         bit [7:0] sent;
         bit [2047:0] data;
@@ -97,12 +98,16 @@ module eou_tb_memory
     int reads_accepted;
     int writes_accepted;
 
+    // Last R beat of a read whose latency differs from the present read_latency
+    longint other_latency_beat;
+
     initial begin
         rng = new(seed);
         current_read = -1;
         current_write = -1;
         reads_accepted = 0;
         writes_accepted = 0;
+        other_latency_beat = -1;
         for (int i = 0; i < 16; i++) begin
             read_order[i] = 0;
             write_order[i] = 0;
@@ -113,6 +118,12 @@ module eou_tb_memory
         seed = new_seed;
         rng = new(new_seed);
     endtask
+
+    // Every read still open was taken at this latency, without jitter or a wait for its ID
+    function automatic bit reads_at_latency(int latency);
+        foreach (reads[i]) if (reads[i].ready_at != reads[i].accepted_at + latency) return 0;
+        return 1;
+    endfunction
 
     function automatic int pick_read();
         int eligible[$];
@@ -190,6 +201,7 @@ module eou_tb_memory
                 read.address = araddr;
                 read.length = arlen;
                 read.sent = 0;
+                read.accepted_at = cycle;
                 read.data = 0;
                 for (int b = 0; b <= int'(arlen) && b < 16; b++) begin
                     read.data[128*b +: 128] = memory.read(araddr + 48'(16 * b));
@@ -212,6 +224,7 @@ module eou_tb_memory
             if (!rvalid || rready) begin
                 index = (r_gap_percent > 0 && rng.chance(r_gap_percent)) ? -1 : pick_read();
                 if (index >= 0) begin
+                    if (reads[index].ready_at != reads[index].accepted_at + read_latency) other_latency_beat = cycle;
                     current_read = index;
                     rvalid <= 1;
                     rid <= reads[index].id;
