@@ -74,7 +74,7 @@ check_lef = $(KIT_LEF) $(if $(filter eou64_lane eou64,$(1)),$(PLATFORM_DIR)/lef/
 top_check = $(1)$(if $(filter-out eou,$(2)),-$(2))
 top_checks = $(foreach top,$(TOPS),$(call top_check,$(1),$(top)))
 
-CHECK_TARGETS := check-rtl-release $(call top_checks,check-fourstate) check-step-gate $(call top_checks,check-sram-gates) \
+CHECK_TARGETS := check-rtl-release $(call top_checks,check-fourstate) $(call top_checks,check-reset-edges) check-step-gate $(call top_checks,check-sram-gates) \
   $(foreach level,$(PARTITIONS),check-utilization-$(level)) \
   $(foreach level,$(LEVELS),check-spares-$(level)) \
   $(foreach level,$(LEVELS),check-slvt-$(level) check-hold-buffers-$(level)) \
@@ -141,6 +141,32 @@ $(call top_check,check-fourstate,$(1)):
 	python3 checks/fourstate.py --top-rtl rtl/$(1).sv $(call fourstate_dir,$(1))/core_first.log $(call fourstate_dir,$(1))/control_first.log
 endef
 $(foreach top,$(TOPS),$(eval $(call fourstate_rules,$(top))))
+
+# Register port readies and the enables of the register block's clock gates against either reset
+# falling at offsets across a clk_ctrl period while register writes and reads run, for each top. The
+# testbench instantiates the 32-row top, so the derivative's run takes a copy that instantiates its
+# own. CHECK_RESET_RTL names another folder with the top's sources, such as a copy with a planted fault.
+
+CHECK_RESET_RTL ?= rtl
+reset_edges_dir = $(CHECKS_DIR)/$(call top_check,reset_edges,$(1))
+reset_edges_bench = $(if $(filter eou,$(1)),checks/reset_edges_tb.sv,$(call reset_edges_dir,$(1))/reset_edges_tb.sv)
+
+define reset_edges_rules
+$(call top_check,check-reset-edges,$(1)):
+	@mkdir -p $(call reset_edges_dir,$(1))
+	@rm -f $(call reset_edges_dir,$(1))/*.log $(call reset_edges_dir,$(1))/*.status
+	$(if $(filter eou,$(1)),,@sed -E 's/^\s*eou dut /    $(1) dut /' checks/reset_edges_tb.sv > $(call reset_edges_bench,$(1)); \
+	  test "$$$$(grep -cE '^\s*$(1) dut ' $(call reset_edges_bench,$(1)))" = 1 \
+	  || { echo "check-reset-edges: no single instance of eou in checks/reset_edges_tb.sv to replace"; exit 1; })
+	@printf '%s\n' $$(MACRO_MODELS) $$(CELL_MODELS) $$(patsubst rtl/%,$$(CHECK_RESET_RTL)/%,$$(call design_files,$(1))) \
+	  $(call reset_edges_bench,$(1)) > $(call reset_edges_dir,$(1))/files.f
+	$$(call fourstate_rtl,$(call reset_edges_dir,$(1))/files.f,reset_edges_tb,,$(call reset_edges_dir,$(1))/reset_edges.log)
+	@grep -h '^FIGURE' $(call reset_edges_dir,$(1))/reset_edges.log || true
+	@test "$$$$(cat $(call reset_edges_dir,$(1))/reset_edges.log.status)" = 0 && grep -qx 'CHECK PASS' $(call reset_edges_dir,$(1))/reset_edges.log \
+	  || { grep -m 5 'CHECK FAIL' $(call reset_edges_dir,$(1))/reset_edges.log; \
+	       echo "$(call top_check,check-reset-edges,$(1)) failed, see $(call reset_edges_dir,$(1))/reset_edges.log"; exit 1; }
+endef
+$(foreach top,$(TOPS),$(eval $(call reset_edges_rules,$(top))))
 
 # Clock gating of the lane's step unit: no edge of its working clock in a cycle without busy or start.
 # A gate left open changes no output of the lane, so only this check sees it.

@@ -268,16 +268,21 @@ module eou_tb_axil_master
         last_bvalid = 0;
         last_rvalid = 0;
     end
+    // clk_ctrl edges since ctrl_rst_n fell. The valids are low at once, the readies
+    // from the second edge.
+    int reset_edges = 0;
     always @(posedge clk) begin
         if (ctrl_phase === 1) begin
             if (!ctrl_rst_n) begin
-                if (awready !== 0 || wready !== 0 || arready !== 0 || bvalid !== 0 || rvalid !== 0) begin
+                if (bvalid !== 0 || rvalid !== 0 || reset_edges >= 2 && (awready !== 0 || wready !== 0 || arready !== 0)) begin
                     fail($sformatf("register port outputs during control reset: awready %b wready %b arready %b bvalid %b rvalid %b",
                                    awready, wready, arready, bvalid, rvalid));
                 end
+                reset_edges <= reset_edges + 1;
                 last_bvalid <= 0;
                 last_rvalid <= 0;
             end else begin
+                reset_edges <= 0;
                 if ($isunknown({awready, wready, arready, bvalid, rvalid})) begin
                     fail($sformatf("register port control is unknown: awready %b wready %b arready %b bvalid %b rvalid %b",
                                    awready, wready, arready, bvalid, rvalid));

@@ -287,6 +287,13 @@ module eou_tb_bench #(
     task automatic reg_write(input bit [7:0] address, input bit [31:0] data, input bit [3:0] strobes = 4'hF,
                              input int aw_delay = 0, input int w_delay = 0);
         bit completed;
+        reg_write_raw(address, data, completed, strobes, aw_delay, w_delay);
+        if (!completed) fail($sformatf("register write to %02h did not complete", address));
+    endtask
+
+    // A write that a control reset may cut short; the shadow learns it only if its B came
+    task automatic reg_write_raw(input bit [7:0] address, input bit [31:0] data, output bit completed,
+                                 input bit [3:0] strobes = 4'hF, input int aw_delay = 0, input int w_delay = 0);
         bit [31:0] mask;
         bit [7:0] word;
         int ticket;
@@ -301,10 +308,7 @@ module eou_tb_bench #(
         while (u_master.write_finished != u_master.write_requests) @(posedge clk);
         completed = u_master.write_completed;
         write_serving++;
-        if (!completed) begin
-            fail($sformatf("register write to %02h did not complete", address));
-            return;
-        end
+        if (!completed) return;
         word = {address[7:2], 2'b00};
         mask = register_mask(word);
         if (mask != 0) begin
@@ -447,6 +451,9 @@ module eou_tb_bench #(
     logic [39:0] last_slave_outputs;
     logic last_phase;
     logic last_core_reset_n;
+    // clk_ctrl edges since rst_n fell, and the cycle of the second, after which no transfer is taken
+    int core_reset_control_edges = 0;
+    longint core_reset_closed_cycle = 0;
     int one_released_edges;
     int both_held_edges;
 
@@ -478,17 +485,124 @@ module eou_tb_bench #(
                                last_slave_outputs, outputs));
             end
         end
-        // No register access is accepted while the core is in reset
-        if (!rst_n && !last_core_reset_n && ctrl_phase === 1) begin
-            if (s_axil_awready !== 0 || s_axil_wready !== 0 || s_axil_arready !== 0) begin
+        // The readies are low from the second clk_ctrl edge after rst_n falls until the core reset ends
+        if (rst_n !== 1 && ctrl_phase === 1) begin
+            if (core_reset_control_edges >= 2 && (s_axil_awready !== 0 || s_axil_wready !== 0 || s_axil_arready !== 0)) begin
                 fail($sformatf("register port ready during core reset: awready %b wready %b arready %b",
                                s_axil_awready, s_axil_wready, s_axil_arready));
             end
+            core_reset_control_edges <= core_reset_control_edges + 1;
+            if (core_reset_control_edges == 1) core_reset_closed_cycle <= cycle;
+        end else if (rst_n === 1) begin
+            core_reset_control_edges <= 0;
         end
         last_slave_outputs <= outputs;
         last_phase <= ctrl_phase;
         last_core_reset_n <= rst_n;
     end
+
+    // With port_edge_check set, s_axil_awready, s_axil_wready and s_axil_arready
+    // change only at clk edges at which clk_ctrl rises, whatever either reset does
+    // between edges; s_axil_bvalid and s_axil_rvalid too while ctrl_rst_n is high.
+    // Each change is judged at the next falling edge of clk, against the last
+    // rising edge at which ctrl_phase was high.
+    bit port_edge_check = 0;
+    realtime control_edge_time = -1.0;
+    realtime ready_changes[$];
+    realtime valid_changes[$];
+
+    always @(posedge clk) if (ctrl_phase === 1) control_edge_time = $realtime;
+
+    always @(s_axil_awready, s_axil_wready, s_axil_arready) begin
+        if (port_edge_check) ready_changes.push_back($realtime);
+    end
+
+    always @(s_axil_bvalid, s_axil_rvalid) begin
+        if (port_edge_check && ctrl_rst_n === 1) valid_changes.push_back($realtime);
+    end
+
+    always @(negedge clk) begin
+        foreach (ready_changes[i]) begin
+            if (ready_changes[i] != control_edge_time) begin
+                fail($sformatf("register port ready changed at %.3f ns, off a clk_ctrl edge (last at %.3f ns): awready %b wready %b arready %b, rst_n %b ctrl_rst_n %b",
+                               ready_changes[i], control_edge_time, s_axil_awready, s_axil_wready, s_axil_arready, rst_n, ctrl_rst_n));
+                break;
+            end
+        end
+        foreach (valid_changes[i]) begin
+            if (valid_changes[i] != control_edge_time) begin
+                fail($sformatf("register port valid changed at %.3f ns, off a clk_ctrl edge (last at %.3f ns): bvalid %b rvalid %b, rst_n %b",
+                               valid_changes[i], control_edge_time, s_axil_bvalid, s_axil_rvalid, rst_n));
+                break;
+            end
+        end
+        ready_changes.delete();
+        valid_changes.delete();
+    end
+
+    // A write to RATE and a read of EPSILON in flight when one reset falls, at the
+    // given fraction of the clk_ctrl period after the edge at which the master
+    // raised AW, W and AR. The transfers are due at the next clk_ctrl edge. Under
+    // rst_n alone both complete, at once or after the reset. Under ctrl_rst_n the
+    // master drops them, and RATE holds either its old or its new value.
+    task automatic reset_in_access(input bit control, input real fraction, input bit [31:0] value);
+        bit [31:0] old_value;
+        bit [31:0] seen;
+        bit [31:0] data;
+        bit write_completed;
+        bit read_completed;
+        old_value = shadow[RATE];
+        fork
+            reg_write_raw(RATE, value, write_completed);
+            reg_read_raw(EPSILON, data, read_completed);
+            begin
+                @(posedge s_axil_awvalid);
+                #(2.0 * period_ns * fraction);
+                if (control) begin
+                    ctrl_rst_n = 0;
+                    repeat (20) @(posedge clk);
+                    release_control_reset();
+                end else begin
+                    rst_n = 0;
+                    board.core_reset();
+                    repeat (20) @(posedge clk);
+                    release_core_reset();
+                end
+            end
+        join
+        reg_read(RATE, seen);
+        if (control) begin
+            if (seen !== old_value && seen !== value) begin
+                fail($sformatf("control reset at %.2f of a clk_ctrl period: RATE reads %08h, neither the old %08h nor the written %08h",
+                               fraction, seen, old_value, value));
+            end else if (write_completed && seen !== value) begin
+                fail($sformatf("control reset at %.2f of a clk_ctrl period: RATE reads %08h after a B for %08h", fraction, seen, value));
+            end
+            shadow[RATE] = seen;
+            board.new_parameters(shadow[RATE], shadow[EPSILON], cycle);
+        end else begin
+            if (!write_completed) fail($sformatf("core reset at %.2f of a clk_ctrl period: the register write got no B", fraction));
+            if (!read_completed) fail($sformatf("core reset at %.2f of a clk_ctrl period: the register read got no R", fraction));
+            if (seen !== value) fail($sformatf("core reset at %.2f of a clk_ctrl period: RATE reads %08h, written %08h", fraction, seen, value));
+        end
+        if (read_completed && data !== shadow[EPSILON]) begin
+            fail($sformatf("%s reset at %.2f of a clk_ctrl period: EPSILON reads %08h, expected %08h", control ? "control" : "core",
+                           fraction, data, shadow[EPSILON]));
+        end
+    endtask
+
+    // Offsets of a reset's fall in the clk_ctrl period, clear of both clk edges
+    // and down to 50 ps before the edge at which the transfers are due
+    localparam real RESET_FRACTIONS[8] = '{0.05, 0.2, 0.35, 0.45, 0.55, 0.7, 0.9, 0.98};
+
+    task automatic resets_in_access(input bit control);
+        bit [31:0] rate_before;
+        wait_idle();
+        rate_before = shadow[RATE];
+        foreach (RESET_FRACTIONS[i]) reset_in_access(control, RESET_FRACTIONS[i], 32'h3D000000 + 32'(i));
+        reg_write(RATE, rate_before);
+        note($sformatf("%0d %s resets in a register write and read", $size(RESET_FRACTIONS), control ? "control" : "core"));
+    endtask
 
     // Memory port activity, for the IDLE check
     always @(posedge clk) begin
@@ -1324,6 +1438,7 @@ module eou_tb_bench #(
         memory_shuffled(60, 20, 90);
         u_memory.write_latency = 80;
         power_on();
+        port_edge_check = 1;
         set_tables(WEIGHT_TABLE, ACCUM_TABLE);
         set_parameters(32'h3D4CCCCD, 32'h358637BD);
         // Enough rows to fill the caches and evict
@@ -1345,7 +1460,9 @@ module eou_tb_bench #(
             begin
                 reg_read(RATE, data);
                 if (data != 32'h3D4CCCCD) fail($sformatf("RATE reads %08h after a core reset, expected 3D4CCCCD", data));
-                if (u_master.last_ar_cycle < core_release_cycle) fail("a register read was accepted during the core reset");
+                if (u_master.last_ar_cycle > core_reset_closed_cycle && u_master.last_ar_cycle < core_release_cycle) begin
+                    fail("a register read was accepted during the core reset");
+                end
             end
             begin
                 repeat (100) @(posedge clk);
@@ -1371,7 +1488,9 @@ module eou_tb_bench #(
                 release_core_reset();
             end
         join
-        if (u_master.last_done_cycle < core_release_cycle) fail("a flush request was accepted during the core reset");
+        if (u_master.last_done_cycle > core_reset_closed_cycle && u_master.last_done_cycle < core_release_cycle) begin
+            fail("a flush request was accepted during the core reset");
+        end
         wait_idle();
 
         // A pending flush survives a core reset and completes read_at once after it
@@ -1422,7 +1541,9 @@ module eou_tb_bench #(
                     release_core_reset();
                 end
             join
-            if (u_master.last_w_cycle < core_release_cycle) fail("a register W was accepted during the core reset");
+            if (u_master.last_w_cycle > core_reset_closed_cycle && u_master.last_w_cycle < core_release_cycle) begin
+                fail("a register W was accepted during the core reset");
+            end
         end
         expect_register(RATE, 32'h3D4CCCCD, "write whose W waited through a core reset");
 
@@ -1446,6 +1567,8 @@ module eou_tb_bench #(
                 end
             join
         end
+        resets_in_access(0);
+
         // The first row after a core reset has duplicates, so its first beat's
         // partial sum must be found where the merge stage wrote it
         push_row(700, 3);
@@ -1463,6 +1586,7 @@ module eou_tb_bench #(
         int bursts_before;
         memory_shuffled(50, 10, 90);
         power_on();
+        port_edge_check = 1;
         set_tables(WEIGHT_TABLE, ACCUM_TABLE);
         set_parameters(32'h3D4CCCCD, 32'h358637BD);
 
@@ -1531,6 +1655,7 @@ module eou_tb_bench #(
         read_status(status);
         if (status[1]) fail("FLUSH_DONE set by a flush whose request a control reset cleared");
         u_memory.write_latency = 50;
+        resets_in_access(1);
         end_of_run();
     endtask
 
