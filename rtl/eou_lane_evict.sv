@@ -1,9 +1,11 @@
-// Lane eviction: reads a row out of the banks into a four-beat write buffer and writes it back.
+// Lane eviction: reads a whole row out of the banks into the row store and writes it back.
 // The 16 weight beats and then the accumulator are read in bank slots that the
-// fill and the update leave free. The buffer is a shift register whose first
-// stage drives the write data port. A burst (four weight beats of a part, or
-// the accumulator beat) is requested once all its beats are in the buffer, so
-// its beats can follow the grant without a gap.
+// fill and the update leave free. The store holds all 17 beats, so the read-out
+// never waits for the write channel and the way is free for its fetch soon after
+// the job starts. Beat b of a row goes to entry b, and the beats leave in order
+// through an output register that drives the write data port. A burst (four
+// weight beats of a part, or the accumulator beat) is requested once all its
+// beats are in the store, so its beats can follow the grant without a gap.
 module eou_lane_evict #(
     parameter int WAY_BITS = 5,
     parameter int BANKS    = 2,
@@ -61,24 +63,28 @@ module eou_lane_evict #(
     logic                 flight_valid;
     logic                 flight_accumulator;
     logic [BANK_BITS-1:0] flight_pair;
-    logic                 flight_last;
+    logic [4:0]           flight_beat;
 
-    // Buffer
-    logic [2:0]   buffer_count;
-    logic [2:0]   sendable;
-    logic [127:0] buffer_data [4];
-    logic [3:0]   buffer_last;
+    // Store and output register
+    logic [4:0]   stored;
+    logic [4:0]   move_beat;
+    logic         out_full;
+    logic [4:0]   sendable;
 
     logic reading;
     logic read_grant;
     logic send;
+    logic move;
     logic request_accept;
     logic request_due;
 
+    // The store is a ring in beat order, so the next beat read goes to the entry
+    // that the count of stored and in-flight beats leaves free
     assign job_take       = job_valid && !active;
-    assign reading        = active && read_beat != 5'd17 && (buffer_count + {2'd0, flight_valid}) != 3'd4;
+    assign reading        = active && read_beat != 5'd17 && (stored + {4'd0, flight_valid}) != 5'd17;
     assign read_grant     = bank_read_grant || accumulator_read_grant;
     assign send           = wr_valid && wr_ready;
+    assign move           = stored != 5'd0 && (!out_full || send);
     assign request_accept = wr_req_valid && wr_req_ready;
 
     assign bank_read_request        = reading && !read_beat[4];
@@ -145,7 +151,7 @@ module eou_lane_evict #(
         if (read_grant) begin
             flight_accumulator <= read_beat[4];
             flight_pair        <= read_beat[BANK_BITS-1:0];
-            flight_last        <= read_beat[4] || read_beat[1:0] == 2'b11;
+            flight_beat        <= read_beat;
         end
         if (active && !wr_req_valid && request_due) begin
             wr_req_row  <= row;
@@ -154,69 +160,73 @@ module eou_lane_evict #(
         end
     end
 
-    // Buffer shift and load
-    logic [2:0]   count_after_send;
-    logic [127:0] load_data;
-
-    assign count_after_send = buffer_count - {2'd0, send};
-    assign load_data        = flight_accumulator ? {96'd0, accumulator_read_data} : bank_read_data[flight_pair];
-
+    // Counts and pointers
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            buffer_count <= '0;
-            buffer_last  <= '0;
-            sendable     <= '0;
-            wr_valid     <= 1'b0;
+            stored    <= '0;
+            move_beat <= '0;
+            out_full  <= 1'b0;
+            sendable  <= '0;
+            wr_valid  <= 1'b0;
         end else begin
-            buffer_count <= count_after_send + {2'd0, flight_valid};
-            for (int i = 0; i < 4; i++) begin
-                if (flight_valid && count_after_send == i[2:0]) begin
-                    buffer_last[i] <= flight_last;
-                end else if (send) begin
-                    buffer_last[i] <= (i == 3) ? 1'b0 : buffer_last[i+1];
-                end
+            stored <= stored + {4'd0, flight_valid} - {4'd0, move};
+            if (move) begin
+                move_beat <= move_beat == 5'd16 ? 5'd0 : move_beat + 5'd1;
             end
+            out_full <= move || (out_full && !send);
             if (request_accept) begin
-                sendable <= sendable - {2'd0, send} + (request_part[2] ? 3'd1 : 3'd4);
+                sendable <= sendable - {4'd0, send} + (request_part[2] ? 5'd1 : 5'd4);
                 wr_valid <= 1'b1;
             end else begin
-                sendable <= sendable - {2'd0, send};
-                wr_valid <= (sendable - {2'd0, send}) != 3'd0;
+                sendable <= sendable - {4'd0, send};
+                wr_valid <= (sendable - {4'd0, send}) != 5'd0;
             end
         end
     end
 
-    for (genvar i = 0; i < 4; i++) begin : g_buffer
-        logic load;
-        logic buffer_clk;
+    // Row store, one gated entry a beat
+    logic [127:0] load_data;
+    logic [127:0] store_data [17];
 
-        assign load = flight_valid && count_after_send == i;
+    assign load_data = flight_accumulator ? {96'd0, accumulator_read_data} : bank_read_data[flight_pair];
 
-        eou_clock_gate u_buffer_gate (
+    for (genvar i = 0; i < 17; i++) begin : g_store
+        localparam int WIDTH = i == 16 ? 32 : 128;
+
+        logic             entry_clk;
+        logic [WIDTH-1:0] entry;
+
+        eou_clock_gate u_entry_gate (
             .clk         (clk),
-            .enable      (load || send),
+            .enable      (flight_valid && flight_beat == 5'(i)),
             .test_enable (scan_en),
-            .clk_gated   (buffer_clk)
+            .clk_gated   (entry_clk)
         );
 
-        logic [127:0] next_beat;
-        logic [127:0] beat;
-
-        if (i == 3) begin : g_tail
-            assign next_beat = load_data;
-        end else begin : g_inner
-            assign next_beat = load ? load_data : buffer_data[i+1];
+        always_ff @(posedge entry_clk) begin
+            entry <= load_data[WIDTH-1:0];
         end
 
-        always_ff @(posedge buffer_clk) begin
-            beat <= next_beat;
-        end
-
-        assign buffer_data[i] = beat;
+        assign store_data[i] = 128'(entry);
     end
 
-    assign wr_data = buffer_data[0];
-    assign wr_last = buffer_last[0];
-    assign idle    = !active && buffer_count == 3'd0;
+    // Output register
+    logic out_clk;
+
+    eou_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (move),
+        .test_enable (scan_en),
+        .clk_gated   (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+        wr_data <= move_beat[4] ? store_data[16] : store_data[{1'b0, move_beat[3:0]}];
+        wr_last <= move_beat[4] || move_beat[1:0] == 2'b11;
+    end
+
+    assign idle = !active && stored == 5'd0 && !out_full;
+
+    beat_at_output: assert property (@(posedge clk) disable iff (!rst_n) wr_valid |-> out_full);
 
 endmodule
