@@ -63,6 +63,7 @@
       "rtl/eou_regs_core.sv",
       "rtl/eou_request_stage.sv",
       "rtl/eou_reset_sync.sv",
+      "rtl/eou_reset_sync_clocked.sv",
       "rtl/eou_round_robin.sv",
       "rtl/eou_skid_queue.sv",
       "tb/eou_tb_pkg.sv",

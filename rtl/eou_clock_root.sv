@@ -5,6 +5,9 @@
 // so each domain's clock runs through either reset alone. The memory and gradient
 // ports have synchronizers of their own, placed at their pins, so that the
 // asynchronous assertion that forces their ready and valid outputs low stays short.
+// The control domain keeps registers through either reset alone, so its own
+// copies of both resets assert at clk_ctrl edges. Only the AXI4-Lite valids are
+// forced low at once, by a synchronizer that feeds nothing else.
 module eou_clock_root (
     input  logic clk,
     input  logic rst_n,
@@ -16,6 +19,7 @@ module eou_clock_root (
     output logic memory_reset_n,
     output logic gradient_reset_n,
     output logic ctrl_reset_n,
+    output logic ctrl_valid_reset_n,
     output logic core_reset_ctrl_n,
     output logic config_reset_n
 );
@@ -90,15 +94,24 @@ module eou_clock_root (
     );
 
     // Control domain
-    eou_reset_sync u_ctrl_reset_sync (
+    eou_reset_sync_clocked u_ctrl_reset_sync (
         .clk         (clk_ctrl),
+        .power_on_n  (power_on_n),
         .reset_in_n  (ctrl_rst_n),
         .test_mode   (test_mode),
         .reset_out_n (ctrl_reset_n)
     );
 
-    eou_reset_sync u_core_reset_ctrl_sync (
+    eou_reset_sync u_ctrl_valid_reset_sync (
         .clk         (clk_ctrl),
+        .reset_in_n  (ctrl_rst_n),
+        .test_mode   (test_mode),
+        .reset_out_n (ctrl_valid_reset_n)
+    );
+
+    eou_reset_sync_clocked u_core_reset_ctrl_sync (
+        .clk         (clk_ctrl),
+        .power_on_n  (power_on_n),
         .reset_in_n  (rst_n),
         .test_mode   (test_mode),
         .reset_out_n (core_reset_ctrl_n)

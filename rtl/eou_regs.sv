@@ -9,6 +9,7 @@
 module eou_regs (
     input  logic        clk_ctrl,
     input  logic        ctrl_reset_n,
+    input  logic        ctrl_valid_reset_n,
     input  logic        core_reset_ctrl_n,
     input  logic        config_reset_n,
     input  logic        scan_en,
@@ -66,7 +67,8 @@ module eou_regs (
     localparam logic [5:0] WRITEBACKS     = 6'h0C;
     localparam logic [5:0] AXI_ERRORS     = 6'h0D;
 
-    // Ready outputs fall as soon as either synchronized reset asserts
+    // Both resets arrive here at clk_ctrl edges, since this block keeps registers
+    // through either alone. Only the valids fall at once under the port's own reset.
     logic port_open;
     logic awready_q;
     logic wready_q;
@@ -78,8 +80,8 @@ module eou_regs (
     assign s_axil_awready = awready_q && port_open;
     assign s_axil_wready  = wready_q && port_open;
     assign s_axil_arready = arready_q && port_open;
-    assign s_axil_bvalid  = bvalid_q && ctrl_reset_n;
-    assign s_axil_rvalid  = rvalid_q && ctrl_reset_n;
+    assign s_axil_bvalid  = bvalid_q && ctrl_valid_reset_n;
+    assign s_axil_rvalid  = rvalid_q && ctrl_valid_reset_n;
     // SLVERR for an access outside the map, OKAY otherwise
     logic write_error_q;
     logic read_error_q;
