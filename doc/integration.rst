@@ -94,7 +94,9 @@ In scan, ``test_mode`` is held high for the whole test, ``scan_en`` selects
 shift, and ``clk`` runs at up to 100 MHz. Every flip-flop is on one of the 24
 chains except the 16 with an asynchronous reset: the two stages of each of the
 seven reset synchronizers and the two registers that enable the control clock's
-gate. The chains invert, because the kit's scan flip-flop has only an
+gate. The ``ctrl_phase`` register has no reset and is on a chain. It follows the
+divider, so ``ctrl_phase`` is low from the first ``clk`` edge after both resets
+are asserted. The chains invert, because the kit's scan flip-flop has only an
 inverted output, so a pattern comes out of ``scan_out`` complemented where a
 chain has an odd number of flops.
 
@@ -110,8 +112,10 @@ directions within 1 ns of each other.
 The memory fabric's side of the AXI4 port must be reset with ``rst_n``. A core
 reset abandons the port's outstanding transactions, and the fabric must drop
 them too, or their responses would be taken for later ones. Memory contents
-are kept. After a core reset, software must send again every row whose update
-had not finished; the ``ROWS_UPDATED`` counter is cleared by the reset.
+are kept. A core reset drops dirty rows and cuts off write-backs, so every row
+sent since the last flush that was done from idle may be lost, partly written
+or already in memory. Software restores those rows to their state at that
+flush and sends them again.
 
 Software
 --------

@@ -65,8 +65,9 @@ clock enable for the AXI4-Lite port::
 
 A master on ``clk`` drives and samples the AXI4-Lite signals only on the edges
 of ``clk`` at which ``ctrl_phase`` is high. While both resets are asserted
-``clk_ctrl`` is stopped and ``ctrl_phase`` is low. In ``test_mode`` ``clk_ctrl`` is
-``clk`` and ``ctrl_phase`` is held high.
+``clk_ctrl`` is stopped, and ``ctrl_phase`` is low from the first ``clk`` edge
+after both are asserted. In ``test_mode`` ``clk_ctrl`` is ``clk`` and
+``ctrl_phase`` is held high.
 
 Each reset is synchronized inside the top to its own clock (two stages, assertion
 asynchronous, release synchronous), and each domain's ready and valid outputs are
@@ -95,12 +96,14 @@ What each reset does:
        accepted completes. A pending flush stays pending and completes within
        64 ``clk`` cycles after the reset, since the caches are then empty.
    * - ``ctrl_rst_n`` alone
-     - Keeps running. A flush that the core has started runs to its end.
+     - Keeps running. A flush that the core has started runs to its end, and
+       its end does not set ``FLUSH_DONE``.
      - The AXI4-Lite port drops its transaction in progress and holds every
        ready and valid low. ``STATUS.FLUSH_DONE``, ``STATUS.ERROR`` and a
-       pending flush request are cleared. ``RATE``, ``EPSILON`` and the two
-       table bases keep their values, so cached rows are still written back to
-       the right table.
+       pending flush request are cleared. Error responses taken while
+       ``ctrl_rst_n`` is low are not recorded. ``RATE``, ``EPSILON`` and the
+       two table bases keep their values, so cached rows are still written
+       back to the right table.
    * - Both (power-on)
      - As for ``rst_n``.
      - As for ``ctrl_rst_n``, and ``RATE``, ``EPSILON``, ``WEIGHT_BASE`` and
@@ -140,14 +143,15 @@ Gradient input (west edge, ``clk``)
      - in
      - High on all 16 beats of the last duplicate of a row id.
 
-A row is 64 elements in 16 beats. The duplicates of one row id are consecutive in
-the stream, and the last of them is marked by ``grad_last_dup``; a row id with a
-single instance has ``grad_last_dup`` high on that instance. Row ids normally
-increase, but two sorted batches can meet, so a row id may come again after
-others, while its earlier update is still in flight. The unit handles that case
-(see Ordering). A stream that breaks these rules (a change of row id inside a
-row, or before a last duplicate) gives undefined sums for the rows involved and
-must not be sent.
+A row is 64 elements in 16 beats. The duplicates of one row id are consecutive
+in the stream, and the last of them is marked by ``grad_last_dup``; a row id
+with a single instance has ``grad_last_dup`` high on that instance. Row ids
+normally increase, but two sorted batches can meet, so a row id may come again
+after others, while its earlier update is still in flight. The unit handles that
+case (see Ordering). A row id may also come again at once after its last
+duplicate. It is then a new row with its own hint and update. A stream that
+breaks these rules (a change of row id inside a row, or before a last duplicate)
+gives undefined sums for the rows involved and must not be sent.
 
 ``grad_ready`` may fall at any beat. It is low while the staging buffer has no
 free slot, while the owning lane has no free hint entry when a new row starts, and
@@ -232,10 +236,11 @@ reset. Read data of different IDs may interleave, as AXI4 allows, and read and
 write channels are unordered against each other; the unit relies only on AXI4's
 rule that transactions with the same ID complete in issue order. A response with
 ``xRESP`` of SLVERR or DECERR is used as if it were OKAY (its data are taken as
-they come) and is counted in ``AXI_ERRORS`` and ``STATUS.ERROR``. The number of
-outstanding transactions is bounded only by the lanes (at most 16 row fetches per
-lane in flight and 4 write-backs per lane), and the fabric must accept any number
-up to these.
+they come) and is counted in ``AXI_ERRORS`` and ``STATUS.ERROR``. An error
+response shows in ``STATUS.ERROR`` in a read whose AR transfer is four or more
+``clk`` edges after it. The number of outstanding transactions is bounded only
+by the lanes (at most 16 row fetches per lane in flight and 4 write-backs per
+lane), and the fabric must accept any number up to these.
 
 Register port (south edge, AXI4-Lite slave, ``clk_ctrl``)
 ---------------------------------------------------------
@@ -370,7 +375,8 @@ as an event loses that event.
 
 ``STATUS.IDLE`` is 1 when the core is out of reset and no gradient beat, row,
 hint, fetch or write-back is held or outstanding anywhere in the unit. Dirty rows
-may still be cached when it reads 1.
+may still be cached when it reads 1. It falls two ``clk`` edges after a gradient
+beat is taken, so a read whose AR transfer comes that late or later reads 0.
 
 Flush. Writing ``CONTROL`` bit 0 as 1 sets a flush request, which is held in the
 control domain until the core reports the flush complete; ``STATUS.FLUSH_BUSY``
@@ -415,12 +421,13 @@ Update. With the fetched FP32 accumulator ``a`` and weights ``w_j``:
 ``mean = sumsq * 2^-6`` (exact unless it flushes to zero),
 ``a' = a + mean``, and the step ``t = RATE / (sqrt(a') + EPSILON)``. The
 accumulator written back is ``a'``, exact to the bit. The step is computed once
-per row and is within 2 ulp of the reference ``fl(RATE / fl(fl(sqrt(a')) + EPSILON))``
-for every finite, positive, normal reference value; where the reference step is
-zero, infinite or NaN, the unit's step equals it exactly. Each weight becomes
-``w_j' = w_j - fl(t * b_j)``, with both operations rounded as above, so every
-weight of a row is exact to the bit for the unit's step. A checker accepts a row
-when one step within 2 ulp of the reference gives all 64 weights.
+per row and is within 2 ulp (two FP32 patterns of the same sign) of the
+reference ``fl(RATE / fl(fl(sqrt(a')) + EPSILON))`` for every finite, positive,
+normal reference value; where the reference step is zero, infinite or NaN, the
+unit's step equals it exactly. Each weight becomes ``w_j' = w_j - fl(t * b_j)``,
+with both operations rounded as above, so every weight of a row is exact to the
+bit for the unit's step. A checker accepts a row when one step within 2 ulp of
+the reference gives all 64 weights.
 
 Throughput
 ----------
@@ -456,10 +463,12 @@ by that lane.
        a victim. The updates are applied in stream order, each to the weights
        left by the one before.
    * - Flush in traffic
-     - Rows whose hints were taken before the flush finish first; hints that
-       arrive later wait and are taken after the flush is done, and then miss.
-       A row written back twice (flush, then recur and evict) gets two separate
-       write-backs, and a fetch waits for both.
+     - Rows whose hints were taken before the flush finish first. A row whose
+       first beat is taken on or after the edge of the ``CONTROL`` write is
+       looked up after the flush and misses, unless an earlier row of the same
+       id was also looked up after the flush. For rows taken earlier the order
+       is free. A row written back twice (flush, then recur and evict) gets two
+       separate write-backs, and a fetch waits for both.
    * - Lanes sharing AR, R, AW, W and B
      - AR and AW requests are granted round-robin over the lanes; write bursts
        are granted whole. The order between lanes is free, and the outcome does
@@ -482,15 +491,16 @@ mode.
 
 Hint and row links, coalescer to lane ``i``. These are credit based, because the
 hop takes three cycles each way (the coalescer's output register, one register
-stage in the top's channel, and the lane's input register). The coalescer keeps a
-credit count for each lane's hint queue (16 at reset) and row buffer (2 rows at
-reset), spends one per hint and per row, and gets one back for each pulse of
-``hint_credit`` or ``row_credit``. A row is one header beat (``row_first`` high,
-``row_data[31:0]`` the row id and ``row_data[63:32]`` its sum of squares)
-followed by 16 data beats of four BF16 elements, in the layout of the gradient
-input. The beats of a row may have idle cycles between them, and the beats of
-two rows never interleave on one link. Rows go to each lane in the order of their last duplicates in the stream,
-which is also the order of their hints.
+stage in the top's channel, and the lane's input register). The coalescer keeps
+a credit count for each lane's hint queue (16 at reset) and row buffer (2 rows
+at reset) and spends one per hint and per row. Each cycle in which
+``hint_credit`` or ``row_credit`` is high returns one credit. A row is one
+header beat (``row_first`` high, ``row_data[31:0]`` the row id and
+``row_data[63:32]`` its sum of squares) followed by 16 data beats of four BF16
+elements, in the layout of the gradient input. The beats of a row may have idle
+cycles between them, and the beats of two rows never interleave on one link.
+Rows go to each lane in the order of their last duplicates in the stream, which
+is also the order of their hints.
 
 .. list-table::
    :header-rows: 1

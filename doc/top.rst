@@ -227,7 +227,7 @@ other, or the OR can pulse low and repeat the power-on reset.
 
 After power-on the divider starts two ``clk`` edges after its synchronizer
 releases, and ``clk_ctrl`` first rises one edge later. ``ctrl_phase`` is low
-while the divider is held.
+from the first ``clk`` edge after the divider is held.
 
 In RTL simulation a synchronizer clears on a falling edge of its reset input or
 on a clock edge while that input is low. ``clk_ctrl`` does not run while both

@@ -430,9 +430,6 @@ Where the specification leaves room, the bench takes the stricter reading:
 - ``STATUS`` reads ``IDLE`` as 1 after reset, since IDLE is defined by the
   state of the core; the reset value in the register table is taken as that of
   the stored bits.
-- A step is within 2 ulp when its pattern is at most two patterns away from
-  the reference, so below a power of two it may differ by half as much as
-  above it.
 - A write-back must carry at least one update since the row's last write-back.
 - A negative step, which the specification does not cover, is held to the same
   rule as a positive one (an epsilon of -1 gives some).
@@ -447,8 +444,6 @@ Where the specification leaves room, the bench takes the stricter reading:
   first edge at which the synchronized reset reads released.
 - A flush pending across a core reset must complete within 64 cycles of the
   release, in both products.
-- While both resets hold the divider, ``clk_ctrl`` does not rise, so
-  ``ctrl_phase`` must read 0.
 
 Mutants and coverage
 --------------------
