@@ -465,8 +465,9 @@ testbench (``tb/``), listed in the test plan.
        ``ctrl_rst_n`` it stops the clock that the control reset needs.
      - High
      - The divider is held only while both resets are asserted, through its
-       own synchronizer. Ready and valid outputs are forced low by their own
-       domain's synchronized reset.
+       own synchronizer. The core domain's ready and valid outputs and
+       ``s_axil_bvalid`` and ``s_axil_rvalid`` are forced low as soon as their
+       reset asserts, and the AXI4-Lite readies fall at a ``clk_ctrl`` edge.
      - Four-state reset simulation with both reset orders, bench
        ``core_reset`` (register read across a core reset) and ``control_reset``.
    * - DR-7
@@ -542,8 +543,9 @@ testbench (``tb/``), listed in the test plan.
        command lost, so ``FLUSH_DONE`` never came.
      - Medium
      - The flush request is a level held in the control domain until the
-       lanes report it done, and the AXI4-Lite port accepts no write while the
-       core is in reset.
+       lanes report it done, and the AXI4-Lite port accepts no write from the
+       second ``clk_ctrl`` edge after ``rst_n`` falls until the core reset
+       ends.
      - Bench ``core_reset``: a flush written during the reset is held off, and
        a flush pending across the reset completes after it.
    * - R2-4

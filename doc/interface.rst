@@ -69,12 +69,16 @@ of ``clk`` at which ``ctrl_phase`` is high. While both resets are asserted
 after both are asserted. In ``test_mode`` ``clk_ctrl`` is ``clk`` and
 ``ctrl_phase`` is held high.
 
-Each reset is synchronized inside the top to its own clock (two stages, assertion
-asynchronous, release synchronous), and each domain's ready and valid outputs are
-forced low from the cycle that its reset asserts. The divider runs whenever at
-least one reset is released, so each domain's clock keeps running through the
-other domain's reset and through its own. The divider is held only at power-on,
-while both resets are asserted together.
+Each reset is synchronized inside the top in two stages to the clock of the
+logic that it resets, and is seen to release at a rising edge of that clock.
+``grad_ready`` and every AXI4 valid and ready output are forced low from the
+moment that ``rst_n`` asserts, and ``s_axil_bvalid`` and ``s_axil_rvalid`` from
+the moment that ``ctrl_rst_n`` asserts. The rest of the control domain sees
+either reset assert only at a rising edge of ``clk_ctrl`` (except at power-on),
+so the AXI4-Lite readies fall at such an edge, as the table gives. The divider
+runs whenever at least one reset is released, so each domain's clock keeps
+running through the other domain's reset and through its own. The divider is
+held only at power-on, while both resets are asserted together.
 
 What each reset does:
 
@@ -91,23 +95,31 @@ What each reset does:
        ``rst_n``). Memory contents are kept. ``grad_ready`` and every AXI4 valid
        and ready output are low during the reset.
      - Keeps running and keeps every register. ``s_axil_awready``,
-       ``s_axil_wready`` and ``s_axil_arready`` stay low while the core is in
-       reset, so no register access is accepted then. A transfer already
-       accepted completes. A pending flush stays pending and completes within
-       64 ``clk`` cycles after the reset, since the caches are then empty.
+       ``s_axil_wready`` and ``s_axil_arready`` fall at the second rising edge
+       of ``clk_ctrl`` after ``rst_n`` falls (at the third when ``rst_n`` falls
+       within the setup time before the first) and stay low until the core
+       reset ends. A transfer taken at an earlier edge or at that edge
+       completes, and a flush or counter clear taken then keeps its specified
+       effect. A pending flush stays pending and completes within 64 ``clk``
+       cycles after the reset, since the caches are then empty.
    * - ``ctrl_rst_n`` alone
      - Keeps running. A flush that the core has started runs to its end, and
        its end does not set ``FLUSH_DONE``.
-     - The AXI4-Lite port drops its transaction in progress and holds every
-       ready and valid low. ``STATUS.FLUSH_DONE``, ``STATUS.ERROR`` and a
-       pending flush request are cleared. Error responses taken while
-       ``ctrl_rst_n`` is low are not recorded. ``RATE``, ``EPSILON`` and the
-       two table bases keep their values, so cached rows are still written
-       back to the right table.
+     - ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the moment
+       ``ctrl_rst_n`` asserts. The readies fall, and the port's transaction in
+       progress, ``STATUS.FLUSH_DONE``, ``STATUS.ERROR`` and a pending flush
+       request are cleared, at the second rising edge of ``clk_ctrl`` after
+       ``ctrl_rst_n`` falls (at the third when it falls within the setup time
+       before the first). A write taken up to that edge is done whole, but no
+       B or R response is given after ``ctrl_rst_n`` falls. Error responses
+       taken while ``ctrl_rst_n`` is low are not recorded. ``RATE``,
+       ``EPSILON`` and the two table bases keep their values, so cached rows
+       are still written back to the right table.
    * - Both (power-on)
      - As for ``rst_n``.
-     - As for ``ctrl_rst_n``, and ``RATE``, ``EPSILON``, ``WEIGHT_BASE`` and
-       ``ACCUM_BASE`` return to their reset values.
+     - Every AXI4-Lite ready and valid is low from the moment both resets are
+       asserted. Otherwise as for ``ctrl_rst_n``, and ``RATE``, ``EPSILON``,
+       ``WEIGHT_BASE`` and ``ACCUM_BASE`` return to their reset values.
 
 The first cycle after a reset ends is a normal cycle: a port may accept a
 transfer on the first rising edge at which its synchronized reset reads

@@ -174,38 +174,61 @@ which passes ``clk`` unchanged.
    * - ``ctrl_phase`` register (scan)
      - ``u_clock_root/ctrl_phase_q``, ORed with ``test_mode`` at the port
 
-.. list-table:: Reset synchronizers, each two flip-flops ``first_q`` and ``second_q`` without scan
+The top has two kinds of reset synchronizer, each of two flip-flops without
+scan and each bypassed in test mode. The asynchronous kind (``eou_reset_sync``)
+pulls its output low as soon as its input falls and releases it after two
+clock edges. The clocked kind (``eou_reset_sync_clocked``) passes both
+assertion and release through its two stages, so its output changes only at
+clock edges. Its stages are cleared asynchronously only at power-on, by
+``rst_n | ctrl_rst_n``, because ``clk_ctrl`` is stopped then.
+
+.. list-table:: Reset synchronizers
    :header-rows: 1
 
    * - Instance in ``u_clock_root``
+     - Kind
      - Clock
      - Input
      - Resets
    * - ``u_core_reset_sync``
+     - Asynchronous
      - ``clk``
      - ``rst_n``
      - Partitions, links, counters, ``u_regs_core``
    * - ``u_memory_reset_sync``
+     - Asynchronous
      - ``clk``
      - ``rst_n``
      - ``u_axi_read``, ``u_axi_write`` and their valid and ready pins
    * - ``u_gradient_reset_sync``
+     - Asynchronous
      - ``clk``
      - ``rst_n``
      - ``u_grad_slice`` and ``grad_ready``
    * - ``u_divider_reset_sync``
+     - Asynchronous
      - ``clk``
      - ``rst_n | ctrl_rst_n``
      - Divider registers (asynchronously)
    * - ``u_ctrl_reset_sync``
+     - Clocked
      - ``clk_ctrl``
      - ``ctrl_rst_n``
-     - AXI4-Lite port, ``FLUSH_DONE``, ``ERROR``, flush request
+     - AXI4-Lite port and its readies, ``FLUSH_DONE``, ``ERROR``, flush
+       request
+   * - ``u_ctrl_valid_reset_sync``
+     - Asynchronous
+     - ``clk_ctrl``
+     - ``ctrl_rst_n``
+     - Forces ``s_axil_bvalid`` and ``s_axil_rvalid`` low, nothing else
    * - ``u_core_reset_ctrl_sync``
+     - Clocked
      - ``clk_ctrl``
      - ``rst_n``
-     - Holds the AXI4-Lite readies low during a core reset
+     - Holds the AXI4-Lite readies low during a core reset, from the second
+       ``clk_ctrl`` edge after ``rst_n`` falls
    * - ``u_config_reset_sync``
+     - Asynchronous
      - ``clk_ctrl``
      - ``rst_n | ctrl_rst_n``
      - RATE, EPSILON and the table bases
@@ -218,22 +241,43 @@ short path from a nearby flip-flop. The three synchronizers of ``rst_n`` on
 release one cycle apart, which is harmless because no transfer between their
 regions can be pending while ``rst_n`` holds.
 
-The divider and the two power-on synchronizers see ``rst_n | ctrl_rst_n``, which
-is low only while both resets are asserted. The divider is held at power-on
-only. After it starts, ``u_config_reset_sync`` still reads asserted for two
-``clk_ctrl`` edges, which reset the configuration registers. The two resets must
-not change in opposite directions within a few hundred picoseconds of each
-other, or the OR can pulse low and repeat the power-on reset.
+The control domain takes both resets through clocked synchronizers, because much
+of it keeps running through a reset: the whole domain under ``rst_n`` alone, and
+``RATE``, ``EPSILON``, the two table bases and the core's copies of them under
+``ctrl_rst_n`` alone. An asynchronous assertion between two ``clk_ctrl`` edges
+could reach such a register, or a clock-gate enable such as the one that loads
+the configuration registers, inside its setup window and leave a write half
+done. The AXI4-Lite handshake outputs must also change only at ``clk_ctrl``
+edges while the AXI4-Lite master is out of reset. With the clocked synchronizers
+every internal use of either reset in the control domain changes only at
+``clk_ctrl`` edges, so a write or read taken at the edge where a reset arrives
+either happens whole or does not happen. In exchange the AXI4-Lite readies fall
+only at the second ``clk_ctrl`` edge after the reset input falls, and a transfer
+taken up to then completes (Interface specification, Clocks and resets).
+``u_ctrl_valid_reset_sync`` keeps the asynchronous assertion for
+``s_axil_bvalid`` and ``s_axil_rvalid`` alone, which may fall at any time
+because ``ctrl_rst_n`` also resets the AXI4-Lite master.
+
+The OR of the two resets, ``rst_n | ctrl_rst_n``, is the input of the divider's
+synchronizer and of ``u_config_reset_sync``, and the asynchronous clear of the
+two clocked synchronizers. It is low only while both resets are asserted, so the
+divider is held at power-on only. After it starts, ``u_config_reset_sync`` still
+reads asserted for two ``clk_ctrl`` edges, which reset the configuration
+registers. The two resets must not change in opposite directions within a few
+hundred picoseconds of each other, or the OR can pulse low and repeat the
+power-on reset.
 
 After power-on the divider starts two ``clk`` edges after its synchronizer
 releases, and ``clk_ctrl`` first rises one edge later. ``ctrl_phase`` is low
 from the first ``clk`` edge after the divider is held.
 
-In RTL simulation a synchronizer clears on a falling edge of its reset input or
-on a clock edge while that input is low. ``clk_ctrl`` does not run while both
-resets are asserted, so a testbench must give both resets a falling edge at
-power-on (start them at 1 or X, not at 0 by a declaration's initial value), or
-the control domain stays unknown.
+In RTL simulation an asynchronous synchronizer clears on a falling edge of its
+reset input or on a clock edge while that input is low, and a clocked one on a
+falling edge of ``rst_n | ctrl_rst_n`` or at the second clock edge after its
+input falls. ``clk_ctrl`` does not run while both resets are asserted, so a
+testbench must give both resets a falling edge at power-on (start them at 1 or
+X, not at 0 by a declaration's initial value), or the control domain stays
+unknown.
 
 Size
 ----
@@ -261,4 +305,4 @@ for the top's own logic, of which 2,714 are flip-flops and 37 are clock gates.
    * - Counters
      - 192
    * - Clock root
-     - 17
+     - 19
