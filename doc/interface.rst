@@ -444,12 +444,12 @@ the reference gives all 64 weights.
 Throughput
 ----------
 
-With every row missing, rows unique, consecutive ids (each lane gets every fourth
-row) and a memory that answers every beat without a bubble, the unit finishes one
-row per 17 ``clk`` cycles at four merge columns, measured over at least 256 rows
-after row 160. The R channel carries 17 beats a row and sets that rate. With
-``MERGE_COLUMNS`` of 2 the coalescer takes two cycles a beat and the rate is one
-row per 34 cycles.
+With every row missing, rows unique, consecutive ids (each lane gets every
+fourth row) and a memory that answers every beat without a bubble at any fixed
+read latency, the unit finishes one row per 17 ``clk`` cycles at four merge
+columns, measured over at least 256 rows after row 160. The R channel carries 17
+beats a row and sets that rate. With ``MERGE_COLUMNS`` of 2 the coalescer takes
+two cycles a beat and the rate is one row per 34 cycles.
 
 Ordering
 --------
