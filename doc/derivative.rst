@@ -157,7 +157,7 @@ frame below is four cycles of a fill at the full R rate, starting at beat
 
 A frame has 16 bank slots. The fill takes four. The update takes two, one read
 and one write of a beat, since it handles four elements in four cycles. The
-eviction reads at most one beat a cycle into its write buffer, so it takes at
+eviction reads at most one beat a cycle into its row store, so it takes at
 most four. That leaves at least six slots idle in every frame, against none in
 the 32-row lane's frame of eight pair slots.
 

@@ -571,7 +571,7 @@ side within one cycle.
    * - ``wr_req_valid``, ``wr_req_ready``
      - out, in
      - Write burst request. The lane raises it only once every beat of the burst
-       is in its write buffer.
+       is in its row store.
    * - ``wr_req_row[31:0]``, ``wr_req_kind``, ``wr_req_part[1:0]``
      - out
      - Row id, kind, and the weight part ``p``.

@@ -92,7 +92,7 @@ Blocks
    * - ``eou_lane_update``
      - The update engine around ``eou_weight_update``.
    * - ``eou_lane_evict``
-     - Reads a row out of the banks into the write buffer and sends its five
+     - Reads a row out of the banks into the row store and sends its five
        write bursts.
 
 Cache
@@ -344,13 +344,23 @@ Eviction path
 -------------
 
 The eviction reads the 16 weight beats of a row and then its accumulator into
-a four-beat write buffer, a shift register whose first stage drives
-``wr_data``. A burst is requested only when all of its beats are in the
-buffer: a part's four beats, or the accumulator beat. The next part's beats
-enter the buffer as the previous ones leave, so the lane has a request ready
-soon after each burst. The accumulator beat carries the accumulator in bits
-31:0 and zeros above. Each buffer stage has its own clock gate, enabled by a
-load or a shift.
+a row store of 17 entries, one for each beat. Since the whole row fits, the
+read-out never waits for the write channel, which the top shares among the
+four lanes a burst at a time. The way is therefore free for its fetch (rule
+L5) about 20 cycles after the job starts, even while the row's bursts are
+still waiting for their turns, and the next lookup can go ahead. A burst is
+requested only when all of its beats are in the store: a part's four beats,
+or the accumulator beat. The accumulator beat carries the accumulator in bits
+31:0 and zeros above, so its entry is 32 bits wide.
+
+Beat ``b`` of a row goes to entry ``b``, and the beats leave in order through
+an output register that drives ``wr_data``. The store is a ring, so the next
+job's beat ``b`` may be read as soon as the previous row's beat ``b`` has moved
+to the output register, and the read-out only waits while 17 beats are stored
+or in flight. Each entry and the output register have their own clock gate,
+enabled by a load or a move. A new job starts once the last burst of the
+previous one is accepted, since the burst requests take the row id from the
+job.
 
 ``wr_valid`` is high exactly while a beat of an accepted burst is still to be
 sent. It is therefore low between bursts and from reset until the first
@@ -376,16 +386,20 @@ own.
 Each missed row also moves 17 read beats and 17 write beats and reads its
 victim's 17 beats out of the banks, all within the frame above. The W channel
 is the tightest: with all lanes evicting, the top's round-robin over whole
-bursts gives a lane 17 beats in every 68 cycles, and the lane has its next
-burst in its buffer by the time its turn comes.
+bursts gives a lane 17 beats in every 68 cycles. The W channel must therefore
+never idle, so every lane must have a burst in its store whenever its turn
+comes, at any read latency. Because the whole row is stored, the victim's
+read-out does not wait for the lane's turns on W. The fetch and the next
+lookup go ahead, and the next victim is read out while the previous row's
+bursts still wait for W, so the lane's turns stay in step with the others'.
 
 A lane's rate therefore rests on three conditions, which the top-level
-workload run checks together: the coalescer refills a row buffer slot within
-the times above, the W channel gives the lane its share, and enough hints
-arrive ahead of their rows to cover the fetch. Each miss waits in the fetch
-register until its victim has been read out, so a hint must be looked up
-about the victim's write time plus the read latency plus 60 cycles before its
-row is due.
+workload run checks together at read latencies from 1 to 256: the coalescer
+refills a row buffer slot within the times above, the W channel gives the lane
+its share, and enough hints arrive ahead of their rows to cover the fetch.
+Each miss waits in the fetch register until its victim has been read out, so a
+hint must be looked up about 20 cycles plus the read latency plus 60 cycles
+before its row is due.
 
 Reset
 -----

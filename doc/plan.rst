@@ -158,7 +158,7 @@ placement after a first global placement, so the RTL ties ``scan_out`` low.
 
 Clock gates are the kit's integrated clock gate behind ``eou_clock_gate``, with
 the test enable on ``scan_en``, placed where a register group has a natural
-enable: the lane's row buffer, step unit and write buffer, the coalescer's
+enable: the lane's row buffer, step unit and row store, the coalescer's
 merge and staging registers, and the top's register and queue groups.
 
 Physical plan
