@@ -2,9 +2,10 @@ Release 1.2: SLVERR outside the register map, in metal
 ======================================================
 
 This document records how release 1.2 was made. Its stage, patches and base
-check ran on release 1.1's routed top and build from commit 8425e68; from
-release 2.0 on the change is part of the RTL and the bench, and those scripts
-are no longer in the repository.
+check ran on release 1.1's routed top. From release 2.0 on the change is part
+of the RTL and the bench, so the layouts no longer need them. They are kept in
+``eco/release-1.2`` and ``tools/eco-release-1.2``, outside the build and CI,
+and run at commit ``4c22edc`` from the paths that this document names.
 
 Release 1.2 changes one behaviour of the top. A register access whose word
 offset lies outside the map (byte offsets ``0x38`` to ``0xFC``) gets SLVERR
