@@ -62,7 +62,9 @@ set_output_delay {*}$core -max 850 $status_outputs
 set_output_delay {*}$core -min 0 $status_outputs
 
 # Scan chains
+# A scan output leaves 850 ps outside: the top's own scan port holds 625 ps, and the top's wire from a
+# lane in a corner to the south edge takes about 150 ps of the rest (doc/budgets.rst, Scan ports)
 set_input_delay {*}$core -max 625 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 850 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

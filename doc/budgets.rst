@@ -219,7 +219,12 @@ Scan ports
 ----------
 
 ``scan_in`` and ``scan_out`` reach scan flops only, but their paths exist in
-functional mode too, so they are split evenly there (625 ps each side). In
+functional mode too. The top's own scan ports hold 625 ps outside, and a lane's
+``scan_out`` reaches the top's port on the south edge through the top's wire
+from a corner, about 150 ps with its buffers. A lane's ``scan_out`` therefore
+leaves 850 ps outside, so that the lane's own flow closes the path from its
+last chain register with that wire in mind. The other scan ports of the
+partitions are split evenly (625 ps each side). In
 the shift mode, at 10 ns, each partition gives half of the period to each
 side, and the top leaves 2,500 ps outside its pins for the tester's
 connection. ``scan_en`` and ``test_mode`` are held by case analysis in both
@@ -251,7 +256,9 @@ budgeted as follows.
      - max delay 5,000 ps
      - Asynchronous. In functional mode they reach only the clock root's
        reset synchronizers, and the bound keeps the synchronizers of one reset
-       within a cycle of each other. In test mode the synchronizers are
+       within a cycle of each other. Both carry an input delay of 0 at the
+       source edge of ``clk``, since the D input of a clocked synchronizer's
+       first stage is timed only from a port with an arrival. In test mode the synchronizers are
        bypassed, and the resets, held released by the tester, reach the
        synchronous resets of every level. Hold is not checked.
    * - ``scan_in``, ``scan_out``
