@@ -92,17 +92,15 @@ checks:
 	done; \
 	echo "checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The 32-row unit's RTL against release 2.1's, which is read from the repository's history, so a
-# clone without that commit fails. Three proofs cover every module once: the lane and the coalescer
-# each whole, with their SRAMs at their pins, and the top's own logic with both partitions as black
-# boxes. The top instantiates them without parameters, so the boxes stand for exactly the modules
-# proved alone. CHECK_RELEASE_RTL names another folder with the current sources, such as a copy
-# with a planted fault.
+# The coalescer's RTL against release 2.1's, which is read from the repository's history, so a
+# clone without that commit fails. The coalescer is proved whole, with its SRAMs at its pins. The
+# lane's eviction and the top's control-domain resets have changed since release 2.1, so their proofs
+# (rtl-release-eou_lane, rtl-release-eou) are no longer part of the check. CHECK_RELEASE_RTL names
+# another folder with the current sources, such as a copy with a planted fault.
 
 RTL_RELEASE_COMMIT := 19a50fa3e4bba105f419f4549ac5ccdaf6c7bc18
 RTL_RELEASE_DIR := $(CHECKS_DIR)/rtl_release
-RTL_RELEASE_LEVELS := eou_lane eou_coalescer eou
-RTL_RELEASE_BLACKBOXES_eou := eou_lane eou_coalescer
+RTL_RELEASE_LEVELS := eou_coalescer
 CHECK_RELEASE_RTL ?= rtl
 release_sources = $$(python3 $(RTL_RELEASE_DIR)/release/scripts/design_files.py rtl $(1) | tr ' ' '\n' | sed 's|^|$(RTL_RELEASE_DIR)/release/|')
 current_sources = $(patsubst rtl/%,$(CHECK_RELEASE_RTL)/%,$(call design_files,$(1)))

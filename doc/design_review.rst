@@ -379,10 +379,11 @@ configurations and missed one project check, unless a line names another run.
   SRAM figures apart, in the comparison of the two products. No power goal was
   set for it: the lane draws 32.81 mW at 900 MHz against the estimate of about
   33 mW, and the unit 161.81 mW against about 164 mW.
-- DV-12: ``check-rtl-release`` proves ``eou_lane``, ``eou_coalescer`` and
-  ``eou`` against release 2.1's RTL in ``make checks``, and was seen to fail
-  on a planted difference and in a shallow clone. The 32-row GDS equals
-  release 2.1's rebuilt from 19a50fa in every byte but the time stamps.
+- DV-12: in the trial build of 18ecdbc, ``check-rtl-release`` proved
+  ``eou_lane``, ``eou_coalescer`` and ``eou`` against release 2.1's RTL, and
+  the 32-row GDS equalled release 2.1's rebuilt from 19a50fa in every byte but
+  the time stamps. The lane's eviction and the top's control-domain resets
+  have changed since, so the check now proves the coalescer alone.
 - DV-13: the level lists, macro lists and checks cover both products, and
   ``make signoff`` signs off and proves both tops.
 - DV-14: the drop reads 0.36% inside the 64-row lane and 0.85% at
