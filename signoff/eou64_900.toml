@@ -129,8 +129,8 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds both 
 # Memory and register port bits that the specification fixes
 [[allow]]
 what = "constant_output"
-names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_arburst", "m_axi_awburst", "m_axi_arsize", "m_axi_awsize", "m_axi_arid[3]", "m_axi_awid[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awlen[2]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "m_axi_wstrb[0]", "m_axi_wstrb[1]", "m_axi_wstrb[2]", "m_axi_wstrb[3]", "s_axil_bresp", "s_axil_rresp"]
-reason = "fixed by the interface: every burst is INCR of 16-byte beats at a 16-byte aligned address, IDs use bits 2 to 0, bursts are 16, 4 or 1 beats, every write strobes bytes 3 to 0, and every register response is OKAY"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_arburst", "m_axi_awburst", "m_axi_arsize", "m_axi_awsize", "m_axi_arid[3]", "m_axi_awid[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awlen[2]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "m_axi_wstrb[0]", "m_axi_wstrb[1]", "m_axi_wstrb[2]", "m_axi_wstrb[3]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "fixed by the interface: every burst is INCR of 16-byte beats at a 16-byte aligned address, IDs use bits 2 to 0, bursts are 16, 4 or 1 beats, every write strobes bytes 3 to 0, and a register response is OKAY or SLVERR, so bit 0 of BRESP and RRESP is always 0"
 
 [[allow]]
 what = "unread_input"
