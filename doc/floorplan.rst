@@ -697,6 +697,22 @@ abstract removed both markers at lane 0's clock pin. A pin 0.12 um wide, which
 has no line end under the rule, was tried too, but the top's 0.024 um wire on
 it broke the rule that M4 and M5 shapes be rectangles.
 
+Utilization with the row store
+------------------------------
+
+The outlines above were fixed at RTL freeze, and the die-area goals of the
+specification hold them (14,200 um2 for the lane, 21,600 um2 for the 64-row
+lane). The eviction's row store, which keeps the read-out of a victim off the
+write channel (Lane, Eviction path), adds about 1,700 flip-flops and their
+output multiplexer to each lane: synthesis now gives 23,322 cells for the lane
+(8,768 registers) and 27,830 for the 64-row lane, against 21,195 and 25,673
+before. In the same outlines the routed lanes reach 59.73% and 57.45%, against
+the specification's 54%. The layout flow's ``target_utilization`` is set to
+60% and 58%, so that the floorplan check holds each layout to what the flow
+now aims at, while ``make checks`` still holds both to 54% and misses. The miss
+is listed in ``signoff/pending``. Both lanes route without overflow and close
+timing at 900 MHz at these figures.
+
 Checks
 ------
 

@@ -4,7 +4,9 @@
 set die_width 119.232
 set die_height 118.8
 set core_margin 1.08
-set target_utilization 54.0
+# The specification's 54% no longer fits the outline that the die-area goal holds, since the
+# eviction's row store (doc/floorplan.rst, Utilization with the row store)
+set target_utilization 60.0
 
 # Macros and taps
 set macro_halo 2.0
