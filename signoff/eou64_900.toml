@@ -105,20 +105,36 @@ name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 # Resets
-# Both resets enter two-stage synchronizers in the clock root, which assert
-# asynchronously and release on the second edge of their own clock. The kit's
-# scan flip-flop has no reset pin, so every register behind a synchronizer is
-# reset synchronously, through its D logic, and the ready and valid outputs and
-# the clock gates that clear their registers are forced low by the synchronized
-# reset itself. The reset scheme traces the raw reset through the last stage's
-# asynchronous clear into that logic and takes each such register for the
-# first stage of another synchronizer, so these crossings are listed on their
-# reason. The release is timed on clk and clk_ctrl like any other path.
+# Each reset enters two-stage synchronizers in the clock root. The core domain's assert
+# asynchronously and release on the second edge of clk. The kit's scan flip-flop has no reset pin,
+# so every register behind them is reset synchronously, through its D logic, and the core's ready
+# and valid outputs are forced low by the synchronized reset itself. The control domain keeps
+# registers through either reset alone, so its two synchronizers (u_ctrl_reset_sync and
+# u_core_reset_ctrl_sync) sample their reset at the first stage and assert at clk_ctrl edges; they
+# are cleared asynchronously only at power-on. A fourth one, u_ctrl_valid_reset_sync, forces only
+# s_axil_bvalid and s_axil_rvalid low. The reset scheme traces a raw reset through a stage's
+# asynchronous clear into the logic behind it and takes each register there for the first stage
+# of another synchronizer, so the registers that the resets reach are listed with their reasons.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ctrl_rst_n"]
+to = ["u_clock_root.*"]
 modes = ["func"]
-reason = "reset synchronizers with asynchronous assertion and synchronous release feed synchronous resets, since the kit's scan flip-flop has no reset pin; the reset scheme cannot follow a synchronous reset behind the synchronizer's asynchronous clear"
+reason = "the stages of the clock root's reset synchronizers and the divider's two registers, which the resets and their power-on OR clear asynchronously; the first stage of each clocked synchronizer also samples its raw reset at D, as the first stage of a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_counters.*", "u_axi_read.*", "u_axi_write.*", "g_link*", "u_grad_slice.*", "u_regs_core.*", "u_lane*", "u_coalescer.*"]
+modes = ["func"]
+reason = "core-domain registers and the partitions' reset pins behind u_core_reset_sync, u_memory_reset_sync and u_gradient_reset_sync, each reset synchronously through its D logic since the kit's scan flip-flop has no reset pin; the core reset clears or drops all of them, and the scheme cannot follow a synchronous reset behind the synchronizer's asynchronous clear"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_regs.*"]
+modes = ["func"]
+reason = "control-domain registers and clock-gate enables, reached only at power-on: rst_n | ctrl_rst_n clears the two clocked synchronizers asynchronously while both resets are asserted, which also holds the divider and stops clk_ctrl, and every control register is then reset (RATE, EPSILON and the table bases by config_reset_n) or reloaded before it is read; under either reset alone the control domain sees it only at clk_ctrl edges, which the reset-edge check tests at the AXI4-Lite readies and these gate enables"
 
 [[crossing]]
 scheme = "other"
