@@ -379,10 +379,11 @@ configurations and missed one project check, unless a line names another run.
   SRAM figures apart, in the comparison of the two products. No power goal was
   set for it: the lane draws 32.81 mW at 900 MHz against the estimate of about
   33 mW, and the unit 161.81 mW against about 164 mW.
-- DV-12: ``check-rtl-release`` proves ``eou_lane``, ``eou_coalescer`` and
-  ``eou`` against release 2.1's RTL in ``make checks``, and was seen to fail
-  on a planted difference and in a shallow clone. The 32-row GDS equals
-  release 2.1's rebuilt from 19a50fa in every byte but the time stamps.
+- DV-12: in the trial build of 18ecdbc, ``check-rtl-release`` proved
+  ``eou_lane``, ``eou_coalescer`` and ``eou`` against release 2.1's RTL, and
+  the 32-row GDS equalled release 2.1's rebuilt from 19a50fa in every byte but
+  the time stamps. The lane's eviction and the top's control-domain resets
+  have changed since, so the check now proves the coalescer alone.
 - DV-13: the level lists, macro lists and checks cover both products, and
   ``make signoff`` signs off and proves both tops.
 - DV-14: the drop reads 0.36% inside the 64-row lane and 0.85% at
@@ -465,8 +466,9 @@ testbench (``tb/``), listed in the test plan.
        ``ctrl_rst_n`` it stops the clock that the control reset needs.
      - High
      - The divider is held only while both resets are asserted, through its
-       own synchronizer. Ready and valid outputs are forced low by their own
-       domain's synchronized reset.
+       own synchronizer. The core domain's ready and valid outputs and
+       ``s_axil_bvalid`` and ``s_axil_rvalid`` are forced low as soon as their
+       reset asserts, and the AXI4-Lite readies fall at a ``clk_ctrl`` edge.
      - Four-state reset simulation with both reset orders, bench
        ``core_reset`` (register read across a core reset) and ``control_reset``.
    * - DR-7
@@ -542,8 +544,9 @@ testbench (``tb/``), listed in the test plan.
        command lost, so ``FLUSH_DONE`` never came.
      - Medium
      - The flush request is a level held in the control domain until the
-       lanes report it done, and the AXI4-Lite port accepts no write while the
-       core is in reset.
+       lanes report it done, and the AXI4-Lite port accepts no write from the
+       second ``clk_ctrl`` edge after ``rst_n`` falls until the core reset
+       ends.
      - Bench ``core_reset``: a flush written during the reset is held off, and
        a flush pending across the reset completes after it.
    * - R2-4
