@@ -1056,12 +1056,14 @@ module eou_tb_bench #(
     endtask
 
     // Consecutive unique rows that all miss, against a memory without bubbles, at
-    // every read latency of the sweep in turn, from 1 upward. The first latency
-    // starts from power-on. The stream then keeps running, and each later window
-    // opens at the first write-back after every open read was taken at the new
-    // latency, so no read of another latency is answered inside its 256 rows.
+    // every read latency of the sweep in turn, from 1 up to 64, then from 256 down
+    // to 128, so that only the step to 256 pauses the R channel for more than a
+    // cycle. The first latency starts from power-on. The stream then keeps
+    // running, and each later window opens at the first write-back after every
+    // open read was taken at the new latency, so no read of another latency is
+    // answered inside its 256 rows.
     localparam int SWEEP_WINDOW = 256;
-    localparam int SWEEP_STEP_ROWS = 32;
+    localparam int SWEEP_STEP_ROWS = 80;
 
     int sweep_next_row;
     bit sweep_feeding;
@@ -1106,7 +1108,7 @@ module eou_tb_bench #(
         int polled_first;
         memory_default();
         for (int latency = 1; latency <= 64; latency++) latencies.push_back(latency);
-        foreach (SWEEP_LONG_LATENCIES[i]) latencies.push_back(SWEEP_LONG_LATENCIES[i]);
+        for (int i = $size(SWEEP_LONG_LATENCIES) - 1; i >= 0; i--) latencies.push_back(SWEEP_LONG_LATENCIES[i]);
         u_memory.read_latency = latencies[0];
         u_memory.write_latency = 64;
         power_on();
@@ -1131,8 +1133,9 @@ module eou_tb_bench #(
                 u_memory.read_latency = latencies[n];
                 while (!u_memory.reads_at_latency(latencies[n])) @(posedge clk);
                 window_first = board.writeback_cycles.size();
-                // A longer step pauses the R channel for as many cycles, and that pause
-                // reaches the write-backs some rows later
+                // A longer step pauses the R channel for as many cycles. The lanes may
+                // hold 16 fetches each, so the pause reaches the write-backs up to 64
+                // rows later.
                 if (latencies[n] - latencies[n - 1] > 1) window_first += SWEEP_STEP_ROWS;
             end
             while (board.writeback_cycles.size() < window_first + SWEEP_WINDOW + 4) @(posedge clk);
