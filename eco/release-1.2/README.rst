@@ -8,6 +8,6 @@ this folder. They run at commit ``4c22edc``, where they stood as
 ``eco/*.patch``, ``eco/release-1.1-top.txt``, ``flow/eco.mk``,
 ``flow/eou/eco.tcl``, ``scripts/eco_design.py`` and ``signoff/eou_eco.toml``.
 The hooks and the equivalence job of that stage are in
-``tools/eco-release-1.2``, and stood there as ``tools/eco_hooks.tcl`` and
-``tools/eqcheck/eou_eco.yaml``. Check out that commit and follow the ECO
+``tools/eco-release-1.2``, where ``tools/README.rst`` says where they stood.
+Check out that commit and follow the ECO
 document, How it is built.
