@@ -155,8 +155,10 @@ is sized for.
 The register master checks that the slave's outputs change only after edges at
 which ``ctrl_phase`` is high, that ``ctrl_phase`` alternates whenever one reset
 is released and stays low while both hold the divider, that the port is
-quiet in its own reset and takes no AW, W or AR while the core is in reset, that
-responses are OKAY and that B and R are held until taken. ``STATUS.IDLE`` may
+quiet in its own reset and takes no AW, W or AR while the core is in reset,
+each from the second ``clk_ctrl`` edge after the reset falls (its valids at once
+in its own reset), that responses are OKAY or SLVERR as the address gives and
+that B and R are held until taken. ``STATUS.IDLE`` may
 read 1 only when the memory port has nothing open.
 
 Runs
@@ -169,10 +171,15 @@ Runs
      - What it does and checks
      - Covers
    * - ``+test=workload``
-     - 560 consecutive unique rows (592 at 64 rows), all missing, memory with
-       a fixed latency of 64 cycles and no bubble. Counters polled in
-       traffic. Prints ``FIGURE cycles_per_row`` and ``FIGURE
-       merge_columns``. Also the activity for power.
+     - Consecutive unique rows, all missing, on one running stream, against a
+       memory with no bubble and a write latency of 64 cycles. The read
+       latency is fixed at 1 to 64 in turn and then at ten values from 256
+       down to 128. Each latency is measured over 256 rows once every open
+       read was taken at it (80 rows later after the step to 256), with each
+       end the mean of four write-backs, one a lane. Counters polled in the
+       first window. Prints each latency's rate, ``FIGURE cycles_per_row`` as
+       the slowest and ``FIGURE merge_columns``, and fails above 17.00 cycles
+       a row at four merge columns. Also the activity for power.
      - Throughput, DR-1, DR-3
    * - ``+test=random``
      - 500 unique random sorted ids over the whole id range, then duplicates,
@@ -221,14 +228,20 @@ Runs
        so the caches are full of dirty rows when it comes. Also a flush
        written during a core reset, a flush pending across one, and a
        register write and a register read accepted just before one. The first
-       row after the last reset has three duplicates.
+       row after the last reset has three duplicates. ``rst_n`` then falls at
+       eight offsets across a ``clk_ctrl`` period during a ``RATE`` write and
+       a read: both complete, and the AXI4-Lite readies change only at
+       ``clk_ctrl`` edges.
      - DR-5, DR-6, resets
    * - ``+test=control_reset``
      - ``ctrl_rst_n`` alone in traffic with dirty rows and a register read
        waiting for its R. Rates and bases keep their values, ``FLUSH_DONE`` and
        ``ERROR`` clear, counters keep counting, and a register read follows in
        the first cycle after the reset. Then a flush that the core has started
-       runs to its end through a control reset.
+       runs to its end through a control reset. ``ctrl_rst_n`` then falls at
+       eight offsets across a ``clk_ctrl`` period during a ``RATE`` write:
+       ``RATE`` reads the old or the new value whole, the new one if the B
+       came, and the readies change only at ``clk_ctrl`` edges.
      - DR-6, resets
    * - ``+test=counters``
      - Known hits, misses, write-backs, rows in and rows updated, with events on
