@@ -601,10 +601,10 @@ usually sets aside:
      - 6 x 4, of which 4 fall outside the partitions
      - register block 1, clock root and reset synchronizers 1, AXI4 request
        stages and write queue 2, link stages in the channels 2, gradient input
-       in the gap between the west lanes 2
-     - 12
-     - 240
-     - 1.9% of 12,600
+       in the gap between the west lanes 1
+     - 11
+     - 220
+     - 1.7% of 12,600
 
 The shares are of the other standard cells of release 1.0's final layouts;
 the floorplan check gives the share of each new layout.
@@ -632,7 +632,10 @@ holds two grid clusters, so four clusters stand within 40 um of the register
 block. The gradient clusters were added after a first layout
 with spares, in which the check found the gradient input's buffers on the west
 edge 133 um from the nearest cluster; a port path's hold or setup fix is one of
-the changes the spares are for.
+the changes the spares are for. The gap first had two clusters. The layout of
+commit c525728 has 11,823 other standard cells in the top, and twelve clusters
+were 2.03% of them, over the bound of 2%, so the gap now has one cluster 54 um
+from the west edge, as in the derivative's top.
 
 How they are tied
 ~~~~~~~~~~~~~~~~~

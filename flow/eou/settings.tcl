@@ -64,14 +64,17 @@ set routed_hold_margin 10
 # clusters beside the register block and the clock root with its reset synchronizers,
 # the AXI4 master's request stages and write queue, the link stages in the channels
 # beside the coalescer, where their registers lay in release 1.0, and the gradient
-# input's buffers in the gap between the west lanes. The spare flops join the top's
+# input's buffers in the gap between the west lanes. The gap has one cluster, 54 um
+# from the west edge. The layout of c525728 has 11,823 other cells (release 2.1's
+# 12,249), and twelve clusters of 20 were 2.03% of them, over the spare check's
+# bound of 2%. The spare flops join the top's
 # register tree.
 set spare_grid {6 4}
 set spare_hot_spots {
     regs0 180 40 root0 196 28
     axi0 182 205 axi1 195 238
     link0 134 126 link1 243 126
-    grad0 24 126 grad1 84 126
+    grad0 54 126
 }
 # A grid centre on a partition gets no cluster
 set spare_grid_on_blocks skip
