@@ -83,3 +83,8 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-23-trial-3.0,2026-12-23,18ecdbc,eou,signoff,10,0,8,0,0,1895,12489,"trial build of 3.0: the 32-row unit's ten files identical to release 2.1 rebuilt, GDS but for time stamps; SIGNOFF PASS at all six, and at --release"
 2026-12-23-trial-3.0,2026-12-23,18ecdbc,eou64,signoff,17,0,4,0,0,1878,12223,"trial build of 3.0: SIGNOFF PASS at eou64_900 (161.81 mW) and eou64 (144.21 mW), and at --release; flat +19.2 ps, hold +1.0 ps; check-spares-eou64 missed (2.00%)"
 2026-12-23-spares-eou64,2026-12-23,08d6e0b,eou64,route,16,0,9,,,,,"eleven spare clusters (1.82%); grad_valid's buffer restored after the clock-tree repair; sign-off slack and electrical pass at eou64_900 (+16.8 ps, hold +9.8 ps)"
+2026-12-23-row-store-eou_lane,2026-12-23,c525728,eou_lane,signoff,41,0,10,0,0,5218.5,28078,"row store in the eviction; SIGNOFF PASS at 900 and 800 MHz (23.76 / 21.18 mW on the latency sweep); utilization 59.73% against 54%"
+2026-12-23-row-store-eou64_lane,2026-12-23,c525728,eou64_lane,signoff,39,0,12,0,0,6175.4,33788,"row store in the eviction; SIGNOFF PASS at 900 and 800 MHz; utilization 57.45% against 54%"
+2026-12-23-row-store-eou_coalescer,2026-12-23,c525728,eou_coalescer,signoff,19,0,10,0,0,2933.2,20758,"unchanged layout; SIGNOFF PASS at 900 and 800 MHz on the new bench"
+2026-12-23-row-store-eou,2026-12-23,57b6f99,eou,signoff,23,0,8,0,0,1961.0,13161,"clocked control-domain reset synchronizers, eleven spare clusters; SIGNOFF PASS at 900 and 800 MHz; 17.00 cycles a row at every read latency; flat shift-mode hold -3.4 ps"
+2026-12-23-row-store-eou64,2026-12-23,c525728,eou64,signoff,,0,4,0,0,1954.3,13144,"SIGNOFF PASS at 800 MHz (+68.3 ps); the 900 MHz run was killed when memory ran out; flat +19.2 ps at 900 MHz"
