@@ -89,3 +89,23 @@ proc late_cell_derate {clock_pin clock_late pin trial} {
     }
     return $derate
 }
+
+# The memory and gradient inputs held as arriving lead ps before the top's reference
+# register (settings, port_hold_lead), for the routed hold repair only: flat timing
+# counts them from the mean over every register of the unit, which lies that much
+# earlier at the slow corner. Only the early arrival changes; the late one and the
+# other ports keep the constraints' values.
+proc hold_inputs_to_unit_mean {lead} {
+    if {$lead == 0} {
+        return
+    }
+    if {![info exists ::core]} {
+        error "budgets: the constraints left no reference for the core clock's ports (core)"
+    }
+    set ports [get_ports -quiet {m_axi_* grad_*} -filter "direction == input"]
+    if {![llength $ports]} {
+        error "budgets: no memory or gradient inputs"
+    }
+    set_input_delay {*}$::core -min [expr {-$lead}] $ports
+    puts "budgets: [llength $ports] memory and gradient inputs held $lead ps early"
+}

@@ -39,6 +39,7 @@ foreach corner [dict keys $corner_codes] {
 }
 read_constraints $::env(SDC)
 hold_partitions_to_budgets
+hold_inputs_to_unit_mean $port_hold_lead
 report_worst_slack -max
 report_worst_slack -min
 if {[info commands repair_after_route] ne ""} {

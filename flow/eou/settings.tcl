@@ -59,6 +59,17 @@ set hold_margin 5
 # which left +1.9 ps at grad_data with a margin of 5
 set routed_hold_margin 10
 
+# The top's constraints count the memory and gradient inputs from the top register
+# nearest the top's own mean clock arrival. Flat timing counts them from the mean over
+# every register of the unit, which the partitions' registers hold earlier, since the
+# top's registers are aimed clock_register_lead after theirs. At the slow corner that
+# reference came 20.4 ps (functional) and 26.4 ps (shift) before the top's: 369.0 and
+# 362.8 ps against 389.4 and 389.2 ps, in flat timing of the layout of c525728, which
+# left -3.4 ps of hold from m_axi_awready in shift mode. At the fast corner the two
+# lay within 1.2 ps. The routed repair holds these inputs as arriving this much before
+# the top's reference, on top of its margin.
+set port_hold_lead 27
+
 # Spare cells (doc/floorplan.rst, Spare cells): a 6 by 4 grid over the core, of which
 # only the centres in the middle column's bands fall outside the partitions, and
 # clusters beside the register block and the clock root with its reset synchronizers,

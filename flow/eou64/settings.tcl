@@ -24,6 +24,11 @@ set clock_register_lead 34
 set clock_delay_cell BUFx6f_ASAP7_75t_L
 set setup_margin 10
 
+# Flat timing's reference for the memory and gradient inputs (32-row top's settings)
+# came 6.1 ps (functional) and 8.9 ps (shift) before the top's at the slow corner:
+# 393.7 and 388.2 ps against 399.8 and 397.1 ps in the layout of c525728
+set port_hold_lead 9
+
 # Routing over the partitions: the rim inside each outline is open only on M4 along the
 # west and east edges and on M5 along the south and north edges, where the partitions'
 # signal pins lie. With the rim open on M2 to M5 all round, the router ran M3 and M5
