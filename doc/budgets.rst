@@ -823,6 +823,33 @@ tree is aimed 28 ps after the partitions' registers on the global route
 took off the top's tree, and the router's setup repair changes only the cells
 of failing paths (``tools/top_hooks.tcl``).
 
+Hold at the top's own inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's constraints count the memory and gradient inputs from the register
+that ``at_mean_arrival`` picks among the top's own registers, since the top is
+timed on the partitions' views. Flat timing counts the same ports from the mean
+over every register of the unit, which the partitions' registers hold earlier,
+because the top's tree is aimed after theirs. In flat timing of the layout of
+c525728 that reference lay, at the slow corner, 20.4 ps (functional mode) and
+26.4 ps (shift mode) before the top's: 369.0 and 362.8 ps against 389.4 and
+389.2 ps. The top's own sign-off passed hold, while flat hold in the shift mode
+missed by 3.4 ps from ``m_axi_awready`` to ``u_axi_write.in_flight_q[1]``. At the
+fast corner the two references lay within 1.2 ps. In the derivative the gaps
+were 6.1 and 8.9 ps.
+
+The top's ECO stage therefore holds these inputs as arriving that gap before
+the top's reference while it repairs hold on the routed wires
+(``port_hold_lead`` in ``flow/eou/settings.tcl``: 27 ps in the 32-row top and
+9 ps in the derivative, ``hold_inputs_to_unit_mean`` in ``flow/eou/budgets.tcl``),
+on top of its routed margin of 10 ps. Only the early arrival changes, only for
+that repair; sign-off and flat timing read the constraints as they are. The
+cost falls on the paths whose hold and setup both rest on the same port: the
+repair put a 106 ps hold cell on ``m_axi_awready``'s path to the write queue's
+pointer, which left the 32-row top's own setup at 900 MHz at +5.8 ps (+22.6 ps
+before), while the same path has +26.1 ps in flat timing. Figures of the
+layout of commit b495241 are in the README and its run record.
+
 In the release 1.1 build (commit 53d21d0, table above) no port but the scan
 ports has a negative side: the least of the top's sides is +56 ps (the lane's
 ``wr_ready``) and the least of the partitions' +87 ps (the lane's
