@@ -88,3 +88,5 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-23-row-store-eou_coalescer,2026-12-23,c525728,eou_coalescer,signoff,19,0,10,0,0,2933.2,20758,"unchanged layout; SIGNOFF PASS at 900 and 800 MHz on the new bench"
 2026-12-23-row-store-eou,2026-12-23,57b6f99,eou,signoff,23,0,8,0,0,1961.0,13161,"clocked control-domain reset synchronizers, eleven spare clusters; SIGNOFF PASS at 900 and 800 MHz; 17.00 cycles a row at every read latency; flat shift-mode hold -3.4 ps"
 2026-12-23-row-store-eou64,2026-12-23,c525728,eou64,signoff,,0,4,0,0,1954.3,13144,"SIGNOFF PASS at 800 MHz (+68.3 ps); the 900 MHz run was killed when memory ran out; flat +19.2 ps at 900 MHz"
+2026-12-24-top-port-hold,2026-12-24,b495241,eou,signoff,6,0,9,0,0,1916.1,13029,"ECO holds memory and gradient inputs 27 ps early; SIGNOFF PASS at 900 and 800 MHz; flat shift-mode hold of the top's paths +34.7 ps (was -3.4); own setup at 900 MHz +5.8 ps (was +22.6)"
+2026-12-24-top-port-hold,2026-12-24,b495241,eou64,signoff,21,0,9,0,0,1960.6,13255,"ECO holds memory and gradient inputs 9 ps early; SIGNOFF PASS at 900 and 800 MHz (900 MHz run first completed); flat +19.2 / +71.1 ps, hold +9.6 ps"
