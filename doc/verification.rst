@@ -435,6 +435,15 @@ often than in the workload, and the lane draws less. The merge stores draw
      - 5.49
      - 11.7
 
+On the layouts of the row store (the partitions of c525728, built again from a
+fresh clone of c0eb78b), the same estimate gives 11.5 mW for a lane and
+14.6 mW for the coalescer with sign-off's workload activity, and 5.50 and
+11.8 mW with the duplicates run's. Composed with four lanes, the top's own
+cells and the limits' fixed SRAM figures, the 32-row unit draws about
+101.4 mW on the duplicates run at 900 MHz, against 128.2 mW composed the same
+way from the workload and sign-off's 128.85 mW (record
+``runs/2026-12-24-release-3.0-attempt.rst``).
+
 Readings of the specification
 -----------------------------
 
@@ -523,6 +532,10 @@ pinned-victims case, which reached only three sets, left them alive (26 of
 coalescer's draw did not move.
 
 The lane testbench counts for mutants and coverage, but not at a release.
+The row store moved the 32-row lane's draw again: the sign-off runs of
+c525728 caught 27 of 30 there with the lane testbench, and the release runs
+of release 3.0's attempted build 25 of 30 without it, one under the bar (The
+lane's survivors). The 64-row lane caught 29 of 30 in its release run.
 The lane configurations of the 64-row unit need its ``[[extra_bench]]`` entry
 (top ``eou64_lane_tb``, files ``tb/lane/eou_lane_tb.sv`` and
 ``tb/lane/eou64_lane_tb.sv``, the two seeds); the 64-row lane's figures above
@@ -591,6 +604,11 @@ have the same cycle counts as without it.
    * - ``eou_lane``
      - The step unit's clock gate held open (``start`` at 1 in its enable)
      - See The lane's survivors. ``check-step-gate`` fails on it.
+   * - ``eou_lane``
+     - The eviction's accumulator burst requested before its beat is in the
+       store (``loaded_beats == 17`` at 1 in ``request_due``)
+     - See The lane's survivors. The runs' logs with it are identical to
+       those without it.
    * - ``eou64``
      - The step unit's clock gate opened by its test pin (``test_enable``
        inverted at the gate)
@@ -759,16 +777,40 @@ Two more survive the twelve runs and are caught by the lane testbench:
 - The update engine's last write taken at group 13 instead of 15. The row is
   then counted, unpinned and marked dirty about eight cycles before word 7 of
   its way is written. Nothing reads or writes that word so soon. An eviction or
-  flush reads it last, as beats 14 and 15, once 11 beats have left on W, which
-  is more than 15 cycles after it starts. A fill of the way waits for that
-  read-out, and the next update of the way reaches the word after 14 groups. At
-  the top's ports only the cycles at which ``ROWS_UPDATED`` counts the row and
-  at which a waiting hint takes the way move, and the specification leaves both
-  free. A temporary probe inside the unit found at most 9 cycles from the group
-  13 write to the group 15 write in the twelve runs, and at least 43 cycles
-  from a group 13 write to the next access to word 7 of that way. At the lane's
-  ports the row's ``stat_update`` comes 5 to 7 cycles after its ``row_credit``,
-  and the lane testbench fails from the first row on.
+  flush reads it last, as beats 14 and 15, and reads at most one beat a cycle
+  into its row store, so it reaches that word at least 14 cycles after it
+  starts. A fill of the way waits for that read-out, and the next update of the
+  way reaches the word after 14 groups. At the top's ports only the cycles at
+  which ``ROWS_UPDATED`` counts the row and at which a waiting hint takes the
+  way move, and the specification leaves both free. On the RTL before the row
+  store, a temporary probe inside the unit found at most 9 cycles from the
+  group 13 write to the group 15 write in the twelve runs, and at least 43
+  cycles from a group 13 write to the next access to word 7 of that way; it
+  was not repeated on the present RTL. At the lane's ports the row's
+  ``stat_update`` comes 5 to 7 cycles after its ``row_credit``, and the lane
+  testbench fails from the first row on.
+
+A fifth came with the row store's draw, and no run catches it:
+
+- The eviction's accumulator burst requested without waiting for its beat
+  (``loaded_beats == 17`` at 1 in ``request_due``). Weight part 3 is requested
+  only once beat 15 is in the store, and the accumulator beat is read right
+  after it, behind at most the fill's write and the step's write and read of
+  the accumulator store, one cycle each. The accumulator burst's one beat
+  leaves on W only after part 3's four beats, so it is in the output register
+  before the top takes it. A copy of the lane with this mutant ran the
+  registers, random, recurring, stress and flush runs in Verilator with logs
+  identical to those without it, cycle counts included, and the RTL's own
+  assertion that ``wr_valid`` implies a full output register held.
+
+At a release only the twelve runs count, and these five survivors are one more
+than the bar allows: release 3.0's attempted build (record
+``runs/2026-12-24-release-3.0-attempt.rst``) found 25 of 30 caught at
+``eou_lane`` and ``eou_lane_900`` with ``--release``, against 90.0% (27 of 30)
+with the lane testbench. The unit's bench cannot read the lane's ports:
+sign-off's design check fails a bench that reaches inside the design, as a
+trial with checks at each lane's ports showed (``bench/inside``), though those
+checks failed the first two mutants above in copies of the lane.
 
 The multiplier's rounding up to the smallest normal, which survived an
 earlier version of the runs, is caught by the precision run's rows of products

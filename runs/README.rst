@@ -19,7 +19,8 @@ followed and the figures before and after.
    * - commit
      - Commit of the sources that the run used
    * - level
-     - ``eou``, ``eou_coalescer`` or ``eou_lane``
+     - A level of either product (``eou``, ``eou_coalescer``, ``eou_lane``,
+       ``eou64`` or ``eou64_lane``)
    * - stage reached
      - ``synth``, ``floorplan``, ``place``, ``cts``, ``route`` or ``signoff``
    * - WNS ps, TNS ps
@@ -39,8 +40,9 @@ followed and the figures before and after.
      - What the run showed, in a few words
 
 ``signoff.csv`` holds the figures that the sign-off command wrote with
-``--record`` for the six configurations that the Makefile builds (``eou_lane``,
-``eou_coalescer`` and ``eou`` at 800 MHz, and the same three with ``_900`` at
-900 MHz). Every row belongs to the last release build, whose commit the README
-names. Rows of configurations that are no longer built are dropped, as those of
-``eou_eco``, an ECO trial on the top of release 1.1, were.
+``--record`` for the ten configurations that the Makefile builds (each level of
+both products at 800 MHz, and the same with ``_900`` at 900 MHz). The rows
+belong to the builds whose commits the README names, and a release run's
+``record`` check compares its figures with them. Rows of configurations that
+are no longer built are dropped, as those of ``eou_eco``, an ECO trial on the
+top of release 1.1, were.

@@ -90,3 +90,6 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-23-row-store-eou64,2026-12-23,c525728,eou64,signoff,,0,4,0,0,1954.3,13144,"SIGNOFF PASS at 800 MHz (+68.3 ps); the 900 MHz run was killed when memory ran out; flat +19.2 ps at 900 MHz"
 2026-12-24-top-port-hold,2026-12-24,b495241,eou,signoff,6,0,9,0,0,1916.1,13029,"ECO holds memory and gradient inputs 27 ps early; SIGNOFF PASS at 900 and 800 MHz; flat shift-mode hold of the top's paths +34.7 ps (was -3.4); own setup at 900 MHz +5.8 ps (was +22.6)"
 2026-12-24-top-port-hold,2026-12-24,b495241,eou64,signoff,21,0,9,0,0,1960.6,13255,"ECO holds memory and gradient inputs 9 ps early; SIGNOFF PASS at 900 and 800 MHz (900 MHz run first completed); flat +19.2 / +71.1 ps, hold +9.6 ps"
+2026-12-24-release-3.0-attempt,2026-12-24,c0eb78b,eou_lane,signoff,41,0,10,0,0,5218.5,28078,"release runs from a fresh clone: SIGNOFF FAIL at 900 and 800 MHz on mutants alone, 25 of 30 by the unit's bench (bar 26); record within tolerance"
+2026-12-24-release-3.0-attempt,2026-12-24,c0eb78b,eou,signoff,6,0,9,0,0,1916.1,13029,"release runs: every check passed but levels, which reads the lane's failed runs"
+2026-12-24-release-3.0-attempt,2026-12-24,c0eb78b,eou64,signoff,21,0,9,0,0,1960.6,13255,"release runs: SIGNOFF PASS at 900 and 800 MHz, as at eou64_lane and eou_coalescer"
