@@ -38,41 +38,11 @@
     "sync": true
   },
   "bench": {
-    "top": "eou_tb",
+    "top": "eou_lane_port_tb",
     "files": [
-      "rtl/eou.sv",
-      "rtl/eou_axi_read.sv",
-      "rtl/eou_axi_write.sv",
-      "rtl/eou_bf16_square.sv",
-      "rtl/eou_clock_root.sv",
-      "rtl/eou_coalescer.sv",
-      "rtl/eou_coalescer_hint.sv",
-      "rtl/eou_coalescer_input.sv",
-      "rtl/eou_coalescer_issue.sv",
-      "rtl/eou_coalescer_link.sv",
-      "rtl/eou_coalescer_merge.sv",
-      "rtl/eou_coalescer_round.sv",
-      "rtl/eou_coalescer_slots.sv",
-      "rtl/eou_coalescer_staging.sv",
-      "rtl/eou_coalescer_sumsq.sv",
-      "rtl/eou_counters.sv",
-      "rtl/eou_grad_slice.sv",
-      "rtl/eou_link_stage.sv",
-      "rtl/eou_regfile_64x64.sv",
-      "rtl/eou_regs.sv",
-      "rtl/eou_regs_core.sv",
-      "rtl/eou_request_stage.sv",
-      "rtl/eou_reset_sync.sv",
-      "rtl/eou_reset_sync_clocked.sv",
-      "rtl/eou_round_robin.sv",
-      "rtl/eou_skid_queue.sv",
       "tb/eou_tb_pkg.sv",
-      "tb/eou_tb_memory.sv",
-      "tb/eou_tb_axi_monitor.sv",
-      "tb/eou_tb_axil_master.sv",
-      "tb/eou_tb_source.sv",
-      "tb/eou_tb_bench.sv",
-      "tb/eou_tb.sv"
+      "tb/lane/eou_lane_port_bench.sv",
+      "tb/lane/eou_lane_port_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -83,18 +53,14 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=random +seed=1",
-      "+test=duplicates +seed=1",
+      "+test=random +seed=2",
+      "+test=precision +seed=1",
       "+test=recurring +seed=1",
       "+test=flush +seed=1",
       "+test=core_reset +seed=1",
-      "+test=control_reset +seed=1",
-      "+test=counters +seed=1",
-      "+test=registers +seed=1",
-      "+test=errors +seed=1",
-      "+test=precision +seed=1",
-      "+test=stress +seed=1"
-    ],
-    "instance": "dut.u_lane0"
+      "+test=stress +seed=1",
+      "+test=bunched +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/eou_model.py",

@@ -27,7 +27,8 @@ def bench(level):
 
 def check():
     """Every RTL file is in a top's list, each partition's list is part of its tops' lists, and
-    its bench begins with the rest of the RTL of the top that it is tested in."""
+    its bench either holds no RTL (a bench of its own) or begins with the rest of the RTL of the
+    top that it is tested in."""
     problems = []
     on_disk = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl").glob("*.sv"))
     listed = {name for top in PRODUCTS for name in rtl(top)}
@@ -46,6 +47,8 @@ def check():
         files, bench_files = rtl(level), bench(level)["files"]
         if len(set(files)) != len(files):
             problems.append(f"designs/{level}.json names a file twice")
+        if not any(name.startswith("rtl/") for name in bench_files):
+            continue
         tops = [top for top in PRODUCTS if f"rtl/{top}.sv" in bench_files]
         if len(tops) != 1:
             problems.append(f"the bench of {level} must hold the RTL of one top, not {len(tops)}")

@@ -46,20 +46,8 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram_32x46"
 model = ["rtl/macros/fakeram_32x46.sv"]
 
-# The bench builds the whole unit, so the other partition's macro needs its model too
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/macros/fakeregfile_64x64.sv"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout flow, so the RTL ties scan_out low"
-
-# The lane at its own ports, for the port rules that the top never exercises
-[[extra_bench]]
-top = "eou_lane_tb"
-files = ["tb/lane/eou_lane_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+seed=1", "+seed=2"]
