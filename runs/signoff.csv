@@ -127,9 +127,7 @@ eou_coalescer_900,setup_slack_ns,0.019216
 eou_coalescer_900,synth_cells,17214
 eou_coalescer_900,timed_endpoints,16028
 eou_coalescer_900,wire_length_um,184856
-eou_lane,bench_cycles_per_row,17
-eou_lane,bench_cycles_per_row_random,17.12
-eou_lane,bench_merge_columns,4
+eou_lane,bench_lane_cycles_per_row,67.98
 eou_lane,cell_area_um2,5218.47
 eou_lane,core_area_um2,13655.3
 eou_lane,die_area_um2,14164.8
@@ -137,14 +135,12 @@ eou_lane,excepted_endpoints,0
 eou_lane,exceptions,2
 eou_lane,hold_slack_ns,0.010009
 eou_lane,period_ns,1.25
-eou_lane,power_mw,21.1785
+eou_lane,power_mw,21.2325
 eou_lane,setup_slack_ns,0.110782
 eou_lane,synth_cells,23317
 eou_lane,timed_endpoints,36410
 eou_lane,wire_length_um,244390
-eou_lane_900,bench_cycles_per_row,17
-eou_lane_900,bench_cycles_per_row_random,17.12
-eou_lane_900,bench_merge_columns,4
+eou_lane_900,bench_lane_cycles_per_row,67.98
 eou_lane_900,cell_area_um2,5218.47
 eou_lane_900,core_area_um2,13655.3
 eou_lane_900,die_area_um2,14164.8
@@ -152,7 +148,7 @@ eou_lane_900,excepted_endpoints,0
 eou_lane_900,exceptions,2
 eou_lane_900,hold_slack_ns,0.010009
 eou_lane_900,period_ns,1.111
-eou_lane_900,power_mw,23.764
+eou_lane_900,power_mw,23.8248
 eou_lane_900,setup_slack_ns,0.040782
 eou_lane_900,synth_cells,23317
 eou_lane_900,timed_endpoints,36410
