@@ -62,6 +62,9 @@ Parts of the bench
    * - ``tb/eou_tb.sv``, ``tb/eou64_tb.sv``
      - The two tops. Each holds its unit as ``dut`` and the bench with
        ``LANE_ROWS`` 32 or 64, connected by name.
+   * - ``tb/lane/eou_lane_port_bench.sv``, ``tb/lane/eou_lane_port_tb.sv``
+     - The 32-row lane's own bench for its sign-off configurations (Lane port
+       bench).
    * - ``tests/cases/cache_cases.txt``
      - Rows and expected counts of the cache cases, written by the reference
        model (below).
@@ -471,8 +474,9 @@ Mutants and coverage
 --------------------
 
 Sign-off draws 30 mutants at each level, 20 more in control logic, and runs
-the twelve runs against each, at a lane together with the two runs of the
-lane testbench (below). The bar is 26 of 30 and 14 of 20. Lines and branches
+the twelve runs against each, at the 64-row lane together with the two runs of
+the lane testbench, and at the 32-row lane the nine runs of its own port bench
+(below). The bar is 26 of 30 and 14 of 20. Lines and branches
 are counted over all runs together, with a bar of 90%. The draw follows the
 RTL's text, so the lane core's size parameter moved part of the 32-row lane's
 draw away from release 2.1's.
@@ -535,7 +539,9 @@ The lane testbench counts for mutants and coverage, but not at a release.
 The row store moved the 32-row lane's draw again: the sign-off runs of
 c525728 caught 27 of 30 there with the lane testbench, and the release runs
 of release 3.0's attempted build 25 of 30 without it, one under the bar (The
-lane's survivors). The 64-row lane caught 29 of 30 in its release run.
+lane's survivors). The 32-row lane's configurations now run the lane port
+bench in place of the twelve runs, which catches 28 of 30 by itself (Lane
+port bench). The 64-row lane caught 29 of 30 in its release run.
 The lane configurations of the 64-row unit need its ``[[extra_bench]]`` entry
 (top ``eou64_lane_tb``, files ``tb/lane/eou_lane_tb.sv`` and
 ``tb/lane/eou64_lane_tb.sv``, the two seeds); the 64-row lane's figures above
@@ -790,7 +796,7 @@ Two more survive the twelve runs and are caught by the lane testbench:
   ``stat_update`` comes 5 to 7 cycles after its ``row_credit``, and the lane
   testbench fails from the first row on.
 
-A fifth came with the row store's draw, and no run catches it:
+A fifth came with the row store's draw, and none of the unit's runs catches it:
 
 - The eviction's accumulator burst requested without waiting for its beat
   (``loaded_beats == 17`` at 1 in ``request_due``). Weight part 3 is requested
@@ -801,16 +807,65 @@ A fifth came with the row store's draw, and no run catches it:
   before the top takes it. A copy of the lane with this mutant ran the
   registers, random, recurring, stress and flush runs in Verilator with logs
   identical to those without it, cycle counts included, and the RTL's own
-  assertion that ``wr_valid`` implies a full output register held.
+  assertion that ``wr_valid`` implies a full output register held. At the
+  lane's ports accumulator responses may come back to back, and then the
+  eviction's accumulator read waits behind the fill's writes: the lane port
+  bench's bunched run sends beat 15's data as the accumulator beat with this
+  mutant, and fails. Whether the top can deliver one lane's accumulator
+  responses that way was not checked.
 
-At a release only the twelve runs count, and these five survivors are one more
-than the bar allows: release 3.0's attempted build (record
-``runs/2026-12-24-release-3.0-attempt.rst``) found 25 of 30 caught at
-``eou_lane`` and ``eou_lane_900`` with ``--release``, against 90.0% (27 of 30)
-with the lane testbench. The unit's bench cannot read the lane's ports:
-sign-off's design check fails a bench that reaches inside the design, as a
-trial with checks at each lane's ports showed (``bench/inside``), though those
-checks failed the first two mutants above in copies of the lane.
+At a release only a configuration's own bench counts, and with the unit's
+bench these five survivors were one more than the bar allows: release 3.0's
+attempted build (record ``runs/2026-12-24-release-3.0-attempt.rst``) found 25
+of 30 caught at ``eou_lane`` and ``eou_lane_900`` with ``--release``, against
+90.0% (27 of 30) with the lane testbench. The unit's bench cannot read the
+lane's ports: sign-off's design check fails a bench that reaches inside the
+design, as a trial with checks at each lane's ports showed
+(``bench/inside``). The 32-row lane's configurations therefore take the lane
+port bench (below) as their own bench, which catches mutants 2, 4 and 28 at
+the lane's ports and leaves only the adder's sticky bit and the step unit's
+clock gate.
+
+Lane port bench
+~~~~~~~~~~~~~~~
+
+``tb/lane/eou_lane_port_bench.sv`` (module ``eou_lane_port_bench``, top
+``eou_lane_port_tb`` in ``tb/lane/eou_lane_port_tb.sv``) is the bench of the
+32-row lane's two sign-off configurations, listed under ``bench`` in
+``designs/eou_lane.json``. It holds ``eou_lane`` once as ``dut`` and drives
+only its ports, with the lane testbench's port rules and a few more: outputs
+low from the second edge of a reset, ``stat_idle`` never high for six cycles
+while the bench has anything outstanding, and accumulator beats zero above bit
+31. Rows carry non-zero gradients in the row link's format (header with the row
+id and the sum of squares, then 16 beats of BF16), built with the unit bench's
+package, whose reference arithmetic and scoreboard check every fetch,
+write-back and response. Memory takes write data when the B response comes,
+as in the unit's bench.
+
+Its nine runs are the workload, random with two seeds, precision, recurring,
+flush, core reset, stress and bunched. The workload gives the lane its share
+of the unit's workload: every row missing, a row every 68 cycles, every fourth
+row id, a memory that answers every beat without a bubble over the read
+latencies of the unit's sweep, and the W channel shared with three other
+lanes, which the bench models. It prints ``FIGURE lane_cycles_per_row`` (67.98
+on the mean of 74 windows) and fails a window above 68.5 or a mean above 68.02.
+The precision run repeats the unit's for one lane, with rows whose weight
+addition overflows. Recurring adds a case that pins 0 to 4 ways of every set
+behind a slow fetch before a miss, and bunched holds accumulator responses and
+sends them back to back during dirty evictions. Each run ends with a flush, a
+check of memory and a flush of the empty lane (36 cycles, at most 64). The
+nine runs take 5.7 s together in Verilator, with the same cycle counts in the
+simulator.
+
+In sign-off runs of scratch configurations on the layouts of release 3.0's
+attempted build, the bench alone caught 28 of 30 mutants and 20 of 20 in
+control logic, and covered 99.5% of lines (729 of 733) and 99.4% of branches
+(338 of 340). Its gate-level runs passed on the synthesized and routed
+netlists, and the workload gave 23.83 mW against 23.76 mW for lane 0 in the
+unit's workload. Copies of the lane with ``wr_valid`` held high, with the
+last write at group 13, with ``request_due`` at 1 and with a pinned-victim
+fault each fail it. The derivative's lane keeps the unit's bench with the lane
+testbench beside it, and catches 29 of 30 at a release.
 
 The multiplier's rounding up to the smallest normal, which survived an
 earlier version of the runs, is caught by the precision run's rows of products

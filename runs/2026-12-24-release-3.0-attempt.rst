@@ -91,7 +91,8 @@ survivors:
      - Only power changes; ``check-step-gate`` catches it.
    * - 28: the accumulator burst requested before its beat is loaded
      - The beat is in the output register before the top takes it. Logs of
-       five runs with it are identical to those without it.
+       five runs with it are identical to those without it. At the lane's
+       ports, accumulator responses that come back to back show it.
 
 Two trials followed, neither of which is in the tree:
 
@@ -107,9 +108,46 @@ Two trials followed, neither of which is in the tree:
 
 Release 3.0 therefore needs a bench of the lane's own as the lane
 configuration's bench, one that sees the lane's port rules and the
-arithmetic. Its power would then come from that bench's workload run, so the
-lane's and the tops' recorded power figures would have to be recorded again
-before the release build.
+arithmetic. Its power then comes from that bench's workload run.
+
+The lane port bench
+-------------------
+
+Commit 45c142f makes the lane port bench (Verification, Lane port bench) the
+bench of ``eou_lane`` and ``eou_lane_900``. Before that, scratch
+configurations with it as the design's bench gave, on this build's layouts:
+mutants 28 of 30 and 20 of 20 in control logic, coverage 99.454% of lines and
+99.412% of branches, gate-level runs 18 of 18 on the synthesized and routed
+netlists, and 23.825 mW on its workload against 23.764 mW for lane 0 on the
+unit's.
+
+The two lane configurations then ran whole with ``--record`` at 45c142f, in a
+clone whose build folder links this build's layouts (a bench change moves no
+layout), 16 minutes side by side::
+
+   SIGNOFF PASS eou_lane_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eou_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Their rows of ``runs/signoff.csv`` changed only in power (23.8248 and
+21.2325 mW, from 23.764 and 21.1785) and in the bench figure, which is now
+``bench_lane_cycles_per_row`` (67.98) in place of the unit's three. Both
+survivors are the ones that change no output, the step adder's sticky bit and
+the step unit's clock gate.
+
+Then, in the same clone, the lane's two configurations and the 32-row top's
+two ran at the release bars, four side by side with ``-j 4`` (65 minutes)::
+
+   SIGNOFF PASS eou_lane_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eou_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eou_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS eou: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` passed in each (15 of 15 at the lanes, 19 of 19 at the tops). The
+32-row top now counts 129.09 / 115.04 mW, since its lanes' power comes from
+their own bench; its other figures are unchanged. With the derivative's and
+the coalescer's runs above, every one of the ten configurations has passed at
+the release bars on the layouts of c0eb78b, but not in one build of one
+commit, so no release is named.
 
 Power on duplicates
 -------------------
@@ -141,9 +179,18 @@ With four lanes, the top's own cells at sign-off's workload figure (4.86 mW,
 unit comes to about 101.4 mW on the duplicates run, against 128.2 mW composed
 the same way from the workload (sign-off: 128.85 mW).
 
+Proofs and checks
+-----------------
+
+In the same build at c0eb78b, after the release runs, ``make equiv-eou`` and
+``make equiv-eou64`` each gave ``Verdict: EQUIVALENT (exit 0)``, and ``make
+checks`` gave ``checks: 43 passed, 2 failed``, the misses being the lanes'
+utilization (``check-utilization-eou_lane``, ``check-utilization-eou64_lane``),
+as at b495241.
+
 Not run
 -------
 
-``make checks``, ``make equiv-eou`` and ``make equiv-eou64`` were not run in
-this build; they ran on the same layouts in the main tree at b495241. No
-``make reports`` or ``make handoff`` was made, and no release is named.
+No ``make reports`` or ``make handoff`` was made, and no release is named,
+since the build is of c0eb78b and the lane's bench changed after it. The lane
+port bench was not run at the derivative's lane in sign-off.
