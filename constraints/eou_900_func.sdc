@@ -74,11 +74,11 @@ set_output_delay {*}$core -max 556 [get_ports ctrl_phase]
 set_output_delay {*}$core -min 0 [get_ports ctrl_phase]
 
 # Resets
-# rst_n and ctrl_rst_n are asynchronous and reach only the clock root's reset synchronizers: their
-# asynchronous clears, and the first stage of the two that assert at clk_ctrl edges. Those D pins are
-# timed only from an input with an arrival, so both ports get one at the clock's source edge. It is not
-# counted from the mean arrival at the registers, since the bound ignores clock latency.
-# The bound keeps every synchronizer of one reset within a core cycle of the others; hold has no meaning here.
+# rst_n and ctrl_rst_n are asynchronous and reach only the asynchronous clears of the clock root's
+# reset synchronizers. A path is timed only from an input with an arrival, so both ports get one at the
+# clock's source edge. It is not counted from the mean arrival at the registers, since the bound ignores
+# clock latency. The bound keeps every synchronizer of one reset within a core cycle of the others; hold
+# has no meaning here.
 set_input_delay -clock clk -max 0 [get_ports {rst_n ctrl_rst_n}]
 set_input_delay -clock clk -min 0 [get_ports {rst_n ctrl_rst_n}]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n ctrl_rst_n}]

@@ -62,8 +62,7 @@ set_output_delay {*}$core -min 0 [get_ports ctrl_phase]
 # Resets
 # With the synchronizers bypassed, rst_n and ctrl_rst_n reach the synchronous resets of every level.
 # The tester holds them released through shift, so they are bounded to half the shift period, without hold.
-# They also reach the first stage of the two clocked synchronizers, which is timed only from an input with
-# an arrival, so both ports get one at the clock's source edge.
+# A path is timed only from an input with an arrival, so both ports get one at the clock's source edge.
 set_input_delay -clock clk -max 0 [get_ports {rst_n ctrl_rst_n}]
 set_input_delay -clock clk -min 0 [get_ports {rst_n ctrl_rst_n}]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports {rst_n ctrl_rst_n}]

@@ -257,8 +257,8 @@ budgeted as follows.
      - Asynchronous. In functional mode they reach only the clock root's
        reset synchronizers, and the bound keeps the synchronizers of one reset
        within a cycle of each other. Both carry an input delay of 0 at the
-       source edge of ``clk``, since the D input of a clocked synchronizer's
-       first stage is timed only from a port with an arrival. In test mode the synchronizers are
+       source edge of ``clk``, since a path is timed only from a port with an
+       arrival. In test mode the synchronizers are
        bypassed, and the resets, held released by the tester, reach the
        synchronous resets of every level. Hold is not checked.
    * - ``scan_in``, ``scan_out``

@@ -92,9 +92,8 @@ register master on ``clk`` drives the AXI4-Lite port on the cycles that
 
 In scan, ``test_mode`` is held high for the whole test, ``scan_en`` selects
 shift, and ``clk`` runs at up to 100 MHz. Every flip-flop is on one of the 24
-chains except the 18 with an asynchronous reset: the two stages of each of the
-eight reset synchronizers and the two registers that enable the control clock's
-gate. The ``ctrl_phase`` register has no reset and is on a chain. It follows the
+chains except the 22 with an asynchronous reset: the flip-flops of the eight
+reset synchronizers and the two registers that enable the control clock's gate. The ``ctrl_phase`` register has no reset and is on a chain. It follows the
 divider, so ``ctrl_phase`` is low from the first ``clk`` edge after both resets
 are asserted. The chains invert, because the kit's scan flip-flop has only an
 inverted output, so a pattern comes out of ``scan_out`` complemented where a

@@ -121,6 +121,9 @@ What each reset does:
        asserted. Otherwise as for ``ctrl_rst_n``, and ``RATE``, ``EPSILON``,
        ``WEIGHT_BASE`` and ``ACCUM_BASE`` return to their reset values.
 
+Each reset has this effect whatever its length, also when it falls and rises
+between two ``clk_ctrl`` edges.
+
 The first cycle after a reset ends is a normal cycle: a port may accept a
 transfer on the first rising edge at which its synchronized reset reads
 released. That is at most the fourth rising edge of the port's own clock after

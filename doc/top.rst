@@ -174,13 +174,17 @@ which passes ``clk`` unchanged.
    * - ``ctrl_phase`` register (scan)
      - ``u_clock_root/ctrl_phase_q``, ORed with ``test_mode`` at the port
 
-The top has two kinds of reset synchronizer, each of two flip-flops without
-scan and each bypassed in test mode. The asynchronous kind (``eou_reset_sync``)
+The top has two kinds of reset synchronizer, built of flip-flops without scan
+and each bypassed in test mode. The asynchronous kind (``eou_reset_sync``)
 pulls its output low as soon as its input falls and releases it after two
-clock edges. The clocked kind (``eou_reset_sync_clocked``) passes both
-assertion and release through its two stages, so its output changes only at
-clock edges. Its stages are cleared asynchronously only at power-on, by
-``rst_n | ctrl_rst_n``, because ``clk_ctrl`` is stopped then.
+clock edges, or four for ``u_ctrl_valid_reset_sync``. The clocked kind
+(``eou_reset_sync_clocked``) has a capture flip-flop, which its input clears at
+once and the first clock edge after the input rises sets again, and two stages
+behind it that pass both assertion and release at clock edges. Its output
+therefore changes only at clock edges, and a pulse that falls and rises between
+two edges still asserts it for a cycle. The two stages are cleared
+asynchronously only at power-on, by ``rst_n | ctrl_rst_n``, because
+``clk_ctrl`` is stopped then.
 
 .. list-table:: Reset synchronizers
    :header-rows: 1
@@ -217,7 +221,7 @@ clock edges. Its stages are cleared asynchronously only at power-on, by
      - AXI4-Lite port and its readies, ``FLUSH_DONE``, ``ERROR``, flush
        request
    * - ``u_ctrl_valid_reset_sync``
-     - Asynchronous
+     - Asynchronous, four stages
      - ``clk_ctrl``
      - ``ctrl_rst_n``
      - Forces ``s_axil_bvalid`` and ``s_axil_rvalid`` low, nothing else
@@ -253,10 +257,15 @@ every internal use of either reset in the control domain changes only at
 ``clk_ctrl`` edges, so a write or read taken at the edge where a reset arrives
 either happens whole or does not happen. In exchange the AXI4-Lite readies fall
 only at the second ``clk_ctrl`` edge after the reset input falls, and a transfer
-taken up to then completes (Interface specification, Clocks and resets).
+taken up to then completes (Interface specification, Clocks and resets). The
+ready registers are set while either synchronizer reads asserted, so the
+readies rise at the edge where it releases, the third ``clk_ctrl`` edge after
+the reset input rises, and the port takes a transfer at the fourth.
 ``u_ctrl_valid_reset_sync`` keeps the asynchronous assertion for
 ``s_axil_bvalid`` and ``s_axil_rvalid`` alone, which may fall at any time
-because ``ctrl_rst_n`` also resets the AXI4-Lite master.
+because ``ctrl_rst_n`` also resets the AXI4-Lite master. It releases one edge
+after ``u_ctrl_reset_sync``, so that after a short pulse the response registers
+are cleared before the valids are let through.
 
 The OR of the two resets, ``rst_n | ctrl_rst_n``, is the input of the divider's
 synchronizer and of ``u_config_reset_sync``, and the asynchronous clear of the

@@ -6,8 +6,9 @@
 // ports have synchronizers of their own, placed at their pins, so that the
 // asynchronous assertion that forces their ready and valid outputs low stays short.
 // The control domain keeps registers through either reset alone, so its own
-// copies of both resets assert at clk_ctrl edges. Only the AXI4-Lite valids are
-// forced low at once, by a synchronizer that feeds nothing else.
+// copies of both resets assert at clk_ctrl edges, also for a pulse between two
+// edges. Only the AXI4-Lite valids are forced low at once, by a synchronizer
+// that feeds nothing else.
 module eou_clock_root (
     input  logic clk,
     input  logic rst_n,
@@ -102,7 +103,11 @@ module eou_clock_root (
         .reset_out_n (ctrl_reset_n)
     );
 
-    eou_reset_sync u_ctrl_valid_reset_sync (
+    // Four stages, so that after a pulse between two clk_ctrl edges the valids stay
+    // low until u_ctrl_reset_sync has cleared the response registers
+    eou_reset_sync #(
+        .STAGES (4)
+    ) u_ctrl_valid_reset_sync (
         .clk         (clk_ctrl),
         .reset_in_n  (ctrl_rst_n),
         .test_mode   (test_mode),

@@ -69,6 +69,8 @@ module eou_regs (
 
     // Both resets arrive here at clk_ctrl edges, since this block keeps registers
     // through either alone. Only the valids fall at once under the port's own reset.
+    // The ready registers are set during a reset, so the readies rise at the edge
+    // where the reset ends.
     logic port_open;
     logic awready_q;
     logic wready_q;
@@ -126,14 +128,14 @@ module eou_regs (
             aw_held_q <= 1'b0;
             w_held_q  <= 1'b0;
             bvalid_q  <= 1'b0;
-            awready_q <= 1'b0;
-            wready_q  <= 1'b0;
+            awready_q <= 1'b1;
+            wready_q  <= 1'b1;
         end else begin
             aw_held_q <= aw_held_next;
             w_held_q  <= w_held_next;
             bvalid_q  <= bvalid_next;
-            awready_q <= core_reset_ctrl_n && !aw_held_next && !bvalid_next;
-            wready_q  <= core_reset_ctrl_n && !w_held_next && !bvalid_next;
+            awready_q <= !aw_held_next && !bvalid_next;
+            wready_q  <= !w_held_next && !bvalid_next;
         end
     end
 
@@ -281,10 +283,10 @@ module eou_regs (
     always_ff @(posedge clk_ctrl) begin
         if (!ctrl_reset_n) begin
             rvalid_q  <= 1'b0;
-            arready_q <= 1'b0;
+            arready_q <= 1'b1;
         end else begin
             rvalid_q  <= rvalid_next;
-            arready_q <= core_reset_ctrl_n && !rvalid_next;
+            arready_q <= !rvalid_next;
         end
     end
 
