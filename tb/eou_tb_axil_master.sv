@@ -52,6 +52,12 @@ module eou_tb_axil_master
     longint last_ar_cycle;
 
 
+    // A control reset that falls and rises between two control edges still
+    // resets the master at the next one
+    bit reset_seen = 0;
+    always @(negedge ctrl_rst_n) reset_seen = 1;
+    always @(posedge clk) if (ctrl_phase === 1) reset_seen <= 0;
+
     // Returns after the next edge at which the control clock rises
     task automatic phase_edge();
         do @(posedge clk); while (ctrl_phase !== 1);
@@ -77,6 +83,7 @@ module eou_tb_axil_master
     bit write_active;
     bit aw_done;
     bit w_done;
+    bit write_taken;
     int aw_wait;
     int w_wait;
     int b_wait;
@@ -131,7 +138,7 @@ module eou_tb_axil_master
 
     always @(posedge clk) begin
         if (ctrl_phase === 1) begin
-            if (!ctrl_rst_n) begin
+            if (!ctrl_rst_n || reset_seen) begin
                 // The port's reset drops whatever is in progress
                 if (write_active) end_write(0);
                 if (read_active) end_read(0);
@@ -153,6 +160,8 @@ module eou_tb_axil_master
                     b_reported = 0;
                     if (swap_idle_addresses) awaddr <= other_side(write_address);
                 end else if (write_active) begin
+                    // A B at the edge of the last handshake was raised before it
+                    write_taken = aw_done && w_done;
                     if (awvalid && awready) begin
                         aw_done = 1;
                         last_aw_cycle = cycle;
@@ -165,8 +174,12 @@ module eou_tb_axil_master
                         wvalid <= 0;
                     end
                     if (aw_done && w_done) last_done_cycle = last_aw_cycle > last_w_cycle ? last_aw_cycle : last_w_cycle;
-                    if (bvalid && !(aw_done && w_done)) begin
-                        fail($sformatf("register write to %02h: B response before the write was taken", write_address));
+                    if (bvalid && !write_taken) begin
+                        if (!b_reported) begin
+                            fail($sformatf("register write to %02h: B response before the write was taken (AW %0s, W %0s)",
+                                           write_address, aw_done ? "taken" : "open", w_done ? "taken" : "open"));
+                        end
+                        b_reported = 1;
                     end else if (bvalid) begin
                         // Checked at every edge of the wait, not only at the transfer
                         if (bresp !== register_response(write_address) && !b_reported) begin
@@ -273,7 +286,7 @@ module eou_tb_axil_master
     int reset_edges = 0;
     always @(posedge clk) begin
         if (ctrl_phase === 1) begin
-            if (!ctrl_rst_n) begin
+            if (!ctrl_rst_n || reset_seen) begin
                 if (bvalid !== 0 || rvalid !== 0 || reset_edges >= 2 && (awready !== 0 || wready !== 0 || arready !== 0)) begin
                     fail($sformatf("register port outputs during control reset: awready %b wready %b arready %b bvalid %b rvalid %b",
                                    awready, wready, arready, bvalid, rvalid));

@@ -446,6 +446,32 @@ module eou_tb_bench #(
         control_release_cycle = cycle + 1;
     endtask
 
+    // Control reset low across exactly one clk edge, between two clk_ctrl edges.
+    // B and R must be low while it is asserted.
+    task automatic control_reset_pulse();
+        do @(posedge clk); while (ctrl_phase !== 1);
+        #(period_ns * 0.5);
+        ctrl_rst_n = 0;
+        #(period_ns * 0.25);
+        if (s_axil_bvalid !== 0 || s_axil_rvalid !== 0) begin
+            fail($sformatf("register port during a one-cycle control reset: bvalid %b rvalid %b", s_axil_bvalid, s_axil_rvalid));
+        end
+        #(period_ns * 0.75);
+        ctrl_rst_n = 1;
+        control_release_cycle = cycle + 1;
+    endtask
+
+    // No B or R at the next control edges, with no transfer open
+    task automatic expect_no_response(input int edges, input string where);
+        repeat (edges) begin
+            u_master.phase_edge();
+            if (s_axil_bvalid !== 0 || s_axil_rvalid !== 0) begin
+                fail($sformatf("%s: bvalid %b rvalid %b with no register transfer open", where, s_axil_bvalid, s_axil_rvalid));
+                return;
+            end
+        end
+    endtask
+
     // Checks of the register port against the control clock and the core reset
 
     logic [39:0] last_slave_outputs;
@@ -1579,6 +1605,80 @@ module eou_tb_bench #(
         end_of_run();
     endtask
 
+    // One-cycle control resets from idle with RATE and EPSILON at their reset values
+    task automatic control_reset_pulses();
+        bit [31:0] status;
+        bit completed;
+        int timeout;
+
+        // The master gives up early and a long control reset ends each case, so
+        // that a port left waiting by one case cannot hold up the next
+        timeout = u_master.timeout;
+        u_master.timeout = 64;
+
+        // Write cut after its AW
+        fork
+            reg_write_raw(EPSILON, 32'h3089705F, completed, 4'hF, 0, 1000);
+            begin
+                repeat (64) begin
+                    u_master.phase_edge();
+                    if (s_axil_awvalid && s_axil_awready) break;
+                end
+                repeat (3) u_master.phase_edge();
+                control_reset_pulse();
+            end
+        join
+        expect_no_response(5, "after a one-cycle control reset that cut a write");
+        reg_write(RATE, 32'h3BFE0964);
+        expect_register(EPSILON, EPSILON_RESET, "after a one-cycle control reset that cut a write to EPSILON");
+        expect_register(RATE, 32'h3BFE0964, "after a one-cycle control reset that cut a write to EPSILON");
+        long_control_reset();
+
+        // FLUSH_DONE set when the reset comes
+        flush();
+        read_status(status);
+        if (status != (IDLE | FLUSH_DONE)) fail($sformatf("STATUS %08h before a one-cycle control reset, expected %08h", status, IDLE | FLUSH_DONE));
+        control_reset_pulse();
+        expect_no_response(5, "after a one-cycle control reset from idle");
+        read_status(status);
+        if (status != IDLE) fail($sformatf("STATUS %08h after a one-cycle control reset from idle, expected %08h", status, IDLE));
+        long_control_reset();
+
+        // B waiting when the reset comes
+        u_master.bready_delay_min = 1000;
+        u_master.bready_delay_max = 1000;
+        fork
+            reg_write_raw(EPSILON, 32'h33D6BF95, completed);
+            begin
+                repeat (64) begin
+                    u_master.phase_edge();
+                    if (s_axil_bvalid === 1) break;
+                end
+                repeat (2) u_master.phase_edge();
+                control_reset_pulse();
+            end
+        join
+        u_master.bready_delay_min = 0;
+        u_master.bready_delay_max = 0;
+        expect_no_response(8, "after a one-cycle control reset that dropped a waiting B");
+        shadow[EPSILON] = 32'h33D6BF95;
+        board.new_parameters(shadow[RATE], shadow[EPSILON], cycle);
+        expect_register(EPSILON, 32'h33D6BF95, "after a one-cycle control reset that dropped a waiting B");
+        reg_write(EPSILON, EPSILON_RESET);
+        expect_register(EPSILON, EPSILON_RESET, "after a one-cycle control reset that dropped a waiting B");
+        long_control_reset();
+
+        u_master.timeout = timeout;
+        note("three one-cycle control resets from idle");
+    endtask
+
+    task automatic long_control_reset();
+        @(posedge clk);
+        assert_control_reset();
+        repeat (10) @(posedge clk);
+        release_control_reset();
+    endtask
+
     // Control reset alone in mid-traffic
     task automatic test_control_reset();
         bit [31:0] data;
@@ -1590,6 +1690,7 @@ module eou_tb_bench #(
         memory_shuffled(50, 10, 90);
         power_on();
         port_edge_check = 1;
+        control_reset_pulses();
         set_tables(WEIGHT_TABLE, ACCUM_TABLE);
         set_parameters(32'h3D4CCCCD, 32'h358637BD);
 
