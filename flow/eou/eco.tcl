@@ -48,6 +48,54 @@ if {[info commands repair_after_route] ne ""} {
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# An input that feeds a partition pin through buffers alone, and still misses setup
+# after the repair, keeps only its port buffer. The changed nets are routed again and
+# the wires extracted anew.
+proc feedthrough_buffers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -sort_by_slack] {
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        if {[get_property $start direction] ne "input" || ![string match "*/*" [get_full_name $end]]} {
+            continue
+        }
+        set end_inst [$block findInst [get_full_name [get_cells -of_objects $end]]]
+        if {$end_inst eq "NULL" || ![[$end_inst getMaster] isBlock]} {
+            continue
+        }
+        set cells {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && [string match "*/*" [get_full_name $pin]]} {
+                lappend cells [get_cells -of_objects $pin]
+            }
+        }
+        set buffers [lmap cell $cells {expr {[get_property [get_property $cell liberty_cell] is_buffer] ? $cell : [continue]}}]
+        if {[llength $cells] >= 2 && [llength $buffers] == [llength $cells]} {
+            foreach cell [lrange $cells 1 end] {
+                lappend found [get_full_name $cell]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+set feedthrough [feedthrough_buffers]
+if {[llength $feedthrough] > 0} {
+    puts "eco: removing [llength $feedthrough] feed-through buffers: $feedthrough"
+    global_route -start_incremental
+    remove_buffers [get_cells $feedthrough]
+    global_route -end_incremental
+    detailed_route_clean
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out_dir/5_eco.spef
+    foreach corner [dict keys $corner_codes] {
+        read_spef -corner $corner $out_dir/5_eco.spef
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+}
 check_antennas
 
 # The blockages over the partitions were for the router only. The handles kept above do
