@@ -237,7 +237,13 @@ Runs
        ``clk_ctrl`` edges.
      - DR-5, DR-6, resets
    * - ``+test=control_reset``
-     - ``ctrl_rst_n`` alone in traffic with dirty rows and a register read
+     - First three ``ctrl_rst_n`` pulses from idle, each low across one
+       ``clk`` edge that is not a ``clk_ctrl`` edge: one cuts a write of
+       ``EPSILON`` between its AW and its W and is followed by a write of
+       ``RATE`` and reads of both, one comes with ``FLUSH_DONE`` set, and one
+       while a B waits. The cut write is dropped, no B or R follows the
+       pulse, and ``STATUS`` reads ``IDLE`` alone. Then
+       ``ctrl_rst_n`` alone in traffic with dirty rows and a register read
        waiting for its R. Rates and bases keep their values, ``FLUSH_DONE`` and
        ``ERROR`` clear, counters keep counting, and a register read follows in
        the first cycle after the reset. Then a flush that the core has started
