@@ -844,11 +844,13 @@ the top's reference while it repairs hold on the routed wires
 9 ps in the derivative, ``hold_inputs_to_unit_mean`` in ``flow/eou/budgets.tcl``),
 on top of its routed margin of 10 ps. Only the early arrival changes, only for
 that repair; sign-off and flat timing read the constraints as they are. The
-cost falls on the paths whose hold and setup both rest on the same port: the
-repair put a 106 ps hold cell on ``m_axi_awready``'s path to the write queue's
-pointer, which left the 32-row top's own setup at 900 MHz at +5.8 ps (+22.6 ps
-before), while the same path has +26.1 ps in flat timing. Figures of the
-layout of commit b495241 are in the README and its run record.
+cost falls on the paths whose hold and setup both rest on the same port. In
+the layout of commit b495241 the repair put a 106 ps hold cell on
+``m_axi_awready``'s path to the write queue's pointer, which left the 32-row
+top's own setup at 900 MHz at +5.8 ps (+22.6 ps before), while the same path
+had +26.1 ps in flat timing. In the layout of commit 4664c3f that top's own
+setup at 900 MHz is +7.8 ps, on a path from a counter to the register port's
+read data. The figures of each layout are in the README and the run records.
 
 In the release 1.1 build (commit 53d21d0, table above) no port but the scan
 ports has a negative side: the least of the top's sides is +56 ps (the lane's
