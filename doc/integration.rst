@@ -92,7 +92,7 @@ register master on ``clk`` drives the AXI4-Lite port on the cycles that
 
 In scan, ``test_mode`` is held high for the whole test, ``scan_en`` selects
 shift, and ``clk`` runs at up to 100 MHz. Every flip-flop is on one of the 24
-chains except the 22 with an asynchronous reset: the flip-flops of the eight
+chains except the 21 with an asynchronous reset: the flip-flops of the eight
 reset synchronizers and the two registers that enable the control clock's gate. The ``ctrl_phase`` register has no reset and is on a chain. It follows the
 divider, so ``ctrl_phase`` is low from the first ``clk`` edge after both resets
 are asserted. The chains invert, because the kit's scan flip-flop has only an
@@ -106,7 +106,9 @@ Both resets are asynchronous, active low, and synchronized inside. At power-on
 both must be asserted together for at least 20 ``clk`` cycles with ``clk``
 running. They may then be released in either order. The two reset pins feed an
 OR gate for the power-on condition, so they must not change in opposite
-directions within 1 ns of each other.
+directions within 1 ns of each other. A reset of one domain alone must be low
+for at least one ``clk`` cycle and 0.2 ns, or the control domain may not see it
+(Interface specification, Clocks and resets).
 
 The memory fabric's side of the AXI4 port must be reset with ``rst_n``. A core
 reset abandons the port's outstanding transactions, and the fabric must drop

@@ -95,10 +95,9 @@ What each reset does:
        ``rst_n``). Memory contents are kept. ``grad_ready`` and every AXI4 valid
        and ready output are low during the reset.
      - Keeps running and keeps every register. ``s_axil_awready``,
-       ``s_axil_wready`` and ``s_axil_arready`` fall at the second rising edge
-       of ``clk_ctrl`` after ``rst_n`` falls (at the third when ``rst_n`` falls
-       within the setup time before the first) and stay low until the core
-       reset ends. A transfer taken at an earlier edge or at that edge
+       ``s_axil_wready`` and ``s_axil_arready`` fall at the first rising edge
+       of ``clk_ctrl`` after the first rising edge of ``clk`` at which
+       ``rst_n`` reads low, and stay low until the core reset ends. A transfer taken at an earlier edge or at that edge
        completes, and a flush or counter clear taken then keeps its specified
        effect. A pending flush stays pending and completes within 64 ``clk``
        cycles after the reset, since the caches are then empty.
@@ -106,12 +105,16 @@ What each reset does:
      - Keeps running. A flush that the core has started runs to its end, and
        its end does not set ``FLUSH_DONE``.
      - ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the moment
-       ``ctrl_rst_n`` asserts. The readies fall, and the port's transaction in
-       progress, ``STATUS.FLUSH_DONE``, ``STATUS.ERROR`` and a pending flush
-       request are cleared, at the second rising edge of ``clk_ctrl`` after
-       ``ctrl_rst_n`` falls (at the third when it falls within the setup time
-       before the first). A write taken up to that edge is done whole, but no
-       B or R response is given after ``ctrl_rst_n`` falls. Error responses
+       ``ctrl_rst_n`` asserts. The readies fall at the first rising edge of
+       ``clk_ctrl`` after the first rising edge of ``clk`` at which
+       ``ctrl_rst_n`` reads low, and at the next ``clk_ctrl`` edge the port's
+       transaction in progress, ``STATUS.FLUSH_DONE``, ``STATUS.ERROR`` and a
+       pending flush request are cleared. A write taken up to the edge where
+       the readies fall is done whole, but no B or R response is given for a
+       transfer taken up to that edge. A master that leaves its reset may
+       offer a transfer from the first ``clk_ctrl`` edge after ``ctrl_rst_n``
+       rises: the readies hold it off until the port has left its reset, and
+       it is then taken and answered. Error responses
        taken while ``ctrl_rst_n`` is low are not recorded. ``RATE``,
        ``EPSILON`` and the two table bases keep their values, so cached rows
        are still written back to the right table.
@@ -121,8 +124,12 @@ What each reset does:
        asserted. Otherwise as for ``ctrl_rst_n``, and ``RATE``, ``EPSILON``,
        ``WEIGHT_BASE`` and ``ACCUM_BASE`` return to their reset values.
 
-Each reset has this effect whatever its length, also when it falls and rises
-between two ``clk_ctrl`` edges.
+Each reset has this effect when it is low for at least one ``clk`` cycle and
+0.2 ns, also when it falls and rises between two ``clk_ctrl`` edges: it is then
+low across a rising edge of ``clk`` with the setup and removal time of the
+flip-flops that sample it. A pulse of one ``clk`` cycle or less has the effect
+only when it is low across a ``clk`` edge with that margin; otherwise the
+control domain may not see it.
 
 The first cycle after a reset ends is a normal cycle: a port may accept a
 transfer on the first rising edge at which its synchronized reset reads

@@ -177,13 +177,17 @@ which passes ``clk`` unchanged.
 The top has two kinds of reset synchronizer, built of flip-flops without scan
 and each bypassed in test mode. The asynchronous kind (``eou_reset_sync``)
 pulls its output low as soon as its input falls and releases it after two
-clock edges, or four for ``u_ctrl_valid_reset_sync``. The clocked kind
-(``eou_reset_sync_clocked``) has a capture flip-flop, which its input clears at
-once and the first clock edge after the input rises sets again, and two stages
-behind it that pass both assertion and release at clock edges. Its output
-therefore changes only at clock edges, and a pulse that falls and rises between
-two edges still asserts it for a cycle. The two stages are cleared
-asynchronously only at power-on, by ``rst_n | ctrl_rst_n``, because
+clock edges, or three for ``u_ctrl_valid_reset_sync``. The clocked kind
+(``eou_reset_sync_clocked``) serves the control domain. Its capture flip-flop
+on ``clk``, which its input clears at once and the first ``clk`` edge after the
+input rises sets again, feeds a sampling stage on ``clk``, and that feeds the
+output stage on ``clk_ctrl``. Its output therefore changes only at ``clk_ctrl``
+edges: it asserts at the first ``clk_ctrl`` edge after the first ``clk`` edge at
+which the input reads low, so the sampling stage has at least one ``clk`` cycle
+to settle. A reset that is low across a ``clk`` edge holds the sampling stage
+low for at least two ``clk`` cycles, so the output stage sees it also when it
+falls and rises between two ``clk_ctrl`` edges. The sampling and output stages
+are cleared asynchronously only at power-on, by ``rst_n | ctrl_rst_n``, because
 ``clk_ctrl`` is stopped then.
 
 .. list-table:: Reset synchronizers
@@ -216,21 +220,22 @@ asynchronously only at power-on, by ``rst_n | ctrl_rst_n``, because
      - Divider registers (asynchronously)
    * - ``u_ctrl_reset_sync``
      - Clocked
-     - ``clk_ctrl``
+     - ``clk``, output stage ``clk_ctrl``
      - ``ctrl_rst_n``
      - AXI4-Lite port and its readies, ``FLUSH_DONE``, ``ERROR``, flush
        request
    * - ``u_ctrl_valid_reset_sync``
-     - Asynchronous, four stages
+     - Asynchronous, three stages
      - ``clk_ctrl``
      - ``ctrl_rst_n``
      - Forces ``s_axil_bvalid`` and ``s_axil_rvalid`` low, nothing else
    * - ``u_core_reset_ctrl_sync``
      - Clocked
-     - ``clk_ctrl``
+     - ``clk``, output stage ``clk_ctrl``
      - ``rst_n``
-     - Holds the AXI4-Lite readies low during a core reset, from the second
-       ``clk_ctrl`` edge after ``rst_n`` falls
+     - Holds the AXI4-Lite readies low during a core reset, from the first
+       ``clk_ctrl`` edge after the first ``clk`` edge at which ``rst_n`` reads
+       low
    * - ``u_config_reset_sync``
      - Asynchronous
      - ``clk_ctrl``
@@ -256,20 +261,26 @@ edges while the AXI4-Lite master is out of reset. With the clocked synchronizers
 every internal use of either reset in the control domain changes only at
 ``clk_ctrl`` edges, so a write or read taken at the edge where a reset arrives
 either happens whole or does not happen. In exchange the AXI4-Lite readies fall
-only at the second ``clk_ctrl`` edge after the reset input falls, and a transfer
-taken up to then completes (Interface specification, Clocks and resets). The
-ready registers are set while either synchronizer reads asserted, so the
-readies rise at the edge where it releases, the third ``clk_ctrl`` edge after
-the reset input rises, and the port takes a transfer at the fourth.
-``u_ctrl_valid_reset_sync`` keeps the asynchronous assertion for
+only at the first ``clk_ctrl`` edge after the first ``clk`` edge at which the
+reset input reads low, and a transfer taken up to then completes (Interface
+specification, Clocks and resets). Because the sampling stage runs on ``clk``,
+that edge comes no later than the first ``clk_ctrl`` edge after a pulse that
+falls and rises between two ``clk_ctrl`` edges, so the readies are low at the
+next edge, the first at which a master that the pulse has reset can be taken.
+The ready registers are set while either synchronizer reads asserted, so the
+readies rise at the edge where it releases, the second ``clk_ctrl`` edge after
+the reset input rises, and the port takes a transfer at the third (one edge
+later each when the input rises within the recovery time before a ``clk_ctrl``
+edge). ``u_ctrl_valid_reset_sync`` keeps the asynchronous assertion for
 ``s_axil_bvalid`` and ``s_axil_rvalid`` alone, which may fall at any time
-because ``ctrl_rst_n`` also resets the AXI4-Lite master. It releases one edge
-after ``u_ctrl_reset_sync``, so that after a short pulse the response registers
-are cleared before the valids are let through.
+because ``ctrl_rst_n`` also resets the AXI4-Lite master. It releases at the
+third ``clk_ctrl`` edge after ``ctrl_rst_n`` rises, at least one edge after the
+response registers have been cleared, so no response from before the reset is
+let through.
 
 The OR of the two resets, ``rst_n | ctrl_rst_n``, is the input of the divider's
 synchronizer and of ``u_config_reset_sync``, and the asynchronous clear of the
-two clocked synchronizers. It is low only while both resets are asserted, so the
+sampling and output stages of the two clocked synchronizers. It is low only while both resets are asserted, so the
 divider is held at power-on only. After it starts, ``u_config_reset_sync`` still
 reads asserted for two ``clk_ctrl`` edges, which reset the configuration
 registers. The two resets must not change in opposite directions within a few
@@ -282,8 +293,8 @@ from the first ``clk`` edge after the divider is held.
 
 In RTL simulation an asynchronous synchronizer clears on a falling edge of its
 reset input or on a clock edge while that input is low, and a clocked one on a
-falling edge of ``rst_n | ctrl_rst_n`` or at the second clock edge after its
-input falls. ``clk_ctrl`` does not run while both resets are asserted, so a
+falling edge of ``rst_n | ctrl_rst_n`` or at the first ``clk_ctrl`` edge after
+the first ``clk`` edge at which its input is low. ``clk_ctrl`` does not run while both resets are asserted, so a
 testbench must give both resets a falling edge at power-on (start them at 1 or
 X, not at 0 by a declaration's initial value), or the control domain stays
 unknown.

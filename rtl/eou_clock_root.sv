@@ -6,9 +6,10 @@
 // ports have synchronizers of their own, placed at their pins, so that the
 // asynchronous assertion that forces their ready and valid outputs low stays short.
 // The control domain keeps registers through either reset alone, so its own
-// copies of both resets assert at clk_ctrl edges, also for a pulse between two
-// edges. Only the AXI4-Lite valids are forced low at once, by a synchronizer
-// that feeds nothing else.
+// copies of both resets assert at clk_ctrl edges, sampled on clk, so that they
+// close the register port before a master that a pulse between two clk_ctrl
+// edges has reset can be taken. Only the AXI4-Lite valids are forced low at
+// once, by a synchronizer that feeds nothing else.
 module eou_clock_root (
     input  logic clk,
     input  logic rst_n,
@@ -96,17 +97,18 @@ module eou_clock_root (
 
     // Control domain
     eou_reset_sync_clocked u_ctrl_reset_sync (
-        .clk         (clk_ctrl),
+        .clk         (clk),
+        .clk_ctrl    (clk_ctrl),
         .power_on_n  (power_on_n),
         .reset_in_n  (ctrl_rst_n),
         .test_mode   (test_mode),
         .reset_out_n (ctrl_reset_n)
     );
 
-    // Four stages, so that after a pulse between two clk_ctrl edges the valids stay
-    // low until u_ctrl_reset_sync has cleared the response registers
+    // Three stages, so that the valids stay low until one clk_ctrl edge after
+    // u_ctrl_reset_sync has cleared the response registers, also after a pulse
     eou_reset_sync #(
-        .STAGES (4)
+        .STAGES (3)
     ) u_ctrl_valid_reset_sync (
         .clk         (clk_ctrl),
         .reset_in_n  (ctrl_rst_n),
@@ -115,7 +117,8 @@ module eou_clock_root (
     );
 
     eou_reset_sync_clocked u_core_reset_ctrl_sync (
-        .clk         (clk_ctrl),
+        .clk         (clk),
+        .clk_ctrl    (clk_ctrl),
         .power_on_n  (power_on_n),
         .reset_in_n  (rst_n),
         .test_mode   (test_mode),

@@ -1,10 +1,16 @@
-// Reset synchronizer whose assertion and release both follow clock edges, bypassed in test mode.
-// A capture stage is cleared at once by the reset input and set again at the first clock edge
-// after the input rises, so a pulse that falls and rises between two edges still reaches the
-// clocked stages. Those are cleared asynchronously only at power-on, while the clock is stopped,
-// so the registers behind them never see a reset edge between clock edges.
+// Reset synchronizer for the control domain, whose copy of a reset asserts and releases only at
+// clk_ctrl edges, bypassed in test mode. A capture flip-flop on clk is cleared at once by the reset
+// input and set again at the first clk edge after the input rises. A sampling stage on clk follows
+// it, and the output stage on clk_ctrl samples that, so the synchronized reset asserts at the first
+// clk_ctrl edge after the first clk edge at which the input reads low, with at least one clk cycle
+// for the sampling stage to settle. A reset that is low across a rising edge of clk holds the
+// sampling stage low for at least two clk cycles, so the output stage, which samples at every second
+// clk edge, sees it.
+// The sampling and output stages are cleared asynchronously only at power-on, while clk_ctrl is
+// stopped, so the registers behind them never see a reset edge between clock edges.
 module eou_reset_sync_clocked (
     input  logic clk,
+    input  logic clk_ctrl,
     input  logic power_on_n,
     input  logic reset_in_n,
     input  logic test_mode,
@@ -12,8 +18,8 @@ module eou_reset_sync_clocked (
 );
 
     logic capture_q;
-    logic first_q;
-    logic second_q;
+    logic sample_q;
+    logic out_q;
 
     always_ff @(posedge clk or negedge reset_in_n) begin
         if (!reset_in_n) begin
@@ -25,14 +31,20 @@ module eou_reset_sync_clocked (
 
     always_ff @(posedge clk or negedge power_on_n) begin
         if (!power_on_n) begin
-            first_q  <= 1'b0;
-            second_q <= 1'b0;
+            sample_q <= 1'b0;
         end else begin
-            first_q  <= capture_q;
-            second_q <= first_q;
+            sample_q <= capture_q;
         end
     end
 
-    assign reset_out_n = test_mode ? reset_in_n : second_q;
+    always_ff @(posedge clk_ctrl or negedge power_on_n) begin
+        if (!power_on_n) begin
+            out_q <= 1'b0;
+        end else begin
+            out_q <= sample_q;
+        end
+    end
+
+    assign reset_out_n = test_mode ? reset_in_n : out_q;
 
 endmodule

@@ -110,8 +110,9 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # so every register behind them is reset synchronously, through its D logic, and the core's ready
 # and valid outputs are forced low by the synchronized reset itself. The control domain keeps
 # registers through either reset alone, so its two synchronizers (u_ctrl_reset_sync and
-# u_core_reset_ctrl_sync) take their reset into a capture flip-flop that it clears at once, and their
-# two stages behind it assert at clk_ctrl edges; those are cleared asynchronously only at power-on.
+# u_core_reset_ctrl_sync) take their reset into a capture flip-flop on clk that it clears at once, a
+# sampling stage on clk and an output stage on clk_ctrl, which assert at clk_ctrl edges; those two are
+# cleared asynchronously only at power-on.
 # A fourth one, u_ctrl_valid_reset_sync, forces only s_axil_bvalid and s_axil_rvalid low. The reset
 # scheme traces a raw reset through a stage's asynchronous clear into the logic behind it and takes
 # each register there for the first stage of another synchronizer, so the registers that the resets
@@ -121,7 +122,7 @@ scheme = "other"
 from = ["rst_n", "ctrl_rst_n"]
 to = ["u_clock_root.*"]
 modes = ["func"]
-reason = "the stages of the clock root's reset synchronizers and the divider's two registers, which the resets and their power-on OR clear asynchronously; the first stage of each clocked synchronizer samples that synchronizer's capture flip-flop, which its raw reset clears, as the first stage of a two-stage synchronizer"
+reason = "the stages of the clock root's reset synchronizers and the divider's two registers, which the resets and their power-on OR clear asynchronously; the sampling stage of each clocked synchronizer samples that synchronizer's capture flip-flop, which its raw reset clears, as the first stage of a two-stage synchronizer whose second is the output stage on clk_ctrl, at least one clk cycle later"
 
 [[crossing]]
 scheme = "other"
@@ -135,7 +136,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_regs.*"]
 modes = ["func"]
-reason = "control-domain registers and clock-gate enables, reached only at power-on: rst_n | ctrl_rst_n clears the stages of the two clocked synchronizers asynchronously while both resets are asserted, which also holds the divider and stops clk_ctrl, and every control register is then reset (RATE, EPSILON and the table bases by config_reset_n) or reloaded before it is read; under either reset alone the control domain sees it only at clk_ctrl edges, which the reset-edge check tests at the AXI4-Lite readies and these gate enables"
+reason = "control-domain registers and clock-gate enables, reached only at power-on: rst_n | ctrl_rst_n clears the sampling and output stages of the two clocked synchronizers asynchronously while both resets are asserted, which also holds the divider and stops clk_ctrl, and every control register is then reset (RATE, EPSILON and the table bases by config_reset_n) or reloaded before it is read; under either reset alone the control domain sees it only at clk_ctrl edges, which the reset-edge check tests at the AXI4-Lite readies and these gate enables"
 
 [[crossing]]
 scheme = "other"
