@@ -242,7 +242,16 @@ Runs
        ``EPSILON`` between its AW and its W and is followed by a write of
        ``RATE`` and reads of both, one comes with ``FLUSH_DONE`` set, and one
        while a B waits. The cut write is dropped, no B or R follows the
-       pulse, and ``STATUS`` reads ``IDLE`` alone. Then
+       pulse, and ``STATUS`` reads ``IDLE`` alone. Then three more such
+       pulses with the bases written, after each of which the register
+       master leaves its reset as ``ctrl_rst_n`` rises and offers an access
+       from the first ``clk_ctrl`` edge after it, as AXI allows: a write of
+       ``RATE`` with AW and W together, a read of ``RATE``, and a write of
+       ``RATE`` whose W comes three edges after its AW, followed by a write
+       of ``EPSILON`` offered while the first B is owed. Each transfer is
+       taken by the fourth ``clk_ctrl`` edge after the rise and answered,
+       each B after both handshakes of its own write, and both registers
+       read back the values written. Then
        ``ctrl_rst_n`` alone in traffic with dirty rows and a register read
        waiting for its R. Rates and bases keep their values, ``FLUSH_DONE`` and
        ``ERROR`` clear, counters keep counting, and a register read follows in

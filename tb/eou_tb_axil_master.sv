@@ -55,6 +55,9 @@ module eou_tb_axil_master
     // A control reset that falls and rises between two control edges still
     // resets the master at the next one
     bit reset_seen = 0;
+    // While set, the master leaves its reset when ctrl_rst_n rises instead, and
+    // may raise a valid at the first control edge after it, as AXI allows
+    bit release_on_rise = 0;
     always @(negedge ctrl_rst_n) reset_seen = 1;
     always @(posedge clk) if (ctrl_phase === 1) reset_seen <= 0;
 
@@ -138,7 +141,7 @@ module eou_tb_axil_master
 
     always @(posedge clk) begin
         if (ctrl_phase === 1) begin
-            if (!ctrl_rst_n || reset_seen) begin
+            if (!ctrl_rst_n || reset_seen && !release_on_rise) begin
                 // The port's reset drops whatever is in progress
                 if (write_active) end_write(0);
                 if (read_active) end_read(0);
@@ -148,6 +151,11 @@ module eou_tb_axil_master
                 arvalid <= 0;
                 rready <= 0;
             end else begin
+                // Transfers open when the reset fell are lost
+                if (reset_seen) begin
+                    if (write_active) end_write(0);
+                    if (read_active) end_read(0);
+                end
                 if (!write_active && write_requests != write_finished) begin
                     write_active = 1;
                     aw_done = 0;
@@ -215,7 +223,8 @@ module eou_tb_axil_master
                     end
                     write_elapsed++;
                     if (write_elapsed > timeout) begin
-                        fail($sformatf("register write to %02h not finished after %0d control cycles", write_address, timeout));
+                        fail($sformatf("register write to %02h not finished after %0d control cycles (AW %0s, W %0s, no B)",
+                                       write_address, timeout, aw_done ? "taken" : "open", w_done ? "taken" : "open"));
                         end_write(0);
                     end
                 end
@@ -262,10 +271,111 @@ module eou_tb_axil_master
                     end
                     read_elapsed++;
                     if (read_elapsed > timeout) begin
-                        fail($sformatf("register read of %02h not finished after %0d control cycles", read_address, timeout));
+                        fail($sformatf("register read of %02h not finished after %0d control cycles (AR %0s, no R)",
+                                       read_address, timeout, ar_done ? "taken" : "open"));
                         end_read(0);
                     end
                 end
+            end
+        end
+    end
+
+    // Two writes beside the request queue, which serves one write at a time.
+    // The second is offered at the edge at which both handshakes of the first
+    // are seen, while the first B is still owed. The queue must be idle and no
+    // reset may come while they run.
+    bit [7:0] pair_addresses[2];
+    bit [31:0] pair_data[2];
+    bit pair_active = 0;
+    int pair_w_wait;
+    int pair_aw_taken;
+    int pair_w_taken;
+    int pair_aw_offered;
+    int pair_w_offered;
+    int pair_responses;
+    int pair_edges;
+
+    task automatic write_behind(input bit [7:0] addresses[2], input bit [31:0] data[2], input int w_delay,
+                                output int responses);
+        pair_addresses = addresses;
+        pair_data = data;
+        pair_w_wait = w_delay;
+        pair_aw_taken = 0;
+        pair_w_taken = 0;
+        pair_aw_offered = 0;
+        pair_w_offered = 0;
+        pair_responses = 0;
+        pair_edges = 0;
+        pair_active = 1;
+        while (pair_active) @(posedge clk);
+        responses = pair_responses;
+    endtask
+
+    always @(posedge clk) begin
+        int both_taken;
+        if (ctrl_phase === 1 && pair_active) begin
+            pair_edges++;
+
+            // Handshakes at this edge
+            both_taken = pair_aw_taken < pair_w_taken ? pair_aw_taken : pair_w_taken;
+            if (awvalid && awready) begin
+                pair_aw_taken++;
+                awvalid <= 0;
+            end
+            if (wvalid && wready) begin
+                pair_w_taken++;
+                wvalid <= 0;
+            end
+            if (bvalid && bready) begin
+                if (pair_responses >= both_taken) begin
+                    fail($sformatf("register write to %02h: B response before both handshakes of the write (AW %0s, W %0s)",
+                                   pair_addresses[pair_responses], pair_aw_taken > pair_responses ? "taken" : "open",
+                                   pair_w_taken > pair_responses ? "taken" : "open"));
+                end else if (bresp !== register_response(pair_addresses[pair_responses])) begin
+                    fail($sformatf("register write to %02h: response %b, expected %b", pair_addresses[pair_responses], bresp,
+                                   register_response(pair_addresses[pair_responses])));
+                end
+                pair_responses++;
+            end
+
+            // Requests for the next edge
+            bready <= 1;
+            if (pair_aw_offered == 0) begin
+                awvalid <= 1;
+                awaddr <= pair_addresses[0];
+                pair_aw_offered = 1;
+            end
+            if (pair_w_offered == 0) begin
+                if (pair_w_wait == 0) begin
+                    wvalid <= 1;
+                    wdata <= pair_data[0];
+                    wstrb <= 4'hF;
+                    pair_w_offered = 1;
+                end else begin
+                    pair_w_wait--;
+                end
+            end
+            if (pair_aw_offered == 1 && pair_aw_taken == 1 && pair_w_taken == 1) begin
+                awvalid <= 1;
+                awaddr <= pair_addresses[1];
+                wvalid <= 1;
+                wdata <= pair_data[1];
+                wstrb <= 4'hF;
+                pair_aw_offered = 2;
+                pair_w_offered = 2;
+            end
+
+            if (pair_responses == 2 || pair_edges > timeout) begin
+                for (int i = pair_responses; i < 2; i++) begin
+                    fail($sformatf("register write to %02h not finished after %0d control cycles (AW %0s, W %0s, no B)",
+                                   pair_addresses[i], timeout,
+                                   pair_aw_taken > i ? "taken" : pair_aw_offered > i ? "open" : "not offered",
+                                   pair_w_taken > i ? "taken" : pair_w_offered > i ? "open" : "not offered"));
+                end
+                awvalid <= 0;
+                wvalid <= 0;
+                bready <= 0;
+                pair_active = 0;
             end
         end
     end

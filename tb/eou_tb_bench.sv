@@ -1672,6 +1672,113 @@ module eou_tb_bench #(
         note("three one-cycle control resets from idle");
     endtask
 
+    // clk_ctrl edges since power-on, and the edge of the first handshake of each
+    // request channel since a test last cleared it
+    longint control_edges = 0;
+    longint first_aw_edge = 0;
+    longint first_w_edge = 0;
+    longint first_ar_edge = 0;
+    always @(posedge clk) begin
+        if (ctrl_phase === 1) begin
+            control_edges <= control_edges + 1;
+            if (first_aw_edge == 0 && s_axil_awvalid === 1 && s_axil_awready === 1) first_aw_edge <= control_edges;
+            if (first_w_edge == 0 && s_axil_wvalid === 1 && s_axil_wready === 1) first_w_edge <= control_edges;
+            if (first_ar_edge == 0 && s_axil_arvalid === 1 && s_axil_arready === 1) first_ar_edge <= control_edges;
+        end
+    end
+
+    // Called between the rise of ctrl_rst_n and the next clk_ctrl edge, whose
+    // number it returns
+    function automatic longint clear_first_edges();
+        first_aw_edge = 0;
+        first_w_edge = 0;
+        first_ar_edge = 0;
+        return control_edges;
+    endfunction
+
+    // A transfer raised at the first clk_ctrl edge after a reset, numbered
+    // released, must be taken by the fourth
+    function automatic void expect_taken(string channel, longint taken, longint released, string where);
+        if (taken <= released || taken > released + 3) begin
+            fail($sformatf("%s: %s not taken by the fourth clk_ctrl edge after ctrl_rst_n rose", where, channel));
+        end
+    endfunction
+
+    // The register must hold the value written, and the shadow takes what it holds
+    task automatic expect_written(input bit [7:0] address, input bit [31:0] value, input string where);
+        bit [31:0] seen;
+        reg_read(address, seen);
+        if (seen !== value) fail($sformatf("%s: register %02h reads %08h, written %08h", where, address, seen, value));
+        shadow[address] = seen;
+        board.new_parameters(shadow[RATE], shadow[EPSILON], cycle);
+    endtask
+
+    // Accesses raised at the first clk_ctrl edge after a one-cycle control reset,
+    // with the bases written and the unit idle. Each transfer must be taken by the
+    // fourth clk_ctrl edge after the rise and get its response.
+    task automatic first_access_pulses();
+        localparam bit [31:0] RATE_VALUE = 32'h3D0DC360;
+        localparam bit [31:0] EPSILON_VALUE = 32'h3456BF95;
+        bit [31:0] rate_before;
+        bit [31:0] eps_before;
+        bit [31:0] data;
+        bit completed;
+        int responses;
+        longint released;
+        int timeout;
+        string where;
+
+        rate_before = shadow[RATE];
+        eps_before = shadow[EPSILON];
+        timeout = u_master.timeout;
+        u_master.timeout = 64;
+        u_master.release_on_rise = 1;
+
+        // Write with AW and W from the first edge
+        where = "write of RATE at the first clk_ctrl edge after a one-cycle control reset";
+        control_reset_pulse();
+        released = clear_first_edges();
+        reg_write_raw(RATE, RATE_VALUE, completed);
+        expect_taken("AW", first_aw_edge, released, where);
+        expect_taken("W", first_w_edge, released, where);
+        if (!completed) fail($sformatf("%s: no B response", where));
+        expect_written(RATE, RATE_VALUE, where);
+        long_control_reset();
+        reg_write(RATE, rate_before);
+
+        // Read from the first edge
+        where = "read of RATE at the first clk_ctrl edge after a one-cycle control reset";
+        control_reset_pulse();
+        released = clear_first_edges();
+        reg_read_raw(RATE, data, completed);
+        expect_taken("AR", first_ar_edge, released, where);
+        if (!completed) fail($sformatf("%s: no R response", where));
+        else if (data !== shadow[RATE]) fail($sformatf("%s: data %08h, expected %08h", where, data, shadow[RATE]));
+        long_control_reset();
+
+        // Port settled before the next pulse
+        repeat (8) u_master.phase_edge();
+
+        // AW from the first edge, its W three edges later, then a second write while the B is owed
+        where = "writes of RATE and EPSILON from the first clk_ctrl edge after a one-cycle control reset";
+        control_reset_pulse();
+        released = clear_first_edges();
+        u_master.write_behind('{RATE, EPSILON}, '{RATE_VALUE, EPSILON_VALUE}, 3, responses);
+        expect_taken("AW of RATE", first_aw_edge, released, where);
+        if (responses != 2) fail($sformatf("%s: %0d of 2 B responses", where, responses));
+        expect_written(RATE, RATE_VALUE, where);
+        expect_written(EPSILON, EPSILON_VALUE, where);
+        long_control_reset();
+
+        // Ordinary writes set both registers and the shadow again, because a write
+        // that a case left open may still land in the control reset
+        u_master.release_on_rise = 0;
+        u_master.timeout = timeout;
+        reg_write(RATE, rate_before);
+        reg_write(EPSILON, eps_before);
+        note("three accesses at the first clk_ctrl edge after one-cycle control resets");
+    endtask
+
     task automatic long_control_reset();
         @(posedge clk);
         assert_control_reset();
@@ -1692,6 +1799,7 @@ module eou_tb_bench #(
         port_edge_check = 1;
         control_reset_pulses();
         set_tables(WEIGHT_TABLE, ACCUM_TABLE);
+        first_access_pulses();
         set_parameters(32'h3D4CCCCD, 32'h358637BD);
 
         // ERROR and FLUSH_DONE set, so that the reset has something to clear
