@@ -545,8 +545,8 @@ testbench (``tb/``), listed in the test plan.
      - Medium
      - The flush request is a level held in the control domain until the
        lanes report it done, and the AXI4-Lite port accepts no write from the
-       second ``clk_ctrl`` edge after ``rst_n`` falls until the core reset
-       ends.
+       edge that the reset table gives for ``rst_n`` (Interface
+       specification, Clocks and resets) until the core reset ends.
      - Bench ``core_reset``: a flush written during the reset is held off, and
        a flush pending across the reset completes after it.
    * - R2-4

@@ -302,8 +302,8 @@ unknown.
 Size
 ----
 
-Synthesis at the slow corner with the partitions as black boxes gives 7,714 cells
-for the top's own logic, of which 2,731 are flip-flops and 37 are clock gates.
+Synthesis at the slow corner with the partitions as black boxes gives 7,740 cells
+for the top's own logic, of which 2,730 are flip-flops and 37 are clock gates.
 
 .. list-table:: Flip-flops of the RTL by group
    :header-rows: 1
@@ -325,4 +325,4 @@ for the top's own logic, of which 2,731 are flip-flops and 37 are clock gates.
    * - Counters
      - 192
    * - Clock root
-     - 23
+     - 22

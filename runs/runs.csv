@@ -95,3 +95,5 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-24-release-3.0-attempt,2026-12-24,c0eb78b,eou64,signoff,21,0,9,0,0,1960.6,13255,"release runs: SIGNOFF PASS at 900 and 800 MHz, as at eou64_lane and eou_coalescer"
 2026-12-24-short-control-reset,2026-12-24,4664c3f,eou,signoff,8,0,10,0,0,1982.4,13226,"capture stage in the clocked reset synchronizers; SIGNOFF PASS at 900 and 800 MHz; flat +19.2 / +55.6 ps, hold +9.8 ps; ECO stage byte-identical with the feed-through step"
 2026-12-24-short-control-reset,2026-12-24,4664c3f,eou64,signoff,4,0,2,0,0,1906.1,12565,"ECO stage took a repair buffer off scan_in[6] into the coalescer (-7.0 to +4.2 ps); SIGNOFF PASS at 900 and 800 MHz; flat +19.2 / +79.3 ps, hold +0.9 ps"
+2026-12-24-port-closed-after-short-reset,2026-12-24,1c185fb,eou,signoff,8,0,7,0,0,1923.6,12545,"clocked reset synchronizers sample on clk; SIGNOFF PASS at 900 and 800 MHz; flat +15.6 / +64.6 ps, hold +8.1 ps; flat skew 96.5 ps"
+2026-12-24-port-closed-after-short-reset,2026-12-24,1c185fb,eou64,signoff,18,0,6,0,0,1905.7,12810,"clocked reset synchronizers sample on clk; SIGNOFF PASS at 900 and 800 MHz; flat +19.2 / +60.7 ps, hold +5.8 ps"
