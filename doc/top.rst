@@ -240,7 +240,8 @@ are cleared asynchronously only at power-on, by ``rst_n | ctrl_rst_n``, because
      - Asynchronous
      - ``clk_ctrl``
      - ``rst_n | ctrl_rst_n``
-     - RATE, EPSILON and the table bases
+     - RATE, EPSILON and the table bases, and the AXI4-Lite readies after
+       power-on
 
 The memory and gradient ports have synchronizers of their own, placed at their
 pins, because each port's ready and valid outputs are ANDed with its
@@ -283,7 +284,13 @@ synchronizer and of ``u_config_reset_sync``, and the asynchronous clear of the
 sampling and output stages of the two clocked synchronizers. It is low only while both resets are asserted, so the
 divider is held at power-on only. After it starts, ``u_config_reset_sync`` still
 reads asserted for two ``clk_ctrl`` edges, which reset the configuration
-registers. The two resets must not change in opposite directions within a few
+registers. Its output also holds the AXI4-Lite readies low, because the sampling
+stages of the clocked synchronizers run on ``clk`` while ``clk_ctrl`` is stopped
+and can read released at its first edge. When the later of the two resets rises
+before that edge, the readies therefore rise at the second ``clk_ctrl`` edge,
+at which the configuration registers take their reset values, and the port takes
+a transfer at the third, where ``u_ctrl_valid_reset_sync`` releases. A reset
+that rises after ``clk_ctrl`` has started gives the edges above. The two resets must not change in opposite directions within a few
 hundred picoseconds of each other, or the OR can pulse low and repeat the
 power-on reset.
 

@@ -70,7 +70,9 @@ module eou_regs (
     // Both resets arrive here at clk_ctrl edges, since this block keeps registers
     // through either alone. Only the valids fall at once under the port's own reset.
     // The ready registers are set during a reset, so the readies rise at the edge
-    // where the reset ends.
+    // where the reset ends. After power-on the clocked synchronizers can read released
+    // at the first clk_ctrl edge, so config_reset_n keeps the port closed until the
+    // configuration registers and the response valids have left their reset.
     logic port_open;
     logic awready_q;
     logic wready_q;
@@ -78,7 +80,7 @@ module eou_regs (
     logic bvalid_q;
     logic rvalid_q;
 
-    assign port_open      = ctrl_reset_n && core_reset_ctrl_n;
+    assign port_open      = ctrl_reset_n && core_reset_ctrl_n && config_reset_n;
     assign s_axil_awready = awready_q && port_open;
     assign s_axil_wready  = wready_q && port_open;
     assign s_axil_arready = arready_q && port_open;
