@@ -237,7 +237,13 @@ Runs
        ``clk_ctrl`` edges.
      - DR-5, DR-6, resets
    * - ``+test=control_reset``
-     - First three ``ctrl_rst_n`` pulses from idle, each low across one
+     - First five power-on resets, released together and with either reset
+       one or two ``clk`` cycles ahead of the other, after each of which the
+       register master offers a write and a read of ``RATE`` from the first
+       ``clk_ctrl`` edge. Each transfer must be taken by the fourth
+       ``clk_ctrl`` edge after the later reset rises and answered, and
+       ``RATE`` must read back the value written. Then three ``ctrl_rst_n``
+       pulses from idle, each low across one
        ``clk`` edge that is not a ``clk_ctrl`` edge: one cuts a write of
        ``EPSILON`` between its AW and its W and is followed by a write of
        ``RATE`` and reads of both, one comes with ``FLUSH_DONE`` set, and one

@@ -1698,9 +1698,10 @@ module eou_tb_bench #(
 
     // A transfer raised at the first clk_ctrl edge after a reset, numbered
     // released, must be taken by the fourth
-    function automatic void expect_taken(string channel, longint taken, longint released, string where);
+    function automatic void expect_taken(string channel, longint taken, longint released, string where,
+                                         string reset_input = "ctrl_rst_n");
         if (taken <= released || taken > released + 3) begin
-            fail($sformatf("%s: %s not taken by the fourth clk_ctrl edge after ctrl_rst_n rose", where, channel));
+            fail($sformatf("%s: %s not taken by the fourth clk_ctrl edge after %s rose", where, channel, reset_input));
         end
     endfunction
 
@@ -1779,6 +1780,140 @@ module eou_tb_bench #(
         note("three accesses at the first clk_ctrl edge after one-cycle control resets");
     endtask
 
+    // Power-on reset, with both resets held for 32 clk cycles from the start of the
+    // run or from the next edge. Each is released half a cycle after an edge,
+    // ctrl_rst_n control_lead cycles before rst_n, after it where negative, or both
+    // together at 0. Returns before the clk edge that follows the later release.
+    task automatic power_on_ordered(input int control_lead);
+        bit edge_check;
+
+        // Edge checks are off across the assertion, since the port's outputs fall at once
+        edge_check = port_edge_check;
+        port_edge_check = 0;
+        if (cycle > 0) begin
+            @(posedge clk);
+            #(period_ns * 0.3);
+            rst_n = 0;
+            ctrl_rst_n = 0;
+        end
+        board.core_reset();
+        reset_shadow();
+        @(posedge clk);
+        port_edge_check = edge_check;
+        repeat (31) @(posedge clk);
+
+        // Release in the given order
+        #(period_ns * 0.5);
+        if (control_lead >= 0) begin
+            ctrl_rst_n = 1;
+            control_release_cycle = cycle + 1;
+        end
+        if (control_lead <= 0) begin
+            rst_n = 1;
+            core_release_cycle = cycle + 1;
+        end
+        if (control_lead == 0) return;
+        repeat (control_lead > 0 ? control_lead : -control_lead) @(posedge clk);
+        #(period_ns * 0.5);
+        if (control_lead > 0) begin
+            rst_n = 1;
+            core_release_cycle = cycle + 1;
+        end else begin
+            ctrl_rst_n = 1;
+            control_release_cycle = cycle + 1;
+        end
+    endtask
+
+    // A write and a read of RATE offered at the first clk_ctrl edge after power-on,
+    // with the resets released together and either one a cycle or two ahead, so
+    // that the later one rises in both phases of clk_ctrl. Every transfer must be
+    // taken by the fourth clk_ctrl edge after the later release and answered, and
+    // RATE must then hold the value written.
+    task automatic power_on_first_accesses();
+        localparam int CONTROL_LEADS[5] = '{0, 2, -2, 1, -1};
+        localparam bit [31:0] RATE_VALUES[5] = '{32'h3CEADF72, 32'h3E620296, 32'h3D1BA5E3, 32'h3D8F1A2B, 32'h3C9A6E41};
+        bit [31:0] data;
+        bit [31:0] expected;
+        bit write_completed;
+        bit read_completed;
+        bit edge_check;
+        longint released;
+        int lead;
+        int cycles;
+        int timeout;
+        string unit;
+        string order;
+        string later_reset;
+        string where;
+
+        timeout = u_master.timeout;
+        u_master.timeout = 64;
+        u_master.release_on_rise = 1;
+        edge_check = port_edge_check;
+        port_edge_check = 1;
+
+        foreach (CONTROL_LEADS[i]) begin
+            lead = CONTROL_LEADS[i];
+            cycles = lead > 0 ? lead : -lead;
+            unit = "clk cycle";
+            if (cycles > 1) unit = "clk cycles";
+            if (lead == 0) begin
+                order = "both resets released together";
+                later_reset = "both resets";
+            end else if (lead > 0) begin
+                order = $sformatf("ctrl_rst_n released %0d %s before rst_n", cycles, unit);
+                later_reset = "rst_n";
+            end else begin
+                order = $sformatf("rst_n released %0d %s before ctrl_rst_n", cycles, unit);
+                later_reset = "ctrl_rst_n";
+            end
+            where = $sformatf("write and read of RATE at the first clk_ctrl edge after power-on, %s", order);
+
+            // The master takes its requests while both resets hold it
+            fork
+                begin
+                    power_on_ordered(lead);
+                    released = clear_first_edges();
+                end
+                begin
+                    wait (rst_n === 0 && ctrl_rst_n === 0);
+                    reg_write_raw(RATE, RATE_VALUES[i], write_completed);
+                end
+                begin
+                    wait (rst_n === 0 && ctrl_rst_n === 0);
+                    reg_read_raw(RATE, data, read_completed);
+                end
+            join
+
+            expect_taken("AW", first_aw_edge, released, where, later_reset);
+            expect_taken("W", first_w_edge, released, where, later_reset);
+            expect_taken("AR", first_ar_edge, released, where, later_reset);
+            if (!write_completed && !read_completed) begin
+                fail($sformatf("%s: no B response to the write and no R response to the read", where));
+            end else if (!write_completed) begin
+                fail($sformatf("%s: no B response to the write", where));
+            end else if (!read_completed) begin
+                fail($sformatf("%s: no R response to the read", where));
+            end
+            if (read_completed) begin
+                // The read sees the write only if its AR came after both handshakes
+                expected = first_aw_edge != 0 && first_w_edge != 0 && u_master.last_ar_cycle > u_master.last_done_cycle
+                           ? RATE_VALUES[i] : RATE_RESET;
+                if (data !== expected) fail($sformatf("%s: the read returns %08h, expected %08h", where, data, expected));
+            end
+            expect_written(RATE, RATE_VALUES[i], where);
+            if (first_aw_edge != 0 && first_w_edge != 0 && first_ar_edge != 0) begin
+                note($sformatf("%s: AW, W and AR taken at clk_ctrl edges %0d, %0d and %0d after the release", order,
+                               first_aw_edge - released + 1, first_w_edge - released + 1, first_ar_edge - released + 1));
+            end
+        end
+
+        port_edge_check = edge_check;
+        u_master.release_on_rise = 0;
+        u_master.timeout = timeout;
+        note($sformatf("write and read of RATE at the first clk_ctrl edge after %0d power-on resets", $size(CONTROL_LEADS)));
+    endtask
+
     task automatic long_control_reset();
         @(posedge clk);
         assert_control_reset();
@@ -1794,6 +1929,7 @@ module eou_tb_bench #(
         int taken_before;
         longint requested;
         int bursts_before;
+        power_on_first_accesses();
         memory_shuffled(50, 10, 90);
         power_on();
         port_edge_check = 1;
