@@ -309,7 +309,7 @@ unknown.
 Size
 ----
 
-Synthesis at the slow corner with the partitions as black boxes gives 7,740 cells
+Synthesis at the slow corner with the partitions as black boxes gives 7,729 cells
 for the top's own logic, of which 2,730 are flip-flops and 37 are clock gates.
 
 .. list-table:: Flip-flops of the RTL by group

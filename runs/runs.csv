@@ -97,3 +97,5 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-24-short-control-reset,2026-12-24,4664c3f,eou64,signoff,4,0,2,0,0,1906.1,12565,"ECO stage took a repair buffer off scan_in[6] into the coalescer (-7.0 to +4.2 ps); SIGNOFF PASS at 900 and 800 MHz; flat +19.2 / +79.3 ps, hold +0.9 ps"
 2026-12-24-port-closed-after-short-reset,2026-12-24,1c185fb,eou,signoff,8,0,7,0,0,1923.6,12545,"clocked reset synchronizers sample on clk; SIGNOFF PASS at 900 and 800 MHz; flat +15.6 / +64.6 ps, hold +8.1 ps; flat skew 96.5 ps"
 2026-12-24-port-closed-after-short-reset,2026-12-24,1c185fb,eou64,signoff,18,0,6,0,0,1905.7,12810,"clocked reset synchronizers sample on clk; SIGNOFF PASS at 900 and 800 MHz; flat +19.2 / +60.7 ps, hold +5.8 ps"
+2026-12-26-port-closed-after-power-on,2026-12-26,c46849b,eou,signoff,5,0,9,0,0,1956.2,12836,"register port closed until the configuration reset releases; SIGNOFF PASS at 900 and 800 MHz; flat +9.8 / +58.8 ps, hold +8.7 ps; flat skew 91.3 ps"
+2026-12-26-port-closed-after-power-on,2026-12-26,c46849b,eou64,signoff,15,0,6,0,0,1868.8,12335,"register port closed until the configuration reset releases; SIGNOFF PASS at 900 and 800 MHz; flat setup missed at 900 MHz by 15.6 ps (memory inputs into the AXI4 master), +33.4 ps at 800 MHz, hold +6.8 ps"

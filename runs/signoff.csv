@@ -2,54 +2,54 @@ name,figure,value
 eou,bench_cycles_per_row,17
 eou,bench_cycles_per_row_random,17.12
 eou,bench_merge_columns,4
-eou,cell_area_um2,1923.63
+eou,cell_area_um2,1956.17
 eou,core_area_um2,93629.8
 eou,cycles_per_row_at_four_columns,17
 eou,die_area_um2,94984
-eou,excepted_endpoints,1920
+eou,excepted_endpoints,1922
 eou,exceptions,8
-eou,hold_slack_ns,0.007155
+eou,hold_slack_ns,0.008681
 eou,max_delays_ns,6.25
 eou,period_ns,1.25
-eou,power_mw,115.097
-eou,setup_slack_ns,0.056841
-eou,synth_cells,7740
-eou,timed_endpoints,14260
-eou,wire_length_um,328898
+eou,power_mw,115.073
+eou,setup_slack_ns,0.054214
+eou,synth_cells,7729
+eou,timed_endpoints,14261
+eou,wire_length_um,329910
 eou64,bench_cycles_per_row,17
 eou64,bench_cycles_per_row_random,16.8
 eou64,bench_merge_columns,4
-eou64,cell_area_um2,1905.74
+eou64,cell_area_um2,1868.84
 eou64,core_area_um2,125039
 eou64,cycles_per_row_at_four_columns,17
 eou64,die_area_um2,126603
-eou64,excepted_endpoints,1920
+eou64,excepted_endpoints,1922
 eou64,exceptions,8
-eou64,hold_slack_ns,0.005752
+eou64,hold_slack_ns,0.006403
 eou64,max_delays_ns,6.25
 eou64,period_ns,1.25
-eou64,power_mw,154.518
-eou64,setup_slack_ns,0.060715
-eou64,synth_cells,7915
-eou64,timed_endpoints,14260
-eou64,wire_length_um,355756
+eou64,power_mw,154.489
+eou64,setup_slack_ns,0.061571
+eou64,synth_cells,7698
+eou64,timed_endpoints,14261
+eou64,wire_length_um,351766
 eou64_900,bench_cycles_per_row,17
 eou64_900,bench_cycles_per_row_random,16.8
 eou64_900,bench_merge_columns,4
-eou64_900,cell_area_um2,1905.74
+eou64_900,cell_area_um2,1868.84
 eou64_900,core_area_um2,125039
 eou64_900,cycles_per_row_at_four_columns,17
 eou64_900,die_area_um2,126603
-eou64_900,excepted_endpoints,1920
+eou64_900,excepted_endpoints,1922
 eou64_900,exceptions,8
-eou64_900,hold_slack_ns,0.005752
+eou64_900,hold_slack_ns,0.006403
 eou64_900,max_delays_ns,6.111
 eou64_900,period_ns,1.111
-eou64_900,power_mw,173.393
-eou64_900,setup_slack_ns,0.017893
-eou64_900,synth_cells,7915
-eou64_900,timed_endpoints,14260
-eou64_900,wire_length_um,355756
+eou64_900,power_mw,173.361
+eou64_900,setup_slack_ns,0.015356
+eou64_900,synth_cells,7698
+eou64_900,timed_endpoints,14261
+eou64_900,wire_length_um,351766
 eou64_lane,bench_cycles_per_row,17
 eou64_lane,bench_cycles_per_row_random,16.8
 eou64_lane,bench_merge_columns,4
@@ -83,20 +83,20 @@ eou64_lane_900,wire_length_um,322063
 eou_900,bench_cycles_per_row,17
 eou_900,bench_cycles_per_row_random,17.12
 eou_900,bench_merge_columns,4
-eou_900,cell_area_um2,1923.63
+eou_900,cell_area_um2,1956.17
 eou_900,core_area_um2,93629.8
 eou_900,cycles_per_row_at_four_columns,17
 eou_900,die_area_um2,94984
-eou_900,excepted_endpoints,1920
+eou_900,excepted_endpoints,1922
 eou_900,exceptions,8
-eou_900,hold_slack_ns,0.007155
+eou_900,hold_slack_ns,0.008681
 eou_900,max_delays_ns,6.111
 eou_900,period_ns,1.111
-eou_900,power_mw,129.151
-eou_900,setup_slack_ns,0.007841
-eou_900,synth_cells,7740
-eou_900,timed_endpoints,14260
-eou_900,wire_length_um,328898
+eou_900,power_mw,129.122
+eou_900,setup_slack_ns,0.005214
+eou_900,synth_cells,7729
+eou_900,timed_endpoints,14261
+eou_900,wire_length_um,329910
 eou_coalescer,bench_cycles_per_row,17
 eou_coalescer,bench_cycles_per_row_random,17.12
 eou_coalescer,bench_merge_columns,4
