@@ -40,6 +40,22 @@ foreach corner [dict keys $corner_codes] {
 read_constraints $::env(SDC)
 hold_partitions_to_budgets
 hold_inputs_to_unit_mean $port_hold_lead
+
+# Flat timing counts the memory inputs' late arrival from the unit's mean clock arrival
+# as well, which may lie after the top's reference (settings, port_setup_lag). The
+# repair then takes their budget from that later reference.
+if {$port_setup_lag > 0} {
+    set func_sdc [string map {_flow.sdc _func.sdc} $::env(SDC)]
+    set stream [open $func_sdc]
+    set text [read $stream]
+    close $stream
+    if {![regexp {set_input_delay \{\*\}\$core -max (\d+) \$memory_inputs} $text -> memory_budget]} {
+        error "eco: no late budget for the memory inputs in $func_sdc"
+    }
+    set_input_delay {*}$::core -max [expr {$memory_budget + $port_setup_lag}] \
+        [get_ports m_axi_* -filter "direction == input"]
+    puts "eco: memory inputs' late arrival counted $port_setup_lag ps after the top's reference"
+}
 report_worst_slack -max
 report_worst_slack -min
 if {[info commands repair_after_route] ne ""} {

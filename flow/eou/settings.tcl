@@ -70,6 +70,11 @@ set routed_hold_margin 10
 # the top's reference, on top of its margin.
 set port_hold_lead 27
 
+# The same for the memory inputs' late arrival, where flat timing counts them from a
+# later reference than the top does: the ECO stage's repair moves them that much later.
+# The 32-row top met flat setup on them without it in the layout of c46849b.
+set port_setup_lag 0
+
 # Spare cells (doc/floorplan.rst, Spare cells): a 6 by 4 grid over the core, of which
 # only the centres in the middle column's bands fall outside the partitions, and
 # clusters beside the register block and the clock root with its reset synchronizers,

@@ -29,6 +29,13 @@ set setup_margin 10
 # 393.7 and 388.2 ps against 399.8 and 397.1 ps in the layout of c525728
 set port_hold_lead 9
 
+# In the routed layout of c46849b flat timing counted the memory inputs from 455.0 ps at
+# the slow corner and the top's constraints from 419.2 ps, and seven of them missed
+# setup flat by up to 15.6 ps at 900 MHz, where the top's own timing left +20.2 ps. The
+# clock tree stage had balanced the top's registers on global-route wires, and the
+# routed tree came earlier.
+set port_setup_lag 36
+
 # Routing over the partitions: the rim inside each outline is open only on M4 along the
 # west and east edges and on M5 along the south and north edges, where the partitions'
 # signal pins lie. With the rim open on M2 to M5 all round, the router ran M3 and M5
