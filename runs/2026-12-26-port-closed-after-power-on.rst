@@ -156,6 +156,70 @@ derivative's 85.1 ps, against the limit of 100.
 ``.ci/run`` passed 24 of 24 in a fresh clone of c46849b with no home folder,
 in 791 s.
 
-Not done here: a layout of the derivative's top that meets flat timing at
-900 MHz, release 3.0, ``make reports`` and the hand-off, and a new measure of
-the tops' port-hold lead on these layouts.
+ECO of the derivative's top
+---------------------------
+
+Commit fb6d084 lets the tops' ECO stage count the memory inputs' late arrival
+from a reference later than the top's own, by a setting (``port_setup_lag``)
+that is 36 ps for the derivative, the gap measured above, and 0 for the
+32-row top. The stage reads the inputs' budget from the functional
+constraints and moves it before the routed repair, as it already moved their
+early arrival for hold. A trial of the stage on the routed database of
+c46849b showed the cause and the reach::
+
+   eco: memory inputs' late arrival counted 36 ps after the top's reference
+   worst slack max -18.57
+   worst slack min -1.56
+   ...
+   worst slack max 12.13
+   worst slack min 4.07
+
+``make layout-eou layout-eou64`` then ran again. The 32-row top's stages gave
+the same databases, DEF, netlist and views byte for byte; its GDS was merged
+again from the same DEF and differs from the signed-off one only in the time
+stamps that the merge writes (two merges of one DEF differed in 1,830 bytes
+of 107 MB, in six-byte groups), so its sign-off runs of c46849b stand. The derivative's stages up to routing repeated too,
+and its ECO stage (12 minutes) gave the same figures as the trial. Its two
+sign-off runs, with ``-j 7`` side by side (49 minutes)::
+
+   SIGNOFF PASS eou64_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS eou64: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derivative's top
+     - c46849b
+     - fb6d084
+   * - Setup 900 / 800 MHz
+     - +15.4 / +61.6 ps
+     - +8.5 / +61.6 ps
+   * - Hold
+     - +6.4 ps
+     - +6.8 ps
+   * - Flat setup 900 / 800 MHz
+     - -15.6 / +33.4 ps
+     - +8.5 / +61.0 ps
+   * - Flat hold
+     - +6.8 ps
+     - +7.2 ps
+   * - Flat clock skew, slow
+     - 85.1 ps
+     - 84.8 ps
+   * - Power 900 / 800 MHz
+     - 173.36 / 154.49 mW
+     - 173.36 / 154.49 mW
+   * - SLVT share, hold-buffer area
+     - 9.65%, 1.35%
+     - 9.79%, 1.37%
+
+The worst setup path at 900 MHz is now ``u_axi_write.b_error_q`` into the
+counters, at +8.5 ps; the memory inputs' flat paths have the repair's margin.
+``make equiv-eou64`` gave ``Verdict: EQUIVALENT (exit 0)``, and the
+derivative's flat timing, clock tree and budget sides at both grades, and
+its spares, SLVT, hold-buffer, channel and scan checks, passed. ``make
+checks`` was not run whole again, and the lag is a figure measured on one
+layout, which the flow does not measure itself.
+
+Not done here: release 3.0, ``make reports`` and the hand-off, and a new
+measure of the tops' port-hold lead on these layouts.

@@ -99,3 +99,4 @@ run,date,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC cou
 2026-12-24-port-closed-after-short-reset,2026-12-24,1c185fb,eou64,signoff,18,0,6,0,0,1905.7,12810,"clocked reset synchronizers sample on clk; SIGNOFF PASS at 900 and 800 MHz; flat +19.2 / +60.7 ps, hold +5.8 ps"
 2026-12-26-port-closed-after-power-on,2026-12-26,c46849b,eou,signoff,5,0,9,0,0,1956.2,12836,"register port closed until the configuration reset releases; SIGNOFF PASS at 900 and 800 MHz; flat +9.8 / +58.8 ps, hold +8.7 ps; flat skew 91.3 ps"
 2026-12-26-port-closed-after-power-on,2026-12-26,c46849b,eou64,signoff,15,0,6,0,0,1868.8,12335,"register port closed until the configuration reset releases; SIGNOFF PASS at 900 and 800 MHz; flat setup missed at 900 MHz by 15.6 ps (memory inputs into the AXI4 master), +33.4 ps at 800 MHz, hold +6.8 ps"
+2026-12-26-port-closed-after-power-on,2026-12-26,fb6d084,eou64,signoff,8,0,7,0,0,1869.3,12337,"ECO stage counts the memory inputs' late arrival 36 ps later; SIGNOFF PASS at 900 and 800 MHz; flat +8.5 / +61.0 ps, hold +7.2 ps"

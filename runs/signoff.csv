@@ -19,37 +19,37 @@ eou,wire_length_um,329910
 eou64,bench_cycles_per_row,17
 eou64,bench_cycles_per_row_random,16.8
 eou64,bench_merge_columns,4
-eou64,cell_area_um2,1868.84
+eou64,cell_area_um2,1869.35
 eou64,core_area_um2,125039
 eou64,cycles_per_row_at_four_columns,17
 eou64,die_area_um2,126603
 eou64,excepted_endpoints,1922
 eou64,exceptions,8
-eou64,hold_slack_ns,0.006403
+eou64,hold_slack_ns,0.006782
 eou64,max_delays_ns,6.25
 eou64,period_ns,1.25
-eou64,power_mw,154.489
+eou64,power_mw,154.49
 eou64,setup_slack_ns,0.061571
 eou64,synth_cells,7698
 eou64,timed_endpoints,14261
-eou64,wire_length_um,351766
+eou64,wire_length_um,351942
 eou64_900,bench_cycles_per_row,17
 eou64_900,bench_cycles_per_row_random,16.8
 eou64_900,bench_merge_columns,4
-eou64_900,cell_area_um2,1868.84
+eou64_900,cell_area_um2,1869.35
 eou64_900,core_area_um2,125039
 eou64_900,cycles_per_row_at_four_columns,17
 eou64_900,die_area_um2,126603
 eou64_900,excepted_endpoints,1922
 eou64_900,exceptions,8
-eou64_900,hold_slack_ns,0.006403
+eou64_900,hold_slack_ns,0.006782
 eou64_900,max_delays_ns,6.111
 eou64_900,period_ns,1.111
-eou64_900,power_mw,173.361
-eou64_900,setup_slack_ns,0.015356
+eou64_900,power_mw,173.362
+eou64_900,setup_slack_ns,0.008456
 eou64_900,synth_cells,7698
 eou64_900,timed_endpoints,14261
-eou64_900,wire_length_um,351766
+eou64_900,wire_length_um,351942
 eou64_lane,bench_cycles_per_row,17
 eou64_lane,bench_cycles_per_row_random,16.8
 eou64_lane,bench_merge_columns,4
